@@ -1,0 +1,38 @@
+{
+  "top": "valley_tm",
+  "files": [
+    "rtl/vtm_pkg.sv",
+    "rtl/vtm_sync.sv",
+    "rtl/vtm_reset_sync.sv",
+    "rtl/vtm_icg.sv",
+    "rtl/vtm_sram_256x64.sv",
+    "rtl/vtm_sram_256x128.sv",
+    "rtl/valley_tm.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {"port": "clk_core", "period_ns": 1.111, "target_ns": 1.111},
+    {"port": "rclk0", "period_ns": 1.111, "target_ns": 1.111},
+    {"port": "rclk1", "period_ns": 1.111, "target_ns": 1.111}
+  ],
+  "reset": {"port": "rst_core_n", "active": "low", "sync": true},
+  "more_resets": [
+    {"port": "rst_rd0_n", "active": "low", "sync": true},
+    {"port": "rst_rd1_n", "active": "low", "sync": true}
+  ],
+  "bench": {
+    "top": "valley_tm_tb",
+    "files": [],
+    "inc": [],
+    "data": [],
+    "seconds": 40,
+    "plusargs": []
+  },
+  "spec": "doc/plan.rst",
+  "model": "model/valley_tm_model.py",
+  "macros": ["fakeram_256x64", "fakeram_256x128"],
+  "platform": "asap7",
+  "flow": {"config": "flow/config.mk", "sdc": ["sdc/func.sdc"]},
+  "goal": {"figure": null, "claimed": null},
+  "lineage": {"kind": "own", "documents": ["A survey of optimizing the energy efficiency of memory system on DRAM architectures"]}
+}
