@@ -100,9 +100,10 @@ arrives at the lane pins in cycle t+1+READ_LATENCY.
 
 Ingress
   Descriptors and beats enter through input registers. A descriptor is
-  accepted, checked against the current slot and its slot's fill count,
-  encoded and then either written to the calendar or, when its slot has
-  already been fetched, inserted straight into the window at full rate. The
+  paired with its beats, checked against the current slot and its slot's
+  fill count, encoded, and then either written to the calendar or, when its
+  slot has already been fetched, inserted straight into the window at full
+  rate. The
   beats are written into the write buffer entry that was taken for the
   bundle.
 
@@ -123,8 +124,8 @@ Window and picker
   names is still pending for that same bundle (the owner rule of the design
   review, finding O1). The picker serves each pseudo-channel every cycle from
   live bank timers. It chooses among column commands of bundles already
-  activated, activates for new bundles (oldest slot first among ready banks)
-  and refresh.
+  activated, activates for new bundles (oldest slot first among ready
+  banks), precharges and refresh commands.
 
 Read capture and lane
   Each lane's data is captured in a fenced strip of flops on its own clock.
@@ -430,8 +431,8 @@ At one bundle every 12 cycles a 48-cycle slot holds four bundles, so the reset
 LOOKAHEAD of 8 slots needs a window of 8 x 4 = 32 descriptors and fetches
 384 cycles ahead. That covers an all-bank refresh and the read pipeline
 (315 + 49 = 364 cycles) with 20 cycles to spare. A window of 16 fetches only
-four full slots (192 cycles) ahead, which suits per-bank refresh. A window of
-64 allows LOOKAHEAD up to 15.
+four full slots (192 cycles) ahead, which no longer covers an all-bank
+refresh at full load. A window of 64 allows LOOKAHEAD up to 15.
 
 ``WINDOW_DEPTH`` is planned at 32 and accepted from 16 to 64. It moves the
 size more than any other parameter, and it is set at first synthesis to come
@@ -606,10 +607,9 @@ mirrored in pairs so that the pin edges of a pair face one channel of at least
 10 um, and neighbouring pairs stand back to back. The row holds twelve SRAM
 columns (four write buffer, four reorder buffer, four calendar stacks) and six
 channels, 12 x 16.72 + 6 x 10 = 260.6 um of the 265 um width, so the channels
-cannot grow without widening the core.
-The SRAMs obstruct M1 to M4, and signals cross the row on M5 to M7. The rest of
-the height (93 um) is shared by the south and north bands, the south band
-taking the larger part.
+cannot grow without widening the core. The SRAMs obstruct M1 to M4, and
+signals cross the row on M5 to M7. The rest of the height (93 um) is shared by
+the south and north bands, the south band taking the larger part.
 
 Pins
 ----
