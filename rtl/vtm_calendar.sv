@@ -30,8 +30,6 @@ module vtm_calendar
   logic [2:0] fill [WHEEL_SLOTS];
   logic [SLOT_BITS-1:0] fetch_slot;
   logic [SLOT_BITS-1:0] clear_slot;
-  logic [11:0] stored;
-  logic [SLOT_BITS-1:0] previous_slot;
   logic was_loaded;
 
   // enqueue lookup, registered for the slot that ingress presents
@@ -77,8 +75,8 @@ module vtm_calendar
   logic accept;
   logic realign;
 
-  // a load that moves the slot number by other than one realigns an empty wheel to it
-  assign realign = slot_start && (!was_loaded || slot_now != previous_slot + 10'd1) && stored == '0;
+  // the first load after reset places the pointers; later loads leave them where they are
+  assign realign = slot_start && !was_loaded;
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -86,15 +84,15 @@ module vtm_calendar
     end else begin
       was_loaded <= slot_loaded;
     end
-    previous_slot <= slot_now;
   end
 
   // enqueue decision
   assign accept = enq_valid && enq_ready && !enq_full;
   assign enq_full = look_fill[2];
   assign enq_bucket = look_fill[1:0];
-  assign enq_ready = look_fresh && !slot_start && look_slot == enq_slot && !fetch_ready && !look_hazard
-                     && (!look_fetched || late_room);
+  // a full slot is answered as soon as the lookup is current; otherwise a fetch goes first
+  assign enq_ready = look_fresh && !slot_start && look_slot == enq_slot && !look_hazard
+                     && (enq_full || (!fetch_ready && (!look_fetched || late_room)));
 
   logic [SLOT_BITS-1:0] enq_from_fetch;
   logic [SLOT_BITS-1:0] enq_from_clear;
@@ -120,7 +118,7 @@ module vtm_calendar
   // fill counts
   always_ff @(posedge clk) begin
     for (int index = 0; index < WHEEL_SLOTS; index++) begin
-      if (rst || realign) begin
+      if (rst) begin
         fill[index] <= 3'd0;
       end else if (accept && look_slot[INDEX_BITS-1:0] == INDEX_BITS'(index)) begin
         fill[index] <= look_fill + 3'd1;
@@ -218,15 +216,6 @@ module vtm_calendar
       end else if (clear_go) begin
         clear_slot <= clear_slot + 10'd1;
       end
-    end
-  end
-
-  // descriptors in the wheel and not yet pushed
-  always_ff @(posedge clk) begin
-    if (rst) begin
-      stored <= '0;
-    end else begin
-      stored <= stored + 12'(write_valid) - (read_valid ? 12'(read_fill) : 12'd0);
     end
   end
 

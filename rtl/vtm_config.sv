@@ -38,11 +38,8 @@ module vtm_config
 
   logic accept;
   logic response_room;
-  logic length_pending;
-  logic length_owed;
-  logic [SLOT_BITS-1:0] length_apply_slot;
-  logic [SLOT_BITS-1:0] length_value;
-  logic length_apply;
+  logic length_waiting;
+  logic length_hold;
 
   logic [15:0] corrected_count;
   logic [15:0] uncorrectable_count;
@@ -50,7 +47,7 @@ module vtm_config
   logic [7:0] watchdog_count0;
   logic [7:0] watchdog_count1;
 
-  assign cfg_ready = !length_pending && !length_owed && response_room;
+  assign cfg_ready = response_room && !length_hold;
   assign accept = cfg_valid && cfg_ready;
 
   // current register values
@@ -120,44 +117,34 @@ module vtm_config
     endcase
   end
 
-  logic refused;
-  logic write_done;
-  logic defer;
-
-  assign refused = !known_address || (cfg_write && (read_only || !value_legal));
-  assign write_done = accept && cfg_write && !refused;
-  assign defer = write_done && cfg_addr == REG_SLOT_LENGTH;
-
-  // slot-length change waits for its apply slot; one named now or in the past applies at once
+  // a slot-length change must name a slot 1 to 511 ahead; it then waits at the head of the bus
+  // until that slot starts, so that everything behind it waits too
+  logic length_write;
   logic [SLOT_BITS-1:0] apply_distance;
+  logic apply_ahead;
+  logic length_refused;
 
-  assign apply_distance = length_apply_slot - slot_now;
-  assign length_apply = length_pending && (!slot_loaded || apply_distance == '0 || apply_distance[SLOT_BITS-1]);
+  assign length_write = cfg_valid && cfg_write && cfg_addr == REG_SLOT_LENGTH && value_legal && slot_loaded;
+  assign apply_distance = cfg_apply_slot - slot_now;
+  assign apply_ahead = apply_distance != '0 && !apply_distance[SLOT_BITS-1];
+  assign length_refused = length_write && !length_waiting && !apply_ahead;
+  assign length_hold = length_write && apply_ahead;
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      length_pending <= 1'b0;
-      length_owed <= 1'b0;
-    end else begin
-      if (defer) begin
-        length_pending <= 1'b1;
-      end else if (length_apply) begin
-        length_pending <= 1'b0;
-      end
-      if (length_apply) begin
-        length_owed <= 1'b1;
-      end else if (response_room) begin
-        length_owed <= 1'b0;
-      end
+      length_waiting <= 1'b0;
+    end else if (accept || !cfg_valid) begin
+      length_waiting <= 1'b0;
+    end else if (length_hold) begin
+      length_waiting <= 1'b1;
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (defer) begin
-      length_apply_slot <= cfg_apply_slot;
-      length_value <= cfg_wdata[SLOT_BITS-1:0];
-    end
-  end
+  logic refused;
+  logic write_done;
+
+  assign refused = !known_address || (cfg_write && (read_only || !value_legal || length_refused));
+  assign write_done = accept && cfg_write && !refused;
 
   // register writes
   always_ff @(posedge clk) begin
@@ -180,11 +167,9 @@ module vtm_config
       cfg.t_wtr <= 5'(RST_T_WTR);
       cfg.t_rtw <= 6'(RST_T_RTW);
     end else begin
-      if (length_apply) begin
-        cfg.slot_length <= length_value;
-      end
       if (write_done) begin
         case (cfg_addr)
+          REG_SLOT_LENGTH: cfg.slot_length <= cfg_wdata[SLOT_BITS-1:0];
           REG_LOOKAHEAD: cfg.lookahead <= cfg_wdata[3:0];
           REG_REFRESH_MODE: cfg.refresh_per_bank <= cfg_wdata[0];
           REG_T_REFI: cfg.t_refi <= cfg_wdata[11:0];
@@ -296,41 +281,32 @@ module vtm_config
     end
   end
 
-  // responses in packet order; a deferred slot-length change is answered when it applies
-  logic response_valid;
+  // responses in packet order
   report_t response;
   logic [31:0] response_value;
-  logic [5:0] response_address;
 
   always_comb begin
-    if (length_owed) begin
-      response_value = 32'(cfg.slot_length);
-      response_address = REG_SLOT_LENGTH;
+    if (write_done && (cfg_addr == REG_ECC_COUNT || cfg_addr == REG_DROP_COUNT)) begin
+      response_value = 32'd0;
+    end else if (write_done) begin
+      response_value = cfg_wdata;
     end else begin
-      response_address = cfg_addr;
-      if (write_done && (cfg_addr == REG_ECC_COUNT || cfg_addr == REG_DROP_COUNT)) begin
-        response_value = 32'd0;
-      end else if (write_done) begin
-        response_value = cfg_wdata;
-      end else begin
-        response_value = current_value;
-      end
+      response_value = current_value;
     end
   end
 
-  assign response_valid = length_owed || (accept && !defer);
   assign response.kind = EG_CFG;
-  assign response.error = !length_owed && refused;
+  assign response.error = refused;
   assign response.slot = '0;
   assign response.meta = '0;
-  assign response.data = {1'b0, length_owed || cfg_write, response_address, response_value};
+  assign response.data = {1'b0, cfg_write, cfg_addr, response_value};
 
   vtm_skid_buffer #(
     .WIDTH($bits(report_t))
   ) u_responses (
     .clk(clk),
     .rst(rst),
-    .in_valid(response_valid),
+    .in_valid(accept),
     .in_ready(response_room),
     .in_data(response),
     .out_valid(cfg_rpt_valid),
