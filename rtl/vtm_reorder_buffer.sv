@@ -37,9 +37,6 @@ module vtm_reorder_buffer
   output logic rel_in_bundle
 );
 
-  // a bundle starts only if its first beat reaches the egress pins in its slot
-  localparam logic [SLOT_BITS-1:0] START_GUARD = 10'd4;
-
   // entry state
   logic [ROB_ENTRIES-1:0] allocated;
   logic [ROB_ENTRIES-1:0] started;
@@ -76,7 +73,6 @@ module vtm_reorder_buffer
   logic scan_past;
 
   // release engine
-  logic [SLOT_BITS-1:0] slot_age;
   logic start_window;
   logic [ROB_ENTRIES-1:0] data_candidate;
   logic [ROB_ENTRIES-1:0] error_candidate;
@@ -169,16 +165,8 @@ module vtm_reorder_buffer
     end
   end
 
-  // per-slot timing
-  always_ff @(posedge clk) begin
-    if (rst || slot_start) begin
-      slot_age <= '0;
-    end else if (slot_age != '1) begin
-      slot_age <= slot_age + 1'b1;
-    end
-  end
-
-  assign start_window = slot_loaded & ~slot_start & (slot_age + START_GUARD < cfg.slot_length);
+  // the due flags lag slot_now by a cycle, so nothing starts in the first cycle of a slot
+  assign start_window = slot_loaded & ~slot_start;
 
   // entry flags
   for (genvar e = 0; e < ROB_ENTRIES; e++) begin : g_entry

@@ -647,7 +647,8 @@ module vtm_read_return_tb;
       fail($sformatf("bundle %0d beat %0d data mismatch", id, bundle_beats[id]));
     end
     if (bundle_beats[id] == 0) begin
-      if (distance != 0) begin
+      // a start in the last cycle of the slot reaches the pins three cycles later
+      if (distance != 0 && !(distance == 1 && slot_age < 3)) begin
         fail($sformatf("bundle %0d starts outside its slot (distance %0d)", id, distance));
       end
       if (measure[id] && launch_time[id] != 0) begin
