@@ -27,7 +27,7 @@ module vtm_calendar
 
   localparam int INDEX_BITS = SLOT_BITS - 1;
 
-  logic [2:0] fill [WHEEL_SLOTS];
+  logic [WHEEL_SLOTS-1:0][2:0] fill;
   logic [SLOT_BITS-1:0] fetch_slot;
   logic [SLOT_BITS-1:0] clear_slot;
   logic was_loaded;
@@ -91,8 +91,15 @@ module vtm_calendar
   assign enq_full = look_fill[2];
   assign enq_bucket = look_fill[1:0];
   // a full slot is answered as soon as the lookup is current; otherwise a fetch goes first
-  assign enq_ready = look_fresh && !slot_start && look_slot == enq_slot && !look_hazard
+  assign enq_ready = look_fresh && !slot_start && !look_hazard
                      && (enq_full || (!fetch_ready && (!look_fetched || late_room)));
+
+  // ingress presents a slot a cycle before it asks and holds it, so the lookup is always its own
+  always_ff @(posedge clk) begin
+    if (!rst && enq_valid) begin
+      assert (look_slot == enq_slot);
+    end
+  end
 
   logic [SLOT_BITS-1:0] enq_from_fetch;
   logic [SLOT_BITS-1:0] enq_from_clear;
@@ -163,9 +170,17 @@ module vtm_calendar
   // a wheel write pending from the last acceptance goes first and the fetch reads a cycle later
   assign fetch_read = fetch_ready && !write_valid;
 
+  // room for a late push is judged a cycle early, counting the pushes that may happen meanwhile
   assign in_flight = 5'(push_now) + 5'(push_last) + 5'(push_before);
-  assign late_room = 7'(in_flight) < win_free;
   assign fetch_room = 7'(in_flight) + (fetch_read ? 7'd4 : 7'd0) + 7'd5 <= win_free;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      late_room <= 1'b0;
+    end else begin
+      late_room <= 7'(in_flight) + (fetch_read ? 7'd4 : 7'd0) + 7'd1 <= win_free;
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -245,12 +260,7 @@ module vtm_calendar
     end
   end
 
-  always_comb begin
-    push_now = 3'd0;
-    for (int bucket = 0; bucket < BUCKETS; bucket++) begin
-      push_now = push_now + 3'(win_push_valid[bucket]);
-    end
-  end
+  assign push_now = read_valid ? read_fill : 3'(late_valid);
 
   always_ff @(posedge clk) begin
     if (rst) begin

@@ -38,8 +38,10 @@ module vtm_config
 
   logic accept;
   logic response_room;
+  logic presented;
   logic length_waiting;
-  logic length_hold;
+  logic hold_checked;
+  logic refused_checked;
 
   logic [15:0] corrected_count;
   logic [15:0] uncorrectable_count;
@@ -47,7 +49,9 @@ module vtm_config
   logic [7:0] watchdog_count0;
   logic [7:0] watchdog_count1;
 
-  assign cfg_ready = response_room && !length_hold;
+  // a packet is checked in the cycle it is first presented and taken from the next cycle on,
+  // so that the range and slot checks stay off the ready path
+  assign cfg_ready = presented && !slot_start && response_room && !hold_checked;
   assign accept = cfg_valid && cfg_ready;
 
   // current register values
@@ -122,28 +126,34 @@ module vtm_config
   logic length_write;
   logic [SLOT_BITS-1:0] apply_distance;
   logic apply_ahead;
+  logic length_hold;
   logic length_refused;
 
-  assign length_write = cfg_valid && cfg_write && cfg_addr == REG_SLOT_LENGTH && value_legal && slot_loaded;
+  assign length_write = cfg_write && cfg_addr == REG_SLOT_LENGTH && value_legal && slot_loaded;
   assign apply_distance = cfg_apply_slot - slot_now;
   assign apply_ahead = apply_distance != '0 && !apply_distance[SLOT_BITS-1];
   assign length_refused = length_write && !length_waiting && !apply_ahead;
   assign length_hold = length_write && apply_ahead;
 
   always_ff @(posedge clk) begin
-    if (rst) begin
+    if (rst || accept || !cfg_valid) begin
+      presented <= 1'b0;
       length_waiting <= 1'b0;
-    end else if (accept || !cfg_valid) begin
-      length_waiting <= 1'b0;
-    end else if (length_hold) begin
-      length_waiting <= 1'b1;
+    end else begin
+      presented <= 1'b1;
+      length_waiting <= length_waiting || length_hold;
     end
+  end
+
+  always_ff @(posedge clk) begin
+    hold_checked <= length_hold;
+    refused_checked <= !known_address || (cfg_write && (read_only || !value_legal || length_refused));
   end
 
   logic refused;
   logic write_done;
 
-  assign refused = !known_address || (cfg_write && (read_only || !value_legal || length_refused));
+  assign refused = refused_checked;
   assign write_done = accept && cfg_write && !refused;
 
   // register writes

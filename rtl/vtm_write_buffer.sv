@@ -212,15 +212,29 @@ module vtm_write_buffer
   logic [ENTRY_BITS-1:0] first_free;
   logic any_free;
 
+  // lowest free entry, found by a tree of pairwise choices
+  logic [ENTRY_BITS:0][WB_ENTRIES-1:0] level_any;
+  logic [ENTRY_BITS:0][WB_ENTRIES-1:0][ENTRY_BITS-1:0] level_index;
+
   always_comb begin
-    first_free = '0;
-    any_free = 1'b0;
-    for (int entry = WB_ENTRIES - 1; entry >= 0; entry--) begin
-      if (free_map[entry]) begin
-        first_free = ENTRY_BITS'(entry);
-        any_free = 1'b1;
+    level_any = '0;
+    level_index = '0;
+    for (int entry = 0; entry < WB_ENTRIES; entry++) begin
+      level_any[0][entry] = free_map[entry];
+    end
+    for (int level = 1; level <= ENTRY_BITS; level++) begin
+      for (int node = 0; node < (WB_ENTRIES >> level); node++) begin
+        level_any[level][node] = level_any[level - 1][2 * node] || level_any[level - 1][2 * node + 1];
+        if (level_any[level - 1][2 * node]) begin
+          level_index[level][node] = level_index[level - 1][2 * node];
+        end else begin
+          level_index[level][node] = level_index[level - 1][2 * node + 1];
+          level_index[level][node][level - 1] = 1'b1;
+        end
       end
     end
+    first_free = level_index[ENTRY_BITS][0];
+    any_free = level_any[ENTRY_BITS][0];
   end
 
   always_ff @(posedge clk) begin
