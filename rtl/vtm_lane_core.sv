@@ -84,13 +84,17 @@ module vtm_lane_core
   logic from_store;
   logic bypass;
   logic store_push;
+  logic queue_full;
+  logic overflow;
   logic head_valid;
   logic [ENTRY_BITS-1:0] head_entry;
   logic [2:0] head_beat;
 
   logic [LINE_LENGTH-1:0] issue_line;
   logic [6:0] tap_index;
+  logic [LINE_LENGTH-1:0] tap_select;
   logic tap;
+  logic line_end;
   logic [7:0] balance;
 
   logic [ROB_ENTRIES-1:0] in_flight;
@@ -128,7 +132,8 @@ module vtm_lane_core
 
   // lane state
   assign in_flight_any = |in_flight;
-  assign watchdog = (state == UP) & ~balance[7] & (|balance[6:0]);
+  // a read that finds the expected-beat queue full is treated as a lost beat
+  assign watchdog = (state == UP) & ((~balance[7] & (|balance[6:0])) | overflow);
   assign going_up = (state == SETTLE) & write_ready & (settle_count == 7'd0) & ~in_flight_any;
   assign going_down = (state == UP) & (lane_rst | ~write_ready | watchdog);
 
@@ -248,6 +253,9 @@ module vtm_lane_core
   assign from_store = refill & stored;
   assign bypass = refill & ~stored & push;
   assign store_push = push & ~bypass;
+  assign queue_full = (queue_tail_ptr[QUEUE_BITS] != queue_head_ptr[QUEUE_BITS])
+                    & (queue_tail_ptr[QUEUE_BITS-1:0] == queue_head_ptr[QUEUE_BITS-1:0]);
+  assign overflow = store_push & queue_full;
 
   always_ff @(posedge clk) begin
     if (rst || state != UP) begin
@@ -255,7 +263,7 @@ module vtm_lane_core
       queue_tail_ptr <= '0;
       head_valid <= 1'b0;
     end else begin
-      if (store_push) begin
+      if (store_push && !queue_full) begin
         queue_tail_ptr <= queue_tail_ptr + 1'b1;
       end
       if (from_store) begin
@@ -268,7 +276,7 @@ module vtm_lane_core
   end
 
   always_ff @(posedge clk) begin
-    if (store_push) begin
+    if (store_push && !queue_full) begin
       queue_store[queue_tail_ptr[QUEUE_BITS-1:0]] <= {issue_entry_q, issue_beat_q};
     end
     if (from_store) begin
@@ -280,16 +288,26 @@ module vtm_lane_core
   end
 
   // watchdog: reads whose deadline has passed, less beats taken
+  // a read is counted once, at its deadline; the bit leaves the line there, so a
+  // larger READ_LATENCY cannot count it again, and one that a smaller value has
+  // already passed is counted at the end of the line
   assign tap_index = {1'b0, cfg.read_latency} + WATCHDOG_MARGIN;
-  assign tap = issue_line[tap_index];
+
+  always_comb begin
+    tap_select = '0;
+    tap_select[tap_index] = 1'b1;
+  end
+
+  assign tap = |(issue_line & tap_select);
+  assign line_end = issue_line[LINE_LENGTH-1] & ~tap_select[LINE_LENGTH-1];
 
   always_ff @(posedge clk) begin
     if (rst || state != UP) begin
       issue_line <= '0;
       balance <= '0;
     end else begin
-      issue_line <= {issue_line[LINE_LENGTH-2:0], push};
-      balance <= balance + {7'd0, tap} - {7'd0, taken};
+      issue_line <= {issue_line[LINE_LENGTH-2:0] & ~tap_select[LINE_LENGTH-2:0], push};
+      balance <= balance + {7'd0, tap} + {7'd0, line_end} - {7'd0, taken};
     end
   end
 
@@ -353,8 +371,6 @@ module vtm_lane_core
   end
 
   // checks
-  queue_room: assert property (@(posedge clk) disable iff (rst)
-    !(store_push && (queue_tail_ptr - queue_head_ptr) == (QUEUE_BITS+1)'(QUEUE_DEPTH)));
   events_room: assert property (@(posedge clk) disable iff (rst)
     !((going_up || going_down) && events_pending == 2'd3 && !event_sent));
 

@@ -4,7 +4,6 @@ module vtm_read_return_tb;
   import vtm_pkg::*;
 
   localparam int CORE_PERIOD = 1111;
-  localparam int READ_LATENCY = 20;
   localparam int SLOT_LENGTH = 48;
   localparam int MAX_BUNDLES = 1024;
   localparam int LATENCY_LIMIT = 11;
@@ -12,6 +11,9 @@ module vtm_read_return_tb;
   localparam int ALLOW_DATA = 1;
   localparam int ALLOW_LANE_DOWN = 2;
   localparam int ALLOW_LATE = 4;
+
+  int read_latency = 20;
+  bit [1:0] phy_mute = 2'b00;
 
   // clocks and resets
   logic clk = 1'b0;
@@ -71,7 +73,7 @@ module vtm_read_return_tb;
   always_comb begin
     cfg = '0;
     cfg.slot_length = 10'(SLOT_LENGTH);
-    cfg.read_latency = 6'(READ_LATENCY);
+    cfg.read_latency = 6'(read_latency);
   end
 
   always_ff @(posedge clk) begin
@@ -376,7 +378,7 @@ module vtm_read_return_tb;
           rd_issue_valid[l] = 1'b1;
           rd_issue_entry[l] = ENTRY_BITS'(lane_entry[l]);
           rd_issue_beat[l] = 3'(lane_beat[l]);
-          phy_due[l].push_back(longint'($time) + 556 + longint'(READ_LATENCY * CORE_PERIOD));
+          phy_due[l].push_back(longint'($time) + 556 + longint'(read_latency * CORE_PERIOD));
           phy_bundle[l].push_back(lane_bundle[l]);
           phy_beat[l].push_back(lane_beat[l]);
           last_read_cycle[l] = cycle;
@@ -405,7 +407,7 @@ module vtm_read_return_tb;
             bundle_allow[id] = ALLOW_LATE;
           end else begin
             while (slot_fill[slot] >= 3 || (slot == int'(slot_now)
-                   && slot_age + READ_LATENCY + 18 + 8 * slot_fill[slot] > SLOT_LENGTH)) begin
+                   && slot_age + read_latency + 18 + 8 * slot_fill[slot] > SLOT_LENGTH)) begin
               slot = (slot + 1) & 1023;
             end
             bundle_allow[id] = ALLOW_DATA;
@@ -436,7 +438,7 @@ module vtm_read_return_tb;
           rd_issue_valid[l] = 1'b1;
           rd_issue_entry[l] = rob_alloc_entry;
           rd_issue_beat[l] = 3'd0;
-          phy_due[l].push_back(longint'($time) + 556 + longint'(READ_LATENCY * CORE_PERIOD));
+          phy_due[l].push_back(longint'($time) + 556 + longint'(read_latency * CORE_PERIOD));
           phy_bundle[l].push_back(id);
           phy_beat[l].push_back(0);
           last_read_cycle[l] = cycle;
@@ -452,6 +454,11 @@ module vtm_read_return_tb;
     longint now;
     now = longint'($time);
     #(hold_ps);
+    if (phy_mute[l]) begin
+      phy_due[l].delete();
+      phy_bundle[l].delete();
+      phy_beat[l].delete();
+    end
     if (phy_due[l].size() != 0 && phy_due[l][0] <= now + 555) begin
       phy_valid[l] = 1'b1;
       phy_data[l] = payload(phy_bundle[l][0], phy_beat[l][0]);
@@ -537,6 +544,7 @@ module vtm_read_return_tb;
   int cut_bundles = 0;
   int watchdog_count [2];
   bit reset_seen = 1'b0;
+  bit overflow_seen = 1'b0;
   bit reset_before = 1'b0;
 
   always @(negedge clk) begin
@@ -556,6 +564,9 @@ module vtm_read_return_tb;
       expect_reset_done = 1'b1;
     end else begin
       reset_before = 1'b0;
+      if (u_lane0.overflow) begin
+        overflow_seen = 1'b1;
+      end
       for (int l = 0; l < 2; l++) begin
         if (watchdog_pulse[l]) begin
           watchdog_count[l]++;
@@ -883,7 +894,7 @@ module vtm_read_return_tb;
     phy_due[1].delete();
     phy_bundle[1].delete();
     phy_beat[1].delete();
-    wait_cycles(READ_LATENCY + 40);
+    wait_cycles(read_latency + 40);
     if (lane_up[1] || watchdog_count[1] != 1) begin
       fail("watchdog did not take lane 1 down once");
     end
@@ -908,6 +919,37 @@ module vtm_read_return_tb;
     expected_events[1].push_back(EVT_LANE_UP);
     wait_idle(5000);
     check_events("lane 1 back");
+
+    // longest read latency with the DRAM silent: the expected-beat queue fills before the watchdog runs out
+    read_latency = 63;
+    wait_cycles(2);
+    allow_lane_down(0);
+    phy_mute[0] = 1'b1;
+    overflow_seen = 1'b0;
+    request(0, 10, 0, 3);
+    while (lane_up[0]) begin
+      @(posedge clk);
+    end
+    if (!overflow_seen) begin
+      fail("lane 0 went down before its expected-beat queue filled");
+    end
+    request_gap[0].delete();
+    request_offset[0].delete();
+    request_late[0].delete();
+    wait_idle(3000);
+    phy_mute[0] = 1'b0;
+    read_latency = 20;
+    lane_reset(0, 12);
+    wait_lane_up(0, 300);
+    lane_disturbed[0] = 1'b0;
+    expected_events[0].push_back(EVT_LANE_DOWN);
+    expected_events[0].push_back(EVT_LANE_UP);
+    request(0, 2, 0, 0);
+    wait_idle(3000);
+    check_events("queue overflow");
+    if (watchdog_count[0] != 1) begin
+      fail("queue overflow not counted as a watchdog event");
+    end
 
     // core reset in mid traffic
     request(0, 6, 0, 0);
@@ -955,9 +997,6 @@ module vtm_read_return_tb;
       if (source_seen[s] != source_limit[s]) begin
         fail($sformatf("source %0d: %0d reports seen of %0d", s, source_seen[s], source_limit[s]));
       end
-    end
-    if (watchdog_count[0] != 0) begin
-      fail("watchdog on lane 0");
     end
     if (max_latency > LATENCY_LIMIT) begin
       fail($sformatf("read return took %0d cycles", max_latency));
