@@ -1,0 +1,1394 @@
+module valley_tm_tb;
+  import vtm_pkg::*;
+  import vtm_tb_pkg::*;
+  timeunit 1ps;
+  timeprecision 1ps;
+
+  // design ports
+  logic clk_core = 0;
+  logic rst_core_n = 0;
+  logic in_desc_valid;
+  logic in_desc_ready;
+  logic [63:0] in_desc_word;
+  logic [TAG_BITS-1:0] in_desc_tag;
+  logic in_data_valid;
+  logic in_data_ready;
+  logic in_data_last;
+  logic [TAG_BITS-1:0] in_data_tag;
+  logic [BEAT_BITS-1:0] in_data_payload;
+  logic eg_valid;
+  logic eg_last;
+  logic [1:0] eg_kind;
+  logic eg_error;
+  logic [SLOT_BITS-1:0] eg_slot;
+  logic [META_BITS-1:0] eg_meta;
+  logic [BEAT_BITS-1:0] eg_data;
+  logic phy_cmd0_valid;
+  logic [3:0] phy_cmd0_op;
+  logic [BANK_BITS-1:0] phy_cmd0_bank;
+  logic [ROW_BITS-1:0] phy_cmd0_row;
+  logic [COL_BITS-1:0] phy_cmd0_col;
+  logic phy_cmd1_valid;
+  logic [3:0] phy_cmd1_op;
+  logic [BANK_BITS-1:0] phy_cmd1_bank;
+  logic [ROW_BITS-1:0] phy_cmd1_row;
+  logic [COL_BITS-1:0] phy_cmd1_col;
+  logic phy_wr_valid;
+  logic phy_wr_pc;
+  logic [BEAT_BITS-1:0] phy_wr_data;
+  logic rclk0 = 0;
+  logic rst_rd0_n = 0;
+  logic phy_rd0_valid;
+  logic [BEAT_BITS-1:0] phy_rd0_data;
+  logic rclk1 = 0;
+  logic rst_rd1_n = 0;
+  logic phy_rd1_valid;
+  logic [BEAT_BITS-1:0] phy_rd1_data;
+  logic scan_en = 0;
+  logic [SCAN_CHAINS-1:0] scan_in = '0;
+  logic [SCAN_CHAINS-1:0] scan_out;
+
+  valley_tm dut (
+    .clk_core(clk_core),
+    .rst_core_n(rst_core_n),
+    .in_desc_valid(in_desc_valid),
+    .in_desc_ready(in_desc_ready),
+    .in_desc_word(in_desc_word),
+    .in_desc_tag(in_desc_tag),
+    .in_data_valid(in_data_valid),
+    .in_data_ready(in_data_ready),
+    .in_data_last(in_data_last),
+    .in_data_tag(in_data_tag),
+    .in_data_payload(in_data_payload),
+    .eg_valid(eg_valid),
+    .eg_last(eg_last),
+    .eg_kind(eg_kind),
+    .eg_error(eg_error),
+    .eg_slot(eg_slot),
+    .eg_meta(eg_meta),
+    .eg_data(eg_data),
+    .phy_cmd0_valid(phy_cmd0_valid),
+    .phy_cmd0_op(phy_cmd0_op),
+    .phy_cmd0_bank(phy_cmd0_bank),
+    .phy_cmd0_row(phy_cmd0_row),
+    .phy_cmd0_col(phy_cmd0_col),
+    .phy_cmd1_valid(phy_cmd1_valid),
+    .phy_cmd1_op(phy_cmd1_op),
+    .phy_cmd1_bank(phy_cmd1_bank),
+    .phy_cmd1_row(phy_cmd1_row),
+    .phy_cmd1_col(phy_cmd1_col),
+    .phy_wr_valid(phy_wr_valid),
+    .phy_wr_pc(phy_wr_pc),
+    .phy_wr_data(phy_wr_data),
+    .rclk0(rclk0),
+    .rst_rd0_n(rst_rd0_n),
+    .phy_rd0_valid(phy_rd0_valid),
+    .phy_rd0_data(phy_rd0_data),
+    .rclk1(rclk1),
+    .rst_rd1_n(rst_rd1_n),
+    .phy_rd1_valid(phy_rd1_valid),
+    .phy_rd1_data(phy_rd1_data),
+    .scan_en(scan_en),
+    .scan_in(scan_in),
+    .scan_out(scan_out)
+  );
+
+  vtm_tb_ingress u_source (
+    .clk_core(clk_core),
+    .in_desc_valid(in_desc_valid),
+    .in_desc_ready(in_desc_ready),
+    .in_desc_word(in_desc_word),
+    .in_desc_tag(in_desc_tag),
+    .in_data_valid(in_data_valid),
+    .in_data_ready(in_data_ready),
+    .in_data_last(in_data_last),
+    .in_data_tag(in_data_tag),
+    .in_data_payload(in_data_payload)
+  );
+
+  vtm_tb_dram u_dram (
+    .clk_core(clk_core),
+    .rst_core_n(rst_core_n),
+    .phy_cmd0_valid(phy_cmd0_valid),
+    .phy_cmd0_op(phy_cmd0_op),
+    .phy_cmd0_bank(phy_cmd0_bank),
+    .phy_cmd0_row(phy_cmd0_row),
+    .phy_cmd0_col(phy_cmd0_col),
+    .phy_cmd1_valid(phy_cmd1_valid),
+    .phy_cmd1_op(phy_cmd1_op),
+    .phy_cmd1_bank(phy_cmd1_bank),
+    .phy_cmd1_row(phy_cmd1_row),
+    .phy_cmd1_col(phy_cmd1_col),
+    .phy_wr_valid(phy_wr_valid),
+    .phy_wr_pc(phy_wr_pc),
+    .phy_wr_data(phy_wr_data),
+    .rclk0(rclk0),
+    .rclk1(rclk1),
+    .phy_rd0_valid(phy_rd0_valid),
+    .phy_rd0_data(phy_rd0_data),
+    .phy_rd1_valid(phy_rd1_valid),
+    .phy_rd1_data(phy_rd1_data)
+  );
+
+  vtm_tb_egress u_egress (
+    .clk_core(clk_core),
+    .eg_valid(eg_valid),
+    .eg_last(eg_last),
+    .eg_kind(eg_kind),
+    .eg_error(eg_error),
+    .eg_slot(eg_slot),
+    .eg_meta(eg_meta),
+    .eg_data(eg_data)
+  );
+
+  // run settings
+  int unsigned seed = 1;
+  real period_ns = 1.111;
+  int phase_ps[2] = '{0, 0};
+  bit rclk_run[2] = '{1, 1};
+  longint limit_cycles = 200000;
+  string case_list;
+  bit stop_requested = 0;
+
+  function automatic longint now_ps();
+    return longint'($realtime);
+  endfunction
+
+  // clocks on a fixed grid, the read clocks offset by their phase
+  task automatic core_clock();
+    longint next_edge = period_ps;
+    forever begin
+      #(next_edge - now_ps());
+      clk_core = 1;
+      #(period_ps / 2);
+      clk_core = 0;
+      next_edge += period_ps;
+    end
+  endtask
+
+  task automatic read_clock(int lane);
+    longint edge_at;
+    forever begin
+      if (!rclk_run[lane]) begin
+        wait (rclk_run[lane]);
+      end
+      edge_at = now_ps() - phase_ps[lane];
+      if (edge_at < 0) begin
+        edge_at = phase_ps[lane];
+      end else begin
+        edge_at = (edge_at / period_ps + 1) * period_ps + phase_ps[lane];
+      end
+      #(edge_at - now_ps());
+      if (lane == 0) begin
+        rclk0 = 1;
+      end else begin
+        rclk1 = 1;
+      end
+      #(period_ps / 2);
+      if (lane == 0) begin
+        rclk0 = 0;
+      end else begin
+        rclk1 = 0;
+      end
+    end
+  endtask
+
+  // cycle count, reset rules, error limit and watchdog
+  bit reset_flagged = 0;
+
+  always @(posedge clk_core) begin
+    cycle <= cycle + 1;
+    tl_advance(cycle);
+    if (core_in_reset && cycle == core_reset_assert + RESET_TOL) begin
+      core_reset_effective();
+    end
+    if (!rst_core_n && core_in_reset && cycle >= core_reset_assert + RESET_TOL) begin
+      if (!reset_flagged && (in_desc_ready || in_data_ready)) begin
+        fail("in_desc_ready or in_data_ready high during core reset");
+        reset_flagged = 1;
+      end
+      if (!reset_flagged && eg_valid) begin
+        fail("egress word valid during core reset");
+        reset_flagged = 1;
+      end
+      if (!reset_flagged && (phy_cmd0_valid || phy_cmd1_valid || phy_wr_valid)) begin
+        fail("command or write beat valid during core reset");
+        reset_flagged = 1;
+      end
+    end else begin
+      reset_flagged = 0;
+    end
+    if (!stop_requested && (errors >= MAX_ERRORS || cycle >= limit_cycles)) begin
+      if (cycle >= limit_cycles) begin
+        fail($sformatf("watchdog: run still going after %0d cycles", limit_cycles));
+      end
+      stop_requested = 1;
+      silent = 1;
+      $display("BENCH FAIL");
+      $finish;
+    end
+  end
+
+  // addresses: five bundles in a row on one pseudo-channel use five banks, rows at random,
+  // and now and then an address whose bundle has left
+  int recent_banks[2][$];
+
+  function automatic bit bank_recent(logic pc, logic [3:0] bank);
+    foreach (recent_banks[pc][i]) begin
+      if (recent_banks[pc][i] == bank) begin
+        return 1;
+      end
+    end
+    return 0;
+  endfunction
+
+  function automatic void pick_address(logic pc, output logic [3:0] bank, output logic [13:0] row,
+                                       output logic [1:0] col);
+    int key;
+    bit found = 0;
+    if (addr_free[pc].size() > 16 && rand_range(0, 7) == 0) begin
+      key = addr_free[pc].pop_front();
+      if (!addr_owner.exists(key) && !bank_recent(pc, key[19:16])) begin
+        bank = key[19:16];
+        row = key[15:2];
+        col = key[1:0];
+        found = 1;
+      end
+    end
+    if (!found) begin
+      do begin
+        bank = rand32();
+      end while (bank_recent(pc, bank));
+      do begin
+        row = rand32();
+        col = rand32();
+        key = addr_key(pc, bank, row, col);
+      end while (addr_owner.exists(key));
+    end
+    recent_banks[pc].push_back(bank);
+    if (recent_banks[pc].size() > 4) begin
+      void'(recent_banks[pc].pop_front());
+    end
+  endfunction
+
+  function automatic int bundle_at(int slot, logic pc, int group, longint not_before);
+    logic [3:0] bank;
+    logic [13:0] row;
+    logic [1:0] col;
+    pick_address(pc, bank, row, col);
+    slot_planned[slot & 1023]++;
+    return new_bundle(slot & 1023, pc, bank, row, col, group, 0, not_before);
+  endfunction
+
+  // steady traffic: at each slot boundary, gen_per_slot bundles between gen_lead_lo and gen_lead_hi slots ahead
+  bit gen_on = 0;
+  int gen_per_slot = 4;
+  int gen_lead_lo = 12;
+  int gen_lead_hi = 12;
+  int gen_pc_mode = 0;
+  int gen_group = 1;
+  int gen_count = 0;
+  int gen_seen_slot = -1;
+  int gen_first_slot = -1;
+  int gen_last_slot = -1;
+
+  function automatic void generate_one(int now_slot);
+    int slot = 0;
+    bit found = 0;
+    logic pc;
+    for (int attempt = 0; attempt < 16 && !found; attempt++) begin
+      slot = (now_slot + rand_range(gen_lead_lo, gen_lead_hi)) & 1023;
+      if (!slot_reserved[slot] && slot_planned[slot] < 4) begin
+        found = 1;
+      end
+    end
+    if (!found) begin
+      return;
+    end
+    case (gen_pc_mode)
+      1: pc = 0;
+      2: pc = 1;
+      default: pc = gen_count[0];
+    endcase
+    void'(bundle_at(slot, pc, gen_group + pc, 0));
+    gen_count++;
+    if (gen_first_slot < 0) begin
+      gen_first_slot = slot;
+    end
+    gen_last_slot = slot;
+  endfunction
+
+  always @(posedge clk_core) begin
+    int now_slot;
+    if (gen_on && tl_loaded && !core_in_reset) begin
+      now_slot = slot_at(cycle);
+      if (now_slot != gen_seen_slot) begin
+        gen_seen_slot = now_slot;
+        for (int k = 0; k < gen_per_slot; k++) begin
+          generate_one(now_slot);
+        end
+      end
+    end
+  end
+
+  // waiting
+  task automatic cycles(int count);
+    repeat (count) @(posedge clk_core);
+  endtask
+
+  task automatic wait_responses(int limit);
+    int waited = 0;
+    while ((desc_q.size() > 0 || resp_q.size() > 0 || in_desc_valid) && waited < limit) begin
+      @(posedge clk_core);
+      waited++;
+    end
+    if (waited >= limit) begin
+      fail($sformatf("%0d configuration responses still outstanding after %0d cycles (%0d words not taken)",
+                     resp_q.size(), limit, desc_q.size()));
+    end
+  endtask
+
+  task automatic wait_ingress_idle(int limit);
+    int waited = 0;
+    while ((desc_q.size() > 0 || data_q.size() > 0 || in_desc_valid || in_data_valid) && waited < limit) begin
+      @(posedge clk_core);
+      waited++;
+    end
+    if (waited >= limit) begin
+      fail($sformatf("ingress still holds %0d words and %0d beats after %0d cycles", desc_q.size(), data_q.size(),
+                     limit));
+    end
+  endtask
+
+  task automatic wait_quiet(int limit);
+    int waited = 0;
+    int shown = 0;
+    while ((desc_q.size() > 0 || data_q.size() > 0 || resp_q.size() > 0 || outstanding > 0 || bad_kind_pending > 0)
+           && waited < limit) begin
+      @(posedge clk_core);
+      waited++;
+    end
+    if (waited >= limit) begin
+      fail($sformatf("no outcome after %0d cycles: %0d descriptors, %0d responses, %0d BAD_KIND reports outstanding",
+                     limit, outstanding, resp_q.size(), bad_kind_pending));
+      for (int i = 0; i < recs.size() && shown < 6; i++) begin
+        if (recs[i].state != REC_DONE) begin
+          fail($sformatf("  outstanding %s, state %0d, accepted at cycle %0d, allowed %0d", rec_text(i),
+                         recs[i].state, recs[i].hs_cycle, recs[i].allow));
+          shown++;
+        end
+      end
+    end
+  endtask
+
+  task automatic wait_record(int id, int limit);
+    int waited = 0;
+    while (recs[id].state != REC_DONE && waited < limit) begin
+      @(posedge clk_core);
+      waited++;
+    end
+    if (waited >= limit) begin
+      fail($sformatf("no outcome for %s after %0d cycles", rec_text(id), limit));
+    end
+  endtask
+
+  task automatic wait_slot_offset(int low, int high, int limit);
+    int waited = 0;
+    longint offset;
+    while (waited < limit) begin
+      offset = cycle - slot_start(slot_at(cycle));
+      if (offset >= low && offset <= high) begin
+        return;
+      end
+      @(posedge clk_core);
+      waited++;
+    end
+    fail("bench: slot offset never reached");
+  endtask
+
+  // configuration
+  task automatic write_register(logic [5:0] address, logic [31:0] value, int apply_slot = 0);
+    queue_config(cfg_write_word(address, value, apply_slot), 0);
+    wait_responses(4000);
+  endtask
+
+  task automatic read_register(logic [5:0] address);
+    queue_config(cfg_read_word(address), 0);
+  endtask
+
+  task automatic read_all_registers();
+    for (int address = 0; address <= REG_DROP_COUNT; address++) begin
+      read_register(address);
+    end
+    wait_responses(2000);
+  endtask
+
+  function automatic void check_lanes_up();
+    for (int lane = 0; lane < 2; lane++) begin
+      if (ep_active[lane]) begin
+        fail($sformatf("lane %0d never reported EVT_LANE_UP after its last lane reset", lane));
+      end else if (lane_event_state[lane] != 1) begin
+        fail($sformatf("lane %0d never reported EVT_LANE_UP after core reset", lane));
+      end
+    end
+  endfunction
+
+  // core reset, asserted at a clk_core edge
+  task automatic core_reset_assert_now();
+    check_lanes_up();
+    @(posedge clk_core);
+    #(100);
+    rst_core_n = 0;
+    core_reset_begin(cycle);
+  endtask
+
+  task automatic core_reset_release_now();
+    @(posedge clk_core);
+    #(100);
+    rst_core_n = 1;
+    core_reset_end(cycle);
+    bench_live = 1;
+  endtask
+
+  task automatic wait_reset_done(int limit);
+    int waited = 0;
+    while (expect_reset_done && waited < limit) begin
+      @(posedge clk_core);
+      waited++;
+    end
+    if (expect_reset_done) begin
+      fail($sformatf("no egress word within %0d cycles of core reset release (EVT_RESET_DONE expected)", limit));
+    end
+  endtask
+
+  task automatic wait_lanes_after_reset(int limit);
+    int waited = 0;
+    while ((lane_event_state[0] != 1 || lane_event_state[1] != 1) && waited < limit) begin
+      @(posedge clk_core);
+      waited++;
+    end
+    if (waited >= limit) begin
+      fail($sformatf("no EVT_LANE_UP for both lanes within %0d cycles of core reset", limit));
+    end
+  endtask
+
+  task automatic init_run(int start_slot);
+    wait_reset_done(500);
+    wait_lanes_after_reset(500);
+    queue_config(cfg_write_word(REG_SLOT_NOW, start_slot, 0), 0);
+    wait_responses(500);
+    gen_seen_slot = -1;
+  endtask
+
+  // lane reset, asserted and released between clock edges since it is asynchronous to both domains
+  task automatic set_lane_reset(int lane, logic value);
+    #(rand_range(50, int'(period_ps) - 50));
+    if (lane == 0) begin
+      rst_rd0_n = value;
+    end else begin
+      rst_rd1_n = value;
+    end
+  endtask
+
+  task automatic lane_reset_begin(int lane, int cause);
+    set_lane_reset(lane, 0);
+    if (!ep_active[lane]) begin
+      lane_episode_begin(lane, cause, cycle);
+    end
+    if (rd_block_from[lane] == NEVER) begin
+      rd_block_from[lane] = cycle + 8;
+    end
+    rd_block_until[lane] = NEVER;
+  endtask
+
+  task automatic lane_reset_end(int lane);
+    set_lane_reset(lane, 1);
+    if (rclk_run[lane]) begin
+      ep_released[lane] = 1;
+      ep_release_cycle[lane] = cycle;
+      rd_block_until[lane] = cycle + reg_cur[REG_READ_LATENCY] + 12;
+      first_read_after[lane] = rd_block_until[lane];
+    end
+  endtask
+
+  task automatic wait_lane_up(int lane, int limit);
+    int waited = 0;
+    while (ep_active[lane] && waited < limit) begin
+      @(posedge clk_core);
+      waited++;
+    end
+    if (ep_active[lane]) begin
+      fail($sformatf("no EVT_LANE_UP for lane %0d within %0d cycles of its lane reset", lane, limit));
+    end
+    rd_block_from[lane] = NEVER;
+    rd_block_until[lane] = NEVER;
+  endtask
+
+  task automatic lane_reset(int lane, int length, int new_phase);
+    lane_reset_begin(lane, 1);
+    cycles(12);
+    if (new_phase >= 0) begin
+      rclk_run[lane] = 0;
+      cycles(3);
+      phase_ps[lane] = new_phase;
+      rclk_run[lane] = 1;
+      cycles(12);
+    end
+    if (length > 24) begin
+      cycles(length - 24);
+    end
+    lane_reset_end(lane);
+  endtask
+
+  task automatic wait_mid_burst(int lane, int limit);
+    int waited = 0;
+    while (lane_launch_beat[lane] != 3 && waited < limit) begin
+      @(posedge clk_core);
+      waited++;
+    end
+    if (waited >= limit) begin
+      fail($sformatf("bench: no read burst seen on lane %0d within %0d cycles", lane, limit));
+    end
+  endtask
+
+  function automatic int count_outcomes(int group, int outcome);
+    int count = 0;
+    for (int i = 0; i < recs.size(); i++) begin
+      if (recs[i].group == group && recs[i].state == REC_DONE && recs[i].outcome == outcome) begin
+        count++;
+      end
+    end
+    return count;
+  endfunction
+
+  // 1, 2: sustained traffic at four bundles a slot, measured over whole slots
+  task automatic test_sustained(bit per_bank);
+    int first;
+    int last;
+    int slots;
+    int bundles = 0;
+    real figure;
+    limit_cycles = 40000;
+    init_run(rand_range(0, 1023));
+    if (per_bank) begin
+      write_register(REG_REFRESH_MODE, 1);
+    end
+    gen_per_slot = 4;
+    gen_lead_lo = 12;
+    gen_lead_hi = 12;
+    gen_on = 1;
+    cycles(48 * 330);
+    gen_on = 0;
+    wait_quiet(3000);
+    read_all_registers();
+    first = (gen_first_slot + 8) & 1023;
+    last = gen_last_slot;
+    slots = slot_diff(last, first) + 1;
+    for (int i = 0; i < recs.size(); i++) begin
+      if (recs[i].state == REC_DONE && recs[i].outcome == OUT_BUNDLE && slot_diff(recs[i].slot, first) < slots) begin
+        bundles++;
+      end
+    end
+    info($sformatf("%0d bundles in %0d slots of %0d cycles; refresh commands pc0 %0d pc1 %0d", bundles, slots, tl_len,
+                   refresh_commands[0], refresh_commands[1]));
+    figure = bundles > 0 ? real'(slots) * tl_len / bundles : 1.0e6;
+    $display("FIGURE cycles_per_bundle %0.2f", figure);
+    if (figure > 12.0) begin
+      fail($sformatf("sustained rate %0.2f cycles per bundle, above 12", figure));
+    end
+    if (refresh_commands[0] < (per_bank ? 48 : 3) || refresh_commands[1] < (per_bank ? 48 : 3)) begin
+      fail("bench: the run covered fewer refresh intervals than intended");
+    end
+  endtask
+
+  // 3: one bundle at a time, its slot already due, across read clock phases
+  task automatic test_latency();
+    int id;
+    int lane;
+    int probes = 16;
+    int now_slot;
+    limit_cycles = 30000;
+    init_run(rand_range(0, 1023));
+    write_register(REG_SLOT_LENGTH, 600, (slot_at(cycle) + 1) & 1023);
+    for (int i = 0; i < probes; i++) begin
+      lane = i % 2;
+      lane_reset(lane, 30, ((i / 2) * 1111 / (probes / 2) + rand_range(0, 120)) % 1111);
+      wait_lane_up(lane, 400);
+      wait_slot_offset(10, 300, 2000);
+      now_slot = slot_at(cycle);
+      if (slot_planned[now_slot] >= 4) begin
+        wait_slot_offset(0, 0, 2000);
+        wait_slot_offset(10, 300, 2000);
+        now_slot = slot_at(cycle);
+      end
+      id = bundle_at(now_slot, lane, 3, 0);
+      wait_record(id, 1500);
+      if (recs[id].outcome != OUT_BUNDLE) begin
+        fail($sformatf("latency probe %s did not leave in its slot", rec_text(id)));
+      end
+    end
+    wait_quiet(2000);
+    read_all_registers();
+    $display("FIGURE read_return_cycles %0d", worst_read_return);
+    if (read_return_samples != probes) begin
+      fail($sformatf("read return measured for %0d of %0d probes", read_return_samples, probes));
+    end
+    if (worst_read_return > 11) begin
+      fail($sformatf("read return %0d core cycles, above 11", worst_read_return));
+    end
+  endtask
+
+  // 4: core reset in mid-traffic, then in the cycles after a REFab
+  task automatic core_reset_mid_traffic(int new_slot);
+    int id;
+    int ahead = 0;
+    logic [3:0] seen_tag;
+    gen_on = 0;
+    desc_hold = 1;
+    core_reset_assert_now();
+    cycles(RESET_TOL + 2);
+    for (int i = 0; i < data_q.size(); i++) begin
+      if (i == 0 || data_q[i].tag != seen_tag) begin
+        ahead++;
+        seen_tag = data_q[i].tag;
+      end
+    end
+    if (ahead > 7) begin
+      fail("bench: more than seven bundles of beats ahead of the waiting descriptor");
+    end
+    id = bundle_at((new_slot + 20) & 1023, rand32() % 2, 4, 0);
+    queue_config(cfg_write_word(REG_SLOT_NOW, new_slot, 0), 0);
+    desc_hold = 0;
+    cycles(24);
+    core_reset_release_now();
+    @(posedge clk_core);
+    if (!in_desc_valid) begin
+      fail("bench: no descriptor offered in the first cycle after reset");
+    end
+    wait_reset_done(500);
+    wait_responses(2000);
+    wait_record(id, 500);
+    if (recs[id].outcome != OUT_DROP) begin
+      fail($sformatf("descriptor %s waiting through the reset did not get its NO_SLOT drop report", rec_text(id)));
+    end
+    gen_seen_slot = -1;
+    gen_on = 1;
+  endtask
+
+  task automatic test_core_reset();
+    int waited;
+    bit found;
+    limit_cycles = 40000;
+    init_run(rand_range(0, 1023));
+    write_register(REG_T_REFI, 1000);
+    gen_per_slot = 3;
+    gen_lead_lo = 12;
+    gen_lead_hi = 12;
+    gen_on = 1;
+    cycles(2500);
+    found = 0;
+    for (waited = 0; waited < 8000 && !found; waited++) begin
+      @(posedge clk_core);
+      found = (refresh_owed[0] >= 1 || refresh_owed[1] >= 1) && write_bursts_open > 0 && data_mid_bundle &&
+              desc_q.size() == 0 && !in_desc_valid && (waited > 4000 || refresh_owed[0] + refresh_owed[1] >= 2);
+    end
+    if (!found) begin
+      fail("bench: no cycle with refresh owed, a write burst open and a bundle half sent");
+    end
+    info($sformatf("core reset with refresh owed pc0 %0d pc1 %0d and %0d write bursts open", refresh_owed[0],
+                   refresh_owed[1], write_bursts_open));
+    core_reset_mid_traffic(rand_range(0, 1023));
+    cycles(3000);
+    found = 0;
+    for (waited = 0; waited < 6000 && !found; waited++) begin
+      @(posedge clk_core);
+      found = (cycle - last_refab[0] == 20 || cycle - last_refab[1] == 20) && desc_q.size() == 0 && !in_desc_valid;
+    end
+    if (!found) begin
+      fail("bench: no REFab seen for the second core reset");
+    end
+    core_reset_mid_traffic(rand_range(0, 1023));
+    cycles(2500);
+    gen_on = 0;
+    wait_quiet(3000);
+    read_all_registers();
+  endtask
+
+  // 5, 6: lane reset mid-burst, a short pulse and then about 1,000 cycles
+  task automatic test_lane_reset(int lane);
+    int earlier;
+    limit_cycles = 30000;
+    init_run(rand_range(0, 1023));
+    gen_per_slot = 4;
+    gen_lead_lo = 12;
+    gen_lead_hi = 12;
+    gen_on = 1;
+    cycles(1500);
+    wait_mid_burst(lane, 2000);
+    lane_reset(lane, 12, -1);
+    wait_lane_up(lane, 400);
+    cycles(1500);
+    wait_mid_burst(lane, 2000);
+    earlier = count_outcomes(1 + lane, OUT_LANE_DOWN);
+    lane_reset(lane, 1000, -1);
+    wait_lane_up(lane, 400);
+    cycles(2000);
+    gen_on = 0;
+    wait_quiet(3000);
+    read_all_registers();
+    if (count_outcomes(1 + lane, OUT_LANE_DOWN) == earlier) begin
+      fail($sformatf("no LANE_DOWN release while lane %0d was held in reset for 1,000 cycles", lane));
+    end
+    info($sformatf("lane %0d: %0d LANE_DOWN releases, %0d bundles on the other lane", lane,
+                   count_outcomes(1 + lane, OUT_LANE_DOWN), count_outcomes(2 - lane, OUT_BUNDLE)));
+  endtask
+
+  // 7: read clock stopped mid-burst, the watchdog takes the lane down, a lane reset brings it back
+  task automatic test_clock_stop();
+    int lane = rand32() % 2;
+    int waited;
+    limit_cycles = 30000;
+    init_run(rand_range(0, 1023));
+    gen_per_slot = 4;
+    gen_lead_lo = 12;
+    gen_lead_hi = 12;
+    gen_on = 1;
+    cycles(1500);
+    wait_mid_burst(lane, 2000);
+    rclk_run[lane] = 0;
+    clock_stopped[lane] = 1;
+    clock_stop_ps[lane] = now_ps();
+    lane_episode_begin(lane, 2, cycle);
+    info($sformatf("rclk%0d stopped", lane));
+    for (waited = 0; waited < 400 && ep_down_events[lane] == 0; waited++) begin
+      @(posedge clk_core);
+    end
+    if (ep_down_events[lane] == 0) begin
+      fail($sformatf("no EVT_LANE_DOWN within 400 cycles of rclk%0d stopping", lane));
+    end
+    cycles(1500);
+    read_register(REG_LANE_STATUS);
+    wait_responses(2000);
+    lane_reset_begin(lane, 2);
+    cycles(20);
+    lane_reset_end(lane);
+    cycles(50);
+    phase_ps[lane] = rand_range(0, 1110);
+    clock_stopped[lane] = 0;
+    rclk_run[lane] = 1;
+    cycles(600);
+    lane_reset_begin(lane, 2);
+    cycles(16);
+    lane_reset_end(lane);
+    wait_lane_up(lane, 400);
+    cycles(1500);
+    gen_on = 0;
+    wait_quiet(3000);
+    read_all_registers();
+  endtask
+
+  // 8: configuration changes under traffic
+  task automatic test_config();
+    int gap;
+    limit_cycles = 40000;
+    init_run(rand_range(0, 1023));
+    cycles(60);
+    read_all_registers();
+    read_register(6'h16);
+    read_register(6'h3f);
+    queue_config(cfg_write_word(6'h20, 32'h1234, 0), 0);
+    queue_config(cfg_write_word(REG_SLOT_LENGTH, 20, (slot_at(cycle) + 2) & 1023), 0);
+    queue_config(cfg_write_word(REG_LOOKAHEAD, 0, 0), 0);
+    queue_config(cfg_write_word(REG_WRITE_LATENCY, 2, 0), 0);
+    queue_config(cfg_write_word(REG_LANE_STATUS, 3, 0), 0);
+    queue_raw({2'b11, 62'h1234_5678_9abc_def0}, 0);
+    wait_responses(2000);
+    write_register(REG_READ_LATENCY, 24);
+    write_register(REG_WRITE_LATENCY, 10);
+    write_register(REG_T_RTW, 16);
+    gen_per_slot = 4;
+    gen_lead_lo = 12;
+    gen_lead_hi = 12;
+    gen_on = 1;
+    cycles(1200);
+    write_register(REG_T_RCD, 15);
+    cycles(100);
+    write_register(REG_T_RP, 14);
+    cycles(100);
+    write_register(REG_T_RAS, 33);
+    write_register(REG_T_RC, 47);
+    cycles(100);
+    write_register(REG_T_WR, 16);
+    write_register(REG_T_RRD, 5);
+    write_register(REG_T_FAW, 17);
+    cycles(100);
+    write_register(REG_T_WTR, 8);
+    write_register(REG_T_RTW, 17);
+    write_register(REG_T_RFC_AB, 330);
+    write_register(REG_T_RFC_PB, 150);
+    cycles(800);
+    write_register(REG_LOOKAHEAD, 10);
+    cycles(500);
+    write_register(REG_T_REFI, 2000);
+    cycles(2500);
+    write_register(REG_SLOT_LENGTH, 60, (slot_at(cycle) + 3) & 1023);
+    cycles(1500);
+    gap = (slot_at(cycle) + 14) & 1023;
+    for (int i = 0; i < 4; i++) begin
+      slot_reserved[(gap + i) & 1023] = 1;
+    end
+    while (slot_at(cycle) != ((gap + 1) & 1023)) begin
+      @(posedge clk_core);
+    end
+    wait_slot_offset(20, 30, 200);
+    write_register(REG_SLOT_NOW, (gap + 2) & 1023);
+    cycles(1500);
+    write_register(REG_SLOT_LENGTH, 48, (slot_at(cycle) + 3) & 1023);
+    cycles(1200);
+    gen_on = 0;
+    wait_quiet(3000);
+    read_all_registers();
+    queue_config(cfg_write_word(REG_DROP_COUNT, 0, 0), 0);
+    read_register(REG_DROP_COUNT);
+    queue_config(cfg_write_word(REG_ECC_COUNT, 0, 0), 0);
+    read_register(REG_ECC_COUNT);
+    wait_responses(2000);
+  endtask
+
+  // 9: full slots, fetched slots, past slots, minimum lead, due slots, tag realignment
+  task automatic test_slots();
+    int id;
+    int now_slot;
+    int full_slot;
+    int late_slot;
+    int base;
+    longint start;
+    longint taken;
+    limit_cycles = 40000;
+    wait_reset_done(500);
+    id = bundle_at(100, 0, 20, 0);
+    wait_record(id, 500);
+    queue_config(cfg_write_word(REG_SLOT_NOW, rand_range(0, 1023), 0), 0);
+    wait_responses(500);
+    gen_seen_slot = -1;
+    gen_per_slot = 2;
+    gen_lead_lo = 12;
+    gen_lead_hi = 12;
+    gen_on = 1;
+    cycles(600);
+
+    // fifth descriptor of a slot, also when two came as late insertions
+    now_slot = slot_at(cycle);
+    full_slot = (now_slot + 14) & 1023;
+    late_slot = (now_slot + 15) & 1023;
+    slot_reserved[full_slot] = 1;
+    slot_reserved[late_slot] = 1;
+    for (int i = 0; i < 5; i++) begin
+      void'(bundle_at(full_slot, i % 2, 21, 0));
+    end
+    for (int i = 0; i < 3; i++) begin
+      void'(bundle_at(late_slot, i % 2, 21, 0));
+    end
+    while (slot_diff(late_slot, slot_at(cycle)) > 5) begin
+      @(posedge clk_core);
+    end
+    void'(bundle_at(late_slot, 1, 22, 0));
+    void'(bundle_at(late_slot, 0, 22, 0));
+    cycles(200);
+
+    // past slots, each offered well inside a slot with ingress empty
+    gen_on = 0;
+    wait_ingress_idle(2000);
+    for (int k = 0; k < 3; k++) begin
+      wait_slot_offset(8, 12, 200);
+      now_slot = slot_at(cycle);
+      void'(bundle_at((now_slot + (k == 0 ? 1023 : (k == 1 ? 700 : 512))) & 1023, k % 2, 23, 0));
+      wait_ingress_idle(500);
+    end
+
+    // slot already due, at the start of the slot
+    wait_slot_offset(2, 4, 200);
+    now_slot = slot_at(cycle);
+    void'(bundle_at(now_slot, 0, 24, 0));
+    void'(bundle_at(now_slot, 1, 24, 0));
+
+    // minimum lead time at full rate
+    wait_ingress_idle(500);
+    for (int k = 0; k < 8; k++) begin
+      wait_slot_offset(0, 0, 200);
+      now_slot = slot_at(cycle);
+      for (int i = 0; i < 4; i++) begin
+        void'(bundle_at((now_slot + (MIN_LEAD_CYCLES + tl_len - 1) / tl_len) & 1023, i % 2, 25, 0));
+      end
+      cycles(2);
+    end
+
+    // late insertion into fetched slots at full rate
+    wait_ingress_idle(2000);
+    write_register(REG_LOOKAHEAD, 15);
+    cycles(15 * 48);
+    base = (slot_at(cycle) + 12) & 1023;
+    start = cycle;
+    for (int slot = 0; slot < 3; slot++) begin
+      for (int i = 0; i < 4; i++) begin
+        void'(bundle_at(base + slot, i % 2, 26, 0));
+      end
+    end
+    wait_ingress_idle(1000);
+    taken = cycle - start;
+    info($sformatf("12 late insertions taken by ingress in %0d cycles", taken));
+    cycles(200);
+    write_register(REG_LOOKAHEAD, 8);
+
+    // tag realignment: a descriptor without its beats, beats without their descriptor, a reserved kind
+    wait_ingress_idle(1000);
+    now_slot = slot_at(cycle);
+    begin
+      logic [3:0] bank;
+      logic [13:0] row;
+      logic [1:0] col;
+      pick_address(0, bank, row, col);
+      void'(new_bundle((now_slot + 12) & 1023, 0, bank, row, col, 27, 1, 0));
+    end
+    void'(bundle_at((now_slot + 12) & 1023, 1, 28, 0));
+    orphan_beats(0);
+    void'(bundle_at((now_slot + 13) & 1023, 0, 28, 0));
+    queue_raw({2'b11, 62'h0bad_0000_0000_0001}, 0);
+    void'(bundle_at((now_slot + 13) & 1023, 1, 28, 0));
+    gen_on = 1;
+    cycles(1200);
+    gen_on = 0;
+    wait_quiet(3000);
+    read_all_registers();
+    info($sformatf("late insertions: %0d left in their slots, %0d LATE; due slots: %0d left, %0d LATE",
+                   count_outcomes(26, OUT_BUNDLE), count_outcomes(26, OUT_LATE), count_outcomes(24, OUT_BUNDLE),
+                   count_outcomes(24, OUT_LATE)));
+  endtask
+
+  // 10: SEC-DED through ECC_INJECT
+  int ecc_slot = -1;
+  int ecc_pc = 0;
+
+  task automatic ecc_case(logic [14:0] inject, bit past_between, int lead);
+    int now_slot;
+    wait_ingress_idle(1000);
+    cycles(4);
+    write_register(REG_ECC_INJECT, inject);
+    now_slot = slot_at(cycle);
+    if (past_between) begin
+      void'(bundle_at((now_slot + 1023) & 1023, 0, 31, 0));
+    end
+    if (ecc_slot < 0 || slot_diff(ecc_slot, now_slot) < lead || slot_diff(ecc_slot, now_slot) >= 512 ||
+        slot_planned[ecc_slot] >= 4) begin
+      ecc_slot = (now_slot + lead) & 1023;
+    end
+    void'(bundle_at(ecc_slot, ecc_pc, 30, 0));
+    ecc_pc ^= 1;
+  endtask
+
+  task automatic test_ecc();
+    int a;
+    int b;
+    limit_cycles = 40000;
+    init_run(rand_range(0, 1023));
+    for (int i = 0; i < 64; i++) begin
+      ecc_case({1'b0, 6'd0, 1'b0, 1'b1, 6'(i)}, 0, 11);
+    end
+    for (int i = 0; i < 4; i++) begin
+      ecc_case({1'b1, 6'(rand_range(0, 63)), 1'b0, 1'b0, 6'd0}, 0, 11);
+    end
+    for (int i = 0; i < 16; i++) begin
+      a = rand_range(0, 63);
+      b = (a + rand_range(1, 63)) % 64;
+      ecc_case({1'b1, 6'(b), 1'b0, 1'b1, 6'(a)}, 0, 11);
+    end
+    a = rand_range(0, 63);
+    ecc_case({1'b1, 6'(a), 1'b0, 1'b1, 6'(a)}, 0, 11);
+    ecc_case({1'b1, 6'd5, 1'b0, 1'b1, 6'd40}, 1, 11);
+    wait_ingress_idle(1000);
+    write_register(REG_LOOKAHEAD, 15);
+    cycles(15 * 48);
+    for (int i = 0; i < 8; i++) begin
+      a = rand_range(0, 63);
+      b = (a + rand_range(1, 63)) % 64;
+      ecc_case(i % 2 ? {1'b1, 6'(b), 1'b0, 1'b1, 6'(a)} : {1'b0, 6'd0, 1'b0, 1'b1, 6'(a)}, 0, 12);
+    end
+    wait_quiet(3000);
+    read_register(REG_ECC_INJECT);
+    read_all_registers();
+    queue_config(cfg_write_word(REG_ECC_COUNT, 32'hffff_ffff, 0), 0);
+    read_register(REG_ECC_COUNT);
+    wait_responses(1000);
+  endtask
+
+  // 11: a write-buffer entry taken by a bundle on the other pseudo-channel during an all-bank refresh
+  task automatic test_o1();
+    int seen_refresh = 0;
+    int now_slot;
+    int slot;
+    int candidates = 0;
+    longint fetch_at;
+    longint window;
+    bit on_pc0;
+    bit on_pc1;
+    limit_cycles = 40000;
+    init_run(rand_range(0, 1023));
+    write_register(REG_T_REFI, 1500);
+    gen_per_slot = 2;
+    gen_lead_lo = 10;
+    gen_lead_hi = 40;
+    gen_group = 10;
+    gen_on = 1;
+    seen_refresh = refab_log[0].size();
+    for (int t = 0; t < 11000; t++) begin
+      @(posedge clk_core);
+      if (refab_log[0].size() > seen_refresh) begin
+        seen_refresh = refab_log[0].size();
+        now_slot = slot_at(cycle);
+        for (int i = 0; i < 24; i++) begin
+          for (int attempt = 0; attempt < 16; attempt++) begin
+            slot = (now_slot + rand_range(20, 40)) & 1023;
+            if (slot_planned[slot] < 4) begin
+              void'(bundle_at(slot, 0, 12, 0));
+              break;
+            end
+          end
+        end
+      end
+    end
+    gen_on = 0;
+    wait_quiet(4000);
+    read_all_registers();
+    window = longint'(reg_cur[REG_LOOKAHEAD]) * tl_len;
+    for (int i = 0; i < recs.size(); i++) begin
+      if (recs[i].group == 11 && recs[i].outcome == OUT_BUNDLE) begin
+        fetch_at = slot_start(recs[i].slot) - window;
+        on_pc0 = 0;
+        on_pc1 = 0;
+        foreach (refab_log[0][k]) begin
+          if (fetch_at >= refab_log[0][k] && fetch_at < refab_log[0][k] + reg_cur[REG_T_RFC_AB]) begin
+            on_pc0 = 1;
+          end
+        end
+        foreach (refab_log[1][k]) begin
+          if (refab_log[1][k] + reg_cur[REG_T_RFC_AB] > fetch_at && refab_log[1][k] < slot_start(recs[i].slot)) begin
+            on_pc1 = 1;
+          end
+        end
+        if (on_pc0 && !on_pc1) begin
+          candidates++;
+        end
+      end
+    end
+    info($sformatf("%0d pc1 bundles fetched while pc0 refreshed and pc1 did not; %0d pc0 burst bundles",
+                   candidates, count_outcomes(12, OUT_BUNDLE)));
+    if (candidates < 3) begin
+      fail($sformatf("bench: only %0d pc1 bundles were fetched during a pc0 refresh", candidates));
+    end
+  endtask
+
+  // 12: cases from the reference model's generator
+  task automatic load_case(string name, longint base, output int outcomes, output int responses);
+    int fd;
+    string line;
+    string path;
+    byte kind;
+    int fields;
+    longint at;
+    int unsigned lane;
+    logic [63:0] word;
+    int unsigned tag;
+    int unsigned data_seed;
+    int unsigned slot;
+    int unsigned meta;
+    int unsigned value;
+    int unsigned error;
+    int unsigned write;
+    int unsigned address;
+    expect_t entry;
+    desc_entry_t desc;
+    data_entry_t beat;
+    outcomes = 0;
+    responses = 0;
+    path = {"tests/cases/", name, ".stim"};
+    fd = $fopen(path, "r");
+    if (fd == 0) begin
+      fail($sformatf("cannot read %s", path));
+      return;
+    end
+    while ($fgets(line, fd)) begin
+      if (line.len() == 0 || line[0] == "#" || line[0] == "\n") begin
+        continue;
+      end
+      kind = line[0];
+      case (kind)
+        "C": begin
+          fields = $sscanf(line, "C %h %h", at, word);
+          desc.word = word;
+          desc.tag = 0;
+          desc.kind = (word[63:62] == KIND_CFG_WRITE || word[63:62] == KIND_CFG_READ) ? ENT_CONFIG : ENT_RAW;
+          desc.rec = -1;
+          desc.not_before = base + at;
+          desc_q.push_back(desc);
+        end
+        "D": begin
+          fields = $sscanf(line, "D %h %h %h %h", at, tag, word, data_seed);
+          desc.word = word;
+          desc.tag = tag;
+          desc.kind = ENT_RAW;
+          desc.rec = -1;
+          desc.not_before = base + at;
+          desc_q.push_back(desc);
+          for (int k = 0; k < 8; k++) begin
+            beat.payload = beat_data(data_seed, k);
+            beat.tag = tag;
+            beat.last = (k == 7);
+            beat.rec = -1;
+            beat.not_before = base + at;
+            data_q.push_back(beat);
+          end
+        end
+        "L": fields = $sscanf(line, "L %h %h %h", at, lane, value);
+        default: fail($sformatf("%s: unknown record %s", path, line));
+      endcase
+    end
+    $fclose(fd);
+    path = {"tests/cases/", name, ".expect"};
+    fd = $fopen(path, "r");
+    if (fd == 0) begin
+      fail($sformatf("cannot read %s", path));
+      return;
+    end
+    while ($fgets(line, fd)) begin
+      if (line.len() == 0 || line[0] == "#" || line[0] == "\n") begin
+        continue;
+      end
+      entry = '{default: 0};
+      entry.kind = line[0];
+      case (entry.kind)
+        "B", "E", "X": begin
+          fields = $sscanf(line.substr(2, line.len() - 1), "%h %h %h", slot, meta, value);
+          entry.slot = slot;
+          entry.meta = meta;
+          entry.value = value;
+          outcomes++;
+        end
+        "R": begin
+          fields = $sscanf(line.substr(2, line.len() - 1), "%h %h %h %h", address, value, error, write);
+          entry.address = address;
+          entry.value = value;
+          entry.error = error;
+          entry.write = write;
+          responses++;
+        end
+        "V": begin
+          fields = $sscanf(line.substr(2, line.len() - 1), "%h", value);
+          entry.value = value;
+        end
+        default: fail($sformatf("%s: unknown record %s", path, line));
+      endcase
+      model_expect.push_back(entry);
+    end
+    $fclose(fd);
+  endtask
+
+  function automatic bit same_entry(expect_t a, expect_t b);
+    if (a.kind != b.kind) begin
+      return 0;
+    end
+    case (a.kind)
+      "B", "E", "X": return a.slot == b.slot && a.meta == b.meta && a.value == b.value;
+      "R": return a.address == b.address && a.value == b.value && a.error == b.error && a.write == b.write;
+      default: return a.value == b.value;
+    endcase
+  endfunction
+
+  task automatic compare_case(string name);
+    expect_t seen_responses[$];
+    expect_t want_responses[$];
+    bit used[];
+    bit hit;
+    used = new[model_seen.size()];
+    foreach (model_expect[i]) begin
+      if (model_expect[i].kind == "R") begin
+        want_responses.push_back(model_expect[i]);
+        continue;
+      end
+      hit = 0;
+      foreach (model_seen[j]) begin
+        if (!used[j] && same_entry(model_expect[i], model_seen[j])) begin
+          used[j] = 1;
+          hit = 1;
+          break;
+        end
+      end
+      if (!hit) begin
+        fail($sformatf("%s: expected %s slot %0h meta %0h value %0h not seen on egress", name,
+                       string'(model_expect[i].kind), model_expect[i].slot, model_expect[i].meta, model_expect[i].value));
+      end
+    end
+    foreach (model_seen[j]) begin
+      if (model_seen[j].kind == "R") begin
+        seen_responses.push_back(model_seen[j]);
+      end else if (!used[j]) begin
+        fail($sformatf("%s: egress %s slot %0h meta %0h value %0h at cycle %0d not in the expected outcomes", name,
+                       string'(model_seen[j].kind), model_seen[j].slot, model_seen[j].meta, model_seen[j].value,
+                       model_seen[j].at));
+      end
+    end
+    if (seen_responses.size() != want_responses.size()) begin
+      fail($sformatf("%s: %0d configuration responses, expected %0d", name, seen_responses.size(),
+                     want_responses.size()));
+    end
+    for (int i = 0; i < seen_responses.size() && i < want_responses.size(); i++) begin
+      if (!same_entry(seen_responses[i], want_responses[i])) begin
+        fail($sformatf("%s: response %0d is address %0h value %0h error %0d write %0d, expected %0h %0h %0d %0d", name,
+                       i, seen_responses[i].address, seen_responses[i].value, seen_responses[i].error,
+                       seen_responses[i].write, want_responses[i].address, want_responses[i].value,
+                       want_responses[i].error, want_responses[i].write));
+      end
+    end
+  endtask
+
+  task automatic test_model();
+    int fd;
+    string line;
+    string names[$];
+    string name;
+    int outcomes;
+    int responses;
+    int waited;
+    model_mode = 1;
+    limit_cycles = 150000;
+    fd = $fopen(case_list, "r");
+    if (fd == 0) begin
+      fail($sformatf("cannot read the case list %s", case_list));
+      return;
+    end
+    while ($fgets(line, fd)) begin
+      name = "";
+      for (int i = 0; i < line.len(); i++) begin
+        if (line[i] != " " && line[i] != "\n" && line[i] != "\r" && line[i] != "\t") begin
+          name = {name, string'(line[i])};
+        end
+      end
+      if (name.len() > 0 && name[0] != "#") begin
+        names.push_back(name);
+      end
+    end
+    $fclose(fd);
+    if (names.size() == 0) begin
+      fail($sformatf("the case list %s names no case", case_list));
+      return;
+    end
+    foreach (names[n]) begin
+      if (n > 0) begin
+        wait_ingress_idle(4000);
+        core_reset_assert_now();
+        cycles(24);
+        model_seen.delete();
+        core_reset_release_now();
+      end
+      model_expect.delete();
+      load_case(names[n], core_reset_release, outcomes, responses);
+      waited = 0;
+      while (waited < 60000) begin
+        int got_outcomes = 0;
+        int got_responses = 0;
+        foreach (model_seen[j]) begin
+          if (model_seen[j].kind == "R") begin
+            got_responses++;
+          end else if (model_seen[j].kind != "V") begin
+            got_outcomes++;
+          end
+        end
+        if (got_outcomes >= outcomes && got_responses >= responses && desc_q.size() == 0 && data_q.size() == 0) begin
+          break;
+        end
+        @(posedge clk_core);
+        waited++;
+      end
+      cycles(300);
+      compare_case(names[n]);
+      info($sformatf("case %s: %0d outcomes, %0d responses expected", names[n], outcomes, responses));
+    end
+  endtask
+
+  // run
+  initial begin
+    string text;
+    if (!$value$plusargs("seed=%d", seed)) begin
+      seed = 1;
+    end
+    if ($value$plusargs("period_ns=%f", period_ns)) begin
+      period_ps = longint'(period_ns * 1000.0 + 0.5);
+    end
+    rng_seed(seed);
+    if (!$value$plusargs("cases=%s", case_list)) begin
+      case_list = "tests/cases/cases.txt";
+    end
+    if (!$value$plusargs("test=%s", text)) begin
+      text = "workload";
+    end
+    test_name = text;
+    // golden-ratio steps spread the seeds' phases over the whole period
+    phase_ps[0] = int'((seed * 0.6180339887 - $floor(seed * 0.6180339887)) * period_ps + rand_range(0, 20)) % period_ps;
+    phase_ps[1] = int'((seed * 0.4142135624 - $floor(seed * 0.4142135624)) * period_ps + rand_range(0, 20)) % period_ps;
+    void'($value$plusargs("phase0_ps=%d", phase_ps[0]));
+    void'($value$plusargs("phase1_ps=%d", phase_ps[1]));
+    void'($value$plusargs("valid_min_ps=%d", valid_min_ps));
+    void'($value$plusargs("valid_max_ps=%d", valid_max_ps));
+    if (valid_min_ps <= 0 || valid_max_ps < valid_min_ps || valid_max_ps >= period_ps) begin
+      $display("bench: +valid_min_ps and +valid_max_ps must satisfy 0 < min <= max < period");
+      $display("BENCH FAIL");
+      $finish;
+    end
+    $display("INFO  test %s seed %0d period %0d ps phases %0d %0d ps, lane data unsettled %0d to %0d ps after rclk",
+             test_name, seed, period_ps, phase_ps[0], phase_ps[1], valid_min_ps, valid_max_ps);
+    reset_registers();
+    core_in_reset = 1;
+    core_reset_assert = 0;
+    fork
+      core_clock();
+      read_clock(0);
+      read_clock(1);
+    join_none
+
+    // every clock runs during reset
+    cycles(20);
+    set_lane_reset(0, 1);
+    set_lane_reset(1, 1);
+    core_reset_release_now();
+
+    case (test_name)
+      "workload": test_sustained(0);
+      "sustained_perbank": test_sustained(1);
+      "latency": test_latency();
+      "core_reset": test_core_reset();
+      "lane0_reset": test_lane_reset(0);
+      "lane1_reset": test_lane_reset(1);
+      "clock_stop": test_clock_stop();
+      "config": test_config();
+      "slots": test_slots();
+      "ecc": test_ecc();
+      "o1": test_o1();
+      "model": test_model();
+      default: fail($sformatf("unknown +test=%s", test_name));
+    endcase
+
+    if (!model_mode) begin
+      wait_quiet(3000);
+    end
+    check_lanes_up();
+    info($sformatf("%0d descriptors, %0d bundles released, %0d configuration responses, %0d drop reports",
+                   recs.size(), bundles_released, responses_seen, drop_reports));
+    silent = 1;
+    if (errors == 0) begin
+      $display("BENCH PASS");
+    end else begin
+      $display("BENCH FAIL");
+    end
+    $finish;
+  end
+
+endmodule
