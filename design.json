@@ -22,11 +22,30 @@
   ],
   "bench": {
     "top": "valley_tm_tb",
-    "files": [],
+    "files": [
+      "tb/vtm_tb_pkg.sv",
+      "tb/vtm_tb_ingress.sv",
+      "tb/vtm_tb_dram.sv",
+      "tb/vtm_tb_egress.sv",
+      "tb/valley_tm_tb.sv"
+    ],
     "inc": [],
-    "data": [],
+    "data": ["tests/cases"],
     "seconds": 40,
-    "plusargs": []
+    "plusargs": [
+      "+test=workload +seed=1",
+      "+test=sustained_perbank +seed=2",
+      "+test=latency +seed=3",
+      "+test=core_reset +seed=4",
+      "+test=lane0_reset +seed=5",
+      "+test=lane1_reset +seed=6",
+      "+test=clock_stop +seed=7",
+      "+test=config +seed=8",
+      "+test=slots +seed=9",
+      "+test=ecc +seed=10",
+      "+test=o1 +seed=11",
+      "+test=model +seed=12"
+    ]
   },
   "spec": "doc/plan.rst",
   "model": "model/valley_tm_model.py",
