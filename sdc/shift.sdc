@@ -1,0 +1,28 @@
+source /opt/signoff/sdc.tcl
+
+# one scan clock drives all three clock ports
+create_clock -name scan_clk -period 10000 [get_ports {clk_core rclk0 rclk1}]
+set_clock_uncertainty -setup 35 [all_clocks]
+set_clock_uncertainty -hold 10 [all_clocks]
+
+# every chain shifts
+set_case_analysis 1 [get_ports scan_en]
+
+# on-chip variation
+set_timing_derate -early 0.95
+set_timing_derate -late 1.05
+# The SRAMs have a typical view only, so their delays take a wider derate.
+set_timing_derate -cell_delay -early 0.90 [get_lib_cells {*/fakeram_256x64 */fakeram_256x128}]
+set_timing_derate -cell_delay -late 1.10 [get_lib_cells {*/fakeram_256x64 */fakeram_256x128}]
+
+# drivers and loads
+set_driving_cell -lib_cell BUFx8_ASAP7_75t_L -pin Y [get_ports {clk_core rclk0 rclk1}]
+set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [all_inputs -no_clocks]
+set_load 5.0 [all_outputs]
+
+# every port, against the mean scan clock arrival at the registers
+set scan [at_mean_arrival scan_clk]
+set_input_delay {*}$scan -max 4000 [all_inputs -no_clocks]
+set_input_delay {*}$scan -min 0 [all_inputs -no_clocks]
+set_output_delay {*}$scan -max 4000 [all_outputs]
+set_output_delay {*}$scan -min 0 [all_outputs]
