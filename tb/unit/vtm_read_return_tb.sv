@@ -545,6 +545,7 @@ module vtm_read_return_tb;
   int watchdog_count [2];
   bit reset_seen = 1'b0;
   bit overflow_seen = 1'b0;
+  int first_read;
   bit reset_before = 1'b0;
 
   always @(negedge clk) begin
@@ -927,8 +928,15 @@ module vtm_read_return_tb;
     phy_mute[0] = 1'b1;
     overflow_seen = 1'b0;
     request(0, 10, 0, 3);
+    while (!rd_issue_valid[0]) begin
+      @(posedge clk);
+    end
+    first_read = cycle;
     while (lane_up[0]) begin
       @(posedge clk);
+    end
+    if (cycle - first_read >= read_latency + 16) begin
+      fail($sformatf("lane 0 went down %0d cycles after the first read, not at the queue overflow", cycle - first_read));
     end
     if (!overflow_seen) begin
       fail("lane 0 went down before its expected-beat queue filled");
