@@ -141,8 +141,10 @@ module vtm_lane_core
   always_ff @(posedge clk) begin
     if (rst) begin
       state <= WAIT_LOW;
+    end else if (lane_rst && write_ready) begin
+      state <= WAIT_LOW;
     end else if (lane_rst) begin
-      state <= write_ready ? WAIT_LOW : WAIT_HIGH;
+      state <= WAIT_HIGH;
     end else begin
       case (state)
         WAIT_LOW: begin
