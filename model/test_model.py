@@ -375,3 +375,46 @@ def test_comparison_fails_on_an_edited_expect_file():
 def test_case_list_is_present():
     names = {p.stem for p in CASES.glob("*.stim")}
     assert {"basic_traffic", "slot_outcomes", "config_access", "ecc_inject"} <= names
+
+
+# rate model
+
+import rate  # noqa: E402
+
+
+def test_read_return_pipeline_matches_the_budget_table():
+    assert rate.read_return() == (7, 8)
+    assert rate.read_return(release=1) == (8, 9)
+    # launch half a cycle after a core edge: first synchroniser flop 1.5 cycles after the pointer moves
+    assert rate.pipeline_latency(0.5) == 6.5
+
+
+def test_single_bundle_follows_the_hand_worked_command_times():
+    # start-up refresh ends at 13 + 315; write ACT 328, WRA 348, precharge 371, read ACT 384, RDA 404
+    result = rate.run(rate.DramTiming(), rate.Policy(), 1000, 10**9)
+    bundle = result.bundles[0]
+    assert (bundle.write_last, bundle.read_last) == (348, 404)
+    assert [op for _, _, op, _ in result.picker.log].count("ACT") == 2
+
+
+@pytest.mark.parametrize("per_bank", [False, True])
+def test_picker_keeps_every_dram_rule(per_bank):
+    timing = rate.DramTiming()
+    result = rate.run(timing, rate.Policy(per_bank=per_bank), 8000, 12.5, lead=900, lookahead=15)
+    assert len(result.picker.log) > 8000
+    assert any(op.startswith("REF") for _, _, op, _ in result.picker.log)
+    assert rate.check_commands(result.picker.log, timing) == []
+
+
+def test_command_check_catches_broken_rules():
+    timing = rate.DramTiming()
+    log = rate.run(timing, rate.Policy(), 3000, 12.5, lead=900, lookahead=15).picker.log
+    first_write = next(i for i, entry in enumerate(log) if entry[2] == "W")
+    cycle, pc, op, bank = log[first_write]
+    early = log[:first_write] + [(cycle - 1, pc, op, bank)] + log[first_write + 1:]
+    assert any("tRCD" in e or "two commands" in e for e in rate.check_commands(early, timing))
+    other = [(c, 1 - p, "W", b) for c, p, o, b in log if o == "W"][:1]
+    assert any("write-data bus" in e or "not open" in e for e in rate.check_commands(log + other, timing))
+    acts = [entry for entry in log if entry[2] == "ACT"]
+    crowded = log + [(acts[0][0] + 1, acts[0][1], "ACT", (acts[0][3] + 7) % 16)]
+    assert any("tRRD" in e for e in rate.check_commands(crowded, timing))
