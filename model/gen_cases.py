@@ -127,6 +127,8 @@ def basic_traffic(rng):
     case.load_slot(0x10, first)
     case.read(0x20, vtm.REG_SLOT_LENGTH)
     case.read(0x24, vtm.REG_LOOKAHEAD)
+    # eight slots of 48 cycles leave no room for a read held behind a refresh
+    case.write(0x28, vtm.REG_LOOKAHEAD, 12)
     cycle = 0x100
     per_slot = {}
     for _ in range(32):
@@ -230,6 +232,7 @@ def ecc_inject(rng):
     case = Case("ecc_inject", "single and double bit errors injected into the stored descriptor, counters read back", rng)
     first = rng.randrange(0x000, 0x3FF)
     case.load_slot(0x10, first)
+    case.write(0x18, vtm.REG_LOOKAHEAD, 12)
     lead = 18
     k = 4
 
@@ -313,13 +316,14 @@ def stream(rng):
     case = Case("stream", "two hundred bundles at one every 24 cycles, across the first refresh interval", rng)
     first = rng.randrange(0x000, 0x3FF)
     case.load_slot(0x10, first)
+    case.write(0x18, vtm.REG_LOOKAHEAD, 10)
     cycle = 0x100
     per_slot = {}
     for _ in range(200):
         cycle += 24
         now = first + (cycle - case.load_cycle) // case.length
         target = now + rng.randrange(16, 24)
-        while per_slot.get(target, 0) >= 4:
+        while per_slot.get(target, 0) >= 3:
             target += 1
         per_slot[target] = per_slot.get(target, 0) + 1
         case.bundle(cycle, target)

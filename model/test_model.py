@@ -22,6 +22,11 @@ def load(slot=FIRST, cycle=LOAD):
     return Stim("C", cycle, vtm.config_write_word(vtm.REG_SLOT_NOW, slot))
 
 
+def deep(cycle=LOAD + 4, lookahead=12):
+    # eight 48-cycle slots do not cover a read held behind an all-bank refresh
+    return Stim("C", cycle, vtm.config_write_word(vtm.REG_LOOKAHEAD, lookahead))
+
+
 def bundle(cycle, slot, tag=0, meta=0x123, seed=0xCAFE0000, pc=0, bank=0, row=1):
     desc = Descriptor(slot % vtm.SLOT_MOD, pc, bank, row, 0, meta)
     return Stim("D", cycle, desc.word(), tag, seed)
@@ -96,7 +101,7 @@ def test_descriptor_before_the_slot_number_is_loaded_is_dropped_no_slot():
 
 
 def test_slot_past_on_both_sides_of_the_wheel_and_the_farthest_legal_slot():
-    stims = [load(),
+    stims = [load(), deep(),
              bundle(mid(2), FIRST + 1),
              bundle(mid(3), FIRST + 3 + 512),
              bundle(mid(4), FIRST + 4 + 511)]
@@ -339,13 +344,14 @@ def test_counter_read_before_the_window_entry_is_timing_dependent():
 # margins
 
 def test_short_lead_is_timing_dependent_and_generous_lead_is_not():
-    assert run([load(), bundle(mid(20), FIRST + 26)]).dependent()
-    assert not run([load(), bundle(mid(20), FIRST + 34)]).dependent()
+    assert run([load(), deep(), bundle(mid(20), FIRST + 26)]).dependent()
+    assert not run([load(), deep(), bundle(mid(20), FIRST + 34)]).dependent()
 
 
 def test_short_lookahead_window_is_timing_dependent():
-    shorter = Stim("C", LOAD + 8, vtm.config_write_word(vtm.REG_LOOKAHEAD, 4))
-    assert run([load(), shorter, bundle(mid(20), FIRST + 40)]).dependent()
+    assert run([load(), deep(lookahead=4), bundle(mid(20), FIRST + 40)]).dependent()
+    assert run([load(), bundle(mid(20), FIRST + 40)]).dependent()
+    assert not run([load(), deep(lookahead=10), bundle(mid(20), FIRST + 40)]).dependent()
 
 
 # generated cases stay in step with the model

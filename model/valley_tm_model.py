@@ -272,7 +272,7 @@ class Margins:
     encode_lag: int = 16
     startup_done: int = 800
     safe_lead: int = 600
-    safe_window: int = 420
+    safe_window: int = 480
     lane_up_by: int = 300
     slot_spare: int = 8
     window_safe: int = 28
