@@ -7,18 +7,58 @@
     "rtl/vtm_icg.sv",
     "rtl/vtm_sram_256x64.sv",
     "rtl/vtm_sram_256x128.sv",
+    "rtl/vtm_skid_buffer.sv",
+    "rtl/vtm_first_set.sv",
+    "rtl/vtm_secded_encode.sv",
+    "rtl/vtm_secded_decode.sv",
+    "rtl/vtm_config.sv",
+    "rtl/vtm_ingress.sv",
+    "rtl/vtm_calendar.sv",
+    "rtl/vtm_write_buffer.sv",
+    "rtl/vtm_window.sv",
+    "rtl/vtm_bank_timers.sv",
+    "rtl/vtm_pc_scheduler.sv",
+    "rtl/vtm_picker.sv",
+    "rtl/vtm_read_capture.sv",
+    "rtl/vtm_lane_core.sv",
+    "rtl/vtm_reorder_buffer.sv",
+    "rtl/vtm_egress.sv",
     "rtl/valley_tm.sv"
   ],
   "inc": [],
   "clocks": [
-    {"port": "clk_core", "period_ns": 1.111, "target_ns": 1.111},
-    {"port": "rclk0", "period_ns": 1.111, "target_ns": 1.111},
-    {"port": "rclk1", "period_ns": 1.111, "target_ns": 1.111}
+    {
+      "port": "clk_core",
+      "period_ns": 1.111,
+      "target_ns": 1.111
+    },
+    {
+      "port": "rclk0",
+      "period_ns": 1.111,
+      "target_ns": 1.111
+    },
+    {
+      "port": "rclk1",
+      "period_ns": 1.111,
+      "target_ns": 1.111
+    }
   ],
-  "reset": {"port": "rst_core_n", "active": "low", "sync": true},
+  "reset": {
+    "port": "rst_core_n",
+    "active": "low",
+    "sync": true
+  },
   "more_resets": [
-    {"port": "rst_rd0_n", "active": "low", "sync": true},
-    {"port": "rst_rd1_n", "active": "low", "sync": true}
+    {
+      "port": "rst_rd0_n",
+      "active": "low",
+      "sync": true
+    },
+    {
+      "port": "rst_rd1_n",
+      "active": "low",
+      "sync": true
+    }
   ],
   "bench": {
     "top": "valley_tm_tb",
@@ -30,7 +70,9 @@
       "tb/valley_tm_tb.sv"
     ],
     "inc": [],
-    "data": ["tests/cases"],
+    "data": [
+      "tests/cases"
+    ],
     "seconds": 40,
     "plusargs": [
       "+test=workload +seed=1",
@@ -49,9 +91,25 @@
   },
   "spec": "doc/plan.rst",
   "model": "model/valley_tm_model.py",
-  "macros": ["fakeram_256x64", "fakeram_256x128"],
+  "macros": [
+    "fakeram_256x64",
+    "fakeram_256x128"
+  ],
   "platform": "asap7",
-  "flow": {"config": "flow/config.mk", "sdc": ["sdc/func.sdc"]},
-  "goal": {"figure": null, "claimed": null},
-  "lineage": {"kind": "own", "documents": ["A survey of optimizing the energy efficiency of memory system on DRAM architectures"]}
+  "flow": {
+    "config": "flow/config.mk",
+    "sdc": [
+      "sdc/func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": null,
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": [
+      "A survey of optimizing the energy efficiency of memory system on DRAM architectures"
+    ]
+  }
 }
