@@ -30,7 +30,7 @@ module vtm_pc_scheduler
 
   // rounds
   input  logic role_write,
-  input  logic flip,
+  input  logic turn,
   output logic has_write,
   output logic has_read,
   output logic round_full,
@@ -298,8 +298,6 @@ module vtm_pc_scheduler
   // takes the other kind rather than stand idle
   logic [3:0] round_count;
   logic mode_write;
-  logic role_work;
-  logic other_work;
 
   // choice of this cycle
   logic burst_start;
@@ -307,6 +305,10 @@ module vtm_pc_scheduler
   logic write_start;
   logic abandon;
   logic act_common;
+  logic act_read_ready;
+  logic act_write_ready;
+  logic act_first;
+  logic burst_ready;
   logic act_read;
   logic act_write;
   logic act_any;
@@ -319,8 +321,12 @@ module vtm_pc_scheduler
   assign run = state == RUN;
   assign act_ready = act_ok & ~act_block_bank;
 
-  assign want_read_start = run && first_valid && !engine_busy && !first_write && first_rcd_ok && head_age[1] && lane_up && wtr_ok && read_bus_ok && !first_passed && rob_ready && !read_hold && !slot_start;
-  assign want_write_start = run && first_valid && !engine_busy && first_write && first_rcd_ok && head_age[1] && rtw_ok && write_bus_ok && !write_hold;
+  // an activate goes ahead of a burst while fewer than three bundles are activated, so the
+  // activates stay far enough ahead of their bursts to hide tRCD
+  assign act_first = act_read_ready || act_write_ready;
+  assign burst_ready = run && first_valid && !engine_busy && first_rcd_ok && head_age[1] && !(act_first && ctx_count <= 3'd2);
+  assign want_read_start = burst_ready && !first_write && lane_up && wtr_ok && read_bus_ok && !first_passed && rob_ready && !read_hold && !slot_start;
+  assign want_write_start = burst_ready && first_write && rtw_ok && write_bus_ok && !write_hold;
   assign read_start = grant_read_start;
   assign write_start = grant_write_start;
   assign burst_start = read_start || write_start;
@@ -328,9 +334,11 @@ module vtm_pc_scheduler
   // a read left waiting on a lane that went down, or past its slot, goes back to the window
   assign abandon = first_valid && !first_write && (!lane_up || first_passed) && head_age[1];
 
-  assign act_common = run && !engine_busy && !burst_start && rrd_ok && faw_ok && !ctx_full && !act_block_all;
-  assign act_read = act_common && !mode_write && cand_valid && lane_up && act_ready[cand_bank];
-  assign act_write = act_common && mode_write && write_ready && act_ready[head_bank];
+  assign act_common = run && !engine_busy && rrd_ok && faw_ok && !ctx_full && !act_block_all;
+  assign act_read_ready = act_common && !mode_write && cand_valid && lane_up && act_ready[cand_bank];
+  assign act_write_ready = act_common && mode_write && write_ready && act_ready[head_bank];
+  assign act_read = act_read_ready && !burst_start;
+  assign act_write = act_write_ready && !burst_start;
   assign act_any = act_read || act_write;
 
   assign pre_issue = run && !engine_busy && !burst_start && !act_any && pre_pick_valid && !pre_last;
@@ -673,25 +681,8 @@ module vtm_pc_scheduler
     end
   end
 
-  // round bookkeeping for the pairing of the two channels
-  assign role_work = role_write ? head_valid : (read_work && lane_up);
-  assign other_work = role_write ? (read_work && lane_up) : head_valid;
-
-  logic mode_work;
-  logic mode_queued;
-
-  assign mode_work = mode_write ? head_valid : (read_work && lane_up);
-  assign mode_queued = first_valid && first_write == mode_write;
-
-  always_ff @(posedge clk) begin
-    if (rst) begin
-      mode_write <= 1'b0;
-    end else if (role_work && (mode_write == role_write || !mode_queued)) begin
-      mode_write <= role_write;
-    end else if (!mode_work && !mode_queued && other_work) begin
-      mode_write <= !mode_write;
-    end
-  end
+  // rounds: the picker gives each channel the direction of its round
+  assign mode_write = role_write;
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -702,9 +693,9 @@ module vtm_pc_scheduler
       blocked <= 1'b1;
       refreshing <= 1'b0;
     end else begin
-      if (flip) begin
+      if (turn) begin
         round_count <= '0;
-      end else if (act_any && mode_write == role_write && round_count != 4'(ROUND_MAX)) begin
+      end else if (act_any && round_count != 4'(ROUND_MAX)) begin
         round_count <= round_count + 4'd1;
       end
       has_write <= head_valid;

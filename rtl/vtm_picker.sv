@@ -142,7 +142,8 @@ module vtm_picker
   assign write_hold = write_hold_count != 6'd0;
   assign read_hold = read_hold_count != 7'd0;
 
-  // channel roles: in phase 0 channel 0 writes while channel 1 reads, in phase 1 the reverse
+  // channel roles: in phase 0 channel 0 writes while channel 1 reads, in phase 1 the reverse;
+  // the phase turns when both channels have finished their round
   logic phase;
   logic [1:0] role_write;
   logic [1:0] has_write;
@@ -152,8 +153,8 @@ module vtm_picker
   logic [1:0] refreshing;
   logic [1:0] role_done;
   logic [1:0] next_role_work;
-  logic [1:0] flip_wait;
-  logic flip;
+  logic [1:0] turn_wait;
+  logic turn;
 
   assign role_write = phase ? 2'b10 : 2'b01;
 
@@ -162,20 +163,18 @@ module vtm_picker
     assign next_role_work[channel] = !blocked[channel] && (role_write[channel] ? has_read[channel] : has_write[channel]);
   end
 
-  assign flip = &role_done && |next_role_work && flip_wait == 2'd0;
+  assign turn = &role_done && |next_role_work && turn_wait == 2'd0;
 
   always_ff @(posedge clk) begin
     if (rst) begin
       phase <= 1'b0;
-      flip_wait <= 2'd3;
+      turn_wait <= 2'd3;
     end else begin
-      if (flip) begin
+      if (turn) begin
         phase <= !phase;
-      end
-      if (flip) begin
-        flip_wait <= 2'd3;
-      end else if (flip_wait != 2'd0) begin
-        flip_wait <= flip_wait - 2'd1;
+        turn_wait <= 2'd3;
+      end else if (turn_wait != 2'd0) begin
+        turn_wait <= turn_wait - 2'd1;
       end
     end
   end
@@ -252,7 +251,7 @@ module vtm_picker
       .slot_now(slot_now),
       .slot_start(slot_start),
       .role_write(role_write[channel]),
-      .flip(flip),
+      .turn(turn),
       .has_write(has_write[channel]),
       .has_read(has_read[channel]),
       .round_full(round_full[channel]),
