@@ -89,6 +89,13 @@ $(FLOW)/placed.odb: $(FLOW)/place.key $(FLOW)/scan.odb
 .PHONY: place
 place: $(FLOW)/placed.odb
 
+# placement picture
+$(FLOW)/placed.png: $(FLOW)/placed.odb scripts/layout_picture.py
+	klayout -zz -r scripts/layout_picture.py -rd def_file=$(FLOW)/placed.def -rd lefs="$(CELL_LEFS) $(MACRO_LEFS)" -rd out=$@
+
+.PHONY: picture
+picture: $(FLOW)/placed.png
+
 # checks on the placed design
 .PHONY: check-floorplan early ci-flow
 check-floorplan: $(FLOW)/placed.odb

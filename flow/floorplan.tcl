@@ -27,9 +27,11 @@ suppress_message PPL 70
 source $::env(FLOW_DIR)/pins.tcl
 
 # SRAM row
-# Macros are found by master and hierarchy. Each pair stands back to back, so
-# its pins (all on the left edge in R0) face the channels on either side. The
-# row bottom sits on a multiple of 2.16 um, where rows and M4 tracks coincide.
+# Macros are found by master and hierarchy. The SRAMs of a pair are mirrored
+# so that their pin edges (the left edge in R0) face one channel, and
+# neighbouring pairs stand back to back. The row is flush with the west and
+# east core edges, and its bottom sits on a multiple of 2.16 um, where rows and
+# M4 tracks coincide.
 proc macros_of {master pattern} {
   set names {}
   foreach inst [$::block getInsts] {
@@ -49,39 +51,33 @@ foreach {name list count} [list write_buffer $write_buffer 4 reorder $reorder 4 
   }
 }
 
-set macro_width 16.72
-set macro_height 84.0
-set pairs 6
-set channel [expr {($core_width - $pairs * 2 * $macro_width) / ($pairs + 1)}]
-if {$channel < 10.0} {
-  error "floorplan: SRAM channels of [format %.2f $channel] um, below 10 um"
-}
-set row_bottom [expr {floor(($core_bottom + $::env(SRAM_ROW_FROM_BOTTOM)) / 2.16) * 2.16}]
-
 # columns west to east: write buffer, reorder buffer, calendar stacks of two
 set columns {}
 foreach inst $write_buffer { lappend columns [list $inst] }
 foreach inst $reorder { lappend columns [list $inst] }
 foreach {lower upper} $calendar { lappend columns [list $lower $upper] }
 
+set macro_width 16.72
+set pairs 6
+set channel [expr {floor(($core_width - $pairs * 2 * ($macro_width + $site)) / $pairs / $site) * $site}]
+if {$channel < 10.0} {
+  error "floorplan: SRAM channels of [format %.2f $channel] um, below 10 um"
+}
+set row_bottom [expr {floor(($core_bottom + $::env(SRAM_ROW_FROM_BOTTOM)) / 2.16) * 2.16}]
+
+# place_macro puts each SRAM on the site grid, so every left edge is rounded up
+set x $core_left
 set index 0
 foreach column $columns {
-  set pair [expr {$index / 2}]
-  set pair_left [expr {$core_left + $channel + $pair * (2 * $macro_width + $channel)}]
-  set pair_left [expr {round(($pair_left - $core_left) / $site) * $site + $core_left}]
-  if {$index % 2 == 0} {
-    set orientation R0
-    set left $pair_left
-  } else {
-    set orientation MY
-    set left [expr {$pair_left + $macro_width}]
-  }
+  set left [expr {ceil(($x - $core_left) / $site - 1e-6) * $site + $core_left}]
+  set orientation [expr {$index % 2 == 0 ? "MY" : "R0"}]
   set y $row_bottom
   foreach inst $column {
     place_macro -macro_name [$inst getName] -location [list $left $y] -orientation $orientation -exact
     $inst setPlacementStatus FIRM
     set y [expr {$y + [[$inst getMaster] getHeight] / double($dbu)}]
   }
+  set x [expr {$left + $macro_width + ($index % 2 == 0 ? $channel : 0)}]
   incr index
 }
 puts [format "floorplan: SRAM row at %.2f um, channels %.2f um" $row_bottom $channel]

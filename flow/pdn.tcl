@@ -26,7 +26,4 @@ define_pdn_grid -name sram -voltage_domains CORE -macro -cells {fakeram_256x64 f
 add_pdn_connect -grid sram -layers {M4 M5}
 
 pdngen
-
-foreach net {VDD VSS} {
-  check_power_grid -net $net
-}
+check_supplies

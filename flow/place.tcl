@@ -29,4 +29,7 @@ report_worst_slack -min
 report_checks -path_delay max -group_path_count 5 -format end > $out/place.timing.txt
 report_checks -path_delay max -fields {fanout capacitance slew} -digits 1 >> $out/place.timing.txt
 
+global_connect
+check_supplies
 write_db $out/placed.odb
+write_def $out/placed.def

@@ -85,3 +85,24 @@ proc check_constrained {} {
     error "constraints: unconstrained endpoints or unclocked registers"
   }
 }
+
+# every supply pin on its net, and each net a connected grid
+proc check_supplies {} {
+  set block [ord::get_db_block]
+  set open 0
+  foreach inst [$block getInsts] {
+    foreach iterm [$inst getITerms] {
+      set type [$iterm getSigType]
+      if {($type eq "POWER" || $type eq "GROUND") && [$iterm getNet] eq "NULL"} {
+        puts "supplies: [$inst getName]/[[$iterm getMTerm] getName] is not connected"
+        incr open
+      }
+    }
+  }
+  if {$open} {
+    error "supplies: $open supply pins are not connected"
+  }
+  foreach net {VDD VSS} {
+    check_power_grid -net $net
+  }
+}

@@ -104,8 +104,8 @@ for lane in "01":
     clock = pins["rclk" + lane][0]
     check(abs(clock - (low + high) / 2) < 2 * dbu, f"lane {lane} is not centred on rclk{lane}")
 
-# SRAM row: one row, write buffer west, reorder buffer centre, calendar east,
-# pairs back to back with their pins facing channels of at least 10 um
+# SRAM row: one row, write buffer west, reorder buffer centre, calendar east;
+# the SRAMs of a pair face one channel of at least 10 um, pairs stand back to back
 def unit_of(inst):
     return inst.getName().split(".")[0]
 
@@ -119,16 +119,16 @@ expected = ["u_write_buffer"] * 4 + ["u_reorder"] * 4 + ["u_calendar"] * 8
 check(units == expected, f"SRAM order west to east is {units}")
 columns = sorted({inst.getBBox().xMin() for inst in row})
 check(len(columns) == 12, f"{len(columns)} SRAM columns instead of 12")
-for index, left in enumerate(columns):
-    column = [inst for inst in row if inst.getBBox().xMin() == left]
-    orients = {inst.getOrient() for inst in column}
-    check(orients == {"R0" if index % 2 == 0 else "MY"}, f"SRAM column {index} has orientation {orients}")
-    pin_edge = left if index % 2 == 0 else column[0].getBBox().xMax()
-    neighbours = [inst.getBBox() for inst in macros if inst not in column]
-    gap = min([abs(pin_edge - box.xMax()) for box in neighbours if box.xMax() <= pin_edge] + [pin_edge - core.xMin()]) \
-        if index % 2 == 0 else \
-        min([abs(box.xMin() - pin_edge) for box in neighbours if box.xMin() >= pin_edge] + [core.xMax() - pin_edge])
-    check(gap >= 10 * dbu, f"SRAM column {index} faces a channel of {um(gap):.2f} um")
+boxes = {left: [inst for inst in row if inst.getBBox().xMin() == left] for left in columns}
+for index in range(0, len(columns) - 1, 2):
+    west, east = boxes[columns[index]], boxes[columns[index + 1]]
+    check({inst.getOrient() for inst in west} == {"MY"} and {inst.getOrient() for inst in east} == {"R0"},
+          f"SRAM pair {index // 2} is not mirrored with its pins facing each other")
+    gap = east[0].getBBox().xMin() - west[0].getBBox().xMax()
+    check(gap >= 10 * dbu, f"SRAM pair {index // 2} faces a channel of {um(gap):.2f} um")
+    if index + 2 < len(columns):
+        back = boxes[columns[index + 2]][0].getBBox().xMin() - east[0].getBBox().xMax()
+        check(back < 0.1 * dbu, f"SRAM pairs {index // 2} and {index // 2 + 1} do not stand back to back")
 rob = [inst.getBBox() for inst in macros if unit_of(inst) == "u_reorder"]
 check(pins["rclk0"][0] < min(box.xMin() for box in rob) and max(box.xMax() for box in rob) < pins["rclk1"][0],
       "the reorder buffer is not between the lanes")
