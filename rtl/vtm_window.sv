@@ -56,20 +56,12 @@ module vtm_window
   localparam logic [1:0] REASON_LATE = 2'd1;
   localparam logic [1:0] REASON_LANE = 2'd2;
 
-  function automatic logic [ENTRY_BITS-1:0] ring_add(input logic [ENTRY_BITS-1:0] base, input logic [2:0] step);
-    logic [ENTRY_BITS:0] sum;
-    sum = {1'b0, base} + {4'b0000, step};
-    if (sum >= 7'(DEPTH)) begin
-      sum = sum - 7'(DEPTH);
-    end
-    return sum[ENTRY_BITS-1:0];
+  function automatic logic [ENTRY_BITS-1:0] ring_next(input logic [ENTRY_BITS-1:0] index);
+    return (index == ENTRY_BITS'(DEPTH - 1)) ? '0 : index + 1'b1;
   endfunction
 
-  function automatic logic [DEPTH-1:0] one_hot_entry(input logic [ENTRY_BITS-1:0] index);
-    logic [DEPTH-1:0] result;
-    result = '0;
-    result[index] = 1'b1;
-    return result;
+  function automatic logic [2:0] count_lanes(input logic [BUCKETS-1:0] lanes);
+    return {2'b00, lanes[0]} + {2'b00, lanes[1]} + {2'b00, lanes[2]} + {2'b00, lanes[3]};
   endfunction
 
   // entry storage
@@ -98,86 +90,98 @@ module vtm_window
     end
   end
 
-  // stage 1: push registers
-  logic [BUCKETS-1:0] push_valid;
-  logic [BUCKETS-1:0][63:0] push_code;
-  logic [SLOT_BITS-1:0] push_slot;
+  // push group: one calendar push, entered one descriptor per cycle. The calendar may push
+  // once more on a nonzero win_free before it sees the next value, so win_free reads zero in
+  // the cycle after any push was possible and while the group has more than two descriptors
+  // left; a new group then always finds at most the last descriptor of the previous one.
+  logic [BUCKETS-1:0] group_valid;
+  logic [BUCKETS-1:0][63:0] group_code;
+  logic [SLOT_BITS-1:0] group_slot;
+  logic [BUCKETS-1:0] group_next;
+  logic [63:0] drain_code;
+  logic drain;
+  logic [1:0] drain_bucket;
+
+  assign group_next = group_valid & ~(group_valid - 1'b1);
+  assign drain = |group_valid;
+  assign drain_bucket = {group_next[3] || group_next[2], group_next[3] || group_next[1]};
+
+  always_comb begin
+    drain_code = '0;
+    for (int lane = 0; lane < BUCKETS; lane++) begin
+      if (group_next[lane]) begin
+        drain_code = drain_code | group_code[lane];
+      end
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      push_valid <= '0;
+      group_valid <= '0;
+    end else if (|win_push_valid) begin
+      group_valid <= win_push_valid;
     end else begin
-      push_valid <= win_push_valid;
+      group_valid <= group_valid & ~group_next;
     end
-    push_code <= win_push_code;
-    push_slot <= win_push_slot;
+    if (|win_push_valid) begin
+      group_code <= win_push_code;
+      group_slot <= win_push_slot;
+    end
   end
 
   // free entries, a ring of indices
   logic [DEPTH-1:0][ENTRY_BITS-1:0] free_list;
   logic [ENTRY_BITS-1:0] free_head;
   logic [ENTRY_BITS-1:0] free_tail;
-  logic [BUCKETS-1:0][2:0] push_rank;
-  logic [2:0] push_count;
-  logic [BUCKETS-1:0][ENTRY_BITS-1:0] free_offer;
-  logic [BUCKETS-1:0][ENTRY_BITS-1:0] push_entry;
+  logic [6:0] free_count;
 
-  assign push_rank[0] = 3'd0;
-  assign push_rank[1] = {2'b00, push_valid[0]};
-  assign push_rank[2] = push_rank[1] + {2'b00, push_valid[1]};
-  assign push_rank[3] = push_rank[2] + {2'b00, push_valid[2]};
-  assign push_count = push_rank[3] + {2'b00, push_valid[3]};
+  // decode
+  logic [56:0] decoded;
+  logic corrected;
+  logic uncorrectable;
 
-  for (genvar lane = 0; lane < BUCKETS; lane++) begin : g_offer
-    assign free_offer[lane] = free_list[ring_add(free_head, 3'(lane))];
-    assign push_entry[lane] = free_offer[push_rank[lane][1:0]];
-  end
+  vtm_secded_decode u_decode (
+    .code(drain_code),
+    .data(decoded),
+    .corrected(corrected),
+    .uncorrectable(uncorrectable)
+  );
 
-  // stage 2: decode
-  logic [BUCKETS-1:0] decode_valid;
-  logic [BUCKETS-1:0][56:0] decode_data;
-  logic [BUCKETS-1:0] decode_corrected;
-  logic [BUCKETS-1:0] decode_uncorrectable;
-  logic [BUCKETS-1:0][ENTRY_BITS-1:0] decode_entry;
-  logic [SLOT_BITS-1:0] decode_slot;
-
-  for (genvar lane = 0; lane < BUCKETS; lane++) begin : g_decode
-    logic [56:0] data;
-    logic corrected;
-    logic uncorrectable;
-
-    vtm_secded_decode u_decode (
-      .code(push_code[lane]),
-      .data(data),
-      .corrected(corrected),
-      .uncorrectable(uncorrectable)
-    );
-
-    always_ff @(posedge clk) begin
-      if (rst) begin
-        decode_valid[lane] <= 1'b0;
-      end else begin
-        decode_valid[lane] <= push_valid[lane];
-      end
-      decode_data[lane] <= data;
-      decode_corrected[lane] <= corrected;
-      decode_uncorrectable[lane] <= uncorrectable;
-      decode_entry[lane] <= push_entry[lane];
-    end
-  end
+  logic write_valid;
+  desc_t write_desc;
+  logic write_corrected;
+  logic write_uncorrectable;
+  logic [ENTRY_BITS-1:0] write_entry;
+  logic [SLOT_BITS-1:0] write_slot;
+  logic [1:0] write_bucket;
 
   always_ff @(posedge clk) begin
-    decode_slot <= push_slot;
+    if (rst) begin
+      write_valid <= 1'b0;
+    end else begin
+      write_valid <= drain;
+    end
+    write_desc <= decoded;
+    write_corrected <= corrected;
+    write_uncorrectable <= uncorrectable;
+    write_entry <= free_list[free_head];
+    write_slot <= group_slot;
+    write_bucket <= drain_bucket;
   end
 
-  // stage 3: hold check against the write buffer, then the entry write
+  // hold check against the write buffer; its pending bit trails the last write by up to two cycles
   logic [2:0] done_valid;
   logic [2:0][ENTRY_BITS-1:0] done_entry;
+  logic owner_match;
+  logic recent_done;
+  logic write_held;
+  logic [SLOT_BITS-1:0] write_distance;
+  logic write_passed;
+  logic write_due;
 
   assign done_valid[0] = wr_issue_valid && wr_issue_last;
   assign done_entry[0] = wr_issue_entry;
 
-  // the write buffer's pending bit trails the last write by up to two cycles
   always_ff @(posedge clk) begin
     if (rst) begin
       done_valid[2:1] <= '0;
@@ -187,54 +191,29 @@ module vtm_window
     done_entry[2:1] <= done_entry[1:0];
   end
 
-  desc_t [BUCKETS-1:0] lane_desc;
-  logic [BUCKETS-1:0] lane_held;
-  logic [BUCKETS-1:0] lane_write;
-  logic [SLOT_BITS-1:0] decode_distance;
-  logic decode_passed;
-  logic decode_due;
-  logic [2:0] corrected_count;
-
-  assign decode_distance = decode_slot - slot_now;
-  assign decode_passed = decode_distance[SLOT_BITS-1];
-  assign decode_due = decode_distance == '0;
-  assign corrected_count = {2'b00, lane_write[0] && decode_corrected[0]} + {2'b00, lane_write[1] && decode_corrected[1]} + {2'b00, lane_write[2] && decode_corrected[2]} + {2'b00, lane_write[3] && decode_corrected[3]};
-
-  for (genvar lane = 0; lane < BUCKETS; lane++) begin : g_hold
-    logic owner_match;
-    logic recent_done;
-
-    assign lane_desc[lane] = decode_data[lane];
-    assign lane_write[lane] = decode_valid[lane] && !decode_uncorrectable[lane];
-    assign owner_match = wb_owner[lane_desc[lane].wb_entry] == {decode_slot, 2'(lane)};
-    assign recent_done = (done_valid[0] && done_entry[0] == lane_desc[lane].wb_entry) || (done_valid[1] && done_entry[1] == lane_desc[lane].wb_entry) || (done_valid[2] && done_entry[2] == lane_desc[lane].wb_entry);
-    assign lane_held[lane] = wb_pending[lane_desc[lane].wb_entry] && owner_match && !recent_done;
-  end
+  assign owner_match = wb_owner[write_desc.wb_entry] == {write_slot, write_bucket};
+  assign recent_done = (done_valid[0] && done_entry[0] == write_desc.wb_entry) || (done_valid[1] && done_entry[1] == write_desc.wb_entry) || (done_valid[2] && done_entry[2] == write_desc.wb_entry);
+  assign write_held = wb_pending[write_desc.wb_entry] && owner_match && !recent_done && !write_uncorrectable;
+  assign write_distance = write_slot - slot_now;
+  assign write_passed = write_distance[SLOT_BITS-1];
+  assign write_due = write_distance == '0;
 
   // per-entry state
   logic [DEPTH-1:0] written;
-  logic [DEPTH-1:0][1:0] written_lane;
   logic [DEPTH-1:0] take_hit;
   logic [DEPTH-1:0] ready;
   logic [DEPTH-1:0] report_set;
   logic [DEPTH-1:0] report_free;
   logic [DEPTH-1:0] start_free;
   logic [1:0][DEPTH-1:0] eligible;
-  logic [1:0][DEPTH-1:0] selected;
 
   for (genvar entry = 0; entry < DEPTH; entry++) begin : g_entry
-    logic [BUCKETS-1:0] hit;
     logic [SLOT_BITS-1:0] distance;
     logic channel;
     logic candidate;
     logic returned;
 
-    for (genvar lane = 0; lane < BUCKETS; lane++) begin : g_hit
-      assign hit[lane] = decode_valid[lane] && decode_entry[lane] == ENTRY_BITS'(entry);
-    end
-
-    assign written[entry] = |hit;
-    assign written_lane[entry] = {hit[3] || hit[2], hit[3] || hit[1]};
+    assign written[entry] = write_valid && write_entry == ENTRY_BITS'(entry);
     assign channel = entry_pc[entry];
     assign distance = entry_slot[entry] - slot_now;
     assign take_hit[entry] = take_valid[channel] && take_index[channel] == ENTRY_BITS'(entry);
@@ -254,9 +233,9 @@ module vtm_window
         entry_report[entry] <= 1'b0;
       end else if (written[entry]) begin
         entry_valid[entry] <= 1'b1;
-        entry_held[entry] <= |(hit & lane_held & ~decode_uncorrectable);
+        entry_held[entry] <= write_held;
         entry_taken[entry] <= 1'b0;
-        entry_report[entry] <= |(hit & decode_uncorrectable);
+        entry_report[entry] <= write_uncorrectable;
       end else begin
         if (start_free[entry] || report_free[entry]) begin
           entry_valid[entry] <= 1'b0;
@@ -279,16 +258,16 @@ module vtm_window
 
     always_ff @(posedge clk) begin
       if (written[entry]) begin
-        entry_passed[entry] <= decode_passed;
-        entry_due[entry] <= decode_due;
-        entry_slot[entry] <= decode_slot;
+        entry_passed[entry] <= write_passed;
+        entry_due[entry] <= write_due;
+        entry_slot[entry] <= write_slot;
         entry_reason[entry] <= REASON_ECC;
-        entry_pc[entry] <= lane_desc[written_lane[entry]].pc;
-        entry_bank[entry] <= lane_desc[written_lane[entry]].bank;
-        entry_row[entry] <= lane_desc[written_lane[entry]].row;
-        entry_col[entry] <= lane_desc[written_lane[entry]].col;
-        entry_meta[entry] <= lane_desc[written_lane[entry]].meta;
-        entry_wb[entry] <= lane_desc[written_lane[entry]].wb_entry;
+        entry_pc[entry] <= write_desc.pc;
+        entry_bank[entry] <= write_desc.bank;
+        entry_row[entry] <= write_desc.row;
+        entry_col[entry] <= write_desc.col;
+        entry_meta[entry] <= write_desc.meta;
+        entry_wb[entry] <= write_desc.wb_entry;
       end else begin
         entry_passed[entry] <= distance[SLOT_BITS-1];
         entry_due[entry] <= distance == '0;
@@ -304,29 +283,27 @@ module vtm_window
         if (rst) begin
           eligible[pc][entry] <= 1'b0;
         end else begin
-          eligible[pc][entry] <= ready[entry] && !take_hit[entry] && channel == 1'(pc) && bank_soon[pc][entry_bank[entry]] && lane_up_seen[pc];
+          eligible[pc][entry] <= ready[entry] && !take_hit[entry] && !report_set[entry] && channel == 1'(pc) && bank_soon[pc][entry_bank[entry]] && lane_up_seen[pc];
         end
       end
     end
   end
 
-  // age order: older[a][b] for a < b says entry a goes before entry b, ties by arrival
+  // age order: older[a][b] for a < b says entry a goes before entry b; equal slots go by arrival
   logic [DEPTH-1:0][DEPTH-1:0] older;
   logic [DEPTH-1:0] slot_not_after;
 
   for (genvar entry = 0; entry < DEPTH; entry++) begin : g_slot_order
     logic [SLOT_BITS-1:0] difference;
 
-    assign difference = entry_slot[entry] - decode_slot;
+    assign difference = entry_slot[entry] - write_slot;
     assign slot_not_after[entry] = difference[SLOT_BITS-1] || difference == '0;
   end
 
   for (genvar a = 0; a < DEPTH; a++) begin : g_age_row
     for (genvar b = a + 1; b < DEPTH; b++) begin : g_age_column
       always_ff @(posedge clk) begin
-        if (written[a] && written[b]) begin
-          older[a][b] <= written_lane[a] < written_lane[b];
-        end else if (written[b]) begin
+        if (written[b]) begin
           older[a][b] <= slot_not_after[a];
         end else if (written[a]) begin
           older[a][b] <= !slot_not_after[b];
@@ -335,98 +312,133 @@ module vtm_window
     end
   end
 
-  // oldest eligible entry per channel: no older eligible entry exists
-  for (genvar pc = 0; pc < 2; pc++) begin : g_select
-    for (genvar entry = 0; entry < DEPTH; entry++) begin : g_entry_select
-      logic [DEPTH-1:0] blockers;
+  // oldest eligible entry, for the two channels in turn
+  logic turn;
+  logic [DEPTH-1:0] turn_eligible;
+  logic [DEPTH-1:0] chosen;
+  logic chosen_channel;
+  logic chosen_clean;
+  logic [1:0] released;
 
-      for (genvar other = 0; other < DEPTH; other++) begin : g_blocker
-        if (other < entry) begin : g_before
-          assign blockers[other] = eligible[pc][other] && older[other][entry];
-        end else if (other > entry) begin : g_after
-          assign blockers[other] = eligible[pc][other] && !older[entry][other];
-        end else begin : g_self
-          assign blockers[other] = 1'b0;
-        end
+  assign turn_eligible = eligible[turn];
+
+  for (genvar pc = 0; pc < 2; pc++) begin : g_released
+    assign released[pc] = |(report_set & (pc == 0 ? ~entry_pc : entry_pc));
+  end
+
+  for (genvar entry = 0; entry < DEPTH; entry++) begin : g_choose
+    logic [DEPTH-1:0] blockers;
+
+    for (genvar other = 0; other < DEPTH; other++) begin : g_blocker
+      if (other < entry) begin : g_before
+        assign blockers[other] = turn_eligible[other] && older[other][entry];
+      end else if (other > entry) begin : g_after
+        assign blockers[other] = turn_eligible[other] && !older[entry][other];
+      end else begin : g_self
+        assign blockers[other] = 1'b0;
       end
+    end
 
-      always_ff @(posedge clk) begin
-        if (rst) begin
-          selected[pc][entry] <= 1'b0;
-        end else begin
-          selected[pc][entry] <= eligible[pc][entry] && !(|blockers);
-        end
+    always_ff @(posedge clk) begin
+      if (rst) begin
+        chosen[entry] <= 1'b0;
+      end else begin
+        chosen[entry] <= turn_eligible[entry] && !(|blockers);
       end
     end
   end
 
-  // registered candidates; held off for three cycles after an entry of the channel is released
-  logic [1:0][1:0] cand_hold;
+  // a choice is clean when no entry of its channel was taken or released since its eligibility
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      turn <= 1'b0;
+      chosen_clean <= 1'b0;
+    end else begin
+      turn <= !turn;
+      chosen_clean <= !take_valid[turn] && !released[turn];
+    end
+    chosen_channel <= turn;
+  end
 
-  for (genvar pc = 0; pc < 2; pc++) begin : g_candidate
-    logic [ENTRY_BITS-1:0] index;
-    logic [BANK_BITS-1:0] bank;
-    logic [ROW_BITS-1:0] row;
-    logic [BUNDLE_COL_BITS-1:0] col;
-    logic [SLOT_BITS-1:0] slot;
-    logic [META_BITS-1:0] meta;
-    logic released;
+  // shared field multiplexer: the chosen candidate, or a report when one is waiting
+  logic [DEPTH-1:0] report_pending;
+  logic [DEPTH-1:0] report_pick;
+  logic report_pick_valid;
+  logic report_load;
+  logic [DEPTH-1:0] field_select;
+  logic [ENTRY_BITS-1:0] field_index;
+  logic [BANK_BITS-1:0] field_bank;
+  logic [ROW_BITS-1:0] field_row;
+  logic [BUNDLE_COL_BITS-1:0] field_col;
+  logic [SLOT_BITS-1:0] field_slot;
+  logic [META_BITS-1:0] field_meta;
+  logic [1:0] field_reason;
 
-    always_comb begin
-      index = '0;
-      bank = '0;
-      row = '0;
-      col = '0;
-      slot = '0;
-      meta = '0;
-      for (int entry = 0; entry < DEPTH; entry++) begin
-        if (selected[pc][entry]) begin
-          index = index | ENTRY_BITS'(entry);
-          bank = bank | entry_bank[entry];
-          row = row | entry_row[entry];
-          col = col | entry_col[entry];
-          slot = slot | entry_slot[entry];
-          meta = meta | entry_meta[entry];
-        end
+  assign report_load = report_pick_valid && !win_rpt_valid;
+  assign field_select = report_load ? report_pick : chosen;
+
+  always_comb begin
+    field_index = '0;
+    field_bank = '0;
+    field_row = '0;
+    field_col = '0;
+    field_slot = '0;
+    field_meta = '0;
+    field_reason = '0;
+    for (int entry = 0; entry < DEPTH; entry++) begin
+      if (field_select[entry]) begin
+        field_index = field_index | ENTRY_BITS'(entry);
+        field_bank = field_bank | entry_bank[entry];
+        field_row = field_row | entry_row[entry];
+        field_col = field_col | entry_col[entry];
+        field_slot = field_slot | entry_slot[entry];
+        field_meta = field_meta | entry_meta[entry];
+        field_reason = field_reason | entry_reason[entry];
       end
     end
+  end
 
-    assign released = |(report_set & (pc == 0 ? ~entry_pc : entry_pc));
+  // candidates; a take or a release of the channel drops its candidate until a clean choice
+  for (genvar pc = 0; pc < 2; pc++) begin : g_candidate
+    logic load;
+
+    assign load = !report_load && chosen_channel == 1'(pc);
 
     always_ff @(posedge clk) begin
       if (rst) begin
         cand_valid[pc] <= 1'b0;
-        cand_hold[pc] <= 2'd0;
         read_work[pc] <= 1'b0;
       end else begin
-        cand_valid[pc] <= |selected[pc] && cand_hold[pc] == 2'd0 && !released;
-        if (released) begin
-          cand_hold[pc] <= 2'd3;
-        end else if (cand_hold[pc] != 2'd0) begin
-          cand_hold[pc] <= cand_hold[pc] - 2'd1;
+        if (take_valid[pc] || released[pc]) begin
+          cand_valid[pc] <= 1'b0;
+        end else if (load) begin
+          cand_valid[pc] <= |chosen && chosen_clean;
         end
         read_work[pc] <= |(ready & (pc == 0 ? ~entry_pc : entry_pc)) && lane_up_seen[pc];
       end
-      cand_index[pc] <= index;
-      cand_bank[pc] <= bank;
-      cand_row[pc] <= row;
-      cand_col[pc] <= col;
-      cand_slot[pc] <= slot;
-      cand_meta[pc] <= meta;
+      if (load) begin
+        cand_index[pc] <= field_index;
+        cand_bank[pc] <= field_bank;
+        cand_row[pc] <= field_row;
+        cand_col[pc] <= field_col;
+        cand_slot[pc] <= field_slot;
+        cand_meta[pc] <= field_meta;
+      end
     end
   end
 
-  // reports: choose the lowest pending entry, build the word, wait for egress
-  logic [DEPTH-1:0] report_pending;
-  logic [DEPTH-1:0] report_pick;
-  logic report_pick_valid;
+  // reports: the lowest pending entry, built through the shared multiplexer
   logic [ENTRY_BITS-1:0] report_index;
   logic report_ecc;
   logic report_done;
 
   assign report_pending = entry_valid & entry_report;
   assign report_done = win_rpt_valid && win_rpt_ready;
-  assign report_free = report_done ? one_hot_entry(report_index) : '0;
+
+  always_comb begin
+    report_free = '0;
+    report_free[report_index] = report_done;
+  end
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -437,10 +449,10 @@ module vtm_window
     end else begin
       if (!report_pick_valid && !win_rpt_valid) begin
         report_pick_valid <= |report_pending;
-      end else if (report_pick_valid && !win_rpt_valid) begin
+      end else if (report_load) begin
         report_pick_valid <= 1'b0;
       end
-      if (report_pick_valid && !win_rpt_valid) begin
+      if (report_load) begin
         win_rpt_valid <= 1'b1;
       end else if (report_done) begin
         win_rpt_valid <= 1'b0;
@@ -448,84 +460,68 @@ module vtm_window
       ecc_uncorrectable_pulse <= report_done && report_ecc;
       win_drop_pulse <= report_done && report_ecc;
     end
-  end
-
-  always_ff @(posedge clk) begin
     if (!report_pick_valid && !win_rpt_valid) begin
       report_pick <= report_pending & ~(report_pending - 1'b1);
     end
-  end
-
-  always_ff @(posedge clk) begin
-    if (report_pick_valid && !win_rpt_valid) begin
-      logic [ENTRY_BITS-1:0] index;
-      logic [SLOT_BITS-1:0] slot;
-      logic [META_BITS-1:0] meta;
-      logic [1:0] reason;
-      index = '0;
-      slot = '0;
-      meta = '0;
-      reason = '0;
-      for (int entry = 0; entry < DEPTH; entry++) begin
-        if (report_pick[entry]) begin
-          index = index | ENTRY_BITS'(entry);
-          slot = slot | entry_slot[entry];
-          meta = meta | entry_meta[entry];
-          reason = reason | entry_reason[entry];
-        end
-      end
-      report_index <= index;
-      report_ecc <= reason == REASON_ECC;
+    if (report_load) begin
+      report_index <= field_index;
+      report_ecc <= field_reason == REASON_ECC;
       win_rpt.error <= 1'b1;
-      win_rpt.slot <= slot;
-      if (reason == REASON_ECC) begin
+      win_rpt.slot <= field_slot;
+      if (field_reason == REASON_ECC) begin
         win_rpt.kind <= EG_DROP;
         win_rpt.meta <= '0;
         win_rpt.data <= {36'd0, RSN_ECC_DOUBLE};
       end else begin
         win_rpt.kind <= EG_BUNDLE;
-        win_rpt.meta <= meta;
-        win_rpt.data <= {36'd0, (reason == REASON_LANE) ? RSN_LANE_DOWN : RSN_LATE};
+        win_rpt.meta <= field_meta;
+        win_rpt.data <= {36'd0, (field_reason == REASON_LANE) ? RSN_LANE_DOWN : RSN_LATE};
       end
     end
   end
 
   // corrected descriptors, one pulse each
-  logic [3:0] corrected_pending;
-
   always_ff @(posedge clk) begin
     if (rst) begin
-      corrected_pending <= '0;
       ecc_corrected_pulse <= 1'b0;
     end else begin
-      corrected_pending <= corrected_pending + {1'b0, corrected_count} - {3'b000, corrected_pending != 4'd0};
-      ecc_corrected_pulse <= corrected_pending != 4'd0;
+      ecc_corrected_pulse <= write_valid && write_corrected && !write_uncorrectable;
     end
   end
 
-  // free list: up to four entries leave and two return each cycle
+  // free list: one entry leaves and up to two return each cycle
   logic [1:0] free_return_count;
+  logic [2:0] group_left;
 
   assign free_return_count = {1'b0, start_valid} + {1'b0, report_done};
+  assign group_left = (|win_push_valid) ? count_lanes(win_push_valid) : count_lanes(group_valid & ~group_next);
 
   always_ff @(posedge clk) begin
     if (rst) begin
       free_head <= '0;
       free_tail <= '0;
+      free_count <= 7'(DEPTH);
       win_free <= 7'(DEPTH);
       for (int entry = 0; entry < DEPTH; entry++) begin
         free_list[entry] <= ENTRY_BITS'(entry);
       end
     end else begin
-      free_head <= ring_add(free_head, push_count);
-      free_tail <= ring_add(free_tail, {1'b0, free_return_count});
+      if (drain) begin
+        free_head <= ring_next(free_head);
+      end
+      if (start_valid && report_done) begin
+        free_tail <= ring_next(ring_next(free_tail));
+      end else if (start_valid || report_done) begin
+        free_tail <= ring_next(free_tail);
+      end
       if (start_valid) begin
         free_list[free_tail] <= start_index;
       end
       if (report_done) begin
-        free_list[start_valid ? ring_add(free_tail, 3'd1) : free_tail] <= report_index;
+        free_list[start_valid ? ring_next(free_tail) : free_tail] <= report_index;
       end
-      win_free <= win_free - 7'(win_push_valid[0]) - 7'(win_push_valid[1]) - 7'(win_push_valid[2]) - 7'(win_push_valid[3]) + 7'(free_return_count);
+      free_count <= free_count - {4'd0, count_lanes(win_push_valid)} + {5'd0, free_return_count};
+      win_free <= (win_free <= {4'd0, count_lanes(win_push_valid)} && group_left <= 3'd2) ? free_count - {4'd0, count_lanes(win_push_valid)} + {5'd0, free_return_count} : 7'd0;
     end
   end
 

@@ -693,6 +693,10 @@ module vtm_scheduler_tb;
     // reset, at the start and once in mid-traffic
     if (cycle == reset_end) begin
       rst <= 1'b0;
+      need_prea[0] = 1'b1;
+      need_prea[1] = 1'b1;
+      need_refab[0] = 1'b1;
+      need_refab[1] = 1'b1;
     end
     if (reset_at != 0 && cycle == longint'(reset_at)) begin
       rst <= 1'b1;
@@ -703,10 +707,6 @@ module vtm_scheduler_tb;
       wq_valid <= '0;
       rob_alloc_ready <= 1'b0;
       win_push_valid <= '0;
-      need_prea[0] = 1'b1;
-      need_prea[1] = 1'b1;
-      need_refab[0] = 1'b1;
-      need_refab[1] = 1'b1;
       traffic_resume = cycle + 1200;
       traffic_on = 1'b0;
     end
