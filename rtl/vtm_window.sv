@@ -56,8 +56,11 @@ module vtm_window
   localparam logic [1:0] REASON_LATE = 2'd1;
   localparam logic [1:0] REASON_LANE = 2'd2;
 
-  function automatic logic [ENTRY_BITS-1:0] ring_next(input logic [ENTRY_BITS-1:0] index);
-    return (index == ENTRY_BITS'(DEPTH - 1)) ? '0 : index + 1'b1;
+  function automatic logic [DEPTH-1:0] entry_one_hot(input logic valid, input logic [ENTRY_BITS-1:0] index);
+    logic [DEPTH-1:0] result;
+    result = '0;
+    result[index] = valid;
+    return result;
   endfunction
 
   function automatic logic [2:0] count_lanes(input logic [BUCKETS-1:0] lanes);
@@ -79,6 +82,7 @@ module vtm_window
   logic [DEPTH-1:0][BUNDLE_COL_BITS-1:0] entry_col;
   logic [DEPTH-1:0][META_BITS-1:0] entry_meta;
   logic [DEPTH-1:0][ENTRY_BITS-1:0] entry_wb;
+  logic [DEPTH-1:0][2:0] entry_rank;
 
   logic [1:0] lane_up_seen;
 
@@ -129,11 +133,14 @@ module vtm_window
     end
   end
 
-  // free entries, a ring of indices
-  logic [DEPTH-1:0][ENTRY_BITS-1:0] free_list;
-  logic [ENTRY_BITS-1:0] free_head;
-  logic [ENTRY_BITS-1:0] free_tail;
+  // allocation: the lowest entry that is neither valid nor about to be written
+  logic [DEPTH-1:0] write_one_hot;
+  logic [DEPTH-1:0] vacant;
+  logic [DEPTH-1:0] allocate;
   logic [6:0] free_count;
+
+  assign vacant = ~entry_valid & ~write_one_hot;
+  assign allocate = vacant & ~(vacant - 1'b1);
 
   // decode
   logic [56:0] decoded;
@@ -151,20 +158,20 @@ module vtm_window
   desc_t write_desc;
   logic write_corrected;
   logic write_uncorrectable;
-  logic [ENTRY_BITS-1:0] write_entry;
   logic [SLOT_BITS-1:0] write_slot;
   logic [1:0] write_bucket;
 
   always_ff @(posedge clk) begin
     if (rst) begin
       write_valid <= 1'b0;
+      write_one_hot <= '0;
     end else begin
       write_valid <= drain;
+      write_one_hot <= drain ? allocate : '0;
     end
     write_desc <= decoded;
     write_corrected <= corrected;
     write_uncorrectable <= uncorrectable;
-    write_entry <= free_list[free_head];
     write_slot <= group_slot;
     write_bucket <= drain_bucket;
   end
@@ -198,6 +205,20 @@ module vtm_window
   assign write_passed = write_distance[SLOT_BITS-1];
   assign write_due = write_distance == '0;
 
+  // handshakes from the picker, decoded once
+  logic [1:0][DEPTH-1:0] take_one_hot;
+  logic [1:0][DEPTH-1:0] return_one_hot;
+  logic [1:0][DEPTH-1:0] candidate_one_hot;
+  logic [DEPTH-1:0] start_one_hot;
+
+  for (genvar pc = 0; pc < 2; pc++) begin : g_handshake
+    assign take_one_hot[pc] = entry_one_hot(take_valid[pc], take_index[pc]);
+    assign return_one_hot[pc] = entry_one_hot(return_valid[pc], return_index[pc]);
+    assign candidate_one_hot[pc] = entry_one_hot(cand_valid[pc], cand_index[pc]);
+  end
+
+  assign start_one_hot = entry_one_hot(start_valid, start_index);
+
   // per-entry state
   logic [DEPTH-1:0] written;
   logic [DEPTH-1:0] take_hit;
@@ -213,13 +234,13 @@ module vtm_window
     logic candidate;
     logic returned;
 
-    assign written[entry] = write_valid && write_entry == ENTRY_BITS'(entry);
+    assign written[entry] = write_one_hot[entry];
     assign channel = entry_pc[entry];
     assign distance = entry_slot[entry] - slot_now;
-    assign take_hit[entry] = take_valid[channel] && take_index[channel] == ENTRY_BITS'(entry);
-    assign returned = return_valid[channel] && return_index[channel] == ENTRY_BITS'(entry);
-    assign start_free[entry] = start_valid && start_index == ENTRY_BITS'(entry);
-    assign candidate = cand_valid[channel] && cand_index[channel] == ENTRY_BITS'(entry);
+    assign take_hit[entry] = take_one_hot[channel][entry];
+    assign returned = return_one_hot[channel][entry];
+    assign start_free[entry] = start_one_hot[entry];
+    assign candidate = candidate_one_hot[channel][entry];
     assign ready[entry] = entry_valid[entry] && !entry_held[entry] && !entry_taken[entry] && !entry_report[entry] && !entry_passed[entry];
 
     // an entry that the picker may be taking this cycle is not released
@@ -260,6 +281,7 @@ module vtm_window
       if (written[entry]) begin
         entry_passed[entry] <= write_passed;
         entry_due[entry] <= write_due;
+        entry_rank[entry] <= (write_distance[SLOT_BITS-1:3] == '0) ? write_distance[2:0] : 3'd7;
         entry_slot[entry] <= write_slot;
         entry_reason[entry] <= REASON_ECC;
         entry_pc[entry] <= write_desc.pc;
@@ -271,6 +293,7 @@ module vtm_window
       end else begin
         entry_passed[entry] <= distance[SLOT_BITS-1];
         entry_due[entry] <= distance == '0;
+        entry_rank[entry] <= (distance[SLOT_BITS-1:3] == '0) ? distance[2:0] : 3'd7;
         if (report_set[entry]) begin
           entry_reason[entry] <= lane_up_seen[channel] ? REASON_LATE : REASON_LANE;
         end
@@ -289,32 +312,20 @@ module vtm_window
     end
   end
 
-  // age order: older[a][b] for a < b says entry a goes before entry b; equal slots go by arrival
-  logic [DEPTH-1:0][DEPTH-1:0] older;
-  logic [DEPTH-1:0] slot_not_after;
-
-  for (genvar entry = 0; entry < DEPTH; entry++) begin : g_slot_order
-    logic [SLOT_BITS-1:0] difference;
-
-    assign difference = entry_slot[entry] - write_slot;
-    assign slot_not_after[entry] = difference[SLOT_BITS-1] || difference == '0;
-  end
-
-  for (genvar a = 0; a < DEPTH; a++) begin : g_age_row
-    for (genvar b = a + 1; b < DEPTH; b++) begin : g_age_column
-      always_ff @(posedge clk) begin
-        if (written[b]) begin
-          older[a][b] <= slot_not_after[a];
-        end else if (written[a]) begin
-          older[a][b] <= !slot_not_after[b];
-        end
-      end
-    end
-  end
-
-  // oldest eligible entry, for the two channels in turn
+  // oldest eligible entry, for the two channels in turn: eligible entries are narrowed to the
+  // nearest slot by their rank (slots to go, seven or more counted as seven) over two
+  // cycles, and the lowest of those is chosen
   logic turn;
   logic [DEPTH-1:0] turn_eligible;
+  logic [DEPTH-1:0] rank_high;
+  logic [DEPTH-1:0] rank_middle;
+  logic [DEPTH-1:0] rank_low;
+  logic [DEPTH-1:0] narrowed_high;
+  logic [DEPTH-1:0] narrowed_middle;
+  logic [DEPTH-1:0] narrowed;
+  logic narrowed_channel;
+  logic narrowed_clean;
+  logic [DEPTH-1:0] nearest;
   logic [DEPTH-1:0] chosen;
   logic chosen_channel;
   logic chosen_clean;
@@ -326,38 +337,33 @@ module vtm_window
     assign released[pc] = |(report_set & (pc == 0 ? ~entry_pc : entry_pc));
   end
 
-  for (genvar entry = 0; entry < DEPTH; entry++) begin : g_choose
-    logic [DEPTH-1:0] blockers;
-
-    for (genvar other = 0; other < DEPTH; other++) begin : g_blocker
-      if (other < entry) begin : g_before
-        assign blockers[other] = turn_eligible[other] && older[other][entry];
-      end else if (other > entry) begin : g_after
-        assign blockers[other] = turn_eligible[other] && !older[entry][other];
-      end else begin : g_self
-        assign blockers[other] = 1'b0;
-      end
-    end
-
-    always_ff @(posedge clk) begin
-      if (rst) begin
-        chosen[entry] <= 1'b0;
-      end else begin
-        chosen[entry] <= turn_eligible[entry] && !(|blockers);
-      end
-    end
+  for (genvar entry = 0; entry < DEPTH; entry++) begin : g_rank
+    assign rank_high[entry] = entry_rank[entry][2];
+    assign rank_middle[entry] = entry_rank[entry][1];
+    assign rank_low[entry] = entry_rank[entry][0];
   end
+
+  assign narrowed_high = (|(turn_eligible & ~rank_high)) ? turn_eligible & ~rank_high : turn_eligible;
+  assign narrowed_middle = (|(narrowed_high & ~rank_middle)) ? narrowed_high & ~rank_middle : narrowed_high;
+  assign nearest = (|(narrowed & ~rank_low)) ? narrowed & ~rank_low : narrowed;
 
   // a choice is clean when no entry of its channel was taken or released since its eligibility
   always_ff @(posedge clk) begin
     if (rst) begin
       turn <= 1'b0;
+      narrowed <= '0;
+      narrowed_clean <= 1'b0;
+      chosen <= '0;
       chosen_clean <= 1'b0;
     end else begin
       turn <= !turn;
-      chosen_clean <= !take_valid[turn] && !released[turn];
+      narrowed <= narrowed_middle;
+      narrowed_clean <= !take_valid[turn] && !released[turn];
+      chosen <= nearest & ~(nearest - 1'b1);
+      chosen_clean <= narrowed_clean && !take_valid[narrowed_channel] && !released[narrowed_channel];
     end
-    chosen_channel <= turn;
+    narrowed_channel <= turn;
+    chosen_channel <= narrowed_channel;
   end
 
   // shared field multiplexer: the chosen candidate, or a report when one is waiting
@@ -435,10 +441,7 @@ module vtm_window
   assign report_pending = entry_valid & entry_report;
   assign report_done = win_rpt_valid && win_rpt_ready;
 
-  always_comb begin
-    report_free = '0;
-    report_free[report_index] = report_done;
-  end
+  assign report_free = entry_one_hot(report_done, report_index);
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -489,7 +492,7 @@ module vtm_window
     end
   end
 
-  // free list: one entry leaves and up to two return each cycle
+  // free entries: one leaves per cycle, up to two return
   logic [1:0] free_return_count;
   logic [2:0] group_left;
 
@@ -498,28 +501,9 @@ module vtm_window
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      free_head <= '0;
-      free_tail <= '0;
       free_count <= 7'(DEPTH);
       win_free <= 7'(DEPTH);
-      for (int entry = 0; entry < DEPTH; entry++) begin
-        free_list[entry] <= ENTRY_BITS'(entry);
-      end
     end else begin
-      if (drain) begin
-        free_head <= ring_next(free_head);
-      end
-      if (start_valid && report_done) begin
-        free_tail <= ring_next(ring_next(free_tail));
-      end else if (start_valid || report_done) begin
-        free_tail <= ring_next(free_tail);
-      end
-      if (start_valid) begin
-        free_list[free_tail] <= start_index;
-      end
-      if (report_done) begin
-        free_list[start_valid ? ring_next(free_tail) : free_tail] <= report_index;
-      end
       free_count <= free_count - {4'd0, count_lanes(win_push_valid)} + {5'd0, free_return_count};
       win_free <= (win_free <= {4'd0, count_lanes(win_push_valid)} && group_left <= 3'd2) ? free_count - {4'd0, count_lanes(win_push_valid)} + {5'd0, free_return_count} : 7'd0;
     end
