@@ -218,7 +218,7 @@ module valley_tm_tb;
     end else begin
       reset_flagged = 0;
     end
-    if (!stop_requested && (errors >= MAX_ERRORS || cycle >= limit_cycles)) begin
+    if (!stop_requested && (errors >= max_errors || cycle >= limit_cycles)) begin
       if (cycle >= limit_cycles) begin
         fail($sformatf("watchdog: run still going after %0d cycles", limit_cycles));
       end
@@ -291,6 +291,7 @@ module valley_tm_tb;
   int gen_seen_slot = -1;
   int gen_first_slot = -1;
   int gen_last_slot = -1;
+  bit gen_stalled = 0;
 
   function automatic void generate_one(int now_slot);
     int slot = 0;
@@ -324,7 +325,11 @@ module valley_tm_tb;
       now_slot = slot_at(cycle);
       if (now_slot != gen_seen_slot) begin
         gen_seen_slot = now_slot;
-        for (int k = 0; k < gen_per_slot; k++) begin
+        if (desc_q.size() > 32 && !gen_stalled) begin
+          fail("ingress took no descriptor for many slots; traffic paused");
+          gen_stalled = 1;
+        end
+        for (int k = 0; k < gen_per_slot && desc_q.size() <= 32; k++) begin
           generate_one(now_slot);
         end
       end
@@ -472,9 +477,22 @@ module valley_tm_tb;
     end
   endtask
 
+  task automatic wait_dram_ready(int limit);
+    int waited = 0;
+    while ((dram_ready[0] == NEVER || dram_ready[1] == NEVER || cycle < dram_ready[0] || cycle < dram_ready[1]) &&
+           waited < limit) begin
+      @(posedge clk_core);
+      waited++;
+    end
+    if (waited >= limit) begin
+      fail($sformatf("no PREA and REFab on both pseudo-channels within %0d cycles of core reset", limit));
+    end
+  endtask
+
   task automatic init_run(int start_slot);
     wait_reset_done(500);
     wait_lanes_after_reset(500);
+    wait_dram_ready(3000);
     queue_config(cfg_write_word(REG_SLOT_NOW, start_slot, 0), 0);
     wait_responses(500);
     gen_seen_slot = -1;
@@ -609,7 +627,7 @@ module valley_tm_tb;
     int now_slot;
     limit_cycles = 30000;
     init_run(rand_range(0, 1023));
-    write_register(REG_SLOT_LENGTH, 600, (slot_at(cycle) + 1) & 1023);
+    write_register(REG_SLOT_LENGTH, 600, (slot_at(cycle) + 2) & 1023);
     for (int i = 0; i < probes; i++) begin
       lane = i % 2;
       lane_reset(lane, 30, ((i / 2) * 1111 / (probes / 2) + rand_range(0, 120)) % 1111);
@@ -1324,6 +1342,8 @@ module valley_tm_tb;
       period_ps = longint'(period_ns * 1000.0 + 0.5);
     end
     rng_seed(seed);
+    trace = $test$plusargs("trace");
+    void'($value$plusargs("max_errors=%d", max_errors));
     if (!$value$plusargs("cases=%s", case_list)) begin
       case_list = "tests/cases/cases.txt";
     end

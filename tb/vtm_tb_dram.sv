@@ -417,6 +417,7 @@ module vtm_tb_dram
     refresh_commands[pc]++;
     if (seq_state[pc] == 2) begin
       seq_state[pc] = 0;
+      dram_ready[pc] = at + refab_trfc[pc];
       return;
     end
     if (!reg_cur[REG_REFRESH_MODE][0]) begin
@@ -446,6 +447,9 @@ module vtm_tb_dram
 
   function automatic void command(int pc, logic [3:0] op, logic [3:0] bank, logic [13:0] row, logic [4:0] col,
                                   longint at);
+    if (trace) begin
+      $display("TRACE cycle %0d: pc%0d op %0d bank %0d row %0d col %0d", at, pc, op, bank, row, col);
+    end
     if (!ref_started[pc]) begin
       ref_started[pc] = 1;
       ref_mode[pc] = reg_cur[REG_REFRESH_MODE][0];
@@ -532,8 +536,10 @@ module vtm_tb_dram
 
   // per core cycle
   always @(posedge clk_core) begin
-    longint at = cycle;
-    int open_writes = 0;
+    longint at;
+    int open_writes;
+    at = cycle;
+    open_writes = 0;
     if (!rst_core_n) begin
       if (!pin_low) begin
         pin_low = 1;
@@ -547,6 +553,7 @@ module vtm_tb_dram
       live = 1;
       for (int pc = 0; pc < 2; pc++) begin
         seq_state[pc] = 1;
+        dram_ready[pc] = NEVER;
         ref_started[pc] = 0;
         refresh_owed[pc] = 0;
         rotation_known[pc] = 0;
@@ -600,6 +607,9 @@ module vtm_tb_dram
       end
     end
     lane_launch_beat[lane] = have ? beat.beat : -1;
+    if (trace && have) begin
+      $display("TRACE cycle %0d: lane %0d launches beat %0d at %0d ps", cycle, lane, beat.beat, edge_ps);
+    end
     #(valid_min_ps);
     if (lane == 0) begin
       phy_rd0_valid = rand32() % 2;

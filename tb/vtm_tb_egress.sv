@@ -45,7 +45,7 @@ module vtm_tb_egress
     stop = slot_start((slot + 1) & 1023);
     case (outcome)
       OUT_BUNDLE: begin
-        if (at < start + LAG_LO || at > stop - 1 + LAG_HI) begin
+        if (at < start + LAG_LO || at > stop - 1 + lag_hi(at)) begin
           fail($sformatf("%s: first beat of slot %0d at cycle %0d, the slot runs from %0d to %0d", what, slot, at,
                          start, stop - 1));
         end
@@ -212,7 +212,7 @@ module vtm_tb_egress
       fail($sformatf("error release for %s with eg_slot %0d", rec_text(id), eg_slot));
     end
     check_window(recs[id].slot, at, outcome, rec_text(id));
-    if (outcome == OUT_LATE && (recs[id].allow & OUT_LATE) == 0 && !recs[id].lane_hit) begin
+    if (outcome == OUT_LATE && (recs[id].allow & OUT_LATE) == 0 && !recs[id].lane_hit && !startup_late_ok(id)) begin
       fail($sformatf("LATE release for %s, accepted %0d cycles ahead of its slot (lead at least %0d)", rec_text(id),
                      slot_start(recs[id].slot) - recs[id].hs_cycle, MIN_LEAD_CYCLES));
     end
@@ -226,7 +226,7 @@ module vtm_tb_egress
           fail($sformatf("LANE_DOWN release for %s, first read at cycle %0d after the lane came back at %0d",
                          rec_text(id), recs[id].rd_first, up));
         end
-        if (recs[id].rd_first == 0 && slot_start(recs[id].slot) > up + LAG_HI) begin
+        if (recs[id].rd_first == 0 && slot_start(recs[id].slot) > up + lag_hi(at)) begin
           fail($sformatf("LANE_DOWN release for %s, whose slot starts after the lane came back at %0d",
                          rec_text(id), up));
         end
@@ -311,7 +311,7 @@ module vtm_tb_egress
     end
     responses_seen++;
     if (write) begin
-      config_settled(address);
+      config_settled(address, at);
     end
     if (model_mode) begin
       model_saw("R", 0, 0, value, address, eg_error, write, at);
@@ -395,6 +395,9 @@ module vtm_tb_egress
   endfunction
 
   function automatic void egress_word(longint at);
+    if (trace) begin
+      $display("TRACE cycle %0d: egress %s", at, word_text());
+    end
     if (expect_reset_done) begin
       expect_reset_done = 0;
       if (eg_kind == EG_EVENT && eg_data[3:0] == EVT_RESET_DONE) begin

@@ -31,10 +31,14 @@ module vtm_tb_ingress
   // descriptor bus: a word stays presented until it is taken
   always @(posedge clk_core) begin
     desc_entry_t head;
-    bit taken = in_desc_valid && in_desc_ready;
+    bit taken;
+    taken = in_desc_valid && in_desc_ready;
     if (taken) begin
       head = desc_q.pop_front();
       desc_handshakes++;
+      if (trace) begin
+        $display("TRACE cycle %0d: in_desc %h tag %0d", cycle, in_desc_word, in_desc_tag);
+      end
       case (head.kind)
         ENT_BUNDLE: bundle_handshake(head.rec, cycle);
         ENT_CONFIG: config_handshake(head.word, cycle);
@@ -58,7 +62,8 @@ module vtm_tb_ingress
   // frame data
   always @(posedge clk_core) begin
     data_entry_t head;
-    bit taken = in_data_valid && in_data_ready;
+    bit taken;
+    taken = in_data_valid && in_data_ready;
     if (taken) begin
       head = data_q.pop_front();
       data_handshakes++;

@@ -4,10 +4,9 @@ package vtm_tb_pkg;
   // bench limits
   localparam int MIN_LEAD_CYCLES = 450;
   localparam int LAG_LO = 1;
-  localparam int LAG_HI = 16;
+  localparam int EGRESS_LAG = 8;
   localparam int RESET_TOL = 3;
   localparam int ACCEPT_LAG = 24;
-  localparam int MAX_ERRORS = 20;
   localparam longint NEVER = 64'h3fff_ffff_ffff_ffff;
 
   // allowed outcomes of a bundle descriptor
@@ -25,13 +24,15 @@ package vtm_tb_pkg;
   longint cycle = 0;
   longint period_ps = 1111;
   int errors = 0;
+  int max_errors = 20;
   bit silent = 0;
   string test_name = "workload";
   bit model_mode = 0;
+  bit trace = 0;
 
   function automatic void fail(string msg);
     errors++;
-    if (errors <= MAX_ERRORS && !silent) begin
+    if (errors <= max_errors && !silent) begin
       $display("ERROR cycle %0d: %s", cycle, msg);
     end
   endfunction
@@ -182,6 +183,16 @@ package vtm_tb_pkg;
   int slot_planned[1024] = '{default: 0};
   bit slot_reserved[1024] = '{default: 0};
   int tl_epoch = 0;
+  longint tl_slack = 0;
+  bit tl_slack_open = 0;
+
+  // the packet runs between its transfer and its response, which bounds how far the design's boundaries lag
+  function automatic longint lag_hi(longint at);
+    if (tl_slack_open) begin
+      return at - tl_anchor_cycle + EGRESS_LAG;
+    end
+    return tl_slack + EGRESS_LAG;
+  endfunction
 
   function automatic longint slot_start(int slot);
     int diff = slot_diff(slot, tl_anchor_slot);
@@ -399,6 +410,13 @@ package vtm_tb_pkg;
   longint reads_issued[2] = '{default: 0};
   int lane_launch_beat[2] = '{-1, -1};
   longint first_read_after[2] = '{NEVER, NEVER};
+  longint dram_ready[2] = '{NEVER, NEVER};
+
+  // after a core reset no ACT can come before PREA, REFab and tRFCab, so bundles due before then may be late
+  function automatic bit startup_late_ok(int id);
+    longint ready = dram_ready[0] > dram_ready[1] ? dram_ready[0] : dram_ready[1];
+    return recs[id].hs_cycle > core_reset_release && slot_start(recs[id].slot) < ready + MIN_LEAD_CYCLES;
+  endfunction
 
   // core reset bookkeeping
   bit bench_live = 0;
@@ -678,7 +696,10 @@ package vtm_tb_pkg;
         resp.check_value = 1;
         resp.value = value;
         case (address)
-          REG_SLOT_NOW: tl_load(at, value);
+          REG_SLOT_NOW: begin
+            tl_load(at, value);
+            tl_slack_open = 1;
+          end
           REG_SLOT_LENGTH: begin
             if (tl_loaded) begin
               tl_change_pending = 1;
@@ -747,7 +768,11 @@ package vtm_tb_pkg;
   endfunction
 
   // a response settles a register write for the DRAM model
-  function automatic void config_settled(logic [5:0] address);
+  function automatic void config_settled(logic [5:0] address, longint at);
+    if (address == REG_SLOT_NOW && tl_slack_open) begin
+      tl_slack_open = 0;
+      tl_slack = at - tl_anchor_cycle;
+    end
     if (reg_pending[address]) begin
       reg_pending[address] = 0;
       reg_lo[address] = reg_cur[address];
