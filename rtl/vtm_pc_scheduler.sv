@@ -94,8 +94,9 @@ module vtm_pc_scheduler
 
   localparam int CONTEXTS = 4;
   localparam int ROUND_MAX = 8;
+  localparam int STALL_LIMIT = 24;
   localparam logic [3:0] REFRESH_FORCE = 4'd7;
-  localparam logic [3:0] REFRESH_IDLE = 4'd5;
+  localparam logic [3:0] REFRESH_IDLE = 4'd6;
   localparam logic [3:0] REFRESH_AFTER_RESET = 4'd8;
 
   typedef enum logic [1:0] {
@@ -297,6 +298,7 @@ module vtm_pc_scheduler
   // round and the kind of bundle activated now; a channel whose own role has no work
   // takes the other kind rather than stand idle
   logic [3:0] round_count;
+  logic [4:0] stall_count;
   logic mode_write;
 
   // choice of this cycle
@@ -681,8 +683,19 @@ module vtm_pc_scheduler
     end
   end
 
-  // rounds: the picker gives each channel the direction of its round
+  // rounds: the picker gives each channel the direction of its round. A round also counts as
+  // finished when it lets activate slots pass for a while (its next bank is refreshing, say).
   assign mode_write = role_write;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      stall_count <= '0;
+    end else if (turn || act_any) begin
+      stall_count <= '0;
+    end else if (act_common && !burst_start && stall_count != 5'(STALL_LIMIT)) begin
+      stall_count <= stall_count + 5'd1;
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -700,7 +713,7 @@ module vtm_pc_scheduler
       end
       has_write <= head_valid;
       has_read <= read_work && lane_up;
-      round_full <= round_count == 4'(ROUND_MAX);
+      round_full <= round_count == 4'(ROUND_MAX) || stall_count == 5'(STALL_LIMIT);
       blocked <= !run || act_block_all || refab_busy != 9'd0;
       refreshing <= refab_busy != 9'd0;
     end
