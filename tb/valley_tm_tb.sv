@@ -489,10 +489,12 @@ module valley_tm_tb;
     end
   endtask
 
+  // steady-state runs start once the reset sequence and one more refresh are behind
   task automatic init_run(int start_slot);
     wait_reset_done(500);
     wait_lanes_after_reset(500);
     wait_dram_ready(3000);
+    cycles(reg_cur[REG_T_RFC_AB] + 40);
     queue_config(cfg_write_word(REG_SLOT_NOW, start_slot, 0), 0);
     wait_responses(500);
     gen_seen_slot = -1;
@@ -696,29 +698,37 @@ module valley_tm_tb;
   task automatic test_core_reset();
     int waited;
     bit found;
+    bit backlog;
     limit_cycles = 40000;
     init_run(rand_range(0, 1023));
-    write_register(REG_T_REFI, 1000);
-    gen_per_slot = 3;
+    gen_per_slot = 2;
     gen_lead_lo = 12;
     gen_lead_hi = 12;
     gen_on = 1;
-    cycles(2500);
+    cycles(1500);
+
+    // refresh interval far below the reference, so that refreshes fall behind; no lead time holds then
+    late_ok_all = 1;
+    write_register(REG_T_REFI, 450);
     found = 0;
     for (waited = 0; waited < 8000 && !found; waited++) begin
       @(posedge clk_core);
-      found = (refresh_owed[0] >= 1 || refresh_owed[1] >= 1) && write_bursts_open > 0 && data_mid_bundle &&
-              desc_q.size() == 0 && !in_desc_valid && (waited > 4000 || refresh_owed[0] + refresh_owed[1] >= 2);
+      backlog = refresh_owed[0] >= 2 || refresh_owed[1] >= 2 || (waited > 5000 && (refresh_owed[0] >= 1 ||
+                refresh_owed[1] >= 1));
+      found = backlog && write_bursts_open > 0 && data_mid_bundle && desc_q.size() == 0 && !in_desc_valid;
     end
     if (!found) begin
-      fail("bench: no cycle with refresh owed, a write burst open and a bundle half sent");
+      fail("bench: no cycle with refreshes owed, a write burst open and a bundle half sent");
     end
     info($sformatf("core reset with refresh owed pc0 %0d pc1 %0d and %0d write bursts open", refresh_owed[0],
                    refresh_owed[1], write_bursts_open));
     core_reset_mid_traffic(rand_range(0, 1023));
+    late_ok_all = 0;
     cycles(3000);
+
+    // second reset about 20 cycles after a REFab
     found = 0;
-    for (waited = 0; waited < 6000 && !found; waited++) begin
+    for (waited = 0; waited < 8000 && !found; waited++) begin
       @(posedge clk_core);
       found = (cycle - last_refab[0] == 20 || cycle - last_refab[1] == 20) && desc_q.size() == 0 && !in_desc_valid;
     end
@@ -735,6 +745,7 @@ module valley_tm_tb;
   // 5, 6: lane reset mid-burst, a short pulse and then about 1,000 cycles
   task automatic test_lane_reset(int lane);
     int earlier;
+    int id;
     limit_cycles = 30000;
     init_run(rand_range(0, 1023));
     gen_per_slot = 4;
@@ -753,6 +764,20 @@ module valley_tm_tb;
     cycles(2000);
     gen_on = 0;
     wait_quiet(3000);
+
+    // lane reset while the beats of a bundle whose slot is already due are arriving; long slots let it be read
+    write_register(REG_SLOT_LENGTH, 600, (slot_at(cycle) + 2) & 1023);
+    wait_slot_offset(2, 100, 700);
+    id = bundle_at(slot_at(cycle), lane, 5, 0);
+    for (int waited = 0; waited < 600 && lane_launch_beat[lane] != 6; waited++) begin
+      @(posedge clk_core);
+    end
+    if (lane_launch_beat[lane] != 6) begin
+      fail($sformatf("bench: the due bundle %s was not read within 600 cycles", rec_text(id)));
+    end
+    lane_reset(lane, 12, -1);
+    wait_lane_up(lane, 400);
+    wait_record(id, 600);
     read_all_registers();
     if (count_outcomes(1 + lane, OUT_LANE_DOWN) == earlier) begin
       fail($sformatf("no LANE_DOWN release while lane %0d was held in reset for 1,000 cycles", lane));
@@ -886,6 +911,9 @@ module valley_tm_tb;
     wait_reset_done(500);
     id = bundle_at(100, 0, 20, 0);
     wait_record(id, 500);
+    wait_lanes_after_reset(500);
+    wait_dram_ready(3000);
+    cycles(reg_cur[REG_T_RFC_AB] + 40);
     queue_config(cfg_write_word(REG_SLOT_NOW, rand_range(0, 1023), 0), 0);
     wait_responses(500);
     gen_seen_slot = -1;
@@ -1221,11 +1249,13 @@ module valley_tm_tb;
     endcase
   endfunction
 
+  // lane events are left out, since the cases have none and the general rules check them
   task automatic compare_case(string name);
     expect_t seen_responses[$];
     expect_t want_responses[$];
     bit used[];
     bit hit;
+    int startup_late = 0;
     used = new[model_seen.size()];
     foreach (model_expect[i]) begin
       if (model_expect[i].kind == "R") begin
@@ -1238,6 +1268,17 @@ module valley_tm_tb;
           used[j] = 1;
           hit = 1;
           break;
+        end
+      end
+      if (!hit && model_expect[i].kind == "B" && startup_slot(model_expect[i].slot)) begin
+        foreach (model_seen[j]) begin
+          if (!used[j] && model_seen[j].kind == "E" && model_seen[j].slot == model_expect[i].slot &&
+              model_seen[j].meta == model_expect[i].meta && model_seen[j].value == RSN_LATE) begin
+            used[j] = 1;
+            hit = 1;
+            startup_late++;
+            break;
+          end
         end
       end
       if (!hit) begin
@@ -1265,6 +1306,9 @@ module valley_tm_tb;
                        seen_responses[i].write, want_responses[i].address, want_responses[i].value,
                        want_responses[i].error, want_responses[i].write));
       end
+    end
+    if (startup_late > 0) begin
+      info($sformatf("%s: %0d bundles due before the DRAM was ready after reset left LATE", name, startup_late));
     end
   endtask
 
@@ -1339,7 +1383,7 @@ module valley_tm_tb;
       seed = 1;
     end
     if ($value$plusargs("period_ns=%f", period_ns)) begin
-      period_ps = longint'(period_ns * 1000.0 + 0.5);
+      period_ps = longint'(period_ns * 1000.0);
     end
     rng_seed(seed);
     trace = $test$plusargs("trace");

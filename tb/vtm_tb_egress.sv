@@ -348,15 +348,12 @@ module vtm_tb_egress
     if (!eg_last || eg_error || eg_slot != 0 || eg_meta != 0 || eg_data[255:9] != 0 || eg_data[7:4] != 0) begin
       fail($sformatf("event with eg_last, eg_error, eg_slot, eg_meta or unused data bits wrong: %s", word_text()));
     end
-    if (model_mode) begin
+    if (model_mode && code != EVT_LANE_DOWN && code != EVT_LANE_UP) begin
       model_saw("V", 0, 0, code, 0, 0, 0, at);
     end
     case (code)
       EVT_RESET_DONE: fail("EVT_RESET_DONE without a core reset before it");
       EVT_LANE_DOWN: begin
-        if (model_mode) begin
-          return;
-        end
         if (!ep_active[lane]) begin
           fail($sformatf("EVT_LANE_DOWN for lane %0d, which the bench did not take down", lane));
         end else begin
@@ -365,9 +362,6 @@ module vtm_tb_egress
         lane_event_state[lane] = 2;
       end
       EVT_LANE_UP: begin
-        if (model_mode) begin
-          return;
-        end
         if (ep_active[lane]) begin
           if (ep_down_events[lane] == 0) begin
             fail($sformatf("EVT_LANE_UP for lane %0d without EVT_LANE_DOWN before it", lane));

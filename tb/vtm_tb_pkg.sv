@@ -296,6 +296,7 @@ package vtm_tb_pkg;
     int allow;
     int drop_ok;
     int ecc;
+    logic [14:0] inject;
     int group;
     longint hs_cycle;
     longint rd_first;
@@ -312,6 +313,7 @@ package vtm_tb_pkg;
 
   rec_t recs[$];
   int meta_to_rec[int];
+  bit late_ok_all = 0;
   int pc_arrivals[2] = '{default: 0};
   int next_meta = 1;
   int outstanding = 0;
@@ -412,10 +414,15 @@ package vtm_tb_pkg;
   longint first_read_after[2] = '{NEVER, NEVER};
   longint dram_ready[2] = '{NEVER, NEVER};
 
-  // after a core reset no ACT can come before PREA, REFab and tRFCab, so bundles due before then may be late
-  function automatic bit startup_late_ok(int id);
+  // after a core reset no ACT can come before PREA, REFab and tRFCab, and a second refresh may be pulled in
+  // behind the first, so bundles due before then plus the lead time may be late
+  function automatic bit startup_slot(int slot);
     longint ready = dram_ready[0] > dram_ready[1] ? dram_ready[0] : dram_ready[1];
-    return recs[id].hs_cycle > core_reset_release && slot_start(recs[id].slot) < ready + MIN_LEAD_CYCLES;
+    return slot_start(slot) < ready + reg_cur[REG_T_RFC_AB] + MIN_LEAD_CYCLES;
+  endfunction
+
+  function automatic bit startup_late_ok(int id);
+    return recs[id].hs_cycle > core_reset_release && startup_slot(recs[id].slot);
   endfunction
 
   // core reset bookkeeping
@@ -623,7 +630,7 @@ package vtm_tb_pkg;
       imbalance = 0;
     end
     lead = slot_start(recs[id].slot) - at;
-    if (lead < MIN_LEAD_CYCLES + 22 * imbalance) begin
+    if (lead < MIN_LEAD_CYCLES + 22 * imbalance || late_ok_all) begin
       recs[id].allow |= OUT_LATE;
     end
     if (ep_active[recs[id].pc]) begin
@@ -636,6 +643,7 @@ package vtm_tb_pkg;
       logic [5:0] bit_a = ecc_inject_pending[5:0];
       logic [5:0] bit_b = ecc_inject_pending[13:8];
       int flips = int'(bit_a_on) + int'(bit_b_on);
+      recs[id].inject = ecc_inject_pending;
       if (bit_a_on && bit_b_on && bit_a == bit_b) begin
         flips = 0;
       end
@@ -820,6 +828,9 @@ package vtm_tb_pkg;
     reset_registers();
     tl_loaded = 0;
     tl_change_pending = 0;
+    tl_len = RST_SLOT_LENGTH;
+    tl_slack = 0;
+    tl_slack_open = 0;
     ecc_inject_armed = 0;
     ecc_corrected = 0;
     ecc_uncorrectable = 0;
@@ -852,8 +863,13 @@ package vtm_tb_pkg;
   endfunction
 
   function automatic string rec_text(int id);
-    return $sformatf("meta %0d slot %0d pc %0d bank %0d row %0d col %0d", recs[id].meta, recs[id].slot, recs[id].pc,
-                     recs[id].bank, recs[id].row, recs[id].col);
+    string text;
+    text = $sformatf("meta %0d slot %0d pc %0d bank %0d row %0d col %0d (group %0d", recs[id].meta, recs[id].slot,
+                     recs[id].pc, recs[id].bank, recs[id].row, recs[id].col, recs[id].group);
+    if (recs[id].inject != 0) begin
+      text = {text, $sformatf(", ECC_INJECT 0x%0h", recs[id].inject)};
+    end
+    return {text, ")"};
   endfunction
 
   // model-case expectations
