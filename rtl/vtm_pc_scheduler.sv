@@ -97,7 +97,6 @@ module vtm_pc_scheduler
   localparam int STALL_LIMIT = 24;
   localparam logic [3:0] REFRESH_FORCE = 4'd7;
   localparam logic [3:0] REFRESH_IDLE = 4'd6;
-  localparam logic [3:0] REFRESH_AFTER_RESET = 4'd8;
 
   typedef enum logic [1:0] {
     INIT_PRECHARGE,
@@ -285,6 +284,10 @@ module vtm_pc_scheduler
   logic [8:0] refab_busy;
   logic refresh_force;
   logic [1:0] refresh_hold;
+  logic [1:0] act_hold;
+  logic [BANKS-1:0] recent_act;
+  logic [BANKS-1:0] last_act;
+  logic refpb_urgent;
   logic refab_want;
   logic refpb_want;
   logic act_block_all;
@@ -326,7 +329,7 @@ module vtm_pc_scheduler
   // an activate goes ahead of a burst while fewer than three bundles are activated, so the
   // activates stay far enough ahead of their bursts to hide tRCD
   assign act_first = act_read_ready || act_write_ready;
-  assign burst_ready = run && first_valid && !engine_busy && first_rcd_ok && head_age[1] && !(act_first && ctx_count <= 3'd2);
+  assign burst_ready = run && first_valid && !engine_busy && first_rcd_ok && head_age[1] && !(act_first && ctx_count <= 3'd2) && !refpb_urgent;
   assign want_read_start = burst_ready && !first_write && lane_up && wtr_ok && read_bus_ok && !first_passed && rob_ready && !read_hold && !slot_start;
   assign want_write_start = burst_ready && first_write && rtw_ok && write_bus_ok && !write_hold;
   assign read_start = grant_read_start;
@@ -336,17 +339,20 @@ module vtm_pc_scheduler
   // a read left waiting on a lane that went down, or past its slot, goes back to the window
   assign abandon = first_valid && !first_write && (!lane_up || first_passed) && head_age[1];
 
-  assign act_common = run && !engine_busy && rrd_ok && faw_ok && !ctx_full && !act_block_all;
+  assign act_common = run && !engine_busy && rrd_ok && faw_ok && !ctx_full && !act_block_all && !refpb_urgent;
   assign act_read_ready = act_common && !mode_write && cand_valid && lane_up && act_ready[cand_bank];
   assign act_write_ready = act_common && mode_write && write_ready && act_ready[head_bank];
   assign act_read = act_read_ready && !burst_start;
   assign act_write = act_write_ready && !burst_start;
   assign act_any = act_read || act_write;
 
-  assign pre_issue = run && !engine_busy && !burst_start && !act_any && pre_pick_valid && !pre_last;
+  assign pre_issue = run && !engine_busy && !burst_start && !act_any && !refpb_urgent && pre_pick_valid && !pre_last;
   assign prea_issue = state == INIT_PRECHARGE && &pre_ok && refresh_hold == 2'd0;
-  assign refab_issue = (state == INIT_REFRESH && &act_ok && refresh_hold == 2'd0) || (run && refab_want && !engine_busy && !burst_start && !act_any && !pre_issue && refresh_hold == 2'd0);
-  assign refpb_issue = run && refpb_want && !engine_busy && !burst_start && !act_any && !pre_issue && refresh_hold == 2'd0;
+  assign refab_issue = (state == INIT_REFRESH && &act_ok && refresh_hold == 2'd0) || (run && refab_want && !engine_busy && !burst_start && !act_any && !pre_issue && refresh_hold == 2'd0 && act_hold == 2'd0);
+  // a per-bank refresh at its limit goes ahead of bursts and activates; it only waits for an
+  // activate of its own bank in the last two cycles, which its registered idle flag has missed
+  assign refpb_urgent = run && refresh_per_bank && refresh_force && refpb_want && !engine_busy && refresh_hold == 2'd0 && !recent_act[rotation];
+  assign refpb_issue = refpb_urgent || (run && refpb_want && !engine_busy && !burst_start && !act_any && !pre_issue && refresh_hold == 2'd0 && act_hold == 2'd0);
 
   // window and write queue handshakes
   assign take = act_read;
@@ -628,6 +634,7 @@ module vtm_pc_scheduler
 
   // refresh owed, counted from the interval timer
   logic refresh_tick_due;
+  logic mode_seen;
   logic refresh_issued;
   logic channel_idle;
 
@@ -638,22 +645,33 @@ module vtm_pc_scheduler
   always_ff @(posedge clk) begin
     if (rst) begin
       refresh_tick <= (CHANNEL == 0) ? 12'(RST_T_REFI - 1) : 12'(RST_T_REFI / 2);
-      owed <= REFRESH_AFTER_RESET;
+      owed <= '0;
       rotation <= '0;
       refab_busy <= '0;
-      refresh_force <= 1'b1;
+      refresh_force <= 1'b0;
       refresh_hold <= 2'd0;
+      act_hold <= 2'd0;
+      last_act <= '0;
+      recent_act <= '0;
       refab_want <= 1'b0;
       refpb_want <= 1'b0;
       act_block_all <= 1'b0;
       act_block_bank <= '0;
+      mode_seen <= refresh_per_bank;
     end else begin
-      if (refresh_tick_due) begin
+      // a change of refresh mode restarts the count in the new unit, ticking at once so the
+      // count stays ahead of the DRAM's
+      mode_seen <= refresh_per_bank;
+      if (refresh_per_bank != mode_seen) begin
+        refresh_tick <= '0;
+      end else if (refresh_tick_due) begin
         refresh_tick <= refresh_interval_m1;
       end else begin
         refresh_tick <= refresh_tick - 12'd1;
       end
-      if (refresh_tick_due && !refresh_issued && owed != 4'd15) begin
+      if (refresh_per_bank != mode_seen) begin
+        owed <= '0;
+      end else if (refresh_tick_due && !refresh_issued && owed != 4'd15) begin
         owed <= owed + 4'd1;
       end else if (refresh_issued && !refresh_tick_due && owed != 4'd0) begin
         owed <= owed - 4'd1;
@@ -668,13 +686,20 @@ module vtm_pc_scheduler
       end
       refresh_force <= owed >= REFRESH_FORCE;
 
-      // a refresh waits three cycles after an activate or refresh, so the registered
-      // idle flags have caught up with it
-      if (act_any || refresh_issued) begin
-        refresh_hold <= 2'd3;
+      // a refresh waits after an activate or refresh until the registered idle flags have
+      // caught up with it
+      if (refresh_issued) begin
+        refresh_hold <= 2'd2;
       end else if (refresh_hold != 2'd0) begin
         refresh_hold <= refresh_hold - 2'd1;
       end
+      if (act_any) begin
+        act_hold <= 2'd3;
+      end else if (act_hold != 2'd0) begin
+        act_hold <= act_hold - 2'd1;
+      end
+      last_act <= bank_act;
+      recent_act <= bank_act | last_act;
 
       refab_want <= !refresh_per_bank && owed != 4'd0 && &act_ok && !first_valid && !engine_busy && (refresh_force || (channel_idle && owed >= REFRESH_IDLE && !other_refreshing));
       refpb_want <= refresh_per_bank && owed != 4'd0 && act_ok[rotation] && (refresh_force || (!(head_valid && head_bank == rotation) && !(cand_valid && cand_bank == rotation)));

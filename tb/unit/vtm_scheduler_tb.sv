@@ -693,6 +693,9 @@ module vtm_scheduler_tb;
     // reset, at the start and once in mid-traffic
     if (cycle == reset_end) begin
       rst <= 1'b0;
+      refresh_origin = -1;
+      refreshes[0] = 0;
+      refreshes[1] = 0;
       need_prea[0] = 1'b1;
       need_prea[1] = 1'b1;
       need_refab[0] = 1'b1;
