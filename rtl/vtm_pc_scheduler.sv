@@ -157,7 +157,8 @@ module vtm_pc_scheduler
     return result;
   endfunction
 
-  // write queue head, registered here and ignored briefly after a pop
+  // write queue head, registered here and ignored briefly after a pop; the pop itself leaves
+  // from a register, since the head it names stays put until the write buffer sees it
   logic head_valid;
   logic [ENTRY_BITS-1:0] head_entry;
   logic [BANK_BITS-1:0] head_bank;
@@ -170,10 +171,12 @@ module vtm_pc_scheduler
     if (rst) begin
       head_valid <= 1'b0;
       pop_hold <= 2'd0;
+      wq_pop <= 1'b0;
     end else begin
       head_valid <= wq_valid;
-      if (wq_pop) begin
-        pop_hold <= 2'd2;
+      wq_pop <= act_write;
+      if (act_write) begin
+        pop_hold <= 2'd3;
       end else if (pop_hold != 2'd0) begin
         pop_hold <= pop_hold - 2'd1;
       end
@@ -361,7 +364,6 @@ module vtm_pc_scheduler
   assign release_index = first_entry;
   assign give_back = abandon;
   assign give_back_index = first_entry;
-  assign wq_pop = act_write;
 
   // bank events
   assign bank_act = (act_read ? one_hot(cand_bank) : '0) | (act_write ? one_hot(head_bank) : '0);

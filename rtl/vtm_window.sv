@@ -94,94 +94,107 @@ module vtm_window
     end
   end
 
-  // push group: one calendar push, entered one descriptor per cycle. The calendar may push
-  // once more on a nonzero win_free before it sees the next value, so win_free reads zero in
-  // the cycle after any push was possible and while the group has more than two descriptors
-  // left; a new group then always finds at most the last descriptor of the previous one.
-  logic [BUCKETS-1:0] group_valid;
-  logic [BUCKETS-1:0][63:0] group_code;
-  logic [SLOT_BITS-1:0] group_slot;
-  logic [BUCKETS-1:0] group_next;
-  logic [63:0] drain_code;
-  logic drain;
-  logic [1:0] drain_bucket;
-
-  assign group_next = group_valid & ~(group_valid - 1'b1);
-  assign drain = |group_valid;
-  assign drain_bucket = {group_next[3] || group_next[2], group_next[3] || group_next[1]};
-
-  always_comb begin
-    drain_code = '0;
-    for (int lane = 0; lane < BUCKETS; lane++) begin
-      if (group_next[lane]) begin
-        drain_code = drain_code | group_code[lane];
-      end
-    end
-  end
+  // push registers: up to four descriptors a cycle, one lane per bucket
+  logic [BUCKETS-1:0] push_valid;
+  logic [BUCKETS-1:0][63:0] push_code;
+  logic [SLOT_BITS-1:0] push_slot;
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      group_valid <= '0;
-    end else if (|win_push_valid) begin
-      group_valid <= win_push_valid;
+      push_valid <= '0;
     end else begin
-      group_valid <= group_valid & ~group_next;
+      push_valid <= win_push_valid;
     end
-    if (|win_push_valid) begin
-      group_code <= win_push_code;
-      group_slot <= win_push_slot;
-    end
+    push_code <= win_push_code;
+    push_slot <= win_push_slot;
   end
 
-  // allocation: the lowest entry that is neither valid nor about to be written
-  logic [DEPTH-1:0] write_one_hot;
+  // allocation: the valid lanes in bucket order take the lowest, the highest, the second lowest
+  // and the second highest vacant entries; entries taken last cycle are still being written
+  logic [BUCKETS-1:0][DEPTH-1:0] write_one_hot;
+  logic [DEPTH-1:0] writing;
   logic [DEPTH-1:0] vacant;
-  logic [DEPTH-1:0] allocate;
+  logic [DEPTH-1:0] vacant_reversed;
+  logic [DEPTH-1:0] lowest;
+  logic [DEPTH-1:0] highest;
+  logic [DEPTH-1:0] second_lowest;
+  logic [DEPTH-1:0] second_highest;
+  logic [DEPTH-1:0] remaining_low;
+  logic [DEPTH-1:0] remaining_high;
+  logic [BUCKETS-1:0][DEPTH-1:0] offer;
+  logic [BUCKETS-1:0][1:0] push_rank;
   logic [6:0] free_count;
 
-  assign vacant = ~entry_valid & ~write_one_hot;
-  assign allocate = vacant & ~(vacant - 1'b1);
-
-  // decode
-  logic [56:0] decoded;
-  logic corrected;
-  logic uncorrectable;
-
-  vtm_secded_decode u_decode (
-    .code(drain_code),
-    .data(decoded),
-    .corrected(corrected),
-    .uncorrectable(uncorrectable)
-  );
-
-  logic write_valid;
-  desc_t write_desc;
-  logic write_corrected;
-  logic write_uncorrectable;
-  logic [SLOT_BITS-1:0] write_slot;
-  logic [1:0] write_bucket;
-
-  always_ff @(posedge clk) begin
-    if (rst) begin
-      write_valid <= 1'b0;
-      write_one_hot <= '0;
-    end else begin
-      write_valid <= drain;
-      write_one_hot <= drain ? allocate : '0;
+  function automatic logic [DEPTH-1:0] reverse(input logic [DEPTH-1:0] bits);
+    logic [DEPTH-1:0] result;
+    for (int index = 0; index < DEPTH; index++) begin
+      result[index] = bits[DEPTH - 1 - index];
     end
-    write_desc <= decoded;
-    write_corrected <= corrected;
-    write_uncorrectable <= uncorrectable;
-    write_slot <= group_slot;
-    write_bucket <= drain_bucket;
+    return result;
+  endfunction
+
+  assign writing = write_one_hot[0] | write_one_hot[1] | write_one_hot[2] | write_one_hot[3];
+  assign vacant = ~entry_valid & ~writing;
+  assign vacant_reversed = reverse(vacant);
+  assign lowest = vacant & ~(vacant - 1'b1);
+  assign highest = reverse(vacant_reversed & ~(vacant_reversed - 1'b1));
+  assign remaining_low = vacant & ~lowest & ~highest;
+  assign second_lowest = remaining_low & ~(remaining_low - 1'b1);
+  assign remaining_high = reverse(remaining_low & ~second_lowest);
+  assign second_highest = reverse(remaining_high & ~(remaining_high - 1'b1));
+  assign offer[0] = lowest;
+  assign offer[1] = highest;
+  assign offer[2] = second_lowest;
+  assign offer[3] = second_highest;
+
+  assign push_rank[0] = 2'd0;
+  assign push_rank[1] = {1'b0, push_valid[0]};
+  assign push_rank[2] = {1'b0, push_valid[0]} + {1'b0, push_valid[1]};
+  assign push_rank[3] = {1'b0, push_valid[0]} + {1'b0, push_valid[1]} + {1'b0, push_valid[2]};
+
+  // decode, one decoder per lane
+  logic [BUCKETS-1:0] write_valid;
+  desc_t [BUCKETS-1:0] write_desc;
+  logic [BUCKETS-1:0] write_corrected;
+  logic [BUCKETS-1:0] write_uncorrectable;
+  logic [SLOT_BITS-1:0] write_slot;
+
+  for (genvar lane = 0; lane < BUCKETS; lane++) begin : g_decode
+    logic [56:0] decoded;
+    logic corrected;
+    logic uncorrectable;
+
+    vtm_secded_decode u_decode (
+      .code(push_code[lane]),
+      .data(decoded),
+      .corrected(corrected),
+      .uncorrectable(uncorrectable)
+    );
+
+    always_ff @(posedge clk) begin
+      if (rst) begin
+        write_valid[lane] <= 1'b0;
+        write_one_hot[lane] <= '0;
+      end else begin
+        write_valid[lane] <= push_valid[lane];
+        write_one_hot[lane] <= push_valid[lane] ? offer[push_rank[lane]] : '0;
+      end
+      write_desc[lane] <= decoded;
+      write_corrected[lane] <= corrected;
+      write_uncorrectable[lane] <= uncorrectable;
+    end
   end
 
-  // hold check against the write buffer; its pending bit trails the last write by up to two cycles
+  always_ff @(posedge clk) begin
+    write_slot <= push_slot;
+  end
+
+  // hold check against the write buffer; its pending bit trails the last write by up to two
+  // cycles. All lanes share the slot, so the owner slots are compared once for every entry.
   logic [2:0] done_valid;
   logic [2:0][ENTRY_BITS-1:0] done_entry;
-  logic owner_match;
-  logic recent_done;
-  logic write_held;
+  logic [WB_ENTRIES-1:0] owner_slot_match;
+  logic [BUCKETS-1:0] write_held;
   logic [SLOT_BITS-1:0] write_distance;
   logic write_passed;
   logic write_due;
@@ -198,9 +211,19 @@ module vtm_window
     done_entry[2:1] <= done_entry[1:0];
   end
 
-  assign owner_match = wb_owner[write_desc.wb_entry] == {write_slot, write_bucket};
-  assign recent_done = (done_valid[0] && done_entry[0] == write_desc.wb_entry) || (done_valid[1] && done_entry[1] == write_desc.wb_entry) || (done_valid[2] && done_entry[2] == write_desc.wb_entry);
-  assign write_held = wb_pending[write_desc.wb_entry] && owner_match && !recent_done && !write_uncorrectable;
+  for (genvar wb = 0; wb < WB_ENTRIES; wb++) begin : g_owner
+    assign owner_slot_match[wb] = wb_pending[wb] && wb_owner[wb][SLOT_BITS+1:2] == write_slot;
+  end
+
+  for (genvar lane = 0; lane < BUCKETS; lane++) begin : g_hold
+    logic [ENTRY_BITS-1:0] wb;
+    logic recent_done;
+
+    assign wb = write_desc[lane].wb_entry;
+    assign recent_done = (done_valid[0] && done_entry[0] == wb) || (done_valid[1] && done_entry[1] == wb) || (done_valid[2] && done_entry[2] == wb);
+    assign write_held[lane] = owner_slot_match[wb] && wb_owner[wb][1:0] == 2'(lane) && !recent_done && !write_uncorrectable[lane];
+  end
+
   assign write_distance = write_slot - slot_now;
   assign write_passed = write_distance[SLOT_BITS-1];
   assign write_due = write_distance == '0;
@@ -234,7 +257,23 @@ module vtm_window
     logic candidate;
     logic returned;
 
-    assign written[entry] = write_one_hot[entry];
+    logic [BUCKETS-1:0] hit;
+    desc_t desc;
+
+    for (genvar lane = 0; lane < BUCKETS; lane++) begin : g_hit
+      assign hit[lane] = write_one_hot[lane][entry];
+    end
+
+    always_comb begin
+      desc = '0;
+      for (int lane = 0; lane < BUCKETS; lane++) begin
+        if (hit[lane]) begin
+          desc = desc | write_desc[lane];
+        end
+      end
+    end
+
+    assign written[entry] = |hit;
     assign channel = entry_pc[entry];
     assign distance = entry_slot[entry] - slot_now;
     assign take_hit[entry] = take_one_hot[channel][entry];
@@ -254,9 +293,9 @@ module vtm_window
         entry_report[entry] <= 1'b0;
       end else if (written[entry]) begin
         entry_valid[entry] <= 1'b1;
-        entry_held[entry] <= write_held;
+        entry_held[entry] <= |(hit & write_held);
         entry_taken[entry] <= 1'b0;
-        entry_report[entry] <= write_uncorrectable;
+        entry_report[entry] <= |(hit & write_uncorrectable);
       end else begin
         if (start_free[entry] || report_free[entry]) begin
           entry_valid[entry] <= 1'b0;
@@ -284,12 +323,12 @@ module vtm_window
         entry_rank[entry] <= (write_distance[SLOT_BITS-1:3] == '0) ? write_distance[2:0] : 3'd7;
         entry_slot[entry] <= write_slot;
         entry_reason[entry] <= REASON_ECC;
-        entry_pc[entry] <= write_desc.pc;
-        entry_bank[entry] <= write_desc.bank;
-        entry_row[entry] <= write_desc.row;
-        entry_col[entry] <= write_desc.col;
-        entry_meta[entry] <= write_desc.meta;
-        entry_wb[entry] <= write_desc.wb_entry;
+        entry_pc[entry] <= desc.pc;
+        entry_bank[entry] <= desc.bank;
+        entry_row[entry] <= desc.row;
+        entry_col[entry] <= desc.col;
+        entry_meta[entry] <= desc.meta;
+        entry_wb[entry] <= desc.wb_entry;
       end else begin
         entry_passed[entry] <= distance[SLOT_BITS-1];
         entry_due[entry] <= distance == '0;
@@ -484,29 +523,34 @@ module vtm_window
   end
 
   // corrected descriptors, one pulse each
+  logic [3:0] corrected_pending;
+  logic [2:0] corrected_now;
+
+  assign corrected_now = count_lanes(write_valid & write_corrected & ~write_uncorrectable);
+
   always_ff @(posedge clk) begin
     if (rst) begin
+      corrected_pending <= '0;
       ecc_corrected_pulse <= 1'b0;
     end else begin
-      ecc_corrected_pulse <= write_valid && write_corrected && !write_uncorrectable;
+      corrected_pending <= corrected_pending + {1'b0, corrected_now} - {3'd0, corrected_pending != 4'd0};
+      ecc_corrected_pulse <= corrected_pending != 4'd0;
     end
   end
 
-  // free entries: one leaves per cycle, up to two return
+  // free entries, counted when a push arrives and when an entry is freed
   logic [1:0] free_return_count;
-  logic [2:0] group_left;
 
   assign free_return_count = {1'b0, start_valid} + {1'b0, report_done};
-  assign group_left = (|win_push_valid) ? count_lanes(win_push_valid) : count_lanes(group_valid & ~group_next);
 
   always_ff @(posedge clk) begin
     if (rst) begin
       free_count <= 7'(DEPTH);
-      win_free <= 7'(DEPTH);
     end else begin
       free_count <= free_count - {4'd0, count_lanes(win_push_valid)} + {5'd0, free_return_count};
-      win_free <= (win_free <= {4'd0, count_lanes(win_push_valid)} && group_left <= 3'd2) ? free_count - {4'd0, count_lanes(win_push_valid)} + {5'd0, free_return_count} : 7'd0;
     end
   end
+
+  assign win_free = free_count;
 
 endmodule
