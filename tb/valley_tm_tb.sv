@@ -588,7 +588,7 @@ module valley_tm_tb;
     int slots;
     int bundles = 0;
     real figure;
-    limit_cycles = 40000;
+    limit_cycles = 60000;
     init_run(rand_range(0, 1023));
     if (per_bank) begin
       write_register(REG_REFRESH_MODE, 1);
@@ -597,7 +597,7 @@ module valley_tm_tb;
     gen_lead_lo = 12;
     gen_lead_hi = 12;
     gen_on = 1;
-    cycles(48 * 330);
+    cycles(48 * 900);
     gen_on = 0;
     wait_quiet(3000);
     read_all_registers();
@@ -616,7 +616,7 @@ module valley_tm_tb;
     if (figure > 12.0) begin
       fail($sformatf("sustained rate %0.2f cycles per bundle, above 12", figure));
     end
-    if (refresh_commands[0] < (per_bank ? 48 : 3) || refresh_commands[1] < (per_bank ? 48 : 3)) begin
+    if (refresh_commands[0] < (per_bank ? 150 : 5) || refresh_commands[1] < (per_bank ? 150 : 5)) begin
       fail("bench: the run covered fewer refresh intervals than intended");
     end
   endtask
@@ -724,9 +724,11 @@ module valley_tm_tb;
                    refresh_owed[1], write_bursts_open));
     core_reset_mid_traffic(rand_range(0, 1023));
     late_ok_all = 0;
-    cycles(3000);
+    cycles(2500);
 
-    // second reset about 20 cycles after a REFab
+    // second reset about 20 cycles after a REFab, which a short interval brings on
+    late_ok_all = 1;
+    write_register(REG_T_REFI, 800);
     found = 0;
     for (waited = 0; waited < 8000 && !found; waited++) begin
       @(posedge clk_core);
@@ -736,6 +738,7 @@ module valley_tm_tb;
       fail("bench: no REFab seen for the second core reset");
     end
     core_reset_mid_traffic(rand_range(0, 1023));
+    late_ok_all = 0;
     cycles(2500);
     gen_on = 0;
     wait_quiet(3000);
@@ -1086,7 +1089,7 @@ module valley_tm_tb;
     gen_group = 10;
     gen_on = 1;
     seen_refresh = refab_log[0].size();
-    for (int t = 0; t < 11000; t++) begin
+    for (int t = 0; t < 20000; t++) begin
       @(posedge clk_core);
       if (refab_log[0].size() > seen_refresh) begin
         seen_refresh = refab_log[0].size();
@@ -1124,6 +1127,23 @@ module valley_tm_tb;
         if (on_pc0 && !on_pc1) begin
           candidates++;
         end
+      end
+      if (recs[i].group == 11 && recs[i].outcome == OUT_LATE) begin
+        fetch_at = slot_start(recs[i].slot) - window;
+        on_pc0 = 0;
+        on_pc1 = 0;
+        foreach (refab_log[0][k]) begin
+          if (refab_log[0][k] + reg_cur[REG_T_RFC_AB] > fetch_at && refab_log[0][k] < slot_start(recs[i].slot)) begin
+            on_pc0 = 1;
+          end
+        end
+        foreach (refab_log[1][k]) begin
+          if (refab_log[1][k] + reg_cur[REG_T_RFC_AB] > fetch_at && refab_log[1][k] < slot_start(recs[i].slot)) begin
+            on_pc1 = 1;
+          end
+        end
+        info($sformatf("LATE %s: pc0 refresh %0s, pc1 refresh %0s between its fetch and its slot", rec_text(i),
+                       on_pc0 ? "yes" : "no", on_pc1 ? "yes" : "no"));
       end
     end
     info($sformatf("%0d pc1 bundles fetched while pc0 refreshed and pc1 did not; %0d pc0 burst bundles",

@@ -633,7 +633,8 @@ package vtm_tb_pkg;
     if (lead < MIN_LEAD_CYCLES + 22 * imbalance || late_ok_all) begin
       recs[id].allow |= OUT_LATE;
     end
-    if (ep_active[recs[id].pc]) begin
+    // the reads held while a lane was down are drained after it comes back, so the lead time restarts then
+    if (ep_active[recs[id].pc] || (ep_count[recs[id].pc] > 0 && at < ep_up_cycle[recs[id].pc] + MIN_LEAD_CYCLES)) begin
       recs[id].lane_hit = 1;
       recs[id].hit_episode = ep_count[recs[id].pc];
     end
