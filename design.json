@@ -73,7 +73,7 @@
     "data": [
       "tests/cases"
     ],
-    "seconds": 40,
+    "seconds": 6,
     "plusargs": [
       "+test=workload +seed=1",
       "+test=sustained_perbank +seed=2",
