@@ -157,6 +157,8 @@ module vtm_pc_scheduler
     return result;
   endfunction
 
+  logic act_write;
+
   // write queue head, registered here and ignored briefly after a pop; the pop itself leaves
   // from a register, since the head it names stays put until the write buffer sees it
   logic head_valid;
@@ -318,7 +320,6 @@ module vtm_pc_scheduler
   logic act_first;
   logic burst_ready;
   logic act_read;
-  logic act_write;
   logic act_any;
   logic pre_issue;
   logic prea_issue;
