@@ -332,8 +332,9 @@ module vtm_tb_egress
                      address, eg_error, head.error));
     end
     if (head.check_value && value != head.value && value != head.value_alt) begin
-      fail($sformatf("configuration response %s 0x%0h value 0x%0h, expected 0x%0h", write ? "write" : "read",
-                     address, value, head.value));
+      fail($sformatf("configuration response %s 0x%0h value 0x%0h, expected 0x%0h%s", write ? "write" : "read",
+                     address, value, head.value,
+                     head.value_alt != head.value ? $sformatf(" or 0x%0h", head.value_alt) : ""));
     end
     if (at < head.not_before || at > head.not_after) begin
       fail($sformatf("configuration response %s 0x%0h at cycle %0d, expected from %0d to %0d",

@@ -754,8 +754,9 @@ package vtm_tb_pkg;
         resp.check_value = 1;
         case (address)
           REG_SLOT_NOW: begin
-            resp.value = slot_at(at);
-            resp.value_alt = slot_at(at + ACCEPT_LAG);
+            // the design's boundaries trail the bench's by the SLOT_NOW execution slack
+            resp.value = slot_at(at + ACCEPT_LAG);
+            resp.value_alt = slot_at(at - (tl_slack_open ? 0 : tl_slack));
             resp.check_value = tl_loaded;
           end
           REG_ECC_COUNT: begin
