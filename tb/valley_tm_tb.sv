@@ -762,7 +762,13 @@ module valley_tm_tb;
     cycles(1500);
     wait_mid_burst(lane, 2000);
     earlier = count_outcomes(1 + lane, OUT_LANE_DOWN);
-    lane_reset(lane, 1000, -1);
+    fork
+      lane_reset(lane, 1000, -1);
+      begin
+        cycles(300);
+        read_register(REG_LANE_STATUS);
+      end
+    join
     wait_lane_up(lane, 400);
     cycles(2000);
     gen_on = 0;

@@ -494,13 +494,14 @@ module vtm_tb_dram
     end
   endfunction
 
-  // banks opened for reads on a lane that is down must be precharged
+  // banks opened for reads on a lane that is down must be precharged; 64 cycles allow for a write round
+  // that holds the command bus when the timers first allow it
   function automatic void lane_down_precharge(int pc, longint at);
     if (!block_armed[pc] && at >= rd_block_from[pc] && at < rd_block_until[pc]) begin
       block_armed[pc] = 1;
       for (int bank = 0; bank < 16; bank++) begin
         if (banks[pc][bank].open && !banks[pc][bank].write && banks[pc][bank].columns > 0) begin
-          banks[pc][bank].read_deadline = max2(at, banks[pc][bank].act + banks[pc][bank].act_tras) + 24;
+          banks[pc][bank].read_deadline = max2(at, banks[pc][bank].act + banks[pc][bank].act_tras) + 64;
         end
       end
     end
