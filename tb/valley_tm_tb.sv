@@ -286,6 +286,7 @@ module valley_tm_tb;
   int gen_lead_lo = 12;
   int gen_lead_hi = 12;
   int gen_pc_mode = 0;
+  int gen_lead_pc1 = 0;
   int gen_group = 1;
   int gen_count = 0;
   int gen_seen_slot = -1;
@@ -297,8 +298,17 @@ module valley_tm_tb;
     int slot = 0;
     bit found = 0;
     logic pc;
+    case (gen_pc_mode)
+      1: pc = 0;
+      2: pc = 1;
+      default: pc = gen_count[0];
+    endcase
     for (int attempt = 0; attempt < 16 && !found; attempt++) begin
-      slot = (now_slot + rand_range(gen_lead_lo, gen_lead_hi)) & 1023;
+      if (pc && gen_lead_pc1 > 0) begin
+        slot = (now_slot + gen_lead_pc1) & 1023;
+      end else begin
+        slot = (now_slot + rand_range(gen_lead_lo, gen_lead_hi)) & 1023;
+      end
       if (!slot_reserved[slot] && slot_planned[slot] < 4) begin
         found = 1;
       end
@@ -306,11 +316,6 @@ module valley_tm_tb;
     if (!found) begin
       return;
     end
-    case (gen_pc_mode)
-      1: pc = 0;
-      2: pc = 1;
-      default: pc = gen_count[0];
-    endcase
     void'(bundle_at(slot, pc, gen_group + pc, 0));
     gen_count++;
     if (gen_first_slot < 0) begin
@@ -1089,9 +1094,12 @@ module valley_tm_tb;
     limit_cycles = 40000;
     init_run(rand_range(0, 1023));
     write_register(REG_T_REFI, 1500);
+    // pc0 bundles at leads of 10 to 40 slots spread the reuse of write-buffer entries; pc1 bundles keep one
+    // lead, so that their slot order is their arrival order and the traffic contract holds for them
     gen_per_slot = 2;
     gen_lead_lo = 10;
     gen_lead_hi = 40;
+    gen_lead_pc1 = 24;
     gen_group = 10;
     gen_on = 1;
     seen_refresh = refab_log[0].size();
