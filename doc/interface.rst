@@ -512,8 +512,8 @@ Outcomes
 --------
 
 * Every accepted bundle descriptor ends in exactly one of: its eight beats
-  released in its slot with ``eg_error`` 0, one error release, or (for a
-  double-bit error) one drop report.
+  released in its slot with ``eg_error`` 0, one error release, a release cut
+  by a lane going down (below), or (for a double-bit error) one drop report.
 * Every bundle descriptor that is not accepted, and every reserved word, gets
   exactly one drop report.
 * Every configuration packet gets exactly one response, and responses keep
@@ -536,6 +536,12 @@ Release rules
 * A bundle whose lane is down while its read is still to be issued, or whose
   read was in flight when the lane went down, leaves as one error release
   (``RSN_LANE_DOWN``) at or after the start of its slot.
+* A bundle whose release has already started when its lane goes down ends
+  with one error word in place of its remaining beats: ``eg_kind`` 0,
+  ``eg_error`` 1, ``eg_last`` 1 and ``RSN_LANE_DOWN``, with the bundle's slot
+  and meta. The beats sent before it belong to the same bundle, and the egress
+  neighbour drops the whole bundle. Waiting for all eight beats before the
+  first is released would cost about seven cycles of the read-return budget.
 * Responses, drop reports and events use cycles in which no bundle is in
   progress. Their order relative to bundles, and among different sources, is
   free.
