@@ -13,6 +13,10 @@ import valley_tm_model as vtm  # noqa: E402
 ROOT = pathlib.Path(__file__).resolve().parent.parent
 SEED = 0x5EED
 
+# after a core reset the picker issues PREA and REFab on each pseudo-channel, and may pull in a second
+# REFab, before its first ACT; a bundle whose slot starts earlier than this could leave LATE
+STARTUP_CYCLES = 1500
+
 
 class Case:
     def __init__(self, name, title, rng):
@@ -88,9 +92,23 @@ class Case:
                 stim.tag = tag
                 tag = (tag + 1) % vtm.TAG_MOD
 
+    def check_startup(self, model):
+        earliest = None
+        for bundle in model.bundles:
+            if bundle.outcome.code not in ("B", "E"):
+                continue
+            start = bundle.epoch.t0.lo + bundle.epoch.timeline.start_of(bundle.absolute)
+            if start < STARTUP_CYCLES:
+                raise SystemExit(f"{self.name}: record {bundle.outcome.record} has its slot at cycle {start}, "
+                                 f"before cycle {STARTUP_CYCLES}")
+            earliest = start if earliest is None else min(earliest, start)
+        return earliest
+
     def write_files(self, directory, seed):
         self.ordered()
-        result = vtm.Model(self.margins).run(self.stims)
+        model = vtm.Model(self.margins)
+        result = model.run(self.stims)
+        self.earliest = self.check_startup(model)
         dependent = result.dependent()
         if dependent:
             detail = "; ".join(f"record {o.record}: {o.dependent}" for o in dependent)
@@ -104,7 +122,8 @@ class Case:
             f"# {self.title}",
             "# timing-dependent records: none. The generator keeps every descriptor, slot-length change",
             "# and register read at least 16 cycles from a slot boundary, bundle slots at least 600 cycles",
-            "# ahead and fetched at least 480 cycles before their slot ends, and rejects a case in which",
+            "# ahead and fetched at least 480 cycles before their slot ends, the slot of every accepted",
+            f"# bundle at least {STARTUP_CYCLES} cycles after reset release, and rejects a case in which",
             "# the model finds an outcome left to the design's timing.",
             "# order: V first, then in stimulus order. R records keep packet order, B records form a set",
             "# per slot, E and X records a set.",
@@ -130,7 +149,7 @@ def basic_traffic(rng):
     case.read(0x24, vtm.REG_LOOKAHEAD)
     # eight slots of 48 cycles leave no room for a read held behind a refresh
     case.write(0x28, vtm.REG_LOOKAHEAD, 12)
-    cycle = 0x100
+    cycle = 0x320
     per_slot = {}
     for _ in range(32):
         cycle = spaced(rng, cycle, 24, 40)
@@ -158,7 +177,7 @@ def slot_outcomes(rng):
     case.bundle(case.mid(first + 4), first + 4 + rng.randrange(513, 1023))
 
     # four bundles for one slot, two of them inserted after it is fetched, then two too many
-    full = first + 36
+    full = first + 46
     case.bundle(case.mid(first + 5), full)
     case.bundle(case.mid(first + 6), full)
     case.bundle(case.mid(full - 14), full)
@@ -167,10 +186,10 @@ def slot_outcomes(rng):
     case.bundle(case.mid(full - 2), full)
 
     # ordinary bundles between them, and one stamped with the current slot
-    for k in range(8, 20):
+    for k in range(18, 30):
         target = first + k + rng.randrange(16, 24)
         case.bundle(case.mid(first + k), target if target != full else target + 1)
-    case.bundle(case.mid(first + 21), first + 21)
+    case.bundle(case.mid(first + 31), first + 31)
     case.read(case.mid(full + 4), vtm.REG_DROP_COUNT)
     return case
 
@@ -235,7 +254,7 @@ def ecc_inject(rng):
     case.load_slot(0x10, first)
     case.write(0x18, vtm.REG_LOOKAHEAD, 12)
     lead = 18
-    k = 4
+    k = 14
 
     def bundle():
         nonlocal k
@@ -277,9 +296,9 @@ def slot_length_change(rng):
     first = rng.randrange(0x000, 0x3FF)
     case.load_slot(0x10, first)
     case.write(0x18, vtm.REG_LOOKAHEAD, 12)
-    longer = first + 20
+    longer = first + 35
     shorter = longer + 14
-    slot = first + 3
+    slot = first + 18
     for _ in range(8):
         case.bundle(case.mid(slot), slot + rng.randrange(14, 26))
         slot += 1
@@ -296,20 +315,20 @@ def slot_length_change(rng):
 
 def slot_wrap(rng):
     case = Case("slot_wrap", "shortest slot length, slot numbers wrapping through zero, and the farthest legal slot", rng)
-    first = 0x3E0 + rng.randrange(8)
+    first = 0x3C8 + rng.randrange(8)
     case.load_slot(0x10, first)
     case.write(0x18, vtm.REG_LOOKAHEAD, 15)
     case.change_length(0x20, first + 2, vtm.MIN_SLOT_LENGTH)
     case.bundle(case.mid(first + 3), first + 3 + 511)
     case.bundle(case.mid(first + 4), first + 4 + 512)
     per_slot = {}
-    for slot in range(first + 5, first + 45):
+    for slot in range(first + 23, first + 63):
         target = slot + rng.randrange(19, 30)
         while per_slot.get(target, 0) >= 3:
             target += 1
         per_slot[target] = per_slot.get(target, 0) + 1
         case.bundle(case.mid(slot), target)
-    case.read(case.mid(first + 50), vtm.REG_SLOT_NOW)
+    case.read(case.mid(first + 68), vtm.REG_SLOT_NOW)
     return case
 
 
@@ -318,7 +337,7 @@ def stream(rng):
     first = rng.randrange(0x000, 0x3FF)
     case.load_slot(0x10, first)
     case.write(0x18, vtm.REG_LOOKAHEAD, 10)
-    cycle = 0x100
+    cycle = 0x320
     per_slot = {}
     for _ in range(200):
         cycle += 24
@@ -340,14 +359,19 @@ def main():
     parser.add_argument("--out", type=pathlib.Path, default=ROOT / "tests" / "cases")
     args = parser.parse_args()
     args.out.mkdir(parents=True, exist_ok=True)
+    names = []
     for index, make in enumerate(CASES):
         case = make(random.Random(args.seed * 101 + index))
         result = case.write_files(args.out, args.seed)
+        names.append(case.name)
         tally = {}
         for outcome in result.outcomes:
             tally[outcome.code] = tally.get(outcome.code, 0) + 1
         summary = " ".join(f"{code}={n}" for code, n in sorted(tally.items()))
-        print(f"{case.name:20s} {len(case.stims):4d} records  {summary}")
+        print(f"{case.name:20s} {len(case.stims):4d} records  first slot at {case.earliest}  {summary}")
+    # the bench runs the cases in this order, with a core reset between them
+    banner = f"# generated by model/gen_cases.py (seed {args.seed:#x}); do not edit by hand"
+    (args.out / "cases.txt").write_text("\n".join([banner] + names) + "\n")
 
 
 if __name__ == "__main__":
