@@ -792,6 +792,12 @@ module valley_tm_tb;
     lane_reset(lane, 12, -1);
     wait_lane_up(lane, 400);
     wait_record(id, 600);
+    if (recs[id].outcome == OUT_LATE) begin
+      fail($sformatf("due bundle %s, in flight when lane %0d went down, left LATE", rec_text(id), lane));
+    end
+    info($sformatf("due bundle with lane %0d reset during its read: %s", lane,
+                   recs[id].outcome == OUT_BUNDLE ? "released whole" : (recs[id].cut_beats > 0 ?
+                   $sformatf("cut after beat %0d", recs[id].cut_beats - 1) : "one LANE_DOWN word")));
     read_all_registers();
     if (count_outcomes(1 + lane, OUT_LANE_DOWN) == earlier) begin
       fail($sformatf("no LANE_DOWN release while lane %0d was held in reset for 1,000 cycles", lane));
@@ -1283,13 +1289,13 @@ module valley_tm_tb;
     endcase
   endfunction
 
-  // lane events are left out, since the cases have none and the general rules check them
+  // lane events are left out, since the cases have none and the general rules check them; the generator
+  // places every bundle's slot beyond the start-up allowance, so no LATE release is excused here
   task automatic compare_case(string name);
     expect_t seen_responses[$];
     expect_t want_responses[$];
     bit used[];
     bit hit;
-    int startup_late = 0;
     used = new[model_seen.size()];
     foreach (model_expect[i]) begin
       if (model_expect[i].kind == "R") begin
@@ -1302,17 +1308,6 @@ module valley_tm_tb;
           used[j] = 1;
           hit = 1;
           break;
-        end
-      end
-      if (!hit && model_expect[i].kind == "B" && startup_slot(model_expect[i].slot)) begin
-        foreach (model_seen[j]) begin
-          if (!used[j] && model_seen[j].kind == "E" && model_seen[j].slot == model_expect[i].slot &&
-              model_seen[j].meta == model_expect[i].meta && model_seen[j].value == RSN_LATE) begin
-            used[j] = 1;
-            hit = 1;
-            startup_late++;
-            break;
-          end
         end
       end
       if (!hit) begin
@@ -1340,9 +1335,6 @@ module valley_tm_tb;
                        seen_responses[i].write, want_responses[i].address, want_responses[i].value,
                        want_responses[i].error, want_responses[i].write));
       end
-    end
-    if (startup_late > 0) begin
-      info($sformatf("%s: %0d bundles due before the DRAM was ready after reset left LATE", name, startup_late));
     end
   endtask
 

@@ -20,6 +20,7 @@ module vtm_tb_egress
   logic [17:0] cur_meta = 0;
   logic [9:0] cur_slot = 0;
   logic [31:0] cur_seed = 0;
+  longint cur_first_at = 0;
   bit last_slot_valid = 0;
   int last_slot = 0;
   int seen_epoch = 0;
@@ -151,6 +152,7 @@ module vtm_tb_egress
     cur_beat = 1;
     cur_meta = eg_meta;
     cur_slot = eg_slot;
+    cur_first_at = at;
   endfunction
 
   function automatic void bundle_next(longint at);
@@ -173,6 +175,47 @@ module vtm_tb_egress
         record_done(cur_rec, OUT_BUNDLE, at);
       end
     end
+  endfunction
+
+  // latest cycle at which the lane of an episode may have gone down in the core
+  function automatic longint lane_down_by(int id);
+    int lane = recs[id].pc;
+    if (recs[id].hit_episode != ep_count[lane]) begin
+      return recs[id].hit_start + LANE_DOWN_TOL;
+    end
+    if (ep_cause[lane] == 2) begin
+      return rd_block_from[lane];
+    end
+    return recs[id].hit_start + LANE_DOWN_TOL;
+  endfunction
+
+  // a release under way when its lane goes down ends with one LANE_DOWN word in place of its remaining beats
+  function automatic void bundle_cut(longint at);
+    int id = cur_rec;
+    in_bundle = 0;
+    if (eg_data[3:0] != RSN_LANE_DOWN || !eg_last || eg_data[255:4] != 0) begin
+      fail($sformatf("word inside bundle slot %0d meta %0d after beat %0d is not a LANE_DOWN cut: %s", cur_slot,
+                     cur_meta, cur_beat - 1, word_text()));
+      return;
+    end
+    if (model_mode) begin
+      fail($sformatf("bundle slot %0d meta %0d cut after beat %0d, but the case takes no lane down", cur_slot,
+                     cur_meta, cur_beat - 1));
+      return;
+    end
+    if (!recs[id].lane_hit) begin
+      fail($sformatf("%s cut after beat %0d by a LANE_DOWN word, but lane %0d did not go down during its read",
+                     rec_text(id), cur_beat - 1, recs[id].pc));
+    end else if (at < recs[id].hit_start) begin
+      fail($sformatf("%s cut at cycle %0d, before lane %0d went down at %0d", rec_text(id), at, recs[id].pc,
+                     recs[id].hit_start));
+    end else if (cur_first_at > lane_down_by(id)) begin
+      fail($sformatf("%s: release started at cycle %0d after lane %0d went down at %0d, then cut after beat %0d",
+                     rec_text(id), cur_first_at, recs[id].pc, recs[id].hit_start, cur_beat - 1));
+    end
+    recs[id].cut_beats = cur_beat;
+    info($sformatf("%s cut by a LANE_DOWN word after beat %0d", rec_text(id), cur_beat - 1));
+    record_done(id, OUT_LANE_DOWN, at);
   endfunction
 
   // error releases
@@ -410,6 +453,10 @@ module vtm_tb_egress
     if (in_bundle) begin
       if (eg_kind == EG_BUNDLE && !eg_error && eg_meta == cur_meta && eg_slot == cur_slot) begin
         bundle_next(at);
+        return;
+      end
+      if (eg_kind == EG_BUNDLE && eg_error && eg_meta == cur_meta && eg_slot == cur_slot) begin
+        bundle_cut(at);
         return;
       end
       fail($sformatf("word inside bundle slot %0d meta %0d after beat %0d: %s", cur_slot, cur_meta, cur_beat - 1,

@@ -7,6 +7,14 @@ package vtm_tb_pkg;
   localparam int EGRESS_LAG = 8;
   localparam int RESET_TOL = 3;
   localparam int ACCEPT_LAG = 24;
+
+  // after a core reset the picker owes PREA and REFab on each pseudo-channel, and may pull in a second REFab,
+  // before its first ACT, so bundles whose slot starts this soon after reset release may leave LATE
+  localparam int STARTUP_ALLOWANCE = 1200;
+
+  // a lane reset reaches the core's lane state within a few cycles; a release that starts this soon after
+  // the reset is asserted was already under way when the lane went down
+  localparam int LANE_DOWN_TOL = 8;
   localparam longint NEVER = 64'h3fff_ffff_ffff_ffff;
 
   // allowed outcomes of a bundle descriptor
@@ -304,6 +312,8 @@ package vtm_tb_pkg;
     longint launch_ps;
     bit lane_hit;
     int hit_episode;
+    longint hit_start;
+    int cut_beats;
     bit lost_ok;
     longint dead_after;
     int outcome;
@@ -414,15 +424,9 @@ package vtm_tb_pkg;
   longint first_read_after[2] = '{NEVER, NEVER};
   longint dram_ready[2] = '{NEVER, NEVER};
 
-  // after a core reset no ACT can come before PREA, REFab and tRFCab, and a second refresh may be pulled in
-  // behind the first, so bundles due before then plus the lead time may be late
-  function automatic bit startup_slot(int slot);
-    longint ready = dram_ready[0] > dram_ready[1] ? dram_ready[0] : dram_ready[1];
-    return slot_start(slot) < ready + reg_cur[REG_T_RFC_AB] + MIN_LEAD_CYCLES;
-  endfunction
-
   function automatic bit startup_late_ok(int id);
-    return recs[id].hs_cycle > core_reset_release && startup_slot(recs[id].slot);
+    return recs[id].hs_cycle > core_reset_release &&
+           slot_start(recs[id].slot) < core_reset_release + STARTUP_ALLOWANCE;
   endfunction
 
   // core reset bookkeeping
@@ -573,6 +577,7 @@ package vtm_tb_pkg;
       if (recs[i].state != REC_DONE && recs[i].pc == lane && !recs[i].lost_ok && read_unfinished(i, at)) begin
         recs[i].lane_hit = 1;
         recs[i].hit_episode = ep_count[lane];
+        recs[i].hit_start = at;
       end
     end
   endfunction
@@ -637,6 +642,7 @@ package vtm_tb_pkg;
     if (ep_active[recs[id].pc] || (ep_count[recs[id].pc] > 0 && at < ep_up_cycle[recs[id].pc] + MIN_LEAD_CYCLES)) begin
       recs[id].lane_hit = 1;
       recs[id].hit_episode = ep_count[recs[id].pc];
+      recs[id].hit_start = ep_start[recs[id].pc];
     end
     if (ecc_inject_armed) begin
       logic bit_a_on = ecc_inject_pending[6];
