@@ -764,6 +764,14 @@ module valley_tm_tb;
     wait_mid_burst(lane, 2000);
     lane_reset(lane, 12, -1);
     wait_lane_up(lane, 400);
+
+    // more short resets, each with other reads in flight
+    for (int i = 0; i < 8; i++) begin
+      cycles(rand_range(200, 600));
+      wait_mid_burst(lane, 2000);
+      lane_reset(lane, 12, -1);
+      wait_lane_up(lane, 400);
+    end
     cycles(1500);
     wait_mid_burst(lane, 2000);
     earlier = count_outcomes(1 + lane, OUT_LANE_DOWN);
@@ -851,8 +859,31 @@ module valley_tm_tb;
   endtask
 
   // 8: configuration changes under traffic
+  task automatic report_burst(int count);
+    for (int i = 0; i < count; i++) begin
+      read_register(REG_T_RCD);
+      queue_raw({2'b11, 30'(rand32()), rand32()}, 0);
+    end
+  endtask
+
+  task automatic wait_written(longint target, int limit, string what);
+    int waited = 0;
+    while (bundles_written < target && waited < limit) begin
+      @(posedge clk_core);
+      waited++;
+    end
+    if (bundles_written < target) begin
+      fail($sformatf("bench: %s not written to DRAM within %0d cycles", what, limit));
+    end
+  endtask
+
   task automatic test_config();
     int gap;
+    int slot;
+    int peak;
+    longint accepted;
+    longint written;
+    int refreshes[2];
     limit_cycles = 40000;
     init_run(rand_range(0, 1023));
     cycles(60);
@@ -866,6 +897,23 @@ module valley_tm_tb;
     queue_config(cfg_write_word(REG_LANE_STATUS, 3, 0), 0);
     queue_raw({2'b11, 62'h1234_5678_9abc_def0}, 0);
     wait_responses(2000);
+
+    // drop reports and configuration responses at egress in the same cycles
+    report_burst(16);
+    wait_responses(2000);
+
+    // every write latency, a bundle on each pseudo-channel; tRTW covers read and write data at the shortest
+    write_register(REG_T_RTW, 19);
+    for (int latency = 3; latency <= 31; latency++) begin
+      written = bundles_written;
+      write_register(REG_WRITE_LATENCY, latency);
+      slot = empty_slot(12);
+      void'(bundle_at(slot, 0, 40, 0));
+      void'(bundle_at(slot, 1, 40, 0));
+      wait_written(written + 2, 400, $sformatf("bundles at write latency %0d", latency));
+    end
+    write_register(REG_WRITE_LATENCY, 8);
+    wait_quiet(3000);
     write_register(REG_READ_LATENCY, 24);
     write_register(REG_WRITE_LATENCY, 10);
     write_register(REG_T_RTW, 16);
@@ -907,9 +955,50 @@ module valley_tm_tb;
     write_register(REG_SLOT_NOW, (gap + 2) & 1023);
     cycles(1500);
     write_register(REG_SLOT_LENGTH, 48, (slot_at(cycle) + 3) & 1023);
-    cycles(1200);
+    cycles(600);
+    report_burst(12);
+    cycles(600);
     gen_on = 0;
     wait_quiet(3000);
+
+    // a full write buffer: activates slowed to four in 63 cycles, bundles for one pseudo-channel at the
+    // full ingress rate; the lead times do not hold at these timings
+    write_register(REG_T_RRD, 15);
+    write_register(REG_T_FAW, 63);
+    late_ok_all = 1;
+    slot = (slot_at(cycle) + 40) & 1023;
+    accepted = desc_handshakes;
+    written = bundles_written;
+    peak = 0;
+    for (int k = 0; k < 128; k++) begin
+      void'(bundle_at(slot + k / 2, 0, 41, 0));
+    end
+    while (desc_q.size() > 0 && cycle < limit_cycles) begin
+      @(posedge clk_core);
+      if (desc_handshakes - accepted - (bundles_written - written) > peak) begin
+        peak = desc_handshakes - accepted - (bundles_written - written);
+      end
+    end
+    info($sformatf("write buffer: at most %0d bundles accepted and not yet written", peak));
+    if (peak < 60) begin
+      fail($sformatf("bench: the write buffer held at most %0d bundles, the section means to fill it", peak));
+    end
+    wait_quiet(8000);
+    late_ok_all = 0;
+    write_register(REG_T_RRD, 4);
+    write_register(REG_T_FAW, 15);
+
+    // idle with a short refresh interval: refresh keeps up without traffic
+    write_register(REG_T_REFI, 400);
+    refreshes = refresh_commands;
+    cycles(4000);
+    for (int pc = 0; pc < 2; pc++) begin
+      if (refresh_commands[pc] - refreshes[pc] < 2) begin
+        fail($sformatf("pc%0d: %0d refreshes in 4,000 idle cycles at tREFI 400", pc,
+                       refresh_commands[pc] - refreshes[pc]));
+      end
+    end
+    write_register(REG_T_REFI, 3510);
     read_all_registers();
     queue_config(cfg_write_word(REG_DROP_COUNT, 0, 0), 0);
     read_register(REG_DROP_COUNT);
@@ -925,6 +1014,8 @@ module valley_tm_tb;
     int full_slot;
     int late_slot;
     int base;
+    int peak;
+    int held;
     longint start;
     longint taken;
     limit_cycles = 40000;
@@ -1004,6 +1095,33 @@ module valley_tm_tb;
     taken = cycle - start;
     info($sformatf("12 late insertions taken by ingress in %0d cycles", taken));
     cycles(200);
+
+    // full rate with reads up to fifteen slots ahead, which fills the reorder buffer
+    gen_per_slot = 4;
+    gen_lead_lo = 17;
+    gen_lead_hi = 17;
+    gen_group = 42;
+    gen_on = 1;
+    peak = 0;
+    for (int t = 0; t < 48 * 40; t++) begin
+      @(posedge clk_core);
+      if (t % 16 == 0) begin
+        held = 0;
+        foreach (recs[i]) begin
+          if (recs[i].rd_first != 0 && recs[i].state == REC_SENT) begin
+            held++;
+          end
+        end
+        peak = held > peak ? held : peak;
+      end
+    end
+    gen_on = 0;
+    gen_per_slot = 2;
+    gen_lead_lo = 12;
+    gen_lead_hi = 12;
+    gen_group = 1;
+    wait_quiet(3000);
+    info($sformatf("lookahead 15 at full rate: at most %0d bundles read and not yet released", peak));
     write_register(REG_LOOKAHEAD, 8);
 
     // tag realignment: a descriptor without its beats, beats without their descriptor, a reserved kind
@@ -1035,6 +1153,15 @@ module valley_tm_tb;
   int ecc_slot = -1;
   int ecc_pc = 0;
 
+  // a slot that no bundle has been planned for, so that its bundles take buckets 0 to 3 in order
+  function automatic int empty_slot(int lead);
+    int slot = (slot_at(cycle) + lead) & 1023;
+    while (slot_planned[slot] != 0) begin
+      slot = (slot + 1) & 1023;
+    end
+    return slot;
+  endfunction
+
   task automatic ecc_case(logic [14:0] inject, bit past_between, int lead);
     int now_slot;
     wait_ingress_idle(1000);
@@ -1057,9 +1184,15 @@ module valley_tm_tb;
     int b;
     limit_cycles = 40000;
     init_run(rand_range(0, 1023));
+
+    // each bucket has its own decoder, so every codeword bit is flipped once in each bucket
     for (int i = 0; i < 64; i++) begin
-      ecc_case({1'b0, 6'd0, 1'b0, 1'b1, 6'(i)}, 0, 11);
+      ecc_slot = empty_slot(14);
+      for (int bucket = 0; bucket < 4; bucket++) begin
+        ecc_case({1'b0, 6'd0, 1'b0, 1'b1, 6'(i)}, 0, 1);
+      end
     end
+    ecc_slot = -1;
     for (int i = 0; i < 4; i++) begin
       ecc_case({1'b1, 6'(rand_range(0, 63)), 1'b0, 1'b0, 6'd0}, 0, 11);
     end

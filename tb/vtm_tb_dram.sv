@@ -288,6 +288,9 @@ module vtm_tb_dram
       expect_entry.excused = pin_low;
       write_expect[at + wl] = expect_entry;
       wr_data_end[pc] = at + wl + 1;
+      if (auto_pre) begin
+        bundles_written++;
+      end
       wr_twtr[pc] = int'(reg_lo[REG_T_WTR]);
       banks[pc][bank].wr_last = at;
       banks[pc][bank].wr_twr = int'(reg_lo[REG_T_WR]);
