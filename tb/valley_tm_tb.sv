@@ -1096,32 +1096,34 @@ module valley_tm_tb;
     info($sformatf("12 late insertions taken by ingress in %0d cycles", taken));
     cycles(200);
 
-    // full rate with reads up to fifteen slots ahead, which fills the reorder buffer
+    // four bundles a slot with reads up to fifteen slots ahead, then slot_now set back three slots at the
+    // start of a slot, so that the bundles of sixteen slots wait in the reorder buffer together
     gen_per_slot = 4;
     gen_lead_lo = 17;
     gen_lead_hi = 17;
     gen_group = 42;
     gen_on = 1;
-    peak = 0;
-    for (int t = 0; t < 48 * 40; t++) begin
-      @(posedge clk_core);
-      if (t % 16 == 0) begin
-        held = 0;
-        foreach (recs[i]) begin
-          if (recs[i].rd_first != 0 && recs[i].state == REC_SENT) begin
-            held++;
-          end
-        end
-        peak = held > peak ? held : peak;
-      end
-    end
+    cycles(48 * 24);
     gen_on = 0;
+    wait_slot_offset(1, 2, 200);
+    write_register(REG_SLOT_NOW, (slot_at(cycle) + 1021) & 1023);
+    peak = 0;
+    for (int t = 0; t < 48 * 4; t++) begin
+      @(posedge clk_core);
+      held = 0;
+      foreach (recs[i]) begin
+        if (recs[i].rd_first != 0 && recs[i].state == REC_SENT) begin
+          held++;
+        end
+      end
+      peak = held > peak ? held : peak;
+    end
     gen_per_slot = 2;
     gen_lead_lo = 12;
     gen_lead_hi = 12;
     gen_group = 1;
     wait_quiet(3000);
-    info($sformatf("lookahead 15 at full rate: at most %0d bundles read and not yet released", peak));
+    info($sformatf("slot_now set back three slots: at most %0d bundles read and not yet released", peak));
     write_register(REG_LOOKAHEAD, 8);
 
     // tag realignment: a descriptor without its beats, beats without their descriptor, a reserved kind

@@ -35,6 +35,15 @@ module vtm_tb_egress
   endfunction
 
   // departure windows against the bench's own count of slot boundaries
+  function automatic bit window_ok(longint start, longint stop, longint at, int outcome);
+    case (outcome)
+      OUT_BUNDLE: return at >= start + LAG_LO && at <= stop - 1 + lag_hi(at);
+      OUT_LATE: return at >= stop + LAG_LO;
+      OUT_LANE_DOWN: return at >= start + LAG_LO;
+      default: return 1;
+    endcase
+  endfunction
+
   function automatic void check_window(int slot, longint at, int outcome, string what);
     longint start;
     longint stop;
@@ -44,26 +53,21 @@ module vtm_tb_egress
     end
     start = slot_start(slot);
     stop = slot_start((slot + 1) & 1023);
+    if (window_ok(start, stop, at, outcome)) begin
+      return;
+    end
+    // until its response, a SLOT_NOW write may not have executed yet
+    if (tl_slack_open && tl_prev_valid &&
+        window_ok(prev_slot_start(slot), prev_slot_start((slot + 1) & 1023), at, outcome)) begin
+      return;
+    end
     case (outcome)
-      OUT_BUNDLE: begin
-        if (at < start + LAG_LO || at > stop - 1 + lag_hi(at)) begin
-          fail($sformatf("%s: first beat of slot %0d at cycle %0d, the slot runs from %0d to %0d", what, slot, at,
-                         start, stop - 1));
-        end
-      end
-      OUT_LATE: begin
-        if (at < stop + LAG_LO) begin
-          fail($sformatf("%s: LATE release of slot %0d at cycle %0d before the slot ends at %0d", what, slot, at,
-                         stop));
-        end
-      end
-      OUT_LANE_DOWN: begin
-        if (at < start + LAG_LO) begin
-          fail($sformatf("%s: LANE_DOWN release of slot %0d at cycle %0d before the slot starts at %0d", what, slot,
-                         at, start));
-        end
-      end
-      default: ;
+      OUT_BUNDLE: fail($sformatf("%s: first beat of slot %0d at cycle %0d, the slot runs from %0d to %0d", what, slot,
+                                 at, start, stop - 1));
+      OUT_LATE: fail($sformatf("%s: LATE release of slot %0d at cycle %0d before the slot ends at %0d", what, slot, at,
+                               stop));
+      default: fail($sformatf("%s: LANE_DOWN release of slot %0d at cycle %0d before the slot starts at %0d", what,
+                              slot, at, start));
     endcase
   endfunction
 

@@ -193,6 +193,9 @@ package vtm_tb_pkg;
   int tl_epoch = 0;
   longint tl_slack = 0;
   bit tl_slack_open = 0;
+  bit tl_prev_valid = 0;
+  longint tl_prev_cycle = 0;
+  int tl_prev_slot = 0;
 
   // the packet runs between its transfer and its response, which bounds how far the design's boundaries lag
   function automatic longint lag_hi(longint at);
@@ -215,6 +218,15 @@ package vtm_tb_pkg;
       end
     end
     return tl_anchor_cycle + longint'(diff) * tl_len;
+  endfunction
+
+  // slot boundaries before the last SLOT_NOW load, which the design keeps until it executes the packet
+  function automatic longint prev_slot_start(int slot);
+    int diff = slot_diff(slot, tl_prev_slot);
+    if (diff >= 512) begin
+      diff -= 1024;
+    end
+    return tl_prev_cycle + longint'(diff) * tl_len;
   endfunction
 
   function automatic int slot_at(longint at);
@@ -258,6 +270,9 @@ package vtm_tb_pkg;
         end
       end
     end
+    tl_prev_valid = tl_loaded;
+    tl_prev_cycle = tl_anchor_cycle;
+    tl_prev_slot = tl_anchor_slot;
     tl_loaded = 1;
     tl_anchor_cycle = at;
     tl_anchor_slot = slot & 1023;
