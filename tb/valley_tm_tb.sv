@@ -884,6 +884,8 @@ module valley_tm_tb;
     longint accepted;
     longint written;
     int refreshes[2];
+    int held;
+    int full_cycles;
     limit_cycles = 40000;
     init_run(rand_range(0, 1023));
     cycles(60);
@@ -967,21 +969,25 @@ module valley_tm_tb;
     write_register(REG_T_FAW, 63);
     late_ok_all = 1;
     slot = (slot_at(cycle) + 40) & 1023;
-    accepted = desc_handshakes;
-    written = bundles_written;
+    accepted = bundles_started;
+    written = bundles_written_out;
     peak = 0;
-    for (int k = 0; k < 128; k++) begin
-      void'(bundle_at(slot + k / 2, 0, 41, 0));
+    full_cycles = 0;
+    for (int k = 0; k < 192; k++) begin
+      void'(bundle_at(slot + k / 3, 0, 41, 0));
     end
-    while (desc_q.size() > 0 && cycle < limit_cycles) begin
+    while (data_q.size() > 0 && cycle < limit_cycles) begin
       @(posedge clk_core);
-      if (desc_handshakes - accepted - (bundles_written - written) > peak) begin
-        peak = desc_handshakes - accepted - (bundles_written - written);
+      held = bundles_started - accepted - (bundles_written_out - written);
+      peak = held > peak ? held : peak;
+      if (held >= 64) begin
+        full_cycles++;
       end
     end
-    info($sformatf("write buffer: at most %0d bundles accepted and not yet written", peak));
-    if (peak < 60) begin
-      fail($sformatf("bench: the write buffer held at most %0d bundles, the section means to fill it", peak));
+    info($sformatf("write buffer: at most %0d bundles between first beat and last write beat, 64 or more for %0d cycles",
+                   peak, full_cycles));
+    if (full_cycles < 100) begin
+      fail("bench: the write buffer was not kept full, which the section means to do");
     end
     wait_quiet(8000);
     late_ok_all = 0;

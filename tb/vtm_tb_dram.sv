@@ -58,6 +58,7 @@ module vtm_tb_dram
     int pc;
     int key;
     bit excused;
+    bit last;
   } write_expect_t;
 
   typedef struct {
@@ -286,6 +287,7 @@ module vtm_tb_dram
       expect_entry.pc = pc;
       expect_entry.key = key;
       expect_entry.excused = pin_low;
+      expect_entry.last = auto_pre;
       write_expect[at + wl] = expect_entry;
       wr_data_end[pc] = at + wl + 1;
       if (auto_pre) begin
@@ -525,6 +527,9 @@ module vtm_tb_dram
       entry = write_expect[at];
       if (phy_wr_valid && phy_wr_pc == entry.pc[0]) begin
         store[entry.key] = phy_wr_data;
+        if (entry.last) begin
+          bundles_written_out++;
+        end
       end else if (entry.excused || pin_low) begin
         store.delete(entry.key);
       end else if (phy_wr_valid) begin

@@ -67,6 +67,9 @@ module vtm_tb_ingress
     if (taken) begin
       head = data_q.pop_front();
       data_handshakes++;
+      if (!data_mid_bundle && head.rec >= 0) begin
+        bundles_started++;
+      end
       data_mid_bundle = !head.last;
     end
     if (taken || !in_data_valid) begin

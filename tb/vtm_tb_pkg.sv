@@ -436,6 +436,8 @@ package vtm_tb_pkg;
   int read_bursts_open[2] = '{default: 0};
   longint reads_issued[2] = '{default: 0};
   longint bundles_written = 0;
+  longint bundles_started = 0;
+  longint bundles_written_out = 0;
   int lane_launch_beat[2] = '{-1, -1};
   longint first_read_after[2] = '{NEVER, NEVER};
   longint dram_ready[2] = '{NEVER, NEVER};
