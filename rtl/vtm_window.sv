@@ -5,6 +5,7 @@ module vtm_window
 ) (
   input  logic clk,
   input  logic rst,
+  input  logic scan_en,
 
   input  logic [SLOT_BITS-1:0] slot_now,
 
@@ -316,19 +317,33 @@ module vtm_window
       end
     end
 
+    // the descriptor fields are written only on entry, through a clock gate instead of a hold
+    // multiplexer on every bit
+    logic entry_clk;
+
+    vtm_icg u_icg (
+      .clk(clk),
+      .enable(written[entry]),
+      .scan_en(scan_en),
+      .gclk(entry_clk)
+    );
+
+    always_ff @(posedge entry_clk) begin
+      entry_slot[entry] <= write_slot;
+      entry_pc[entry] <= desc.pc;
+      entry_bank[entry] <= desc.bank;
+      entry_row[entry] <= desc.row;
+      entry_col[entry] <= desc.col;
+      entry_meta[entry] <= desc.meta;
+      entry_wb[entry] <= desc.wb_entry;
+    end
+
     always_ff @(posedge clk) begin
       if (written[entry]) begin
         entry_passed[entry] <= write_passed;
         entry_due[entry] <= write_due;
         entry_rank[entry] <= (write_distance[SLOT_BITS-1:3] == '0) ? write_distance[2:0] : 3'd7;
-        entry_slot[entry] <= write_slot;
         entry_reason[entry] <= REASON_ECC;
-        entry_pc[entry] <= desc.pc;
-        entry_bank[entry] <= desc.bank;
-        entry_row[entry] <= desc.row;
-        entry_col[entry] <= desc.col;
-        entry_meta[entry] <= desc.meta;
-        entry_wb[entry] <= desc.wb_entry;
       end else begin
         entry_passed[entry] <= distance[SLOT_BITS-1];
         entry_due[entry] <= distance == '0;

@@ -112,6 +112,7 @@ module vtm_scheduler_tb;
   ) dut_window (
     .clk(clk),
     .rst(rst),
+    .scan_en(1'b0),
     .slot_now(slot_now),
     .win_push_valid(win_push_valid),
     .win_push_code(win_push_code),
