@@ -345,6 +345,7 @@ module valley_tm
   ) u_window (
     .clk(clk_core),
     .rst(rst),
+    .scan_en(scan_en),
     .slot_now(slot_now),
     .win_push_valid(win_push_valid),
     .win_push_code(win_push_code),
