@@ -11,8 +11,6 @@ module vtm_bank_timers
   input  logic [5:0] trp_m1,
   input  logic [8:0] rfc_ab_m1,
   input  logic [8:0] rfc_pb_m1,
-  input  logic [8:0] reset_act_wait,
-  input  logic [6:0] reset_pre_wait,
 
   // commands and events of this cycle, one-hot by bank
   input  logic [BANKS-1:0] act,
@@ -49,8 +47,8 @@ module vtm_bank_timers
 
     always_ff @(posedge clk) begin
       if (rst) begin
-        act_wait[bank] <= reset_act_wait;
-        pre_wait[bank] <= reset_pre_wait;
+        act_wait[bank] <= '1;
+        pre_wait[bank] <= '1;
         act_ok[bank] <= 1'b0;
         act_soon[bank] <= 1'b0;
         pre_ok[bank] <= 1'b0;

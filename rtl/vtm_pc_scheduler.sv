@@ -16,8 +16,6 @@ module vtm_pc_scheduler
   input  logic [5:0] trcd_m1,
   input  logic [8:0] rfc_ab_m1,
   input  logic [8:0] rfc_pb_m1,
-  input  logic [8:0] reset_act_wait,
-  input  logic [6:0] reset_pre_wait,
   input  logic [3:0] act_gap_m1,
   input  logic [5:0] faw_m1,
   input  logic [5:0] wtr_load,
@@ -97,7 +95,8 @@ module vtm_pc_scheduler
   localparam int CONTEXTS = 4;
   localparam int ROUND_MAX = 8;
   localparam int STALL_LIMIT = 24;
-  localparam logic [3:0] REFRESH_FORCE = 4'd7;
+  localparam logic [3:0] REFRESH_LIMIT = 4'd8;
+  localparam logic [3:0] REFRESH_FORCE = 4'd8;
   localparam logic [3:0] REFRESH_IDLE = 4'd6;
 
   typedef enum logic [1:0] {
@@ -135,8 +134,6 @@ module vtm_pc_scheduler
     .trp_m1(trp_m1),
     .rfc_ab_m1(rfc_ab_m1),
     .rfc_pb_m1(rfc_pb_m1),
-    .reset_act_wait(reset_act_wait),
-    .reset_pre_wait(reset_pre_wait),
     .act(bank_act),
     .close(bank_close),
     .close_wait(close_wait),
@@ -355,7 +352,9 @@ module vtm_pc_scheduler
   assign act_any = act_read || act_write;
 
   assign pre_issue = run && !engine_busy && !burst_start && !act_any && !refpb_urgent && pre_pick_valid && !pre_last;
-  assign prea_issue = state == INIT_PRECHARGE && &pre_ok && refresh_hold == 2'd0;
+  // a refresh started just before a core reset may still be running, with a tRFC as long as the
+  // register allows, so PREA waits until every activate timer, loaded with that maximum, has run out
+  assign prea_issue = state == INIT_PRECHARGE && &act_ok && refresh_hold == 2'd0;
   assign refab_issue = (state == INIT_REFRESH && &act_ok && refresh_hold == 2'd0) || (run && refab_want && !engine_busy && !burst_start && !act_any && !pre_issue && refresh_hold == 2'd0 && act_hold == 2'd0);
   // a per-bank refresh at its limit goes ahead of bursts and activates; it only waits for an
   // activate of its own bank in the last two cycles, which its registered idle flag has missed
@@ -652,7 +651,8 @@ module vtm_pc_scheduler
   always_ff @(posedge clk) begin
     if (rst) begin
       refresh_tick <= (CHANNEL == 0) ? 12'(RST_T_REFI - 1) : 12'(RST_T_REFI / 2);
-      owed <= '0;
+      // the DRAM's refresh debt survives a core reset and is unknown, so it is taken at the limit
+      owed <= REFRESH_LIMIT;
       rotation <= '0;
       refab_busy <= '0;
       refresh_force <= 1'b0;
@@ -676,8 +676,11 @@ module vtm_pc_scheduler
       end else begin
         refresh_tick <= refresh_tick - 12'd1;
       end
+      // the all-bank refresh of the start-up sequence refreshes every bank, which clears a per-bank debt
       if (refresh_per_bank != mode_seen) begin
-        owed <= '0;
+        owed <= run ? 4'd0 : REFRESH_LIMIT;
+      end else if (state == INIT_REFRESH && refab_issue && refresh_per_bank) begin
+        owed <= {3'd0, refresh_tick_due};
       end else if (refresh_tick_due && !refresh_issued && owed != 4'd15) begin
         owed <= owed + 4'd1;
       end else if (refresh_issued && !refresh_tick_due && owed != 4'd0) begin

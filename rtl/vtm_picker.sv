@@ -89,8 +89,6 @@ module vtm_picker
   logic [5:0] wtr_load;
   logic [5:0] rtw_m1;
   logic [6:0] write_close;
-  logic [6:0] reset_pre_wait;
-  logic [8:0] reset_act_wait;
 
   always_ff @(posedge clk) begin
     refresh_per_bank <= cfg.refresh_per_bank;
@@ -111,28 +109,6 @@ module vtm_picker
     wtr_load <= {1'b0, cfg.write_latency} + {1'b0, cfg.t_wtr};
     rtw_m1 <= less_one6(cfg.t_rtw);
     write_close <= {2'b00, cfg.write_latency} + {1'b0, cfg.t_wr} + 7'd8;
-  end
-
-  // bank timers after a core reset: a bank may have been activated or written, or a refresh started,
-  // in the last cycle before it, so PREA waits for tRAS and write recovery, and REFab for tRFC and for
-  // the precharge that PREA starts
-  logic [6:0] write_recovery;
-  logic [6:0] reset_pre_need;
-  logic [8:0] reset_idle_need;
-
-  assign write_recovery = {2'b00, cfg.write_latency} + {1'b0, cfg.t_wr} + 7'd1;
-  assign reset_pre_need = ({1'b0, cfg.t_ras} > write_recovery) ? {1'b0, cfg.t_ras} : write_recovery;
-  assign reset_idle_need = {2'b00, reset_pre_need} + {3'b000, cfg.t_rp};
-
-  always_ff @(posedge clk) begin
-    reset_pre_wait <= reset_pre_need;
-    if (cfg.t_rfc_ab >= cfg.t_rfc_pb && cfg.t_rfc_ab >= reset_idle_need) begin
-      reset_act_wait <= cfg.t_rfc_ab;
-    end else if (cfg.t_rfc_pb >= reset_idle_need) begin
-      reset_act_wait <= cfg.t_rfc_pb;
-    end else begin
-      reset_act_wait <= reset_idle_need;
-    end
   end
 
   // a latency change waits until the bursts issued under the old value are done
@@ -265,8 +241,6 @@ module vtm_picker
       .trcd_m1(trcd_m1),
       .rfc_ab_m1(rfc_ab_m1),
       .rfc_pb_m1(rfc_pb_m1),
-      .reset_act_wait(reset_act_wait),
-      .reset_pre_wait(reset_pre_wait),
       .act_gap_m1(act_gap_m1),
       .faw_m1(faw_m1),
       .wtr_load(wtr_load),

@@ -303,6 +303,8 @@ module vtm_scheduler_tb;
   longint last_rd [2];
   longint last_wr_any;
   longint refresh_origin;
+  longint refresh_next;
+  int refresh_debt [2];
   int refreshes [2];
   int rotation_expected [2];
   bit need_prea [2];
@@ -347,6 +349,7 @@ module vtm_scheduler_tb;
     t = cycle;
     if (refresh_origin < 0) begin
       refresh_origin = t;
+      refresh_next = t + ((refresh_mode == 1) ? T_REFI / 16 : T_REFI);
     end
     case (op)
       OP_ACT: begin
@@ -430,6 +433,11 @@ module vtm_scheduler_tb;
             pre_time[pc][b] = t;
           end
         end
+        // a refresh started before a core reset keeps running through it
+        if (t < refab_time[pc] + T_RFC_AB) fail($sformatf("pc%0d PREA during REFab", pc));
+        for (int b = 0; b < BANKS; b++) begin
+          if (t < refpb_time[pc][b] + T_RFC_PB) fail($sformatf("pc%0d PREA during REFpb of bank %0d", pc, b));
+        end
         need_prea[pc] = 1'b0;
       end
       OP_REFAB: begin
@@ -441,6 +449,7 @@ module vtm_scheduler_tb;
         refab_time[pc] = t;
         // an all-bank refresh refreshes every bank, so in per-bank mode it counts as a whole rotation
         refreshes[pc] += (refresh_mode == 1) ? BANKS : 1;
+        refresh_paid(pc, (refresh_mode == 1) ? BANKS : 1);
         if (trace != 0) $display("%0d pc%0d REFab", t, pc);
         rotation_expected[pc] = 0;
         need_refab[pc] = 1'b0;
@@ -452,6 +461,7 @@ module vtm_scheduler_tb;
         rotation_expected[pc] = (rotation_expected[pc] + 1) % BANKS;
         refpb_time[pc][bank] = t;
         refreshes[pc]++;
+        refresh_paid(pc, 1);
       end
       default: begin
         fail($sformatf("pc%0d unknown op %0d", pc, op));
@@ -679,6 +689,7 @@ module vtm_scheduler_tb;
       last_wr[p] = FAR;
       last_rd[p] = FAR;
       refreshes[p] = 0;
+      refresh_debt[p] = 0;
       rotation_expected[p] = 0;
       need_prea[p] = 1'b1;
       need_refab[p] = 1'b1;
@@ -694,9 +705,6 @@ module vtm_scheduler_tb;
     // reset, at the start and once in mid-traffic
     if (cycle == reset_end) begin
       rst <= 1'b0;
-      refresh_origin = -1;
-      refreshes[0] = 0;
-      refreshes[1] = 0;
       need_prea[0] = 1'b1;
       need_prea[1] = 1'b1;
       need_refab[0] = 1'b1;
@@ -1020,19 +1028,30 @@ module vtm_scheduler_tb;
     end
   endtask
 
+  // the DRAM's refresh debt, kept through a core reset; refreshes beyond it are pulled in, at most
+  // eight, and the debt is checked once the start-up refresh has been paid
+  function automatic void refresh_paid(input int pc, input int count);
+    refresh_debt[pc] -= count;
+    if (refresh_debt[pc] < -8) refresh_debt[pc] = -8;
+  endfunction
+
   task automatic owed_check();
     int interval;
     if (refresh_origin < 0) begin
       return;
     end
     interval = (refresh_mode == 1) ? T_REFI / 16 : T_REFI;
+    while (cycle >= refresh_next) begin
+      refresh_debt[0]++;
+      refresh_debt[1]++;
+      refresh_next += interval;
+    end
     for (int p = 0; p < 2; p++) begin
-      int owed;
-      owed = int'((cycle - refresh_origin) / interval) - refreshes[p];
-      if (owed > max_owed) max_owed = owed;
-      if (owed > 8) begin
-        fail($sformatf("pc%0d owes %0d refreshes", p, owed));
-        refreshes[p]++;
+      if (need_refab[p]) continue;
+      if (refresh_debt[p] > max_owed) max_owed = refresh_debt[p];
+      if (refresh_debt[p] > 8) begin
+        fail($sformatf("pc%0d owes %0d refreshes", p, refresh_debt[p]));
+        refresh_debt[p] = 8;
       end
     end
   endtask
