@@ -24,7 +24,7 @@ endef
 
 export TOP WINDOW_DEPTH CLOCK_PERIOD_PS FLOW_HOME PLATFORM_DIR THREADS
 export TECH_LEF CELL_LEFS MACRO_LEFS MACRO_LIBS LIBS_SS LIBS_FF
-export SCAN_CHAINS_CORE SCAN_CHAINS_LANE CORE_WIDTH CORE_HEIGHT SRAM_ROW_FROM_BOTTOM LANE_CENTRE CAPTURE_STRIP_LENGTH
+export SCAN_CHAINS_LANE CORE_WIDTH CORE_HEIGHT SRAM_ROW_FROM_BOTTOM LANE_CENTRE CAPTURE_STRIP_LENGTH
 export FLOW_DIR := flow
 
 # run-time liberty
@@ -44,15 +44,15 @@ $(LIB_DIR)/fakeram_%.lib: $(KIT_LIB_DIR)/fakeram_%.lib scripts/macro_liberty.py
 libs: $(LIBS_SS) $(LIBS_FF) $(MACRO_LIBS)
 
 # synthesis
-SYNTH_SETTINGS := $(WINDOW_DEPTH) $(CLOCK_PERIOD_PS) $(DONT_USE) $(ABC_DRIVER) $(ABC_LOAD) $(TIEHI) $(TIELO) $(MIN_BUF)
+SYNTH_SETTINGS := $(ABC_SCRIPT) $(WINDOW_DEPTH) $(CLOCK_PERIOD_PS) $(DONT_USE) $(ABC_DRIVER) $(ABC_LOAD) $(TIEHI) $(TIELO) $(MIN_BUF)
 $(FLOW)/synth.key: FORCE | $(LIBS_SS_LVT) $(MACRO_LIBS)
-	$(call key,flow/synth.tcl flow/abc.script $(RTL_FILES) $(LIBS_SS_LVT) $(MACRO_LIBS),$(SYNTH_SETTINGS))
+	$(call key,flow/synth.tcl $(ABC_SCRIPT) $(RTL_FILES) $(LIBS_SS_LVT) $(MACRO_LIBS),$(SYNTH_SETTINGS))
 
 $(FLOW)/synth.v: $(FLOW)/synth.key $(LIBS_SS_LVT) $(MACRO_LIBS)
 	@mkdir -p $(FLOW)/logs
 	OUT=$(FLOW) RTL_FILES="$(RTL_FILES)" SYNTH_LIBS="$(LIBS_SS_LVT)" DFF_LIB=$(LIB_DIR)/asap7sc7p5t_SEQ_LVT_SS_nldm_220123.lib \
 	DONT_USE="$(DONT_USE)" ABC_DRIVER=$(ABC_DRIVER) ABC_LOAD=$(ABC_LOAD) TIEHI="$(TIEHI)" TIELO="$(TIELO)" \
-	MIN_BUF="$(MIN_BUF)" TMPDIR=/tmp \
+	MIN_BUF="$(MIN_BUF)" ABC_SCRIPT=$(ABC_SCRIPT) TMPDIR=/tmp \
 	yosys -q -l $(FLOW)/logs/synth.log -c flow/synth.tcl
 	@grep -E "Number of cells|Chip area" $(FLOW)/synth.stat.txt | head -2
 
@@ -60,7 +60,7 @@ $(FLOW)/synth.v: $(FLOW)/synth.key $(LIBS_SS_LVT) $(MACRO_LIBS)
 synth: $(FLOW)/synth.v
 
 # floorplan: outline, pins, macros, fences, taps and power grid
-$(FLOW)/floorplan.key: FORCE
+$(FLOW)/floorplan.key: FORCE | $(FLOW)/synth.v
 	$(call key,flow/setup.tcl flow/floorplan.tcl flow/pins.tcl flow/pdn.tcl $(FLOW)/synth.v,$(CORE_WIDTH) $(CORE_HEIGHT) $(SRAM_ROW_FROM_BOTTOM) $(LANE_CENTRE) $(CAPTURE_STRIP_LENGTH))
 
 $(FLOW)/floorplan.odb: $(FLOW)/floorplan.key $(FLOW)/synth.v | libs
@@ -70,7 +70,7 @@ $(FLOW)/floorplan.odb: $(FLOW)/floorplan.key $(FLOW)/synth.v | libs
 floorplan: $(FLOW)/floorplan.odb
 
 # scan flop swap
-$(FLOW)/scan.key: FORCE
+$(FLOW)/scan.key: FORCE | $(FLOW)/floorplan.odb
 	$(call key,flow/setup.tcl flow/scan.tcl $(FLOW)/floorplan.odb,)
 
 $(FLOW)/scan.odb: $(FLOW)/scan.key $(FLOW)/floorplan.odb
@@ -80,8 +80,8 @@ $(FLOW)/scan.odb: $(FLOW)/scan.key $(FLOW)/floorplan.odb
 scan: $(FLOW)/scan.odb
 
 # global placement with timing, chains stitched by location
-$(FLOW)/place.key: FORCE
-	$(call key,flow/setup.tcl flow/place.tcl flow/stitch.tcl sdc/func.sdc $(FLOW)/scan.odb,$(PLACE_DENSITY) $(SCAN_CHAINS_CORE) $(SCAN_CHAINS_LANE))
+$(FLOW)/place.key: FORCE | $(FLOW)/scan.odb
+	$(call key,flow/setup.tcl flow/place.tcl flow/stitch.tcl flow/capture.tcl sdc/func.sdc $(FLOW)/scan.odb,$(PLACE_DENSITY) $(SCAN_CHAINS_LANE))
 
 $(FLOW)/placed.odb: $(FLOW)/place.key $(FLOW)/scan.odb
 	OUT=$(FLOW) SDC=sdc/func.sdc PLACE_DENSITY=$(PLACE_DENSITY) $(OPENROAD) -log $(FLOW)/logs/place.log flow/place.tcl
@@ -111,3 +111,4 @@ ci-flow: place
 .PHONY: clean-flow
 clean-flow:
 	rm -rf $(FLOW)
+include flow/backend.mk

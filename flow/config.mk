@@ -1,6 +1,6 @@
 # design
 TOP := valley_tm
-WINDOW_DEPTH := 32
+WINDOW_DEPTH :=
 CLOCK_PERIOD_PS := 1111
 
 # runs
@@ -23,6 +23,7 @@ LIBS_FF := $(call lib_files,LVT,FF) $(call lib_files,RVT,FF) $(call lib_files,SL
 MACRO_LIBS := $(foreach m,$(MACROS),$(LIB_DIR)/$(m).lib)
 
 # synthesis
+ABC_SCRIPT := flow/abc.script
 DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7_75t_L DFFLQ* DFFASRHQN* DH* DLL* DHL*
 ABC_DRIVER := BUFx2_ASAP7_75t_L
 ABC_LOAD := 3.898
@@ -31,12 +32,11 @@ TIELO := TIELOx1_ASAP7_75t_L L
 MIN_BUF := BUFx2_ASAP7_75t_L A Y
 
 # floorplan
-CORE_WIDTH := 262
-CORE_HEIGHT := 148
-SRAM_ROW_FROM_BOTTOM := 34
+CORE_WIDTH := 309.42
+CORE_HEIGHT := 206.01
+SRAM_ROW_FROM_BOTTOM := 66
 LANE_CENTRE := 0.18
 CAPTURE_STRIP_LENGTH := 80
-SCAN_CHAINS_CORE := 16
 SCAN_CHAINS_LANE := 4
 
 # placement

@@ -82,9 +82,6 @@ foreach column $columns {
 }
 puts [format "floorplan: SRAM row at %.2f um, channels %.2f um" $row_bottom $channel]
 
-# rows, with a halo around each SRAM
-cut_rows -halo_width_x 1.08 -halo_width_y 0.54
-
 # capture strips
 # Each lane's capture flops sit in an exclusive fence of seven rows directly
 # above the lane's pins, so that each is within a few microns of its pin.
@@ -117,8 +114,9 @@ foreach lane {0 1} {
   puts [format "floorplan: lane %d fence %.2f to %.2f um, %d flops" $lane $left $right $members]
 }
 
-# taps
-tapcell -distance 25 -tapcell_master TAPCELL_ASAP7_75t_L -endcap_master TAPCELL_ASAP7_75t_L
+# taps, with the rows cut around each SRAM
+tapcell -distance 25 -tapcell_master TAPCELL_ASAP7_75t_L -endcap_master TAPCELL_ASAP7_75t_L \
+  -halo_width_x 1.08 -halo_width_y 0.54
 
 source $::env(FLOW_DIR)/pdn.tcl
 

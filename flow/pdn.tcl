@@ -26,4 +26,4 @@ define_pdn_grid -name sram -voltage_domains CORE -macro -cells {fakeram_256x64 f
 add_pdn_connect -grid sram -layers {M4 M5}
 
 pdngen
-check_supplies
+check_supplies grid

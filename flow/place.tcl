@@ -1,5 +1,6 @@
 source $::env(FLOW_DIR)/setup.tcl
 source $::env(FLOW_DIR)/stitch.tcl
+source $::env(FLOW_DIR)/capture.tcl
 read_db $out/scan.odb
 set block [ord::get_db_block]
 set_parasitics
@@ -7,11 +8,17 @@ read_constraints $::env(SDC)
 set_dont_use [get_lib_cells {*/*x1p*_ASAP7* */*xp*_ASAP7* */SDF* */ICG* */DFF* */DH* */DLL*}]
 hold_back_vt {R SL}
 
+place_capture_strips
+
 # global placement with timing
 # Cells are spread over the whole core, so the target density keeps logic
-# near its pins and SRAMs instead of filling every free area evenly.
-global_placement -timing_driven -density $::env(PLACE_DENSITY) -pad_left 1 -pad_right 1
+# near its pins and SRAMs instead of filling every free area evenly. One
+# timing-driven pass, whose buffering and sizing are kept, is made at 40%
+# overflow: the pass takes most of the run, and the default two passes gave
+# less slack.
+global_placement -timing_driven -timing_driven_net_reweight_overflow {40} -density $::env(PLACE_DENSITY) -pad_left 1 -pad_right 1
 
+restore_capture_fences
 stitch_chains
 global_connect
 check_constrained
@@ -26,8 +33,34 @@ estimate_parasitics -placement
 report_worst_slack -max
 report_tns
 report_worst_slack -min
-report_checks -path_delay max -group_path_count 5 -format end > $out/place.timing.txt
-report_checks -path_delay max -fields {fanout capacitance slew} -digits 1 >> $out/place.timing.txt
+
+# worst paths by group
+set picker {}
+foreach register [all_registers -cells] {
+  if {[string match u_picker.* [get_full_name $register]]} {
+    lappend picker $register
+  }
+}
+set groups [list \
+  "picker loop" [list -from $picker -to $picker] \
+  "elastic buffer into the reorder SRAMs" [list -from [get_cells u_capture*.eb_storage*] -to [get_cells u_reorder.*.u_macro]] \
+  "SRAM reads" [list -from [get_cells *.u_macro]] \
+  "ingress ports" [list -from [get_ports {in_desc_valid in_desc_word* in_desc_tag* in_data_valid in_data_last in_data_tag* in_data_payload*}]] \
+  "ingress ready" [list -to [get_ports {in_desc_ready in_data_ready}]] \
+  "egress ports" [list -to [get_ports eg_*]] \
+  "PHY command and write ports" [list -to [get_ports {phy_cmd* phy_wr_*}]] \
+  "read lanes" [list -from [get_ports {phy_rd0_* phy_rd1_*}]]]
+set channel [open $out/place.timing.txt w]
+close $channel
+foreach {title query} $groups {
+  set channel [open $out/place.timing.txt a]
+  puts $channel $title
+  close $channel
+  report_checks {*}$query -path_delay max -format summary >> $out/place.timing.txt
+}
+foreach {title query} $groups {
+  report_checks {*}$query -path_delay max -fields {fanout capacitance slew} -digits 1 >> $out/place.timing.txt
+}
 
 global_connect
 check_supplies

@@ -86,23 +86,29 @@ proc check_constrained {} {
   }
 }
 
-# every supply pin on its net, and each net a connected grid
-proc check_supplies {} {
+# every supply pin on its net; with grid, each net also a connected grid
+proc check_supplies {{grid ""}} {
   set block [ord::get_db_block]
-  set open 0
   foreach inst [$block getInsts] {
-    foreach iterm [$inst getITerms] {
-      set type [$iterm getSigType]
-      if {($type eq "POWER" || $type eq "GROUND") && [$iterm getNet] eq "NULL"} {
-        puts "supplies: [$inst getName]/[[$iterm getMTerm] getName] is not connected"
-        incr open
+    incr instances([$inst getMaster])
+  }
+  set expected(POWER) 0
+  set expected(GROUND) 0
+  foreach master [array names instances] {
+    foreach mterm [$master getMTerms] {
+      set type [$mterm getSigType]
+      if {$type eq "POWER" || $type eq "GROUND"} {
+        incr expected($type) $instances($master)
       }
     }
   }
-  if {$open} {
-    error "supplies: $open supply pins are not connected"
-  }
-  foreach net {VDD VSS} {
-    check_power_grid -net $net
+  foreach {net type} {VDD POWER VSS GROUND} {
+    set connected [llength [[$block findNet $net] getITerms]]
+    if {$connected != $expected($type)} {
+      error "supplies: $net reaches $connected of $expected($type) supply pins"
+    }
+    if {$grid eq "grid"} {
+      check_power_grid -net $net
+    }
   }
 }

@@ -45,8 +45,9 @@ proc scan_port_net {name} {
 
 proc stitch_chains {} {
   set block $::block
-  set chains_core $::env(SCAN_CHAINS_CORE)
+  # the core chains come first, each read clock has the last few
   set chains_lane $::env(SCAN_CHAINS_LANE)
+  set chains_core [expr {[llength [lsearch -all [lmap bterm [$block getBTerms] {$bterm getName}] {scan_in\[*}]] - 2 * $chains_lane}]
   set first_chain [dict create clk_core 0 rclk0 $chains_core rclk1 [expr {$chains_core + $chains_lane}]]
   set chain_count [dict create clk_core $chains_core rclk0 $chains_lane rclk1 $chains_lane]
 

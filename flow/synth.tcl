@@ -8,25 +8,31 @@ foreach lib [concat $::env(SYNTH_LIBS) $::env(MACRO_LIBS)] {
   read_liberty -overwrite -setattr liberty_cell -lib $lib
 }
 
-read_slang --top $top --keep-hierarchy -G WINDOW_DEPTH=$::env(WINDOW_DEPTH) {*}$::env(RTL_FILES)
+# the RTL default is the design's; a trial may override the window depth
+set parameters {}
+if {$::env(WINDOW_DEPTH) ne ""} {
+  lappend parameters -G WINDOW_DEPTH=$::env(WINDOW_DEPTH)
+}
+read_slang --top $top --keep-hierarchy {*}$parameters {*}$::env(RTL_FILES)
 hierarchy -check -top $top
 setattr -unset init
 
-# coarse synthesis and generic gates, module by module
-synth -top $top -noabc -run :check \
+# Each unit instantiated by the top keeps its own module until mapping, so
+# that its gates carry its instance name; modules below the units are
+# flattened into them.
+setattr -set keep_hierarchy 1 $top/c:u_*
+synth -top $top -flatten -noabc -run :check \
   -extra-map $::env(FLOW_HOME)/platforms/common/lcu_kogge_stone.v
 chformal -remove
 
 # Registers are named after the signal they hold while the hierarchy still
 # stands, since flattening can leave a net with the name of any of its aliases.
-# Flattening then prefixes each name with the instance path.
 splitnets
 yosys rename -wire {t:$_*DFF*}
 yosys rename -wire {t:$_SDFF*}
 yosys rename -wire {t:$_DLATCH*}
-scratchpad -set flatten.separator .
-flatten
 opt -purge
+setundef -zero
 
 set dont_use {}
 foreach pattern $::env(DONT_USE) {
@@ -35,7 +41,7 @@ foreach pattern $::env(DONT_USE) {
 dfflibmap -liberty $::env(DFF_LIB) {*}$dont_use
 opt
 
-# delay-oriented mapping at the slow corner
+# delay-oriented mapping at the slow corner, unit by unit
 set abc_constraints $out/abc.constr
 set channel [open $abc_constraints w]
 puts $channel "set_driving_cell $::env(ABC_DRIVER)"
@@ -45,10 +51,16 @@ set liberty_args {}
 foreach lib $::env(SYNTH_LIBS) {
   lappend liberty_args -liberty $lib
 }
-abc -script $::env(FLOW_DIR)/abc.script {*}$liberty_args {*}$dont_use \
+abc -script $::env(ABC_SCRIPT) {*}$liberty_args {*}$dont_use \
   -constr $abc_constraints -D $::env(CLOCK_PERIOD_PS)
+opt_clean -purge
 
-setundef -zero
+# Gates get short public names inside their module, so that flattening
+# prefixes them with the instance path like every register.
+yosys rename -enumerate -pattern _%_ {t:*_ASAP7_75t_*}
+setattr -unset keep_hierarchy $top/c:u_*
+scratchpad -set flatten.separator .
+flatten
 splitnets
 opt_clean -purge
 hilomap -singleton -hicell {*}$::env(TIEHI) -locell {*}$::env(TIELO)

@@ -53,7 +53,8 @@ cell_area = sum(inst.getMaster().getWidth() * inst.getMaster().getHeight() for i
 macro_area = sum(inst.getMaster().getWidth() * inst.getMaster().getHeight() for inst in macros)
 utilisation = 100.0 * (cell_area + macro_area) / (core.dx() * core.dy())
 check(50.0 <= utilisation <= 58.0, f"utilisation {utilisation:.1f}% is not near the starting 53%")
-print(f"outline {width:.2f} x {height:.2f} um, {len(insts)} instances, utilisation {utilisation:.1f}%")
+print(f"outline {width:.2f} x {height:.2f} um, {len(insts)} instances, cell area {cell_area / dbu / dbu:.0f} um2, "
+      f"utilisation {utilisation:.1f}%")
 
 # pins: sides, layers and order
 pins = {}
@@ -195,7 +196,8 @@ flops = [inst for inst in insts if inst.getMaster().getName().startswith("SDFH")
 plain = [inst.getName() for inst in insts if re.match(r"(DFF|DH|DLL)", inst.getMaster().getName())]
 check(not plain, f"{len(plain)} registers are no scan flops, such as {plain[:3]}")
 check(all(inst.findITerm("SE").getNet() == scan_enable for inst in flops), "some scan flops are not on scan_en")
-chains_core, chains_lane = int(config["SCAN_CHAINS_CORE"]), int(config["SCAN_CHAINS_LANE"])
+chains_lane = int(config["SCAN_CHAINS_LANE"])
+chains_core = len([bterm for bterm in block.getBTerms() if bterm.getName().startswith("scan_in[")]) - 2 * chains_lane
 chain_clock = ["clk_core"] * chains_core + ["rclk0"] * chains_lane + ["rclk1"] * chains_lane
 def followers(net):
     """Scan flops whose SI the net reaches, through buffers and inverters."""

@@ -45,12 +45,17 @@ set_input_delay -clock rclk0 -min 100 [get_ports {phy_rd0_valid phy_rd0_data*}]
 set_input_delay -clock rclk1 -max 500 [get_ports {phy_rd1_valid phy_rd1_data*}]
 set_input_delay -clock rclk1 -min 100 [get_ports {phy_rd1_valid phy_rd1_data*}]
 
-# scan ports: chains 0 to 15 on the core clock, 16 to 19 on rclk0, 20 to 23 on rclk1
+# scan ports
+# The core chains come first and each read clock has the last four pairs,
+# so the split follows the width of the scan buses.
+set lane_chains 4
+set core_chains [expr {[llength [get_ports scan_in*]] - 2 * $lane_chains}]
 set_input_delay {*}$core -max 445 [get_ports scan_en]
 set_input_delay {*}$core -min 0 [get_ports scan_en]
-foreach {clock first last} {clk_core 0 15 rclk0 16 19 rclk1 20 23} {
+set chain 0
+foreach {clock count} [list clk_core $core_chains rclk0 $lane_chains rclk1 $lane_chains] {
   set arrival [at_mean_arrival $clock]
-  for {set chain $first} {$chain <= $last} {incr chain} {
+  for {set last [expr {$chain + $count}]} {$chain < $last} {incr chain} {
     set_input_delay {*}$arrival -max 445 [get_ports "scan_in\[$chain\]"]
     set_input_delay {*}$arrival -min 0 [get_ports "scan_in\[$chain\]"]
     set_output_delay {*}$arrival -max 445 [get_ports "scan_out\[$chain\]"]
