@@ -56,8 +56,8 @@ module vtm_tb_egress
     if (window_ok(start, stop, at, outcome)) begin
       return;
     end
-    // until its response, a SLOT_NOW write may not have executed yet
-    if (tl_slack_open && tl_prev_valid &&
+    // a SLOT_NOW write executes before its response, and a release decided before then trails it on egress
+    if (tl_prev_valid && at <= tl_prev_until &&
         window_ok(prev_slot_start(slot), prev_slot_start((slot + 1) & 1023), at, outcome)) begin
       return;
     end

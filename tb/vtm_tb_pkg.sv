@@ -196,6 +196,7 @@ package vtm_tb_pkg;
   bit tl_prev_valid = 0;
   longint tl_prev_cycle = 0;
   int tl_prev_slot = 0;
+  longint tl_prev_until = 0;
 
   // the packet runs between its transfer and its response, which bounds how far the design's boundaries lag
   function automatic longint lag_hi(longint at);
@@ -273,6 +274,7 @@ package vtm_tb_pkg;
     tl_prev_valid = tl_loaded;
     tl_prev_cycle = tl_anchor_cycle;
     tl_prev_slot = tl_anchor_slot;
+    tl_prev_until = NEVER;
     tl_loaded = 1;
     tl_anchor_cycle = at;
     tl_anchor_slot = slot & 1023;
@@ -806,6 +808,7 @@ package vtm_tb_pkg;
     if (address == REG_SLOT_NOW && tl_slack_open) begin
       tl_slack_open = 0;
       tl_slack = at - tl_anchor_cycle;
+      tl_prev_until = at + EGRESS_LAG;
     end
     if (reg_pending[address]) begin
       reg_pending[address] = 0;
