@@ -11,6 +11,7 @@ module vtm_bank_timers
   input  logic [5:0] trp_m1,
   input  logic [8:0] rfc_ab_m1,
   input  logic [8:0] rfc_pb_m1,
+  input  logic [6:0] close_extra,
 
   // commands and events of this cycle, one-hot by bank
   input  logic [BANKS-1:0] act,
@@ -37,11 +38,13 @@ module vtm_bank_timers
   // a count of n means the command may be issued n cycles from now
   for (genvar bank = 0; bank < BANKS; bank++) begin : g_bank
     logic event_any;
+    logic stretch;
     logic act_wait_small;
     logic [8:0] act_wait_next;
     logic [6:0] pre_wait_next;
 
-    assign event_any = refab | act[bank] | refpb[bank] | close[bank] | pre[bank] | prea | reopen[bank] | mark_pre[bank];
+    assign stretch = close_extra != 7'd0 && act_wait[bank] != 9'd0;
+    assign event_any = refab | act[bank] | refpb[bank] | close[bank] | pre[bank] | prea | reopen[bank] | mark_pre[bank] | stretch;
     assign act_wait_next = (act_wait[bank] == 9'd0) ? 9'd0 : act_wait[bank] - 9'd1;
     assign pre_wait_next = (pre_wait[bank] == 7'd0) ? 7'd0 : pre_wait[bank] - 7'd1;
 
@@ -67,6 +70,8 @@ module vtm_bank_timers
           act_wait[bank] <= close_wait;
         end else if ((pre[bank] || prea) && act_wait_small) begin
           act_wait[bank] <= {3'b000, trp_m1};
+        end else if (stretch) begin
+          act_wait[bank] <= act_wait_next + {2'b00, close_extra};
         end else begin
           act_wait[bank] <= act_wait_next;
         end

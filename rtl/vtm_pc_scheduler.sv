@@ -21,6 +21,7 @@ module vtm_pc_scheduler
   input  logic [5:0] wtr_load,
   input  logic [5:0] rtw_m1,
   input  logic [6:0] write_close,
+  input  logic [6:0] close_extra,
   input  logic read_hold,
   input  logic write_hold,
 
@@ -107,6 +108,7 @@ module vtm_pc_scheduler
 
   phase_t state;
   logic run;
+  logic [2:0] init_refreshes;
 
   // bank timers
   logic [BANKS-1:0] bank_act;
@@ -134,6 +136,7 @@ module vtm_pc_scheduler
     .trp_m1(trp_m1),
     .rfc_ab_m1(rfc_ab_m1),
     .rfc_pb_m1(rfc_pb_m1),
+    .close_extra(close_extra),
     .act(bank_act),
     .close(bank_close),
     .close_wait(close_wait),
@@ -438,14 +441,19 @@ module vtm_pc_scheduler
     end
   end
 
-  // start-up sequence after a core reset
+  // start-up sequence after a core reset: PREA, then eight REFab back to back, which pay the
+  // largest debt the DRAM may carry through the reset
   always_ff @(posedge clk) begin
     if (rst) begin
       state <= INIT_PRECHARGE;
+      init_refreshes <= '0;
     end else if (prea_issue) begin
       state <= INIT_REFRESH;
     end else if (state == INIT_REFRESH && refab_issue) begin
-      state <= RUN;
+      init_refreshes <= init_refreshes + 3'd1;
+      if (init_refreshes == 3'd7) begin
+        state <= RUN;
+      end
     end
   end
 
@@ -652,6 +660,7 @@ module vtm_pc_scheduler
     if (rst) begin
       refresh_tick <= (CHANNEL == 0) ? 12'(RST_T_REFI - 1) : 12'(RST_T_REFI / 2);
       // the DRAM's refresh debt survives a core reset and is unknown, so it is taken at the limit
+      // and paid by the start-up refreshes
       owed <= REFRESH_LIMIT;
       rotation <= '0;
       refab_busy <= '0;
@@ -676,7 +685,7 @@ module vtm_pc_scheduler
       end else begin
         refresh_tick <= refresh_tick - 12'd1;
       end
-      // the all-bank refresh of the start-up sequence refreshes every bank, which clears a per-bank debt
+      // an all-bank refresh of the start-up sequence refreshes every bank, which clears a per-bank debt
       if (refresh_per_bank != mode_seen) begin
         owed <= run ? 4'd0 : REFRESH_LIMIT;
       end else if (state == INIT_REFRESH && refab_issue && refresh_per_bank) begin

@@ -111,6 +111,32 @@ module vtm_picker
     write_close <= {2'b00, cfg.write_latency} + {1'b0, cfg.t_wr} + 7'd8;
   end
 
+  // a bank's reopen time is set when its burst starts, but the DRAM takes tRP and tWR when the
+  // auto-precharge is issued, so a rise of either stretches every running activate wait by the
+  // rise, three cycles on, when the loads of later closes already carry the new value
+  logic [5:0] trp_seen;
+  logic [6:0] write_close_seen;
+  logic [6:0] close_rise;
+  logic [6:0] close_extra;
+
+  always_ff @(posedge clk) begin
+    trp_seen <= trp;
+    write_close_seen <= write_close;
+    if (rst) begin
+      close_rise <= '0;
+      close_extra <= '0;
+    end else begin
+      if (trp > trp_seen) begin
+        close_rise <= {1'b0, trp - trp_seen};
+      end else if (write_close > write_close_seen) begin
+        close_rise <= write_close - write_close_seen;
+      end else begin
+        close_rise <= '0;
+      end
+      close_extra <= close_rise;
+    end
+  end
+
   // a latency change waits until the bursts issued under the old value are done
   logic [4:0] write_latency_seen;
   logic [5:0] read_latency_seen;
@@ -246,6 +272,7 @@ module vtm_picker
       .wtr_load(wtr_load),
       .rtw_m1(rtw_m1),
       .write_close(write_close),
+      .close_extra(close_extra),
       .read_hold(read_hold),
       .write_hold(write_hold),
       .slot_now(slot_now),

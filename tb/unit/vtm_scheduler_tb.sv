@@ -308,7 +308,7 @@ module vtm_scheduler_tb;
   int refreshes [2];
   int rotation_expected [2];
   bit need_prea [2];
-  bit need_refab [2];
+  int need_refab [2];
   int written_by [longint];
   int max_owed;
 
@@ -337,6 +337,8 @@ module vtm_scheduler_tb;
   int latency_count;
   bit traffic_on;
   longint traffic_resume;
+  // start-up sequence: PREA, eight REFab, then the first ACT about 3,050 cycles after reset
+  localparam int START_UP = 3300;
   bit lane_up_last;
 
   function automatic longint location(input int pc, input int bank, input int row, input int col);
@@ -452,7 +454,7 @@ module vtm_scheduler_tb;
         refresh_paid(pc, (refresh_mode == 1) ? BANKS : 1);
         if (trace != 0) $display("%0d pc%0d REFab", t, pc);
         rotation_expected[pc] = 0;
-        need_refab[pc] = 1'b0;
+        if (need_refab[pc] != 0) need_refab[pc]--;
       end
       OP_REFPB: begin
         if (need_prea[pc] || need_refab[pc]) fail($sformatf("pc%0d REFpb before the reset sequence", pc));
@@ -615,7 +617,7 @@ module vtm_scheduler_tb;
     if (!$value$plusargs("trace=%d", trace)) trace = 0;
     in_flight = 0;
     lane_down_length = 600;
-    run_cycles = 1200 + bundle_count * slot_length / 4 + 3000 + ((reset_at != 0) ? 1200 : 0);
+    run_cycles = START_UP + bundle_count * slot_length / 4 + 3000 + ((reset_at != 0) ? START_UP : 0);
   end
 
   // configuration: reference set
@@ -668,7 +670,7 @@ module vtm_scheduler_tb;
     last_wr_any = FAR;
     max_owed = 0;
     traffic_on = 1'b0;
-    traffic_resume = 1200;
+    traffic_resume = START_UP;
     reset_end = 8;
     steady_first = -1;
     for (int p = 0; p < 2; p++) begin
@@ -692,7 +694,7 @@ module vtm_scheduler_tb;
       refresh_debt[p] = 0;
       rotation_expected[p] = 0;
       need_prea[p] = 1'b1;
-      need_refab[p] = 1'b1;
+      need_refab[p] = 8;
       last_bank[p] = 0;
     end
     reset_models();
@@ -707,8 +709,8 @@ module vtm_scheduler_tb;
       rst <= 1'b0;
       need_prea[0] = 1'b1;
       need_prea[1] = 1'b1;
-      need_refab[0] = 1'b1;
-      need_refab[1] = 1'b1;
+      need_refab[0] = 8;
+      need_refab[1] = 8;
     end
     if (reset_at != 0 && cycle == longint'(reset_at)) begin
       rst <= 1'b1;
@@ -719,7 +721,7 @@ module vtm_scheduler_tb;
       wq_valid <= '0;
       rob_alloc_ready <= 1'b0;
       win_push_valid <= '0;
-      traffic_resume = cycle + 1200;
+      traffic_resume = cycle + START_UP;
       traffic_on = 1'b0;
     end
 
@@ -1047,7 +1049,7 @@ module vtm_scheduler_tb;
       refresh_next += interval;
     end
     for (int p = 0; p < 2; p++) begin
-      if (need_refab[p]) continue;
+      if (need_refab[p] != 0) continue;
       if (refresh_debt[p] > max_owed) max_owed = refresh_debt[p];
       if (refresh_debt[p] > 8) begin
         fail($sformatf("pc%0d owes %0d refreshes", p, refresh_debt[p]));
