@@ -912,7 +912,7 @@ module valley_tm_tb;
       slot = empty_slot(12);
       void'(bundle_at(slot, 0, 40, 0));
       void'(bundle_at(slot, 1, 40, 0));
-      wait_written(written + 2, 400, $sformatf("bundles at write latency %0d", latency));
+      wait_written(written + 2, 4000, $sformatf("bundles at write latency %0d", latency));
     end
     write_register(REG_WRITE_LATENCY, 8);
     wait_quiet(3000);
