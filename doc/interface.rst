@@ -748,9 +748,14 @@ Refresh:
   most eight are owed at any time.
 * Per-bank mode: a REFpb is owed every tREFI / 16 cycles, rounded down, to
   banks 0 to 15 in rotation, and at most eight are owed.
-* Owed refreshes are counted from the first command after a core reset.
-  After a core reset the first commands on each pseudo-channel are PREA and
-  then REFab, before any ACT.
+* The DRAM keeps its refresh debt through a core reset, and the picker
+  cannot know it. After a core reset the first commands on each
+  pseudo-channel are PREA, issued 511 cycles after the reset ends so that a
+  refresh started before the reset with the largest tRFCab has finished, and
+  then eight REFab, each tRFCab after the last, which pay the largest debt
+  allowed. Only then is an ACT issued, and the owed count starts again from
+  the intervals that ended meanwhile.
+* No PREA or PRE is issued while a refresh of that bank can still be running.
 
 
 Resets
@@ -774,7 +779,11 @@ transfer while the logic behind it is in reset.
        No ready is high, and no egress word, command or write beat is valid.
      - Configuration is at its reset values and SLOT_NOW is unloaded. The
        first egress word is ``EVT_RESET_DONE``. Each pseudo-channel gets PREA
-       and then REFab before any ACT. Read beats that arrive with no read
+       and then eight REFab before any ACT, so the first ACT can come
+       516 + tRP + 8 x tRFCab cycles after ``rst_core_n`` rises (3,049
+       cycles, 3.4 us, at the reset values). Bundles accepted meanwhile wait
+       in the write buffer, and a slot due before then is missed (LATE).
+       Read beats that arrive with no read
        outstanding are dropped. Ingress realigns tags, executes configuration
        packets from the first cycle its ready is high, and answers
        descriptors with ``RSN_NO_SLOT`` until a SLOT_NOW write. Each lane is

@@ -283,9 +283,16 @@ Per-bank refresh (mode 1)
   serving reads and writes. The survey, section 3.3, describes why refreshing
   part of the array while the rest serves accesses recovers bandwidth.
 
-After a core reset the picker cannot know what was in flight. It loads every
-bank timer with its largest value and issues PREA and then REFab on each
-pseudo-channel before the first activate.
+After a core reset the picker cannot know what was in flight, and the DRAM
+keeps its refresh debt. Every bank timer is loaded with 511 cycles, the
+largest tRFCab the register holds, so that PREA cannot meet a refresh started
+just before the reset. PREA is followed by eight REFab, each tRFCab after the
+last, which pay the largest debt that postponement allows, and only then is
+the first activate issued. The block is ready for traffic
+516 + tRP + 8 x tRFCab cycles after ``rst_core_n`` rises, 3,049 cycles
+(3.4 us) at the reference timing. A single REFab after the reset, as first
+planned, was shown by the protocol model to let the debt pass eight when the
+reset came during a postponed backlog (model/murphi, finding F6).
 
 
 Budgets
