@@ -838,16 +838,18 @@ flops.
      - chains
      - flops (estimate)
    * - ``clk_core``
-     - 16
-     - about 10,400, at most 11,200
+     - 24
+     - 15,917 at first synthesis, 663 a chain
    * - ``rclk0``
      - 4
-     - 257 capture + 8 x 257 elastic buffer + synchronisers, about 2,320
+     - 256 capture data + valid + 8 x 256 elastic buffer + pointer and
+       reset synchronisers, 2,317 at first synthesis
    * - ``rclk1``
      - 4
      - as ``rclk0``
 
-The 24 chains have their own ``scan_in`` and ``scan_out`` ports on the west
+The core's chain count was set at first synthesis: 16 chains, as first
+planned, would hold 995 flops each. The 32 chains have their own ``scan_in`` and ``scan_out`` ports on the west
 edge. No chain ends on a synchroniser's first stage. Clock gates are ICG
 cells (``vtm_icg``) whose SE pin is ``scan_en``. In shift mode the three clock
 ports all carry ``scan_clk``, so each domain's chains shift with its own tree.
