@@ -1,0 +1,308 @@
+source $::env(FLOW_DIR)/setup.tcl
+source $::env(FLOW_DIR)/stitch.tcl
+read_db $out/placed.odb
+set block [ord::get_db_block]
+set db [ord::get_db]
+set dbu [$block getDbUnitsPerMicron]
+set_parasitics
+read_constraints $::env(SDC)
+set_dont_use [get_lib_cells {*/*x1p*_ASAP7* */*xp*_ASAP7* */SDF* */ICG* */DFF* */DH* */DLL*}]
+hold_back_vt {R SL}
+
+# The platform's clock wire estimate is a thin lower layer, while the trunk
+# and the upper levels of the trees are routed on M6 and M7.
+set_wire_rc -clock -layer M6
+
+proc um {value} {
+  return [expr {$value / double($::dbu)}]
+}
+
+proc dbu {value} {
+  return [expr {round($value * $::dbu)}]
+}
+
+set core [$block getCoreArea]
+set macros {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    lappend macros $inst
+  }
+}
+
+# a point is free for a buffer when it lies in the core and clear of every SRAM
+proc free_point {x y} {
+  set clearance [dbu 3.0]
+  if {$x < [$::core xMin] + $clearance || $x > [$::core xMax] - $clearance ||
+      $y < [$::core yMin] + $clearance || $y > [$::core yMax] - $clearance} {
+    return 0
+  }
+  foreach inst $::macros {
+    set box [$inst getBBox]
+    if {$x > [$box xMin] - $clearance && $x < [$box xMax] + $clearance &&
+        $y > [$box yMin] - $clearance && $y < [$box yMax] + $clearance} {
+      return 0
+    }
+  }
+  return 1
+}
+
+# SRAM clock pins off the tree
+# The tree builder would put the SRAMs on a macro tree of their own, clocked
+# well before the registers, so they are hung on the register tree instead.
+set sram_clock_pins {}
+foreach inst $macros {
+  set iterm [$inst findITerm clk]
+  if {[$iterm getNet] eq "NULL"} {
+    error "cts: [$inst getName] has no clock"
+  }
+  lappend sram_clock_pins $iterm
+  $iterm disconnect
+}
+
+# core clock trunk
+# The trunk runs from the port at the northeast corner along the north band
+# and down to the tap at the centre of the core clock's sinks, with a large
+# buffer at least every 140 um, on M6 and M7 with a double-width rule. The
+# tree builder's root buffer stands at the tap.
+set clock_port [$block findBTerm clk_core]
+set clock_net [$clock_port getNet]
+set sinks [$clock_net getITerms]
+set sum_x 0
+set sum_y 0
+foreach iterm $sinks {
+  set box [[$iterm getInst] getBBox]
+  set sum_x [expr {$sum_x + ([$box xMin] + [$box xMax]) / 2.0}]
+  set sum_y [expr {$sum_y + ([$box yMin] + [$box yMax]) / 2.0}]
+}
+set centre_x [expr {round($sum_x / [llength $sinks])}]
+set centre_y [expr {round($sum_y / [llength $sinks])}]
+
+# The centre often falls on an SRAM, so the tap goes to the nearest free point.
+set tap ""
+set step [dbu 1.0]
+for {set radius 0} {$radius < [dbu 80.0] && $tap eq ""} {incr radius $step} {
+  foreach {dx dy} [list 0 0 $radius 0 -$radius 0 0 $radius 0 -$radius] {
+    if {[free_point [expr {$centre_x + $dx}] [expr {$centre_y + $dy}]]} {
+      set tap [list [expr {$centre_x + $dx}] [expr {$centre_y + $dy}]]
+      break
+    }
+  }
+}
+if {$tap eq ""} {
+  error "cts: no free point near the sink centre"
+}
+lassign $tap tap_x tap_y
+lassign [$clock_port getFirstPinLocation] found port_x port_y
+set trunk_y [expr {[$core yMax] - [dbu 4.0]}]
+puts [format "cts: %d core clock sinks, centre %.1f %.1f um, tap %.1f %.1f um" \
+  [llength $sinks] [um $centre_x] [um $centre_y] [um $tap_x] [um $tap_y]]
+
+# buffer places along the path, each at the nearest free point
+proc path_point {path distance} {
+  foreach from [lrange $path 0 end-1] to [lrange $path 1 end] {
+    lassign $from x0 y0
+    lassign $to x1 y1
+    set length [expr {abs($x1 - $x0) + abs($y1 - $y0)}]
+    if {$distance <= $length} {
+      set share [expr {$length ? double($distance) / $length : 0.0}]
+      return [list [expr {round($x0 + ($x1 - $x0) * $share)}] [expr {round($y0 + ($y1 - $y0) * $share)}]]
+    }
+    set distance [expr {$distance - $length}]
+  }
+  return $to
+}
+
+set path [list [list $port_x $trunk_y] [list $tap_x $trunk_y] [list $tap_x $tap_y]]
+set path_length [expr {abs($tap_x - $port_x) + abs($tap_y - $trunk_y)}]
+set trunk_stages [expr {int(ceil($path_length / double([dbu 140.0])))}]
+set places {}
+for {set stage 0} {$stage < $trunk_stages} {incr stage} {
+  set at [expr {$stage * $path_length / $trunk_stages}]
+  set place ""
+  for {set offset 0} {$offset < [dbu 60.0] && $place eq ""} {incr offset $step} {
+    foreach candidate [list [expr {$at - $offset}] [expr {$at + $offset}]] {
+      if {$candidate < 0 || $candidate > $path_length} continue
+      lassign [path_point $path $candidate] x y
+      if {[free_point $x $y]} {
+        set place [list $x $y]
+        break
+      }
+    }
+  }
+  if {$place eq ""} {
+    error "cts: no free point for a trunk buffer [um $at] um along the trunk"
+  }
+  lappend places $place
+}
+
+create_ndr -name clock_trunk -width {M6 *2 M7 *2} -spacing {M6 *2 M7 *2}
+set trunk_master [$db findMaster BUFx16f_ASAP7_75t_SL]
+set driven $clock_net
+set index 0
+foreach place $places {
+  lassign $place x y
+  set inst [odb::dbInst_create $block $trunk_master clock_trunk_$index]
+  $inst setLocation [expr {$x - [$trunk_master getWidth] / 2}] [expr {$y - [$trunk_master getHeight] / 2}]
+  $inst setPlacementStatus PLACED
+  [$inst findITerm A] connect $driven
+  set driven [odb::dbNet_create $block clock_trunk_$index]
+  [$inst findITerm Y] connect $driven
+  incr index
+}
+set tap_net $driven
+$tap_net rename clock_tap
+foreach iterm $sinks {
+  $iterm disconnect
+  $iterm connect $tap_net
+}
+
+# The trunk is legalised and then held, so that the tree builder keeps its
+# last buffer where the trunk ends.
+detailed_placement
+for {set index 0} {$index < [llength $places]} {incr index} {
+  [$block findInst clock_trunk_$index] setPlacementStatus FIRM
+}
+for {set index 0} {$index < [llength $places] - 1} {incr index} {
+  assign_ndr -ndr clock_trunk -net clock_trunk_$index
+}
+global_connect
+puts [format "cts: trunk of %d buffers" [llength $places]]
+
+# tree below the tap and the lanes' local trees
+# A net behind a clock gate gets a tree only when it is listed. The tree
+# builder delays each lane's capture flops to the elastic-buffer flops behind
+# the clock gates, which keeps hold on the capture-to-buffer paths and leaves
+# the delay to the lane inputs' own cells.
+set tree_nets [list clock_tap]
+foreach port {rclk0 rclk1} {
+  lappend tree_nets [[[$block findBTerm $port] getNet] getName]
+}
+foreach inst [$block getInsts] {
+  if {[string match ICG* [[$inst getMaster] getName]]} {
+    lappend tree_nets [[[$inst findITerm GCLK] getNet] getName]
+  }
+}
+clock_tree_synthesis -clk_nets [join $tree_nets " "] \
+  -buf_list {BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL} \
+  -root_buf BUFx16f_ASAP7_75t_SL \
+  -sink_clustering_enable -apply_ndr none
+
+# SRAM clock pins on the register tree
+# Each SRAM takes the leaf net whose buffer is nearest its clock pin, so that
+# it is clocked with the registers around it.
+set leaves {}
+foreach inst [$block getInsts] {
+  if {![string match SDFH* [[$inst getMaster] getName]]} continue
+  set clock [$inst findITerm CLK]
+  if {[clock_source $clock] ne "clk_core"} continue
+  set net [$clock getNet]
+  if {![dict exists $leaves [$net getName]]} {
+    set driver [[$net getFirstOutput] getInst]
+    set box [$driver getBBox]
+    dict set leaves [$net getName] [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+  }
+}
+foreach iterm $sram_clock_pins {
+  set box [[$iterm getInst] getBBox]
+  lassign [$iterm getAvgXY] found pin_x pin_y
+  set best ""
+  set best_distance 0
+  dict for {name place} $leaves {
+    lassign $place x y
+    set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
+    if {$best eq "" || $distance < $best_distance} {
+      set best $name
+      set best_distance $distance
+    }
+  }
+  $iterm connect [$block findNet $best]
+  puts [format "cts: %s clock on %s, %.1f um away" [[$iterm getInst] getName] $best [um $best_distance]]
+}
+
+estimate_parasitics -placement
+detailed_placement
+check_placement -verbose
+
+write_db $out/cts_tree.odb
+
+# constraints again, now against the built tree
+set ::clock_tree_built 1
+read_constraints $::env(SDC)
+estimate_parasitics -placement
+foreach clock {clk_core rclk0 rclk1} {
+  report_clock_latency -clocks $clock
+}
+
+# lane input delay cells
+# Read data is valid only 100 ps after the lane clock at the pin, while the
+# capture flops see that edge a tree later. Each lane input gets a delay cell
+# just north of the fence, sized up until hold is met at both corners.
+proc hold_slack {pin} {
+  set worst 1e9
+  foreach corner {ss ff} {
+    set path [find_timing_paths -through $pin -path_delay min -scenes $corner]
+    if {[llength $path]} {
+      set worst [expr {min($worst, [get_property [lindex $path 0] slack])}]
+    }
+  }
+  return $worst
+}
+
+unset_dont_use [get_lib_cells {*/HB*_ASAP7_75t_L}]
+set delay_cells {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}
+set hold_margin 15
+set lane_cells {}
+foreach lane {0 1} {
+  set region [$block findRegion capture_lane$lane]
+  set fence [lindex [$region getBoundaries] 0]
+  set row_above [um [expr {[$fence yMax] + [dbu 0.27]}]]
+  foreach port [get_ports "phy_rd${lane}_valid phy_rd${lane}_data*"] {
+    set bterm [$block findBTerm [get_full_name $port]]
+    lassign [$bterm getFirstPinLocation] found x y
+    set inst [insert_buffer -buffer_cell [lindex $delay_cells 0] -net [[$bterm getNet] getName] \
+      -location [list [um $x] $row_above] -buffer_name lane${lane}_delay]
+    lappend lane_cells [get_full_name $inst]
+  }
+}
+estimate_parasitics -placement
+for {set size 1} {$size < [llength $delay_cells]} {incr size} {
+  set short [lmap name $lane_cells {
+    if {[hold_slack [get_pins $name/Y]] >= $hold_margin} continue
+    set name
+  }]
+  foreach name $short {
+    replace_cell [get_cells $name] [lindex $delay_cells $size]
+  }
+  puts "cts: [llength $short] lane delay cells sized up to [lindex $delay_cells $size]"
+  if {![llength $short]} break
+  estimate_parasitics -placement
+}
+detailed_placement
+
+# setup and hold repair at both corners
+# Timing repair may use SLVT, which the project holds to its share of cells.
+unset_dont_use [get_lib_cells {*/*_ASAP7_75t_SL}]
+set_dont_use [get_lib_cells {*/*x1p*_ASAP7_75t_SL */*xp*_ASAP7_75t_SL */SDF* */ICG* */DFF* */DH* */DLL*}]
+estimate_parasitics -placement
+report_worst_slack -max
+report_worst_slack -min
+repair_timing -setup -setup_margin 10 -repair_tns 100
+repair_timing -hold -hold_margin $hold_margin
+detailed_placement
+check_placement -verbose
+
+global_connect
+check_supplies
+write_db $out/cts.odb
+
+estimate_parasitics -placement
+foreach corner {ss ff} {
+  puts [format "cts: %s setup %.1f ps (tns %.0f), hold %.1f ps (tns %.0f)" $corner \
+    [sta::worst_slack -max -corner $corner] [sta::total_negative_slack -max -corner $corner] \
+    [sta::worst_slack -min -corner $corner] [sta::total_negative_slack -min -corner $corner]]
+}
+foreach clock {clk_core rclk0 rclk1} {
+  report_clock_latency -clocks $clock
+}
+report_checks -path_delay max -group_path_count 5 -format end > $out/cts.timing.txt
+report_checks -path_delay min -group_path_count 5 -format end >> $out/cts.timing.txt
