@@ -111,4 +111,6 @@ ci-flow: place
 .PHONY: clean-flow
 clean-flow:
 	rm -rf $(FLOW)
-include flow/backend.mk
+
+# stages after placement
+-include flow/backend.mk
