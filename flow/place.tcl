@@ -42,6 +42,7 @@ foreach register [all_registers -cells] {
   }
 }
 set groups [list \
+  "worst of all" {} \
   "picker loop" [list -from $picker -to $picker] \
   "elastic buffer into the reorder SRAMs" [list -from [get_cells u_capture*.eb_storage*] -to [get_cells u_reorder.*.u_macro]] \
   "SRAM reads" [list -from [get_cells *.u_macro]] \

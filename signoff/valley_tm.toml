@@ -3,8 +3,8 @@ design = "design.json"
 
 [files]
 synth = "build/flow/synth.v"
-odb = "build/flow/final.odb"
-gds = "build/flow/final.gds"
+odb = "build/backend/final.odb"
+gds = "build/backend/final.gds"
 
 # run-time Liberty copies without internal or leakage power, made by
 # scripts/macro_liberty.py, since the specification's figure is their whole power

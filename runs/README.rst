@@ -1,0 +1,82 @@
+Runs
+====
+
+Each row is one run of the whole design through the flow, on the RTL of its
+day. Setup slack is at SS with 5% OCV derates, 35 ps uncertainty and ideal
+clocks; hold is the worst hold slack at SS before any hold repair. Overflow is
+global placement's final overflow. Area is the standard-cell area with taps,
+SRAMs aside. The records beside this file say what each run decided.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - stage reached
+     - WNS (ps)
+     - TNS (ps)
+     - hold (ps)
+     - overflow
+     - DRC
+     - area (um2)
+     - instances
+   * - first-placement
+     - placement
+     - -23.8
+     - -186
+     - -14.9
+     - 0.10
+     - not routed
+     - not kept
+     - 132,875
+   * - fence-divergence, no ABC buffers
+     - global placement (GPL-0307)
+     -
+     -
+     -
+     -
+     - not routed
+     -
+     -
+   * - fence-divergence, capture flops by pin
+     - placement
+     - 6.1
+     - 0
+     - -9.4
+     - 0.10
+     - not routed
+     - 17,594
+     - 135,896
+   * - one-timing-pass
+     - placement
+     - 27.2
+     - 0
+     - -9.3
+     - 0.10
+     - not routed
+     - 17,818
+     - 137,650
+   * - one-timing-pass, latest RTL
+     - placement
+     - -23.2
+     - -708
+     - -10.4
+     - 0.10
+     - not routed
+     - 17,581
+     - 134,389
+
+Records
+-------
+
+* first-synthesis: cell count against window depth, mapping by unit, outline.
+* first-placement: the first placed design, and the floorplan check's failure
+  on the scan chains.
+* fence-divergence: global placement diverging on the capture fences.
+* one-timing-pass: run time against slack in global placement, and the worst
+  path of each group.
+
+The picture placed.png shows the latest run: SRAMs hatched, the capture fences
+outlined at the south edge, and cells coloured by unit (ingress dark blue,
+configuration and egress light blue, calendar purple, write buffer green,
+window olive, picker red, capture strips and elastic buffers orange, lane
+cores brown, reorder buffer pink, placement buffers grey).
