@@ -69,9 +69,13 @@ proc check_constrained {} {
   foreach problem [sta::check_timing_cmd 0 0 0 1 1 0 0] {
     set objects [lrange $problem 1 end]
     if {[string match "*unconstrained endpoint*" [lindex $problem 0]]} {
-      set objects [lmap pin $objects {
-        if {[llength [find_timing_paths -to [get_pins $pin] -path_delay max]]} continue
-        set pin
+      set objects [lmap name $objects {
+        set pin [get_ports -quiet $name]
+        if {![llength $pin]} {
+          set pin [get_pins -quiet $name]
+        }
+        if {[llength [find_timing_paths -to $pin -path_delay max]]} continue
+        set name
       }]
     }
     if {![llength $objects]} continue

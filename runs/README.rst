@@ -74,6 +74,7 @@ Records
 * fence-divergence: global placement diverging on the capture fences.
 * one-timing-pass: run time against slack in global placement, and the worst
   path of each group.
+* flow-checks: the flow's own checks on spoiled inputs.
 
 The picture placed.png shows the latest run: SRAMs hatched, the capture fences
 outlined at the south edge, and cells coloured by unit (ingress dark blue,
