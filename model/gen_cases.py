@@ -13,9 +13,11 @@ import valley_tm_model as vtm  # noqa: E402
 ROOT = pathlib.Path(__file__).resolve().parent.parent
 SEED = 0x5EED
 
-# after a core reset the picker issues PREA and REFab on each pseudo-channel, and may pull in a second
-# REFab, before its first ACT; a bundle whose slot starts earlier than this could leave LATE
-STARTUP_CYCLES = 1500
+# after a core reset the picker issues PREA and eight REFab on each pseudo-channel before its first ACT,
+# 3,049 cycles after reset release at the reset values; every case is moved so that its first bundle
+# descriptor comes after that, and a case whose accepted bundle has its slot before STARTUP_CYCLES is refused
+READY_CYCLES = 3100
+STARTUP_CYCLES = 3700
 
 
 class Case:
@@ -86,6 +88,9 @@ class Case:
     def ordered(self):
         # file order is send order, so records go by cycle and tags follow that order
         self.stims.sort(key=lambda stim: stim.cycle)
+        first = min(stim.cycle for stim in self.stims if stim.kind == "D")
+        for stim in self.stims:
+            stim.cycle += max(0, READY_CYCLES - first)
         tag = 0
         for stim in self.stims:
             if stim.kind == "D":

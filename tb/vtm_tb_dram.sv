@@ -81,6 +81,7 @@ module vtm_tb_dram
   longint rd_last[2] = '{default: 0};
   int rd_trtw[2] = '{default: 0};
   int seq_state[2] = '{default: 0};
+  int startup_refabs[2] = '{default: 0};
   bit ref_started[2] = '{default: 0};
   longint ref_next[2] = '{default: 0};
   int ref_mode[2] = '{default: 0};
@@ -169,7 +170,7 @@ module vtm_tb_dram
     int faw;
     int count;
     if (seq_state[pc] != 0) begin
-      fail($sformatf("%s: ACT before PREA and REFab after core reset", where(pc, bank)));
+      fail($sformatf("%s: ACT before PREA and eight REFab after core reset", where(pc, bank)));
     end
     if (banks[pc][bank].open) begin
       fail($sformatf("%s: ACT to an open bank", where(pc, bank)));
@@ -234,7 +235,7 @@ module vtm_tb_dram
     lane_beat_t beat;
     write_expect_t expect_entry;
     if (seq_state[pc] != 0) begin
-      fail($sformatf("%s: column command before PREA and REFab after core reset", where(pc, bank)));
+      fail($sformatf("%s: column command before PREA and eight REFab after core reset", where(pc, bank)));
     end
     if (!banks[pc][bank].open) begin
       fail($sformatf("%s: %s to a bank that is not open", where(pc, bank), write ? "WR" : "RD"));
@@ -360,6 +361,10 @@ module vtm_tb_dram
   // explicit precharge
   function automatic bit precharge_allowed(int pc, int bank, longint at, string name);
     bit ok = 1;
+    if (at < refab_at[pc] + refab_trfc[pc] || at < banks[pc][bank].refpb + banks[pc][bank].refpb_trfc) begin
+      fail($sformatf("%s: %s while a refresh of the bank runs", where(pc, bank), name));
+      ok = 0;
+    end
     if (at < banks[pc][bank].act + banks[pc][bank].act_tras) begin
       fail($sformatf("%s: %s %0d cycles after ACT, tRAS %0d", where(pc, bank), name, at - banks[pc][bank].act,
                      banks[pc][bank].act_tras));
@@ -375,6 +380,9 @@ module vtm_tb_dram
   endfunction
 
   function automatic void do_pre(int pc, int bank, longint at);
+    if (seq_state[pc] != 0) begin
+      fail($sformatf("%s: PRE before PREA and eight REFab after core reset", where(pc, bank)));
+    end
     if (!banks[pc][bank].open) begin
       fail($sformatf("%s: PRE to a bank that is not open", where(pc, bank)));
       return;
@@ -387,7 +395,13 @@ module vtm_tb_dram
   endfunction
 
   function automatic void do_prea(int pc, longint at);
+    bit refreshing = 0;
     for (int bank = 0; bank < 16; bank++) begin
+      if (!banks[pc][bank].open && !refreshing && (at < refab_at[pc] + refab_trfc[pc] ||
+                                                   at < banks[pc][bank].refpb + banks[pc][bank].refpb_trfc)) begin
+        fail($sformatf("%s: PREA while a refresh of the bank runs", where(pc, bank)));
+        refreshing = 1;
+      end
       if (banks[pc][bank].open) begin
         void'(precharge_allowed(pc, bank, at, "PREA"));
         banks[pc][bank].open = 0;
@@ -420,9 +434,13 @@ module vtm_tb_dram
     last_refab[pc] = at;
     refab_log[pc].push_back(at);
     refresh_commands[pc]++;
+    // the start-up refreshes pay the debt the DRAM kept through the reset, not what is owed since
     if (seq_state[pc] == 2) begin
-      seq_state[pc] = 0;
-      dram_ready[pc] = at + refab_trfc[pc];
+      startup_refabs[pc]++;
+      if (startup_refabs[pc] == 8) begin
+        seq_state[pc] = 0;
+        dram_ready[pc] = at + refab_trfc[pc];
+      end
       return;
     end
     if (!reg_cur[REG_REFRESH_MODE][0]) begin
@@ -432,7 +450,7 @@ module vtm_tb_dram
 
   function automatic void do_refpb(int pc, int bank, longint at);
     if (seq_state[pc] != 0) begin
-      fail($sformatf("%s: REFpb before PREA and REFab after core reset", where(pc, bank)));
+      fail($sformatf("%s: REFpb before PREA and eight REFab after core reset", where(pc, bank)));
     end
     if (!bank_idle(pc, bank, at)) begin
       fail($sformatf("%s: REFpb while the bank is not idle", where(pc, bank)));
@@ -562,6 +580,7 @@ module vtm_tb_dram
       live = 1;
       for (int pc = 0; pc < 2; pc++) begin
         seq_state[pc] = 1;
+        startup_refabs[pc] = 0;
         dram_ready[pc] = NEVER;
         ref_started[pc] = 0;
         refresh_owed[pc] = 0;

@@ -8,9 +8,10 @@ package vtm_tb_pkg;
   localparam int RESET_TOL = 3;
   localparam int ACCEPT_LAG = 24;
 
-  // after a core reset the picker owes PREA and REFab on each pseudo-channel, and may pull in a second REFab,
-  // before its first ACT, so bundles whose slot starts this soon after reset release may leave LATE
-  localparam int STARTUP_ALLOWANCE = 1200;
+  // after a core reset the first ACT can come 3,049 cycles after release at the reset values (PREA, then eight
+  // REFab), and bundles accepted meanwhile wait in the write buffer, so a bundle whose slot starts within this
+  // allowance, that time plus the lead time, may leave LATE
+  localparam int STARTUP_ALLOWANCE = 3600;
 
   // a lane reset reaches the core's lane state within a few cycles; a release that starts this soon after
   // the reset is asserted was already under way when the lane went down
@@ -336,6 +337,7 @@ package vtm_tb_pkg;
     int outcome;
     longint out_cycle;
     bit reuse_ok;
+    longint first_beat;
   } rec_t;
 
   rec_t recs[$];
