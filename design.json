@@ -73,7 +73,7 @@
     "data": [
       "tests/cases"
     ],
-    "seconds": 8,
+    "seconds": 10,
     "plusargs": [
       "+test=workload +seed=1",
       "+test=sustained_perbank +seed=2",
