@@ -102,7 +102,7 @@ check-floorplan: $(FLOW)/placed.odb
 	openroad -no_init -no_splash -exit -python scripts/check_floorplan.py $(FLOW)/placed.odb
 
 early: $(FLOW)/placed.odb
-	signoff run signoff/valley_tm.toml --early $(FLOW)/placed.odb --out $(BUILD)/signoff/early
+	signoff run signoff/valley_tm.toml --early $(FLOW)/placed.odb --out $(BUILD)/signoff/early -j $(THREADS)
 
 ci-flow: place
 	$(MAKE) early
