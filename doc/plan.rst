@@ -145,6 +145,59 @@ Egress
   events wait for cycles in which no bundle is in progress.
 
 
+Protocol rules
+==============
+
+The picker's protocol was model-checked in Murphi before and while the RTL was
+written (``make model``, model/murphi). The models found the rules below
+missing or too loose in the first plan. Each is now part of this
+specification, and each counterexample is a directed case in the testbench.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 92
+
+   * - model
+     - rule
+   * - F1
+     - A write-buffer entry's pending bit and owner are set in the cycle its
+       descriptor is accepted, so the window never sees a descriptor before
+       the pending state of its bundle.
+   * - F2
+     - A write-buffer entry returns to the free list only after its last
+       beat has been read out for the PHY, not at the WRA command.
+   * - F3
+     - A reorder entry is freed only after its release and after all eight
+       beats have arrived or the lane has reported the read lost.
+   * - F4
+     - The lane tracks a read from its first RD to its eighth beat, and
+       reports it lost when the lane goes down even if some of its RDs were
+       never issued.
+   * - F5
+     - A release cut by its lane going down ends with one ``RSN_LANE_DOWN``
+       error word (interface document, release rules).
+   * - F6
+     - The DRAM keeps its refresh debt through a core reset, so the picker
+       pays the largest debt, eight REFab, before the first activate.
+   * - F7
+     - No PREA while a refresh started before a core reset can still run:
+       PREA waits 511 cycles, the largest tRFCab the register holds.
+   * - F8
+     - Every table a pick changes (bank timers, tRRD, tFAW, turnaround,
+       queue heads) is updated in the pick cycle, so the next pick never
+       issues the same activate twice.
+   * - F9
+     - The two pseudo-channels never both take the shared write-data slot or
+       break the lane spacing in one cycle. Priority between them alternates,
+       and the second sees the first's grant in the same cycle.
+   * - F10
+     - A read activate already on its way to the pins when its lane goes down
+       has its bank precharged explicitly, like any bank opened for a read.
+   * - F11
+     - At most one RD per pseudo-channel reaches the pins after its lane goes
+       down. The lane counts it as in flight and reports it lost.
+
+
 Memory organisation
 ===================
 
