@@ -393,7 +393,11 @@ Acceptance
 ----------
 
 A paired bundle descriptor is checked in this order, and the first rule that
-applies decides.
+applies decides. Ingress applies the rules in the cycle it can take the
+descriptor, which is when a write-buffer entry is free (and, for a slot the
+calendar has already fetched, when the window has room). A descriptor whose
+slot passes while it waits for an entry is therefore dropped with
+``RSN_SLOT_PAST``, since it could no longer leave in its slot.
 
 .. list-table::
    :header-rows: 1
@@ -411,8 +415,7 @@ applies decides.
    * - otherwise
      - accepted
 
-An accepted descriptor takes a write-buffer entry and ingress waits while
-none is free. If the calendar has not yet fetched the slot, the descriptor is
+An accepted descriptor takes a write-buffer entry. If the calendar has not yet fetched the slot, the descriptor is
 written into the calendar. If it has, which can only be so for a slot within
 the fetch distance of the current slot (d = 0 included), the descriptor is
 inserted straight into the window at full rate, and ingress waits while the
