@@ -114,3 +114,17 @@ clean-flow:
 
 # stages after placement
 -include flow/backend.mk
+
+# tests that CI runs
+.PHONY: test bench-check model-test model
+bench-check:
+	signoff run signoff/valley_tm.toml --only lock,design,bench --out $(BUILD)/signoff/bench
+
+model-test:
+	python3 -m pytest -q model/test_model.py
+
+test: bench-check model-test reset-xcheck ci-flow
+
+# protocol models, outside CI
+model:
+	$(MAKE) -C model/murphi model
