@@ -505,9 +505,20 @@ nearest to 50,000 placed instances.
    * - item
      - value
    * - ``WINDOW_DEPTH``
-     - set at first synthesis
+     - 32
+   * - synthesised cells at that depth
+     - 121,228 (16: 111,803; 64: 141,280)
    * - placed instances at that depth
-     - set at first synthesis
+     - 134,389 (run one-timing-pass)
+
+Every accepted depth is far above 50,000 placed instances, and 16 would come
+nearest. The depth stays at 32 because a window of 16 cannot cover an
+all-bank refresh at full load, and even 32 does not yet hold the 12-cycle
+rate with refresh (the sustained runs measure 12.35 to 12.73). The size
+follows from the flop count of the units themselves (about 20,900 flops: the
+two capture strips and elastic buffers alone hold 4,634), not from the window,
+and the 50,000 of the first plan is not reached at any depth. The cell counts
+are from the runs first-synthesis and one-timing-pass.
 
 
 Clocks, modes and resets
@@ -639,7 +650,9 @@ Floorplan
 The outline is a rectangle of about 1.5:1 with the long side on the PHY
 (south), sized for 53% starting utilisation. With 16,854 um2 of SRAM and an
 estimated 8,000 um2 of cells, (16,854 + 8,000) / 0.53 = 46,900 um2, which is
-about 265 by 177 um. The first synthesis replaces the cell estimate. The
+about 265 by 177 um. The first synthesis replaced the cell estimate: with
+17,581 um2 of cells the outline is 309.42 by 206.01 um (1.50:1) at 54.0%
+starting utilisation (run one-timing-pass). The
 SRAMs take 36% of the core, so the cell regions are sparse, and placement
 density is set to keep logic near its pins and macros.
 
