@@ -55,7 +55,7 @@ SRAMs aside. The records beside this file say what each run decided.
      - not routed
      - 17,818
      - 137,650
-   * - one-timing-pass, latest RTL
+   * - one-timing-pass, next RTL
      - placement
      - -23.2
      - -708
@@ -64,6 +64,15 @@ SRAMs aside. The records beside this file say what each run decided.
      - not routed
      - 17,581
      - 134,389
+   * - one-timing-pass, 32 scan chains
+     - placement
+     - -31.6
+     - -489
+     - -8.9
+     - 0.10
+     - not routed
+     - 17,623
+     - 134,789
 
 Records
 -------

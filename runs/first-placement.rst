@@ -47,3 +47,7 @@ Fix
 
 ABC no longer buffers (run first-synthesis). The next run then diverged in
 global placement (run fence-divergence).
+
+The RTL then widened the core's scan to 24 chains (32 scan ports). The core
+chains hold 677 or 678 flops, the lane chains 579 or 580, and the floorplan
+check passes with no change to the flow (run one-timing-pass).

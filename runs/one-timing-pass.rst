@@ -40,8 +40,8 @@ The supply check then walked every instance pin in Tcl, which took 2.6
 minutes of the stage; it now counts the supply pins of each master, in under
 a second.
 
-Latest run
-----------
+Next RTL
+--------
 
 The same flow on the RTL of the next landing (window entries behind clock
 gates, picker changes) from a clean build: synthesis 3.0 minutes, floorplan
@@ -105,3 +105,26 @@ cores are placed south by their lanes and the reorder control north by egress,
 so the path also crosses the SRAM row (about 150 ps of buffered wire). A
 register on the lane's beat valid, or on the started update, would take it
 off the critical list.
+
+32 scan chains
+--------------
+
+With the core's scan widened to 24 chains the whole CI part ran from the
+synthesised netlist in 13.9 minutes (floorplan, scan, placement, sign-off's
+early run and the floorplan check, on the shared machine); synthesis had
+taken 3.4. Both checks passed::
+
+   outline 309.42 x 206.01 um, 134789 instances, cell area 17623 um2, utilisation 54.1%
+   check_floorplan: 0 failed
+   SIGNOFF PARTIAL valley_tm (not signed off): 5 passed
+   worst slack max -31.63
+   tns max -488.90
+
+The worst path is now inside the window, and is mostly load:
+``u_window.report_pick_valid`` drives 14 pins (214 ps of slew), a NOR2 after
+it 21, a buffer 24, and an AND4x1 drives 21 fF (275 ps of slew) into
+``u_window.cand_meta[5]``, 1,084.5 ps against 1,052.9 ps required. Sizing
+in the timing repair after the clock tree should recover it; the RTL could
+also register the pick before it selects the entry fields. The picker loop
+has 135.7 ps to spare, the elastic buffer into the reorder SRAMs 468.1 ps of
+its 1,111 ps bound, the SRAM reads 491.1 ps, and the ports at least 179.4 ps.
