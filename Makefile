@@ -116,14 +116,17 @@ clean-flow:
 -include flow/backend.mk
 
 # tests that CI runs
-.PHONY: test bench-check model-test model
+.PHONY: test bench-check model-test reset-check model
 bench-check:
 	signoff run signoff/valley_tm.toml --only lock,design,bench --out $(BUILD)/signoff/bench
 
 model-test:
 	python3 -m pytest -q model/test_model.py
 
-test: bench-check model-test reset-xcheck ci-flow
+reset-check:
+	OUT=$(BUILD)/reset_check scripts/reset_xcheck.sh
+
+test: bench-check model-test reset-check ci-flow
 
 # protocol models, outside CI
 model:
