@@ -199,6 +199,7 @@ module valley_tm_tb;
   always @(posedge clk_core) begin
     cycle <= cycle + 1;
     tl_advance(cycle);
+    track_acceptance(cycle);
     if (core_in_reset && cycle == core_reset_assert + RESET_TOL) begin
       core_reset_effective();
     end
@@ -704,6 +705,8 @@ module valley_tm_tb;
     int waited;
     bit found;
     bit backlog;
+    int refab_pc;
+    longint refab_cycle;
     limit_cycles = 40000;
     init_run(rand_range(0, 1023));
     gen_per_slot = 2;
@@ -731,8 +734,12 @@ module valley_tm_tb;
     late_ok_all = 0;
     cycles(2500);
 
-    // second reset about 20 cycles after a REFab, which a short interval brings on
+    // second reset about 20 cycles after a REFab, which a short interval brings on; at the largest tRFCab the
+    // refresh outlasts the reset, so the PREA after it must wait the full 511 cycles
     late_ok_all = 1;
+    gen_on = 0;
+    wait_ingress_idle(4000);
+    write_register(REG_T_RFC_AB, 511);
     write_register(REG_T_REFI, 800);
     found = 0;
     for (waited = 0; waited < 8000 && !found; waited++) begin
@@ -742,19 +749,40 @@ module valley_tm_tb;
     if (!found) begin
       fail("bench: no REFab seen for the second core reset");
     end
+    refab_pc = cycle - last_refab[0] == 20 ? 0 : 1;
+    refab_cycle = last_refab[refab_pc];
     core_reset_mid_traffic(rand_range(0, 1023));
     late_ok_all = 0;
     cycles(2500);
+    if (startup_prea[refab_pc] == NEVER || startup_prea[refab_pc] < refab_cycle + 511) begin
+      fail($sformatf("pc%0d: first PREA after the core reset at cycle %0d, REFab at %0d with tRFCab 511", refab_pc,
+                     startup_prea[refab_pc], refab_cycle));
+    end
+    info($sformatf("pc%0d: REFab at cycle %0d, core reset at %0d, first PREA %0d cycles after the REFab", refab_pc,
+                   refab_cycle, core_reset_assert, startup_prea[refab_pc] - refab_cycle));
     gen_on = 0;
     wait_quiet(3000);
     read_all_registers();
+  endtask
+
+  // a bundle for the current slot, early in a long slot that has room for it
+  task automatic due_bundle(int lane, output int id);
+    wait_slot_offset(2, 100, 1400);
+    if (slot_planned[slot_at(cycle)] >= 4) begin
+      wait_slot_offset(0, 0, 1400);
+      wait_slot_offset(2, 100, 1400);
+    end
+    id = bundle_at(slot_at(cycle), lane, 5, 0);
   endtask
 
   // 5, 6: lane reset mid-burst, a short pulse and then about 1,000 cycles
   task automatic test_lane_reset(int lane);
     int earlier;
     int id;
-    limit_cycles = 30000;
+    int act_offset;
+    longint reset_at;
+    longint realized;
+    limit_cycles = 60000;
     init_run(rand_range(0, 1023));
     gen_per_slot = 4;
     gen_lead_lo = 12;
@@ -806,6 +834,85 @@ module valley_tm_tb;
     info($sformatf("due bundle with lane %0d reset during its read: %s", lane,
                    recs[id].outcome == OUT_BUNDLE ? "released whole" : (recs[id].cut_beats > 0 ?
                    $sformatf("cut after beat %0d", recs[id].cut_beats - 1) : "one LANE_DOWN word")));
+
+    // lane reset between the second and third column commands of a due bundle: the read is lost although some
+    // of its RDs are never issued
+    due_bundle(lane, id);
+    for (int waited = 0; waited < 600 && recs[id].rd_count < 2; waited++) begin
+      @(posedge clk_core);
+    end
+    if (recs[id].rd_count < 2) begin
+      fail($sformatf("bench: the due bundle %s was not read within 600 cycles", rec_text(id)));
+    end
+    lane_reset(lane, 12, -1);
+    wait_lane_up(lane, 400);
+    wait_record(id, 600);
+    if (recs[id].outcome != OUT_LANE_DOWN || recs[id].cut_beats != 0) begin
+      fail($sformatf("due bundle %s, lane %0d reset after its second RD, did not leave as one LANE_DOWN word",
+                     rec_text(id), lane));
+    end
+    info($sformatf("due bundle with lane %0d reset at cycle %0d after its second RD: %0d RDs at the pins, from %0d to %0d",
+                   lane, ep_start[lane], recs[id].rd_count, recs[id].rd_first, recs[id].rda_cycle));
+
+    // lane reset after the third beat of a due bundle has left on egress, then after the second and the first,
+    // which leave more beats in flight
+    for (int beats = 3; beats >= 1; beats--) begin
+      due_bundle(lane, id);
+      for (int waited = 0; waited < 600 && recs[id].beats_out < beats && recs[id].state != REC_DONE; waited++) begin
+        @(posedge clk_core);
+      end
+      if (recs[id].beats_out < beats) begin
+        fail($sformatf("bench: the due bundle %s did not start within 600 cycles", rec_text(id)));
+      end
+      lane_reset(lane, 12, -1);
+      wait_lane_up(lane, 400);
+      wait_record(id, 600);
+      if (recs[id].outcome != OUT_BUNDLE && (recs[id].outcome != OUT_LANE_DOWN || recs[id].cut_beats < beats)) begin
+        fail($sformatf("due bundle %s, lane %0d reset after beat %0d had left, neither finished nor was cut after it",
+                       rec_text(id), lane, beats));
+      end
+      info($sformatf("due bundle with lane %0d reset after beat %0d had left: %s", lane, beats,
+                     recs[id].outcome == OUT_BUNDLE ? "released whole" :
+                     $sformatf("cut after beat %0d", recs[id].cut_beats - 1)));
+    end
+
+    // lane reset from two cycles before to two after a read ACT at the pins, placed by the ACT's distance from the
+    // first beat's transfer in a probe without a reset and corrected after each attempt
+    due_bundle(lane, id);
+    wait_record(id, 600);
+    act_offset = recs[id].rd_act - recs[id].wra_cycle;
+    if (recs[id].rd_act == 0) begin
+      fail($sformatf("bench: no read ACT seen for %s", rec_text(id)));
+    end
+    for (int k = -2; k <= 2; k++) begin
+      realized = NEVER;
+      for (int attempt = 0; attempt < 6 && realized != k; attempt++) begin
+        due_bundle(lane, id);
+        for (int waited = 0; waited < 400 && recs[id].wra_cycle == 0; waited++) begin
+          @(posedge clk_core);
+        end
+        #1;
+        if (recs[id].wra_cycle + act_offset + k > cycle) begin
+          cycles(int'(recs[id].wra_cycle + act_offset + k - cycle));
+        end
+        lane_reset(lane, 12, -1);
+        reset_at = ep_start[lane];
+        wait_lane_up(lane, 400);
+        wait_record(id, 800);
+        realized = recs[id].rd_act != 0 ? reset_at - recs[id].rd_act : NEVER;
+        info($sformatf("lane %0d reset at cycle %0d, WRA %0d, read ACT %0d, aimed %0d", lane, reset_at,
+                       recs[id].wra_cycle, recs[id].rd_act, k));
+        if (realized != NEVER && realized >= -2) begin
+          act_offset = int'(recs[id].rd_act - recs[id].wra_cycle);
+        end
+      end
+      if (realized != k) begin
+        fail($sformatf("bench: no lane %0d reset landed %0d cycles from a read ACT", lane, k));
+      end else begin
+        info($sformatf("lane %0d reset %0d cycles from the read ACT of %s: %s", lane, k, rec_text(id),
+                       recs[id].outcome == OUT_BUNDLE ? "released" : "LANE_DOWN"));
+      end
+    end
     read_all_registers();
     if (count_outcomes(1 + lane, OUT_LANE_DOWN) == earlier) begin
       fail($sformatf("no LANE_DOWN release while lane %0d was held in reset for 1,000 cycles", lane));
@@ -1013,8 +1120,37 @@ module valley_tm_tb;
     wait_responses(2000);
   endtask
 
+  // read bursts of two bundles on different pseudo-channels, whose reads were ready together
+  function automatic void check_read_pair(int a, int b);
+    int first = recs[a].rd_first <= recs[b].rd_first ? a : b;
+    int second = first == a ? b : a;
+    if (recs[a].rda_cycle == 0 || recs[b].rda_cycle == 0) begin
+      fail($sformatf("bench: %s or %s was not read", rec_text(a), rec_text(b)));
+      return;
+    end
+    if (recs[second].rd_first - recs[first].rd_first > 60) begin
+      fail($sformatf("bench: reads of %s and %s at cycles %0d and %0d, not ready together", rec_text(a), rec_text(b),
+                     recs[a].rd_first, recs[b].rd_first));
+    end
+    if (recs[second].rd_first - recs[first].rda_cycle < 3) begin
+      fail($sformatf("read bursts of %s (cycles %0d to %0d) and %s (from %0d) without two idle cycles between",
+                     rec_text(first), recs[first].rd_first, recs[first].rda_cycle, rec_text(second),
+                     recs[second].rd_first));
+    end
+    info($sformatf("reads ready together: pc%0d burst %0d to %0d, pc%0d burst from %0d", recs[first].pc,
+                   recs[first].rd_first, recs[first].rda_cycle, recs[second].pc, recs[second].rd_first));
+  endfunction
+
   // 9: full slots, fetched slots, past slots, minimum lead, due slots, tag realignment
   task automatic test_slots();
+    int spare_slot;
+    int late_id;
+    bit jumped;
+    int held_at_read;
+    desc_entry_t jump_entry;
+    int pair_slot;
+    int pair_a;
+    int pair_b;
     int id;
     int now_slot;
     int full_slot;
@@ -1108,11 +1244,20 @@ module valley_tm_tb;
     gen_lead_lo = 17;
     gen_lead_hi = 17;
     gen_group = 42;
+    spare_slot = (slot_at(cycle) + 31) & 1023;
+    slot_reserved[spare_slot] = 1;
     gen_on = 1;
     cycles(48 * 24);
     gen_on = 0;
     wait_slot_offset(1, 2, 200);
     write_register(REG_SLOT_NOW, (slot_at(cycle) + 1021) & 1023);
+
+    // a read that returns after its slot with the reorder buffer nearly full: a bundle for the empty slot, already
+    // fetched, and slot_now moved past that slot at its first RD; the bundles fetched next take the reorder
+    // entries freed by the LATE releases
+    late_ok_all = 1;
+    late_id = bundle_at(spare_slot, rand32() % 2, 44, 0);
+    jumped = 0;
     peak = 0;
     for (int t = 0; t < 48 * 4; t++) begin
       @(posedge clk_core);
@@ -1123,14 +1268,46 @@ module valley_tm_tb;
         end
       end
       peak = held > peak ? held : peak;
+      if (!jumped && recs[late_id].rd_first != 0 && recs[late_id].state == REC_SENT) begin
+        jumped = 1;
+        held_at_read = held;
+        jump_entry.word = cfg_write_word(REG_SLOT_NOW, (recs[late_id].slot + 1) & 1023, 0);
+        jump_entry.tag = 0;
+        jump_entry.kind = ENT_CONFIG;
+        jump_entry.rec = -1;
+        jump_entry.not_before = 0;
+        desc_q.insert(in_desc_valid && desc_q.size() > 0 ? 1 : 0, jump_entry);
+      end
     end
     gen_per_slot = 2;
     gen_lead_lo = 12;
     gen_lead_hi = 12;
     gen_group = 1;
     wait_quiet(3000);
+    late_ok_all = 0;
     info($sformatf("slot_now set back three slots: at most %0d bundles read and not yet released", peak));
+    if (!jumped) begin
+      fail($sformatf("bench: the read of %s was not issued before its slot (first beat %0d, WRA %0d, first RD %0d, outcome %0d at %0d, %0d read and not released)",
+                     rec_text(late_id), recs[late_id].first_beat, recs[late_id].wra_cycle, recs[late_id].rd_first,
+                     recs[late_id].outcome, recs[late_id].out_cycle, peak));
+    end else begin
+      if (recs[late_id].outcome != OUT_LATE) begin
+        fail($sformatf("%s, whose slot was skipped after its first RD, did not leave as one LATE word",
+                       rec_text(late_id)));
+      end
+      info($sformatf("%s: first RD at cycle %0d with %0d bundles read and not released, LATE word at %0d",
+                     rec_text(late_id), recs[late_id].rd_first, held_at_read, recs[late_id].out_cycle));
+    end
     write_register(REG_LOOKAHEAD, 8);
+
+    // two bundles of one slot on the two pseudo-channels, written long before the slot is fetched, so that both
+    // reads become ready in one cycle
+    pair_slot = empty_slot(20);
+    pair_a = bundle_at(pair_slot, 0, 29, 0);
+    pair_b = bundle_at(pair_slot, 1, 29, 0);
+    wait_record(pair_a, 2000);
+    wait_record(pair_b, 2000);
+    check_read_pair(pair_a, pair_b);
 
     // tag realignment: a descriptor without its beats, beats without their descriptor, a reserved kind
     wait_ingress_idle(1000);
@@ -1176,8 +1353,9 @@ module valley_tm_tb;
     cycles(4);
     write_register(REG_ECC_INJECT, inject);
     now_slot = slot_at(cycle);
+    // two slots behind, so that the slot is past for any execution delay of the SLOT_NOW load
     if (past_between) begin
-      void'(bundle_at((now_slot + 1023) & 1023, 0, 31, 0));
+      void'(bundle_at((now_slot + 1022) & 1023, 0, 31, 0));
     end
     if (ecc_slot < 0 || slot_diff(ecc_slot, now_slot) < lead || slot_diff(ecc_slot, now_slot) >= 512 ||
         slot_planned[ecc_slot] >= 4) begin

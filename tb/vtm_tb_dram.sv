@@ -211,6 +211,13 @@ module vtm_tb_dram
     end
     act_last[pc] = at;
     act_last_trrd[pc] = int'(reg_lo[REG_T_RRD]);
+    for (int col = 0; col < 4; col++) begin
+      if (addr_owner.exists(addr_key(pc[0], bank[3:0], row, col[1:0]))) begin
+        if (recs[addr_owner[addr_key(pc[0], bank[3:0], row, col[1:0])]].wra_cycle != 0) begin
+          recs[addr_owner[addr_key(pc[0], bank[3:0], row, col[1:0])]].rd_act = at;
+        end
+      end
+    end
     banks[pc][bank].open = 1;
     banks[pc][bank].row = row;
     banks[pc][bank].act = at;
@@ -294,6 +301,15 @@ module vtm_tb_dram
       if (auto_pre) begin
         bundles_written++;
       end
+      if (owner >= 0) begin
+        recs[owner].wr_seen = 1;
+        if (auto_pre) begin
+          recs[owner].wra_cycle = at;
+        end
+      end else if (dropped_addr.exists(addr_key(pc[0], bank[3:0], banks[pc][bank].row, col[4:3]))) begin
+        fail($sformatf("%s: WR to the address of %s, which got a drop report", where(pc, bank),
+                       rec_text(dropped_addr[addr_key(pc[0], bank[3:0], banks[pc][bank].row, col[4:3])])));
+      end
       wr_twtr[pc] = int'(reg_lo[REG_T_WTR]);
       banks[pc][bank].wr_last = at;
       banks[pc][bank].wr_twr = int'(reg_lo[REG_T_WR]);
@@ -336,7 +352,11 @@ module vtm_tb_dram
       beat.beat = col[2:0];
       beat.rd_cycle = at;
       lane_q[pc].push_back(beat);
+      if (owner >= 0 && !pin_low && recs[owner].wra_cycle == 0) begin
+        fail($sformatf("%s: RD of %s before its last WR", where(pc, bank), rec_text(owner)));
+      end
       if (owner >= 0) begin
+        recs[owner].rd_count++;
         if (recs[owner].rd_first == 0) begin
           recs[owner].rd_first = at;
         end
@@ -415,6 +435,7 @@ module vtm_tb_dram
     end
     if (seq_state[pc] == 1) begin
       seq_state[pc] = 2;
+      startup_prea[pc] = at;
     end
   endfunction
 
@@ -518,12 +539,13 @@ module vtm_tb_dram
   endfunction
 
   // banks opened for reads on a lane that is down must be precharged; 64 cycles allow for a write round
-  // that holds the command bus when the timers first allow it
+  // that holds the command bus when the timers first allow it. A bank activated but not yet read or written may
+  // hold a read whose ACT was on its way to the pins when the lane went down; a write closes its own with WRA
   function automatic void lane_down_precharge(int pc, longint at);
     if (!block_armed[pc] && at >= rd_block_from[pc] && at < rd_block_until[pc]) begin
       block_armed[pc] = 1;
       for (int bank = 0; bank < 16; bank++) begin
-        if (banks[pc][bank].open && !banks[pc][bank].write && banks[pc][bank].columns > 0) begin
+        if (banks[pc][bank].open && (!banks[pc][bank].write || banks[pc][bank].columns == 0)) begin
           banks[pc][bank].read_deadline = max2(at, banks[pc][bank].act + banks[pc][bank].act_tras) + 64;
         end
       end
@@ -580,6 +602,7 @@ module vtm_tb_dram
       live = 1;
       for (int pc = 0; pc < 2; pc++) begin
         seq_state[pc] = 1;
+        startup_prea[pc] = NEVER;
         startup_refabs[pc] = 0;
         dram_ready[pc] = NEVER;
         ref_started[pc] = 0;

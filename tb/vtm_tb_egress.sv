@@ -154,6 +154,7 @@ module vtm_tb_egress
     in_bundle = 1;
     cur_rec = id;
     cur_beat = 1;
+    recs[id].beats_out = 1;
     cur_meta = eg_meta;
     cur_slot = eg_slot;
     cur_first_at = at;
@@ -170,6 +171,9 @@ module vtm_tb_egress
       fail($sformatf("bundle slot %0d meta %0d: eg_last %0d on beat %0d", cur_slot, cur_meta, eg_last, cur_beat));
     end
     cur_beat++;
+    if (!model_mode) begin
+      recs[cur_rec].beats_out = cur_beat;
+    end
     if (cur_beat == 8) begin
       in_bundle = 0;
       bundles_released++;
@@ -285,16 +289,6 @@ module vtm_tb_egress
     record_done(id, outcome, at);
   endfunction
 
-  // a descriptor is checked when it is paired with its first beat, which a full write buffer can hold back
-  // well after the descriptor's transfer
-  function automatic bit past_when_paired(int id, longint at);
-    longint paired = recs[id].first_beat != 0 ? recs[id].first_beat : at;
-    if (paired < recs[id].hs_cycle + ACCEPT_LAG) begin
-      return 0;
-    end
-    return slot_diff(recs[id].slot, slot_at(paired + ACCEPT_LAG)) >= 512;
-  endfunction
-
   // drop reports
   function automatic void drop_report(longint at);
     logic [3:0] reason = eg_data[3:0];
@@ -349,16 +343,20 @@ module vtm_tb_egress
     if (eg_slot != recs[id].slot) begin
       fail($sformatf("drop report for %s with eg_slot %0d", rec_text(id), eg_slot));
     end
-    if (reason == RSN_SLOT_PAST && (recs[id].allow & OUT_DROP) == 0 && past_when_paired(id, at)) begin
-      recs[id].allow |= OUT_DROP;
-      recs[id].drop_ok |= 1 << RSN_SLOT_PAST;
-      slot_fill[recs[id].slot]--;
+    if (recs[id].wr_seen) begin
+      fail($sformatf("drop report reason %0d for %s, whose beats were written to DRAM", reason, rec_text(id)));
+    end
+    if (reason == RSN_SLOT_PAST && recs[id].past_from != 0 && recs[id].past_from <= at - REPORT_LATENCY) begin
+      uncount(id);
+      recs[id].allow = OUT_DROP;
+      recs[id].drop_ok = 1 << RSN_SLOT_PAST;
     end
     if ((recs[id].allow & OUT_DROP) == 0 || ((recs[id].drop_ok >> reason) & 1) == 0) begin
       fail($sformatf("drop report reason %0d for %s (allowed outcomes %0d, drop reasons %b)", reason, rec_text(id),
                      recs[id].allow, recs[id].drop_ok[15:0]));
-      info($sformatf("  descriptor taken at cycle %0d, first beat at %0d, slot %0d starts at %0d", recs[id].hs_cycle,
-                     recs[id].first_beat, recs[id].slot, slot_start(recs[id].slot)));
+      info($sformatf("  descriptor taken at cycle %0d, first beat at %0d, slot %0d from %0d to %0d", recs[id].hs_cycle,
+                     recs[id].first_beat, recs[id].slot, slot_start(recs[id].slot),
+                     slot_start((recs[id].slot + 1) & 1023) - 1));
     end
     record_done(id, OUT_DROP, at);
   endfunction

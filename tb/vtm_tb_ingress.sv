@@ -69,7 +69,7 @@ module vtm_tb_ingress
       data_handshakes++;
       if (!data_mid_bundle && head.rec >= 0) begin
         bundles_started++;
-        recs[head.rec].first_beat = cycle;
+        bundle_paired(head.rec, cycle);
       end
       data_mid_bundle = !head.last;
     end

@@ -8,6 +8,11 @@ package vtm_tb_pkg;
   localparam int RESET_TOL = 3;
   localparam int ACCEPT_LAG = 24;
 
+  // ingress latencies: a transfer lands in the input registers, so the acceptance rules apply from the next cycle
+  // at the earliest; a drop report passes the egress report queue and output registers, two cycles at least
+  localparam int PAIR_LATENCY = 1;
+  localparam int REPORT_LATENCY = 2;
+
   // after a core reset the first ACT can come 3,049 cycles after release at the reset values (PREA, then eight
   // REFab), and bundles accepted meanwhile wait in the write buffer, so a bundle whose slot starts within this
   // allowance, that time plus the lead time, may leave LATE
@@ -179,6 +184,49 @@ package vtm_tb_pkg;
     end
   endfunction
 
+  // bundle descriptors sent by the bench and what each may become
+  typedef struct {
+    logic [9:0] slot;
+    logic [17:0] meta;
+    logic pc;
+    logic [3:0] bank;
+    logic [13:0] row;
+    logic [1:0] col;
+    logic [31:0] seed;
+    logic [3:0] tag;
+    bit no_beats;
+    int state;
+    int allow;
+    int drop_ok;
+    int ecc;
+    logic [14:0] inject;
+    int group;
+    longint hs_cycle;
+    longint rd_first;
+    longint rda_cycle;
+    longint launch_ps;
+    bit lane_hit;
+    int hit_episode;
+    longint hit_start;
+    int cut_beats;
+    bit lost_ok;
+    longint dead_after;
+    int outcome;
+    longint out_cycle;
+    bit reuse_ok;
+    longint first_beat;
+    bit counted;
+    bit pair_checked;
+    longint past_from;
+    bit wr_seen;
+    longint wra_cycle;
+    longint rd_act;
+    int rd_count;
+    int beats_out;
+  } rec_t;
+
+  rec_t recs[$];
+
   // slot timeline as the bench counts it, anchored at the handshake of the last SLOT_NOW load
   bit tl_loaded = 0;
   longint tl_anchor_cycle = 0;
@@ -266,6 +314,11 @@ package vtm_tb_pkg;
     end else begin
       now_slot = slot_at(at);
       if (slot_diff(slot, now_slot) < 512) begin
+        for (int i = 0; i < recs.size(); i++) begin
+          if (recs[i].state == REC_SENT && slot_diff(recs[i].slot, now_slot) < slot_diff(slot, now_slot)) begin
+            recs[i].allow |= OUT_LATE;
+          end
+        end
         while (now_slot != (slot & 1023)) begin
           free_slot(now_slot);
           now_slot = (now_slot + 1) & 1023;
@@ -307,40 +360,6 @@ package vtm_tb_pkg;
     end
   endfunction
 
-  // bundle descriptors sent by the bench and what each may become
-  typedef struct {
-    logic [9:0] slot;
-    logic [17:0] meta;
-    logic pc;
-    logic [3:0] bank;
-    logic [13:0] row;
-    logic [1:0] col;
-    logic [31:0] seed;
-    logic [3:0] tag;
-    bit no_beats;
-    int state;
-    int allow;
-    int drop_ok;
-    int ecc;
-    logic [14:0] inject;
-    int group;
-    longint hs_cycle;
-    longint rd_first;
-    longint rda_cycle;
-    longint launch_ps;
-    bit lane_hit;
-    int hit_episode;
-    longint hit_start;
-    int cut_beats;
-    bit lost_ok;
-    longint dead_after;
-    int outcome;
-    longint out_cycle;
-    bit reuse_ok;
-    longint first_beat;
-  } rec_t;
-
-  rec_t recs[$];
   int meta_to_rec[int];
   bit late_ok_all = 0;
   int pc_arrivals[2] = '{default: 0};
@@ -348,6 +367,8 @@ package vtm_tb_pkg;
   int outstanding = 0;
   int addr_owner[int];
   int addr_free[2][$];
+  int dropped_addr[int];
+  int past_watch[$];
 
   function automatic int addr_key(logic pc, logic [3:0] bank, logic [13:0] row, logic [1:0] col);
     return {pc, bank, row, col};
@@ -445,6 +466,7 @@ package vtm_tb_pkg;
   int lane_launch_beat[2] = '{-1, -1};
   longint first_read_after[2] = '{NEVER, NEVER};
   longint dram_ready[2] = '{NEVER, NEVER};
+  longint startup_prea[2] = '{NEVER, NEVER};
 
   function automatic bit startup_late_ok(int id);
     return recs[id].hs_cycle > core_reset_release &&
@@ -520,6 +542,7 @@ package vtm_tb_pkg;
     recs.push_back(rec);
     meta_to_rec[rec.meta] = id;
     addr_owner[addr_key(pc, bank, row, col)] = id;
+    dropped_addr.delete(addr_key(pc, bank, row, col));
     outstanding++;
     entry.word = bundle_word(slot, pc, bank, row, col, rec.meta);
     entry.tag = next_tag;
@@ -604,14 +627,80 @@ package vtm_tb_pkg;
     end
   endfunction
 
+  // slot past for every execution delay of the last SLOT_NOW load when ingress applies the rules of a descriptor
+  // paired at this cycle; past stays past until the rules are applied
+  function automatic bit surely_past(int id, longint paired);
+    if (!tl_loaded || tl_slack_open) begin
+      return 0;
+    end
+    return slot_diff(recs[id].slot, slot_at(paired + PAIR_LATENCY - tl_slack)) >= 512;
+  endfunction
+
+  function automatic int prev_slot_at(longint at);
+    longint offset = at - tl_prev_cycle;
+    longint steps = offset >= 0 ? offset / tl_len : -((-offset + tl_len - 1) / tl_len);
+    return int'((tl_prev_slot + steps) & 1023);
+  endfunction
+
+  // whether the design's slot count can show the slot as past in this cycle, with the shortest execution delay
+  // of a SLOT_NOW load and, until its response, the numbering before it
+  function automatic bit may_see_past(int id, longint at);
+    if (!tl_loaded) begin
+      return 0;
+    end
+    if (slot_diff(recs[id].slot, slot_at(at - LAG_LO)) >= 512) begin
+      return 1;
+    end
+    return tl_prev_valid && tl_slack_open && slot_diff(recs[id].slot, prev_slot_at(at - LAG_LO)) >= 512;
+  endfunction
+
+  // ingress applies the acceptance rules in the cycle it can take the descriptor, any time from its pairing with
+  // the first beat; a SLOT_PAST drop is correct only if the slot was past at some cycle in between
+  function automatic void bundle_paired(int id, longint at);
+    recs[id].first_beat = at;
+    past_watch.push_back(id);
+  endfunction
+
+  function automatic void track_acceptance(longint at);
+    int id;
+    for (int i = past_watch.size() - 1; i >= 0; i--) begin
+      id = past_watch[i];
+      if (recs[id].state == REC_DONE || recs[id].wr_seen) begin
+        past_watch.delete(i);
+        continue;
+      end
+      if (recs[id].state != REC_SENT) begin
+        continue;
+      end
+      if (!recs[id].pair_checked) begin
+        recs[id].pair_checked = 1;
+        if (recs[id].counted && surely_past(id, recs[id].first_beat)) begin
+          uncount(id);
+          recs[id].allow = OUT_DROP;
+          recs[id].drop_ok = 1 << RSN_SLOT_PAST;
+        end
+      end
+      if (may_see_past(id, at)) begin
+        recs[id].past_from = at;
+        past_watch.delete(i);
+      end
+    end
+  endfunction
+
+  function automatic void uncount(int id);
+    if (recs[id].counted) begin
+      recs[id].counted = 0;
+      if (slot_fill[recs[id].slot] > 0) begin
+        slot_fill[recs[id].slot]--;
+      end
+      if ((recs[id].allow & OUT_BUNDLE) != 0 && pc_arrivals[recs[id].pc] > 0) begin
+        pc_arrivals[recs[id].pc]--;
+      end
+    end
+  endfunction
+
   // handshake of a bundle descriptor: decide what it may become
   function automatic void bundle_handshake(int id, longint at);
-    int slot_a;
-    int slot_b;
-    int dist_a;
-    int dist_b;
-    bit past_a;
-    bit past_b;
     longint lead;
     int imbalance;
     recs[id].state = REC_SENT;
@@ -628,22 +717,12 @@ package vtm_tb_pkg;
       recs[id].drop_ok = 1 << RSN_NO_SLOT;
       return;
     end
-    slot_a = slot_at(at);
-    slot_b = slot_at(at + ACCEPT_LAG);
-    dist_a = slot_diff(recs[id].slot, slot_a);
-    dist_b = slot_diff(recs[id].slot, slot_b);
-    past_a = dist_a >= 512;
-    past_b = dist_b >= 512;
-    if (past_a || past_b) begin
-      recs[id].allow |= OUT_DROP;
-      recs[id].drop_ok |= 1 << RSN_SLOT_PAST;
-    end
-    if (past_a && past_b) begin
+    if (surely_past(id, at)) begin
+      recs[id].allow = OUT_DROP;
+      recs[id].drop_ok = 1 << RSN_SLOT_PAST;
       return;
     end
-    if (past_a != past_b && dist_b < 512) begin
-      fail($sformatf("bench: descriptor meta %0d at a slot boundary that decides past or future", recs[id].meta));
-    end
+    recs[id].counted = 1;
     slot_fill[recs[id].slot]++;
     if (slot_fill[recs[id].slot] > 4) begin
       recs[id].allow = OUT_DROP;
@@ -889,6 +968,9 @@ package vtm_tb_pkg;
       addr_owner.delete(key);
       if (outcome == OUT_BUNDLE && addr_free[recs[id].pc].size() < 64) begin
         addr_free[recs[id].pc].push_back(key);
+      end
+      if (outcome == OUT_DROP && recs[id].ecc != 2) begin
+        dropped_addr[key] = id;
       end
     end
   endfunction
