@@ -72,8 +72,11 @@ First review
        bank open.
      - high
      - The core reset leaves the DRAM alone. Every bank timer is loaded with
-       its largest value, and each pseudo-channel gets PREA and REFab before
-       any activate. Beats with no read outstanding are dropped.
+       511 cycles, and each pseudo-channel gets PREA and then eight REFab
+       before any activate, which pays the largest debt postponement allows.
+       The single REFab first planned was shown short by the protocol model
+       (specification, protocol rule F6). Beats with no read outstanding are
+       dropped.
      - ``+test=core_reset``
    * - L2
      - A four-cycle lane reset during a burst makes the core forget the read,
