@@ -16,6 +16,7 @@ module vtm_pc_scheduler
   input  logic [5:0] trcd_m1,
   input  logic [8:0] rfc_ab_m1,
   input  logic [8:0] rfc_pb_m1,
+  input  logic refresh_edge_ok,
   input  logic [3:0] act_gap_m1,
   input  logic [5:0] faw_m1,
   input  logic [5:0] wtr_load,
@@ -37,6 +38,8 @@ module vtm_pc_scheduler
   output logic round_full,
   output logic blocked,
   output logic refreshing,
+  output logic read_first,
+  output logic read_urgent,
   input  logic other_refreshing,
 
   input  logic lane_up,
@@ -98,7 +101,10 @@ module vtm_pc_scheduler
   localparam int STALL_LIMIT = 24;
   localparam logic [3:0] REFRESH_LIMIT = 4'd8;
   localparam logic [3:0] REFRESH_FORCE = 4'd8;
-  localparam logic [3:0] REFRESH_IDLE = 4'd6;
+  localparam logic [7:0] WRITE_AGE_LIMIT = 8'd72;
+  localparam logic [11:0] REFRESH_LEAD = 12'd1024;
+  localparam logic [11:0] REFRESH_DRAIN = 12'd192;
+  localparam logic [3:0] REFRESH_EARLY = 4'd6;
 
   typedef enum logic [1:0] {
     INIT_PRECHARGE,
@@ -292,6 +298,8 @@ module vtm_pc_scheduler
   logic [BANK_BITS-1:0] rotation;
   logic [8:0] refab_busy;
   logic refresh_force;
+  logic refresh_late;
+  logic refresh_urgent;
   logic [1:0] refresh_hold;
   logic [1:0] act_hold;
   logic [BANKS-1:0] recent_act;
@@ -301,6 +309,11 @@ module vtm_pc_scheduler
   logic refpb_want;
   logic act_block_all;
   logic [BANKS-1:0] act_block_bank;
+  logic refresh_due;
+  logic refresh_clear;
+  logic [2:0] cand_seen;
+  logic [7:0] write_quiet;
+  logic [2:0] read_settle;
 
   // pending precharge of a bank left open
   logic [BANKS-1:0] pre_pick;
@@ -358,7 +371,7 @@ module vtm_pc_scheduler
   // a refresh started just before a core reset may still be running, with a tRFC as long as the
   // register allows, so PREA waits until every activate timer, loaded with that maximum, has run out
   assign prea_issue = state == INIT_PRECHARGE && &act_ok && refresh_hold == 2'd0;
-  assign refab_issue = (state == INIT_REFRESH && &act_ok && refresh_hold == 2'd0) || (run && refab_want && !engine_busy && !burst_start && !act_any && !pre_issue && refresh_hold == 2'd0 && act_hold == 2'd0);
+  assign refab_issue = (state == INIT_REFRESH && &act_ok && refresh_hold == 2'd0) || (run && refab_want && refresh_due && !engine_busy && !burst_start && !act_any && !pre_issue && refresh_hold == 2'd0 && act_hold == 2'd0);
   // a per-bank refresh at its limit goes ahead of bursts and activates; it only waits for an
   // activate of its own bank in the last two cycles, which its registered idle flag has missed
   assign refpb_urgent = run && refresh_per_bank && refresh_force && refpb_want && !engine_busy && refresh_hold == 2'd0 && !recent_act[rotation];
@@ -654,7 +667,8 @@ module vtm_pc_scheduler
 
   assign refresh_tick_due = refresh_tick == 12'd0;
   assign refresh_issued = refab_issue || refpb_issue;
-  assign channel_idle = !head_valid && !read_work && !first_valid && !engine_busy;
+  assign refresh_clear = !read_work && (refresh_edge_ok || !has_read) && write_quiet <= WRITE_AGE_LIMIT;
+  assign channel_idle = !head_valid && !read_work && !has_read && !first_valid && !engine_busy;
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -665,12 +679,19 @@ module vtm_pc_scheduler
       rotation <= '0;
       refab_busy <= '0;
       refresh_force <= 1'b0;
+      refresh_late <= 1'b0;
+      refresh_urgent <= 1'b0;
       refresh_hold <= 2'd0;
       act_hold <= 2'd0;
       last_act <= '0;
       recent_act <= '0;
       refab_want <= 1'b0;
       refpb_want <= 1'b0;
+      refresh_due <= 1'b0;
+      read_first <= 1'b0;
+      read_urgent <= 1'b0;
+      write_quiet <= '0;
+      read_settle <= '0;
       act_block_all <= 1'b0;
       act_block_bank <= '0;
       mode_seen <= refresh_per_bank;
@@ -704,6 +725,10 @@ module vtm_pc_scheduler
         refab_busy <= refab_busy - 9'd1;
       end
       refresh_force <= owed >= REFRESH_FORCE;
+      // at the limit an all-bank refresh may wait for a clear moment until the interval is nearly
+      // over, then drains the channel regardless
+      refresh_late <= owed > REFRESH_FORCE || (owed == REFRESH_FORCE && refresh_tick <= REFRESH_LEAD);
+      refresh_urgent <= owed > REFRESH_FORCE || (owed == REFRESH_FORCE && refresh_tick <= REFRESH_DRAIN);
 
       // a refresh waits after an activate or refresh until the registered idle flags have
       // caught up with it
@@ -720,16 +745,42 @@ module vtm_pc_scheduler
       last_act <= bank_act;
       recent_act <= bank_act | last_act;
 
-      refab_want <= !refresh_per_bank && owed != 4'd0 && &act_ok && !first_valid && !engine_busy && (refresh_force || (channel_idle && owed >= REFRESH_IDLE && !other_refreshing));
+      // every queued write arrived after the queue was last seen empty
+      if (!head_valid) begin
+        write_quiet <= '0;
+      end else if (write_quiet != 8'hff) begin
+        write_quiet <= write_quiet + 8'd1;
+      end
+
+      // an all-bank refresh drains the channel, and starts, only while the window holds no read of
+      // this channel behind the fetch edge and none waiting for its write, and the write queue has
+      // been empty lately
+      refresh_due <= !refresh_per_bank && run && owed != 4'd0 && !refab_issue && (refresh_urgent || (refresh_late && refresh_clear) || (!other_refreshing && owed >= REFRESH_EARLY && (refresh_clear || channel_idle)));
+      // the window offers no candidate until the banks come out of the refresh, so the read
+      // preference outlasts the refresh by a few cycles
+      if (refab_busy != 9'd0) begin
+        read_settle <= 3'd7;
+      end else if (read_settle != 3'd0) begin
+        read_settle <= read_settle - 3'd1;
+      end
+      // the preference lasts for one read round
+      if (refab_issue) begin
+        read_first <= 1'b1;
+      end else if (refab_busy == 9'd0 && read_settle == 3'd0 && ((turn && !role_write) || !has_read)) begin
+        read_first <= 1'b0;
+      end
+      read_urgent <= read_first && !refab_issue && refab_busy == 9'd0;
+      refab_want <= !refresh_per_bank && refresh_due && &act_ok && !first_valid && !engine_busy;
       refpb_want <= refresh_per_bank && owed != 4'd0 && act_ok[rotation] && (refresh_force || (!(head_valid && head_bank == rotation) && !(cand_valid && cand_bank == rotation)));
-      act_block_all <= refresh_force && !refresh_per_bank;
+      act_block_all <= refresh_due;
       act_block_bank <= (refresh_force && refresh_per_bank) ? one_hot(rotation) : '0;
     end
   end
 
   // rounds: the picker gives each channel the direction of its round. A round also counts as
   // finished when it lets activate slots pass for a while (its next bank is refreshing, say).
-  assign mode_write = role_write;
+  // reads first after a refresh, since they have waited through it
+  assign mode_write = role_write && !read_first;
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -738,6 +789,17 @@ module vtm_pc_scheduler
       stall_count <= '0;
     end else if (act_common && !burst_start && stall_count != 5'(STALL_LIMIT)) begin
       stall_count <= stall_count + 5'd1;
+    end
+  end
+
+  // the candidate drops for a few cycles after every take, so a read counts as available for a while
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      cand_seen <= '0;
+    end else if (cand_valid) begin
+      cand_seen <= 3'd7;
+    end else if (cand_seen != 3'd0) begin
+      cand_seen <= cand_seen - 3'd1;
     end
   end
 
@@ -756,7 +818,8 @@ module vtm_pc_scheduler
         round_count <= round_count + 4'd1;
       end
       has_write <= head_valid;
-      has_read <= read_work && lane_up;
+      // a channel just back from a refresh claims read work until its candidates reappear
+      has_read <= ((cand_valid || cand_seen != 3'd0) || (read_first && read_settle != 3'd0)) && lane_up;
       round_full <= round_count == 4'(ROUND_MAX) || stall_count == 5'(STALL_LIMIT);
       blocked <= !run || act_block_all || refab_busy != 9'd0;
       refreshing <= refab_busy != 9'd0;

@@ -137,6 +137,35 @@ module vtm_picker
     end
   end
 
+  // slots a read must lie ahead for an all-bank refresh to start before it: the smallest count
+  // whose length covers tRFCab, the activate and the read return, found one step per cycle; a
+  // read just fetched lies LOOKAHEAD slots ahead
+  localparam int REFRESH_MARGIN = 22;
+
+  logic [9:0] slot_length_seen;
+  logic [3:0] refresh_count;
+  logic [13:0] refresh_span;
+  logic [13:0] refresh_need;
+  logic [3:0] refresh_slots;
+  logic refresh_edge_ok;
+
+  always_ff @(posedge clk) begin
+    slot_length_seen <= cfg.slot_length;
+    refresh_need <= {5'd0, cfg.t_rfc_ab} + {8'd0, cfg.t_rcd} + {8'd0, cfg.read_latency} + 14'(REFRESH_MARGIN);
+    if (rst || cfg.slot_length != slot_length_seen) begin
+      refresh_count <= '0;
+      refresh_span <= '0;
+    end else if (refresh_span < refresh_need && refresh_count != 4'hf) begin
+      refresh_count <= refresh_count + 4'd1;
+      refresh_span <= refresh_span + {4'd0, cfg.slot_length};
+    end else if (refresh_count != 4'd0 && refresh_span - {4'd0, cfg.slot_length} >= refresh_need) begin
+      refresh_count <= refresh_count - 4'd1;
+      refresh_span <= refresh_span - {4'd0, cfg.slot_length};
+    end
+    refresh_slots <= (refresh_span < refresh_need) ? 4'hf : refresh_count;
+    refresh_edge_ok <= refresh_slots <= cfg.lookahead;
+  end
+
   // a latency change waits until the bursts issued under the old value are done
   logic [4:0] write_latency_seen;
   logic [5:0] read_latency_seen;
@@ -177,6 +206,8 @@ module vtm_picker
   logic [1:0] round_full;
   logic [1:0] blocked;
   logic [1:0] refreshing;
+  logic [1:0] read_first;
+  logic [1:0] read_urgent;
   logic [1:0] role_done;
   logic [1:0] next_role_work;
   logic [1:0] turn_wait;
@@ -185,11 +216,13 @@ module vtm_picker
   assign role_write = phase ? 2'b10 : 2'b01;
 
   for (genvar channel = 0; channel < 2; channel++) begin : g_role
-    assign role_done[channel] = blocked[channel] || round_full[channel] || (role_write[channel] ? !has_write[channel] : !has_read[channel]);
+    assign role_done[channel] = blocked[channel] || round_full[channel] || (role_write[channel] ? !has_write[channel] || read_first[channel] : !has_read[channel]);
     assign next_role_work[channel] = !blocked[channel] && (role_write[channel] ? has_read[channel] : has_write[channel]);
   end
 
-  assign turn = &role_done && |next_role_work && turn_wait == 2'd0;
+  // a channel back from an all-bank refresh takes the read role at once, since its reads
+  // have waited through the refresh
+  assign turn = (&role_done || |(read_urgent & role_write)) && |next_role_work && turn_wait == 2'd0;
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -267,6 +300,7 @@ module vtm_picker
       .trcd_m1(trcd_m1),
       .rfc_ab_m1(rfc_ab_m1),
       .rfc_pb_m1(rfc_pb_m1),
+      .refresh_edge_ok(refresh_edge_ok),
       .act_gap_m1(act_gap_m1),
       .faw_m1(faw_m1),
       .wtr_load(wtr_load),
@@ -284,6 +318,8 @@ module vtm_picker
       .round_full(round_full[channel]),
       .blocked(blocked[channel]),
       .refreshing(refreshing[channel]),
+      .read_first(read_first[channel]),
+      .read_urgent(read_urgent[channel]),
       .other_refreshing(refreshing[1 - channel]),
       .lane_up(lane_up[channel]),
       .cand_valid(cand_valid[channel]),

@@ -84,6 +84,7 @@ module vtm_window
   logic [DEPTH-1:0][META_BITS-1:0] entry_meta;
   logic [DEPTH-1:0][ENTRY_BITS-1:0] entry_wb;
   logic [DEPTH-1:0][2:0] entry_rank;
+  logic [DEPTH-1:0] entry_near;
 
   logic [1:0] lane_up_seen;
 
@@ -108,6 +109,30 @@ module vtm_window
     end
     push_code <= win_push_code;
     push_slot <= win_push_slot;
+  end
+
+  // fetch edge: the farthest slot pushed so far; late insertions lie behind it
+  logic [SLOT_BITS-1:0] edge_slot;
+  logic [SLOT_BITS-1:0] edge_distance;
+  logic [SLOT_BITS-1:0] push_distance;
+  logic [3:0] edge_rank;
+
+  assign edge_distance = edge_slot - slot_now;
+  assign push_distance = push_slot - slot_now;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      edge_slot <= slot_now;
+    end else if (|push_valid && !push_distance[SLOT_BITS-1] && (edge_distance[SLOT_BITS-1] || push_distance > edge_distance)) begin
+      edge_slot <= push_slot;
+    end
+    if (edge_distance[SLOT_BITS-1]) begin
+      edge_rank <= '0;
+    end else if (edge_distance[SLOT_BITS-2:4] != '0) begin
+      edge_rank <= 4'hf;
+    end else begin
+      edge_rank <= edge_distance[3:0];
+    end
   end
 
   // allocation: the valid lanes in bucket order take the lowest, the highest, the second lowest
@@ -247,6 +272,7 @@ module vtm_window
   logic [DEPTH-1:0] written;
   logic [DEPTH-1:0] take_hit;
   logic [DEPTH-1:0] ready;
+  logic [DEPTH-1:0] pending;
   logic [DEPTH-1:0] report_set;
   logic [DEPTH-1:0] report_free;
   logic [DEPTH-1:0] start_free;
@@ -281,7 +307,8 @@ module vtm_window
     assign returned = return_one_hot[channel][entry];
     assign start_free[entry] = start_one_hot[entry];
     assign candidate = candidate_one_hot[channel][entry];
-    assign ready[entry] = entry_valid[entry] && !entry_held[entry] && !entry_taken[entry] && !entry_report[entry] && !entry_passed[entry];
+    assign pending[entry] = entry_valid[entry] && !entry_taken[entry] && !entry_report[entry];
+    assign ready[entry] = pending[entry] && !entry_held[entry] && !entry_passed[entry];
 
     // an entry that the picker may be taking this cycle is not released
     assign report_set[entry] = entry_valid[entry] && !entry_taken[entry] && !entry_report[entry] && !take_hit[entry] && !candidate && (entry_passed[entry] || (entry_due[entry] && !lane_up_seen[channel]));
@@ -343,11 +370,13 @@ module vtm_window
         entry_passed[entry] <= write_passed;
         entry_due[entry] <= write_due;
         entry_rank[entry] <= (write_distance[SLOT_BITS-1:3] == '0) ? write_distance[2:0] : 3'd7;
+        entry_near[entry] <= write_distance[SLOT_BITS-1] || (write_distance[SLOT_BITS-2:4] == '0 && write_distance[3:0] < edge_rank);
         entry_reason[entry] <= REASON_ECC;
       end else begin
         entry_passed[entry] <= distance[SLOT_BITS-1];
         entry_due[entry] <= distance == '0;
         entry_rank[entry] <= (distance[SLOT_BITS-1:3] == '0) ? distance[2:0] : 3'd7;
+        entry_near[entry] <= distance[SLOT_BITS-1] || (distance[SLOT_BITS-2:4] == '0 && distance[3:0] < edge_rank);
         if (report_set[entry]) begin
           entry_reason[entry] <= lane_up_seen[channel] ? REASON_LATE : REASON_LANE;
         end
@@ -474,7 +503,8 @@ module vtm_window
         end else if (load) begin
           cand_valid[pc] <= |chosen && chosen_clean;
         end
-        read_work[pc] <= |(ready & (pc == 0 ? ~entry_pc : entry_pc)) && lane_up_seen[pc];
+        // reads behind the fetch edge, or waiting for their write, which a refresh now would delay
+        read_work[pc] <= |(pending & (entry_near | entry_held) & (pc == 0 ? ~entry_pc : entry_pc)) && lane_up_seen[pc];
       end
       if (load) begin
         cand_index[pc] <= field_index;
