@@ -393,7 +393,15 @@ module vtm_tb_egress
       fail($sformatf("configuration response %s 0x%0h with eg_error %0d, expected %0d", write ? "write" : "read",
                      address, eg_error, head.error));
     end
-    if (head.check_value && value != head.value && value != head.value_alt) begin
+    // a SLOT_NOW read may execute anywhere between the two bounds, so any slot
+    // number from value_alt up to value is correct
+    if (head.check_value && !head.write && address == REG_SLOT_NOW
+        && ((head.value - head.value_alt) & 32'h3ff) < 32'd16) begin
+      if (((value - head.value_alt) & 32'h3ff) > ((head.value - head.value_alt) & 32'h3ff)) begin
+        fail($sformatf("configuration response read 0x0 value 0x%0h, expected 0x%0h to 0x%0h",
+                       value, head.value_alt, head.value));
+      end
+    end else if (head.check_value && value != head.value && value != head.value_alt) begin
       fail($sformatf("configuration response %s 0x%0h value 0x%0h, expected 0x%0h%s", write ? "write" : "read",
                      address, value, head.value,
                      head.value_alt != head.value ? $sformatf(" or 0x%0h", head.value_alt) : ""));
