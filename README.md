@@ -22,7 +22,7 @@ limit. Figures that rest on the fakeram SRAMs' typical-only timing view are esti
 | 900 MHz, setup at SS with 5% OCV and 35 ps uncertainty | WNS -31.6 ps, TNS -489 ps at placement, ideal clocks (placement aim: no worse than about -55 ps) | runs/one-timing-pass.rst, commit d0dfb09 |
 | hold uncertainty 10 ps, hold also at FF | -8.9 ps at SS before any hold repair; not yet repaired or measured at FF | runs/README.rst, commit d0dfb09 |
 | read return at most 11 cycles, slot due, no contention | 7 cycles (`FIGURE read_return_cycles`) | bench run +test=latency, `make test`, commit 795f0c9 |
-| one bundle written and one read every 12 cycles, refresh on | not met: 12.73 (all-bank refresh), 12.35 (per-bank), with late bundles | bench runs +test=workload and +test=sustained_perbank, tb/pending |
+| one bundle written and one read every 12 cycles, refresh on | not met: 12.21 (all-bank refresh, 60 of 3,604 bundles late), 12.24 (per-bank, 70 late) | bench runs +test=workload and +test=sustained_perbank at commit 314c480, tb/pending |
 | clk_core insertion at most 350 ps, skew at most 80 ps | tree not yet final; the best trunk trial gave 346 to 385 ps of latency at the registers | runs/cts_trunk.rst (trials on the placed database) |
 | rclk insertion at most 350 ps and capture skew at most 80 ps per lane | tree not yet final; trials gave 95 to 148 ps of latency at the capture flops | runs/cts_trunk.rst (trials on the placed database) |
 | port budgets (ingress 500 ps, egress 450 ps, PHY 390 ps, lanes 100 to 500 ps at the pin) | constrained in sdc/func.sdc; sign-off's early run passes lock, sdc, constrained and exceptions | `make early`, commit d0dfb09 |
@@ -42,15 +42,16 @@ and scan swap and stitching; the floorplan check and the four-state reset check.
 
 Open, each listed in tb/pending with its figure:
 
-- the sustained rate with refresh (12.73 and 12.35 cycles per bundle against 12), which also fails the O1
-  run; the picker's refresh scheduling is the cause, and a deadline-aware policy has been tried but not yet
-  held every other run;
-- the core reset run, where descriptors that waited for a write-buffer entry are dropped as past; the
-  interface document now states this outcome and the testbench is being brought in line;
+- the sustained rate with refresh (12.21 and 12.24 cycles per bundle against 12, with late bundles), which
+  also leaves one late bundle in the O1 run; the picker's refresh scheduling is the cause (each bundle takes
+  nine command cycles on a one-command-per-cycle channel, so with all-bank refresh a channel is about 95%
+  busy), and the deadline-aware policy of commit 314c480 has reduced it from 12.73 and 12.35;
+- two of the protocol model's counterexamples (F3 in part, F11) as listed in tb/pending;
 - the size (134,789 placed instances against the plan's 50,000);
 - mutants, which cannot be judged while bench runs fail (on a scratch configuration with the passing runs
   the bars were met, 26 of 30 and 20 of 20); coverage is not yet measured;
-- clock trees, routing, GDS, hand-off views and a whole sign-off run.
+- clock trees (trials only), detailed routing, GDS, hand-off views and a whole sign-off run; a trial global
+  route of the clock-stage database finished without overflow (runs/groute_scan_enable.rst).
 
 The block is flat, so flat timing across a hierarchy does not apply to it.
 
