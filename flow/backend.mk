@@ -1,0 +1,86 @@
+# clock tree, routing, finishing and hand-off views, from the placed database
+BACKEND := $(BUILD)/backend
+BACKEND_SDC := sdc/func.sdc
+BACKEND_RUN = OUT=$(BACKEND) SDC=$(BACKEND_SDC) $(OPENROAD) -log $(BACKEND)/logs/$(1).log flow/$(1).tcl
+
+# own copy of the placed database
+$(BACKEND)/placed.odb: $(FLOW)/placed.odb
+	@mkdir -p $(BACKEND)/logs
+	cp $< $@
+
+# clock trees, then setup and hold repair at both corners
+$(BACKEND)/cts.key: FORCE | $(BACKEND)/placed.odb
+	$(call key,flow/setup.tcl flow/stitch.tcl flow/cts.tcl $(BACKEND_SDC) $(BACKEND)/placed.odb,)
+
+$(BACKEND)/cts.odb: $(BACKEND)/cts.key $(BACKEND)/placed.odb
+	$(call BACKEND_RUN,cts)
+
+.PHONY: cts
+cts: $(BACKEND)/cts.odb
+
+# global route with repair
+$(BACKEND)/groute.key: FORCE | $(BACKEND)/cts.odb
+	$(call key,flow/setup.tcl flow/groute.tcl $(BACKEND_SDC) $(BACKEND)/cts.odb,)
+
+$(BACKEND)/groute.odb: $(BACKEND)/groute.key $(BACKEND)/cts.odb
+	$(call BACKEND_RUN,groute)
+
+.PHONY: groute
+groute: $(BACKEND)/groute.odb
+
+# detailed route
+$(BACKEND)/route.key: FORCE | $(BACKEND)/groute.odb
+	$(call key,flow/setup.tcl flow/droute.tcl $(BACKEND)/groute.odb,)
+
+$(BACKEND)/route.odb: $(BACKEND)/route.key $(BACKEND)/groute.odb
+	$(call BACKEND_RUN,droute)
+
+.PHONY: route
+route: $(BACKEND)/route.odb
+
+# fill, final database, DEF, netlist, GDS and parasitics
+$(BACKEND)/final.key: FORCE | $(BACKEND)/route.odb
+	$(call key,flow/setup.tcl flow/finish.tcl $(BACKEND_SDC) $(BACKEND)/route.odb,)
+
+$(BACKEND)/final.odb: $(BACKEND)/final.key $(BACKEND)/route.odb
+	$(call BACKEND_RUN,finish)
+
+$(BACKEND)/final.def $(BACKEND)/final.v $(BACKEND)/final.gds $(BACKEND)/final.spef: $(BACKEND)/final.odb
+
+.PHONY: finish
+finish: $(BACKEND)/final.odb
+
+# hand-off views: LEF, Liberty at each corner, SPEF, SDC, GDS and netlist
+$(BACKEND)/views/$(TOP)_ss.lib: $(BACKEND)/final.odb flow/views.tcl $(BACKEND_SDC)
+	OUT=$(BACKEND) CORNER=ss $(OPENROAD) -log $(BACKEND)/logs/views_ss.log flow/views.tcl
+
+$(BACKEND)/views/$(TOP)_ff.lib: $(BACKEND)/final.odb flow/views.tcl $(BACKEND_SDC)
+	OUT=$(BACKEND) CORNER=ff $(OPENROAD) -log $(BACKEND)/logs/views_ff.log flow/views.tcl
+
+.PHONY: views
+views: $(BACKEND)/views/$(TOP)_ss.lib $(BACKEND)/views/$(TOP)_ff.lib
+
+.PHONY: backend
+backend: views
+
+# project checks beside sign-off
+.PHONY: clock-report capture-table scan-shift reset-xcheck vt-share backend-checks
+clock-report: $(BACKEND)/final.odb
+	status=0; for corner in ss ff; do \
+	  CORNER=$$corner ODB=$(BACKEND)/final.odb SPEF=$(BACKEND)/final.spef \
+	    openroad -no_init -no_splash -exit scripts/clock_report.tcl || status=1; \
+	done; exit $$status
+
+capture-table: $(BACKEND)/final.odb
+	python3 scripts/capture_table.py $(BACKEND)/final.odb $(BACKEND)/final.spef runs/capture_table.rst
+
+scan-shift: $(BACKEND)/final.odb
+	python3 scripts/scan_shift.py $(BACKEND)/final.v $(BACKEND)/scan_shift
+
+reset-xcheck:
+	OUT=$(BACKEND)/reset_xcheck scripts/reset_xcheck.sh
+
+vt-share: $(BACKEND)/final.odb
+	openroad -no_init -no_splash -exit -python scripts/vt_share.py $(BACKEND)/final.odb $(FLOW)/scan.odb $(FLOW)/placed.odb
+
+backend-checks: clock-report capture-table scan-shift reset-xcheck vt-share
