@@ -74,6 +74,16 @@ SRAMs aside. The records beside this file say what each run decided.
      - 17,623
      - 134,789
 
+   * - CI dry run, commit 215e87b (picker of commit 314c480)
+     - placement
+     - -78.4
+     - -3,757
+     - -10.9
+     - 0.10
+     - not routed
+     - 17,789
+     - 136,311
+
 Records
 -------
 
