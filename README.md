@@ -52,8 +52,11 @@ Open, each listed in tb/pending with its figure:
 - the size (134,789 placed instances against the plan's 50,000);
 - mutants, which cannot be judged while bench runs fail (on a scratch configuration with the passing runs
   the bars were met, 26 of 30 and 20 of 20); coverage is not yet measured;
-- clock trees (trials only), detailed routing, GDS, hand-off views and a whole sign-off run; a trial global
-  route of the clock-stage database finished without overflow (runs/groute_scan_enable.rst).
+- clock trees, routing, GDS, hand-off views and a whole sign-off run: a first pass through the back-end
+  scripts (flow/backend.mk) on the placed database of this session reached global route without overflow
+  (runs/groute_scan_enable.rst) and a detailed route that ended with 4 router violations and no antenna
+  violation, then a GDS (build log of flow/droute.tcl at commit 2832847); its timing, clock figures and
+  checks were not yet read, and no sign-off run was made on it.
 
 The block is flat, so flat timing across a hierarchy does not apply to it.
 
