@@ -145,7 +145,7 @@ foreach place $places {
   $inst setLocation [expr {$x - [$trunk_master getWidth] / 2}] [expr {$y - [$trunk_master getHeight] / 2}]
   $inst setPlacementStatus PLACED
   [$inst findITerm A] connect $driven
-  set driven [odb::dbNet_create $block clock_trunk_$index]
+  set driven [odb::dbNet_create $block clock_trunk_net_$index]
   [$inst findITerm Y] connect $driven
   incr index
 }
@@ -163,7 +163,7 @@ for {set index 0} {$index < [llength $places]} {incr index} {
   [$block findInst clock_trunk_$index] setPlacementStatus FIRM
 }
 for {set index 0} {$index < [llength $places] - 1} {incr index} {
-  assign_ndr -ndr clock_trunk -net clock_trunk_$index
+  assign_ndr -ndr clock_trunk -net clock_trunk_net_$index
 }
 global_connect
 puts [format "cts: trunk of %d buffers" [llength $places]]
@@ -186,6 +186,17 @@ clock_tree_synthesis -clk_nets [join $tree_nets " "] \
   -buf_list {BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL} \
   -root_buf BUFx16f_ASAP7_75t_SL \
   -sink_clustering_enable -apply_ndr none
+
+# The double-width rule also covers the tap net and the tree's two upper
+# levels, whose long wires carry the core clock across the SRAM row.
+foreach net [$block getNets] {
+  set driver [$net getFirstOutput]
+  if {$driver eq "NULL"} continue
+  set name [[$driver getInst] getName]
+  if {[$net getName] eq "clock_tap" || [regexp {^clkbuf_[012]_.*clock_tap$} $name]} {
+    assign_ndr -ndr clock_trunk -net [$net getName]
+  }
+}
 
 # SRAM clock pins on the register tree
 # Each SRAM takes the leaf net whose buffer is nearest its clock pin, so that

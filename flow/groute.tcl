@@ -44,8 +44,10 @@ foreach corner {ss ff} {
 # repair against the routed estimate, rerouting what moved
 global_route -start_incremental
 repair_design
-repair_timing -setup -setup_margin 5 -repair_tns 100
-repair_timing -hold -hold_margin 10
+# The margins cover the step from the global-route estimate to the
+# extracted routes, which cost up to 40 ps of setup on the first run.
+repair_timing -setup -setup_margin 25 -repair_tns 100
+repair_timing -hold -hold_margin 20
 detailed_placement
 check_placement -verbose
 global_route -end_incremental -congestion_report_file $out/groute.congestion_repair.rpt
