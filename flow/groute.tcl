@@ -44,10 +44,12 @@ foreach corner {ss ff} {
 # repair against the routed estimate, rerouting what moved
 global_route -start_incremental
 repair_design
-# The margins cover the step from the global-route estimate to the
-# extracted routes, which cost up to 40 ps of setup on the first run.
+# The setup margin covers the step from the global-route estimate to the
+# extracted routes, which cost up to 40 ps on the first run. A hold margin of
+# 20 ps brought 7,851 endpoints into repair, which had not ended after 20
+# minutes, so hold keeps the clock stage's 10 ps.
 repair_timing -setup -setup_margin 25 -repair_tns 100
-repair_timing -hold -hold_margin 20
+repair_timing -hold -hold_margin 10
 detailed_placement
 check_placement -verbose
 global_route -end_incremental -congestion_report_file $out/groute.congestion_repair.rpt
