@@ -137,8 +137,9 @@ Reorder buffer
   One beat is written and one is read for release in each cycle. Writes
   always win, because the elastic buffer has little room to wait. When both
   lanes offer a beat in one cycle, one waits a cycle in its elastic buffer. A
-  beat can be read for release one cycle after it has been written, and
-  never before.
+  bundle's release starts once its first beat has been counted as written,
+  and each beat is read for release only after it has been counted, so a beat
+  is read two cycles after its write at the earliest.
 
 Egress
   Releases take egress first. Configuration responses, drop reports and
@@ -376,6 +377,9 @@ already due and nothing contends.
    * - read mux straight into the reorder SRAM write port
      - core
      - 1
+   * - release decision on the counted beat, read request register
+     - core
+     - 2
    * - reorder SRAM read
      - core
      - 1
@@ -384,11 +388,16 @@ already due and nothing contends.
      - 1
    * - total
      -
-     - 7 to 8
+     - 9 to 10
 
-The three spare cycles cover the release decision and, if placement needs it,
-one register between the reorder SRAMs and the egress registers. Nothing is
-added between the elastic buffer and the reorder SRAMs.
+The release engine decides from registered state only: a bundle starts once
+its first beat has been counted as written, and read requests queue two deep,
+so no path runs from a lane's pointer compare into the release decision. This
+costs two cycles against a release that starts on a beat being written, and it
+keeps the lanes' paths to the reorder buffer within the cycle at placement.
+The spare cycle covers one register between the reorder SRAMs and the egress
+registers, if placement needs it. Nothing is added between the elastic buffer
+and the reorder SRAMs.
 
 Throughput
 ----------
@@ -591,7 +600,7 @@ that have only a typical view (the SRAMs) take a 10% derate.
      - 150 ps, 40 ps
    * - read return, PHY pins to egress
      - 11 cycles
-     - 7 to 8 cycles
+     - 9 to 10 cycles
    * - sustained rate, each refresh mode
      - 12 cycles per bundle
      - 11.9 (all-bank), 11.3 (per-bank)

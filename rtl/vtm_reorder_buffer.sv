@@ -76,12 +76,10 @@ module vtm_reorder_buffer
   logic start_window;
   logic [ROB_ENTRIES-1:0] data_candidate;
   logic [ROB_ENTRIES-1:0] error_candidate;
-  logic [ROB_ENTRIES-1:0] fast_candidate;
   logic data_found;
   logic [ENTRY_BITS-1:0] data_entry;
   logic error_found;
   logic [ENTRY_BITS-1:0] error_entry;
-  logic fast_start;
 
   logic cur_active;
   logic [ENTRY_BITS-1:0] cur_entry;
@@ -96,12 +94,23 @@ module vtm_reorder_buffer
   logic [2:0] req_beat;
   logic read_conflict;
   logic fire;
-  logic req_free;
+
+  logic next_valid;
+  logic next_error;
+  logic next_last;
+  logic [ENTRY_BITS-1:0] next_entry;
+  logic [2:0] next_beat;
+
+  logic room;
+  logic push;
+  logic push_error;
+  logic push_last;
+  logic [ENTRY_BITS-1:0] push_entry;
+  logic [2:0] push_beat;
 
   logic load_cur;
   logic load_cut;
   logic load_data_start;
-  logic load_fast_start;
   logic load_error_start;
   logic [ENTRY_BITS-1:0] start_entry;
 
@@ -180,7 +189,7 @@ module vtm_reorder_buffer
 
     assign taken_now = take & (offer_entry == ENTRY_BITS'(e));
     assign write_now = write_valid & (write_entry == ENTRY_BITS'(e));
-    assign start_now = (load_data_start | load_fast_start | load_error_start) & (start_entry == ENTRY_BITS'(e));
+    assign start_now = (load_data_start | load_error_start) & (start_entry == ENTRY_BITS'(e));
     assign done_now = fire & req_last & (req_entry == ENTRY_BITS'(e));
     assign lost_now = (err_valid[0] & (err_entry[0] == ENTRY_BITS'(e)))
                     | (err_valid[1] & (err_entry[1] == ENTRY_BITS'(e)));
@@ -230,7 +239,6 @@ module vtm_reorder_buffer
     assign data_candidate[e] = allocated[e] & ~started[e] & ~lost[e] & ~late[e] & due[e]
                              & (written[e] != 4'd0) & start_window;
     assign error_candidate[e] = allocated[e] & ~started[e] & (late[e] | (lost[e] & due[e] & start_window));
-    assign fast_candidate[e] = allocated[e] & ~started[e] & ~lost[e] & ~late[e] & due[e] & start_window;
   end
 
   // late scan, one entry a cycle; a take between the two stages voids the look
@@ -250,7 +258,7 @@ module vtm_reorder_buffer
   assign scan_past = scan_fresh & slot_loaded & scan_distance[SLOT_BITS-1]
                    & allocated[scan_entry] & ~started[scan_entry];
 
-  // candidates: waiting data, then a beat 0 being written now, then error words
+  // candidates: bundles with a beat written, then error words
   vtm_first_set u_data_pick (
     .request(data_candidate),
     .found(data_found),
@@ -263,70 +271,84 @@ module vtm_reorder_buffer
     .index(error_entry)
   );
 
-  assign fast_start = write_valid & (write_index == 3'd0) & fast_candidate[write_entry];
-
-  // read request register; the egress read waits a cycle on a bank conflict
+  // read requests queue two deep, so the release engine decides from registered state alone
+  // and never waits on the lanes' write port in the same cycle; an egress read waits a cycle
+  // on a bank conflict
   assign read_conflict = write_valid & (write_index[0] == req_beat[0]);
   assign fire = req_valid & (req_error | ~read_conflict);
-  assign req_free = ~req_valid | fire;
+  assign room = ~next_valid;
 
-  // the bundle being released; a beat written this cycle is read in the next
-  assign cur_ready = (written[cur_entry] > {1'b0, cur_beat})
-                   | (write_valid & (write_entry == cur_entry) & (write_index == cur_beat));
+  // the bundle being released, beat by beat behind its writes
+  assign cur_ready = written[cur_entry] > {1'b0, cur_beat};
   assign cur_cut = lost[cur_entry];
 
-  assign load_cur = req_free & cur_active & cur_ready;
-  assign load_cut = req_free & cur_active & ~cur_ready & cur_cut;
-  assign load_data_start = req_free & ~cur_active & data_found;
-  assign load_fast_start = req_free & ~cur_active & ~data_found & fast_start;
-  assign load_error_start = req_free & ~cur_active & ~data_found & ~fast_start & error_found;
+  assign load_cur = room & cur_active & cur_ready;
+  assign load_cut = room & cur_active & ~cur_ready & cur_cut;
+  assign load_data_start = room & ~cur_active & data_found;
+  assign load_error_start = room & ~cur_active & ~data_found & error_found;
+  assign start_entry = data_found ? data_entry : error_entry;
 
-  always_comb begin
-    if (data_found) begin
-      start_entry = data_entry;
-    end else if (fast_start) begin
-      start_entry = write_entry;
-    end else begin
-      start_entry = error_entry;
-    end
-  end
+  assign push = load_cur | load_cut | load_data_start | load_error_start;
+  assign push_error = load_cut | load_error_start;
+  assign push_last = load_cut | load_error_start | (load_cur & (cur_beat == 3'd7));
+  assign push_entry = cur_active ? cur_entry : start_entry;
+  assign push_beat = cur_active ? cur_beat : 3'd0;
 
+  // release engine
   always_ff @(posedge clk) begin
     if (rst) begin
       cur_active <= 1'b0;
-      req_valid <= 1'b0;
     end else begin
       if (load_cur) begin
-        req_valid <= 1'b1;
-        req_error <= 1'b0;
-        req_last <= cur_beat == 3'd7;
-        req_entry <= cur_entry;
-        req_beat <= cur_beat;
         cur_beat <= cur_beat + 3'd1;
         cur_active <= cur_beat != 3'd7;
       end else if (load_cut) begin
-        req_valid <= 1'b1;
-        req_error <= 1'b1;
-        req_last <= 1'b1;
-        req_entry <= cur_entry;
         cur_active <= 1'b0;
-      end else if (load_data_start || load_fast_start) begin
-        req_valid <= 1'b1;
-        req_error <= 1'b0;
-        req_last <= 1'b0;
-        req_entry <= start_entry;
-        req_beat <= 3'd0;
+      end else if (load_data_start) begin
         cur_active <= 1'b1;
         cur_entry <= start_entry;
         cur_beat <= 3'd1;
-      end else if (load_error_start) begin
+      end
+    end
+  end
+
+  // request queue
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      req_valid <= 1'b0;
+      next_valid <= 1'b0;
+    end else begin
+      if (next_valid) begin
+        if (fire) begin
+          req_valid <= 1'b1;
+          next_valid <= 1'b0;
+        end
+      end else if (push && (!req_valid || fire)) begin
         req_valid <= 1'b1;
-        req_error <= 1'b1;
-        req_last <= 1'b1;
-        req_entry <= start_entry;
+      end else if (push) begin
+        next_valid <= 1'b1;
       end else if (fire) begin
         req_valid <= 1'b0;
       end
+    end
+    if (next_valid) begin
+      if (fire) begin
+        req_error <= next_error;
+        req_last <= next_last;
+        req_entry <= next_entry;
+        req_beat <= next_beat;
+      end
+    end else if (push && (!req_valid || fire)) begin
+      req_error <= push_error;
+      req_last <= push_last;
+      req_entry <= push_entry;
+      req_beat <= push_beat;
+    end
+    if (push && !next_valid && req_valid && !fire) begin
+      next_error <= push_error;
+      next_last <= push_last;
+      next_entry <= push_entry;
+      next_beat <= push_beat;
     end
   end
 
