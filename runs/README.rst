@@ -83,6 +83,15 @@ SRAMs aside. The records beside this file say what each run decided.
      - not routed
      - 17,789
      - 136,311
+   * - release-from-registers, commit fffc333
+     - placement
+     - 3.5
+     - 0
+     - -7.4
+     - 0.10
+     - not routed
+     - 17,680
+     - 135,342
 
 Records
 -------
@@ -94,6 +103,8 @@ Records
 * one-timing-pass: run time against slack in global placement, and the worst
   path of each group.
 * flow-checks: the flow's own checks on spoiled inputs.
+* release-from-registers: the reorder buffer's release decision taken off the
+  lanes' paths, and placement setup met.
 
 The picture placed.png shows the latest run: SRAMs hatched, the capture fences
 outlined at the south edge, and cells coloured by unit (ingress dark blue,

@@ -19,9 +19,9 @@ limit. Figures that rest on the fakeram SRAMs' typical-only timing view are esti
 
 | target (specification) | measured | where it comes from |
 |---|---|---|
-| 900 MHz, setup at SS with 5% OCV and 35 ps uncertainty | at placement with ideal clocks (aim: no worse than about -55 ps): WNS -78.4 ps, TNS -3,757 ps on the current RTL; -31.6 ps, TNS -489 ps before the refresh-policy change of commit 314c480 | `make test` on commit 215e87b (build/flow/place.timing.txt); runs/one-timing-pass.rst, commit d0dfb09 |
+| 900 MHz, setup at SS with 5% OCV and 35 ps uncertainty | at placement with ideal clocks (aim: no worse than about -55 ps): WNS +3.5 ps, TNS 0 | runs/release-from-registers.rst, placement of commit fffc333 |
 | hold uncertainty 10 ps, hold also at FF | -8.9 ps at SS before any hold repair; not yet repaired or measured at FF | runs/README.rst, commit d0dfb09 |
-| read return at most 11 cycles, slot due, no contention | 7 cycles (`FIGURE read_return_cycles`) | bench run +test=latency, `make test`, commit 795f0c9 |
+| read return at most 11 cycles, slot due, no contention | 9 cycles (`FIGURE read_return_cycles`) | bench run +test=latency at commit fffc333 |
 | one bundle written and one read every 12 cycles, refresh on | not met: 12.21 (all-bank refresh, 60 of 3,604 bundles late), 12.24 (per-bank, 70 late) | bench runs +test=workload and +test=sustained_perbank at commit 314c480, tb/pending |
 | clk_core insertion at most 350 ps, skew at most 80 ps | tree not yet final; the best trunk trial gave 346 to 385 ps of latency at the registers | runs/cts_trunk.rst (trials on the placed database) |
 | rclk insertion at most 350 ps and capture skew at most 80 ps per lane | tree not yet final; trials gave 95 to 148 ps of latency at the capture flops | runs/cts_trunk.rst (trials on the placed database) |
@@ -46,8 +46,6 @@ Open, each listed in tb/pending with its figure:
   also leaves one late bundle in the O1 run; the picker's refresh scheduling is the cause (each bundle takes
   nine command cycles on a one-command-per-cycle channel, so with all-bank refresh a channel is about 95%
   busy), and the deadline-aware policy of commit 314c480 has reduced it from 12.73 and 12.35;
-- placement setup on the current RTL, -78.4 ps against about -55 ps: the worst path runs from a lane's
-  pointer compare through the reorder buffer's write grant and bank-conflict check into its release start;
 - two of the protocol model's counterexamples (F3 in part, F11) as listed in tb/pending;
 - the size (134,789 placed instances against the plan's 50,000);
 - mutants, which cannot be judged while bench runs fail (on a scratch configuration with the passing runs
