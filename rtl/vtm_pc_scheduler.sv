@@ -41,6 +41,8 @@ module vtm_pc_scheduler
   output logic read_first,
   output logic read_urgent,
   input  logic other_refreshing,
+  output logic refresh_claim,
+  input  logic other_due,
 
   input  logic lane_up,
 
@@ -102,6 +104,7 @@ module vtm_pc_scheduler
   localparam logic [3:0] REFRESH_LIMIT = 4'd8;
   localparam logic [3:0] REFRESH_FORCE = 4'd8;
   localparam logic [7:0] WRITE_AGE_LIMIT = 8'd72;
+  localparam logic [SLOT_BITS-1:0] NEAR_SLOTS = SLOT_BITS'(1);
   localparam logic [11:0] REFRESH_LEAD = 12'd1024;
   localparam logic [11:0] REFRESH_DRAIN = 12'd192;
   localparam logic [3:0] REFRESH_EARLY = 4'd6;
@@ -177,7 +180,7 @@ module vtm_pc_scheduler
   logic [ROW_BITS-1:0] head_row;
   logic [BUNDLE_COL_BITS-1:0] head_col;
   logic [1:0] pop_hold;
-  logic write_ready;
+  logic store_fill;
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -186,8 +189,8 @@ module vtm_pc_scheduler
       wq_pop <= 1'b0;
     end else begin
       head_valid <= wq_valid;
-      wq_pop <= act_write;
-      if (act_write) begin
+      wq_pop <= store_fill;
+      if (store_fill) begin
         pop_hold <= 2'd3;
       end else if (pop_hold != 2'd0) begin
         pop_hold <= pop_hold - 2'd1;
@@ -199,7 +202,104 @@ module vtm_pc_scheduler
     head_col <= wq_col;
   end
 
-  assign write_ready = head_valid && pop_hold == 2'd0;
+  // write store: the queue head moves into a few slots kept in arrival order, and the oldest
+  // whose bank is nearly ready is activated, so a bank under refresh or tRC holds up only its
+  // own bundle
+  localparam int STORE = 4;
+
+  logic [STORE-1:0] store_valid;
+  logic [STORE-1:0][ENTRY_BITS-1:0] store_entry;
+  logic [STORE-1:0][BANK_BITS-1:0] store_bank;
+  logic [STORE-1:0][ROW_BITS-1:0] store_row;
+  logic [STORE-1:0][BUNDLE_COL_BITS-1:0] store_col;
+  logic [STORE-1:0] store_soon;
+  logic [STORE-1:0] store_keep;
+  logic [STORE-1:0] store_next_valid;
+  logic [STORE-1:0][ENTRY_BITS-1:0] store_next_entry;
+  logic [STORE-1:0][BANK_BITS-1:0] store_next_bank;
+  logic [STORE-1:0][ROW_BITS-1:0] store_next_row;
+  logic [STORE-1:0][BUNDLE_COL_BITS-1:0] store_next_col;
+  logic [STORE-1:0] store_take;
+  logic store_any;
+  logic store_rotation;
+  logic [BANKS-1:0] bank_soon_raw;
+  logic [STORE-1:0] pick_one_hot;
+
+  // the pick is registered, so it is dropped for a cycle whenever the store changes under it
+  logic pick_valid;
+  logic [STORE-1:0] pick_slot;
+  logic [ENTRY_BITS-1:0] pick_entry;
+  logic [BANK_BITS-1:0] pick_bank;
+  logic [ROW_BITS-1:0] pick_row;
+  logic [BUNDLE_COL_BITS-1:0] pick_col;
+  logic write_ready;
+
+  assign store_any = |store_valid;
+  assign store_fill = head_valid && pop_hold == 2'd0 && !store_valid[STORE-1];
+  assign store_take = act_write ? pick_slot : '0;
+  assign write_ready = pick_valid;
+
+  for (genvar slot = 0; slot < STORE; slot++) begin : g_store_soon
+    assign store_soon[slot] = store_valid[slot] && bank_soon_raw[store_bank[slot]];
+  end
+
+  assign pick_one_hot = store_soon & ~(store_soon - 1'b1);
+
+  // compaction: a slot keeps its bundle or takes the one above it when a slot below is taken,
+  // and the head fills the first slot left empty
+  always_comb begin
+    logic [2:0] count;
+    store_next_valid = '0;
+    store_next_entry = store_entry;
+    store_next_bank = store_bank;
+    store_next_row = store_row;
+    store_next_col = store_col;
+    count = '0;
+    for (int slot = 0; slot < STORE; slot++) begin
+      store_keep[slot] = store_valid[slot] && !store_take[slot];
+    end
+    for (int slot = 0; slot < STORE; slot++) begin
+      if (store_keep[slot]) begin
+        store_next_valid[count] = 1'b1;
+        store_next_entry[count] = store_entry[slot];
+        store_next_bank[count] = store_bank[slot];
+        store_next_row[count] = store_row[slot];
+        store_next_col[count] = store_col[slot];
+        count = count + 3'd1;
+      end
+    end
+    if (store_fill && count < 3'(STORE)) begin
+      store_next_valid[count] = 1'b1;
+      store_next_entry[count] = head_entry;
+      store_next_bank[count] = head_bank;
+      store_next_row[count] = head_row;
+      store_next_col[count] = head_col;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      store_valid <= '0;
+      pick_valid <= 1'b0;
+      pick_slot <= '0;
+    end else begin
+      store_valid <= store_next_valid;
+      pick_valid <= |pick_one_hot && !act_write && !store_fill;
+      pick_slot <= pick_one_hot;
+    end
+    store_entry <= store_next_entry;
+    store_bank <= store_next_bank;
+    store_row <= store_next_row;
+    store_col <= store_next_col;
+    for (int slot = 0; slot < STORE; slot++) begin
+      if (pick_one_hot[slot]) begin
+        pick_entry <= store_entry[slot];
+        pick_bank <= store_bank[slot];
+        pick_row <= store_row[slot];
+        pick_col <= store_col[slot];
+      end
+    end
+  end
 
   // activated bundles waiting for their burst, in activate order
   logic [CONTEXTS-1:0] ctx_write;
@@ -311,6 +411,9 @@ module vtm_pc_scheduler
   logic [BANKS-1:0] act_block_bank;
   logic refresh_due;
   logic refresh_clear;
+  logic claim_turn;
+  logic [SLOT_BITS-1:0] cand_distance;
+  logic read_near;
   logic [2:0] cand_seen;
   logic [7:0] write_quiet;
   logic [2:0] read_settle;
@@ -362,7 +465,7 @@ module vtm_pc_scheduler
 
   assign act_common = run && !engine_busy && rrd_ok && faw_ok && !ctx_full && !act_block_all && !refpb_urgent;
   assign act_read_ready = act_common && !mode_write && cand_valid && lane_up && act_ready[cand_bank];
-  assign act_write_ready = act_common && mode_write && write_ready && act_ready[head_bank];
+  assign act_write_ready = act_common && mode_write && write_ready && act_ready[pick_bank];
   assign act_read = act_read_ready && !burst_start;
   assign act_write = act_write_ready && !burst_start;
   assign act_any = act_read || act_write;
@@ -386,7 +489,7 @@ module vtm_pc_scheduler
   assign give_back_index = first_entry;
 
   // bank events
-  assign bank_act = (act_read ? one_hot(cand_bank) : '0) | (act_write ? one_hot(head_bank) : '0);
+  assign bank_act = (act_read ? one_hot(cand_bank) : '0) | (act_write ? one_hot(pick_bank) : '0);
   assign bank_close = burst_start ? one_hot(first_bank) : '0;
   assign bank_reopen = engine_cut ? one_hot(engine_bank) : '0;
   assign bank_mark_pre = (engine_cut ? one_hot(engine_bank) : '0) | (abandon ? one_hot(first_bank) : '0);
@@ -433,8 +536,8 @@ module vtm_pc_scheduler
       cmd_row = cand_row;
     end else if (act_write) begin
       cmd_op = OP_ACT;
-      cmd_bank = head_bank;
-      cmd_row = head_row;
+      cmd_bank = pick_bank;
+      cmd_row = pick_row;
     end else if (pre_issue) begin
       cmd_op = OP_PRE;
       for (int bank = 0; bank < BANKS; bank++) begin
@@ -517,9 +620,9 @@ module vtm_pc_scheduler
     always_ff @(posedge clk) begin
       if (load) begin
         ctx_write[position] <= act_write;
-        ctx_bank[position] <= act_write ? head_bank : cand_bank;
-        ctx_col[position] <= act_write ? head_col : cand_col;
-        ctx_entry[position] <= act_write ? head_entry : cand_index;
+        ctx_bank[position] <= act_write ? pick_bank : cand_bank;
+        ctx_col[position] <= act_write ? pick_col : cand_col;
+        ctx_entry[position] <= act_write ? pick_entry : cand_index;
         ctx_slot[position] <= cand_slot;
         ctx_meta[position] <= cand_meta;
         ctx_rcd[position] <= trcd_m1;
@@ -668,7 +771,8 @@ module vtm_pc_scheduler
   assign refresh_tick_due = refresh_tick == 12'd0;
   assign refresh_issued = refab_issue || refpb_issue;
   assign refresh_clear = !read_work && (refresh_edge_ok || !has_read) && write_quiet <= WRITE_AGE_LIMIT;
-  assign channel_idle = !head_valid && !read_work && !has_read && !first_valid && !engine_busy;
+  assign refresh_claim = refresh_due;
+  assign channel_idle = !head_valid && !store_any && !read_work && !has_read && !first_valid && !engine_busy;
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -688,8 +792,10 @@ module vtm_pc_scheduler
       refab_want <= 1'b0;
       refpb_want <= 1'b0;
       refresh_due <= 1'b0;
+      claim_turn <= 1'b0;
       read_first <= 1'b0;
       read_urgent <= 1'b0;
+      read_near <= 1'b0;
       write_quiet <= '0;
       read_settle <= '0;
       act_block_all <= 1'b0;
@@ -746,7 +852,7 @@ module vtm_pc_scheduler
       recent_act <= bank_act | last_act;
 
       // every queued write arrived after the queue was last seen empty
-      if (!head_valid) begin
+      if (!head_valid && !store_any) begin
         write_quiet <= '0;
       end else if (write_quiet != 8'hff) begin
         write_quiet <= write_quiet + 8'd1;
@@ -754,8 +860,10 @@ module vtm_pc_scheduler
 
       // an all-bank refresh drains the channel, and starts, only while the window holds no read of
       // this channel behind the fetch edge and none waiting for its write, and the write queue has
-      // been empty lately
-      refresh_due <= !refresh_per_bank && run && owed != 4'd0 && !refab_issue && (refresh_urgent || (refresh_late && refresh_clear) || (!other_refreshing && owed >= REFRESH_EARLY && (refresh_clear || channel_idle)));
+      // been empty lately. The channels take turns to start an early refresh, so the two never
+      // start one together.
+      claim_turn <= !claim_turn;
+      refresh_due <= !refresh_per_bank && run && owed != 4'd0 && !refab_issue && (refresh_urgent || (refresh_late && refresh_clear) || (!other_refreshing && !other_due && claim_turn == 1'(CHANNEL) && owed >= REFRESH_EARLY && (refresh_clear || channel_idle)));
       // the window offers no candidate until the banks come out of the refresh, so the read
       // preference outlasts the refresh by a few cycles
       if (refab_busy != 9'd0) begin
@@ -769,13 +877,17 @@ module vtm_pc_scheduler
       end else if (refab_busy == 9'd0 && read_settle == 3'd0 && ((turn && !role_write) || !has_read)) begin
         read_first <= 1'b0;
       end
-      read_urgent <= read_first && !refab_issue && refab_busy == 9'd0;
+      // a read due in the next slot ends a write round
+      read_near <= cand_valid && lane_up && !cand_distance[SLOT_BITS-1] && cand_distance <= NEAR_SLOTS;
+      read_urgent <= (read_first && !refab_issue && refab_busy == 9'd0) || read_near;
       refab_want <= !refresh_per_bank && refresh_due && &act_ok && !first_valid && !engine_busy;
-      refpb_want <= refresh_per_bank && owed != 4'd0 && act_ok[rotation] && (refresh_force || (!(head_valid && head_bank == rotation) && !(cand_valid && cand_bank == rotation)));
+      refpb_want <= refresh_per_bank && owed != 4'd0 && act_ok[rotation] && (refresh_force || (!(head_valid && head_bank == rotation) && !store_rotation && !(cand_valid && cand_bank == rotation)));
       act_block_all <= refresh_due;
       act_block_bank <= (refresh_force && refresh_per_bank) ? one_hot(rotation) : '0;
     end
   end
+
+  assign cand_distance = cand_slot - slot_now;
 
   // rounds: the picker gives each channel the direction of its round. A round also counts as
   // finished when it lets activate slots pass for a while (its next bank is refreshing, say).
@@ -817,7 +929,7 @@ module vtm_pc_scheduler
       end else if (act_any && round_count != 4'(ROUND_MAX)) begin
         round_count <= round_count + 4'd1;
       end
-      has_write <= head_valid;
+      has_write <= head_valid || store_any;
       // a channel just back from a refresh claims read work until its candidates reappear
       has_read <= ((cand_valid || cand_seen != 3'd0) || (read_first && read_settle != 3'd0)) && lane_up;
       round_full <= round_count == 4'(ROUND_MAX) || stall_count == 5'(STALL_LIMIT);
@@ -826,12 +938,23 @@ module vtm_pc_scheduler
     end
   end
 
+  always_comb begin
+    store_rotation = 1'b0;
+    for (int slot = 0; slot < STORE; slot++) begin
+      if (store_valid[slot] && store_bank[slot] == rotation) begin
+        store_rotation = 1'b1;
+      end
+    end
+  end
+
+  assign bank_soon_raw = act_soon & ~act_block_bank;
+
   // banks the window may choose from
   always_ff @(posedge clk) begin
     if (rst) begin
       bank_soon <= '0;
     end else begin
-      bank_soon <= act_soon & ~act_block_bank;
+      bank_soon <= bank_soon_raw;
     end
   end
 

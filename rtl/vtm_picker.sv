@@ -206,6 +206,7 @@ module vtm_picker
   logic [1:0] round_full;
   logic [1:0] blocked;
   logic [1:0] refreshing;
+  logic [1:0] refresh_claim;
   logic [1:0] read_first;
   logic [1:0] read_urgent;
   logic [1:0] role_done;
@@ -220,9 +221,9 @@ module vtm_picker
     assign next_role_work[channel] = !blocked[channel] && (role_write[channel] ? has_read[channel] : has_write[channel]);
   end
 
-  // a channel back from an all-bank refresh takes the read role at once, since its reads
-  // have waited through the refresh
-  assign turn = (&role_done || |(read_urgent & role_write)) && |next_role_work && turn_wait == 2'd0;
+  // a channel back from an all-bank refresh, or with a read close to its slot, takes the read
+  // role at once unless the reading channel is in the same position
+  assign turn = (&role_done || (|(read_urgent & role_write) && !(|(read_urgent & ~role_write)))) && |next_role_work && turn_wait == 2'd0;
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -321,6 +322,8 @@ module vtm_picker
       .read_first(read_first[channel]),
       .read_urgent(read_urgent[channel]),
       .other_refreshing(refreshing[1 - channel]),
+      .refresh_claim(refresh_claim[channel]),
+      .other_due(refresh_claim[1 - channel]),
       .lane_up(lane_up[channel]),
       .cand_valid(cand_valid[channel]),
       .cand_index(cand_index[channel]),
