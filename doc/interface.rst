@@ -802,6 +802,13 @@ transfer while the logic behind it is in reset.
        A read may be issued on its pseudo-channel in the first cycle after
        that, and its beats are captured as normal.
 
+The core marks a lane down within four ``clk_core`` cycles of its lane reset
+falling (two synchroniser flops after an unknown phase, and the lane state
+register). A RD already in the command register still leaves, and a burst in
+progress is cut after it, so no RD reaches ``phy_cmd0_`` or ``phy_cmd1_``
+later than the fifth ``clk_core`` edge after the fall. The RDs that leave are
+counted as in flight and their bundles reported lost.
+
 While a lane is down:
 
 * no read is issued on its pseudo-channel, and beats arriving on it are

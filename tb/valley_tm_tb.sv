@@ -522,7 +522,7 @@ module valley_tm_tb;
       lane_episode_begin(lane, cause, cycle);
     end
     if (rd_block_from[lane] == NEVER) begin
-      rd_block_from[lane] = cycle + 8;
+      rd_block_from[lane] = cycle + 6;
     end
     rd_block_until[lane] = NEVER;
   endtask
