@@ -415,6 +415,9 @@ module vtm_pc_scheduler
   logic [SLOT_BITS-1:0] cand_distance;
   logic read_near;
   logic [2:0] cand_seen;
+  logic [5:0] read_bank_age;
+  logic [BANKS-1:0] read_banks;
+  logic [BANKS-1:0] read_banks_last;
   logic [7:0] write_quiet;
   logic [2:0] read_settle;
 
@@ -881,7 +884,7 @@ module vtm_pc_scheduler
       read_near <= cand_valid && lane_up && !cand_distance[SLOT_BITS-1] && cand_distance <= NEAR_SLOTS;
       read_urgent <= (read_first && !refab_issue && refab_busy == 9'd0) || read_near;
       refab_want <= !refresh_per_bank && refresh_due && &act_ok && !first_valid && !engine_busy;
-      refpb_want <= refresh_per_bank && owed != 4'd0 && act_ok[rotation] && (refresh_force || (!(head_valid && head_bank == rotation) && !store_rotation && !(cand_valid && cand_bank == rotation)));
+      refpb_want <= refresh_per_bank && owed != 4'd0 && act_ok[rotation] && (refresh_force || (!(head_valid && head_bank == rotation) && !store_rotation && !(cand_valid && cand_bank == rotation) && !read_banks[rotation] && !read_banks_last[rotation]));
       act_block_all <= refresh_due;
       act_block_bank <= (refresh_force && refresh_per_bank) ? one_hot(rotation) : '0;
     end
@@ -901,6 +904,24 @@ module vtm_pc_scheduler
       stall_count <= '0;
     end else if (act_common && !burst_start && stall_count != 5'(STALL_LIMIT)) begin
       stall_count <= stall_count + 5'd1;
+    end
+  end
+
+  // banks of the reads offered lately, over two periods of 64 cycles; the window offers one read
+  // at a time, so a per-bank refresh checks this record rather than the candidate alone
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      read_bank_age <= '0;
+      read_banks <= '0;
+      read_banks_last <= '0;
+    end else begin
+      read_bank_age <= read_bank_age + 6'd1;
+      if (read_bank_age == '1) begin
+        read_banks <= cand_valid ? one_hot(cand_bank) : '0;
+        read_banks_last <= read_banks;
+      end else if (cand_valid) begin
+        read_banks <= read_banks | one_hot(cand_bank);
+      end
     end
   end
 
