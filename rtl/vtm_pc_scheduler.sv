@@ -107,7 +107,7 @@ module vtm_pc_scheduler
   localparam logic [SLOT_BITS-1:0] NEAR_SLOTS = SLOT_BITS'(1);
   localparam logic [11:0] REFRESH_LEAD = 12'd1024;
   localparam logic [11:0] REFRESH_DRAIN = 12'd192;
-  localparam logic [3:0] REFRESH_EARLY = 4'd3;
+  localparam logic [3:0] REFRESH_EARLY = 4'd6;
 
   typedef enum logic [1:0] {
     INIT_PRECHARGE,
@@ -863,10 +863,10 @@ module vtm_pc_scheduler
 
       // an all-bank refresh drains the channel, and starts, only while the window holds no read of
       // this channel behind the fetch edge and none waiting for its write, and the write queue has
-      // been empty lately. The channels take turns to begin an early refresh, so the two never
-      // begin one together, and one begun holds while the channel stays clear.
+      // been empty lately. The channels take turns to start an early refresh, so the two never
+      // start one together.
       claim_turn <= !claim_turn;
-      refresh_due <= !refresh_per_bank && run && owed != 4'd0 && !refab_issue && (refresh_urgent || (refresh_late && refresh_clear) || (!other_refreshing && (refresh_due || (!other_due && claim_turn == 1'(CHANNEL))) && owed >= REFRESH_EARLY && (refresh_clear || channel_idle)));
+      refresh_due <= !refresh_per_bank && run && owed != 4'd0 && !refab_issue && (refresh_urgent || (refresh_late && refresh_clear) || (!other_refreshing && !other_due && claim_turn == 1'(CHANNEL) && owed >= REFRESH_EARLY && (refresh_clear || channel_idle)));
       // the window offers no candidate until the banks come out of the refresh, so the read
       // preference outlasts the refresh by a few cycles
       if (refab_busy != 9'd0) begin
