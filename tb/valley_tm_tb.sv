@@ -1112,6 +1112,27 @@ module valley_tm_tb;
       end
     end
     write_register(REG_T_REFI, 3510);
+
+    // a shorter tRFCab under traffic, which moves the refresh edge in; then per-bank refresh entered and left
+    // while idle, since per-bank refresh under traffic is the sustained_perbank run
+    write_register(REG_T_RFC_AB, 200);
+    gen_per_slot = 2;
+    gen_lead_lo = 12;
+    gen_lead_hi = 12;
+    gen_on = 1;
+    cycles(1500);
+    gen_on = 0;
+    wait_quiet(3000);
+    write_register(REG_REFRESH_MODE, 1);
+    refreshes = refresh_commands;
+    cycles(3000);
+    for (int pc = 0; pc < 2; pc++) begin
+      if (refresh_commands[pc] - refreshes[pc] < 3000 / (3510 / 16) - 8) begin
+        fail($sformatf("pc%0d: %0d per-bank refreshes in 3,000 cycles at tREFI 3510", pc,
+                       refresh_commands[pc] - refreshes[pc]));
+      end
+    end
+    write_register(REG_REFRESH_MODE, 0);
     read_all_registers();
     queue_config(cfg_write_word(REG_DROP_COUNT, 0, 0), 0);
     read_register(REG_DROP_COUNT);
@@ -1141,6 +1162,129 @@ module valley_tm_tb;
                    recs[first].rd_first, recs[first].rda_cycle, recs[second].pc, recs[second].rd_first));
   endfunction
 
+  // no write can start before the start-up refreshes end, so the write buffer fills: exactly 64 bundles are
+  // taken and the rest wait at ingress. The first SLOT_NOW load places the calendar pointers, so the run keeps
+  // this numbering.
+  task automatic fill_write_buffer_at_startup();
+    int start_slot = rand_range(0, 1023);
+    longint taken_before;
+    int waited = 0;
+    queue_config(cfg_write_word(REG_SLOT_NOW, start_slot, 0), 0);
+    wait_responses(500);
+    taken_before = bundles_taken;
+    for (int k = 0; k < 70; k++) begin
+      void'(bundle_at((start_slot + 100 + k / 2) & 1023, k % 2, 19, 0));
+    end
+    while ((dram_ready[0] == NEVER || dram_ready[1] == NEVER) && waited < 5000) begin
+      @(posedge clk_core);
+      waited++;
+    end
+    if (dram_ready[0] == NEVER || dram_ready[1] == NEVER) begin
+      fail("no PREA and eight REFab on both pseudo-channels within 5,000 cycles of core reset");
+    end else if (bundles_taken - taken_before != WB_ENTRIES) begin
+      fail($sformatf("%0d bundles taken by ingress while no write could start, the write buffer holds %0d",
+                     bundles_taken - taken_before, WB_ENTRIES));
+    end
+    info($sformatf("%0d bundles taken before the first write, %0d beats waiting", bundles_taken - taken_before,
+                   data_q.size()));
+    wait_quiet(8000);
+  endtask
+
+  // every reorder entry taken: fifteen fetched slots of four bundles, slot_now set back ten slots early in the
+  // empty slot before them, and four bundles inserted into that slot, so that all 64 are read before the first
+  // is released
+  task automatic fill_reorder_buffer();
+    int gap;
+    int held;
+    int peak = 0;
+    gap = (slot_at(cycle) + 20) & 1023;
+    slot_reserved[gap] = 1;
+    gen_per_slot = 4;
+    gen_lead_lo = 17;
+    gen_lead_hi = 17;
+    gen_group = 43;
+    gen_on = 1;
+    while (slot_at(cycle) != gap) begin
+      @(posedge clk_core);
+    end
+    gen_on = 0;
+    wait_slot_offset(1, 2, 200);
+    write_register(REG_SLOT_NOW, (gap + 1014) & 1023);
+    for (int i = 0; i < 4; i++) begin
+      void'(bundle_at(gap, i % 2, 43, 0));
+    end
+    for (int t = 0; t < 48 * 10; t++) begin
+      @(posedge clk_core);
+      held = 0;
+      foreach (recs[i]) begin
+        if (recs[i].rd_first != 0 && recs[i].state == REC_SENT) begin
+          held++;
+        end
+      end
+      peak = held > peak ? held : peak;
+    end
+    gen_per_slot = 2;
+    gen_lead_lo = 12;
+    gen_lead_hi = 12;
+    gen_group = 1;
+    wait_quiet(4000);
+    info($sformatf("slot_now set back ten slots: at most %0d bundles read and not yet released", peak));
+    if (peak < ROB_ENTRIES) begin
+      fail($sformatf("bench: only %0d bundles were read ahead of their slots, the reorder buffer was not filled",
+                     peak));
+    end
+  endtask
+
+  // slot_now moved past a bundle's slot at each cycle from its read ACT to beyond its first RD: whether the read
+  // is dropped or finished, the bundle leaves as one LATE word
+  task automatic late_around_first_read();
+    int id;
+    int waited;
+    int dropped = 0;
+    int finished = 0;
+    desc_entry_t jump;
+    longint jump_at;
+    for (int delay = 0; delay <= 20; delay++) begin
+      wait_quiet(3000);
+      id = bundle_at(empty_slot(12), rand32() % 2, 45, 0);
+      waited = 0;
+      while (recs[id].rd_act == 0 && waited < 2000) begin
+        @(posedge clk_core);
+        waited++;
+      end
+      if (recs[id].rd_act == 0) begin
+        fail($sformatf("bench: no read ACT seen for %s", rec_text(id)));
+        return;
+      end
+      cycles(delay);
+      jump.word = cfg_write_word(REG_SLOT_NOW, (recs[id].slot + 1) & 1023, 0);
+      jump.tag = 0;
+      jump.kind = ENT_CONFIG;
+      jump.rec = -1;
+      jump.not_before = 0;
+      desc_q.insert(in_desc_valid && desc_q.size() > 0 ? 1 : 0, jump);
+      jump_at = cycle;
+      wait_record(id, 2000);
+      if (recs[id].outcome != OUT_LATE) begin
+        fail($sformatf("%s, whose slot was skipped %0d cycles after its read ACT, did not leave as one LATE word",
+                       rec_text(id), jump_at - recs[id].rd_act));
+      end
+      if (recs[id].rd_first == 0) begin
+        dropped++;
+      end else begin
+        finished++;
+      end
+      if (trace) begin
+        info($sformatf("%s: read ACT at cycle %0d, SLOT_NOW write queued at %0d, first RD %0d, LATE word at %0d",
+                       rec_text(id), recs[id].rd_act, jump_at, recs[id].rd_first, recs[id].out_cycle));
+      end
+    end
+    info($sformatf("slot skipped after the read ACT: %0d reads dropped, %0d issued", dropped, finished));
+    if (dropped == 0 || finished == 0) begin
+      fail("bench: the SLOT_NOW writes did not land on both sides of the first RD");
+    end
+  endtask
+
   // 9: full slots, fetched slots, past slots, minimum lead, due slots, tag realignment
   task automatic test_slots();
     int spare_slot;
@@ -1160,15 +1304,14 @@ module valley_tm_tb;
     int held;
     longint start;
     longint taken;
-    limit_cycles = 40000;
+    limit_cycles = 50000;
     wait_reset_done(500);
     id = bundle_at(100, 0, 20, 0);
     wait_record(id, 500);
+    fill_write_buffer_at_startup();
     wait_lanes_after_reset(500);
     wait_dram_ready(5000);
     cycles(reg_cur[REG_T_RFC_AB] + 40);
-    queue_config(cfg_write_word(REG_SLOT_NOW, rand_range(0, 1023), 0), 0);
-    wait_responses(500);
     gen_seen_slot = -1;
     gen_per_slot = 2;
     gen_lead_lo = 12;
@@ -1298,7 +1441,9 @@ module valley_tm_tb;
       info($sformatf("%s: first RD at cycle %0d with %0d bundles read and not released, LATE word at %0d",
                      rec_text(late_id), recs[late_id].rd_first, held_at_read, recs[late_id].out_cycle));
     end
+    fill_reorder_buffer();
     write_register(REG_LOOKAHEAD, 8);
+    late_around_first_read();
 
     // two bundles of one slot on the two pseudo-channels, written long before the slot is fetched, so that both
     // reads become ready in one cycle

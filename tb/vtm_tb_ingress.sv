@@ -71,6 +71,9 @@ module vtm_tb_ingress
         bundles_started++;
         bundle_paired(head.rec, cycle);
       end
+      if (head.last && head.rec >= 0) begin
+        bundles_taken++;
+      end
       data_mid_bundle = !head.last;
     end
     if (taken || !in_data_valid) begin

@@ -404,6 +404,7 @@ package vtm_tb_pkg;
   bit data_hold = 0;
   longint desc_handshakes = 0;
   longint data_handshakes = 0;
+  longint bundles_taken = 0;
   bit data_mid_bundle = 0;
 
   // configuration responses expected on egress, in packet order
