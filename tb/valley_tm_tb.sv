@@ -1113,16 +1113,13 @@ module valley_tm_tb;
     end
     write_register(REG_T_REFI, 3510);
 
-    // a shorter tRFCab under traffic, which moves the refresh edge in; then per-bank refresh entered and left
-    // while idle, since per-bank refresh under traffic is the sustained_perbank run
+    // a shorter tRFCab, which moves the refresh edge in, and per-bank refresh entered and left, all under traffic
     write_register(REG_T_RFC_AB, 200);
     gen_per_slot = 2;
     gen_lead_lo = 12;
     gen_lead_hi = 12;
     gen_on = 1;
-    cycles(1500);
-    gen_on = 0;
-    wait_quiet(3000);
+    cycles(600);
     write_register(REG_REFRESH_MODE, 1);
     refreshes = refresh_commands;
     cycles(3000);
@@ -1133,6 +1130,9 @@ module valley_tm_tb;
       end
     end
     write_register(REG_REFRESH_MODE, 0);
+    cycles(1500);
+    gen_on = 0;
+    wait_quiet(3000);
     read_all_registers();
     queue_config(cfg_write_word(REG_DROP_COUNT, 0, 0), 0);
     read_register(REG_DROP_COUNT);
