@@ -1513,7 +1513,7 @@ module valley_tm_tb;
   task automatic test_ecc();
     int a;
     int b;
-    limit_cycles = 40000;
+    limit_cycles = 120000;
     init_run(rand_range(0, 1023));
 
     // each bucket has its own decoder, so every codeword bit is flipped once in each bucket
@@ -1548,6 +1548,21 @@ module valley_tm_tb;
     read_all_registers();
     queue_config(cfg_write_word(REG_ECC_COUNT, 32'hffff_ffff, 0), 0);
     read_register(REG_ECC_COUNT);
+    wait_responses(1000);
+
+    // DROP_COUNT saturates: more reserved words than the counter holds, then a read and a clear
+    queue_config(cfg_write_word(REG_DROP_COUNT, 0, 0), 0);
+    for (int i = 0; i < 65540; i++) begin
+      queue_raw({2'b11, 62'(rand32()) << 13}, 0);
+    end
+    wait_quiet(80000);
+    if (drop_reports != 65540) begin
+      fail($sformatf("%0d drop reports for 65,540 reserved words", drop_reports));
+    end
+    read_register(REG_DROP_COUNT);
+    wait_responses(1000);
+    queue_config(cfg_write_word(REG_DROP_COUNT, 0, 0), 0);
+    read_register(REG_DROP_COUNT);
     wait_responses(1000);
   endtask
 
