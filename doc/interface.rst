@@ -897,7 +897,14 @@ Where requests meet
    * - SLOT_NOW write under traffic
      - Every rule continues from the new number. Bundles whose slot is then
        behind ``slot_now`` leave as ``RSN_LATE``, and those ahead leave in
-       their slots. Fetching resumes from its own pointer.
+       their slots. Fetching resumes from its own pointer. The calendar's
+       fetch and clear pointers are placed only by the first SLOT_NOW write
+       after reset. A later write that sets the number back leaves them
+       ahead of it, so a descriptor for a slot between the new ``slot_now``
+       and those pointers waits at the head of the descriptor bus until its
+       slot has passed, and is then dropped with ``RSN_SLOT_PAST``. Setting
+       the number back by many slots therefore stops descriptors for as many
+       slots.
    * - single-bit error in a stored descriptor
      - corrected, counted in ECC_COUNT[15:0], bundle leaves as normal
    * - double-bit error in a stored descriptor
