@@ -595,6 +595,8 @@ module valley_tm_tb;
     int bundles = 0;
     real figure;
     limit_cycles = 60000;
+    // a sustained run always measures its rate, so late bundles do not end it early
+    max_errors = 1000000;
     init_run(rand_range(0, 1023));
     if (per_bank) begin
       write_register(REG_REFRESH_MODE, 1);
@@ -1953,6 +1955,9 @@ module valley_tm_tb;
     check_lanes_up();
     info($sformatf("%0d descriptors, %0d bundles released, %0d configuration responses, %0d drop reports",
                    recs.size(), bundles_released, responses_seen, drop_reports));
+    if (errors > print_limit) begin
+      info($sformatf("%0d errors, the first %0d printed", errors, print_limit));
+    end
     silent = 1;
     if (errors == 0) begin
       $display("BENCH PASS");

@@ -39,6 +39,7 @@ package vtm_tb_pkg;
   longint period_ps = 1111;
   int errors = 0;
   int max_errors = 20;
+  int print_limit = 50;
   bit silent = 0;
   string test_name = "workload";
   bit model_mode = 0;
@@ -46,7 +47,7 @@ package vtm_tb_pkg;
 
   function automatic void fail(string msg);
     errors++;
-    if (errors <= max_errors && !silent) begin
+    if (errors <= max_errors && errors <= print_limit && !silent) begin
       $display("ERROR cycle %0d: %s", cycle, msg);
     end
   endfunction
