@@ -118,7 +118,7 @@ clean-flow:
 # tests that CI runs
 .PHONY: test bench-check model-test reset-check model
 bench-check:
-	signoff run signoff/valley_tm.toml --only lock,design,bench --out $(BUILD)/signoff/bench
+	signoff run signoff/valley_tm.toml --only lock,design,bench,coverage --out $(BUILD)/signoff/bench
 
 model-test:
 	python3 -m pytest -q model/test_model.py
