@@ -80,10 +80,12 @@ foreach lane {0 1} {
 # read clock to core crossings
 foreach lane {0 1} {
   # The Gray write pointer changes one bit a write, so its bits must reach the
-  # core synchroniser within one read clock period of each other.
-  set_max_delay -ignore_clock_latency $period -from [get_cells u_capture$lane.eb_wr_ptr_gray*] \
+  # core synchroniser within one read clock period of each other. Its top bit
+  # equals the binary pointer's, and synthesis keeps one register for both.
+  set gray_pointer [get_cells [list "u_capture$lane.eb_wr_ptr_gray*" "u_capture$lane.write_ptr\[3\]*"]]
+  set_max_delay -ignore_clock_latency $period -from $gray_pointer \
     -to [get_cells u_lane$lane.u_pointer_sync.stage1*]
-  set_false_path -hold -from [get_cells u_capture$lane.eb_wr_ptr_gray*] \
+  set_false_path -hold -from $gray_pointer \
     -to [get_cells u_lane$lane.u_pointer_sync.stage1*]
 
   # the write side leaves reset once, and the core synchronises the flag
