@@ -22,7 +22,7 @@ limit. Figures that rest on the fakeram SRAMs' typical-only timing view are esti
 | 900 MHz, setup at SS with 5% OCV and 35 ps uncertainty | at placement with ideal clocks (aim: no worse than about -55 ps): WNS +3.5 ps, TNS 0 | runs/release-from-registers.rst, placement of commit fffc333 |
 | hold uncertainty 10 ps, hold also at FF | -8.9 ps at SS before any hold repair; not yet repaired or measured at FF | runs/README.rst, commit d0dfb09 |
 | read return at most 11 cycles, slot due, no contention | 9 cycles (`FIGURE read_return_cycles`) | bench run +test=latency at commit fffc333 |
-| one bundle written and one read every 12 cycles, refresh on | not met: 12.21 (all-bank refresh, 60 of 3,604 bundles late), 12.24 (per-bank, 70 late) | bench runs +test=workload and +test=sustained_perbank at commit 314c480, tb/pending |
+| one bundle written and one read every 12 cycles, refresh on | per-bank refresh: 12.00, no late bundle (met on its seed); all-bank refresh: not met, 12.23 with 68 of 3,604 bundles late | bench runs +test=sustained_perbank and +test=workload on the picker of commit 4d6c025, `make test`; tb/pending |
 | clk_core insertion at most 350 ps, skew at most 80 ps | tree not yet final; the best trunk trial gave 346 to 385 ps of latency at the registers | runs/cts_trunk.rst (trials on the placed database) |
 | rclk insertion at most 350 ps and capture skew at most 80 ps per lane | tree not yet final; trials gave 95 to 148 ps of latency at the capture flops | runs/cts_trunk.rst (trials on the placed database) |
 | port budgets (ingress 500 ps, egress 450 ps, PHY 390 ps, lanes 100 to 500 ps at the pin) | constrained in sdc/func.sdc; sign-off's early run passes lock, sdc, constrained and exceptions | `make early`, commit d0dfb09 |
@@ -42,19 +42,19 @@ and scan swap and stitching; the floorplan check and the four-state reset check.
 
 Open, each listed in tb/pending with its figure:
 
-- the sustained rate with refresh (12.21 and 12.24 cycles per bundle against 12, with late bundles), which
-  also leaves one late bundle in the O1 run; the picker's refresh scheduling is the cause (each bundle takes
-  nine command cycles on a one-command-per-cycle channel, so with all-bank refresh a channel is about 95%
-  busy), and the deadline-aware policy of commit 314c480 has reduced it from 12.73 and 12.35;
-- two of the protocol model's counterexamples (F3 in part, F11) as listed in tb/pending;
-- the size (134,789 placed instances against the plan's 50,000);
-- mutants, which cannot be judged while bench runs fail (on a scratch configuration with the passing runs
-  the bars were met, 26 of 30 and 20 of 20); coverage is not yet measured;
-- clock trees, routing, GDS, hand-off views and a whole sign-off run: a first pass through the back-end
-  scripts (flow/backend.mk) on the placed database of this session reached global route without overflow
-  (runs/groute_scan_enable.rst) and a detailed route that ended with 4 router violations and no antenna
-  violation, then a GDS (build log of flow/droute.tcl at commit 2832847); its timing, clock figures and
-  checks were not yet read, and no sign-off run was made on it.
+- the sustained rate with all-bank refresh: 12.23 cycles per bundle against 12, 68 late bundles in the
+  workload run. After each all-bank refresh a pseudo-channel is busy 78 to 82% of its command cycles against
+  a demand of 75%, and turnaround takes about 13%, so the refresh backlog clears only over thousands of
+  cycles. Three lines of work have each missed it: the deadline-aware refresh of commit 314c480 (12.21), the
+  write store and refresh turns of commits b6060fc and 4d6c025 (12.23, which met the per-bank rate and the O1
+  run), and a window of 64 entries with LOOKAHEAD 12 or 15 (12.17 and 13.87 on seed 1, tried outside the
+  repository). Other seeds of the per-bank, config and O1 runs show single late bundles;
+- coverage and mutants, which sign-off cannot judge while the workload run fails: on the eleven runs that
+  pass, coverage is 99.50% of lines and 99.04% of branches, and 26 of 30 mutants over all modules and 19 of
+  20 in control logic are caught;
+- the Murphi finding F3 in part (tb/pending);
+- the size (about 135,000 placed instances against the plan's 50,000);
+- clock trees, routing, GDS, hand-off views and a whole sign-off run of the current RTL.
 
 The block is flat, so flat timing across a hierarchy does not apply to it.
 
@@ -68,7 +68,7 @@ with pytest, and rumur for `make model`. The ASAP7 platform is read from `$FLOW_
 
 | command | what it does |
 |---|---|
-| `make test` | the test command that CI runs: `signoff run --only lock,design,bench`, the reference model's tests, the four-state reset check, and the flow through global placement with sign-off's early run and the floorplan check |
+| `make test` | the test command that CI runs: `signoff run --only lock,design,bench,coverage`, the reference model's tests, the four-state reset check, and the flow through global placement with sign-off's early run and the floorplan check |
 | `make place` | synthesis, floorplan, scan flop swap and global placement into build/flow/ |
 | `make model` | the Murphi models of the picker protocol (outside CI, about six minutes) |
 
