@@ -92,6 +92,15 @@ SRAMs aside. The records beside this file say what each run decided.
      - not routed
      - 17,680
      - 135,342
+   * - CI dry run, commit 21ec6ea (picker of commit 4d6c025)
+     - placement
+     - 40.2
+     - 0
+     - -12.6
+     - 0.10
+     - not routed
+     - 18,135
+     - 138,610
 
 Records
 -------
