@@ -124,8 +124,40 @@ Window and picker
   names is still pending for that same bundle (the owner rule of the design
   review, finding O1). The picker serves each pseudo-channel every cycle from
   live bank timers. It chooses among column commands of bundles already
-  activated, activates for new bundles (oldest slot first among ready
+  activated, activates for new bundles (reads oldest slot first among ready
   banks), precharges and refresh commands.
+
+  The picker gives the two pseudo-channels opposite directions, one writing
+  while the other reads, and swaps them when both have finished a round of
+  up to eight activates. A round also ends when its channel has no work in
+  its direction, is refreshing, or lets 24 activate slots pass unused. The
+  writing channel ends its round at once when its window offers a read whose
+  slot is the current or the next one, unless the reading channel has such a
+  read as well.
+
+  Each pseudo-channel's scheduler moves the head of its write queue into a
+  write store of four entries, kept in arrival order, whenever its last
+  entry is free. The head is then ignored for three cycles while the queue
+  pops. Of the stored writes, the oldest whose bank will be ready within a
+  few cycles is chosen, and it is activated once that bank is ready. A bank
+  under refresh or inside tRC therefore holds up only its own bundle, and
+  the writes of one pseudo-channel can be activated out of queue order. This
+  is safe because a read waits for the pending bit of its own entry, which
+  only its own WRA clears, and because the traffic contract keeps a DRAM
+  address from being reused while its bundle is buffered. The store is
+  updated in the cycle of the fill or the activate, and a choice made
+  against a store that changes in that cycle is dropped for one cycle (rule
+  F8).
+
+  In per-bank mode the REFpb of the bank next in rotation waits while that
+  bank is needed by the write-queue head, a stored write, the current read
+  candidate or a read offered in the last 64 to 128 cycles. Once eight
+  refreshes are owed it no longer waits, and activates to that bank are
+  blocked until it has been issued. In all-bank mode an early REFab may begin
+  from three owed. The two pseudo-channels take turns, in alternate cycles,
+  to begin one, and neither begins one while the other is due or
+  refreshing. A channel that has begun an early refresh keeps it while its
+  channel stays clear of reads and recent writes.
 
 Read capture and lane
   Each lane's data is captured in a fenced strip of flops on its own clock.
@@ -185,8 +217,8 @@ specification, and each counterexample is a directed case in the testbench.
        PREA waits 511 cycles, the largest tRFCab the register holds.
    * - F8
      - Every table a pick changes (bank timers, tRRD, tFAW, turnaround,
-       queue heads) is updated in the pick cycle, so the next pick never
-       issues the same activate twice.
+       queue heads, write store) is updated in the pick cycle, so the next
+       pick never issues the same activate twice.
    * - F9
      - The two pseudo-channels never both take the shared write-data slot or
        break the lane spacing in one cycle. Priority between them alternates,

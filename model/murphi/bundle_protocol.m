@@ -7,6 +7,7 @@ const
   WB_ENTRIES: 2;
   ROB_ENTRIES: 2;
   WINDOW_DEPTH: 3;
+  STORE: 4;
   SLOTS: 4;
   BUCKETS: 2;
   BEATS: 2;
@@ -30,6 +31,7 @@ type
   bank_t: 0..BANKS-1;
   bundle_t: scalarset(BUNDLES);
   queue_index_t: 0..BUNDLES-1;
+  store_index_t: 0..STORE-1;
   wb_t: scalarset(WB_ENTRIES);
   rob_t: scalarset(ROB_ENTRIES);
   slot_t: 0..SLOTS-1;
@@ -48,7 +50,7 @@ type
     generation: boolean;
   end;
 
-  write_state_t: enum { W_ACCEPTED, W_QUEUED, W_ACTIVATING, W_WRITING, W_WRITTEN };
+  write_state_t: enum { W_ACCEPTED, W_QUEUED, W_HELD, W_ACTIVATING, W_WRITING, W_WRITTEN };
   read_state_t: enum { R_CALENDAR, R_WINDOW, R_ACTIVATING, R_READING, R_ISSUED, R_GONE };
   phase_t: enum { S_AHEAD, S_DUE, S_PAST };
 
@@ -132,6 +134,7 @@ var
   lane: array[pc_t] of lane_rec;
   write_bus: array[pc_t] of record fill: bus_fill_t; beat: array[beat_t] of bus_beat; end;
   write_queue: array[pc_t] of record fill: 0..BUNDLES; entry: array[queue_index_t] of bundle_t; end;
+  store: array[pc_t] of record fill: 0..STORE; entry: array[store_index_t] of bundle_t; end;
   dram: array[bundle_t] of array[beat_t] of value_t;
   picker: array[pc_t] of picker_phase_t;
   owed: array[pc_t] of owed_t;
@@ -169,6 +172,26 @@ begin
   return wb[bundle[b].wb].pending
        & wb[bundle[b].wb].owner_slot = bundle[b].slot
        & wb[bundle[b].wb].owner_bucket = bundle[b].bucket;
+end;
+
+-- a held write, the queue head or a read in the window needs the bank
+function bank_wanted(p: pc_t; k: bank_t): boolean;
+begin
+  if write_queue[p].fill > 0 then
+    if bundle[write_queue[p].entry[0]].bank = k then
+      return true;
+    endif;
+  endif;
+  for i: store_index_t do
+    if i < store[p].fill then
+      if bundle[store[p].entry[i]].bank = k then
+        return true;
+      endif;
+    endif;
+  end;
+  return exists b: bundle_t do
+           bundle[b].live & bundle[b].pc = p & bundle[b].bank = k & bundle[b].read = R_WINDOW
+         endexists;
 end;
 
 function urgent_bank(p: pc_t; k: bank_t): boolean;
@@ -301,6 +324,11 @@ begin
         undefine write_queue[p].entry[i];
       endif;
     end;
+    for i: store_index_t do
+      if i >= store[p].fill then
+        undefine store[p].entry[i];
+      endif;
+    end;
   end;
   if !in_bundle then
     undefine current;
@@ -378,6 +406,8 @@ begin
     write_bus[p].fill := 0;
     undefine write_queue[p];
     write_queue[p].fill := 0;
+    undefine store[p];
+    store[p].fill := 0;
     picker[p] := P_RUN;
     owed[p] := 0;
     debt[p] := 0;
@@ -537,22 +567,44 @@ ruleset b: bundle_t do
 end;
 
 -- picker: writes
+-- the queue head moves into the store, kept in arrival order
 ruleset p: pc_t do
-  rule "write ACT"
-    picker[p] = P_RUN & write_queue[p].fill > 0
-    & bank[p][bundle[write_queue[p].entry[0]].bank].state = B_IDLE
-    & !urgent_bank(p, bundle[write_queue[p].entry[0]].bank)
+  rule "store fill"
+    write_queue[p].fill > 0 & store[p].fill < STORE
   ==>
-  var b: bundle_t; k: bank_t;
+  var b: bundle_t;
   begin
     b := write_queue[p].entry[0];
-    k := bundle[b].bank;
     for i: queue_index_t do
       if i + 1 < write_queue[p].fill then
         write_queue[p].entry[i] := write_queue[p].entry[i + 1];
       endif;
     end;
     write_queue[p].fill := write_queue[p].fill - 1;
+    store[p].entry[store[p].fill] := b;
+    store[p].fill := store[p].fill + 1;
+    bundle[b].write := W_HELD;
+    tidy();
+  end;
+end;
+
+-- any held write whose bank is ready, so writes of one pseudo-channel may go out of queue order
+ruleset p: pc_t; i: store_index_t do
+  rule "write ACT"
+    picker[p] = P_RUN & i < store[p].fill
+    & bank[p][bundle[store[p].entry[i]].bank].state = B_IDLE
+    & !urgent_bank(p, bundle[store[p].entry[i]].bank)
+  ==>
+  var b: bundle_t; k: bank_t;
+  begin
+    b := store[p].entry[i];
+    k := bundle[b].bank;
+    for j: store_index_t do
+      if j >= i & j + 1 < store[p].fill then
+        store[p].entry[j] := store[p].entry[j + 1];
+      endif;
+    end;
+    store[p].fill := store[p].fill - 1;
     bank[p][k].state := B_ACTIVATING;
     bank[p][k].user := b;
     bank[p][k].for_read := false;
@@ -868,9 +920,11 @@ ruleset p: pc_t do
     tidy();
   end;
 
+  -- a REFpb waits while a held write or a waiting read needs its bank, until the owed count reaches the limit
   rule "REFpb"
     PER_BANK_REFRESH & picker[p] = P_RUN & owed[p] > 0
     & bank[p][rotation[p]].state = B_IDLE
+    & (owed[p] = POSTPONE_LIMIT | !bank_wanted(p, rotation[p]))
   ==>
   begin
     bank[p][rotation[p]].state := B_REFRESHING;
@@ -912,6 +966,7 @@ begin
     end;
     write_bus[p].fill := 0;
     write_queue[p].fill := 0;
+    store[p].fill := 0;
     picker[p] := P_WAIT;
     owed[p] := (RESET_OWES_LIMIT ? POSTPONE_LIMIT : 0);
     rotation[p] := 0;

@@ -4,6 +4,8 @@ const
   PCS: 2;
   BANKS: 2;
   WINDOW_DEPTH: 2;
+  STORE: 4;
+  WB_ENTRIES: 2;
   BEATS: 2;
 
   -- reference timing scaled down, orderings kept
@@ -35,11 +37,15 @@ const
   NO_READ_AFTER_DOWN: false;
   -- true: a read ACT that reaches the pins after its lane went down opens a bank to be precharged
   ABANDON_ACT_AFTER_DOWN: true;
+  -- false: a write-buffer entry is freed at its WRA
+  WB_FREE_AFTER_READOUT: true;
 
 type
   pc_t: 0..PCS-1;
   bank_t: 0..BANKS-1;
   entry_t: 0..WINDOW_DEPTH-1;
+  wb_t: scalarset(WB_ENTRIES);
+  store_index_t: 0..STORE-1;
   count_t: 0..BEATS;
   age_t: 0..T_RC;
   left_t: 0..WRITE_LATENCY+1+T_WR;
@@ -54,6 +60,7 @@ type
     columns: count_t;
     write: boolean;
     entry: entry_t;
+    wb: wb_t;
     abandon: boolean;
   end;
 
@@ -65,19 +72,41 @@ type
     owed: 0..POSTPONE_LIMIT;
   end;
 
+  -- write beat on its way out of the write buffer
+  bus_beat: record
+    valid: boolean;
+    wb: wb_t;
+    owner: boolean;
+    last: boolean;
+  end;
+
   -- everything a command updates and the next pick reads
   tables_t: record
     pc: array[pc_t] of pc_rec;
-    bus: array[bus_t] of boolean;
+    bus: array[bus_t] of bus_beat;
     read_pc: pc_t;
     read_gap: 0..LANE_GAP+1;
     refi: 0..T_REFI-1;
+    wb: array[wb_t] of record
+      busy: boolean;
+      pending: boolean;
+      owner: boolean;
+      pc: pc_t;
+      bank: bank_t;
+    end;
     write_head: array[pc_t] of boolean;
-    write_bank: array[pc_t] of bank_t;
+    write_entry: array[pc_t] of wb_t;
+    store: array[pc_t] of record
+      fill: 0..STORE;
+      entry: array[store_index_t] of wb_t;
+    end;
     window: array[entry_t] of record
       valid: boolean;
       pc: pc_t;
       bank: bank_t;
+      own: boolean;
+      wb: wb_t;
+      owner: boolean;
       pending: boolean;
       landing: 0..WRITE_LATENCY+1;
       started: boolean;
@@ -86,13 +115,17 @@ type
 
   op_t: enum { NOP, ACT_WRITE, ACT_READ, COLUMN, PRE, REF };
 
+  -- the queue head moves into the store with the command of the same cycle
   command_t: record
     op: op_t;
     bank: bank_t;
     entry: entry_t;
+    wb: wb_t;
+    fill: boolean;
+    fill_entry: wb_t;
   end;
 
-  choice_t: 0..8;
+  choice_t: 0..STORE+WINDOW_DEPTH+2*BANKS+1;
 
 var
   live: tables_t;
@@ -105,36 +138,39 @@ var
   pick0: command_t;
   quiet: 0..DRAIN_BOUND;
 
+-- choices: NOP, ACT of a held write, ACT of a window entry, column, PRE, REF
 function command_of(t: tables_t; p: pc_t; c: choice_t): command_t;
 var m: command_t;
 begin
   undefine m;
   m.op := NOP;
-  switch c
-    case 0:
-      m.op := NOP;
-    case 1:
-      m.op := ACT_WRITE;
-      if t.write_head[p] then
-        m.bank := t.write_bank[p];
-      endif;
-    case 2, 3:
-      if c - 2 < WINDOW_DEPTH then
-        m.op := ACT_READ;
-        m.entry := c - 2;
-        if t.window[c - 2].valid then
-          m.bank := t.window[c - 2].bank;
-        endif;
-      endif;
-    case 4, 5:
-      m.op := COLUMN;
-      m.bank := c - 4;
-    case 6, 7:
-      m.op := PRE;
-      m.bank := c - 6;
-    case 8:
-      m.op := REF;
-  endswitch;
+  m.fill := t.write_head[p] & t.store[p].fill < STORE;
+  if m.fill then
+    m.fill_entry := t.write_entry[p];
+  endif;
+  if c = 0 then
+    m.op := NOP;
+  elsif c <= STORE then
+    m.op := ACT_WRITE;
+    if c - 1 < t.store[p].fill then
+      m.wb := t.store[p].entry[c - 1];
+      m.bank := t.wb[m.wb].bank;
+    endif;
+  elsif c <= STORE + WINDOW_DEPTH then
+    m.op := ACT_READ;
+    m.entry := c - STORE - 1;
+    if t.window[m.entry].valid then
+      m.bank := t.window[m.entry].bank;
+    endif;
+  elsif c <= STORE + WINDOW_DEPTH + BANKS then
+    m.op := COLUMN;
+    m.bank := c - STORE - WINDOW_DEPTH - 1;
+  elsif c <= STORE + WINDOW_DEPTH + 2 * BANKS then
+    m.op := PRE;
+    m.bank := c - STORE - WINDOW_DEPTH - BANKS - 1;
+  else
+    m.op := REF;
+  endif;
   return m;
 end;
 
@@ -156,7 +192,7 @@ begin
         return false;
       endif;
       if t.pc[p].bank[m.bank].write then
-        return t.pc[p].write_wait = 0 & !t.bus[WRITE_LATENCY];
+        return t.pc[p].write_wait = 0 & !t.bus[WRITE_LATENCY].valid;
       else
         return t.pc[p].read_wait = 0 & (t.read_gap > LANE_GAP | t.read_pc = p);
       endif;
@@ -170,17 +206,23 @@ begin
   return false;
 end;
 
--- picker policy on top of the command rules
+-- a read waits while the write-buffer entry it names is pending for its own bundle
+function held(t: tables_t; e: entry_t): boolean;
+begin
+  return t.window[e].own & t.wb[t.window[e].wb].pending & t.wb[t.window[e].wb].owner = t.window[e].owner;
+end;
+
+-- picker policy on top of the command rules; any held write may be activated
 function wanted(t: tables_t; p: pc_t; m: command_t): boolean;
 begin
   switch m.op
     case NOP:
       return true;
     case ACT_WRITE:
-      return t.write_head[p] & t.pc[p].owed < POSTPONE_LIMIT;
+      return !isundefined(m.wb) & t.pc[p].owed < POSTPONE_LIMIT;
     case ACT_READ:
       return t.window[m.entry].valid & t.window[m.entry].pc = p & !t.window[m.entry].started
-           & !t.window[m.entry].pending & lane_up[p] & t.pc[p].owed < POSTPONE_LIMIT;
+           & !held(t, m.entry) & lane_up[p] & t.pc[p].owed < POSTPONE_LIMIT;
     case COLUMN:
       return t.pc[p].bank[m.bank].state = B_OPEN & !t.pc[p].bank[m.bank].abandon
            & (t.pc[p].bank[m.bank].write | lane_up[p]);
@@ -192,24 +234,40 @@ begin
   return false;
 end;
 
+procedure take_from_store(var t: tables_t; p: pc_t; x: wb_t);
+var found: boolean;
+begin
+  found := false;
+  for i: store_index_t do
+    if i < t.store[p].fill then
+      if !found & t.store[p].entry[i] = x then
+        found := true;
+      endif;
+      if found & i + 1 < t.store[p].fill then
+        t.store[p].entry[i] := t.store[p].entry[i + 1];
+      endif;
+    endif;
+  end;
+  if found then
+    t.store[p].fill := t.store[p].fill - 1;
+    undefine t.store[p].entry[t.store[p].fill];
+  endif;
+end;
+
 -- a command at the pins updates the tables
 procedure apply(var t: tables_t; p: pc_t; m: command_t);
-var k: bank_t;
+var k: bank_t; x: wb_t;
 begin
-  if m.op = NOP then
-    return;
-  endif;
-  if m.op = REF then
-    for j: bank_t do
-      t.pc[p].bank[j].state := B_REFRESHING;
-      t.pc[p].bank[j].left := T_RFC;
-    end;
-    t.pc[p].owed := t.pc[p].owed - 1;
-    return;
-  endif;
-  k := m.bank;
   switch m.op
+    case NOP:
+    case REF:
+      for j: bank_t do
+        t.pc[p].bank[j].state := B_REFRESHING;
+        t.pc[p].bank[j].left := T_RFC;
+      end;
+      t.pc[p].owed := t.pc[p].owed - 1;
     case ACT_WRITE, ACT_READ:
+      k := m.bank;
       t.pc[p].bank[k].state := B_OPEN;
       t.pc[p].bank[k].since_act := 0;
       t.pc[p].bank[k].columns := 0;
@@ -218,9 +276,10 @@ begin
       t.pc[p].since_act := 0;
       if m.op = ACT_WRITE then
         t.pc[p].bank[k].write := true;
-        t.write_head[p] := false;
-        undefine t.write_bank[p];
+        t.pc[p].bank[k].wb := m.wb;
+        take_from_store(t, p, m.wb);
       else
+        assert !t.window[m.entry].pending "read ACT before the WRA of its own write";
         t.pc[p].bank[k].write := false;
         t.pc[p].bank[k].entry := m.entry;
         t.window[m.entry].started := true;
@@ -229,15 +288,25 @@ begin
         endif;
       endif;
     case COLUMN:
+      k := m.bank;
       t.pc[p].bank[k].columns := t.pc[p].bank[k].columns + 1;
       if t.pc[p].bank[k].write then
-        t.bus[WRITE_LATENCY] := true;
+        x := t.pc[p].bank[k].wb;
+        t.bus[WRITE_LATENCY].valid := true;
+        t.bus[WRITE_LATENCY].wb := x;
+        t.bus[WRITE_LATENCY].owner := t.wb[x].owner;
+        t.bus[WRITE_LATENCY].last := t.pc[p].bank[k].columns = BEATS;
         t.pc[p].read_wait := WRITE_LATENCY + 1 + T_WTR;
         if t.pc[p].bank[k].columns = BEATS then
-          -- WRA: write recovery before the auto-precharge
+          -- WRA: write recovery before the auto-precharge, and the pending bit clears
           t.pc[p].bank[k].left := WRITE_LATENCY + 1 + T_WR;
+          t.wb[x].pending := false;
+          if !WB_FREE_AFTER_READOUT then
+            t.wb[x].busy := false;
+          endif;
           for e: entry_t do
-            if t.window[e].valid & t.window[e].pc = p & t.window[e].bank = k & t.window[e].pending then
+            if t.window[e].valid & t.window[e].own & t.window[e].wb = x
+               & t.window[e].owner = t.wb[x].owner & t.window[e].pending then
               t.window[e].pending := false;
               t.window[e].landing := WRITE_LATENCY + 1;
             endif;
@@ -253,6 +322,7 @@ begin
         endif;
       endif;
     case PRE:
+      k := m.bank;
       t.pc[p].bank[k].state := B_PRECHARGING;
       t.pc[p].bank[k].left := T_RP;
       -- a read stopped before its first RD goes back to the window
@@ -262,6 +332,15 @@ begin
         t.window[t.pc[p].bank[k].entry].valid := false;
       endif;
   endswitch;
+
+  -- store update after the take, so the head fills the first free slot
+  if m.fill & t.store[p].fill < STORE then
+    t.store[p].entry[t.store[p].fill] := m.fill_entry;
+    t.store[p].fill := t.store[p].fill + 1;
+    if t.write_head[p] & t.write_entry[p] = m.fill_entry then
+      t.write_head[p] := false;
+    endif;
+  endif;
 end;
 
 -- one clock edge of every timer
@@ -300,13 +379,24 @@ begin
       t.pc[p].write_wait := t.pc[p].write_wait - 1;
     endif;
   end;
+
+  -- the beat leaving the bus was read out of its entry; the last one frees the entry
+  if t.bus[1].valid then
+    assert t.wb[t.bus[1].wb].busy & t.wb[t.bus[1].wb].owner = t.bus[1].owner
+      "write beat read from an entry its bundle no longer holds";
+    if t.bus[1].last & WB_FREE_AFTER_READOUT then
+      t.wb[t.bus[1].wb].busy := false;
+    endif;
+  endif;
   for d: bus_t do
     if d < WRITE_LATENCY then
       t.bus[d] := t.bus[d + 1];
     else
-      t.bus[d] := false;
+      undefine t.bus[d];
+      t.bus[d].valid := false;
     endif;
   end;
+
   for e: entry_t do
     if t.window[e].valid & t.window[e].landing > 0 then
       t.window[e].landing := t.window[e].landing - 1;
@@ -336,25 +426,53 @@ begin
         undefine t.pc[p].bank[k].columns;
         undefine t.pc[p].bank[k].write;
         undefine t.pc[p].bank[k].entry;
+        undefine t.pc[p].bank[k].wb;
         undefine t.pc[p].bank[k].abandon;
         undefine t.pc[p].bank[k].left;
       elsif t.pc[p].bank[k].state != B_OPEN then
         undefine t.pc[p].bank[k].columns;
         undefine t.pc[p].bank[k].write;
         undefine t.pc[p].bank[k].entry;
+        undefine t.pc[p].bank[k].wb;
         undefine t.pc[p].bank[k].abandon;
       elsif t.pc[p].bank[k].write then
         undefine t.pc[p].bank[k].entry;
+      else
+        undefine t.pc[p].bank[k].wb;
       endif;
     end;
     if !t.write_head[p] then
-      undefine t.write_bank[p];
+      undefine t.write_entry[p];
     endif;
   end;
   for e: entry_t do
     if !t.window[e].valid then
       undefine t.window[e];
       t.window[e].valid := false;
+    elsif !t.window[e].own then
+      undefine t.window[e].wb;
+      undefine t.window[e].owner;
+    endif;
+  end;
+  -- only whether a tag matches its entry's owner matters, so every owner tag is kept relative to false
+  for x: wb_t do
+    if !t.wb[x].busy then
+      undefine t.wb[x].pc;
+      undefine t.wb[x].bank;
+      t.wb[x].pending := false;
+    endif;
+    if t.wb[x].owner then
+      t.wb[x].owner := false;
+      for e: entry_t do
+        if t.window[e].valid & t.window[e].own & t.window[e].wb = x then
+          t.window[e].owner := !t.window[e].owner;
+        endif;
+      end;
+      for d: bus_t do
+        if t.bus[d].valid & t.bus[d].wb = x then
+          t.bus[d].owner := !t.bus[d].owner;
+        endif;
+      end;
     endif;
   end;
   if t.read_gap > LANE_GAP then
@@ -365,10 +483,11 @@ end;
 function drained(): boolean;
 begin
   return forall p: pc_t do
-           !live.write_head[p] & issue[p].op = NOP
+           !live.write_head[p] & live.store[p].fill = 0 & issue[p].op = NOP & !issue[p].fill
            & forall k: bank_t do live.pc[p].bank[k].state = B_IDLE endforall
          endforall
-       & forall e: entry_t do !live.window[e].valid endforall;
+       & forall e: entry_t do !live.window[e].valid endforall
+       & forall x: wb_t do !live.wb[x].busy endforall;
 end;
 
 -- tables as the pick of pseudo-channel p sees them for the next cycle
@@ -420,12 +539,19 @@ begin
     live.pc[p].write_wait := 0;
     live.pc[p].owed := 0;
     live.write_head[p] := false;
+    live.store[p].fill := 0;
     undefine issue[p];
     issue[p].op := NOP;
+    issue[p].fill := false;
     lane_up[p] := true;
   end;
   for d: bus_t do
-    live.bus[d] := false;
+    live.bus[d].valid := false;
+  end;
+  for x: wb_t do
+    live.wb[x].busy := false;
+    live.wb[x].pending := false;
+    live.wb[x].owner := false;
   end;
   writes_left := WRITE_BUDGET;
   reads_left := READ_BUDGET;
@@ -443,30 +569,58 @@ end;
 
 -- traffic, between clock edges
 -- pseudo-channel 1 uses one bank: tRRD and tFAW need only one pseudo-channel with two
-ruleset p: pc_t; k: bank_t do
+ruleset p: pc_t; k: bank_t; x: wb_t do
   rule "write reaches queue head"
-    !picked & !live.write_head[p] & (p = 0 | k = 0) & writes_left > 0
+    !picked & !live.write_head[p] & (p = 0 | k = 0) & writes_left > 0 & !live.wb[x].busy
   ==>
   begin
     writes_left := writes_left - 1;
+    live.wb[x].busy := true;
+    live.wb[x].pending := true;
+    live.wb[x].owner := !live.wb[x].owner;
+    live.wb[x].pc := p;
+    live.wb[x].bank := k;
     live.write_head[p] := true;
-    live.write_bank[p] := k;
+    live.write_entry[p] := x;
     tidy(live);
   end;
 end;
 
-ruleset e: entry_t; p: pc_t; k: bank_t; own_write: boolean do
+-- a read whose own write is still pending names its entry and owner; other reads wait for nothing
+ruleset e: entry_t; p: pc_t; k: bank_t do
   rule "descriptor enters window"
     !picked & !live.window[e].valid & (p = 0 | k = 0) & reads_left > 0
-    & (own_write -> (live.write_head[p] & live.write_bank[p] = k))
   ==>
   begin
     reads_left := reads_left - 1;
     live.window[e].valid := true;
     live.window[e].pc := p;
     live.window[e].bank := k;
-    live.window[e].pending := own_write;
-    live.window[e].landing := (own_write ? WRITE_LATENCY + 1 : 0);
+    live.window[e].own := false;
+    live.window[e].pending := false;
+    live.window[e].landing := 0;
+    live.window[e].started := false;
+    tidy(live);
+  end;
+end;
+
+ruleset e: entry_t; x: wb_t do
+  rule "descriptor of a pending write enters window"
+    !picked & !live.window[e].valid & reads_left > 0 & live.wb[x].busy & live.wb[x].pending
+    & !exists f: entry_t do
+        live.window[f].valid & live.window[f].own & live.window[f].wb = x & live.window[f].owner = live.wb[x].owner
+      endexists
+  ==>
+  begin
+    reads_left := reads_left - 1;
+    live.window[e].valid := true;
+    live.window[e].pc := live.wb[x].pc;
+    live.window[e].bank := live.wb[x].bank;
+    live.window[e].own := true;
+    live.window[e].wb := x;
+    live.window[e].owner := live.wb[x].owner;
+    live.window[e].pending := true;
+    live.window[e].landing := WRITE_LATENCY + 1;
     live.window[e].started := false;
     tidy(live);
   end;
