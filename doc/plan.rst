@@ -154,10 +154,11 @@ Window and picker
   candidate or a read offered in the last 64 to 128 cycles. Once eight
   refreshes are owed it no longer waits, and activates to that bank are
   blocked until it has been issued. In all-bank mode an early REFab may begin
-  from three owed. The two pseudo-channels take turns, in alternate cycles,
-  to begin one, and neither begins one while the other is due or
-  refreshing. A channel that has begun an early refresh keeps it while its
-  channel stays clear of reads and recent writes.
+  from six owed, while the channel is clear of reads and recent writes. The
+  two pseudo-channels take turns, in alternate cycles, to ask for one, and
+  neither asks while the other is due or refreshing. The request is taken
+  afresh in every cycle, so it falls in the other channel's turn and blocks
+  activates only in alternate cycles until the refresh can be issued.
 
 Read capture and lane
   Each lane's data is captured in a fenced strip of flops on its own clock.
