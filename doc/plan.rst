@@ -961,3 +961,12 @@ planned, would hold 995 flops each. The 32 chains have their own ``scan_in`` and
 edge. No chain ends on a synchroniser's first stage. Clock gates are ICG
 cells (``vtm_icg``) whose SE pin is ``scan_en``. In shift mode the three clock
 ports all carry ``scan_clk``, so each domain's chains shift with its own tree.
+
+RTL freeze
+==========
+
+The RTL is frozen as of commit 4d6c025. Its files have not changed since, and
+the routed database and the whole sign-off run are built from them. A later
+change to rtl/ needs a reason from a report, a review finding or a failing
+test, named in its commit. The workload run's sustained rate with all-bank
+refresh (12.23 cycles per bundle against 12) is such a failing test.

@@ -56,6 +56,9 @@ Open, each listed in tb/pending with its figure:
 - the size (about 135,000 placed instances against the plan's 50,000);
 - clock trees, routing, GDS, hand-off views and a whole sign-off run of the current RTL.
 
+The RTL is frozen as of commit 4d6c025 (doc/plan.rst, RTL freeze): the routed database and the whole sign-off
+run are built from it, and a later RTL change needs a reason from a report, a review or a failing test.
+
 The block is flat, so flat timing across a hierarchy does not apply to it.
 
 ## Tools
