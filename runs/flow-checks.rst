@@ -36,3 +36,29 @@ check lists them although it times them; sign-off's constrained check agrees.
 
 scripts/check_floorplan.py failed on its first real input, the placed
 database of run first-placement, on the scan chains (16 failures).
+
+Project scripts on bad inputs
+-----------------------------
+
+Each script beside sign-off was run once on an input spoiled on purpose, in a
+scratch copy of the tree.
+
+.. list-table::
+   :header-rows: 1
+
+   * - script
+     - spoiled input
+     - what it printed
+   * - scripts/reset_xcheck.sh
+     - the reset of ``eg_valid`` removed from a copy of rtl/vtm_egress.sv
+     - ``RESET XCHECK FAIL: 19 unknown or active control outputs`` (``eg_valid x``
+       in every cycle after reset), then ``reset_xcheck: failed``
+   * - scripts/vt_share.py
+     - every cell of the placed database of commit fffc333 swapped to its SLVT
+       twin by an odb script
+     - ``FAIL SLVT is 100.0% of cells, above 35.0%``, exit status 1
+
+On the clean placed database of commit fffc333 the SLVT share is 0% and the
+starting utilisation 52.9%, and the script fails on the size alone:
+``FAIL 127966 placed instances are not within 25% of the planned 50000``.
+That miss stands open as ``placed_instances``.

@@ -17,6 +17,7 @@ UTILISATION_TOLERANCE_PCT = 2.0
 ASPECT = 1.5
 ASPECT_TOLERANCE = 0.15
 PLANNED_INSTANCES = 50000
+SIZE_TOLERANCE = 0.25
 
 failures = []
 
@@ -75,6 +76,8 @@ check(width > height, "the long side is not on the south edge")
 # placed size against the planned 50,000 instances
 count = sum(1 for inst in placed.getInsts() if not physical(inst.getMaster()))
 print(f"vt_share: {count} placed instances, {count / PLANNED_INSTANCES:.2f} times the planned {PLANNED_INSTANCES}")
+check(abs(count / PLANNED_INSTANCES - 1.0) <= SIZE_TOLERANCE,
+      f"{count} placed instances are not within {SIZE_TOLERANCE:.0%} of the planned {PLANNED_INSTANCES}")
 
 for failure in failures:
     print("FAIL " + failure)
