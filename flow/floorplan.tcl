@@ -65,6 +65,13 @@ if {$channel < 10.0} {
 }
 set row_bottom [expr {floor(($core_bottom + $::env(SRAM_ROW_FROM_BOTTOM)) / 2.16) * 2.16}]
 
+# The upper SRAM of a calendar stack has rd_out[0] one track above its
+# bottom edge, where the router cannot leave the pin on M4 against the
+# obstruction of an abutting lower SRAM. The upper SRAM therefore stands on
+# the next multiple of 2.16 um at least 0.5 um above the lower one, a gap of
+# 1.2 um in which the halos leave no row.
+set stack_gap 0.5
+
 # place_macro puts each SRAM on the site grid, so every left edge is rounded up
 set x $core_left
 set index 0
@@ -75,7 +82,7 @@ foreach column $columns {
   foreach inst $column {
     place_macro -macro_name [$inst getName] -location [list $left $y] -orientation $orientation -exact
     $inst setPlacementStatus FIRM
-    set y [expr {$y + [[$inst getMaster] getHeight] / double($dbu)}]
+    set y [expr {ceil(($y + [[$inst getMaster] getHeight] / double($dbu) + $stack_gap) / 2.16) * 2.16}]
   }
   set x [expr {$left + $macro_width + ($index % 2 == 0 ? $channel : 0)}]
   incr index
