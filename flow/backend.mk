@@ -84,3 +84,14 @@ vt-share: $(BACKEND)/final.odb
 	openroad -no_init -no_splash -exit -python scripts/vt_share.py $(BACKEND)/final.odb $(FLOW)/scan.odb $(FLOW)/placed.odb
 
 backend-checks: clock-report capture-table scan-shift reset-xcheck vt-share
+
+# whole sign-off: every stage from the libraries up, then the sign-off command
+# and the project's own checks, all of them run before the verdict
+.PHONY: signoff
+signoff: backend
+	status=0; \
+	signoff run signoff/valley_tm.toml --out $(BUILD)/signoff/full -j $(THREADS) || status=1; \
+	for check in clock-report capture-table scan-shift vt-share reset-xcheck; do \
+	  $(MAKE) --no-print-directory $$check || status=1; \
+	done; \
+	exit $$status

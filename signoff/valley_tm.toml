@@ -18,6 +18,93 @@ name = "fakeram_256x128"
 lib = "build/lib/fakeram_256x128.lib"
 model = ["tb/models/fakeram_256x128.sv"]
 
+# bump feed areas
+# Each rail has bumps on a 50 um pitch, the VDD and VSS arrays offset by half
+# a pitch and both centred on the block, so 18 VDD pads (three rows of six)
+# and 20 VSS pads (four rows of five) land on it. A bump feeds the M9 straps
+# under its 16 um pad, given as three points along each such strap.
+[power]
+sources.VDD = [
+  ["M9", 23.08, 48.085], ["M9", 23.08, 54.085], ["M9", 23.08, 60.085],
+  ["M9", 31.08, 48.085], ["M9", 31.08, 54.085], ["M9", 31.08, 60.085],
+  ["M9", 23.08, 98.085], ["M9", 23.08, 104.085], ["M9", 23.08, 110.085],
+  ["M9", 31.08, 98.085], ["M9", 31.08, 104.085], ["M9", 31.08, 110.085],
+  ["M9", 23.08, 148.085], ["M9", 23.08, 154.085], ["M9", 23.08, 160.085],
+  ["M9", 31.08, 148.085], ["M9", 31.08, 154.085], ["M9", 31.08, 160.085],
+  ["M9", 79.08, 48.085], ["M9", 79.08, 54.085], ["M9", 79.08, 60.085],
+  ["M9", 87.08, 48.085], ["M9", 87.08, 54.085], ["M9", 87.08, 60.085],
+  ["M9", 79.08, 98.085], ["M9", 79.08, 104.085], ["M9", 79.08, 110.085],
+  ["M9", 87.08, 98.085], ["M9", 87.08, 104.085], ["M9", 87.08, 110.085],
+  ["M9", 79.08, 148.085], ["M9", 79.08, 154.085], ["M9", 79.08, 160.085],
+  ["M9", 87.08, 148.085], ["M9", 87.08, 154.085], ["M9", 87.08, 160.085],
+  ["M9", 127.08, 48.085], ["M9", 127.08, 54.085], ["M9", 127.08, 60.085],
+  ["M9", 135.08, 48.085], ["M9", 135.08, 54.085], ["M9", 135.08, 60.085],
+  ["M9", 127.08, 98.085], ["M9", 127.08, 104.085], ["M9", 127.08, 110.085],
+  ["M9", 135.08, 98.085], ["M9", 135.08, 104.085], ["M9", 135.08, 110.085],
+  ["M9", 127.08, 148.085], ["M9", 127.08, 154.085], ["M9", 127.08, 160.085],
+  ["M9", 135.08, 148.085], ["M9", 135.08, 154.085], ["M9", 135.08, 160.085],
+  ["M9", 175.08, 48.085], ["M9", 175.08, 54.085], ["M9", 175.08, 60.085],
+  ["M9", 183.08, 48.085], ["M9", 183.08, 54.085], ["M9", 183.08, 60.085],
+  ["M9", 175.08, 98.085], ["M9", 175.08, 104.085], ["M9", 175.08, 110.085],
+  ["M9", 183.08, 98.085], ["M9", 183.08, 104.085], ["M9", 183.08, 110.085],
+  ["M9", 175.08, 148.085], ["M9", 175.08, 154.085], ["M9", 175.08, 160.085],
+  ["M9", 183.08, 148.085], ["M9", 183.08, 154.085], ["M9", 183.08, 160.085],
+  ["M9", 223.08, 48.085], ["M9", 223.08, 54.085], ["M9", 223.08, 60.085],
+  ["M9", 231.08, 48.085], ["M9", 231.08, 54.085], ["M9", 231.08, 60.085],
+  ["M9", 223.08, 98.085], ["M9", 223.08, 104.085], ["M9", 223.08, 110.085],
+  ["M9", 231.08, 98.085], ["M9", 231.08, 104.085], ["M9", 231.08, 110.085],
+  ["M9", 223.08, 148.085], ["M9", 223.08, 154.085], ["M9", 223.08, 160.085],
+  ["M9", 231.08, 148.085], ["M9", 231.08, 154.085], ["M9", 231.08, 160.085],
+  ["M9", 279.08, 48.085], ["M9", 279.08, 54.085], ["M9", 279.08, 60.085],
+  ["M9", 287.08, 48.085], ["M9", 287.08, 54.085], ["M9", 287.08, 60.085],
+  ["M9", 279.08, 98.085], ["M9", 279.08, 104.085], ["M9", 279.08, 110.085],
+  ["M9", 287.08, 98.085], ["M9", 287.08, 104.085], ["M9", 287.08, 110.085],
+  ["M9", 279.08, 148.085], ["M9", 279.08, 154.085], ["M9", 279.08, 160.085],
+  ["M9", 287.08, 148.085], ["M9", 287.08, 154.085], ["M9", 287.08, 160.085],
+]
+sources.VSS = [
+  ["M9", 51.08, 23.085], ["M9", 51.08, 29.085], ["M9", 51.08, 35.085],
+  ["M9", 59.08, 23.085], ["M9", 59.08, 29.085], ["M9", 59.08, 35.085],
+  ["M9", 51.08, 73.085], ["M9", 51.08, 79.085], ["M9", 51.08, 85.085],
+  ["M9", 59.08, 73.085], ["M9", 59.08, 79.085], ["M9", 59.08, 85.085],
+  ["M9", 51.08, 123.085], ["M9", 51.08, 129.085], ["M9", 51.08, 135.085],
+  ["M9", 59.08, 123.085], ["M9", 59.08, 129.085], ["M9", 59.08, 135.085],
+  ["M9", 51.08, 173.085], ["M9", 51.08, 179.085], ["M9", 51.08, 185.085],
+  ["M9", 59.08, 173.085], ["M9", 59.08, 179.085], ["M9", 59.08, 185.085],
+  ["M9", 99.08, 23.085], ["M9", 99.08, 29.085], ["M9", 99.08, 35.085],
+  ["M9", 107.08, 23.085], ["M9", 107.08, 29.085], ["M9", 107.08, 35.085],
+  ["M9", 99.08, 73.085], ["M9", 99.08, 79.085], ["M9", 99.08, 85.085],
+  ["M9", 107.08, 73.085], ["M9", 107.08, 79.085], ["M9", 107.08, 85.085],
+  ["M9", 99.08, 123.085], ["M9", 99.08, 129.085], ["M9", 99.08, 135.085],
+  ["M9", 107.08, 123.085], ["M9", 107.08, 129.085], ["M9", 107.08, 135.085],
+  ["M9", 99.08, 173.085], ["M9", 99.08, 179.085], ["M9", 99.08, 185.085],
+  ["M9", 107.08, 173.085], ["M9", 107.08, 179.085], ["M9", 107.08, 185.085],
+  ["M9", 155.08, 23.085], ["M9", 155.08, 29.085], ["M9", 155.08, 35.085],
+  ["M9", 163.08, 23.085], ["M9", 163.08, 29.085], ["M9", 163.08, 35.085],
+  ["M9", 155.08, 73.085], ["M9", 155.08, 79.085], ["M9", 155.08, 85.085],
+  ["M9", 163.08, 73.085], ["M9", 163.08, 79.085], ["M9", 163.08, 85.085],
+  ["M9", 155.08, 123.085], ["M9", 155.08, 129.085], ["M9", 155.08, 135.085],
+  ["M9", 163.08, 123.085], ["M9", 163.08, 129.085], ["M9", 163.08, 135.085],
+  ["M9", 155.08, 173.085], ["M9", 155.08, 179.085], ["M9", 155.08, 185.085],
+  ["M9", 163.08, 173.085], ["M9", 163.08, 179.085], ["M9", 163.08, 185.085],
+  ["M9", 203.08, 23.085], ["M9", 203.08, 29.085], ["M9", 203.08, 35.085],
+  ["M9", 211.08, 23.085], ["M9", 211.08, 29.085], ["M9", 211.08, 35.085],
+  ["M9", 203.08, 73.085], ["M9", 203.08, 79.085], ["M9", 203.08, 85.085],
+  ["M9", 211.08, 73.085], ["M9", 211.08, 79.085], ["M9", 211.08, 85.085],
+  ["M9", 203.08, 123.085], ["M9", 203.08, 129.085], ["M9", 203.08, 135.085],
+  ["M9", 211.08, 123.085], ["M9", 211.08, 129.085], ["M9", 211.08, 135.085],
+  ["M9", 203.08, 173.085], ["M9", 203.08, 179.085], ["M9", 203.08, 185.085],
+  ["M9", 211.08, 173.085], ["M9", 211.08, 179.085], ["M9", 211.08, 185.085],
+  ["M9", 251.08, 23.085], ["M9", 251.08, 29.085], ["M9", 251.08, 35.085],
+  ["M9", 259.08, 23.085], ["M9", 259.08, 29.085], ["M9", 259.08, 35.085],
+  ["M9", 251.08, 73.085], ["M9", 251.08, 79.085], ["M9", 251.08, 85.085],
+  ["M9", 259.08, 73.085], ["M9", 259.08, 79.085], ["M9", 259.08, 85.085],
+  ["M9", 251.08, 123.085], ["M9", 251.08, 129.085], ["M9", 251.08, 135.085],
+  ["M9", 259.08, 123.085], ["M9", 259.08, 129.085], ["M9", 259.08, 135.085],
+  ["M9", 251.08, 173.085], ["M9", 251.08, 179.085], ["M9", 251.08, 185.085],
+  ["M9", 259.08, 173.085], ["M9", 259.08, 179.085], ["M9", 259.08, 185.085],
+]
+
 [[mode]]
 name = "func"
 sdc = ["sdc/func.sdc"]
