@@ -9,9 +9,10 @@ read_constraints $::env(SDC)
 set_dont_use [get_lib_cells {*/*x1p*_ASAP7* */*xp*_ASAP7* */SDF* */ICG* */DFF* */DH* */DLL*}]
 hold_back_vt {R SL}
 
-# The platform's clock wire estimate is a thin lower layer, while the trunk
-# and the upper levels of the trees are routed on M6 and M7.
-set_wire_rc -clock -layer M6
+# The platform's clock wire estimate (51 ohm/um) is far above any routing
+# layer. M5 stands for the mix of the leaves on the lower layers and the upper
+# levels on M6 and M7; M6 alone made the routed tree slower than estimated.
+set_wire_rc -clock -layer M5
 
 proc um {value} {
   return [expr {$value / double($::dbu)}]
@@ -62,8 +63,9 @@ foreach inst $macros {
 # core clock trunk
 # The trunk runs from the port at the northeast corner along the north band
 # and down to the tap at the centre of the core clock's sinks, with a large
-# buffer at least every 140 um, on M6 and M7 with a double-width rule. The
-# tree builder's root buffer stands at the tap.
+# buffer at the port, at most every 140 um and at the tap itself, on M6 and
+# M7 with a double-width rule. The tree builder's root buffer then stands
+# next to the last trunk buffer instead of a long wire away from it.
 set clock_port [$block findBTerm clk_core]
 set clock_net [$clock_port getNet]
 set sinks [$clock_net getITerms]
@@ -112,31 +114,40 @@ proc path_point {path distance} {
   return $to
 }
 
-set path [list [list $port_x $trunk_y] [list $tap_x $trunk_y] [list $tap_x $tap_y]]
-set path_length [expr {abs($tap_x - $port_x) + abs($tap_y - $trunk_y)}]
-set trunk_stages [expr {int(ceil($path_length / double([dbu 140.0])))}]
-set places {}
-for {set stage 0} {$stage < $trunk_stages} {incr stage} {
-  set at [expr {$stage * $path_length / $trunk_stages}]
-  set place ""
-  for {set offset 0} {$offset < [dbu 60.0] && $place eq ""} {incr offset $step} {
-    foreach candidate [list [expr {$at - $offset}] [expr {$at + $offset}]] {
-      if {$candidate < 0 || $candidate > $path_length} continue
-      lassign [path_point $path $candidate] x y
-      if {[free_point $x $y]} {
-        set place [list $x $y]
-        break
+# buffers evenly from the port to the tap, the first at the port, the last at the tap
+proc trunk_places {tap_x tap_y count} {
+  set path [list [list $::port_x $::trunk_y] [list $tap_x $::trunk_y] [list $tap_x $tap_y]]
+  set path_length [expr {abs($tap_x - $::port_x) + abs($tap_y - $::trunk_y)}]
+  set places {}
+  for {set stage 0} {$stage < $count} {incr stage} {
+    set at [expr {$stage * $path_length / ($count - 1)}]
+    set place ""
+    for {set offset 0} {$offset < [dbu 60.0] && $place eq ""} {incr offset $::step} {
+      foreach candidate [list [expr {$at - $offset}] [expr {$at + $offset}]] {
+        if {$candidate < 0 || $candidate > $path_length} continue
+        lassign [path_point $path $candidate] x y
+        if {[free_point $x $y]} {
+          set place [list $x $y]
+          break
+        }
       }
     }
+    if {$place eq ""} {
+      error "cts: no free point for a trunk buffer [um $at] um along the trunk"
+    }
+    lappend places $place
   }
-  if {$place eq ""} {
-    error "cts: no free point for a trunk buffer [um $at] um along the trunk"
-  }
-  lappend places $place
+  return $places
 }
 
+set path_length [expr {abs($tap_x - $port_x) + abs($tap_y - $trunk_y)}]
+set places [trunk_places $tap_x $tap_y [expr {int(ceil($path_length / double([dbu 140.0]))) + 1}]]
+
 create_ndr -name clock_trunk -width {M6 *2 M7 *2} -spacing {M6 *2 M7 *2}
-set trunk_master [$db findMaster BUFx16f_ASAP7_75t_SL]
+# Each trunk stage was tried at BUFx12f, BUFx16f and BUFx24 with the tree in
+# place, and BUFx12f gave the least insertion at every stage: the larger
+# input pins load the long trunk wires more than the drive gains.
+set trunk_master [$db findMaster BUFx12f_ASAP7_75t_SL]
 set driven $clock_net
 set index 0
 foreach place $places {
@@ -187,13 +198,56 @@ clock_tree_synthesis -clk_nets [join $tree_nets " "] \
   -root_buf BUFx16f_ASAP7_75t_SL \
   -sink_clustering_enable -apply_ndr none
 
-# The double-width rule also covers the tap net and the tree's two upper
-# levels, whose long wires carry the core clock across the SRAM row.
+# trunk moved to the register tree
+# The tree builder puts the first buffer of the register tree (the driver of
+# clock_tap_regs) at a point of its own, tens of microns from the tap. The
+# trunk buffers are spread again so that the last one stands next to it.
+set register_root ""
+foreach iterm [[$block findNet clock_tap] getITerms] {
+  if {[$iterm isOutputSignal]} continue
+  foreach other [[$iterm getInst] getITerms] {
+    if {[$other isOutputSignal] && [$other getNet] ne "NULL" && [[$other getNet] getName] eq "clock_tap_regs"} {
+      set register_root [$iterm getInst]
+    }
+  }
+}
+if {$register_root eq ""} {
+  error "cts: no driver of clock_tap_regs on the tap net"
+}
+set box [$register_root getBBox]
+set root_x [expr {([$box xMin] + [$box xMax]) / 2}]
+set root_y [expr {([$box yMin] + [$box yMax]) / 2}]
+set tap ""
+for {set radius 0} {$radius < [dbu 80.0] && $tap eq ""} {incr radius $step} {
+  foreach {dx dy} [list 0 0 $radius 0 -$radius 0 0 $radius 0 -$radius] {
+    if {[free_point [expr {$root_x + $dx}] [expr {$root_y + $dy}]]} {
+      set tap [list [expr {$root_x + $dx}] [expr {$root_y + $dy}]]
+      break
+    }
+  }
+}
+if {$tap eq ""} {
+  error "cts: no free point near the register tree's root"
+}
+set places [trunk_places {*}$tap [llength $places]]
+set index 0
+foreach place $places {
+  lassign $place x y
+  set inst [$block findInst clock_trunk_$index]
+  $inst setPlacementStatus PLACED
+  $inst setLocation [expr {$x - [$trunk_master getWidth] / 2}] [expr {$y - [$trunk_master getHeight] / 2}]
+  incr index
+}
+puts [format "cts: register tree root at %.1f %.1f um, trunk ends at %.1f %.1f um" \
+  [um $root_x] [um $root_y] {*}[lmap value $tap {um $value}]]
+
+# The double-width rule also covers the tap net and the upper four levels of
+# the trees below it, whose long wires carry the core clock across the SRAM row.
 foreach net [$block getNets] {
   set driver [$net getFirstOutput]
   if {$driver eq "NULL"} continue
   set name [[$driver getInst] getName]
-  if {[$net getName] eq "clock_tap" || [regexp {^clkbuf_[012]_.*clock_tap$} $name]} {
+  if {[$net getName] in {clock_tap clock_tap_regs} || [regexp {^clkbuf_[0-3]_.*clock_tap(_regs)?$} $name]} {
     assign_ndr -ndr clock_trunk -net [$net getName]
   }
 }
@@ -233,6 +287,9 @@ foreach iterm $sram_clock_pins {
 estimate_parasitics -placement
 detailed_placement
 check_placement -verbose
+for {set index 0} {$index < [llength $places]} {incr index} {
+  [$block findInst clock_trunk_$index] setPlacementStatus FIRM
+}
 
 write_db $out/cts_tree.odb
 
@@ -240,6 +297,7 @@ write_db $out/cts_tree.odb
 set ::clock_tree_built 1
 read_constraints $::env(SDC)
 estimate_parasitics -placement
+
 foreach clock {clk_core rclk0 rclk1} {
   report_clock_latency -clocks $clock
 }
