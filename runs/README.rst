@@ -92,6 +92,15 @@ SRAMs aside. The records beside this file say what each run decided.
      - not routed
      - 17,680
      - 135,342
+   * - second-route, commit 4d6c025
+     - global route
+     - -17.8
+     - -78
+     - -8.2
+     - 0.10
+     - no detailed route
+     - 18,099
+     - 138,526
 
 Records
 -------
@@ -105,6 +114,9 @@ Records
 * flow-checks: the flow's own checks on spoiled inputs.
 * release-from-registers: the reorder buffer's release decision taken off the
   lanes' paths, and placement setup met.
+* second-route: the calendar stack gap, the core clock trunk ended at the
+  register tree and the double-width rule on that tree, and the stage slacks
+  through global route.
 
 The picture placed.png shows the latest run: SRAMs hatched, the capture fences
 outlined at the south edge, and cells coloured by unit (ingress dark blue,
