@@ -13,11 +13,11 @@ import re
 import subprocess
 import sys
 
-CHAINS = 24
 FLAVOURS = ("R", "L", "SL")
 MODEL_FILES = ("asap7sc7p5t_AO_RVT_TT_201020.v", "asap7sc7p5t_INVBUF_RVT_TT_201020.v",
                "asap7sc7p5t_OA_RVT_TT_201020.v", "asap7sc7p5t_SIMPLE_RVT_TT_201020.v",
                "asap7sc7p5t_SEQ_RVT_TT_220101.v", "empty.v")
+BENCH = "tb/scan_shift_tb.sv"
 SRAM_MODELS = ("tb/models/fakeram_256x64.sv", "tb/models/fakeram_256x128.sv")
 
 
@@ -66,7 +66,19 @@ def read_netlist(path):
     return instances, aliases
 
 
-def trace_chains(instances, aliases):
+def chain_count(netlist, bench):
+    """Chains of the netlist, which the bench must drive one for one."""
+    ports = re.search(r"^\s*input\s*\[(\d+):0\]\s*scan_in\s*;", open(netlist).read(), re.MULTILINE)
+    if not ports:
+        fail(f"{netlist} has no scan_in bus")
+    chains = int(ports.group(1)) + 1
+    driven = re.search(r"localparam int CHAINS = (\d+);", open(bench).read())
+    if not driven or int(driven.group(1)) != chains:
+        fail(f"{bench} drives {driven.group(1) if driven else 'no'} chains, the netlist has {chains}")
+    return chains
+
+
+def trace_chains(instances, aliases, count):
     loads = {}
     for master, name, pins in instances:
         for pin, net in pins.items():
@@ -99,7 +111,7 @@ def trace_chains(instances, aliases):
 
     chains = []
     seen = set()
-    for chain in range(CHAINS):
+    for chain in range(count):
         net, length, inversions = f"scan_in[{chain}]", 0, 0
         while True:
             following = followers(net, 0)
@@ -133,14 +145,15 @@ def main():
         fail(f"no netlist {netlist}")
     os.makedirs(out, exist_ok=True)
 
-    chains = trace_chains(*read_netlist(netlist))
+    count = chain_count(netlist, BENCH)
+    chains = trace_chains(*read_netlist(netlist), count)
     print(f"scan_shift: {len(chains)} chains traced, {sum(length for length, _ in chains)} flops, longest {max(length for length, _ in chains)}")
 
     models = os.path.join(out, "cells.v")
     write_cell_models(models)
     binary = os.path.join(out, "scan_shift.vvp")
     compile_run = subprocess.run(["iverilog", "-g2012", "-o", binary, "-s", "scan_shift_tb",
-                                  "tb/scan_shift_tb.sv", netlist, models, *SRAM_MODELS],
+                                  BENCH, netlist, models, *SRAM_MODELS],
                                  capture_output=True, text=True)
     if compile_run.returncode != 0:
         print(compile_run.stdout + compile_run.stderr)
@@ -159,8 +172,8 @@ def main():
     for line in lines:
         match = re.match(r"shift (\d+) (\S+) (\S+)$", line)
         if match:
-            shown.append(match.group(2).zfill(CHAINS // 4))
-            applied.append(match.group(3).zfill(CHAINS // 4))
+            shown.append(match.group(2).zfill((count + 3) // 4))
+            applied.append(match.group(3).zfill((count + 3) // 4))
 
     def bit(word, chain):
         digit = word[len(word) - 1 - chain // 4]
@@ -183,7 +196,7 @@ def main():
         failed += verdict != "shifts"
 
     if failed:
-        fail(f"{failed} of {CHAINS} chains do not shift end to end")
+        fail(f"{failed} of {count} chains do not shift end to end")
     print("SCAN SHIFT PASS")
 
 
