@@ -132,9 +132,28 @@ Global route used 25.4% of the M2 to M7 resources, with 1,420,987 um of wire
 and 1,400,363 vias. The tap net is 135.7 um long, of which most is the branch
 to the clock gates' tree in the southeast.
 
+Checks on the global-route database
+-----------------------------------
+
+Detailed routing changes no cell, so the netlist written from the
+global-route database is the one that the final database will have.
+
+* SLVT: 1,786 of 148,846 cells (1.2%). Starting utilisation 53.4%, outline
+  311.58 by 208.17 um (1.50:1), 131,122 placed instances without taps, 2.62
+  times the planned 50,000.
+* Four-state reset check: passes (1,159 cycles checked).
+* Scan shift: fails, because the scan testbench drives 24 chains and the
+  netlist has 32::
+
+      scan_shift: tb/scan_shift_tb.sv drives 24 chains, the netlist has 32
+      SCAN SHIFT FAIL
+
+  With the testbench's chain count set to 32 in a scratch copy, all 32 chains
+  (21,387 flops, longest 699) shift a random pattern end to end.
+
 Not checked here
 ----------------
 
 The detailed route, finishing, the clock report and capture table on
-extracted parasitics, the scan shift, the views and the sign-off run come
-after global routing and are not part of this record.
+extracted parasitics, the views and the sign-off run come after global
+routing and are not part of this record.
