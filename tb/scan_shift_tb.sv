@@ -2,7 +2,7 @@ module scan_shift_tb;
   timeunit 1ns;
   timeprecision 1ps;
 
-  localparam int CHAINS = 24;
+  localparam int CHAINS = 32;
   localparam real PERIOD_NS = 10.0;
 
   logic scan_clk = 0;
