@@ -710,9 +710,12 @@ density is set to keep logic near its pins and macros.
        lane 1 capture strip and elastic buffer. The picker, bank timers and
        window sit just north of the command registers.
    * - middle
-     - one row of SRAMs, 84 um high: write buffer, reorder buffer in the
-       centre between the two lanes, calendar as four stacks of two
-       256x64 SRAMs
+     - one row of SRAMs, 84 um high (85.2 um at the calendar): write
+       buffer, reorder buffer in the centre between the two lanes, calendar
+       as four stacks of two 256x64 SRAMs. The upper SRAM of each stack
+       stands 1.2 um above the lower one, on the next 2.16 um step, because
+       its ``rd_out[0]`` pin lies one track above its bottom edge and cannot
+       be left on M4 against an abutting SRAM.
    * - north
      - ingress and enqueue logic in the west, egress and release logic in
        the east
@@ -776,9 +779,13 @@ Clock plan
 ==========
 
 ``clk_core`` enters at the northeast corner, up to 265 + 177 = 442 um from the
-farthest sink. A placed trunk of large buffers on M6 and M7, with a
-double-width rule, carries it to the centre of the core, and the tree builder
-works below the trunk taps. The SRAM clock pins are taken off the macro tree
+farthest sink. A placed trunk of three BUFx12f buffers on M6 and M7, with a
+double-width rule, carries it towards the centre of the core, and the tree
+builder works below the trunk tap. Once the tree is built, the trunk is
+spread again so that its last buffer stands next to the first buffer of the
+register tree, which the tree builder places itself 20 to 40 um from the
+centre of the sinks. The double-width rule also covers the tap net and the
+upper four levels of the trees below it. The SRAM clock pins are taken off the macro tree
 and hung on the register tree. Targets are 300 ps insertion and 60 ps skew at
 SS, against the specification's 350 and 80 ps.
 
@@ -869,24 +876,24 @@ about 0.4 ohm per square, and that figure is used for both.
      - estimate
      - budget
    * - bump pads, M9 and M8
-     - 1.0 um straps at 6.25 um per net, each layer
-     - 0.30%
+     - 1.6 um straps at 8 um per net, each layer
+     - 0.24%
      - 0.5%
    * - V5 to V7, M8 down to M5
      - two cuts per level at every crossing
-     - 0.68%
+     - 0.44%
      - 0.8%
    * - M5 and M6 straps
-     - M5 0.12 um at 10.8 um per net, M6 0.288 um at 10.8 um per net
-     - 0.15%
+     - M5 0.12 um at 5.4 um per net, M6 0.288 um at 10.8 um per net
+     - 0.12%
      - 0.3%
    * - V2 to V4, M5 down to the followpins
      - one cut per level at every crossing
-     - 0.19%
+     - 0.10%
      - 0.3%
    * - M1 and M2 followpins
      - 18 nm on every row
-     - 0.16%
+     - 0.04%
      - 0.3%
    * - SRAM supply stripes
      - M5 at 5.4 um per net over each SRAM
@@ -898,29 +905,33 @@ about 0.4 ohm per square, and that figure is used for both.
      - 0.2%
    * - total
      -
-     - 1.5%
+     - 0.9%
      - 2.5%
 
-The geometry follows from the budget, working upwards.
+The budget sets the largest pitch and the smallest width at each level,
+working upwards, and the grid script draws finer pitches and wider straps
+than those bounds. The estimates are for the drawn grid.
 
 * Followpins. Each rail is shared by two rows and carries
   5 uA/um2 x 0.54 um = 2.7 uA per um. Fed from M5 straps at pitch P on both
   sides, its drop is 2.7 uA/um x 28 ohm/um x P^2 / 8, which meets 0.3% for
   P up to 15 um. The V2 to V4 stack at each crossing carries 2.7 uA/um x P
   through 46 ohm, which meets 0.3% for P up to 17 um. P = 10.8 um (20 row
-  pairs) gives 1.1 and 1.3 mV.
+  pairs) would give 1.1 and 1.3 mV. The grid draws P = 5.4 um, which gives
+  0.3 and 0.7 mV.
 * M5 to M8. Each M8/M5 crossing feeds 5 uA/um2 x 10.8 um x P8, where P8 is
   the M8 pitch per net, through a stack of 14.1 ohm (two cuts per level). The
-  0.8% budget allows P8 up to 7.4 um. P8 = 6.25 um, eight straps per bump
-  pitch, gives 0.34 mA and 4.8 mV per stack, and puts two or three straps of
-  each net under every 16 um pad. The M5 strap between two M8 feeds drops
-  5 uA/um2 x 10.8 um x 3.9 ohm/um x 6.25^2 / 8 = 1.0 mV.
+  0.8% budget allows P8 up to 7.4 um at an M5 pitch of 10.8 um. The grid
+  draws P8 = 8 um with M5 at 5.4 um, so each stack feeds 5 uA/um2 x 5.4 um
+  x 8 um = 0.22 mA and drops 3.0 mV, and two straps of each net lie under
+  every 16 um pad. The M5 strap between two M8 feeds drops
+  5 uA/um2 x 5.4 um x 3.9 ohm/um x 8^2 / 8 = 0.8 mV.
 * M8 and M9. Each bump serves a 50 by 50 um tile at 3.0 uA/um2, 7.6 mA. Taken
   as a sheet fed from a disc of the pad's area (radius 9 um) out to a disc of
   the tile's (28 um), the drop is J R / 2 x (b^2 ln(b/a) - (b^2 - a^2) / 2)
   = 0.84 mV per ohm of effective sheet resistance. The 0.5% budget allows
-  4.2 ohm, so straps at 6.25 um need at least 0.6 um. At 1.0 um the effective
-  sheet is 0.4 x 6.25 / 1.0 = 2.5 ohm and the drop 2.1 mV.
+  4.2 ohm, so straps at 8 um need at least 0.8 um. The grid draws 1.6 um, an
+  effective sheet of 0.4 x 8 / 1.6 = 2.0 ohm and a drop of 1.7 mV.
 * SRAMs. Each 256x128 draws 5.7 mA through 110 M4 supply stripes. Over the
   SRAMs the M5 straps run at 5.4 um per net, so at least three of each net
   cross every SRAM and no stripe carries current more than 2.7 um.
