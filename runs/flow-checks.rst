@@ -57,6 +57,11 @@ scratch copy of the tree.
      - every cell of the placed database of commit fffc333 swapped to its SLVT
        twin by an odb script
      - ``FAIL SLVT is 100.0% of cells, above 35.0%``, exit status 1
+   * - scripts/scan_shift.py
+     - the global-route netlist of run second-route with the scan enable of
+       one flop (``u_calendar.clear_slot[0]``) tied to 0
+     - ``chain 18:  698 flops, upright, 201 bits compared, 96 wrong: FAILS``,
+       then ``SCAN SHIFT FAIL``, exit status 1; the other 31 chains shift
 
 On the clean placed database of commit fffc333 the SLVT share is 0% and the
 starting utilisation 52.9%, and the script fails on the size alone:

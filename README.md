@@ -9,36 +9,41 @@ The specification is doc/plan.rst, and everything seen at the ports is in doc/in
 
 ![placed layout](runs/placed.png)
 
-The placed design (run one-timing-pass with 32 scan chains): SRAMs hatched, capture fences at the south
+The placed design of run second-route (RTL of commit 4d6c025): SRAMs hatched, capture fences at the south
 edge, cells coloured by unit.
 
 ## Targets and measured results
 
-The block is **not signed off**: it has been placed but not yet routed, and the sustained rate misses its
-limit. Figures that rest on the fakeram SRAMs' typical-only timing view are estimates.
+The block is **not signed off**. The sustained rate with all-bank refresh misses its limit, the size is far
+above the plan's, and the routed database of the frozen RTL and its whole sign-off run are not finished (see
+below). Figures that rest on the fakeram SRAMs' typical-only timing view are estimates. The block is flat, so
+flat timing across a hierarchy does not apply.
 
 | target (specification) | measured | where it comes from |
 |---|---|---|
-| 900 MHz, setup at SS with 5% OCV and 35 ps uncertainty | at placement with ideal clocks (aim: no worse than about -55 ps): WNS +3.5 ps, TNS 0 | runs/release-from-registers.rst, placement of commit fffc333 |
-| hold uncertainty 10 ps, hold also at FF | -8.9 ps at SS before any hold repair; not yet repaired or measured at FF | runs/README.rst, commit d0dfb09 |
-| read return at most 11 cycles, slot due, no contention | 9 cycles (`FIGURE read_return_cycles`) | bench run +test=latency at commit fffc333 |
-| one bundle written and one read every 12 cycles, refresh on | per-bank refresh: 12.00, no late bundle (met on its seed); all-bank refresh: not met, 12.23 with 68 of 3,604 bundles late | bench runs +test=sustained_perbank and +test=workload on the picker of commit 4d6c025, `make test`; tb/pending |
-| clk_core insertion at most 350 ps, skew at most 80 ps | tree not yet final; the best trunk trial gave 346 to 385 ps of latency at the registers | runs/cts_trunk.rst (trials on the placed database) |
-| rclk insertion at most 350 ps and capture skew at most 80 ps per lane | tree not yet final; trials gave 95 to 148 ps of latency at the capture flops | runs/cts_trunk.rst (trials on the placed database) |
-| port budgets (ingress 500 ps, egress 450 ps, PHY 390 ps, lanes 100 to 500 ps at the pin) | constrained in sdc/func.sdc; sign-off's early run passes lock, sdc, constrained and exceptions | `make early`, commit d0dfb09 |
-| SLVT at most 35% of cells | 0% (LVT only at placement) | run one-timing-pass |
-| starting utilisation 53%, outline about 1.5:1 with the long side on the PHY | 54.1%, 309.42 by 206.01 um (1.50:1) | runs/one-timing-pass.rst |
-| about 50,000 placed instances | 134,789 (every accepted window depth is above 110,000 cells) | runs/first-synthesis.rst, tb/pending |
-| signal routing M1 to M7, power M8 and M9, static IR drop at most 3% | not routed yet | |
-| capture-strip fence of seven rows by 80 um per lane | 80.0 by 1.89 um, 257 flops, 62% full | `make check-floorplan`, runs/one-timing-pass.rst |
+| 900 MHz, setup at SS with 5% OCV and 35 ps uncertainty | +22.9 ps at global route after repair (estimated parasitics, propagated clocks); at placement with ideal clocks +40.2 ps (CI dry run) and -17.8 ps (run second-route, with the calendar gap) | runs/second-route.rst; runs/README.rst, commit 21ec6ea |
+| hold with 10 ps uncertainty, at SS and FF | +10.4 ps at SS and +10.1 ps at FF at global route after repair | runs/second-route.rst |
+| read return at most 11 cycles, slot due, no contention | 9 cycles (`FIGURE read_return_cycles`) | bench run +test=latency, RTL of commit 4d6c025 |
+| one bundle written and one read every 12 cycles, refresh on | per-bank refresh: 12.00, no late bundle (met on its seed); all-bank refresh: not met, 12.23 with 68 of 3,604 bundles late | bench runs +test=sustained_perbank and +test=workload, RTL of commit 4d6c025, `make test`; tb/pending |
+| clk_core insertion at most 350 ps, skew at most 80 ps | first route: 353.8 ps and 46.8 ps at SS (fails), 267.7 and 47.5 ps at FF; the frozen RTL's routed tree not yet measured | runs/first-route.rst (RTL of commit 349ba20) |
+| rclk insertion at most 350 ps and capture skew at most 80 ps per lane | first route at SS: lane 0 225.5 and 8.6 ps, lane 1 263.3 and 12.1 ps; at FF 154.3 and 7.8, 185.3 and 12.4 ps | runs/first-route.rst, runs/capture_table.rst |
+| port budgets (ingress 500 ps, egress 450 ps, PHY 390 ps, lanes 100 to 500 ps at the pin) | constrained in sdc/func.sdc; sign-off's early run passes placement, sdc, constrained and exceptions | CI dry run of commit 21ec6ea |
+| SLVT at most 35% of cells | 1.2% (1,786 of 148,846 cells) | runs/second-route.rst, global-route database |
+| starting utilisation 53%, outline about 1.5:1 with the long side on the PHY | 53.4%, 311.58 by 208.17 um (1.50:1) | runs/second-route.rst |
+| about 50,000 placed instances | not met: 131,122 without taps, 2.62 times the plan (scripts/vt_share.py fails on it) | runs/second-route.rst, tb/pending |
+| signal routing M1 to M7, power M8 and M9, static IR drop at most 3% | global route on M2 to M7 with no overflow; detailed route, DRC and IR drop of the frozen RTL not finished; the grid's drop estimate is 0.9% | runs/second-route.rst; doc/plan.rst, Power grid |
+| capture-strip fence of seven rows by 80 um per lane | 80.0 by 1.89 um, 257 flops, 62% full | `make check-floorplan`, CI dry run of commit 21ec6ea |
 
 ## What is closed and what is open
 
-Closed: the specification, interface and review documents; the protocol models (`make model`, all five runs
-pass after eleven findings were written into the specification); the reference model with its tests and
-generated cases; the full RTL at full size; the self-checking testbench with twelve runs; the constraints
-for both modes; the flow to global placement with the floorplan, pins, SRAM row, capture fences, power grid
-and scan swap and stitching; the floorplan check and the four-state reset check.
+Closed: the specification, interface and review documents; the protocol models (`make model`, six runs
+pass, with the picker's write store modelled); the reference model with its tests and generated cases; the
+full RTL at full size, frozen; the self-checking testbench with twelve runs, eleven of which pass; the
+constraints for both modes; the flow to global placement with the floorplan, pins, SRAM row, capture fences,
+power grid and scan swap and stitching, and the back-end scripts through clock trees, global and detailed
+routing, finishing and views (flow/backend.mk); the floorplan check, the four-state reset check, the scan
+shift and the SLVT and size script, each seen to fail on a bad input (runs/flow-checks.rst); the clock
+report and the capture table.
 
 Open, each listed in tb/pending with its figure:
 
@@ -54,12 +59,12 @@ Open, each listed in tb/pending with its figure:
   20 in control logic are caught;
 - the Murphi finding F3 in part (tb/pending);
 - the size (about 135,000 placed instances against the plan's 50,000);
-- clock trees, routing, GDS, hand-off views and a whole sign-off run of the current RTL.
+- the detailed route, finishing, views and the whole sign-off run of the frozen RTL: the run reached global
+  route without overflow and with positive slack at both corners (runs/second-route.rst), and its detailed
+  route was stopped once in its first iteration and started again.
 
-The RTL is frozen as of commit 4d6c025 (doc/plan.rst, RTL freeze): the routed database and the whole sign-off
-run are built from it, and a later RTL change needs a reason from a report, a review or a failing test.
-
-The block is flat, so flat timing across a hierarchy does not apply to it.
+The RTL is frozen as of commit 4d6c025 (doc/plan.rst, RTL freeze). A later RTL change needs a reason from a
+report, a review or a failing test.
 
 ## Tools
 
@@ -73,6 +78,8 @@ with pytest, and rumur for `make model`. The ASAP7 platform is read from `$FLOW_
 |---|---|
 | `make test` | the test command that CI runs: `signoff run --only lock,design,bench,coverage`, the reference model's tests, the four-state reset check, and the flow through global placement with sign-off's early run and the floorplan check |
 | `make place` | synthesis, floorplan, scan flop swap and global placement into build/flow/ |
+| `make backend` | clock trees, routing, finishing and hand-off views into build/backend/ |
+| `make signoff` | every stage from a clean checkout, then the whole `signoff run signoff/valley_tm.toml` and the project's own checks; fails if any fails |
 | `make model` | the Murphi models of the picker protocol (outside CI, about six minutes) |
 
 ## Layout of the repository
