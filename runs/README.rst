@@ -101,6 +101,15 @@ SRAMs aside. The records beside this file say what each run decided.
      - not routed
      - 18,135
      - 138,610
+   * - CI dry run, commit 9349cfd (RTL of commit 4d6c025, calendar gap)
+     - placement
+     - -17.8
+     - -78
+     - -8.2
+     - 0.10
+     - not routed
+     - 18,099
+     - 138,526
    * - second-route, commit 4d6c025
      - global route
      - -17.8
