@@ -19,28 +19,29 @@ slacks are those of the paths from the lane's data and valid inputs.
      - worst hold slack (ps)
    * - 0
      - SS
-     - 225.5
-     - 8.6
-     - 473.7
-     - 17.9
+     - 192.2
+     - 7.0
+     - 538.2
+     - 15.0
    * - 0
      - FF
-     - 154.3
-     - 7.8
-     - 560.1
-     - 17.2
+     - 129.9
+     - 6.7
+     - 584.9
+     - 25.0
    * - 1
      - SS
-     - 263.3
-     - 12.1
-     - 426.6
-     - 11.7
+     - 217.5
+     - 11.5
+     - 416.7
+     - 8.4
    * - 1
      - FF
-     - 185.3
-     - 12.4
-     - 546.1
-     - 11.2
+     - 146.8
+     - 11.9
+     - 526.7
+     - 22.7
 
 The specification allows 350 ps of insertion and 80 ps of skew.
-Database: ``build/backend/final.odb``, parasitics: ``build/backend/final.spef``.
+Database: ``build/backend/final.odb``, parasitics: ``build/backend/final.spef``. This file is written by
+scripts/capture_table.py.

@@ -151,9 +151,133 @@ global-route database is the one that the final database will have.
   With the testbench's chain count set to 32 in a scratch copy, all 32 chains
   (21,387 flops, longest 699) shift a random pattern end to end.
 
-Not checked here
-----------------
+Detailed route and finishing
+----------------------------
 
-The detailed route, finishing, the clock report and capture table on
-extracted parasitics, the views and the sign-off run come after global
-routing and are not part of this record.
+The detailed route was stopped once in its first iteration, when the session
+that had started it ended, and was started again from the global-route
+database with the same script and eight threads (``make -o groute.odb
+route``, since the constraint fix of commit 438034d changes the keys of the
+earlier stages but not their databases). It took 101 minutes::
+
+    [INFO DRT-0199]   Number of violations = 41391.
+    [INFO DRT-0199]   Number of violations = 6611.
+    [INFO DRT-0199]   Number of violations = 5001.
+    [INFO DRT-0199]   Number of violations = 291.
+    [INFO DRT-0199]   Number of violations = 20.
+    [INFO DRT-0199]   Number of violations = 4.
+    [INFO DRT-0199]   Number of violations = 4.
+    [INFO DRT-0199]   Number of violations = 0.
+    droute: 0 violations left
+    [INFO ANT-0001] Found 0 pin violations.
+
+Finishing (fill, database and DEF, netlist, GDS, extraction) then read::
+
+    finish: ss setup 17.8 ps (tns 0), hold 5.1 ps (tns 0)
+    finish: ff setup 243.5 ps (tns 0), hold -1.4 ps (tns -2)
+    Design area 37183 um^2 58% utilization.
+
+The two hold misses at FF are scan shift paths into
+``u_write_buffer.entry_row[391]`` and ``entry_row[637]`` (-1.39 and -1.10 ps),
+which the flow's constraints time in the functional mode as well, since they
+leave ``scan_en`` free. The worst setup path at SS ends at
+``u_window.entry_near[19]`` (+17.8 ps).
+
+Clock figures
+-------------
+
+From ``scripts/clock_report.tcl`` on the final database with its extracted
+parasitics, one corner a session:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 10 20 20 20
+
+   * - clock
+     - corner
+     - insertion (ps)
+     - skew (ps)
+     - verdict
+   * - ``clk_core``
+     - SS
+     - 381.6
+     - 110.0
+     - fails, 350 and 80 ps
+   * - ``clk_core``
+     - FF
+     - 276.1
+     - 89.6
+     - fails, 80 ps
+   * - lane 0 capture flops
+     - SS
+     - 192.2
+     - 7.0
+     - within limits
+   * - lane 1 capture flops
+     - SS
+     - 217.5
+     - 11.5
+     - within limits
+   * - lane 0 capture flops
+     - FF
+     - 129.9
+     - 6.7
+     - within limits
+   * - lane 1 capture flops
+     - FF
+     - 146.8
+     - 11.9
+     - within limits
+
+The lanes' input slack at the pins is 538.2 and 416.7 ps for setup and 15.0
+and 8.4 ps for hold at SS, and 584.9, 526.7, 25.0 and 22.7 ps at FF. The core
+clock is worse than in the first route (353.8 ps and 46.8 ps at SS): the
+trunk and tree changes of this run, judged only on placement parasitics,
+did not hold after routing.
+
+The arrivals at the 16,753 core registers at SS fall into two groups. About
+1,760 registers arrive at 271 to 310 ps, almost all of them window entries
+behind the window's clock gates in the southeast of the core, and the rest at
+320 to 382 ps, the latest in the write buffer's entry registers north of the
+SRAM row at about (130, 130) um::
+
+    271.6 u_window.entry_meta[570]$_DFF_P_/CLK at 259.7 48.9
+    381.6 u_write_buffer.entry_row[637]$_DFFE_PP_/CLK at 127.4 123.9
+
+.. list-table::
+   :header-rows: 1
+
+   * - arrival at SS (ps)
+     - 270
+     - 280
+     - 290
+     - 300
+     - 310
+     - 320
+     - 330
+     - 340
+     - 350
+     - 360
+     - 370
+     - 380
+   * - registers
+     - 172
+     - 1,092
+     - 419
+     - 66
+     - 11
+     - 686
+     - 5,394
+     - 5,858
+     - 2,343
+     - 647
+     - 16
+     - 49
+
+So the skew comes from the clock gates' tree, which the tree builder builds
+from the tap apart from the register tree and does not balance against it,
+and the insertion from the register tree's longest branches. The next clock
+run should balance the gated branches against the register tree (build them
+in one tree or delay the gates' root), and bring the register tree's root
+nearer the write buffer's side of the core. Neither was tried here.
+

@@ -60,7 +60,8 @@ for row in rows:
 lines += [
     "",
     "The specification allows 350 ps of insertion and 80 ps of skew.",
-    f"Database: ``{odb}``, parasitics: ``{spef}``.",
+    f"Database: ``{odb}``, parasitics: ``{spef}``. This file is written by",
+    "scripts/capture_table.py.",
     "",
 ]
 with open(table, "w") as out:
