@@ -14,24 +14,24 @@ edge, cells coloured by unit.
 
 ## Targets and measured results
 
-The block is **not signed off**. The sustained rate with all-bank refresh misses its limit, the size is far
-above the plan's, and the routed database of the frozen RTL and its whole sign-off run are not finished (see
-below). Figures that rest on the fakeram SRAMs' typical-only timing view are estimates. The block is flat, so
+The block is **not signed off**. The sustained rate with all-bank refresh misses its limit, the core clock
+misses its insertion and skew limits, hold at FF misses by 1.4 ps, and the size is far above the plan's. The
+frozen RTL was routed to GDS (run second-route); its whole sign-off run is summarised below. Figures that rest on the fakeram SRAMs' typical-only timing view are estimates. The block is flat, so
 flat timing across a hierarchy does not apply.
 
 | target (specification) | measured | where it comes from |
 |---|---|---|
-| 900 MHz, setup at SS with 5% OCV and 35 ps uncertainty | +22.9 ps at global route after repair (estimated parasitics, propagated clocks); at placement with ideal clocks +40.2 ps (CI dry run) and -17.8 ps (run second-route, with the calendar gap) | runs/second-route.rst; runs/README.rst, commit 21ec6ea |
-| hold with 10 ps uncertainty, at SS and FF | +10.4 ps at SS and +10.1 ps at FF at global route after repair | runs/second-route.rst |
+| 900 MHz, setup at SS with 5% OCV and 35 ps uncertainty | +17.8 ps on the routed database with extracted parasitics (flow's own timing); +22.9 ps at global route; at placement with ideal clocks -17.8 ps | runs/second-route.rst (RTL of commit 4d6c025) |
+| hold with 10 ps uncertainty, at SS and FF | +5.1 ps at SS; -1.4 ps at FF on two scan shift paths into the write buffer (TNS -2 ps), not repaired | runs/second-route.rst |
 | read return at most 11 cycles, slot due, no contention | 9 cycles (`FIGURE read_return_cycles`) | bench run +test=latency, RTL of commit 4d6c025 |
 | one bundle written and one read every 12 cycles, refresh on | per-bank refresh: 12.00, no late bundle (met on its seed); all-bank refresh: not met, 12.23 with 68 of 3,604 bundles late | bench runs +test=sustained_perbank and +test=workload, RTL of commit 4d6c025, `make test`; tb/pending |
-| clk_core insertion at most 350 ps, skew at most 80 ps | first route: 353.8 ps and 46.8 ps at SS (fails), 267.7 and 47.5 ps at FF; the frozen RTL's routed tree not yet measured | runs/first-route.rst (RTL of commit 349ba20) |
-| rclk insertion at most 350 ps and capture skew at most 80 ps per lane | first route at SS: lane 0 225.5 and 8.6 ps, lane 1 263.3 and 12.1 ps; at FF 154.3 and 7.8, 185.3 and 12.4 ps | runs/first-route.rst, runs/capture_table.rst |
+| clk_core insertion at most 350 ps, skew at most 80 ps | not met: 381.6 ps and 110.0 ps at SS, 276.1 ps and 89.6 ps at FF; the window's gated branches are not balanced against the register tree | scripts/clock_report.tcl on run second-route; tb/pending |
+| rclk insertion at most 350 ps and capture skew at most 80 ps per lane | lane 0 192.2 and 7.0 ps, lane 1 217.5 and 11.5 ps at SS; 129.9 and 6.7, 146.8 and 11.9 ps at FF; input hold at the pins 8.4 ps or more | runs/capture_table.rst (run second-route) |
 | port budgets (ingress 500 ps, egress 450 ps, PHY 390 ps, lanes 100 to 500 ps at the pin) | constrained in sdc/func.sdc; sign-off's early run passes placement, sdc, constrained and exceptions | CI dry run of commit 21ec6ea |
 | SLVT at most 35% of cells | 1.2% (1,786 of 148,846 cells) | runs/second-route.rst, global-route database |
 | starting utilisation 53%, outline about 1.5:1 with the long side on the PHY | 53.4%, 311.58 by 208.17 um (1.50:1) | runs/second-route.rst |
 | about 50,000 placed instances | not met: 131,122 without taps, 2.62 times the plan (scripts/vt_share.py fails on it) | runs/second-route.rst, tb/pending |
-| signal routing M1 to M7, power M8 and M9, static IR drop at most 3% | global route on M2 to M7 with no overflow; detailed route, DRC and IR drop of the frozen RTL not finished; the grid's drop estimate is 0.9% | runs/second-route.rst; doc/plan.rst, Power grid |
+| signal routing M1 to M7, power M8 and M9, static IR drop at most 3% | signals on M2 to M7 (clock on M6 and M7 above the tree), the router's checker left 0 violations, no antenna violation; IR drop not yet read from sign-off (the grid's estimate is 0.9%) | runs/second-route.rst; doc/plan.rst, Power grid |
 | capture-strip fence of seven rows by 80 um per lane | 80.0 by 1.89 um, 257 flops, 62% full | `make check-floorplan`, CI dry run of commit 21ec6ea |
 
 ## What is closed and what is open
@@ -59,9 +59,9 @@ Open, each listed in tb/pending with its figure:
   20 in control logic are caught;
 - the Murphi finding F3 in part (tb/pending);
 - the size (about 135,000 placed instances against the plan's 50,000);
-- the detailed route, finishing, views and the whole sign-off run of the frozen RTL: the run reached global
-  route without overflow and with positive slack at both corners (runs/second-route.rst), and its detailed
-  route was stopped once in its first iteration and started again.
+- the core clock tree: 381.6 ps of insertion and 110.0 ps of skew at SS, because the clock gates' tree is
+  not balanced against the register tree (runs/second-route.rst);
+- hold at FF: -1.4 ps on two scan shift paths, to be repaired by an ECO on the routed database.
 
 The RTL is frozen as of commit 4d6c025 (doc/plan.rst, RTL freeze). A later RTL change needs a reason from a
 report, a review or a failing test.
