@@ -62,8 +62,19 @@ scratch copy of the tree.
        one flop (``u_calendar.clear_slot[0]``) tied to 0
      - ``chain 18:  698 flops, upright, 201 bits compared, 96 wrong: FAILS``,
        then ``SCAN SHIFT FAIL``, exit status 1; the other 31 chains shift
+   * - scripts/clock_report.tcl
+     - the final database of run second-route with two of the core clock's
+       trunk buffers (BUFx12f) and the lane clocks' first buffers swapped to
+       BUFx2 by an odb script, read with the unchanged parasitics
+     - ``clock_report: ss clk_core insertion 493.6 ps skew 111.1 ps over
+       16753 registers, FAILS``, exit status 1; the lanes moved by only 1.5
+       and 4.0 ps, so their limit was not exercised by this input
 
 On the clean placed database of commit fffc333 the SLVT share is 0% and the
 starting utilisation 52.9%, and the script fails on the size alone:
 ``FAIL 127966 placed instances are not within 25% of the planned 50000``.
-That miss stands open as ``placed_instances``.
+That miss stands open as ``placed_instances``. On the clean final database
+of run second-route the clock report fails too, on the core clock's own
+381.6 ps and 110.0 ps (listed open as ``clock_report``). The capture table
+fails when the clock report's verdict for a lane fails or a lane's input
+slack is negative; no input has yet made it fail.
