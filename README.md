@@ -34,6 +34,24 @@ flat timing across a hierarchy does not apply.
 | signal routing M1 to M7, power M8 and M9, static IR drop at most 3% | signals on M2 to M7 (clock on M6 and M7 above the tree), the router's checker left 0 violations, no antenna violation; IR drop not yet read from sign-off (the grid's estimate is 0.9%) | runs/second-route.rst; doc/plan.rst, Power grid |
 | capture-strip fence of seven rows by 80 um per lane | 80.0 by 1.89 um, 257 flops, 62% full | `make check-floorplan`, CI dry run of commit 21ec6ea |
 
+## Sign-off run
+
+`signoff run signoff/valley_tm.toml` (signoff 1.6d, ten jobs) on the final database of run second-route, RTL of
+commit 4d6c025, started at the end of finishing. Its results as far as they had come when this was written;
+the open rows in tb/pending carry each miss with its figure and cause.
+
+| check | verdict | figure or cause |
+|---|---|---|
+| lock, design, size, structure, equiv, rtl, crossings, placement, parasitics, corners, grid, lvs | pass | |
+| bench | open | the workload run (all-bank rate), 16 of 17 items |
+| coverage, mutants | open | cannot run while the workload run fails; 99.50% / 99.04% and 26 of 30, 19 of 20 on the passing runs |
+| gatesim | fails (listed) | the workload run fails on both netlists as on the RTL; every other run passes from all four starts |
+| drc | fails (listed) | 510 M6.W.2 and 93 V7.M7.EN.1 markers at the grid's M5-to-M8 via stacks, 25 M6.W.3 and 2 M7.W.3 from the clock trunk's double-width rule (the deck ran on 135 of 672 windows) |
+| slack | fails (listed) | hold at FF -1.4 ps on two scan paths; hold in shift mode down to -123 ps on the read-clock crossings |
+| electrical | fails (listed) | slew up to 4.2 ns on the single tie cells' nets (526 to 544 pins); 33 inputs without a buffer |
+| power, ir | cannot run | the power workload is the workload run, which fails on the final netlist |
+| antenna | not applicable | the kit has no antenna rules; the router's own check found none |
+
 ## What is closed and what is open
 
 Closed: the specification, interface and review documents; the protocol models (`make model`, six runs
