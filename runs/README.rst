@@ -111,14 +111,14 @@ SRAMs aside. The records beside this file say what each run decided.
      - 18,099
      - 138,526
    * - second-route, commit 4d6c025
-     - global route
-     - -17.8
-     - -78
-     - -8.2
+     - GDS and a whole sign-off run
+     - 17.8 (extracted)
+     - 0
+     - -1.4 (FF, extracted)
      - 0.10
-     - no detailed route
-     - 18,099
-     - 138,526
+     - router 0; kit deck 630 in 4 rules
+     - 20,329 after routing
+     - 138,526 at placement
 
 Records
 -------
