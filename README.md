@@ -37,7 +37,8 @@ flat timing across a hierarchy does not apply.
 ## Sign-off run
 
 `signoff run signoff/valley_tm.toml` (signoff 1.6d, ten jobs) on the final database of run second-route, RTL of
-commit 4d6c025, started at the end of finishing. Its results as far as they had come when this was written;
+commit 4d6c025, started at the end of finishing. Its results as far as they had come when this was written (macros, routing, clocks, sdc, constrained,
+exceptions, goals and record had not ended);
 the open rows in tb/pending carry each miss with its figure and cause.
 
 | check | verdict | figure or cause |
@@ -50,6 +51,7 @@ the open rows in tb/pending carry each miss with its figure and cause.
 | slack | fails (listed) | hold at FF -1.4 ps on two scan paths; hold in shift mode down to -123 ps on the read-clock crossings |
 | electrical | fails (listed) | slew up to 4.2 ns on the single tie cells' nets (526 to 544 pins); 33 inputs without a buffer |
 | power, ir | cannot run | the power workload is the workload run, which fails on the final netlist |
+| power with the per-bank run as its workload | pass | a separate run (`--only power,ir`, configuration with `power.workload` set to the per-bank run, not committed); its IR check had not ended when this was written |
 | antenna | not applicable | the kit has no antenna rules; the router's own check found none |
 
 ## What is closed and what is open
