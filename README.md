@@ -31,7 +31,7 @@ flat timing across a hierarchy does not apply.
 | SLVT at most 35% of cells | 1.2% (1,786 of 148,846 cells) | runs/second-route.rst, global-route database |
 | starting utilisation 53%, outline about 1.5:1 with the long side on the PHY | 53.4%, 311.58 by 208.17 um (1.50:1) | runs/second-route.rst |
 | about 50,000 placed instances | not met: 131,122 without taps, 2.62 times the plan (scripts/vt_share.py fails on it) | runs/second-route.rst, tb/pending |
-| signal routing M1 to M7, power M8 and M9, static IR drop at most 3% | signals on M2 to M7 (clock on M6 and M7 above the tree), the router's checker left 0 violations, no antenna violation; IR drop not yet read from sign-off (the grid's estimate is 0.9%) | runs/second-route.rst; doc/plan.rst, Power grid |
+| signal routing M1 to M7, power M8 and M9, static IR drop at most 3% | signals on M2 to M7, the router's checker left 0 violations; static drop 2.04% at 95.2 mW with the per-bank run's activity (sign-off's own workload run fails) | runs/second-route.rst; sign-off `--only power,ir` on run second-route |
 | capture-strip fence of seven rows by 80 um per lane | 80.0 by 1.89 um, 257 flops, 62% full | `make check-floorplan`, CI dry run of commit 21ec6ea |
 
 ## Sign-off run
@@ -51,7 +51,7 @@ the open rows in tb/pending carry each miss with its figure and cause.
 | slack | fails (listed) | hold at FF -1.4 ps on two scan paths; hold in shift mode down to -123 ps on the read-clock crossings |
 | electrical | fails (listed) | slew up to 4.2 ns on the single tie cells' nets (526 to 544 pins); 33 inputs without a buffer |
 | power, ir | cannot run | the power workload is the workload run, which fails on the final netlist |
-| power with the per-bank run as its workload | pass | a separate run (`--only power,ir`, configuration with `power.workload` set to the per-bank run, not committed); its IR check had not ended when this was written |
+| power and ir with the per-bank run as the workload | pass | 95.2 mW (48.2 mW of it the SRAMs at the specification's figures), static drop 2.04% (14.3 mV) against 3%, fed at the bump feed areas; a separate run (`--only power,ir`, with `power.workload` set to the per-bank run in a configuration that is not committed) |
 | antenna | not applicable | the kit has no antenna rules; the router's own check found none |
 
 ## What is closed and what is open
