@@ -10,6 +10,26 @@ hold_back_vt {R SL}
 
 place_capture_strips
 
+# input ports
+# Each input port drives one buffer of its own and no logic directly.
+# buffer_ports skips the clock ports and inputs under case analysis
+# (scan_en), so those left are buffered by insert_buffer.
+buffer_ports -inputs -buffer_cell BUFx4_ASAP7_75t_L
+set clock_ports {clk_core rclk0 rclk1}
+foreach bterm [$block getBTerms] {
+  if {[$bterm getIoType] ne "INPUT" || [$bterm getName] in $clock_ports} continue
+  set net [$bterm getNet]
+  if {$net eq "NULL"} {
+    error "place: input port [$bterm getName] is not connected"
+  }
+  set loads [$net getITerms]
+  if {[llength $loads] == 1} {
+    set master [[[lindex $loads 0] getInst] getMaster]
+    if {[string match BUF* [$master getName]]} continue
+  }
+  insert_buffer -buffer_cell BUFx4_ASAP7_75t_L -net [$net getName] -buffer_name [$bterm getName]_input
+}
+
 # global placement with timing
 # Cells are spread over the whole core, so the target density keeps logic
 # near its pins and SRAMs instead of filling every free area evenly. One
@@ -19,6 +39,13 @@ place_capture_strips
 global_placement -timing_driven -timing_driven_net_reweight_overflow {40} -density $::env(PLACE_DENSITY) -pad_left 1 -pad_right 1
 
 restore_capture_fences
+
+# tie cells
+# Synthesis gives each constant one tie cell, whose single output then
+# reached 246 inputs (slews up to 4.2 ns in run second-route). Each load
+# gets a tie cell of its own next to it.
+repair_tie_fanout -separation 1.0 TIELOx1_ASAP7_75t_L/L
+repair_tie_fanout -separation 1.0 TIEHIx1_ASAP7_75t_L/H
 stitch_chains
 global_connect
 check_constrained

@@ -35,7 +35,14 @@ constrained when a set_max_delay path reaches them, because OpenSTA's own
 check lists them although it times them; sign-off's constrained check agrees.
 
 scripts/check_floorplan.py failed on its first real input, the placed
-database of run first-placement, on the scan chains (16 failures).
+database of run first-placement, on the scan chains (16 failures). Once the
+flow buffered every input port, scan_en included, the check's scan-enable
+test failed on the clean placed database (``FAIL some scan flops are not on
+scan_en``), because it wanted each flop's SE pin on the port's own net. It
+now follows buffers back to the port. On the placed database of run
+third-route it passes, and on a copy in which one flop's SE pin
+(``u_calendar.clear_ready``) is driven through an inverter it fails with the
+same line and exit status 1. The grid's strap layers now include M7.
 
 Project scripts on bad inputs
 -----------------------------

@@ -191,11 +191,25 @@ def clock_source(iterm):
             return None
 
 
-scan_enable = block.findBTerm("scan_en").getNet()
+# the input port that drives a pin through buffers only, or None
+def buffered_port(iterm):
+    while True:
+        net = iterm.getNet()
+        if net is None:
+            return None
+        ports = [bterm.getName() for bterm in net.getBTerms() if bterm.getIoType() == "INPUT"]
+        if ports:
+            return ports[0]
+        drivers = [other for other in net.getITerms() if other.isOutputSignal()]
+        if not drivers or not drivers[0].getInst().getMaster().getName().startswith("BUF"):
+            return None
+        iterm = drivers[0].getInst().findITerm("A")
+
+
 flops = [inst for inst in insts if inst.getMaster().getName().startswith("SDFH")]
 plain = [inst.getName() for inst in insts if re.match(r"(DFF|DH|DLL)", inst.getMaster().getName())]
 check(not plain, f"{len(plain)} registers are no scan flops, such as {plain[:3]}")
-check(all(inst.findITerm("SE").getNet() == scan_enable for inst in flops), "some scan flops are not on scan_en")
+check(all(buffered_port(inst.findITerm("SE")) == "scan_en" for inst in flops), "some scan flops are not on scan_en")
 chains_lane = int(config["SCAN_CHAINS_LANE"])
 chains_core = len([bterm for bterm in block.getBTerms() if bterm.getName().startswith("scan_in[")]) - 2 * chains_lane
 chain_clock = ["clk_core"] * chains_core + ["rclk0"] * chains_lane + ["rclk1"] * chains_lane
@@ -264,7 +278,7 @@ for name in ("VDD", "VSS"):
     check(pin_layers == {supply_top}, f"{name} pins are on {pin_layers}, not {supply_top}")
     strap_layers = {box.getTechLayer().getName() for wire in net.getSWires() for box in wire.getWires()
                     if not box.isVia() and max(box.xMax() - box.xMin(), box.yMax() - box.yMin()) > 5 * dbu}
-    check(strap_layers == {"M1", "M2", "M5", "M6", "M8", "M9"}, f"{name} straps are on {sorted(strap_layers)}")
+    check(strap_layers == {"M1", "M2", "M5", "M6", "M7", "M8", "M9"}, f"{name} straps are on {sorted(strap_layers)}")
 
 for failure in failures:
     print("FAIL " + failure)
