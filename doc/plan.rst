@@ -780,13 +780,19 @@ Clock plan
 
 ``clk_core`` enters at the northeast corner, up to 265 + 177 = 442 um from the
 farthest sink. A placed trunk of three BUFx12f buffers on M6 and M7, with a
-double-width rule, carries it towards the centre of the core, and the tree
+rule of three times the minimum width and twice the spacing (an even multiple
+of the minimum width is forbidden on M6 and M7), carries it towards the centre
+of the core, and the tree
 builder works below the trunk tap. Once the tree is built, the trunk is
 spread again so that its last buffer stands next to the first buffer of the
 register tree, which the tree builder places itself 20 to 40 um from the
-centre of the sinks. The double-width rule also covers the tap net and the
+centre of the sinks. The wide rule also covers the tap net and the
 upper four levels of the trees below it. The SRAM clock pins are taken off the macro tree
-and hung on the register tree. Targets are 300 ps insertion and 60 ps skew at
+and hung on the register tree. The tree builder gives the window's clock
+gates a shallow tree of their own from the tap and does not balance it
+against the register tree, so a chain of clock buffers is put ahead of that
+tree until the median arrival of its registers meets the register tree's
+median. Targets are 300 ps insertion and 60 ps skew at
 SS, against the specification's 350 and 80 ps.
 
 Each read clock drives a local tree over its capture strip and elastic
@@ -807,8 +813,11 @@ because sign-off's clock figures merge every clock and mode.
 Power grid
 ==========
 
-The grid has M1 and M2 followpins on every row, sparse M5 and M6 straps, and
-main straps on M8 and M9, with the supply pins on M9. Signals stay on M1 to
+The grid has M1 and M2 followpins on every row, sparse M5, M6 and M7 straps,
+and main straps on M8 and M9, with the supply pins on M9. Each pair of
+adjacent layers is joined by its own vias: a stack from M5 straight to M8
+lands on M6 and M7 pads as wide as the M8 strap, which breaks the maximum M6
+width and the V7 enclosure rules. Signals stay on M1 to
 M7. The M5 straps also cross every SRAM and connect to its M4 supply stripes.
 The supply comes from bumps on a 50 um pitch for each rail, with the VDD and
 VSS arrays offset by half a pitch. Each bump feeds the M9 straps under its
@@ -919,7 +928,8 @@ than those bounds. The estimates are for the drawn grid.
   through 46 ohm, which meets 0.3% for P up to 17 um. P = 10.8 um (20 row
   pairs) would give 1.1 and 1.3 mV. The grid draws P = 5.4 um, which gives
   0.3 and 0.7 mV.
-* M5 to M8. Each M8/M5 crossing feeds 5 uA/um2 x 10.8 um x P8, where P8 is
+* M5 to M8, as first drawn with a stack at each M5/M8 crossing (the grid now
+  goes through M6 and M7 straps, see below). Each M8/M5 crossing feeds 5 uA/um2 x 10.8 um x P8, where P8 is
   the M8 pitch per net, through a stack of 14.1 ohm (two cuts per level). The
   0.8% budget allows P8 up to 7.4 um at an M5 pitch of 10.8 um. The grid
   draws P8 = 8 um with M5 at 5.4 um, so each stack feeds 5 uA/um2 x 5.4 um
@@ -936,8 +946,15 @@ than those bounds. The estimates are for the drawn grid.
   SRAMs the M5 straps run at 5.4 um per net, so at least three of each net
   cross every SRAM and no stripe carries current more than 2.7 um.
 
-The M6 straps tie the M5 straps together around the SRAMs and are left out of
-the estimate. Every figure in this section is an estimate until sign-off's ir
+* M5 to M8 through M6 and M7. Each net has an M6 strap (0.288 um) and an M7
+  strap (0.544 um) every 10.8 um, so each M6/M7 crossing feeds a 10.8 by
+  10.8 um tile, 0.58 mA. The M6 strap has 1.3 ohm/um (the kit's 11.9 ohm/um
+  at the 32 nm minimum width), so fed every 10.8 um its drop is
+  5 uA/um2 x 10.8 um x 1.3 ohm/um x 10.8^2 / 8 = 1.0 mV, on top of
+  the stacks' share above; the M7 strap carries the tile's current at most
+  4 um to the nearest M8 strap.
+
+The M6 straps also tie the M5 straps together around the SRAMs. Every figure in this section is an estimate until sign-off's ir
 check runs on the routed block, with the bump feed areas as its sources.
 
 

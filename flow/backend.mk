@@ -10,7 +10,7 @@ $(BACKEND)/placed.odb: $(FLOW)/placed.odb
 
 # clock trees, then setup and hold repair at both corners
 $(BACKEND)/cts.key: FORCE | $(BACKEND)/placed.odb
-	$(call key,flow/setup.tcl flow/stitch.tcl flow/cts.tcl $(BACKEND_SDC) $(BACKEND)/placed.odb,)
+	$(call key,flow/setup.tcl flow/stitch.tcl flow/balance.tcl flow/cts.tcl $(BACKEND_SDC) $(BACKEND)/placed.odb,)
 
 $(BACKEND)/cts.odb: $(BACKEND)/cts.key $(BACKEND)/placed.odb
 	$(call BACKEND_RUN,cts)
@@ -33,7 +33,8 @@ $(BACKEND)/route.key: FORCE | $(BACKEND)/groute.odb
 	$(call key,flow/setup.tcl flow/droute.tcl $(BACKEND)/groute.odb,)
 
 $(BACKEND)/route.odb: $(BACKEND)/route.key $(BACKEND)/groute.odb
-	$(call BACKEND_RUN,droute)
+	OUT=$(BACKEND) THREADS=$(ROUTE_THREADS) openroad -no_init -no_splash -exit -threads $(ROUTE_THREADS) \
+	  -log $(BACKEND)/logs/droute.log flow/droute.tcl
 
 .PHONY: route
 route: $(BACKEND)/route.odb

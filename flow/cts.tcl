@@ -1,5 +1,6 @@
 source $::env(FLOW_DIR)/setup.tcl
 source $::env(FLOW_DIR)/stitch.tcl
+source $::env(FLOW_DIR)/balance.tcl
 read_db $out/placed.odb
 set block [ord::get_db_block]
 set db [ord::get_db]
@@ -64,7 +65,7 @@ foreach inst $macros {
 # The trunk runs from the port at the northeast corner along the north band
 # and down to the tap at the centre of the core clock's sinks, with a large
 # buffer at the port, at most every 140 um and at the tap itself, on M6 and
-# M7 with a double-width rule. The tree builder's root buffer then stands
+# M7 with a wide rule. The tree builder's root buffer then stands
 # next to the last trunk buffer instead of a long wire away from it.
 set clock_port [$block findBTerm clk_core]
 set clock_net [$clock_port getNet]
@@ -143,7 +144,10 @@ proc trunk_places {tap_x tap_y count} {
 set path_length [expr {abs($tap_x - $port_x) + abs($tap_y - $trunk_y)}]
 set places [trunk_places $tap_x $tap_y [expr {int(ceil($path_length / double([dbu 140.0]))) + 1}]]
 
-create_ndr -name clock_trunk -width {M6 *2 M7 *2} -spacing {M6 *2 M7 *2}
+# The rule is three times the minimum width and twice the spacing: the deck
+# forbids M6 and M7 wires of an even multiple of their minimum width (M6.W.3,
+# M7.W.3), which the double width broke in run second-route.
+create_ndr -name clock_trunk -width {M6 *3 M7 *3} -spacing {M6 *2 M7 *2}
 # Each trunk stage was tried at BUFx12f, BUFx16f and BUFx24 with the tree in
 # place, and BUFx12f gave the least insertion at every stage: the larger
 # input pins load the long trunk wires more than the drive gains.
@@ -241,7 +245,7 @@ foreach place $places {
 puts [format "cts: register tree root at %.1f %.1f um, trunk ends at %.1f %.1f um" \
   [um $root_x] [um $root_y] {*}[lmap value $tap {um $value}]]
 
-# The double-width rule also covers the tap net and the upper four levels of
+# The wide rule also covers the tap net and the upper four levels of
 # the trees below it, whose long wires carry the core clock across the SRAM row.
 foreach net [$block getNets] {
   set driver [$net getFirstOutput]
@@ -301,6 +305,12 @@ estimate_parasitics -placement
 foreach clock {clk_core rclk0 rclk1} {
   report_clock_latency -clocks $clock
 }
+
+# the clock gates' tree delayed to the register tree (flow/balance.tcl)
+balance_gated_branches $block [$block findNet clock_tap] [$block findNet clock_tap_regs] BUFx8_ASAP7_75t_SL
+detailed_placement
+estimate_parasitics -placement
+report_clock_latency -clocks clk_core
 
 # lane input delay cells
 # Read data is valid only 100 ps after the lane clock at the pin, while the
