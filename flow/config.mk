@@ -4,7 +4,10 @@ WINDOW_DEPTH :=
 CLOCK_PERIOD_PS := 1111
 
 # runs
+# Each stage repeats exactly at a fixed thread count. Detailed routing runs
+# alone and takes most of the run, so it has more threads.
 THREADS := 8
+ROUTE_THREADS := 12
 
 # kit
 PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7

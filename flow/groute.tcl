@@ -50,6 +50,47 @@ repair_design
 # minutes, so hold keeps the clock stage's 10 ps.
 repair_timing -setup -setup_margin 25 -repair_tns 100
 repair_timing -hold -hold_margin 10
+
+# scan-in pins keep 15 ps of hold at FF
+# A scan path is a short wire from one flop to its neighbour, so its hold
+# slack is the clock skew between the two, which moved by more than 11 ps from
+# this estimate to the extracted routes: two scan-in pins missed by 1.4 ps at
+# FF in run second-route. Each scan-in pin under 15 ps at FF gets a delay cell.
+set delay_cells {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L}
+proc short_scan_pins {margin} {
+  set pins {}
+  foreach path [find_timing_paths -path_delay min -scenes ff -slack_max $margin \
+                  -group_path_count 100000 -endpoint_path_count 1] {
+    set pin [get_property $path endpoint]
+    if {[get_property $pin lib_pin_name] eq "SI"} {
+      lappend pins $pin
+    }
+  }
+  return $pins
+}
+set scan_delays {}
+foreach pin [short_scan_pins 15] {
+  set box [[sta::sta_to_db_inst [get_cells -of_objects $pin]] getBBox]
+  set dbu [$block getDbUnitsPerMicron]
+  set location [list [expr {[$box xMin] / double($dbu)}] [expr {[$box yMin] / double($dbu)}]]
+  lappend scan_delays [get_full_name [insert_buffer -buffer_cell [lindex $delay_cells 0] \
+    -load_pins [list $pin] -location $location -buffer_name scan_hold]]
+}
+puts "groute: [llength $scan_delays] scan-in pins under 15 ps of hold at FF given a delay cell"
+estimate_parasitics -global_routing
+for {set size 1} {$size < [llength $delay_cells] && [llength $scan_delays]} {incr size} {
+  set short [lmap pin [short_scan_pins 15] {
+    set driver [get_full_name [get_cells -of_objects [lindex [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction==output"] 0]]]
+    if {[lsearch -exact $scan_delays $driver] < 0} continue
+    set driver
+  }]
+  foreach name $short {
+    replace_cell [get_cells $name] [lindex $delay_cells $size]
+  }
+  puts "groute: [llength $short] scan delay cells sized up to [lindex $delay_cells $size]"
+  if {![llength $short]} break
+  estimate_parasitics -global_routing
+}
 detailed_placement
 check_placement -verbose
 global_route -end_incremental -congestion_report_file $out/groute.congestion_repair.rpt
