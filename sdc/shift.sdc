@@ -26,3 +26,19 @@ set_input_delay {*}$scan -max 4000 [all_inputs -no_clocks]
 set_input_delay {*}$scan -min 0 [all_inputs -no_clocks]
 set_output_delay {*}$scan -max 4000 [all_outputs]
 set_output_delay {*}$scan -min 0 [all_outputs]
+
+# read clock to core crossings
+# In this mode one scan clock drives the core tree and both lane trees, so
+# the functional crossings become paths within one clock, timed for hold
+# between trees some 150 ps apart at SS. Each ends on the D pin of a
+# synchroniser's first stage, a scan flop whose scan enable is held at 1 here,
+# so its D pin is not selected and what it would capture is never shifted.
+# No scan path crosses: each chain keeps to one functional clock domain (scan
+# plan; flow/stitch.tcl builds the chains by clock source), so the SI pins,
+# which carry the shift, are not named. Setup has the 10 ns period.
+foreach lane {0 1} {
+  set gray_pointer [get_cells [list "u_capture$lane.eb_wr_ptr_gray*" "u_capture$lane.write_ptr\[3\]*"]]
+  set_false_path -hold -from $gray_pointer -to [get_pins u_lane$lane.u_pointer_sync.stage1*/D]
+  set_false_path -hold -from [get_cells u_capture$lane.write_side_ready*] \
+    -to [get_pins u_lane$lane.u_ready_sync.stage1*/D]
+}
