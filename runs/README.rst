@@ -119,6 +119,15 @@ SRAMs aside. The records beside this file say what each run decided.
      - router 0; kit deck 630 in 4 rules
      - 20,329 after routing
      - 138,526 at placement
+   * - third-route, flow of commit e9bc3a0 (RTL of commit 4d6c025)
+     - GDS and a whole sign-off run
+     - 20.7 (extracted)
+     - 0
+     - 0.9 (FF, extracted)
+     - 0.10
+     - router 0; deck clean in the judged rules (135 of 672 windows)
+     - 20,359 after routing
+     - 139,814 at placement
 
 Records
 -------
@@ -135,8 +144,12 @@ Records
 * second-route: the calendar stack gap, the core clock trunk ended at the
   register tree and the double-width rule on that tree, and the stage slacks
   through global route.
+* third-route: the grid joined layer by layer, the trunk's wide rule, the clock
+  gates' tree balanced against the register tree, buffered ports and tie
+  cells, and the sign-off run's misses that remain.
 
-The picture placed.png shows the latest run: SRAMs hatched, the capture fences
+The picture final.png shows the final database of run third-route, and
+placed.png the placement of run second-route: SRAMs hatched, the capture fences
 outlined at the south edge, and cells coloured by unit (ingress dark blue,
 configuration and egress light blue, calendar purple, write buffer green,
 window olive, picker red, capture strips and elastic buffers orange, lane

@@ -19,28 +19,28 @@ slacks are those of the paths from the lane's data and valid inputs.
      - worst hold slack (ps)
    * - 0
      - SS
-     - 192.2
-     - 7.0
-     - 538.2
-     - 15.0
+     - 192.1
+     - 8.1
+     - 497.9
+     - 42.0
    * - 0
      - FF
      - 129.9
-     - 6.7
-     - 584.9
-     - 25.0
+     - 8.8
+     - 566.0
+     - 40.4
    * - 1
      - SS
-     - 217.5
-     - 11.5
-     - 416.7
-     - 8.4
+     - 214.4
+     - 14.1
+     - 467.0
+     - 25.1
    * - 1
      - FF
-     - 146.8
-     - 11.9
-     - 526.7
-     - 22.7
+     - 142.7
+     - 11.4
+     - 553.2
+     - 31.4
 
 The specification allows 350 ps of insertion and 80 ps of skew.
 Database: ``build/backend/final.odb``, parasitics: ``build/backend/final.spef``. This file is written by
