@@ -2,6 +2,27 @@ source $::env(FLOW_DIR)/setup.tcl
 read_db $out/route.odb
 set block [ord::get_db_block]
 
+# names with bare brackets
+# Cells and nets that the flow named after a port (scan_in[4]_input876) keep
+# the port's brackets unescaped. The SPEF escapes them, and its readers then
+# find neither the cell nor the net: in run third-route the 32 scan-input
+# nets had no parasitics in sign-off, and its power check stopped. They are
+# renamed without brackets; port nets keep their names.
+set renamed 0
+foreach inst [$block getInsts] {
+  if {[regexp {(^|[^\\])[][]} [$inst getName]]} {
+    $inst rename [string map {[ _ ] {}} [$inst getName]]
+    incr renamed
+  }
+}
+foreach net [$block getNets] {
+  if {[regexp {(^|[^\\])[][]} [$net getName]] && [$block findBTerm [$net getName]] eq "NULL"} {
+    $net rename [string map {[ _ ] {}} [$net getName]]
+    incr renamed
+  }
+}
+puts "finish: $renamed cells and nets renamed without bare brackets"
+
 # fill every row
 # Only plain fillers after routing: decap cells carry M1 shapes that can
 # break spacing to the routed wires. Each threshold voltage needs its own.

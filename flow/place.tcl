@@ -13,11 +13,24 @@ place_capture_strips
 # input ports
 # Each input port drives one buffer of its own and no logic directly.
 # buffer_ports skips the clock ports and inputs under case analysis
-# (scan_en), so those left are buffered by insert_buffer.
+# (scan_en), so those left are buffered by insert_buffer. The scan ports
+# reach their chains only when the chains are stitched, and are buffered then.
+# Buffer names carry no brackets, which the parasitics readers do not match
+# between the netlist and the SPEF.
+proc buffer_port {bterm} {
+  set name [string map {[ _ ] {}} [$bterm getName]]
+  if {[$bterm getIoType] eq "OUTPUT"} {
+    # the port alone, since a chain's last flop can also drive logic
+    insert_buffer -buffer_cell BUFx4_ASAP7_75t_L -load_pins [get_ports [$bterm getName]] -buffer_name ${name}_buffer
+  } else {
+    insert_buffer -buffer_cell BUFx4_ASAP7_75t_L -net [[$bterm getNet] getName] -buffer_name ${name}_buffer
+  }
+}
 buffer_ports -inputs -buffer_cell BUFx4_ASAP7_75t_L
 set clock_ports {clk_core rclk0 rclk1}
 foreach bterm [$block getBTerms] {
   if {[$bterm getIoType] ne "INPUT" || [$bterm getName] in $clock_ports} continue
+  if {[string match scan_in* [$bterm getName]]} continue
   set net [$bterm getNet]
   if {$net eq "NULL"} {
     error "place: input port [$bterm getName] is not connected"
@@ -27,7 +40,7 @@ foreach bterm [$block getBTerms] {
     set master [[[lindex $loads 0] getInst] getMaster]
     if {[string match BUF* [$master getName]]} continue
   }
-  insert_buffer -buffer_cell BUFx4_ASAP7_75t_L -net [$net getName] -buffer_name [$bterm getName]_input
+  buffer_port $bterm
 }
 
 # global placement with timing
@@ -47,6 +60,11 @@ restore_capture_fences
 repair_tie_fanout -separation 1.0 TIELOx1_ASAP7_75t_L/L
 repair_tie_fanout -separation 1.0 TIEHIx1_ASAP7_75t_L/H
 stitch_chains
+foreach bterm [$block getBTerms] {
+  if {[string match scan_in* [$bterm getName]] || [string match scan_out* [$bterm getName]]} {
+    buffer_port $bterm
+  }
+}
 global_connect
 check_constrained
 
