@@ -36,7 +36,12 @@ set_output_delay {*}$scan -min 0 [all_outputs]
 # No scan path crosses: each chain keeps to one functional clock domain (scan
 # plan; flow/stitch.tcl builds the chains by clock source), so the SI pins,
 # which carry the shift, are not named. Setup has the 10 ns period.
+# The elastic-buffer words are written into the reorder SRAMs. No chain
+# passes through an SRAM, and what an SRAM takes in while the chains shift is
+# never shifted out, so its inputs from those words are not timed for hold
+# here either.
 foreach lane {0 1} {
+  set_false_path -hold -from [get_cells u_capture$lane.eb_storage*] -to [get_cells u_reorder.*.u_macro]
   set gray_pointer [get_cells [list "u_capture$lane.eb_wr_ptr_gray*" "u_capture$lane.write_ptr\[3\]*"]]
   set_false_path -hold -from $gray_pointer -to [get_pins u_lane$lane.u_pointer_sync.stage1*/D]
   set_false_path -hold -from [get_cells u_capture$lane.write_side_ready*] \
