@@ -198,5 +198,7 @@ has been through a routed run yet.
 Power and IR drop were not computed: the power workload is the all-bank
 workload run, which fails on the sustained rate. The checks routing, clocks,
 sdc, constrained, exceptions, goals and record had not ended when this
-record was written; the shift-mode timing audit at SS had run for over 40
-minutes on one thread.
+record was written: the timing audit took 44 minutes on one thread in shift
+mode at SS, and the one in func mode at SS had not ended after 50 minutes.
+The shift constraints' new exception and the flow's port and naming fixes
+have not been judged by a sign-off run.

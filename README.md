@@ -54,7 +54,7 @@ its figure and cause.
 | parasitics | fails (listed) | 32 scan-input nets without parasitics: their buffers' names carry bare brackets, which the SPEF reader does not match |
 | power, ir | open | the power workload is the workload run, which fails on the final netlist; a separate run with the per-bank run as the workload stopped on the same SPEF names |
 | antenna | not applicable | the kit has no antenna rules; the router's own check found none |
-| routing, clocks, sdc, constrained, exceptions, goals, record | not ended | still running when this was written (shift-mode timing audit at SS) |
+| routing, clocks, sdc, constrained, exceptions, goals, record | not ended | still running when this was written: the timing audit took 44 minutes on one thread in shift mode at SS, and the one in func mode at SS had not ended after 50 minutes; runs/signoff.csv is not yet written |
 
 ## What is closed and what is open
 
