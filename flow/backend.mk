@@ -39,11 +39,22 @@ $(BACKEND)/route.odb: $(BACKEND)/route.key $(BACKEND)/groute.odb
 .PHONY: route
 route: $(BACKEND)/route.odb
 
-# fill, final database, DEF, netlist, GDS and parasitics
-$(BACKEND)/final.key: FORCE | $(BACKEND)/route.odb
-	$(call key,flow/setup.tcl flow/finish.tcl $(BACKEND_SDC) $(BACKEND)/route.odb,)
+# repair against the extracted routes, rerouting what changed
+$(BACKEND)/eco.key: FORCE | $(BACKEND)/route.odb
+	$(call key,flow/setup.tcl flow/eco.tcl $(BACKEND_SDC) $(BACKEND)/route.odb,)
 
-$(BACKEND)/final.odb: $(BACKEND)/final.key $(BACKEND)/route.odb
+$(BACKEND)/eco.odb: $(BACKEND)/eco.key $(BACKEND)/route.odb
+	OUT=$(BACKEND) SDC=$(BACKEND_SDC) THREADS=$(ROUTE_THREADS) openroad -no_init -no_splash -exit \
+	  -threads $(ROUTE_THREADS) -log $(BACKEND)/logs/eco.log flow/eco.tcl
+
+.PHONY: eco
+eco: $(BACKEND)/eco.odb
+
+# fill, final database, DEF, netlist, GDS and parasitics
+$(BACKEND)/final.key: FORCE | $(BACKEND)/eco.odb
+	$(call key,flow/setup.tcl flow/finish.tcl $(BACKEND_SDC) $(BACKEND)/eco.odb,)
+
+$(BACKEND)/final.odb: $(BACKEND)/final.key $(BACKEND)/eco.odb
 	$(call BACKEND_RUN,finish)
 
 $(BACKEND)/final.def $(BACKEND)/final.v $(BACKEND)/final.gds $(BACKEND)/final.spef: $(BACKEND)/final.odb

@@ -1,5 +1,5 @@
 source $::env(FLOW_DIR)/setup.tcl
-read_db $out/route.odb
+read_db $out/eco.odb
 set block [ord::get_db_block]
 
 # names with bare brackets

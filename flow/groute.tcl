@@ -42,8 +42,11 @@ foreach corner {ss ff} {
 }
 
 # repair against the routed estimate, rerouting what moved
+# Slews are repaired with a quarter in hand, because the extracted routes of
+# run third-route raised them by up to 24% over this estimate (0.397 ns on
+# 87 pins against the 0.32 ns limit at SS).
 global_route -start_incremental
-repair_design
+repair_design -slew_margin 25
 # The setup margin covers the step from the global-route estimate to the
 # extracted routes, which cost up to 40 ps on the first run. A hold margin of
 # 20 ps brought 7,851 endpoints into repair, which had not ended after 20
