@@ -1,135 +1,93 @@
 source $::env(FLOW_DIR)/setup.tcl
 read_db $out/route.odb
 set block [ord::get_db_block]
-set_parasitics
-set platform $::env(PLATFORM_DIR)
-define_process_corner -ext_model_index 0 X
+set db [ord::get_db]
 
 # extracted parasitics at both corners
-proc extract {name} {
-  extract_parasitics -ext_model_file $::platform/rcx_patterns.rules
-  write_spef $::out/$name.spef
-  foreach corner {ss ff} {
-    read_spef -corner $corner $::out/$name.spef
-  }
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+write_spef $out/routed.spef
+set ::clock_tree_built 1
+read_constraints $::env(SDC)
+foreach corner {ss ff} {
+  read_spef -corner $corner $out/routed.spef
 }
 
-proc report_misses {stage} {
+proc report_slack {stage} {
   foreach corner {ss ff} {
     puts [format "eco: %s, %s setup %.1f ps, hold %.1f ps" $stage $corner \
       [sta::worst_slack -max -corner $corner] [sta::worst_slack -min -corner $corner]]
   }
-  set misses [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}]
-  set hold [expr {min([sta::worst_slack -min -corner ss], [sta::worst_slack -min -corner ff])}]
-  set setup [expr {min([sta::worst_slack -max -corner ss], [sta::worst_slack -max -corner ff])}]
-  puts "eco: $stage, $misses slew and capacitance misses"
+}
+
+proc worst {side} {
+  return [expr {min([sta::worst_slack $side -corner ss], [sta::worst_slack $side -corner ff])}]
+}
+
+report_slack "routed"
+
+# slew and capacitance
+# These need new wires, which this stage does not route: an incremental
+# detailed route of 18 hold buffers in run fourth-route left 1.8 million
+# markers after a fifth of its first pass and was stopped. Global route
+# repairs slews with a margin so that none is left here.
+set misses [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}]
+if {$misses} {
   report_check_types -max_slew -max_capacitance -violators
-  return [list $misses $setup $hold]
+  error "eco: $misses slew and capacitance misses on the routed database"
 }
 
-set ::clock_tree_built 1
-read_constraints $::env(SDC)
-extract routed
-lassign [report_misses "routed"] misses setup hold
-if {!$misses && $hold >= 0 && $setup >= 0} {
-  puts "eco: nothing to mend"
-  write_db $out/eco.odb
-  exit
-}
-
-# placement and connections before the edits
-set before [dict create]
-foreach inst [$block getInsts] {
-  dict set before [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation]]
-}
-set connections [dict create]
-foreach net [$block getNets] {
-  dict set connections [$net getName] [lsort [lmap iterm [$net getITerms] {
-    list [[$iterm getInst] getName] [[$iterm getMTerm] getName]
-  }]]
-}
-
-# repair against the extracted routes
-# New and resized cells are the only ones the legaliser may move, so the
-# routed neighbourhood stays as it is.
-set_dont_use [get_lib_cells {*/*x1p*_ASAP7* */*xp*_ASAP7* */SDF* */ICG* */DFF* */DH* */DLL*}]
-hold_back_vt R
-unset_dont_use [get_lib_cells {*/HB*_ASAP7_75t_L}]
-global_route -start_incremental
-repair_design
-if {$hold < 0} {
-  repair_timing -hold -hold_margin 2
-}
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {[dict exists $before $name] && [lindex [dict get $before $name] 0] eq [[$inst getMaster] getName]
-      && [$inst getPlacementStatus] eq "PLACED"} {
-    $inst setPlacementStatus LOCKED
+# hold by threshold voltage
+# An RVT cell has the same footprint and pins as its LVT and SLVT twins, so a
+# swap leaves every wire as routed. Each hold miss slows the last LVT or SLVT
+# cell of its path, the launching flop included, and the swap is undone if it
+# costs setup below zero.
+proc rvt_twin {master} {
+  if {![regsub {_ASAP7_75t_S?L$} [$master getName] {_ASAP7_75t_R} name]} {
+    return NULL
   }
+  return [$::db findMaster $name]
 }
-detailed_placement
-foreach inst [$block getInsts] {
-  if {[$inst getPlacementStatus] eq "LOCKED"} {
-    $inst setPlacementStatus PLACED
+
+set hold_margin 2.0
+set swapped 0
+for {set round 0} {$round < 6 && [worst -min] < $hold_margin} {incr round} {
+  # the paths are read out before any swap, which invalidates them
+  set candidates {}
+  set paths [find_timing_paths -path_delay min -slack_max $hold_margin \
+    -group_path_count 1000 -endpoint_path_count 1]
+  foreach path $paths {
+    set start [get_full_name [get_property $path startpoint]]
+    foreach point [lreverse [get_property $path points]] {
+      set pin [get_property $point pin]
+      if {[get_full_name $pin] eq $start} break
+      if {[get_property $pin direction] ne "output"} continue
+      set inst [sta::sta_to_db_inst [get_cells -of_objects $pin]]
+      if {[rvt_twin [$inst getMaster]] ne "NULL"} {
+        lappend candidates $inst
+        break
+      }
+    }
   }
+  set changed 0
+  foreach inst [lsort -unique $candidates] {
+    set original [$inst getMaster]
+    set setup_before [worst -max]
+    $inst swapMaster [rvt_twin $original]
+    if {[worst -max] < min(0.0, $setup_before)} {
+      $inst swapMaster $original
+      continue
+    }
+    incr swapped
+    incr changed
+  }
+  puts "eco: round $round, [llength $paths] hold paths under $hold_margin ps, $changed cells swapped to RVT"
+  if {!$changed} break
 }
+puts "eco: $swapped cells swapped to RVT for hold"
+report_slack "mended"
+report_checks -path_delay min -group_path_count 20 -format end
+report_checks -path_delay min -fields {slew capacitance} -digits 1
+
 check_placement -verbose
-
-# wires of every net whose cells changed, moved or joined
-set dirty [dict create]
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {[dict exists $before $name] &&
-      [dict get $before $name] eq [list [[$inst getMaster] getName] {*}[$inst getLocation]]} {
-    continue
-  }
-  foreach iterm [$inst getITerms] {
-    if {[$iterm getNet] ne "NULL" && ![[$iterm getNet] isSpecial]} {
-      dict set dirty [[$iterm getNet] getName] 1
-    }
-  }
-}
-foreach net [$block getNets] {
-  if {[$net isSpecial]} continue
-  set name [$net getName]
-  set now [lsort [lmap iterm [$net getITerms] {
-    list [[$iterm getInst] getName] [[$iterm getMTerm] getName]
-  }]]
-  if {![dict exists $connections $name] || [dict get $connections $name] ne $now} {
-    dict set dirty $name 1
-  }
-}
-foreach name [dict keys $dirty] {
-  set net [$block findNet $name]
-  if {$net ne "NULL" && [$net getWire] ne "NULL"} {
-    odb::dbWire_destroy [$net getWire]
-  }
-}
-puts "eco: [dict size $dirty] nets to route again"
-global_route -end_incremental -congestion_report_file $out/eco.congestion.rpt
-
-# detailed route of the nets without wires
-set_routing_layers -signal M2-M7 -clock M6-M7
-detailed_route -output_drc $out/eco.drc.rpt -droute_end_iter 64 -verbose 1
-set markers 0
-if {[file exists $out/eco.drc.rpt]} {
-  set channel [open $out/eco.drc.rpt]
-  foreach line [split [read $channel] "\n"] {
-    if {[string match "violation type:*" [string trim $line]]} {
-      incr markers
-    }
-  }
-  close $channel
-}
-puts "eco: $markers routing violations left"
-set antenna_nets [check_antennas -report_file $out/eco.antenna.txt]
-if {$antenna_nets} {
-  error "eco: $antenna_nets nets break the antenna rules"
-}
-
-global_connect
-check_supplies
 write_db $out/eco.odb
-
-extract mended
-report_misses "mended"
