@@ -36,9 +36,12 @@ $(LIB_DIR)/asap7sc7p5t_SEQ_%.lib: $(KIT_LIB_DIR)/asap7sc7p5t_SEQ_%.lib
 	@mkdir -p $(dir $@)
 	cp $< $@
 
+# The copy is replaced only when its content changes, so that a new checkout
+# of the same script does not send synthesis and every later stage round again.
 $(LIB_DIR)/fakeram_%.lib: $(KIT_LIB_DIR)/fakeram_%.lib scripts/macro_liberty.py
 	@mkdir -p $(dir $@)
-	python3 scripts/macro_liberty.py $< $@
+	python3 scripts/macro_liberty.py $< $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
 .PHONY: libs
 libs: $(LIBS_SS) $(LIBS_FF) $(MACRO_LIBS)
