@@ -5,6 +5,9 @@
 # 310 ps at SS against 320 to 382 ps for the rest. The gates' tree is
 # delayed at its root by a chain of clock buffers until the median arrival of
 # its registers comes within half a buffer of the register tree's median.
+# The chain stands at the tap, so that the trunk's last buffer drives only
+# the two roots beside it: with the chain at the gates' root, the tap net
+# ran 140 um and that buffer took 31 ps instead of 25 at SS.
 # (Hanging each gate on a register-tree net of the right arrival was tried on
 # the second route's tree: the nets near the window's gates are few, 30 of 32
 # gates fell on one net, and its arrival moved by 90 ps.) Arrivals are taken
@@ -103,7 +106,7 @@ proc balance_gated_branches {block tap_net register_net buffer_cell} {
       error "balance: no register below [$inst getName]"
     }
     set pin [iterm_pin $root]
-    set box [$inst getBBox]
+    set box [[[$tap_net getFirstOutput] getInst] getBBox]
     set location [list [expr {[$box xMin] / double($dbu)}] [expr {[$box yMin] / double($dbu)}]]
     set before [median [lmap iterm $sinks {arrival_ps [iterm_pin $iterm]}]]
     set median $before

@@ -197,10 +197,39 @@ foreach inst [$block getInsts] {
     lappend tree_nets [[[$inst findITerm GCLK] getNet] getName]
   }
 }
+# The tree builder's own SRAM avoidance moves a branch point that falls on an
+# SRAM to an edge, often the far one, so the tree is built without it and the
+# detailed placer takes those buffers off the SRAMs. With it, two branches in
+# the west were pushed to one SRAM edge, 32 and 45 um east of their leaves,
+# and crossed, so the leaf buffers of the latest registers hung on a 110 um
+# net, and those registers were clocked 43 ps after the median.
 clock_tree_synthesis -clk_nets [join $tree_nets " "] \
   -buf_list {BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL} \
   -root_buf BUFx16f_ASAP7_75t_SL \
-  -sink_clustering_enable -apply_ndr none
+  -sink_clustering_enable -apply_ndr none -no_obstruction_aware
+
+# one root buffer for the register tree
+# The tree builder splits the registers off the tap with a buffer of its own,
+# the driver of clock_tap_regs, and starts the register tree with a second
+# root buffer beside it, which only adds a stage. The second is removed, and
+# the first drives the top net of the tree.
+set register_net [$block findNet clock_tap_regs]
+set loads [lmap iterm [$register_net getITerms] {
+  if {[$iterm isOutputSignal]} continue
+  set iterm
+}]
+set tree_root [[lindex $loads 0] getInst]
+if {[llength $loads] != 1 || ![string match BUF* [[$tree_root getMaster] getName]]} {
+  error "cts: clock_tap_regs does not drive a single root buffer"
+}
+set top_net [[$tree_root findITerm Y] getNet]
+foreach iterm [$top_net getITerms] {
+  if {[$iterm isOutputSignal]} continue
+  $iterm disconnect
+  $iterm connect $register_net
+}
+odb::dbInst_destroy $tree_root
+odb::dbNet_destroy $top_net
 
 # trunk moved to the register tree
 # The tree builder puts the first buffer of the register tree (the driver of
