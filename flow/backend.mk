@@ -43,18 +43,18 @@ route: $(BACKEND)/route.odb
 $(BACKEND)/eco.key: FORCE | $(BACKEND)/route.odb
 	$(call key,flow/setup.tcl flow/eco.tcl $(BACKEND_SDC) $(BACKEND)/route.odb,)
 
-$(BACKEND)/eco.odb: $(BACKEND)/eco.key $(BACKEND)/route.odb
+$(BACKEND)/eco.swaps: $(BACKEND)/eco.key $(BACKEND)/route.odb
 	OUT=$(BACKEND) SDC=$(BACKEND_SDC) THREADS=$(ROUTE_THREADS) openroad -no_init -no_splash -exit \
 	  -threads $(ROUTE_THREADS) -log $(BACKEND)/logs/eco.log flow/eco.tcl
 
 .PHONY: eco
-eco: $(BACKEND)/eco.odb
+eco: $(BACKEND)/eco.swaps
 
-# fill, final database, DEF, netlist, GDS and parasitics
-$(BACKEND)/final.key: FORCE | $(BACKEND)/eco.odb
-	$(call key,flow/setup.tcl flow/finish.tcl $(BACKEND_SDC) $(BACKEND)/eco.odb,)
+# ECO swaps, fill, final database, DEF, netlist, GDS and parasitics
+$(BACKEND)/final.key: FORCE | $(BACKEND)/eco.swaps
+	$(call key,flow/setup.tcl flow/finish.tcl $(BACKEND_SDC) $(BACKEND)/route.odb $(BACKEND)/eco.swaps,)
 
-$(BACKEND)/final.odb: $(BACKEND)/final.key $(BACKEND)/eco.odb
+$(BACKEND)/final.odb: $(BACKEND)/final.key $(BACKEND)/route.odb $(BACKEND)/eco.swaps
 	$(call BACKEND_RUN,finish)
 
 $(BACKEND)/final.def $(BACKEND)/final.v $(BACKEND)/final.gds $(BACKEND)/final.spef: $(BACKEND)/final.odb

@@ -51,6 +51,7 @@ proc rvt_twin {master} {
 
 set hold_margin 2.0
 set swapped 0
+set swaps {}
 for {set round 0} {$round < 6 && [worst -min] < $hold_margin} {incr round} {
   # the paths are read out before any swap, which invalidates them
   set candidates {}
@@ -78,6 +79,7 @@ for {set round 0} {$round < 6 && [worst -min] < $hold_margin} {incr round} {
       $inst swapMaster $original
       continue
     }
+    lappend swaps [list [$inst getName] [[$inst getMaster] getName]]
     incr swapped
     incr changed
   }
@@ -89,5 +91,13 @@ report_slack "mended"
 report_checks -path_delay min -group_path_count 20 -format end
 report_checks -path_delay min -fields {slew capacitance} -digits 1
 
-check_placement -verbose
-write_db $out/eco.odb
+# swaps for the finishing stage
+# Extraction drops the router's patches, so this session writes no database.
+# The swaps it finds go to eco.swaps, which the finishing stage applies to
+# the routed database: in run fourth-route a database written here lost
+# 246,000 patches, and sign-off's DRC found 38,310 V1.M2.EN.2 markers.
+set channel [open $out/eco.swaps w]
+foreach swap $swaps {
+  puts $channel $swap
+}
+close $channel

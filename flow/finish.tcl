@@ -1,6 +1,23 @@
 source $::env(FLOW_DIR)/setup.tcl
-read_db $out/eco.odb
+read_db $out/route.odb
 set block [ord::get_db_block]
+
+# threshold-voltage swaps of the ECO stage
+set channel [open $out/eco.swaps]
+set swaps 0
+foreach line [split [read $channel] "\n"] {
+  if {$line eq ""} continue
+  lassign $line name master_name
+  set inst [$block findInst $name]
+  set master [[ord::get_db] findMaster $master_name]
+  if {$inst eq "NULL" || $master eq "NULL"} {
+    error "finish: cannot swap $name to $master_name"
+  }
+  $inst swapMaster $master
+  incr swaps
+}
+close $channel
+puts "finish: $swaps cells swapped by the ECO stage"
 
 # names with bare brackets
 # Cells and nets that the flow named after a port (scan_in[4]_input876) keep
