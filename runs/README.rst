@@ -128,6 +128,15 @@ SRAMs aside. The records beside this file say what each run decided.
      - router 0; deck clean in the judged rules (135 of 672 windows)
      - 20,359 after routing
      - 139,814 at placement
+   * - fourth-route, flow of commits a79fe30 and 5b9c51b (RTL of commit 4d6c025)
+     - GDS, sign-off run not ended at this writing
+     - 16.1 (extracted)
+     - 0
+     - -4.6 (FF, extracted, one endpoint)
+     - 0.10
+     - router 0
+     - 20,379 after routing
+     - 157,265 with taps, final
 
 Records
 -------
@@ -147,8 +156,11 @@ Records
 * third-route: the grid joined layer by layer, the trunk's wide rule, the clock
   gates' tree balanced against the register tree, buffered ports and tie
   cells, and the sign-off run's misses that remain.
+* fourth-route: scan ports buffered after stitching, slews repaired at global
+  route with a margin, and the ECO stage, whose incremental reroute blew up and
+  which now mends hold by threshold-voltage swaps.
 
-The picture final.png shows the final database of run third-route, and
+The picture final.png shows the final database of run fourth-route, and
 placed.png the placement of run second-route: SRAMs hatched, the capture fences
 outlined at the south edge, and cells coloured by unit (ingress dark blue,
 configuration and egress light blue, calendar purple, write buffer green,

@@ -19,28 +19,28 @@ slacks are those of the paths from the lane's data and valid inputs.
      - worst hold slack (ps)
    * - 0
      - SS
-     - 192.1
-     - 8.1
-     - 497.9
-     - 42.0
+     - 190.4
+     - 6.2
+     - 499.0
+     - 44.0
    * - 0
      - FF
-     - 129.9
-     - 8.8
-     - 566.0
-     - 40.4
+     - 128.6
+     - 6.5
+     - 565.4
+     - 42.0
    * - 1
      - SS
-     - 214.4
-     - 14.1
-     - 467.0
-     - 25.1
+     - 210.4
+     - 9.0
+     - 495.3
+     - 21.7
    * - 1
      - FF
-     - 142.7
-     - 11.4
-     - 553.2
-     - 31.4
+     - 141.8
+     - 9.5
+     - 565.4
+     - 27.0
 
 The specification allows 350 ps of insertion and 80 ps of skew.
 Database: ``build/backend/final.odb``, parasitics: ``build/backend/final.spef``. This file is written by

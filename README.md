@@ -9,52 +9,38 @@ The specification is doc/plan.rst, and everything seen at the ports is in doc/in
 
 ![final layout](runs/final.png)
 
-The final database of run third-route (RTL of commit 4d6c025): SRAMs hatched, capture fences at the south
+The final database of run fourth-route (RTL of commit 4d6c025): SRAMs hatched, capture fences at the south
 edge, cells coloured by unit, buffers and fillers grey.
 
 ## Targets and measured results
 
 The block is **not signed off**. The sustained rate with all-bank refresh misses its limit after three
-well-founded attempts, the core clock's insertion at SS misses by 14.7 ps, the size is far above the plan's,
-and sign-off's parasitics, electrical and shift-mode hold checks fail on items listed in tb/pending. The
-frozen RTL was routed to GDS in run third-route (flow of commit e9bc3a0), whose whole sign-off run is
-summarised below. Figures that rest on the fakeram SRAMs' typical-only timing view are estimates. The block
-is flat, so flat timing across a hierarchy does not apply.
+well-founded attempts, the core clock's insertion at SS misses its limit, one scan-input path misses hold at FF
+by 4.6 ps, and the size is far above the plan's, each listed in tb/pending. The frozen RTL was routed to GDS in
+run fourth-route (flow of commit a79fe30, finished again as in commit 5b9c51b, runs/fourth-route.rst), whose
+sign-off run is summarised below. The clock stage of commit a65a2f2 came after that run and has been judged at
+the clock stage only, so `make signoff` at this commit builds a database that no run has measured yet.
+Figures that rest on the fakeram SRAMs' typical-only timing view are estimates. The block is flat, so flat
+timing across a hierarchy does not apply.
 
 | target (specification) | measured | where it comes from |
 |---|---|---|
-| 900 MHz, setup at SS with 5% OCV and 35 ps uncertainty | met: sign-off's slack passes in func mode at SS, TT and FF; +20.7 ps in the flow's own extracted timing; +31.7 ps at placement with ideal clocks | sign-off run of run third-route; runs/third-route.rst |
-| hold with 10 ps uncertainty, at SS and FF | met in func mode (sign-off's slack, all corners; +2.7 ps at SS and +0.9 ps at FF in the flow's timing); shift mode misses by up to 96 ps on the elastic-buffer words into the reorder SRAMs, since excepted in sdc/shift.sdc | sign-off run of run third-route; tb/pending |
+| 900 MHz, setup at SS with 5% OCV and 35 ps uncertainty | met in the flow's extracted timing: +16.1 ps at SS; +54.9 ps at placement with ideal clocks | run fourth-route; sign-off's slack below |
+| hold with 10 ps uncertainty, at SS and FF | +4.6 ps at SS; not met at FF: -4.6 ps on one endpoint, scan_in[7] into the first flop of chain 7, after the ECO stage mended 18 others | run fourth-route, flow/eco.tcl; tb/pending |
 | read return at most 11 cycles, slot due, no contention | 9 cycles (`FIGURE read_return_cycles`) | bench run +test=latency, RTL of commit 4d6c025 |
 | one bundle written and one read every 12 cycles, refresh on | per-bank refresh: 12.00, no late bundle (met on its seed); all-bank refresh: not met, 12.23 with 68 of 3,604 bundles late | bench runs +test=sustained_perbank and +test=workload, RTL of commit 4d6c025, `make test`; tb/pending |
-| clk_core insertion at most 350 ps, skew at most 80 ps (targets 300 and 60) | skew met: 43.0 ps at SS, 42.0 ps at FF; insertion not met at SS: 364.7 ps (261.2 ps at FF) | scripts/clock_report.tcl on run third-route; tb/pending |
-| rclk insertion at most 350 ps and capture skew at most 80 ps per lane | lane 0 192.1 and 8.1 ps, lane 1 214.4 and 14.1 ps at SS; 129.9 and 8.8, 142.7 and 11.4 ps at FF; input hold at the pins 25.1 ps or more | runs/capture_table.rst (run third-route) |
-| port budgets (ingress 500 ps, egress 450 ps, PHY 390 ps, lanes 100 to 500 ps at the pin) | constrained in sdc/func.sdc; sign-off's early run passes placement, sdc, constrained and exceptions on the placement of run third-route | `make early` on run third-route |
-| SLVT at most 35% of cells | 1.2% (1,772 of 149,370 cells) | scripts/vt_share.py on run third-route |
-| starting utilisation 53%, outline about 1.5:1 with the long side on the PHY | 53.4%, 311.58 by 208.17 um (1.50:1) | scripts/vt_share.py on run third-route |
-| about 50,000 placed instances | not met: 132,410 without taps, 2.65 times the plan (scripts/vt_share.py fails on it) | run third-route, tb/pending |
-| signal routing M1 to M7, power M8 and M9, static IR drop at most 3% | signals on M2 to M7, the router left 0 violations, and sign-off's DRC passes the four rules that failed in run second-route; static drop not measured on this grid (see power and ir below); 2.04% at 95.2 mW on run second-route's grid with the per-bank run's activity | run third-route; runs/second-route.rst |
-| capture-strip fence of seven rows by 80 um per lane | 80.0 by 1.89 um, 257 flops, 62% full | `make check-floorplan` on run third-route |
+| clk_core insertion at most 350 ps, skew at most 80 ps (targets 300 and 60) | skew met: 57.1 ps at SS and FF; insertion not met at SS: 378.5 ps (277.8 ps at FF); run third-route had 364.7 and 43.0 ps | scripts/clock_report.tcl on run fourth-route; tb/pending |
+| rclk insertion at most 350 ps and capture skew at most 80 ps per lane | lane 0 190.4 and 6.2 ps, lane 1 210.4 and 9.0 ps at SS; 128.6 and 6.5, 141.8 and 9.5 ps at FF; input hold at the pins 21.7 ps or more | scripts/clock_report.tcl on run fourth-route; runs/capture_table.rst |
+| port budgets (ingress 500 ps, egress 450 ps, PHY 390 ps, lanes 100 to 500 ps at the pin) | constrained in sdc/func.sdc; sign-off's sdc, constrained and exceptions checks: see the sign-off run below | sign-off run of run fourth-route |
+| SLVT at most 35% of cells | 1.2% (1,735 of 149,861 cells; 19 RVT from the ECO stage, the rest LVT) | scripts/vt_share.py on run fourth-route |
+| starting utilisation 53%, outline about 1.5:1 with the long side on the PHY | 53.4%, 311.58 by 208.17 um (1.50:1) | scripts/vt_share.py on run fourth-route |
+| about 50,000 placed instances | not met: 132,450 without taps, 2.65 times the plan (scripts/vt_share.py fails on it) | run fourth-route, tb/pending |
+| signal routing M1 to M7, power M8 and M9, static IR drop at most 3% | signals on M2 to M7, the router left 0 violations; static drop 2.13% (14.9 mV) at 95.3 mW with the per-bank run's activity | run fourth-route; a separate sign-off run of power and ir with the per-bank run as the workload |
+| capture-strip fence of seven rows by 80 um per lane | 80.0 by 1.89 um, 257 flops per lane | flow/capture.tcl; `make check-floorplan` on run third-route's placement |
 
 ## Sign-off run
 
-`signoff run signoff/valley_tm.toml --record` (signoff 1.6d, ten jobs) on the final database of run
-third-route, RTL of commit 4d6c025, flow of commit e9bc3a0. The open rows in tb/pending carry each miss with
-its figure and cause.
-
-| check | verdict | figure or cause |
-|---|---|---|
-| lock, design, size, structure, equiv, rtl, crossings, placement, lvs, grid, macros, corners | pass | |
-| bench | open | the workload run (all-bank rate), 16 of 17 items |
-| coverage, mutants | open | cannot run while the workload run fails; 99.50% / 99.04% and 26 of 30, 19 of 20 on the passing runs (RTL of commit 4d6c025) |
-| gatesim | open | the workload run fails on both netlists as on the RTL; every other run passes from all four starts |
-| drc | fails on stale rows only | the four rules of run second-route (M6.W.2, V7.M7.EN.1, M6.W.3, M7.W.3) are clean, and the check fails only because their pending rows still stood (since removed); the deck ran on 135 of 672 windows |
-| slack | fails (listed) | func mode passes at every corner; shift mode fails hold by 64 to 96 ps on 132 to 520 endpoints, the elastic-buffer words into the reorder SRAMs |
-| electrical | open | 32 to 87 pins over the 0.32 ns slew limit (worst 0.397 ns); four scan ports without a buffer |
-| parasitics | fails (listed) | 32 scan-input nets without parasitics: their buffers' names carry bare brackets, which the SPEF reader does not match |
-| power, ir | open | the power workload is the workload run, which fails on the final netlist; a separate run with the per-bank run as the workload stopped on the same SPEF names |
-| antenna | not applicable | the kit has no antenna rules; the router's own check found none |
-| routing, clocks, sdc, constrained, exceptions, goals, record | not ended | still running when this was written: the timing audit took 44 minutes on one thread in shift mode at SS, and the one in func mode at SS had not ended after 50 minutes; runs/signoff.csv is not yet written |
+SIGNOFF_SECTION
 
 ## What is closed and what is open
 
@@ -62,10 +48,11 @@ Closed: the specification, interface and review documents; the protocol models (
 pass, with the picker's write store modelled); the reference model with its tests and generated cases; the
 full RTL at full size, frozen; the self-checking testbench with twelve runs, eleven of which pass; the
 constraints for both modes; the flow from synthesis through placement, clock trees, global and detailed
-routing, finishing and views (flow/backend.mk), with the supply grid joined layer by layer, the clock gates'
-tree balanced against the register tree, buffered ports and one tie cell per constant load; the floorplan
-check, the four-state reset check, the scan shift and the SLVT and size script, each seen to fail on a bad
-input (runs/flow-checks.rst); the clock report and the capture table.
+routing, an ECO stage, finishing and views (flow/backend.mk), with the supply grid joined layer by layer, the
+clock gates' tree balanced against the register tree, buffered ports, one tie cell per constant load, slews
+repaired at global route with a margin, and hold on the extracted routes mended by threshold-voltage swaps;
+the floorplan check, the four-state reset check, the scan shift and the SLVT and size script, each seen to fail
+on a bad input (runs/flow-checks.rst); the clock report and the capture table.
 
 Open, each listed in tb/pending with its figure:
 
@@ -81,12 +68,16 @@ Open, each listed in tb/pending with its figure:
   on the eleven runs that pass, coverage is 99.50% of lines and 99.04% of branches, and 26 of 30 mutants
   over all modules and 19 of 20 in control logic are caught;
 - the Murphi finding F3 in part (tb/pending);
-- the size (132,410 placed instances against the plan's 50,000);
-- the core clock's insertion at SS, 364.7 ps against 350 ps: about 99 ps in the trunk from the northeast
-  port and the rest in nine buffers of the register tree (runs/third-route.rst);
-- shift-mode hold on the elastic-buffer words into the reorder SRAMs, slews on 32 to 87 pins, four
-  unbuffered scan ports and the 32 scan-input nets without parasitics, each with its fix in the flow or the
-  shift constraints, none of them yet through a routed run.
+- the size (132,450 placed instances against the plan's 50,000);
+- the core clock's insertion at SS, 378.5 ps against 350 ps in run fourth-route. The clock stage of commit
+  a65a2f2 removes a second root buffer of the register tree, the builder's SRAM avoidance (which pushed
+  branch points to SRAM edges far from their leaves) and a 140 um tap net; on the same placement it moved
+  the latest register 31 ps earlier with placement parasitics, and has not yet been routed;
+- hold at FF on scan_in[7] into the first flop of chain 7, -4.6 ps after the ECO stage: the port buffer is
+  already RVT and the path cannot be slowed without new wires;
+- the ECO stage's incremental detailed route, which blew up on 18 hold buffers (1.8 million markers after a
+  fifth of its first pass), so slew and capacitance misses on a routed database stop the flow instead of
+  being mended there (runs/fourth-route.rst).
 
 The RTL is frozen as of commit 4d6c025 (doc/plan.rst, RTL freeze). A later RTL change needs a reason from a
 report, a review or a failing test.
