@@ -47,3 +47,9 @@ foreach lane {0 1} {
   set_false_path -hold -from [get_cells u_capture$lane.write_side_ready*] \
     -to [get_pins u_lane$lane.u_ready_sync.stage1*/D]
 }
+
+# asynchronous resets
+# Each reset input enters only synchronisers, as in functional operation.
+# Their first stages are scan flops whose scan enable is held at 1 here, so
+# their D pins are not selected, and the reset inputs are not timed for hold.
+set_false_path -hold -from [get_ports {rst_core_n rst_rd0_n rst_rd1_n}]
