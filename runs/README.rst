@@ -129,12 +129,12 @@ SRAMs aside. The records beside this file say what each run decided.
      - 20,359 after routing
      - 139,814 at placement
    * - fourth-route, flow of commits a79fe30 and 5b9c51b (RTL of commit 4d6c025)
-     - GDS, sign-off run not ended at this writing
+     - GDS; sign-off run not ended at this writing
      - 16.1 (extracted)
      - 0
      - -4.6 (FF, extracted, one endpoint)
      - 0.10
-     - router 0
+     - router 0; deck clean in the judged rules (135 of 672 windows)
      - 20,379 after routing
      - 157,265 with taps, final
 

@@ -236,3 +236,32 @@ workload (a copy of signoff/valley_tm.toml with power.workload set to
 (48.2 mW of it the SRAMs at the specification's figure, clock 19.5 mW,
 leakage 0.27 mW at TT) and a static drop of 2.13% (14.9 mV) against 3%,
 both items passing. The grid is the same in the second database.
+
+Sign-off run
+------------
+
+``signoff run signoff/valley_tm.toml --record`` (ten jobs) started on the
+first final database. What had ended at this writing passed lock, design,
+size, structure, equiv, rtl, corners and placement. Electrical and
+parasitics failed only on their pending rows from run third-route (slews,
+unbuffered scan ports, the scan-input nets without parasitics), which no
+longer apply and were removed. The functional mode's slack passes at SS, TT
+and FF. Shift mode misses hold::
+
+    fail hold/shift/FF: -0.042565 ns (at least 0), rst_rd0_n to
+      u_lane0.u_lane_reset.stage1_n$_DFF_P_/D; 6 of 44506 endpoints miss
+
+on the three reset inputs into their synchronisers' first stages, and on
+scan_in[7] (-8.6 ps at FF) and scan_in[8] (-0.8 ps) into the first flops of
+their chains. The elastic-buffer words into the reorder SRAMs, which failed
+in run third-route, pass with the exception of commit b1aa26a. The reset
+inputs are now excepted for hold in shift mode as in functional mode; the
+scan inputs need a delay cell that only a new route can bring.
+
+DRC and LVS of that run judged the database without patches. A separate
+run of drc and lvs on the database finished again: LVS passes (7 of 7)
+and DRC passes (3 of 3 items, on 135 of the die's 672 windows; 99,711
+markers lie in 15 rules that stock blocks break too and are not judged).
+
+Not ended at this writing: crossings, macros, grid, routing, clocks, sdc,
+constrained, exceptions, levels, goals, faults and record.
