@@ -59,30 +59,53 @@ repair_timing -hold -hold_margin 10
 # slack is the clock skew between the two, which moved by more than 11 ps from
 # this estimate to the extracted routes: two scan-in pins missed by 1.4 ps at
 # FF in run second-route. Each scan-in pin under 15 ps at FF gets a delay cell.
+# A chain's first flop is fed from its scan_in port, which this session times
+# against its own clock's mean arrival (sdc/func.sdc). Shift mode times every
+# port against the scan clock's mean over all three trees, which the shorter
+# lane trees pull earlier, so a core chain's first flop has that much less
+# hold there: scan_in[7] and scan_in[8] missed by 8.6 and 0.8 ps at FF in
+# run fourth-route's sign-off run. Pins fed from a port keep the difference
+# on top of the 15 ps.
+proc mean_latency_ps {corner clocks} {
+  set sum 0.0
+  set count 0
+  dict for {clock pins} [::clock_arrival::latencies [::clock_arrival::macros]] {
+    if {$clock ni $clocks} continue
+    dict for {pin corners} $pins {
+      set sum [expr {$sum + [dict get $corners $corner]}]
+      incr count
+    }
+  }
+  return [expr {$sum / $count * 1e12}]
+}
+set shift_offset [expr {max(0.0, [mean_latency_ps ff clk_core] - [mean_latency_ps ff {clk_core rclk0 rclk1}])}]
+puts [format "groute: scan-in pins fed from a port keep %.1f ps more hold at FF for shift mode" $shift_offset]
 set delay_cells {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L}
-proc short_scan_pins {margin} {
+proc short_scan_pins {margin extra} {
   set pins {}
-  foreach path [find_timing_paths -path_delay min -scenes ff -slack_max $margin \
+  foreach path [find_timing_paths -path_delay min -scenes ff -slack_max [expr {$margin + $extra}] \
                   -group_path_count 100000 -endpoint_path_count 1] {
     set pin [get_property $path endpoint]
-    if {[get_property $pin lib_pin_name] eq "SI"} {
+    if {[get_property $pin lib_pin_name] ne "SI"} continue
+    set from_port [llength [get_ports -quiet [get_full_name [get_property $path startpoint]]]]
+    if {$from_port || [get_property $path slack] < $margin} {
       lappend pins $pin
     }
   }
   return $pins
 }
 set scan_delays {}
-foreach pin [short_scan_pins 15] {
+foreach pin [short_scan_pins 15 $shift_offset] {
   set box [[sta::sta_to_db_inst [get_cells -of_objects $pin]] getBBox]
   set dbu [$block getDbUnitsPerMicron]
   set location [list [expr {[$box xMin] / double($dbu)}] [expr {[$box yMin] / double($dbu)}]]
   lappend scan_delays [get_full_name [insert_buffer -buffer_cell [lindex $delay_cells 0] \
     -load_pins [list $pin] -location $location -buffer_name scan_hold]]
 }
-puts "groute: [llength $scan_delays] scan-in pins under 15 ps of hold at FF given a delay cell"
+puts "groute: [llength $scan_delays] scan-in pins short of hold at FF given a delay cell"
 estimate_parasitics -global_routing
 for {set size 1} {$size < [llength $delay_cells] && [llength $scan_delays]} {incr size} {
-  set short [lmap pin [short_scan_pins 15] {
+  set short [lmap pin [short_scan_pins 15 $shift_offset] {
     set driver [get_full_name [get_cells -of_objects [lindex [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction==output"] 0]]]
     if {[lsearch -exact $scan_delays $driver] < 0} continue
     set driver

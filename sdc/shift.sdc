@@ -49,7 +49,15 @@ foreach lane {0 1} {
 }
 
 # asynchronous resets
-# Each reset input enters only synchronisers, as in functional operation.
-# Their first stages are scan flops whose scan enable is held at 1 here, so
-# their D pins are not selected, and the reset inputs are not timed for hold.
+# Each reset input is asynchronous at the pin and enters only synchronisers,
+# as in functional operation. Their first stages are scan flops whose scan
+# enable is held at 1 here, so their D pins are not selected: hold has no
+# meaning there, and the bound on the release is the shift period, as the
+# functional bound is the functional period.
+set_max_delay -ignore_clock_latency 10000 -from [get_ports rst_core_n] \
+  -to [get_cells {u_core_reset.stage1_n* u_capture0.u_core_reset.stage1_n* u_capture1.u_core_reset.stage1_n*}]
+foreach lane {0 1} {
+  set_max_delay -ignore_clock_latency 10000 -from [get_ports rst_rd${lane}_n] \
+    -to [get_cells "u_capture$lane.u_lane_reset.stage1_n* u_lane$lane.u_lane_reset.stage1_n*"]
+}
 set_false_path -hold -from [get_ports {rst_core_n rst_rd0_n rst_rd1_n}]
