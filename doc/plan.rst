@@ -601,6 +601,13 @@ clocks run at 900 MHz and ``scan_en`` is 0. In ``shift`` one clock,
 ``scan_clk`` at 100 MHz, is created on all three clock ports, and ``scan_en``
 is held at 1 by case analysis.
 
+In ``shift`` the read clock crossings become paths within ``scan_clk``, and
+their hold is not timed. This rests on two facts of the final netlist, which
+``scripts/shift_exceptions.py`` checks (``make shift-exceptions``). Every scan
+flop, the synchronisers' first stages included, takes its scan enable from
+``scan_en`` through buffers only, so no D pin is selected while the chains
+shift. No SI pin is fed from an SRAM output.
+
 Each clock domain has its own reset input, asserted low, synchronised inside
 its domain by ``vtm_reset_sync`` and applied synchronously, because the ASAP7
 scan flops have no reset pin. A lane reset is also synchronised into the core.

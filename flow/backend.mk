@@ -76,7 +76,7 @@ views: $(BACKEND)/views/$(TOP)_ss.lib $(BACKEND)/views/$(TOP)_ff.lib
 backend: views
 
 # project checks beside sign-off
-.PHONY: clock-report capture-table scan-shift reset-xcheck vt-share backend-checks
+.PHONY: clock-report capture-table scan-shift shift-exceptions reset-xcheck vt-share backend-checks
 clock-report: $(BACKEND)/final.odb
 	status=0; for corner in ss ff; do \
 	  CORNER=$$corner ODB=$(BACKEND)/final.odb SPEF=$(BACKEND)/final.spef \
@@ -89,13 +89,16 @@ capture-table: $(BACKEND)/final.odb
 scan-shift: $(BACKEND)/final.odb
 	python3 scripts/scan_shift.py $(BACKEND)/final.v $(BACKEND)/scan_shift
 
+shift-exceptions: $(BACKEND)/final.odb
+	python3 scripts/shift_exceptions.py $(BACKEND)/final.v $(CELL_LEFS) $(MACRO_LEFS)
+
 reset-xcheck:
 	OUT=$(BACKEND)/reset_xcheck scripts/reset_xcheck.sh
 
 vt-share: $(BACKEND)/final.odb
 	openroad -no_init -no_splash -exit -python scripts/vt_share.py $(BACKEND)/final.odb $(FLOW)/scan.odb $(FLOW)/placed.odb
 
-backend-checks: clock-report capture-table scan-shift reset-xcheck vt-share
+backend-checks: clock-report capture-table scan-shift shift-exceptions reset-xcheck vt-share
 
 # whole sign-off: every stage from the libraries up, then the sign-off command
 # and the project's own checks, all of them run before the verdict
@@ -103,7 +106,7 @@ backend-checks: clock-report capture-table scan-shift reset-xcheck vt-share
 signoff: backend
 	status=0; \
 	signoff run signoff/valley_tm.toml --out $(BUILD)/signoff/full -j $(THREADS) || status=1; \
-	for check in clock-report capture-table scan-shift vt-share reset-xcheck; do \
+	for check in clock-report capture-table scan-shift shift-exceptions vt-share reset-xcheck; do \
 	  $(MAKE) --no-print-directory $$check || status=1; \
 	done; \
 	exit $$status

@@ -40,6 +40,8 @@ set_output_delay {*}$scan -min 0 [all_outputs]
 # passes through an SRAM, and what an SRAM takes in while the chains shift is
 # never shifted out, so its inputs from those words are not timed for hold
 # here either.
+# scripts/shift_exceptions.py proves both structural facts on the final
+# netlist.
 foreach lane {0 1} {
   set_false_path -hold -from [get_cells u_capture$lane.eb_storage*] -to [get_cells u_reorder.*.u_macro]
   set gray_pointer [get_cells [list "u_capture$lane.eb_wr_ptr_gray*" "u_capture$lane.write_ptr\[3\]*"]]
