@@ -124,7 +124,7 @@ bench-check:
 	signoff run signoff/valley_tm.toml --only lock,design,bench,coverage --out $(BUILD)/signoff/bench
 
 model-test:
-	python3 -m pytest -q model/test_model.py
+	python3 -m pytest -q model/test_model.py tests/test_shift_exceptions.py
 
 reset-check:
 	OUT=$(BUILD)/reset_check scripts/reset_xcheck.sh

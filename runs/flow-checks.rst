@@ -76,6 +76,16 @@ scratch copy of the tree.
      - ``clock_report: ss clk_core insertion 493.6 ps skew 111.1 ps over
        16753 registers, FAILS``, exit status 1; the lanes moved by only 1.5
        and 4.0 ps, so their limit was not exercised by this input
+   * - scripts/shift_exceptions.py
+     - copies of the final netlist of run fourth-route with the SE pin of
+       ``u_lane1.u_ready_sync.stage1`` moved to a logic net, a buffer of the
+       scan-enable tree made an inverter, one first stage made a plain flop,
+       and one SI pin fed from an SRAM's ``rd_out[63]``
+     - ``SE of u_lane1.u_ready_sync.stage1$_DFF_P_ is driven by u_lane0._4564_
+       (AND2x2_ASAP7_75t_L pin Y) on _029790_, not by buffers from scan_en``
+       and the like for each copy, then ``SHIFT EXCEPTIONS FAIL``, exit
+       status 1; tests/test_shift_exceptions.py repeats each kind of fault on
+       a netlist of about 15 cells in CI
 
 On the clean placed database of commit fffc333 the SLVT share is 0% and the
 starting utilisation 52.9%, and the script fails on the size alone:
