@@ -27,10 +27,82 @@ proc worst {side} {
 report_slack "routed"
 
 # slew and capacitance
-# These need new wires, which this stage does not route: an incremental
-# detailed route of 18 hold buffers in run fourth-route left 1.8 million
-# markers after a fifth of its first pass and was stopped. Global route
-# repairs slews with a margin so that none is left here.
+# New wires are not routed here: an incremental detailed route of 18 hold
+# buffers in run fourth-route left 1.8 million markers after a fifth of its
+# first pass and was stopped. Global route repairs slews with a margin, but
+# in run fifth-route the extracted routes still left 8 scan-enable pins of
+# one 64-pin net up to 5.3 ps over the 320 ps limit at SS, 140 ps at the
+# driver and the rest in the wire. A driver of such a net goes to its SLVT
+# twin, which has the same footprint and pins and a stronger output stage,
+# so every wire stays as routed; a driver that is already SLVT passes the
+# swap to the driver of its input. The search runs against 98% of the
+# limit, for margin, and whatever still misses the limit itself stops the
+# stage.
+proc slvt_twin {master} {
+  if {![regsub {_ASAP7_75t_[LR]$} [$master getName] {_ASAP7_75t_SL} name]} {
+    return NULL
+  }
+  return [$::db findMaster $name]
+}
+
+proc limit_miss_pins {} {
+  sta::redirect_string_begin
+  report_check_types -max_slew -max_capacitance -violators -verbose
+  set text [sta::redirect_string_end]
+  set pins {}
+  foreach line [split $text "\n"] {
+    if {[regexp {^Pin (\S+) } $line -> name]} {
+      lappend pins $name
+    }
+  }
+  return [lsort -unique $pins]
+}
+
+proc net_driver {pin} {
+  set net [get_nets -quiet -of_objects $pin]
+  if {$net eq ""} {
+    return ""
+  }
+  return [get_pins -quiet -of_objects $net -filter "direction==output"]
+}
+
+set swaps {}
+set slew_limit_ps 320.0
+set slew_swapped {}
+set_max_transition [expr {0.98 * $slew_limit_ps}] [current_design]
+for {set round 0} {$round < 4} {incr round} {
+  set misses [limit_miss_pins]
+  if {![llength $misses]} break
+  set targets {}
+  foreach name $misses {
+    set pin [get_pins $name]
+    if {[get_property $pin direction] ne "output"} {
+      set pin [net_driver $pin]
+    }
+    # walk up while the driver is already SLVT
+    while {$pin ne ""} {
+      set inst [sta::sta_to_db_inst [get_cells -of_objects $pin]]
+      if {[slvt_twin [$inst getMaster]] ne "NULL"} {
+        lappend targets $inst
+        break
+      }
+      set inputs [get_pins -quiet -of_objects [get_cells -of_objects $pin] -filter "direction==input"]
+      if {![llength $inputs]} break
+      set pin [net_driver [lindex $inputs 0]]
+    }
+  }
+  set changed 0
+  foreach inst [lsort -unique $targets] {
+    $inst swapMaster [slvt_twin [$inst getMaster]]
+    lappend swaps [list [$inst getName] [[$inst getMaster] getName]]
+    lappend slew_swapped [$inst getName]
+    incr changed
+  }
+  puts "eco: slew round $round, [llength $misses] pins within 2% of a limit, $changed drivers swapped to SLVT"
+  if {!$changed} break
+}
+set_max_transition $slew_limit_ps [current_design]
+puts "eco: [llength [lsort -unique $slew_swapped]] drivers swapped to SLVT for slew"
 set misses [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}]
 if {$misses} {
   report_check_types -max_slew -max_capacitance -violators
@@ -51,7 +123,6 @@ proc rvt_twin {master} {
 
 set hold_margin 2.0
 set swapped 0
-set swaps {}
 for {set round 0} {$round < 6 && [worst -min] < $hold_margin} {incr round} {
   # the paths are read out before any swap, which invalidates them
   set candidates {}
@@ -64,6 +135,8 @@ for {set round 0} {$round < 6 && [worst -min] < $hold_margin} {incr round} {
       if {[get_full_name $pin] eq $start} break
       if {[get_property $pin direction] ne "output"} continue
       set inst [sta::sta_to_db_inst [get_cells -of_objects $pin]]
+      # a driver made SLVT for slew keeps its twin
+      if {[lsearch -exact $slew_swapped [$inst getName]] >= 0} continue
       if {[rvt_twin [$inst getMaster]] ne "NULL"} {
         lappend candidates $inst
         break
@@ -87,6 +160,11 @@ for {set round 0} {$round < 6 && [worst -min] < $hold_margin} {incr round} {
   if {!$changed} break
 }
 puts "eco: $swapped cells swapped to RVT for hold"
+set misses [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}]
+if {$misses} {
+  report_check_types -max_slew -max_capacitance -violators
+  error "eco: $misses slew and capacitance misses after the hold swaps"
+}
 report_slack "mended"
 report_checks -path_delay min -group_path_count 20 -format end
 report_checks -path_delay min -fields {slew capacitance} -digits 1
