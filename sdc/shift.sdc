@@ -39,7 +39,9 @@ set_output_delay {*}$scan -min 0 [all_outputs]
 # The elastic-buffer words are written into the reorder SRAMs. No chain
 # passes through an SRAM, and what an SRAM takes in while the chains shift is
 # never shifted out, so its inputs from those words are not timed for hold
-# here either.
+# here either. What an SRAM takes in during shift stays in it, and a capture
+# cycle that reads it would see it: this holds only for a test program that
+# takes the SRAMs' outputs as unknown in capture.
 # scripts/shift_exceptions.py proves both structural facts on the final
 # netlist.
 foreach lane {0 1} {
