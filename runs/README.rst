@@ -137,6 +137,15 @@ SRAMs aside. The records beside this file say what each run decided.
      - router 0; deck clean in the judged rules (135 of 672 windows)
      - 20,379 after routing
      - 157,265 with taps, final
+   * - fifth-route, flow of commits 10278a2 and 99508c1 (RTL of commit 4d6c025)
+     - GDS and views; sign-off run not ended at this writing
+     - 26.8 (extracted)
+     - 0
+     - 2.4 (FF, extracted)
+     - 0.10
+     - router 0; sign-off drc passes (135 of 672 windows)
+     - 20,329 after routing
+     - 132,450 placed, without taps
 
 Records
 -------
@@ -159,8 +168,11 @@ Records
 * fourth-route: scan ports buffered after stitching, slews repaired at global
   route with a margin, and the ECO stage, whose incremental reroute blew up and
   which now mends hold by threshold-voltage swaps.
+* fifth-route: the clock stage that brought the core clock's insertion under
+  its limit, the ECO stage's slew mending by SLVT driver swaps, and the
+  sign-off run on its final database.
 
-The picture final.png shows the final database of run fourth-route, and
+The picture final.png shows the final database of run fifth-route, and
 placed.png the placement of run second-route: SRAMs hatched, the capture fences
 outlined at the south edge, and cells coloured by unit (ingress dark blue,
 configuration and egress light blue, calendar purple, write buffer green,

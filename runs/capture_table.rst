@@ -19,28 +19,28 @@ slacks are those of the paths from the lane's data and valid inputs.
      - worst hold slack (ps)
    * - 0
      - SS
-     - 190.4
-     - 6.2
-     - 499.0
-     - 44.0
+     - 191.2
+     - 6.9
+     - 499.7
+     - 44.2
    * - 0
      - FF
-     - 128.6
-     - 6.5
-     - 565.4
-     - 42.0
+     - 129.3
+     - 7.2
+     - 567.1
+     - 41.1
    * - 1
      - SS
-     - 210.4
-     - 9.0
-     - 495.3
-     - 21.7
+     - 207.9
+     - 7.2
+     - 488.2
+     - 25.8
    * - 1
      - FF
-     - 141.8
-     - 9.5
-     - 565.4
-     - 27.0
+     - 139.1
+     - 7.1
+     - 563.2
+     - 30.9
 
 The specification allows 350 ps of insertion and 80 ps of skew.
 Database: ``build/backend/final.odb``, parasitics: ``build/backend/final.spef``. This file is written by

@@ -86,12 +86,20 @@ scratch copy of the tree.
        and the like for each copy, then ``SHIFT EXCEPTIONS FAIL``, exit
        status 1; tests/test_shift_exceptions.py repeats each kind of fault on
        a netlist of about 15 cells in CI
+   * - slew and capacitance stop of the ECO stage (flow/eco.tcl)
+     - not spoiled: run fifth-route's routed database, with the stage as it
+       was before it swapped drivers to SLVT
+     - eight ``u_window.write_desc[*]$_DFF_P_/SE`` pins up to 325.29 ps
+       against 320 ps, then ``eco: 8 slew and capacitance misses on the
+       routed database``, exit status 1; the same test now runs after the
+       SLVT swaps and again after the hold swaps, and has not failed there
 
 On the clean placed database of commit fffc333 the SLVT share is 0% and the
 starting utilisation 52.9%, and the script fails on the size alone:
 ``FAIL 127966 placed instances are not within 25% of the planned 50000``.
 That miss stands open as ``placed_instances``. On the clean final database
 of run second-route the clock report fails too, on the core clock's own
-381.6 ps and 110.0 ps (listed open as ``clock_report``). The capture table
+381.6 ps and 110.0 ps; on that of run fifth-route it passes (345.9 ps and
+52.2 ps at SS). The capture table
 fails when the clock report's verdict for a lane fails or a lane's input
 slack is negative; no input has yet made it fail.

@@ -263,5 +263,37 @@ run of drc and lvs on the database finished again: LVS passes (7 of 7)
 and DRC passes (3 of 3 items, on 135 of the die's 672 windows; 99,711
 markers lie in 15 rules that stock blocks break too and are not judged).
 
-Not ended at this writing: crossings, macros, grid, routing, clocks, sdc,
-constrained, exceptions, levels, goals, faults and record.
+That first run did not end: crossings, macros, grid, routing, clocks, sdc,
+constrained, exceptions, levels, goals, faults and record were still open
+when it was stopped.
+
+Second sign-off run
+-------------------
+
+With the shift-mode exceptions for the reset inputs (commit 554a94b: the
+hold cut, plus the shift period as a set_max_delay to the synchronisers'
+first stages, without which sign-off's constrained check failed port_hold
+on the three reset ports), an early run on this run's placement passed
+constrained (19 of 19), exceptions (3 of 3) and sdc (22 of 22).
+
+``signoff run signoff/valley_tm.toml --record`` (six jobs) then started on
+the database finished with its patches. The machine stopped after 2 h 17 min,
+before the run ended. What had ended:
+
+* N/A: frozen, rebuilt, antenna.
+* PASS: lock, design (14 of 14), size (2 of 2), structure (6 of 6), equiv
+  (6 of 6), placement (4 of 4), lvs (7 of 7), drc (3 of 3), rtl (7 of 7),
+  grid (7 of 7), crossings (5 of 5), electrical (13 of 13), parasitics
+  (3 of 3), corners (11 of 11), macros (11 of 11).
+* OPEN, every miss on its pending row: bench (16 of 17, the workload run),
+  coverage (1 of 2), mutants (0 of 1), gatesim (22 of 24, the workload run
+  on both netlists), power (0 of 1) and ir (0 of 1), which have no power
+  for the failing workload run.
+* OPEN slack (33 of 36): the reset inputs no longer fail in shift mode. The
+  three misses are shift-mode hold on scan_in[7] into
+  u_picker.phy_cmd0_row[6]/SI: -0.057 ps at SS, -4.7 ps at TT and -8.6 ps
+  at FF (three endpoints at FF).
+
+Routing (re-checking its tile strips after 1.5 h), clocks, sdc, constrained,
+exceptions, levels, goals, faults and record had not ended. So this run,
+too, is not a whole sign-off run.

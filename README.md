@@ -9,57 +9,53 @@ The specification is doc/plan.rst, and everything seen at the ports is in doc/in
 
 ![final layout](runs/final.png)
 
-The final database of run fourth-route (RTL of commit 4d6c025): SRAMs hatched, capture fences at the south
+The final database of run fifth-route (RTL of commit 4d6c025): SRAMs hatched, capture fences at the south
 edge, cells coloured by unit, buffers and fillers grey.
 
 ## Targets and measured results
 
 The block is **not signed off**. The sustained rate with all-bank refresh misses its limit after three
-well-founded attempts, the core clock's insertion at SS misses its limit, two scan-input paths miss hold in shift mode at FF,
-and the size is far above the plan's, each listed in tb/pending. The frozen RTL was routed to GDS in
-run fourth-route (flow of commit a79fe30, finished again as in commit 5b9c51b, runs/fourth-route.rst), whose
-sign-off run is summarised below. The clock stage of commit a65a2f2 came after that run and has been judged at
-the clock stage only, so `make signoff` at this commit builds a database that no run has measured yet.
-Figures that rest on the fakeram SRAMs' typical-only timing view are estimates. The block is flat, so flat
-timing across a hierarchy does not apply.
+well-founded attempts, and the size is far above the plan's, each listed in tb/pending with what they keep
+sign-off from judging. The frozen RTL was rebuilt from an empty build folder by `make views` at commit
+10278a2 with the ECO stage of commit 99508c1 (run fifth-route, runs/fifth-route.rst), and judged by a sign-off
+run that had not ended at this writing, summarised below. Figures that rest on the fakeram SRAMs' typical-only timing view are
+estimates. The block is flat, so flat timing across a hierarchy does not apply.
 
 | target (specification) | measured | where it comes from |
 |---|---|---|
-| 900 MHz, setup at SS with 5% OCV and 35 ps uncertainty | met: sign-off's setup passes in both modes at SS, TT and FF; +16.1 ps in the flow's extracted timing; +54.9 ps at placement with ideal clocks | sign-off run of run fourth-route; runs/fourth-route.rst |
-| hold with 10 ps uncertainty, at SS and FF | func mode met in sign-off at SS, TT and FF (the flow's own timing reads +4.6 ps at SS and -4.6 ps at FF on scan_in[7], after the ECO stage mended 18 endpoints); shift mode not met on scan_in[7] and scan_in[8] (-8.6 and -0.8 ps at FF) and on the reset inputs, since excepted | sign-off run of run fourth-route; flow/eco.tcl; tb/pending |
+| 900 MHz, setup at SS with 5% OCV and 35 ps uncertainty | met: sign-off's setup passes in both modes at SS, TT and FF, worst +26.8 ps (func, SS; the flow's extracted timing reads the same); +54.9 ps at placement with ideal clocks | sign-off run of run fifth-route (timing reports); runs/fifth-route.rst |
+| hold with 10 ps uncertainty, at SS and FF | met in both modes at SS, TT and FF: worst +2.4 ps at FF (func and shift), +25.8 ps at SS; the ECO stage mended six paths by RVT swaps | sign-off run of run fifth-route; flow/eco.tcl |
 | read return at most 11 cycles, slot due, no contention | 9 cycles (`FIGURE read_return_cycles`) | bench run +test=latency, RTL of commit 4d6c025 |
 | one bundle written and one read every 12 cycles, refresh on | per-bank refresh: 12.00, no late bundle (met on its seed); all-bank refresh: not met, 12.23 with 68 of 3,604 bundles late | bench runs +test=sustained_perbank and +test=workload, RTL of commit 4d6c025, `make test`; tb/pending |
-| clk_core insertion at most 350 ps, skew at most 80 ps (targets 300 and 60) | skew met: 57.1 ps at SS and FF; insertion not met at SS: 378.5 ps (277.8 ps at FF); run third-route had 364.7 and 43.0 ps | scripts/clock_report.tcl on run fourth-route; tb/pending |
-| rclk insertion at most 350 ps and capture skew at most 80 ps per lane | lane 0 190.4 and 6.2 ps, lane 1 210.4 and 9.0 ps at SS; 128.6 and 6.5, 141.8 and 9.5 ps at FF; input hold at the pins 21.7 ps or more | scripts/clock_report.tcl on run fourth-route; runs/capture_table.rst |
-| port budgets (ingress 500 ps, egress 450 ps, PHY 390 ps, lanes 100 to 500 ps at the pin) | constrained in sdc/func.sdc; sign-off's sdc, constrained and exceptions checks: see the sign-off run below | sign-off run of run fourth-route |
-| SLVT at most 35% of cells | 1.2% (1,735 of 149,861 cells; 19 RVT from the ECO stage, the rest LVT) | scripts/vt_share.py on run fourth-route |
-| starting utilisation 53%, outline about 1.5:1 with the long side on the PHY | 53.4%, 311.58 by 208.17 um (1.50:1) | scripts/vt_share.py on run fourth-route |
-| about 50,000 placed instances | not met: 132,450 without taps, 2.65 times the plan (scripts/vt_share.py fails on it) | run fourth-route, tb/pending |
-| signal routing M1 to M7, power M8 and M9, static IR drop at most 3% | signals on M2 to M7, the router left 0 violations; static drop 2.13% (14.9 mV) at 95.3 mW with the per-bank run's activity | run fourth-route; a separate sign-off run of power and ir with the per-bank run as the workload |
-| capture-strip fence of seven rows by 80 um per lane | 80.0 by 1.89 um, 257 flops per lane | `make check-floorplan` on the placement of run fourth-route (flow of commit fcdb9f6) |
+| clk_core insertion at most 350 ps, skew at most 80 ps (targets 300 and 60) | met: 345.9 ps and 52.2 ps at SS, 247.8 and 42.4 ps at FF; the 300 ps target is missed (run fourth-route: 378.5 ps) | scripts/clock_report.tcl on run fifth-route |
+| rclk insertion at most 350 ps and capture skew at most 80 ps per lane | lane 0 191.2 and 6.9 ps, lane 1 207.9 and 7.2 ps at SS; 129.3 and 7.2, 139.1 and 7.1 ps at FF; input hold at the pins 25.8 ps or more | scripts/clock_report.tcl on run fifth-route; runs/capture_table.rst |
+| port budgets (ingress 500 ps, egress 450 ps, PHY 390 ps, lanes 100 to 500 ps at the pin) | constrained in sdc/func.sdc; sign-off's sdc, constrained and exceptions checks: see the sign-off run below | sign-off run of run fifth-route |
+| SLVT at most 35% of cells | 1.2% (1,733 of 149,349 cells; 6 RVT from the ECO stage, the rest LVT) | scripts/vt_share.py on run fifth-route |
+| starting utilisation 53%, outline about 1.5:1 with the long side on the PHY | 53.4%, 311.58 by 208.17 um (1.50:1) | scripts/vt_share.py on run fifth-route |
+| about 50,000 placed instances | not met: 132,450 without taps, 2.65 times the plan (scripts/vt_share.py fails on it) | run fifth-route, tb/pending |
+| signal routing M1 to M7, power M8 and M9, static IR drop at most 3% | signals on M2 to M7, the router left 0 violations, sign-off's drc and lvs pass; static drop 2.71% (19.0 mV) on VDD and 2.20% on VSS at 94.9 mW with the per-bank run's activity | run fifth-route; a separate sign-off run of power and ir with the per-bank run as the workload |
+| capture-strip fence of seven rows by 80 um per lane | 80.0 by 1.89 um, 257 flops per lane | `make check-floorplan` on the placement of run fifth-route and of the CI runs |
 
 ## Sign-off run
 
-`signoff run signoff/valley_tm.toml --record` (signoff 1.6d, ten jobs) was started on run fourth-route's first
-final database, the one whose patches the ECO stage had dropped (runs/fourth-route.rst), and had not ended
-at this writing. Its DRC and LVS results belong to that database; a separate run of drc and lvs on the
-database finished again from the routed one stands beside them. The open rows in tb/pending carry each miss
-with its figure and cause.
+`signoff run signoff/valley_tm.toml --record` (signoff 1.6d, ten jobs) started on run fifth-route's final
+database at 16:11 and had not ended at this writing, 1 h 45 min later: routing, macros, clocks, sdc,
+constrained, exceptions, levels, goals, faults and record were still running or waiting (the timing audit of
+shift mode at SS was at work), so runs/signoff.csv is not written and this is not yet a whole sign-off run.
+The open rows in tb/pending carry each miss with its figure and cause.
 
 | check | verdict | figure or cause |
 |---|---|---|
-| lock, design, size, structure, equiv, rtl, corners, placement | pass | rtl: 4 of 66,554 compare points rest on 20,000 random cycles |
-| electrical | pass on its items | the slews of run third-route are gone (slew margin at global route) and every port has a buffer; the check failed only on the two pending rows that no longer apply, since removed |
-| parasitics | pass on its items | every loaded net has parasitics (no bracket names); failed only on its stale pending row, since removed |
-| slack | open | func mode passes at SS, TT and FF; shift mode misses hold on the reset inputs into their synchronisers (-38.8 to -42.6 ps, since excepted in sdc/shift.sdc, not yet judged) and on scan_in[7] and scan_in[8] into their chains' first flops (-8.6 and -0.8 ps at FF) |
+| lock, size, design, structure, equiv, crossings, placement, grid, rtl, electrical, parasitics, corners | pass | rtl: 4 of 66,554 compare points rest on 20,000 random cycles; equiv compared with scan_en = 0 only; electrical: worst slew 314.3 ps against 320 ps at SS, on the scan-enable net that the ECO stage mended |
+| drc | pass | 3 of 3 items, on 135 of the die's 672 windows; 99,876 markers lie in 15 rules that stock blocks break too and are not judged |
+| lvs | pass | 7 of 7; the kit has no LVS deck, so the GDS's metal and vias were traced to the cells' pins |
+| slack | fails only on a stale pending row | every timing item passes in both modes at SS, TT and FF; the shift-mode hold row of run fourth-route had nothing left under it and has been removed |
 | bench | open | the workload run (all-bank rate), 16 of 17 items |
 | coverage, mutants | open | cannot run while the workload run fails; 99.50% / 99.04% and 26 of 30, 19 of 20 on the passing runs (RTL of commit 4d6c025) |
 | gatesim | open | the workload run fails on both netlists as on the RTL; every other run passes from all four starts |
-| drc | fails on the first database, passes on the second | V1.M2.EN.2 (38,310), M3.S.6, M2.S.6, V1.S.3 and M4.S.2, from the dropped patches; passes (3 of 3 items, 135 of 672 windows) on the database finished again |
-| lvs | fails on the first database, passes on the second | 18 database wires missing from the GDS; passes (7 of 7) on the database finished again |
-| antenna | not applicable | the kit has no antenna rules |
-| power, ir | open (workload) | with the per-bank run as the workload, a separate run passed both: 95.3 mW, 2.13% static drop |
-| crossings, macros, grid, routing, clocks, sdc, constrained, exceptions, levels, goals, faults, record | not ended | still running at this writing (the routing check took over two hours in run third-route's run); runs/signoff.csv is not yet written |
+| power, ir | open (workload) | with the per-bank run as the workload, a separate run passed both: 94.9 mW, 2.71% static drop |
+| frozen, rebuilt, antenna | not applicable | nothing frozen or rebuilt is listed; the kit has no antenna rules |
+| routing, macros, clocks, sdc, constrained, exceptions, levels, goals, faults, record | not ended | still running or waiting at this writing; in run fourth-route's second sign-off run macros passed (11 of 11), and an early run of commit 554a94b's constraints on the same placement passed sdc, constrained and exceptions |
 
 ## What is closed and what is open
 
@@ -70,10 +66,11 @@ constraints for both modes; the flow from synthesis through placement, clock tre
 routing, an ECO stage, finishing and views (flow/backend.mk), with the supply grid joined layer by layer, the
 clock gates' tree balanced against the register tree, buffered ports, one tie cell per constant load, slews
 repaired at global route with a margin, and hold on the extracted routes mended by threshold-voltage swaps;
-the floorplan check, the four-state reset check, the scan shift and the SLVT and size script, each seen to fail
-on a bad input (runs/flow-checks.rst); the clock report and the capture table.
+the floorplan check, the four-state reset check, the scan shift, the shift-exception proof and the SLVT and
+size script, each seen to fail on a bad input (runs/flow-checks.rst); the clock report, which passes on run
+fifth-route, and the capture table; drc, lvs and every timing item of sign-off on run fifth-route.
 
-Open, each listed in tb/pending with its figure:
+Open; the first four are listed in tb/pending with their figures:
 
 - the sustained rate with all-bank refresh: 12.23 cycles per bundle against 12, 68 late bundles in the
   workload run. After each all-bank refresh a pseudo-channel is busy 78 to 82% of its command cycles against
@@ -88,17 +85,16 @@ Open, each listed in tb/pending with its figure:
   over all modules and 19 of 20 in control logic are caught;
 - the Murphi finding F3 in part (tb/pending);
 - the size (132,450 placed instances against the plan's 50,000);
-- the core clock's insertion at SS, 378.5 ps against 350 ps in run fourth-route. The clock stage of commit
-  a65a2f2 removes a second root buffer of the register tree, the builder's SRAM avoidance (which pushed
-  branch points to SRAM edges far from their leaves) and a 140 um tap net; on the same placement it moved
-  the latest register 31 ps earlier with placement parasitics, and has not yet been routed;
-- shift-mode hold from scan_in[7] and scan_in[8] into their chains' first flops, -8.6 and -0.8 ps at FF in
-  sign-off (the flow's own func-mode timing reads -4.6 ps on the first, where sign-off's func mode passes):
-  the port buffers are already RVT and the paths cannot be slowed without new wires. The reset inputs'
-  shift-mode hold misses are excepted in sdc/shift.sdc, not yet judged by a sign-off run;
 - the ECO stage's incremental detailed route, which blew up on 18 hold buffers (1.8 million markers after a
-  fifth of its first pass), so slew and capacitance misses on a routed database stop the flow instead of
-  being mended there (runs/fourth-route.rst).
+  fifth of its first pass, runs/fourth-route.rst), so the stage mends only what a same-footprint swap can:
+  hold by RVT swaps, and slew by SLVT driver swaps (runs/fifth-route.rst). A miss that needs new wires stops
+  the flow;
+- the shift-mode hold cut into the SRAMs holds only for a test program that takes the SRAMs' outputs as
+  unknown in capture, since what an SRAM takes in during shift can be read in a later capture cycle
+  (sdc/shift.sdc);
+- `make test` takes longer than the 20 minutes that CI aims at: CI's last recorded run had taken 1,919 s
+  when it stopped in sign-off's early run, and a dry run of commit 10278a2 in a fresh clone took 51 minutes
+  beside a running flow; most of it is synthesis and placement at eight threads.
 
 The RTL is frozen as of commit 4d6c025 (doc/plan.rst, RTL freeze). A later RTL change needs a reason from a
 report, a review or a failing test.
