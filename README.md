@@ -93,8 +93,8 @@ Open; the first four are listed in tb/pending with their figures:
   unknown in capture, since what an SRAM takes in during shift can be read in a later capture cycle
   (sdc/shift.sdc);
 - `make test` takes longer than the 20 minutes that CI aims at: CI's last recorded run had taken 1,919 s
-  when it stopped in sign-off's early run, and a dry run of commit 10278a2 in a fresh clone took 51 minutes
-  beside a running flow; most of it is synthesis and placement at eight threads.
+  when it stopped in sign-off's early run, and dry runs in a fresh clone took 51 minutes (commit 10278a2, beside a
+  running flow) and 44 minutes (commit 8980542, beside a sign-off run), both passing; most of it is synthesis and placement at eight threads.
 
 The RTL is frozen as of commit 4d6c025 (doc/plan.rst, RTL freeze). A later RTL change needs a reason from a
 report, a review or a failing test.
