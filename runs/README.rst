@@ -138,7 +138,7 @@ SRAMs aside. The records beside this file say what each run decided.
      - 20,379 after routing
      - 157,265 with taps, final
    * - fifth-route, flow of commits 10278a2 and 99508c1 (RTL of commit 4d6c025)
-     - GDS and views; sign-off run not ended at this writing
+     - GDS, views and a whole sign-off run
      - 26.8 (extracted)
      - 0
      - 2.4 (FF, extracted)
@@ -169,8 +169,8 @@ Records
   route with a margin, and the ECO stage, whose incremental reroute blew up and
   which now mends hold by threshold-voltage swaps.
 * fifth-route: the clock stage that brought the core clock's insertion under
-  its limit, the ECO stage's slew mending by SLVT driver swaps, and the
-  sign-off run on its final database.
+  its limit, the ECO stage's slew mending by SLVT driver swaps, and the whole
+  sign-off run on its final database, with its clock slew miss at TT.
 
 The picture final.png shows the final database of run fifth-route, and
 placed.png the placement of run second-route: SRAMs hatched, the capture fences

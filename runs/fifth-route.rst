@@ -200,24 +200,76 @@ Sign-off run
 ------------
 
 ``signoff run signoff/valley_tm.toml --record --out build/signoff/full -j 10``
-started on the final database at 16:11, beside the views, the project checks
-and the per-bank power run. In order of ending:
+was first started on the final database at 16:11, beside the views, the
+project checks and the per-bank power run, and was stopped with the session
+after 1 h 45 min with ten checks still running or waiting. It was started
+again on the same database at 19:03 and ended every check at 21:50::
 
-* N/A: frozen, rebuilt, antenna.
-* PASS: lock, size (2 of 2), design (14 of 14), structure (6 of 6), equiv
-  (6 of 6), crossings (5 of 5), placement (4 of 4), grid (7 of 7), rtl (7 of
-  7), lvs (7 of 7, after 57 min), drc (3 of 3 on 135 of 672 windows, after
-  63 min; 99,876 markers in 15 rules that stock blocks break too, not
-  judged), electrical (13 of 13), parasitics (3 of 3), corners (11 of 11).
+    SIGNOFF FAIL valley_tm (not signed off): 20 passed; failed: clocks, goals;
+    open: bench, coverage, mutants, gatesim, power, ir; not applicable: frozen,
+    antenna, rebuilt, levels, faults, record
+
+* N/A: frozen, rebuilt, antenna, levels (no hardened block), faults (none
+  listed), record (14 figures written to runs/signoff.csv, with no reference
+  to compare).
+* PASS: lock, size (2 of 2), structure (6 of 6), design (14 of 14), equiv
+  (6 of 6), crossings (5 of 5), lvs (7 of 7), grid (7 of 7), drc (3 of 3 on
+  135 of 672 windows; 99,876 markers in 15 rules that stock blocks break too,
+  not judged), rtl (7 of 7), placement (4 of 4), electrical (13 of 13),
+  parasitics (3 of 3), slack (36 of 36), corners (11 of 11), exceptions (3 of
+  3), constrained (19 of 19), sdc (22 of 22), macros (11 of 11), routing (6 of
+  6).
 * OPEN, each miss on its pending row: coverage (1 of 2), bench (16 of 17),
   mutants (0 of 1), gatesim (22 of 24), power (0 of 1) and ir (0 of 1), all
   from the workload run's sustained-rate miss.
-* FAIL slack (36 of 37, after 73 min)::
+* FAIL goals (2 of 3)::
 
-      fail pending/hold/shift/*: nothing fails under the pending row
-        valley_tm:slack:hold/shift/*: remove the row
+      fail pending/bench_max_cycles_per_bundle: nothing fails under the pending
+        row valley_tm:goals:bench_max_cycles_per_bundle: remove the row
 
-  Every timing item passes. The worst slacks in sign-off's reports:
+  The recorded figure is 12 cycles per bundle, from the per-bank run, since a
+  failing run gives none. The row has been removed.
+* FAIL clocks (14 of 16)::
+
+      fail slew/func/TT: 100.18 ps (at most 60), u_window.write_desc[220]$_DFF_P_/CLK; 25 of 21387 pins over
+      fail slew/shift/TT: 100.18 ps (at most 60), u_window.write_desc[220]$_DFF_P_/CLK; 25 of 21387 pins over
+
+  The TT slews of all clock pins were read back from the final database with
+  sign-off's TT parasitics. The buffers drive 13 to 19 ps, and the wire behind
+  them does the rest:
+
+  .. list-table::
+     :header-rows: 1
+
+     * - leaf net
+       - loads
+       - span of its pins (um)
+       - pins over 60 ps
+       - worst (ps)
+     * - clknet_2_3_0_u_window.g_entry[0].entry_clk
+       - 18 registers
+       - 62.3
+       - 11
+       - 69.1
+     * - clknet_2_3_0_u_window.g_entry[6].entry_clk
+       - 18 registers
+       - 60.8
+       - 9
+       - 71.4
+     * - clknet_leaf_599_clock_tap_regs
+       - 22 registers, 2 SRAMs
+       - 44.2
+       - 5
+       - 100.2
+
+  The first two are leaves of the trees behind window entry clock gates,
+  whose registers lie spread over the window's area; the tree builder
+  clustered them over 60 um and more, and the routes ran on M3 and M4. The
+  third is a compact register leaf that the clock stage also gave two SRAM
+  clock pins of 25 fF each, so that its total load was 68 fF and its SRAM
+  pins saw 139 ps. Of the 1,183 clock nets that drive registers, the register
+  tree's leaves stay under 41 ps, and the entry-gate leaves reach up to
+  71 ps. The slack check's worst slacks:
 
   .. list-table::
      :header-rows: 1
@@ -254,14 +306,12 @@ and the per-bank power run. In order of ending:
   The scan inputs that missed shift-mode hold in run fourth-route now pass:
   with the shift offset, global route gave their first flops delay cells
   (u_picker.phy_cmd0_row[6], first of chain 7, takes its SI through an
-  HB2xp67, scan_hold33084). The reset inputs pass with their exceptions. The stale row has been removed. The worst slew,
-  314.3 ps against 320 ps at SS, is on the scan-enable pin that the ECO
-  stage mended.
+  HB2xp67, scan_hold33084). The reset inputs pass with their exceptions. The
+  worst slew, 314.3 ps against 320 ps at SS, is on the scan-enable pin that
+  the ECO stage mended.
 
-Not ended at this writing, 1 h 45 min into the run: routing (one tile
-strip being checked again since 17:24), macros, clocks, sdc, constrained,
-exceptions, levels, goals, faults and record. The timing audit of shift mode
-at SS had run since 17:26, and the one of func mode at SS waited behind
-it; in run third-route's sign-off run these took 44 minutes and over 50
-minutes. A whole run on this database therefore needs about three hours
-from its start, and runs/signoff.csv is not yet written.
+The first start's partial results agreed with the second on every check that
+ended in both, except that its slack check failed on the shift-mode hold row
+of run fourth-route, which had nothing left under it and was removed before
+the second start. The timing audits run one mode and corner at a time (func
+at SS 41 minutes, shift at SS 38), so the whole run took 2 h 47 min.

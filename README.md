@@ -14,12 +14,13 @@ edge, cells coloured by unit, buffers and fillers grey.
 
 ## Targets and measured results
 
-The block is **not signed off**. The sustained rate with all-bank refresh misses its limit after three
-well-founded attempts, and the size is far above the plan's, each listed in tb/pending with what they keep
-sign-off from judging. The frozen RTL was rebuilt from an empty build folder by `make views` at commit
-10278a2 with the ECO stage of commit 99508c1 (run fifth-route, runs/fifth-route.rst), and judged by a sign-off
-run that had not ended at this writing, summarised below. Figures that rest on the fakeram SRAMs' typical-only timing view are
-estimates. The block is flat, so flat timing across a hierarchy does not apply.
+The block is **not signed off**. The sustained rate with all-bank refresh misses its limit after four
+well-founded attempts, 25 register clock pins exceed sign-off's clock slew limit at TT, and the size is far
+above the plan's, each listed in tb/pending with what they keep sign-off from judging. The frozen RTL was
+rebuilt from an empty build folder by `make views` at commit 10278a2 with the ECO stage of commit 99508c1
+(run fifth-route, runs/fifth-route.rst), and judged by a whole sign-off run, summarised below. Figures that
+rest on the fakeram SRAMs' typical-only timing view are estimates. The block is flat, so flat timing across a
+hierarchy does not apply.
 
 | target (specification) | measured | where it comes from |
 |---|---|---|
@@ -29,7 +30,7 @@ estimates. The block is flat, so flat timing across a hierarchy does not apply.
 | one bundle written and one read every 12 cycles, refresh on | per-bank refresh: 12.00, no late bundle (met on its seed); all-bank refresh: not met, 12.23 with 68 of 3,604 bundles late | bench runs +test=sustained_perbank and +test=workload, RTL of commit 4d6c025, `make test`; tb/pending |
 | clk_core insertion at most 350 ps, skew at most 80 ps (targets 300 and 60) | met: 345.9 ps and 52.2 ps at SS, 247.8 and 42.4 ps at FF; the 300 ps target is missed (run fourth-route: 378.5 ps) | scripts/clock_report.tcl on run fifth-route |
 | rclk insertion at most 350 ps and capture skew at most 80 ps per lane | lane 0 191.2 and 6.9 ps, lane 1 207.9 and 7.2 ps at SS; 129.3 and 7.2, 139.1 and 7.1 ps at FF; input hold at the pins 25.8 ps or more | scripts/clock_report.tcl on run fifth-route; runs/capture_table.rst |
-| port budgets (ingress 500 ps, egress 450 ps, PHY 390 ps, lanes 100 to 500 ps at the pin) | constrained in sdc/func.sdc; sign-off's sdc, constrained and exceptions checks: see the sign-off run below | sign-off run of run fifth-route |
+| port budgets (ingress 500 ps, egress 450 ps, PHY 390 ps, lanes 100 to 500 ps at the pin) | met: constrained in sdc/func.sdc, and sign-off's sdc (22 of 22), constrained (19 of 19), exceptions (3 of 3) and slack checks pass in both modes | sign-off run of run fifth-route |
 | SLVT at most 35% of cells | 1.2% (1,733 of 149,349 cells; 6 RVT from the ECO stage, the rest LVT) | scripts/vt_share.py on run fifth-route |
 | starting utilisation 53%, outline about 1.5:1 with the long side on the PHY | 53.4%, 311.58 by 208.17 um (1.50:1) | scripts/vt_share.py on run fifth-route |
 | about 50,000 placed instances | not met: 132,450 without taps, 2.65 times the plan (scripts/vt_share.py fails on it) | run fifth-route, tb/pending |
@@ -38,24 +39,30 @@ estimates. The block is flat, so flat timing across a hierarchy does not apply.
 
 ## Sign-off run
 
-`signoff run signoff/valley_tm.toml --record` (signoff 1.6d, ten jobs) started on run fifth-route's final
-database at 16:11 and had not ended at this writing, 1 h 45 min later: routing, macros, clocks, sdc,
-constrained, exceptions, levels, goals, faults and record were still running or waiting (the timing audit of
-shift mode at SS was at work), so runs/signoff.csv is not written and this is not yet a whole sign-off run.
-The open rows in tb/pending carry each miss with its figure and cause.
+`signoff run signoff/valley_tm.toml --record` (signoff 1.6d, ten jobs) ran on run fifth-route's final
+database from 19:03 to 21:50 and ended every check:
+
+    SIGNOFF FAIL valley_tm (not signed off): 20 passed; failed: clocks, goals; open: bench, coverage,
+    mutants, gatesim, power, ir; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+Its 14 figures are in runs/signoff.csv. The goals check failed only on a stale pending row (the per-bank run
+gives 12.00 cycles per bundle, and a failing run gives no figure), which has been removed. The clock slew miss
+has been added to tb/pending with its figure.
 
 | check | verdict | figure or cause |
 |---|---|---|
-| lock, size, design, structure, equiv, crossings, placement, grid, rtl, electrical, parasitics, corners | pass | rtl: 4 of 66,554 compare points rest on 20,000 random cycles; equiv compared with scan_en = 0 only; electrical: worst slew 314.3 ps against 320 ps at SS, on the scan-enable net that the ECO stage mended |
+| lock, size, design, structure, equiv, crossings, placement, grid, rtl, electrical, parasitics, corners, macros, routing | pass | rtl: 4 of 66,554 compare points rest on 20,000 random cycles; equiv compared with scan_en = 0 only; electrical: worst slew 314.3 ps against 320 ps at SS, on the scan-enable net that the ECO stage mended; routing: nets with a non-default rule were held to the LEF's spacing |
+| slack | pass, 36 of 36 | every timing item in both modes at SS, TT and FF: worst setup +26.8 ps (func, SS), worst hold +2.4 ps (FF) |
+| sdc, constrained, exceptions | pass | 22 of 22, 19 of 19, 3 of 3 |
 | drc | pass | 3 of 3 items, on 135 of the die's 672 windows; 99,876 markers lie in 15 rules that stock blocks break too and are not judged |
 | lvs | pass | 7 of 7; the kit has no LVS deck, so the GDS's metal and vias were traced to the cells' pins |
-| slack | fails only on a stale pending row | every timing item passes in both modes at SS, TT and FF; the shift-mode hold row of run fourth-route had nothing left under it and has been removed |
+| clocks | fail, 14 of 16 | clock-pin slew at TT: 100.2 ps against 60 ps at u_window.write_desc[220], 25 of 21,387 pins over, in both modes (tb/pending) |
+| goals | fail, 2 of 3 | only on the stale row valley_tm:goals:bench_max_cycles_per_bundle, since removed |
 | bench | open | the workload run (all-bank rate), 16 of 17 items |
 | coverage, mutants | open | cannot run while the workload run fails; 99.50% / 99.04% and 26 of 30, 19 of 20 on the passing runs (RTL of commit 4d6c025) |
 | gatesim | open | the workload run fails on both netlists as on the RTL; every other run passes from all four starts |
 | power, ir | open (workload) | with the per-bank run as the workload, a separate run passed both: 94.9 mW, 2.71% static drop |
-| frozen, rebuilt, antenna | not applicable | nothing frozen or rebuilt is listed; the kit has no antenna rules |
-| routing, macros, clocks, sdc, constrained, exceptions, levels, goals, faults, record | not ended | still running or waiting at this writing; in run fourth-route's second sign-off run macros passed (11 of 11), and an early run of commit 554a94b's constraints on the same placement passed sdc, constrained and exceptions |
+| frozen, rebuilt, antenna, levels, faults, record | not applicable | nothing frozen, rebuilt, hardened or faulted is listed; the kit has no antenna rules; record wrote its figures without a reference to compare |
 
 ## What is closed and what is open
 
@@ -68,9 +75,10 @@ clock gates' tree balanced against the register tree, buffered ports, one tie ce
 repaired at global route with a margin, and hold on the extracted routes mended by threshold-voltage swaps;
 the floorplan check, the four-state reset check, the scan shift, the shift-exception proof and the SLVT and
 size script, each seen to fail on a bad input (runs/flow-checks.rst); the clock report, which passes on run
-fifth-route, and the capture table; drc, lvs and every timing item of sign-off on run fifth-route.
+fifth-route, and the capture table; a whole sign-off run on run fifth-route, in which drc, lvs and every
+timing item pass.
 
-Open; the first four are listed in tb/pending with their figures:
+Open; the first five are listed in tb/pending with their figures:
 
 - the sustained rate with all-bank refresh: 12.23 cycles per bundle against 12, 68 late bundles in the
   workload run. After each all-bank refresh a pseudo-channel is busy 78 to 82% of its command cycles against
@@ -78,11 +86,19 @@ Open; the first four are listed in tb/pending with their figures:
   cycles. Three well-founded lines of work have each missed it: the deadline-aware refresh of commit 314c480
   (12.21), the write store and refresh turns of commits b6060fc and 4d6c025 (12.23, which met the per-bank
   rate and the O1 run), and a window of 64 entries with LOOKAHEAD 12 or 15 (12.17 and 13.87 on seed 1, tried
-  outside the repository). It stays open with its best figure, and the back end goes on from the frozen RTL.
-  Other seeds of the per-bank, config and O1 runs show single late bundles;
+  outside the repository). A fourth, traced on the workload run, found both pseudo-channels saturated from
+  one refresh to the next and 10 of 11 refreshes forced at the postponement limit; two picker changes against
+  that (next-round activates held behind the current round's bursts, a late-window refresh held once begun)
+  gave 12.09 with 28 late bundles and cut the late total over 20 workload seeds from 3,178 to 819, but raised
+  the O1 run's total over seven seeds from 8 to 27, so they were not adopted. It stays open with its best
+  figure, and the back end goes on from the frozen RTL. Other seeds of the per-bank, config and O1 runs show
+  single late bundles;
 - coverage, mutants, gatesim, power and IR drop, which sign-off cannot judge while the workload run fails:
   on the eleven runs that pass, coverage is 99.50% of lines and 99.04% of branches, and 26 of 30 mutants
   over all modules and 19 of 20 in control logic are caught;
+- clock-pin slew at TT: 25 register clock pins exceed sign-off's 60 ps, worst 100.2 ps. Twenty sit on two
+  leaves behind window entry clock gates that reach 61 and 62 um from their buffers, and five on a leaf that
+  the clock stage also gave two SRAM clock pins of 25 fF each;
 - the Murphi finding F3 in part (tb/pending);
 - the size (132,450 placed instances against the plan's 50,000);
 - the ECO stage's incremental detailed route, which blew up on 18 hold buffers (1.8 million markers after a
