@@ -281,6 +281,17 @@ module valley_tm_tb;
     return new_bundle(slot & 1023, pc, bank, row, col, group, 0, not_before);
   endfunction
 
+  function automatic int bundle_in_bank(int slot, logic pc, logic [3:0] bank, int group);
+    logic [13:0] row;
+    logic [1:0] col;
+    do begin
+      row = rand32();
+      col = rand32();
+    end while (addr_owner.exists(addr_key(pc, bank, row, col)));
+    slot_planned[slot & 1023]++;
+    return new_bundle(slot & 1023, pc, bank, row, col, group, 0, 0);
+  endfunction
+
   // steady traffic: at each slot boundary, gen_per_slot bundles between gen_lead_lo and gen_lead_hi slots ahead
   bit gen_on = 0;
   int gen_per_slot = 4;
@@ -1287,6 +1298,202 @@ module valley_tm_tb;
     end
   endtask
 
+  // reorder entries as seen from the pins: a read holds its entry from its first RD until its outcome has left on
+  // egress and its eighth beat has been written. A beat reaches the reorder buffer no sooner than three cycles
+  // after its launch (capture, elastic buffer and two synchroniser flops), and an entry can be freed up to two
+  // cycles before its outcome shows on egress (release register and egress output register), so the count is a
+  // lower bound on the entries held.
+  function automatic longint entry_free_from(int id);
+    longint from;
+    if (recs[id].state != REC_DONE || recs[id].beats_launched < 8) begin
+      return NEVER;
+    end
+    from = recs[id].out_cycle - 2;
+    return from > recs[id].last_launch + 3 ? from : recs[id].last_launch + 3;
+  endfunction
+
+  function automatic string entry_waits_text(longint at);
+    foreach (recs[i]) begin
+      if (recs[i].rd_first != 0 && recs[i].rd_first < at && recs[i].state == REC_DONE && recs[i].out_cycle <= at + 2
+          && recs[i].beats_launched == 8 && recs[i].last_launch + 3 > at) begin
+        return $sformatf(", among them %s, released at cycle %0d with its eighth beat launched at %0d", rec_text(i),
+                         recs[i].out_cycle, recs[i].last_launch);
+      end
+    end
+    return "";
+  endfunction
+
+  // every reorder entry taken when LATE bundles release theirs while their beats are still arriving (rule F3).
+  // Fourteen slots are read ahead and slot_now is set back four slots, so nothing is due. Two bundles for the
+  // slot before them and four for the next slot are then written on pseudo-channel 0, which reads them in that
+  // order. At the second first RD slot_now moves to the next slot. Its four reads and two of the four that the
+  // move fetches fill all 64 entries, and the other two wait for the entries of the LATE bundles. Read latency 63
+  // keeps those beats arriving after the LATE words, and 200-cycle slots keep the slot landed on from releasing
+  // before them. The fetched reads use pseudo-channel 1, banks of their own and tRCD 6, so that they are ready
+  // before the last LATE beats.
+  task automatic reorder_full_attempt(int delay, output int witnesses);
+    int base;
+    int first_id;
+    int read_ahead;
+    int late_ids[$];
+    int due_ids[$];
+    int read_late;
+    int waited;
+    longint start;
+    longint jump_at;
+    longint events[$];
+    longint at;
+    int id;
+    int held;
+    int peak;
+    int freed;
+    witnesses = 0;
+    start = cycle;
+    first_id = recs.size();
+
+    // fourteen slots to read ahead, and one fetched only by the move
+    base = (slot_at(cycle) + 16) & 1023;
+    for (int slot = 2; slot < 16; slot++) begin
+      for (int i = 0; i < 4; i++) begin
+        void'(bundle_at((base + slot) & 1023, i % 2, 46, 0));
+      end
+    end
+    for (int i = 0; i < 4; i++) begin
+      void'(bundle_in_bank(base + 16, 1, 4'(5 + i), 46));
+    end
+    while (slot_at(cycle) != base) begin
+      @(posedge clk_core);
+    end
+    wait_slot_offset(10, 12, 200);
+    write_register(REG_SLOT_NOW, (base + 1020) & 1023);
+    waited = 0;
+    do begin
+      @(posedge clk_core);
+      waited++;
+      read_ahead = 0;
+      for (int i = first_id; i < recs.size(); i++) begin
+        if (recs[i].rd_first != 0) begin
+          read_ahead++;
+        end
+      end
+    end while (read_ahead < 56 && waited < 400);
+    if (read_ahead < 56) begin
+      fail($sformatf("bench: %0d of the 56 bundles of the fourteen slots after slot %0d read ahead", read_ahead,
+                     (base + 1) & 1023));
+      return;
+    end
+
+    // two bundles for slot base and four for base + 1, then the move at the second first RD
+    cycles(delay);
+    late_ids.push_back(bundle_in_bank(base, 0, 0, 47));
+    late_ids.push_back(bundle_in_bank(base, 0, 9, 47));
+    for (int i = 0; i < 4; i++) begin
+      due_ids.push_back(bundle_in_bank(base + 1, 0, 4'(1 + i), 47));
+    end
+    waited = 0;
+    do begin
+      @(posedge clk_core);
+      waited++;
+      read_late = 0;
+      foreach (late_ids[i]) begin
+        if (recs[late_ids[i]].rd_first != 0) begin
+          read_late++;
+        end
+      end
+    end while (read_late < 2 && waited < 400);
+    if (read_late < 2) begin
+      fail($sformatf("bench: %0d of the 2 bundles for slot %0d read before slot_now returned to it", read_late, base));
+      return;
+    end
+    queue_config(cfg_write_word(REG_SLOT_NOW, (base + 1) & 1023, 0), 0);
+    jump_at = cycle;
+    wait_quiet(6000);
+    cycles(100);
+
+    foreach (late_ids[i]) begin
+      if (recs[late_ids[i]].outcome != OUT_LATE) begin
+        fail($sformatf("%s, read before its slot was skipped, did not leave as one LATE word (outcome %0d)",
+                       rec_text(late_ids[i]), recs[late_ids[i]].outcome));
+      end
+    end
+    foreach (due_ids[i]) begin
+      if (recs[due_ids[i]].outcome != OUT_BUNDLE) begin
+        fail($sformatf("%s did not leave in its slot (outcome %0d)", rec_text(due_ids[i]),
+                       recs[due_ids[i]].outcome));
+      end
+    end
+
+    // replay of entry takes and frees in cycle order, frees first within a cycle
+    for (int i = 0; i < recs.size(); i++) begin
+      if (recs[i].rd_first == 0 || (i < first_id && entry_free_from(i) < start)) begin
+        continue;
+      end
+      events.push_back((recs[i].rd_first << 20) | (longint'(1) << 19) | i);
+      if (entry_free_from(i) != NEVER) begin
+        events.push_back((entry_free_from(i) << 20) | i);
+      end
+    end
+    events.sort();
+    held = 0;
+    peak = 0;
+    freed = -1;
+    foreach (events[k]) begin
+      at = events[k] >> 20;
+      id = int'(events[k] & 20'h7ffff);
+      if (!events[k][19]) begin
+        freed = held == ROB_ENTRIES ? id : -1;
+        held--;
+        continue;
+      end
+      held++;
+      peak = held > peak ? held : peak;
+      if (held > ROB_ENTRIES) begin
+        fail($sformatf("%0d reads hold reorder entries at the first RD of %s at cycle %0d%s", held, rec_text(id), at,
+                       entry_waits_text(at)));
+      end
+      // the LATE word left before the eighth beat can have been written, and the read was activated in time to
+      // take the entry then
+      if (freed >= 0 && recs[freed].outcome == OUT_LATE && recs[freed].out_cycle <= recs[freed].last_launch + 3
+          && recs[id].rd_act != 0 && recs[id].rd_act + reg_cur[REG_T_RCD] <= recs[freed].last_launch + 3) begin
+        witnesses++;
+        if (recs[id].outcome != OUT_BUNDLE) begin
+          fail($sformatf("%s, read into the entry freed by %s, did not leave in its slot", rec_text(id),
+                         rec_text(freed)));
+        end
+        info($sformatf("64 of 64 reorder entries held until %s freed its own: LATE word at cycle %0d, eighth beat launched at %0d; %s, activated at %0d, took that entry with its first RD at %0d",
+                       rec_text(freed), recs[freed].out_cycle, recs[freed].last_launch, rec_text(id),
+                       recs[id].rd_act, at));
+      end
+      freed = -1;
+    end
+    info($sformatf("slot_now set back at slot %0d and moved past it at cycle %0d: at most %0d reorder entries held, %0d reads forced into the entry of a LATE bundle still receiving beats",
+                   base, jump_at, peak, witnesses));
+  endtask
+
+  // the LATE word can trail the move by up to 64 cycles and then follow the eighth beat; the case is repeated
+  // then, with the bundles written 32 cycles later
+  task automatic reorder_full_late_free();
+    int witnesses = 0;
+    wait_quiet(3000);
+    cycles(200);
+    write_register(REG_LOOKAHEAD, 15);
+    write_register(REG_T_RTW, 57);
+    write_register(REG_READ_LATENCY, 63);
+    write_register(REG_T_RCD, 6);
+    write_register(REG_SLOT_LENGTH, 200, (slot_at(cycle) + 2) & 1023);
+    for (int attempt = 0; attempt < 3 && witnesses == 0; attempt++) begin
+      reorder_full_attempt(32 * attempt, witnesses);
+    end
+    if (witnesses == 0) begin
+      fail("bench: no read was forced into the reorder entry of a LATE bundle whose beats were still arriving");
+    end
+    write_register(REG_READ_LATENCY, RST_READ_LATENCY);
+    write_register(REG_T_RCD, RST_T_RCD);
+    write_register(REG_SLOT_LENGTH, RST_SLOT_LENGTH, (slot_at(cycle) + 2) & 1023);
+    wait_quiet(2000);
+    write_register(REG_T_RTW, RST_T_RTW);
+  endtask
+
   // 9: full slots, fetched slots, past slots, minimum lead, due slots, tag realignment
   task automatic test_slots();
     int spare_slot;
@@ -1444,6 +1651,7 @@ module valley_tm_tb;
                      rec_text(late_id), recs[late_id].rd_first, held_at_read, recs[late_id].out_cycle));
     end
     fill_reorder_buffer();
+    reorder_full_late_free();
     write_register(REG_LOOKAHEAD, 8);
     late_around_first_read();
 

@@ -656,6 +656,12 @@ module vtm_tb_dram
       if (beat.beat == 0 && beat.rec >= 0) begin
         recs[beat.rec].launch_ps = edge_ps;
       end
+      if (beat.rec >= 0) begin
+        recs[beat.rec].beats_launched++;
+        if (recs[beat.rec].beats_launched == 8) begin
+          recs[beat.rec].last_launch = cycle;
+        end
+      end
     end
     lane_launch_beat[lane] = have ? beat.beat : -1;
     if (trace && have) begin

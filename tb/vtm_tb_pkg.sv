@@ -224,6 +224,8 @@ package vtm_tb_pkg;
     longint rd_act;
     int rd_count;
     int beats_out;
+    int beats_launched;
+    longint last_launch;
   } rec_t;
 
   rec_t recs[$];
