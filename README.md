@@ -78,7 +78,7 @@ size script, each seen to fail on a bad input (runs/flow-checks.rst); the clock 
 fifth-route, and the capture table; a whole sign-off run on run fifth-route, in which drc, lvs and every
 timing item pass.
 
-Open; the first five are listed in tb/pending with their figures:
+Open; the first four are listed in tb/pending with their figures:
 
 - the sustained rate with all-bank refresh: 12.23 cycles per bundle against 12, 68 late bundles in the
   workload run. After each all-bank refresh a pseudo-channel is busy 78 to 82% of its command cycles against
@@ -99,7 +99,6 @@ Open; the first five are listed in tb/pending with their figures:
 - clock-pin slew at TT: 25 register clock pins exceed sign-off's 60 ps, worst 100.2 ps. Twenty sit on two
   leaves behind window entry clock gates that reach 61 and 62 um from their buffers, and five on a leaf that
   the clock stage also gave two SRAM clock pins of 25 fF each;
-- the Murphi finding F3 in part (tb/pending);
 - the size (132,450 placed instances against the plan's 50,000);
 - the ECO stage's incremental detailed route, which blew up on 18 hold buffers (1.8 million markers after a
   fifth of its first pass, runs/fourth-route.rst), so the stage mends only what a same-footprint swap can:
