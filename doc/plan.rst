@@ -794,8 +794,11 @@ builder works below the trunk tap. Once the tree is built, the trunk is
 spread again so that its last buffer stands next to the first buffer of the
 register tree, which the tree builder places itself 20 to 40 um from the
 centre of the sinks. The wide rule also covers the tap net and the
-upper four levels of the trees below it. The SRAM clock pins are taken off the macro tree
-and hung on the register tree. The tree builder gives the window's clock
+upper four levels of the trees below it. The SRAM clock pins are taken off the macro tree,
+and each SRAM gets a clock buffer of its own beside its pin, fed from the register-tree net
+above the nearest leaf, since a 25 fF SRAM pin on a leaf slows that leaf's edges. A leaf
+whose farthest load lies more than 20 um from its buffer is split in two, to keep every
+register's clock slew under the 60 ps that sign-off allows at TT. The tree builder gives the window's clock
 gates a shallow tree of their own from the tap and does not balance it
 against the register tree, so a chain of clock buffers is put ahead of that
 tree until the median arrival of its registers meets the register tree's

@@ -285,27 +285,126 @@ foreach net [$block getNets] {
   }
 }
 
-# SRAM clock pins on the register tree
-# Each SRAM takes the leaf net whose buffer is nearest its clock pin, so that
-# it is clocked with the registers around it.
-set leaves {}
-foreach inst [$block getInsts] {
-  if {![string match SDFH* [[$inst getMaster] getName]]} continue
-  set clock [$inst findITerm CLK]
-  if {[clock_source $clock] ne "clk_core"} continue
-  set net [$clock getNet]
-  if {![dict exists $leaves [$net getName]]} {
-    set driver [[$net getFirstOutput] getInst]
-    set box [$driver getBBox]
-    dict set leaves [$net getName] [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+# long leaves split
+# The tree builder clusters the registers behind a window entry's clock gate
+# over up to 80 um. Routed on M3 and M4, such leaves gave their far registers
+# up to 71 ps of clock slew at TT in run fifth-route, against the 60 ps that
+# sign-off allows. A core-clock leaf whose farthest load lies more than 20 um
+# from its buffer is split in two across its longer side, and a copy of the
+# buffer on the same input net drives the second half, until every leaf is
+# within reach.
+set leaf_reach [dbu 20.0]
+
+proc iterm_xy {iterm} {
+  lassign [$iterm getAvgXY] found x y
+  if {!$found} {
+    set box [[$iterm getInst] getBBox]
+    set x [expr {([$box xMin] + [$box xMax]) / 2}]
+    set y [expr {([$box yMin] + [$box yMax]) / 2}]
+  }
+  return [list $x $y]
+}
+
+proc place_at {inst x y} {
+  set master [$inst getMaster]
+  $inst setLocation [expr {round($x - [$master getWidth] / 2.0)}] [expr {round($y - [$master getHeight] / 2.0)}]
+  $inst setPlacementStatus PLACED
+}
+
+proc net_loads {net} {
+  lmap iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} continue
+    set iterm
   }
 }
+
+proc leaf_driver {net} {
+  return [[$net getFirstOutput] getInst]
+}
+
+proc leaf_span {net} {
+  set driver [leaf_driver $net]
+  lassign [iterm_xy [$driver findITerm Y]] driver_x driver_y
+  set span 0
+  foreach iterm [net_loads $net] {
+    lassign [iterm_xy $iterm] x y
+    set span [expr {max($span, abs($x - $driver_x) + abs($y - $driver_y))}]
+  }
+  return $span
+}
+
+proc centre_of {iterms} {
+  set sum_x 0
+  set sum_y 0
+  foreach iterm $iterms {
+    lassign [iterm_xy $iterm] x y
+    set sum_x [expr {$sum_x + $x}]
+    set sum_y [expr {$sum_y + $y}]
+  }
+  return [list [expr {$sum_x / double([llength $iterms])}] [expr {$sum_y / double([llength $iterms])}]]
+}
+
+# core-clock leaves: nets from a clock buffer to registers
+proc core_leaves {} {
+  set leaves {}
+  foreach inst [$::block getInsts] {
+    if {![string match SDFH* [[$inst getMaster] getName]]} continue
+    set clock [$inst findITerm CLK]
+    if {[clock_source $clock] ne "clk_core"} continue
+    set net [$clock getNet]
+    if {![string match BUF* [[[leaf_driver $net] getMaster] getName]]} continue
+    dict set leaves [$net getName] $net
+  }
+  return [dict values $leaves]
+}
+
+set split_count 0
+set queue [core_leaves]
+while {[llength $queue]} {
+  set queue [lassign $queue net]
+  set loads [net_loads $net]
+  if {[llength $loads] < 2 || [leaf_span $net] <= $leaf_reach} continue
+  set xs [lmap iterm $loads {lindex [iterm_xy $iterm] 0}]
+  set ys [lmap iterm $loads {lindex [iterm_xy $iterm] 1}]
+  set axis [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] >= [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? 0 : 1}]
+  set order [lsort -integer -indices [lmap iterm $loads {lindex [iterm_xy $iterm] $axis}]]
+  set half [expr {[llength $loads] / 2}]
+  set first [lmap index [lrange $order 0 [expr {$half - 1}]] {lindex $loads $index}]
+  set second [lmap index [lrange $order $half end] {lindex $loads $index}]
+
+  set driver [leaf_driver $net]
+  set copy [odb::dbInst_create $block [$driver getMaster] clock_split_$split_count]
+  [$copy findITerm A] connect [[$driver findITerm A] getNet]
+  set copy_net [odb::dbNet_create $block clock_split_net_$split_count]
+  $copy_net setSigType CLOCK
+  [$copy findITerm Y] connect $copy_net
+  foreach iterm $second {
+    $iterm disconnect
+    $iterm connect $copy_net
+  }
+  place_at $driver {*}[centre_of $first]
+  place_at $copy {*}[centre_of $second]
+  incr split_count
+  lappend queue $net $copy_net
+}
+puts "cts: $split_count leaf splits for a reach of [um $leaf_reach] um"
+
+# SRAM clock pins on the register tree
+# Each SRAM gets a buffer of its own beside its clock pin, driven from the
+# net above the nearest leaf, so that it is clocked with the registers around
+# it. On a leaf itself, the 25 fF pin slowed that leaf's edges: two SRAMs on
+# one leaf gave its registers up to 100 ps of clock slew at TT in run
+# fifth-route.
+set leaf_places {}
+foreach net [core_leaves] {
+  dict set leaf_places [$net getName] [iterm_xy [[leaf_driver $net] findITerm Y]]
+}
+set sram_index 0
 foreach iterm $sram_clock_pins {
-  set box [[$iterm getInst] getBBox]
-  lassign [$iterm getAvgXY] found pin_x pin_y
+  lassign [iterm_xy $iterm] pin_x pin_y
   set best ""
   set best_distance 0
-  dict for {name place} $leaves {
+  dict for {name place} $leaf_places {
     lassign $place x y
     set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
     if {$best eq "" || $distance < $best_distance} {
@@ -313,8 +412,30 @@ foreach iterm $sram_clock_pins {
       set best_distance $distance
     }
   }
-  $iterm connect [$block findNet $best]
-  puts [format "cts: %s clock on %s, %.1f um away" [[$iterm getInst] getName] $best [um $best_distance]]
+  set leaf_buffer [leaf_driver [$block findNet $best]]
+
+  set spot ""
+  for {set radius [dbu 3.5]} {$radius < [dbu 60.0] && $spot eq ""} {incr radius [dbu 0.5]} {
+    foreach {dx dy} [list -$radius 0 0 $radius 0 -$radius $radius 0 -$radius $radius -$radius -$radius] {
+      if {[free_point [expr {$pin_x + $dx}] [expr {$pin_y + $dy}]]} {
+        set spot [list [expr {$pin_x + $dx}] [expr {$pin_y + $dy}]]
+        break
+      }
+    }
+  }
+  if {$spot eq ""} {
+    error "cts: no room for a clock buffer near [[$iterm getInst] getName]"
+  }
+  set buffer [odb::dbInst_create $block [$leaf_buffer getMaster] sram_clock_$sram_index]
+  [$buffer findITerm A] connect [[$leaf_buffer findITerm A] getNet]
+  set sram_net [odb::dbNet_create $block sram_clock_net_$sram_index]
+  $sram_net setSigType CLOCK
+  [$buffer findITerm Y] connect $sram_net
+  $iterm connect $sram_net
+  place_at $buffer {*}$spot
+  incr sram_index
+  puts [format "cts: %s clock buffer at %.1f %.1f um, fed like %s" [[$iterm getInst] getName] \
+    [um [lindex $spot 0]] [um [lindex $spot 1]] $best]
 }
 
 estimate_parasitics -placement
