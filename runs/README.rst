@@ -146,6 +146,15 @@ SRAMs aside. The records beside this file say what each run decided.
      - router 0; sign-off drc passes (135 of 672 windows)
      - 20,329 after routing
      - 132,450 placed, without taps
+   * - leaf-split, clock stage of commit 0de9a30 (RTL of commit 4d6c025)
+     - global route, from run fifth-route's placement
+     - 29.6 (global route)
+     - 0
+     - 10.0 (FF, global route)
+     - 0.10
+     - not yet routed
+     - 20,420 after global route
+     - 157,067 with taps, after global route
 
 Records
 -------
@@ -171,6 +180,8 @@ Records
 * fifth-route: the clock stage that brought the core clock's insertion under
   its limit, the ECO stage's slew mending by SLVT driver swaps, and the whole
   sign-off run on its final database, with its clock slew miss at TT.
+* leaf-split: long clock leaves split and a clock buffer for each SRAM, against
+  that miss, judged through global route.
 
 The picture final.png shows the final database of run fifth-route, and
 placed.png the placement of run second-route: SRAMs hatched, the capture fences

@@ -47,7 +47,9 @@ database from 19:03 to 21:50 and ended every check:
 
 Its 14 figures are in runs/signoff.csv. The goals check failed only on a stale pending row (the per-bank run
 gives 12.00 cycles per bundle, and a failing run gives no figure), which has been removed. The clock slew miss
-has been added to tb/pending with its figure.
+has been added to tb/pending with its figure. The bench's test=slots gained the full-reorder-buffer case of
+rule F3 after this run (commit e367cd1); `make bench-check` on commit 49e21b0 in a fresh clone with an empty
+HOME gave the same verdict, 16 of 17 bench items with only the workload run open.
 
 | check | verdict | figure or cause |
 |---|---|---|
@@ -98,7 +100,11 @@ Open; the first four are listed in tb/pending with their figures:
   over all modules and 19 of 20 in control logic are caught;
 - clock-pin slew at TT: 25 register clock pins exceed sign-off's 60 ps, worst 100.2 ps. Twenty sit on two
   leaves behind window entry clock gates that reach 61 and 62 um from their buffers, and five on a leaf that
-  the clock stage also gave two SRAM clock pins of 25 fF each;
+  the clock stage also gave two SRAM clock pins of 25 fF each. The clock stage now splits leaves longer than
+  20 um and gives each SRAM a buffer of its own (runs/leaf-split.rst); a trial through global route from run
+  fifth-route's placement kept setup and hold (29.6 and 10.0 ps) with 280 more clock cells, but no database
+  built with it has been routed and judged by sign-off yet, so the figures above stay those of run
+  fifth-route;
 - the size (132,450 placed instances against the plan's 50,000);
 - the ECO stage's incremental detailed route, which blew up on 18 hold buffers (1.8 million markers after a
   fifth of its first pass, runs/fourth-route.rst), so the stage mends only what a same-footprint swap can:
