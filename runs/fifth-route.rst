@@ -310,6 +310,12 @@ again on the same database at 19:03 and ended every check at 21:50::
   worst slew, 314.3 ps against 320 ps at SS, is on the scan-enable pin that
   the ECO stage mended.
 
+With the clock slew row added to tb/pending, ``signoff run --only clocks,goals``
+on the same database reports clocks OPEN (14 of 16) under that row. Its goals
+check errs, since a run without the bench measures no bench figure; in the
+whole run above, goals passed both figures and failed only on the row since
+removed.
+
 The first start's partial results agreed with the second on every check that
 ended in both, except that its slack check failed on the shift-mode hold row
 of run fourth-route, which had nothing left under it and was removed before
