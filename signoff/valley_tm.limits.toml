@@ -102,3 +102,9 @@ max = 12.0
 [[goal]]
 figure = "bench_max_read_return_cycles"
 max = 11.0
+
+# outline at the starting utilisation of 53%, fixed at RTL freeze
+
+[[goal]]
+figure = "die_area_um2"
+max = 65000.0
