@@ -46,9 +46,25 @@ class Policy:
     force_owed: int = 4
     # cycles from the descriptor to its bundle in the write queue: eight beats and enqueue
     enqueue: int = 10
+    batch: bool = False
+    n_min: int = 8
+    urgent_read: int = 120
+    urgent_write: int = 260
+    refresh_early: int = 16
+    refresh_reads: int = 400
+    refresh_writes: int = 480
+    write_ahead: int = 70
+    catch_hold: int = 96
+    refresh_drained: bool = True
+    slot_order: bool = True
+    spread_writes: bool = True
+    gap_acts: bool = True
+    write_urgency: bool = True
+    slot_length: int = 48
+    pipeline: int = 9
 
 
-@dataclass
+@dataclass(eq=False)
 class Bundle:
     index: int
     pc: int
@@ -57,6 +73,7 @@ class Bundle:
     deadline: int = 0
     queued: int = 0
     write_last: int = -1
+    read_first: int = -1
     read_last: int = -1
     taken: bool = False
 
@@ -269,6 +286,8 @@ class Picker:
             self.last_rd_cycle = cycle
             self.last_rd_lane = channel.index
         work.beat += 1
+        if work.kind == "R" and work.beat == 1:
+            bundle.read_first = cycle
         last = work.beat == 8
         self.log.append((cycle, channel.index, work.kind + ("A" if last else ""), bundle.bank))
         if work.beat == 8:
@@ -357,6 +376,374 @@ class Picker:
             self.window.append(self.unread.popleft())
 
 
+class Burst:
+    def __init__(self, bundle, kind, act):
+        self.bundle = bundle
+        self.kind = kind
+        self.act = act
+
+
+class BatchChannel:
+    def __init__(self, index, timing):
+        self.index = index
+        self.banks = [Bank() for _ in range(timing.banks)]
+        self.acts = deque(maxlen=4)
+        self.last_wr = -10**9
+        self.last_rd = -10**9
+        self.writes = []
+        self.active = deque()
+        self.beat = 0
+        self.state = "normal"
+        self.refresh_until = 0
+        self.last_kind = "R"
+        self.catch_up = set()
+        self.after_refresh = False
+        self.owed = 0
+        self.most_owed = 0
+        self.rotation = 0
+
+
+class BatchPicker:
+    """Each pseudo-channel keeps its direction for a batch. The two take opposite directions
+    and turn together, only when both have run out of work in their own direction (or a
+    bundle of the other direction would miss its slot) and one of them has at least n_min
+    bundles waiting in the other direction. Activates of the next phase go into the
+    turnaround gap. An all-bank refresh is taken right after a read phase that issued every
+    fetched read of its pseudo-channel, early in a slot, and the pseudo-channel then takes
+    its work in slot order until the reads fetched before the refresh ended are issued."""
+
+    def __init__(self, timing=DramTiming(), policy=Policy()):
+        self.t = timing
+        self.p = policy
+        self.channels = [BatchChannel(pc, timing) for pc in (0, 1)]
+        self.phase = 0
+        self.turns = 0
+        self.window = []
+        self.unread = []
+        self.bus = {"W": None, "R": None}
+        self.bus_cycle = {"W": -1, "R": -1}
+        self.wants = {"W": [None, None], "R": [None, None]}
+        self.last_rd_cycle = -10**9
+        self.last_rd_lane = 0
+        self.free_entries = policy.write_entries
+        self.entry_returns = deque()
+        self.reorder_free = policy.reorder_entries
+        self.reorder_returns = []
+        self.write_peak = 0
+        self.reorder_peak = 0
+        self.window_peak = 0
+        self.first_reads = []
+        self.refresh_points = []
+        self.interval = timing.refi // timing.banks if policy.per_bank else timing.refi
+        start = timing.rp
+        for channel in self.channels:
+            for bank in channel.banks:
+                bank.ready = start + timing.rfc_ab
+        self.next_due = start + self.interval
+        self.log = []
+
+    def role(self, pc):
+        return "W" if (self.phase + pc) % 2 == 0 else "R"
+
+    def slot_start(self, bundle):
+        return bundle.deadline - self.p.slot_length
+
+    # work lists
+
+    def reads(self, pc, cycle):
+        return [b for b in self.window if b.pc == pc and not b.taken and b.written and cycle > b.write_last]
+
+    def fetched(self, pc):
+        return any(b.pc == pc and not b.taken for b in self.window)
+
+    def read_urgent(self, pc, cycle):
+        return any(self.slot_start(b) - cycle <= self.p.urgent_read for b in self.reads(pc, cycle))
+
+    def write_urgent(self, pc, cycle):
+        if not self.p.write_urgency:
+            return False
+        return any(self.slot_start(b) - cycle <= self.p.urgent_write for b in self.channels[pc].writes)
+
+    def ready(self, channel, bundle, cycle):
+        bank = channel.banks[bundle.bank]
+        return not bank.open and cycle >= bank.ready
+
+    # turn
+
+    def _turn(self, cycle):
+        done = []
+        asks = []
+        for channel in self.channels:
+            pc = channel.index
+            if channel.state != "normal":
+                done.append(True)
+                continue
+            if self.role(pc) == "W":
+                own = bool(channel.writes)
+                pressing = self.write_urgent(pc, cycle)
+                urgent = self.read_urgent(pc, cycle)
+                waiting = len(self.reads(pc, cycle))
+            else:
+                own = bool(self.reads(pc, cycle)) and self.reorder_free > 0
+                pressing = self.read_urgent(pc, cycle)
+                urgent = self.write_urgent(pc, cycle)
+                waiting = len(channel.writes)
+            done.append(not own or (urgent and not pressing))
+            asks.append(urgent or waiting >= self.p.n_min)
+        if all(done) and any(asks):
+            self.phase ^= 1
+            self.turns += 1
+
+    # refresh decision
+
+    def _refresh_point(self, channel, cycle):
+        if self.p.per_bank or channel.state in ("drain", "refresh") or channel.owed == 0:
+            return
+        if channel.owed >= 8:
+            channel.state = "drain"
+            self.refresh_points.append((cycle, channel.index, True, self._unissued(channel.index)))
+            return
+        if channel.state != "normal" or any(burst.kind == "W" for burst in channel.active):
+            return
+        if self.p.refresh_drained:
+            # every fetched read lies within the lookahead and goes first, issued or held behind its write
+            if any(b.pc == channel.index and not b.taken and self.slot_start(b) - cycle < self.p.refresh_reads
+                   for b in self.window):
+                return
+            # a waiting write near its slot goes first as well, because its read would follow the refresh
+            if any(self.slot_start(b) - cycle < self.p.refresh_writes for b in channel.writes):
+                return
+            if cycle % self.p.slot_length > self.p.refresh_early:
+                return
+        elif any(b.pc == channel.index and not b.taken and self.slot_start(b) < cycle + self.t.rfc_ab + 120
+                 for b in self.window):
+            return
+        channel.state = "drain"
+        self.refresh_points.append((cycle, channel.index, False, self._unissued(channel.index)))
+
+    def _unissued(self, pc):
+        return sum(1 for b in self.window if b.pc == pc and not b.taken)
+
+    # one cycle
+
+    def step(self, cycle):
+        t = self.t
+        if cycle >= self.next_due:
+            self.next_due += self.interval
+            for channel in self.channels:
+                channel.owed += 1
+                channel.most_owed = max(channel.most_owed, channel.owed)
+        while self.entry_returns and self.entry_returns[0] <= cycle:
+            self.entry_returns.popleft()
+            self.free_entries += 1
+        while self.reorder_returns and self.reorder_returns[0] <= cycle:
+            heapq.heappop(self.reorder_returns)
+            self.reorder_free += 1
+        self.write_peak = max(self.write_peak, self.p.write_entries - self.free_entries)
+        self.reorder_peak = max(self.reorder_peak, self.p.reorder_entries - self.reorder_free)
+        self.window_peak = max(self.window_peak, len(self.window))
+
+        for channel in self.channels:
+            if channel.state == "refresh" and cycle >= channel.refresh_until:
+                channel.state = "normal"
+                channel.after_refresh = True
+                if self.p.slot_order:
+                    channel.catch_up = {b for b in self.window if b.pc == channel.index and not b.taken}
+                    if channel.catch_up:
+                        channel.state = "catch_up"
+            self._refresh_point(channel, cycle)
+        self._turn(cycle)
+
+        order = self.channels if cycle % 2 == 0 else self.channels[::-1]
+        for channel in order:
+            self._command(channel, cycle)
+
+    def _command(self, channel, cycle):
+        head = channel.active[0] if channel.active else None
+        candidate = self._candidate(channel, cycle)
+        kind = candidate[1] if candidate else None
+        waiting = len(channel.active) - (1 if channel.beat else 0)
+        if candidate and (head is None or head.kind == kind) and waiting < self.p.preempt_below:
+            self._activate(channel, cycle, *candidate)
+        elif head and self._column(channel, cycle, head):
+            pass
+        elif self._refresh(channel, cycle):
+            pass
+        elif candidate and (self.p.gap_acts or head is None or head.kind == kind):
+            self._activate(channel, cycle, *candidate)
+
+    def _candidate(self, channel, cycle):
+        t = self.t
+        if channel.state in ("drain", "refresh"):
+            return None
+        if channel.acts and cycle < channel.acts[-1] + t.rrd:
+            return None
+        if len(channel.acts) == 4 and cycle < channel.acts[0] + t.faw:
+            return None
+        if len(channel.active) - (1 if channel.beat else 0) >= self.p.open_ahead:
+            return None
+        pc = channel.index
+        reads = self.reads(pc, cycle) if self.reorder_free > 0 else []
+        if channel.state == "catch_up":
+            # slot order, a write ranked ahead of its slot by the time its read needs after it; the
+            # direction holds while its next bundle is due within catch_hold of the other's
+            writes = sorted(channel.writes, key=lambda b: b.deadline)
+            reads = sorted(reads, key=lambda b: b.deadline)
+            due = {"W": writes[0].deadline - self.p.write_ahead if writes else None,
+                   "R": reads[0].deadline if reads else None}
+            kind = channel.last_kind
+            other = "R" if kind == "W" else "W"
+            if due[kind] is None or (due[other] is not None and due[kind] > due[other] + self.p.catch_hold):
+                kind = other
+            for bundle in (writes if kind == "W" else reads):
+                if self.ready(channel, bundle, cycle):
+                    return bundle, kind
+            return None
+        if self.role(pc) == "W":
+            if self.p.spread_writes:
+                writes = sorted(channel.writes, key=lambda b: b.deadline)
+            else:
+                # write store of four in arrival order
+                writes = channel.writes[:4]
+            for bundle in writes:
+                if self.ready(channel, bundle, cycle):
+                    return bundle, "W"
+            return None
+        for bundle in sorted(reads, key=lambda b: b.deadline):
+            if self.ready(channel, bundle, cycle):
+                return bundle, "R"
+        return None
+
+    def _activate(self, channel, cycle, bundle, kind):
+        channel.banks[bundle.bank].open = True
+        channel.acts.append(cycle)
+        channel.active.append(Burst(bundle, kind, cycle))
+        if kind == "W":
+            channel.writes.remove(bundle)
+        else:
+            bundle.taken = True
+            self.reorder_free -= 1
+            if channel.after_refresh:
+                channel.after_refresh = False
+                self.first_reads.append(bundle)
+        channel.last_kind = kind
+        if channel.state == "catch_up":
+            channel.catch_up.discard(bundle)
+            if not channel.catch_up:
+                channel.state = "normal"
+        self.log.append((cycle, channel.index, "ACT", bundle.bank))
+
+    def _column(self, channel, cycle, head):
+        t = self.t
+        if cycle < head.act + t.rcd:
+            return False
+        if head.kind == "W" and cycle < channel.last_rd + t.rtw:
+            return False
+        if head.kind == "R" and cycle < channel.last_wr + t.wl + 1 + t.wtr:
+            return False
+        owner = self.bus[head.kind]
+        if owner is None:
+            # a burst waiting on the other pseudo-channel starts first, so the shared buses alternate
+            wants = self.wants[head.kind]
+            other = wants[1 - channel.index]
+            if wants[channel.index] is None:
+                wants[channel.index] = cycle
+            if other is not None and other < wants[channel.index]:
+                return False
+            if self.bus_cycle[head.kind] == cycle:
+                return False
+            if head.kind == "R" and self.last_rd_lane != channel.index and cycle < self.last_rd_cycle + self.p.lane_gap:
+                return False
+            wants[channel.index] = None
+        elif owner is not head:
+            return False
+        if head.kind == "W":
+            channel.last_wr = cycle
+        else:
+            channel.last_rd = cycle
+            self.last_rd_cycle = cycle
+            self.last_rd_lane = channel.index
+        self.bus[head.kind] = head
+        self.bus_cycle[head.kind] = cycle
+        channel.beat += 1
+        bundle = head.bundle
+        if head.kind == "R" and channel.beat == 1:
+            bundle.read_first = cycle
+            self.window.remove(bundle)
+        last = channel.beat == 8
+        self.log.append((cycle, channel.index, head.kind + ("A" if last else ""), bundle.bank))
+        if last:
+            channel.beat = 0
+            channel.active.popleft()
+            self.bus[head.kind] = None
+            bank = channel.banks[bundle.bank]
+            if head.kind == "W":
+                precharge = max(cycle + t.wl + 1 + t.wr, head.act + t.ras)
+                bundle.write_last = cycle
+                self.entry_returns.append(cycle + t.wl + 1)
+            else:
+                precharge = max(cycle, head.act + t.ras)
+                bundle.read_last = cycle
+                first_beat = bundle.read_first + t.rl + self.p.pipeline
+                heapq.heappush(self.reorder_returns, max(self.slot_start(bundle), first_beat) + 8)
+            bank.open = False
+            bank.ready = max(precharge + t.rp, head.act + t.rc)
+        return True
+
+    def _refresh(self, channel, cycle):
+        t = self.t
+        if self.p.per_bank:
+            if channel.owed == 0:
+                return False
+            bank = channel.banks[channel.rotation]
+            if bank.open or cycle < bank.ready:
+                return False
+            if channel.owed < self.p.force_owed and channel.rotation in self._near_banks(channel, cycle):
+                return False
+            bank.ready = cycle + t.rfc_pb
+            self.log.append((cycle, channel.index, "REFpb", channel.rotation))
+            channel.rotation = (channel.rotation + 1) % t.banks
+        else:
+            if channel.state != "drain" or channel.active:
+                return False
+            if any(b.open or cycle < b.ready for b in channel.banks):
+                return False
+            for bank in channel.banks:
+                bank.ready = cycle + t.rfc_ab
+            channel.state = "refresh"
+            channel.refresh_until = cycle + t.rfc_ab
+            self.log.append((cycle, channel.index, "REFab", 0))
+        channel.owed -= 1
+        return True
+
+    def _near_banks(self, channel, cycle):
+        near = {burst.bundle.bank for burst in channel.active}
+        writes = sorted(channel.writes, key=lambda b: b.deadline)
+        near.update(b.bank for b in writes[:self.p.near_writes])
+        reads = sorted(self.reads(channel.index, cycle), key=lambda b: b.deadline)
+        near.update(b.bank for b in reads[:self.p.near_reads])
+        return near
+
+    # traffic
+
+    def offer(self, bundle):
+        self.free_entries -= 1
+        return bundle
+
+    def enqueue(self, cycle, pending):
+        while pending and pending[0].queued <= cycle:
+            bundle = pending.popleft()
+            self.channels[bundle.pc].writes.append(bundle)
+
+    def fetch(self, cycle, fetch_at):
+        # slots are fetched in order, so bundles enter the window in slot order
+        while self.unread and self.unread[0][0] <= cycle and len(self.window) < self.p.window_depth:
+            self.window.append(heapq.heappop(self.unread)[2])
+
+    def schedule_fetch(self, bundle, when):
+        heapq.heappush(self.unread, (when, bundle.index, bundle))
+
+
 class BankStride:
     """Banks of each pseudo-channel in turn, 0 to 15."""
 
@@ -391,9 +778,23 @@ class BankSequence:
         return bank
 
 
+class BankWorst:
+    """Five banks of each pseudo-channel in a fixed cycle, A, B, C, D, E, A, B, C, ..., the
+    fewest that the bank rule of the traffic contract allows."""
+
+    def __init__(self, seed, banks=16, spread=5):
+        rng = random.Random(seed)
+        self.cycle = {pc: rng.sample(range(banks), spread) for pc in (0, 1)}
+        self.count = {0: rng.randrange(spread), 1: rng.randrange(spread)}
+
+    def next(self, pc):
+        self.count[pc] += 1
+        return self.cycle[pc][self.count[pc] % len(self.cycle[pc])]
+
+
 @dataclass
 class Run:
-    picker: Picker
+    picker: object
     bundles: list
     stalls: int
     cycles: int
@@ -402,18 +803,27 @@ class Run:
         return sum(1 for b in self.bundles if b.read_last < 0)
 
 
-def run(timing, policy, cycles, interval, lead=None, slot_length=48, lookahead=8, seed=None):
-    """One bundle offered every interval cycles, alternating pseudo-channels.
+def run(timing, policy, cycles, interval, lead=None, slot_length=48, lookahead=8, seed=None, banks="shuffled",
+        spacing=0):
+    """One bundle offered every interval cycles on average, alternating pseudo-channels.
 
     Without a lead, a bundle is fetched into the window as soon as it is queued for
     its write. With a lead, its slot starts at least lead cycles after arrival and it
-    is fetched lookahead slots ahead of that slot."""
-    picker = Picker(timing, policy)
+    is fetched lookahead slots ahead of that slot. With a seed, banks follow a shuffled
+    or the worst pattern, and each gap between offers varies by up to spacing cycles."""
+    picker = BatchPicker(timing, policy) if policy.batch else Picker(timing, policy)
     pending = deque()
     bundles = []
     stalls = 0
     ingress_free = 0
-    banks = BankStride() if seed is None else BankSequence(seed)
+    rng = random.Random(seed)
+    if seed is None:
+        pattern = BankStride()
+    elif banks.startswith("worst"):
+        pattern = BankWorst(seed, spread=int(banks[5:] or 5))
+    else:
+        pattern = BankSequence(seed)
+    due = 0.0
 
     def fetch_at(bundle):
         if lead is None:
@@ -421,20 +831,22 @@ def run(timing, policy, cycles, interval, lead=None, slot_length=48, lookahead=8
         return bundle.deadline - (lookahead + 1) * slot_length
 
     for cycle in range(cycles):
-        due = math.floor(len(bundles) * interval)
-        if cycle >= due:
-            if cycle < ingress_free or picker.free_entries == 0:
+        if cycle >= math.floor(due):
+            if picker.free_entries == 0:
                 stalls += 1
-            else:
+            elif cycle >= ingress_free:
                 index = len(bundles)
-                bundle = Bundle(index, index % 2, banks.next(index % 2), cycle)
+                bundle = Bundle(index, index % 2, pattern.next(index % 2), cycle)
                 bundle.queued = cycle + policy.enqueue
                 # without a lead the deadline only ranks reads and refresh urgency
                 slot = math.ceil((cycle + (lead or 600)) / slot_length)
                 bundle.deadline = (slot + 1) * slot_length
                 bundles.append(picker.offer(bundle))
                 pending.append(bundle)
+                if policy.batch:
+                    picker.schedule_fetch(bundle, fetch_at(bundle))
                 ingress_free = cycle + 8
+                due += interval + (rng.uniform(-spacing, spacing) if spacing else 0)
         picker.enqueue(cycle, pending)
         picker.fetch(cycle, fetch_at)
         picker.step(cycle)
@@ -586,12 +998,81 @@ def late_bundles(result, timing, pipeline, horizon, warm=2000):
     return late, checked
 
 
+def slot_margins(result, timing, horizon, pipeline=9, slot_length=48, warm=2000):
+    """Cycles by which each bundle's first beat can be at egress ahead of the start of its
+    slot; None for a bundle never read. Start-up and bundles due past the horizon are left out."""
+    margins = []
+    for bundle in result.bundles:
+        if bundle.deadline > horizon or bundle.arrival < warm:
+            continue
+        if bundle.read_first < 0:
+            margins.append(None)
+            continue
+        margins.append(bundle.deadline - slot_length - (bundle.read_first + timing.rl + pipeline))
+    return margins
+
+
+def late_count(margins):
+    return sum(1 for m in margins if m is None or m < 0)
+
+
+def survey(timing, policy, seed, banks="shuffled", lead=576, lookahead=8, intervals=12,
+           offered=(13.0, 12.5, 12.25, 12.0, 11.76)):
+    """Offered intervals walked down until a bundle is late; peaks and the margin of the first
+    read after each all-bank refresh at 12 cycles."""
+    cycles = intervals * timing.refi
+    shortest = None
+    passing = True
+    figures = {}
+    for interval in sorted(set(offered) | {12.0}, reverse=True):
+        result = run(timing, policy, cycles, interval, lead=lead, lookahead=lookahead, seed=seed, banks=banks,
+                     spacing=4)
+        margins = slot_margins(result, timing, cycles - 2 * lead, policy.pipeline, policy.slot_length)
+        late = late_count(margins) + result.stalls
+        passing = passing and late == 0
+        if passing:
+            shortest = interval
+        if interval == 12.0:
+            picker = result.picker
+            firsts = [b.deadline - policy.slot_length - (b.read_first + timing.rl + policy.pipeline)
+                      for b in picker.first_reads if b.read_first >= 0]
+            figures = {"late_12": late, "checked": len(margins), "write_peak": picker.write_peak,
+                       "reorder_peak": picker.reorder_peak, "window_peak": picker.window_peak,
+                       "owed": max(c.most_owed for c in picker.channels),
+                       "first_read": min(firsts) if firsts else None,
+                       "violations": len(check_commands(picker.log, timing))}
+    figures["shortest"] = shortest
+    return figures
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--intervals", type=int, default=8, help="run length in refresh intervals")
     parser.add_argument("--round", type=int, default=Policy.round_bundles, help="bundles per round")
     parser.add_argument("--offered", type=float, default=12.0, help="cycles per bundle for the lead-time runs")
+    parser.add_argument("--batch", action="store_true", help="minimum-batch picker, seeds surveyed")
+    parser.add_argument("--per-bank", action="store_true")
+    parser.add_argument("--banks", default="shuffled", choices=("shuffled", "worst"))
+    parser.add_argument("--seeds", default="1-20")
+    parser.add_argument("--lead", type=int, default=576)
+    parser.add_argument("--window", type=int, default=32)
+    parser.add_argument("--n-min", type=int, default=Policy.n_min)
     args = parser.parse_args()
+    if args.batch:
+        first, last = (int(s) for s in args.seeds.split("-"))
+        timing = DramTiming()
+        policy = Policy(batch=True, per_bank=args.per_bank, window_depth=args.window, n_min=args.n_min)
+        lookahead = args.window // 4
+        print(f"{'refresh':9s} {'banks':9s} {'seed':>4s} {'shortest':>8s} {'late@12':>7s} {'write':>5s} "
+              f"{'reorder':>7s} {'window':>6s} {'owed':>4s} {'first':>5s} {'rules':>5s}")
+        for seed in range(first, last + 1):
+            f = survey(timing, policy, seed, args.banks, args.lead, lookahead, args.intervals)
+            shortest = "-" if f["shortest"] is None else f"{f['shortest']:.2f}"
+            first_read = "-" if f["first_read"] is None else str(f["first_read"])
+            print(f"{'per-bank' if args.per_bank else 'all-bank':9s} {args.banks:9s} {seed:4d} {shortest:>8s} "
+                  f"{f['late_12']:7d} {f['write_peak']:5d} {f['reorder_peak']:7d} {f['window_peak']:6d} "
+                  f"{f['owed']:4d} {first_read:>5s} {f['violations']:5d}", flush=True)
+        return
     timing = DramTiming()
     cycles = args.intervals * timing.refi
     low, high = read_return()

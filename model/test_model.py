@@ -1,5 +1,6 @@
 import pathlib
 import random
+from dataclasses import replace
 
 import pytest
 
@@ -424,3 +425,55 @@ def test_command_check_catches_broken_rules():
     acts = [entry for entry in log if entry[2] == "ACT"]
     crowded = log + [(acts[0][0] + 1, acts[0][1], "ACT", (acts[0][3] + 7) % 16)]
     assert any("tRRD" in e for e in rate.check_commands(crowded, timing))
+
+
+# minimum-batch picker
+
+BATCH = rate.Policy(batch=True)
+
+
+def batch_run(policy, interval, cycles, lead=576, timing=rate.DramTiming(), banks="shuffled", seed=1):
+    result = rate.run(timing, policy, cycles, interval, lead=lead, lookahead=policy.window_depth // 4, seed=seed,
+                      banks=banks, spacing=4)
+    late = rate.late_count(rate.slot_margins(result, timing, cycles - 2 * lead)) + result.stalls
+    return result, late
+
+
+@pytest.mark.parametrize("per_bank", [False, True])
+def test_batch_picker_keeps_every_dram_rule(per_bank):
+    timing = rate.DramTiming()
+    result, _ = batch_run(rate.Policy(batch=True, per_bank=per_bank), 12.0, 3 * timing.refi)
+    assert any(op.startswith("REF") for _, _, op, _ in result.picker.log)
+    assert rate.check_commands(result.picker.log, timing) == []
+
+
+def test_lone_write_at_light_load_is_not_held_for_a_batch():
+    # one bundle every 60 cycles never fills a batch of eight, so only the slot distance turns the channel
+    result, late = batch_run(BATCH, 60, 3 * rate.DramTiming().refi)
+    assert len(result.bundles) > 150
+    assert late == 0
+
+
+def test_all_bank_refresh_starts_only_with_every_fetched_read_issued():
+    timing = rate.DramTiming()
+    result, _ = batch_run(BATCH, 16, 4 * timing.refi)
+    chosen = [point for point in result.picker.refresh_points if not point[2]]
+    assert len(chosen) >= 4
+    assert all(unissued == 0 for _, _, _, unissued in chosen)
+
+
+@pytest.mark.xfail(strict=True, reason="all-bank refresh at lead 576: 10 of 639 bundles late at one every 16 cycles")
+def test_minimum_lead_bundle_around_an_all_bank_refresh_is_on_time():
+    result, late = batch_run(BATCH, 16, 4 * rate.DramTiming().refi)
+    assert sum(1 for _, _, op, _ in result.picker.log if op == "REFab") >= 4
+    assert late == 0
+
+
+def test_worst_bank_pattern_needs_six_banks_without_refresh():
+    # five banks in a fixed cycle is the fewest the bank rule allows; a write bank is busy 56 cycles
+    timing = replace(rate.DramTiming(), refi=10**9)
+    cycles = 3 * rate.DramTiming().refi
+    _, six = batch_run(BATCH, 12.0, cycles, timing=timing, banks="worst6")
+    _, five = batch_run(BATCH, 12.0, cycles, timing=timing, banks="worst")
+    assert six == 0
+    assert five > 0
