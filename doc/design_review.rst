@@ -41,8 +41,9 @@ First review
        is.
      - medium
      - tRTW = RL + 2 - WL = 14, and tWTR counts from the end of write data.
-       The picker runs rounds of about five writes and five reads on each
-       pseudo-channel.
+       The picker runs rounds of writes and reads on each pseudo-channel,
+       whose length the command-bus bound sets (specification, Throughput):
+       rounds of five need 101.7% of the command bus with all-bank refresh.
      - the bench's DRAM model in every run, ``+test=workload``,
        ``+test=sustained_perbank``
    * - O3
@@ -220,3 +221,73 @@ Each case below held for the plan as it then stood.
        cycle and no data.
      - ``+test=workload`` and ``+test=latency``, each run across the full
        range of both lane phases
+
+
+Review of the throughput and refresh budget
+===========================================
+
+The sustained rate with all-bank refresh missed its limit on the built
+design, and the derivation of rounds of five had left out the command cycle
+of an activate outside a turnaround gap and the precharge and tRCD around an
+all-bank refresh. The corrected bound and a minimum-batch policy were reviewed
+in the same way. The policy was then tried in the rate model and is not
+adopted (specification, rate-model record).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 9 31 22
+
+   * - id
+     - failing case
+     - severity
+     - fix, or reason for none
+     - covered by
+   * - R1
+     - A bundle of pseudo-channel 0 arrives 18 cycles after that channel's
+       last write phase, at the minimum lead. Its read is fetched at 48, held
+       behind its own write, and REFab starts at 51. After the refresh two
+       reads go first, the bundle is written at 395 to 415, and its first beat
+       reaches egress at 493, after its slot ends at 480.
+     - high
+     - A held read counts as not issued at the refresh decision, and no
+       waiting write may lie within 480 cycles of its slot. After the refresh,
+       work is taken in slot order. The minimum lead time is derived again
+       (about 610 cycles, not confirmed). Open: the rate model still leaves
+       bundles late around all-bank refreshes.
+     - model tests ``test_all_bank_refresh_starts_only_with_every_fetched_read_issued``
+       and ``test_minimum_lead_bundle_around_an_all_bank_refresh_is_on_time``
+       (an expected failure, 10 of 639 late); bench case to be added
+   * - R2
+     - With banks A, B, C, D, E, A, B, C the second A of a write phase waits
+       56 cycles after the first, and the round takes 176 cycles instead of
+       164 (91.7% busy without refresh, 101.7% with all-bank refresh).
+     - high
+     - The bank rule of the traffic contract asks for seven different banks
+       among seven consecutive bundles. Choosing writes from the whole write
+       buffer does not help, since the buffer then holds only the five banks.
+     - model test ``test_worst_bank_pattern_needs_six_banks_without_refresh``;
+       the rate model's worst-pattern runs over 20 seeds
+   * - R3
+     - At one bundle every 60 cycles, pseudo-channel 0 stays in its read
+       direction with one write waiting below the minimum batch. The write's
+       read cannot issue, so no read turns the channel, and the bundle leaves
+       LATE.
+     - medium
+     - The turn rule also fires for a waiting write whose slot starts within
+       260 cycles.
+     - model test ``test_lone_write_at_light_load_is_not_held_for_a_batch``;
+       bench case to be added
+   * - R4
+     - A window of 64 allows 15 slots of lookahead. At full load the reorder
+       buffer would hold slots s to s+15 and the last bundle of slot s-1, 65
+       bundles in 64 entries.
+     - low
+     - The useful depth is at most 56 entries (14 slots), unless a read is
+       held while the reorder buffer has no free entry.
+     - the specification's window-depth derivation; the rate model's
+       56-entry runs (reorder peak 46)
+
+The review's figure of 178 cycles for the R2 round is 176 by the count above
+(the second A starts its writes at 69 and the phase ends at 93, 12 cycles
+late), which gives about 12.2 cycles a bundle with all-bank refresh rather
+than 12.31.

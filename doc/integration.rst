@@ -30,12 +30,14 @@ The block does not check them.
      - Consecutive bundles alternate pseudo-channels. Where they cannot, the
        running difference between the two counts stays within four bundles.
    * - bank spread
-     - Any five bundles of one pseudo-channel that are consecutive in arrival
-       order or in slot order use five different banks.
+     - Any seven bundles of one pseudo-channel that are consecutive in
+       arrival order or in slot order use seven different banks.
    * - slot lead time
-     - A descriptor's slot starts at least 450 cycles after the descriptor
-       arrives, plus 22 cycles for each bundle by which its pseudo-channel is
-       ahead of the other (about 540 cycles at the limit of four).
+     - A descriptor's slot starts at least the minimum lead time after the
+       descriptor arrives, plus 22 cycles for each bundle by which its
+       pseudo-channel is ahead of the other. With all-bank refresh the
+       specification estimates about 610 cycles at the reference timing, a
+       figure that the rate model has not yet confirmed.
    * - slot load
      - After every core reset (``EVT_RESET_DONE`` on egress) a SLOT_NOW write
        loads the current slot. Descriptors sent before it are answered with

@@ -435,48 +435,229 @@ and the reorder SRAMs.
 Throughput
 ----------
 
-Each bundle is eight beats and nine commands (one activate and eight column
-commands) when written, and the same again when read. One bundle written and
-one read every 12 cycles is 16 beats and 18 commands in 12 cycles, so each
-pseudo-channel carries on average 8 data beats and 9 commands in 12 cycles.
+Each bundle is one activate and eight column commands when written, and the
+same again when read. One bundle written and one read every 12 cycles gives
+each pseudo-channel one written and one read bundle in every 24 cycles, which
+is 16 column commands and 2 activates on its command bus.
 
-A change of direction costs data-bus cycles on a pseudo-channel. After a write
-at cycle t, whose beat is on the bus at t+8, the next read may be issued at
-t + WL + 1 + tWTR = t+16 and its beat arrives at t+36, so 27 data cycles are
-lost. After a read, the next write costs one cycle (see tRTW above). Together
-a write-read turn costs 28 cycles, and a round of n writes and n reads takes
-16n + 28 cycles of one pseudo-channel's data bus.
-
-The write-data bus is shared by the two pseudo-channels, and the read-return
-path into the reorder buffer takes one burst at a time. The picker therefore
-pairs a write phase on one pseudo-channel with a read phase on the other. With
-rounds of five writes and five reads, each pseudo-channel's round takes
-80 + 28 = 108 cycles, and in 108 cycles the slice writes ten bundles and reads
-ten: 10.8 cycles per bundle. Each pseudo-channel issues 90 commands in those
-108 cycles, which leaves room for precharge and refresh. At most ten
-activates fall in 108 cycles, far from the tRRD and tFAW limits.
+A change of direction leaves command cycles without a column command. After a
+write at cycle t the next read may be issued at t + WL + 1 + tWTR = t+16, so
+15 cycles pass without one. After a read at t the next write may be issued at
+t + tRTW = t+14, so 13 pass. A round of n writes and n reads on one
+pseudo-channel therefore costs 16n column cycles and 28 turnaround cycles.
+Each activate also needs a command cycle unless it falls in a turnaround gap.
+A gap holds four activates of the next phase (tRRD 4 puts the fourth 12 cycles
+after the first, tFAW 15 keeps a fifth out, and the first, issued in the gap's
+first cycle, meets tRCD 13 at the first column command). The other n - 4
+activates of each phase take a cycle each.
 
 .. list-table::
    :header-rows: 1
-   :widths: 40 30 30
+   :widths: 20 25 20 20 15
 
-   * - refresh mode
-     - cost
-     - cycles per bundle
-   * - none
-     - 0
-     - 10.8
-   * - all-bank
-     - 315 / 3510 = 9.0% of each pseudo-channel
-     - 10.8 / 0.910 = 11.9
-   * - per-bank
-     - at most 144 / 3510 = 4.1% of a bank, plus one command per 219 cycles
-     - at most 11.3
+   * - bundles per phase (n)
+     - command cycles per round, 16n + 28 + 2 max(0, n - 4)
+     - demand, 24n
+     - busy without refresh
+     - with all-bank refresh
+   * - 4
+     - 92
+     - 96
+     - 95.8%
+     - 105.8%
+   * - 5
+     - 110
+     - 120
+     - 91.7%
+     - 101.7%
+   * - 6
+     - 128
+     - 144
+     - 88.9%
+     - 98.9%
+   * - 8
+     - 164
+     - 192
+     - 85.4%
+     - 95.4%
+   * - 10
+     - 200
+     - 240
+     - 83.3%
+     - 93.3%
 
-Both modes meet the specification's 12 cycles, all-bank refresh with about 1%
-to spare. A bank stays busy for 56 cycles after a write activate
-(tRCD + 7 + WL + 1 + tWR + tRP) and 43 after a read activate, so the five
-bundles of one phase must lie in five different banks.
+An all-bank refresh costs more than tRFCab. A read bundle precharges at
+tRAS after its activate and its bank is idle tRC = 43 cycles after it, 23
+cycles after its last read. REFab waits for that, and the first column
+command after the refresh waits tRCD. From the last read to the next column
+command is therefore 23 + 315 + 13 = 351 cycles, 10.0% of tREFI (3510), and
+no turnaround gap hides it. Rounds of five need 101.7% of the command bus
+with all-bank refresh, so the rate cannot hold with them (about 12.2 cycles a
+bundle). Rounds of six leave 1.1% and rounds of eight 4.6%.
+
+The table assumes that every bank of a phase is idle when its activate is due.
+A write bank is busy for 56 cycles after its activate (tRCD + 7 + WL + 1 + tWR
++ tRP) and a read bank for 43 (tRC). Bundles of a phase start about 8 cycles
+apart, so a bank can serve a second write of the same phase only seven bundles
+later, and a second read six bundles later. A write phase of eight therefore
+needs seven different banks. With five, in the pattern A, B, C, D, E, A, B, C,
+the second A waits until 56 cycles after the first activate, and the phase
+ends 93 cycles after its first activate instead of 81. The round then takes
+176 cycles instead of 164 (91.7% busy without refresh, 101.7% with all-bank
+refresh, about 12.2 cycles a bundle).
+
+A read that is fetched as an all-bank refresh begins (with the precharge)
+waits 23 + 315 + 13 cycles for its first read command, then RL (20) and the
+read-return pipeline (9) to its first beat at egress, 380 cycles in all. A
+second read of the same slot follows 8 cycles later (388). A window of 32
+entries fetches 8 slots, 384 cycles, ahead, so at full load such reads are
+late. Margins in this section count a bundle as on time when its first beat
+can be at egress by the start of its slot, which is stricter than the release
+rule.
+
+Minimum batch and refresh point
+-------------------------------
+
+The picker was modelled with the following policy to meet these bounds. It
+is not adopted, because the rate model does not hold 12 cycles with it (see
+the rate-model record below), and the picker of the frozen RTL stays as
+described under Window and picker.
+
+* The two pseudo-channels take opposite directions and turn together. They
+  turn when each has no more work in its own direction (or has a bundle of
+  the other direction that would miss its slot), and one of them has at
+  least n_min bundles waiting in the other direction. A read is counted as
+  missing its slot when its slot starts within 120 cycles, and a waiting write
+  when its slot starts within 260 cycles.
+* Activates of the next phase are issued in command cycles that carry no
+  column command, which places them in the turnaround gap.
+* A write phase takes, from the whole write queue of its pseudo-channel, the
+  bundle of the earliest slot whose bank is idle.
+* An all-bank refresh starts only when every fetched read of its
+  pseudo-channel has been activated (a read held behind its own pending write
+  counts as not activated), no waiting write's slot starts within 480 cycles,
+  no write of the pseudo-channel is open, and the current slot is at most 16
+  cycles old. One refresh is paid at each such point, and postponement, up to
+  eight owed, covers intervals without one.
+* After the refresh, the pseudo-channel takes its work in slot order across
+  reads and writes, a write ranked 70 cycles ahead of its slot, and keeps a
+  direction while its next bundle is due within 96 cycles of the other
+  direction's, until every read fetched before the refresh ended is activated.
+
+In the RTL each of these decisions would be taken from registered flags, so
+that the batch rule adds no logic between the live bank timers and the
+command choice. The flags "the other direction has n_min waiting" (a write
+count per pseudo-channel, and a count of eligible window entries), "a read or
+write would miss its slot" (slot distance of the window's oldest candidate and
+of the write queue head against a constant), and "refresh point" (no untaken
+window entry of the channel, write queue head at least ten slots ahead, slot
+age below 16 cycles) can each be registered one cycle ahead from counters and
+slot distances. The smallest change to the current picker is in the turn
+condition of ``vtm_picker``, which is already built from registered flags:
+``turn`` would require, besides ``&role_done``, that some channel's
+``next_role_work`` be replaced by its registered batch flag or its near-slot
+flag, and ``round_full`` (ROUND_MAX) would be dropped. In
+``vtm_pc_scheduler`` the write count and the registered batch and near-slot
+flags are added beside ``has_write`` and ``has_read``, and ``refresh_due``
+replaces its early branch (from six owed, when the channel is clear) with the
+refresh point above. The write store and the reads-first rule after a refresh
+would stay, because the model gains nothing from choosing writes across the
+whole buffer or from slot order after the refresh (below).
+
+Rate-model record
+-----------------
+
+The rate model (model/rate.py, ``--batch``) runs both pickers at the
+reference timing over 12 refresh intervals, with descriptors 12 slots (576
+cycles) ahead of their arrival as in the testbench's workload run, the gaps
+between offers varied by up to 4 cycles, and banks in shuffled blocks of 16
+(a different order for each seed) or in the worst pattern that the bank rule
+allows (five banks in a fixed cycle). The walk offers 13.0, 12.5, 12.25, 12.0
+and 11.76 cycles a bundle. "Shortest" is the shortest of these with no late
+bundle at it and at every longer one, and the other figures are from the run at
+12.0. The first-read margin is the smallest margin of the first read after
+each all-bank refresh. With n_min = 8 and a window of 32 entries, seeds 1 to
+20 each:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 14 14 12 12 12 14
+
+   * - run
+     - shortest
+     - late at 12.0, of about 3,180
+     - write buffer peak
+     - reorder peak
+     - owed peak
+     - first-read margin
+   * - all-bank, shuffled banks
+     - none at 13.0
+     - 283 to 508
+     - 43 to 57
+     - 31 to 34
+     - 1 to 3
+     - -68 to +14
+   * - per-bank, shuffled banks
+     - 13.0 on 4 seeds, 12.5 on 1, none on 15
+     - 0 to 11 (0 on 5 seeds)
+     - 29 to 32
+     - 32 to 33
+     - 3 to 5
+     -
+   * - all-bank, worst pattern
+     - none at 13.0
+     - 255 to 684
+     - 42 to 57
+     - 25 to 32
+     - 5 to 7
+     - -1 to +24
+   * - per-bank, worst pattern
+     - none at 13.0
+     - 404 to 1,107
+     - 33 to 42
+     - 19 to 27
+     - 6 to 9
+     -
+
+No run broke a DRAM command rule. The policy therefore misses the decision
+rule (no late bundle at 12 cycles on all 40 seeds, and none at 11.76), and it
+is not adopted. What the runs show:
+
+* Without refresh the batch picker holds 12.0 with no late bundle (seed 1,
+  smallest margin 115 cycles), so the rounds themselves fit, as the table
+  above predicts for n = 8.
+* With all-bank refresh the late bundles cluster from about 200 cycles before
+  a refresh to about 1,000 after it. A refresh leaves about 351 x 0.854 = 300
+  cycles of work behind, which the 14.6% of spare command time clears only in
+  about 2,000 cycles. During that time every bundle waits up to 300 cycles
+  longer than one round, which a read fetched 384 cycles ahead of its slot
+  cannot absorb. The 190-cycle wait of the architecture's estimate holds only
+  away from a refresh.
+* A write still waiting at the refresh point needs its slot at least about
+  10 + 45 + 413 cycles after its arrival, plus the work taken ahead of it
+  after the refresh. With writes batched by eight, the only points where every
+  waiting write is that young come right after a write phase and a read phase,
+  so the lead time would have to be about 610 cycles. Moving the write limit
+  at the refresh point from 480 to 560 cycles made such points so rare that
+  eight refreshes were owed (seed 1).
+* Slot order after a refresh gave more late bundles than taking up the rounds
+  at once (seed 1 at 12.0: 463 against 143), and choosing writes across the
+  whole write queue gave the same result as the store of four in arrival
+  order, since with the worst pattern the queue holds only those five banks.
+* n_min was tried at 6 and 10 beside the 8 that the bound suggests (rounds
+  of six leave 1.1% with all-bank refresh, rounds of eight 4.6%). With 6 the
+  all-bank runs of seeds 1 to 5 left 197 to 439 bundles late at 12.0. With 10
+  they left none, but the refresh point was then met so seldom that seven
+  refreshes were owed, so the runs had postponed the refresh cost past their
+  end and show no steady state.
+* A window of 56 entries (LOOKAHEAD 14, the reorder buffer's limit) cut the
+  all-bank late count at 12.0 to 41 to 102 on seeds 1 to 5 (first-read margin
+  8 to 17 cycles, reorder peak 44 to 45, window peak 50 to 54), but did not
+  remove it. In per-bank mode it held 12.0 on 19 of 20 seeds and 11.76 on 15
+  of them (reorder peak 43 to 46, window peak 39 to 45); seed 12 left one
+  bundle late at 12.0.
+* The worst pattern misses even without refresh (seed 1 at 12.0: 17 late),
+  while six banks in a fixed cycle hold 12.0 without refresh on seeds 1 to 3.
 
 Traffic contract
 ----------------
@@ -486,19 +667,23 @@ keep. The block does not check them. When they are broken the rate falls, and
 bundles that miss their slot leave as LATE error releases.
 
 * A DRAM address is reused only after its bundle has left on egress.
-* Consecutive bundles alternate pseudo-channels. A lasting imbalance cannot
-  be absorbed, because the all-bank rate has only about 1% to spare, so the
-  running difference between the two counts must stay within four bundles.
-  Each bundle of difference adds about 22 cycles of work to one
-  pseudo-channel (16 beats at 108 / 80 cycles per beat).
-* Any five bundles of one pseudo-channel that are consecutive in arrival
-  order or in slot order use five different banks.
+* Consecutive bundles alternate pseudo-channels, and the running difference
+  between the two counts stays within four bundles. Each bundle of difference
+  adds about 22 cycles of work to one pseudo-channel.
+* Any seven bundles of one pseudo-channel that are consecutive in arrival
+  order or in slot order use seven different banks, because a write phase of
+  eight can reuse a bank only seven bundles later (see Throughput). The rate
+  model shows the former rule of five failing even without refresh, and six
+  banks in a fixed cycle holding 12.0 without refresh.
 * A descriptor's slot starts at least the minimum lead time after the
   descriptor arrives, derived below for a balanced stream. Each bundle of
   pseudo-channel imbalance adds 22 cycles to it.
 
-The minimum lead time is set by a bundle that arrives as its pseudo-channel
-starts an all-bank refresh.
+The minimum lead time is set by a bundle whose write is still waiting when its
+pseudo-channel starts an all-bank refresh. Under the refresh point above, the
+refresh starts after a read phase that has activated every fetched read, at
+most about 45 cycles after the decision (the last reads and the 23-cycle
+precharge), and the bundle is then taken in slot order.
 
 .. list-table::
    :header-rows: 1
@@ -508,19 +693,29 @@ starts an all-bank refresh.
      - cycles
    * - ingress of eight beats and enqueue
      - 10
-   * - all-bank refresh started on its pseudo-channel (tRFCab)
+   * - refresh decision to REFab: last reads and precharge
+     - 45
+   * - tRFCab
      - 315
-   * - write phase: four bundles ahead of it and its own eight beats
-     - 40
-   * - write recovery and precharge before the read activate
-       (WL + 1 + tWR + tRP)
-     - 36
+   * - write activate to read activate on the same bank (write bank busy)
+     - 56
    * - activate to first read (tRCD)
      - 13
-   * - eight reads, read latency, read return (8 + 20 + 8)
-     - 36
+   * - read latency and read-return pipeline to the first beat at egress
+     - 29
+   * - reads with earlier slots fetched during the refresh, and a turn
+     - about 61
+   * - age of the oldest write allowed at a refresh point (one read phase)
+     - about 80
    * - minimum lead time
-     - 450
+     - about 610
+
+The sum is an estimate, not confirmed. The rate model does not hold 12 cycles
+with all-bank refresh at any lead tried (576 and 720 cycles on seed 1), so the
+contract's lead time cannot yet be fixed from it. The earlier figure of 450
+cycles assumed that a bundle waits only for the refresh and its own write and
+read, and it no longer holds. The testbench's workload run stamps slots 12
+slots (576 cycles) ahead, below this estimate.
 
 Late insertion into a slot that the window has already fetched is a
 full-rate path, so a shaper may stamp the earliest slot that keeps this lead
@@ -531,8 +726,11 @@ Window depth
 
 At one bundle every 12 cycles a 48-cycle slot holds four bundles, so the reset
 LOOKAHEAD of 8 slots needs a window of 8 x 4 = 32 descriptors and fetches
-384 cycles ahead. That covers an all-bank refresh and the read pipeline
-(315 + 49 = 364 cycles) with 20 cycles to spare. A window of 16 fetches only
+384 cycles ahead. A read fetched as an all-bank refresh begins needs 380
+cycles to its first beat at egress (see Throughput), so 32 entries cover it
+only when the refresh starts right after every fetched read has been issued.
+The reorder buffer must hold every fetched read and the bundle still leaving,
+so its 64 entries allow at most 14 slots (56 entries) of lookahead. A window of 16 fetches only
 four full slots (192 cycles) ahead, which no longer covers an all-bank
 refresh at full load. A window of 64 allows LOOKAHEAD up to 15.
 
@@ -643,7 +841,8 @@ that have only a typical view (the SRAMs) take a 10% derate.
      - 9 to 10 cycles
    * - sustained rate, each refresh mode
      - 12 cycles per bundle
-     - 11.9 (all-bank), 11.3 (per-bank)
+     - 11.4 (all-bank, rounds of eight, command-bus bound); not met in the
+       rate model
    * - SLVT share of cells
      - at most 35%
      - 25%
