@@ -76,6 +76,9 @@ class Bundle:
     read_first: int = -1
     read_last: int = -1
     taken: bool = False
+    write_act: int = -1
+    read_act: int = -1
+    fetched: int = -1
 
     @property
     def written(self):
@@ -122,6 +125,7 @@ class Channel:
         self.rotation = 0
         self.refresh = None
         self.refresh_until = 0
+        self.after_refresh = False
 
     @property
     def away(self):
@@ -147,6 +151,10 @@ class Picker:
         self.entry_returns = deque()
         self.reorder_free = policy.reorder_entries
         self.reorder_returns = []
+        self.write_peak = 0
+        self.reorder_peak = 0
+        self.window_peak = 0
+        self.first_reads = []
         self.interval = timing.refi // timing.banks if policy.per_bank else timing.refi
         # start-up: PREA in cycle 0, then REFab on each pseudo-channel
         start = timing.rp
@@ -192,7 +200,6 @@ class Picker:
             for bundle in chosen:
                 bundle.taken = True
                 self.reorder_free -= 1
-                heapq.heappush(self.reorder_returns, max(bundle.deadline, cycle + 100))
         return Round(kind, chosen)
 
     def _advance(self, cycle):
@@ -240,9 +247,13 @@ class Picker:
         while self.reorder_returns and self.reorder_returns[0] <= cycle:
             heapq.heappop(self.reorder_returns)
             self.reorder_free += 1
+        self.write_peak = max(self.write_peak, self.p.write_entries - self.free_entries)
+        self.reorder_peak = max(self.reorder_peak, self.p.reorder_entries - self.reorder_free)
+        self.window_peak = max(self.window_peak, len(self.window))
         for channel in self.channels:
             if channel.refresh == "running" and cycle >= channel.refresh_until:
                 channel.refresh = None
+                channel.after_refresh = True
                 channel.current = Round(self.kind(channel.index, self.round), [])
                 channel.following = self._fill(channel, self.round + 1, cycle)
         self._advance(cycle)
@@ -302,6 +313,8 @@ class Picker:
                 precharge = max(cycle, act + t.ras)
                 bundle.read_last = cycle
                 self.window.remove(bundle)
+                first_beat = bundle.read_first + t.rl + self.p.pipeline
+                heapq.heappush(self.reorder_returns, max(bundle.deadline - self.p.slot_length, first_beat) + 8)
             bank.open = False
             bank.ready = max(precharge + t.rp, act + t.rc)
         return work.kind
@@ -352,6 +365,13 @@ class Picker:
             return None
         bundle = ready[0]
         work.waiting.remove(bundle)
+        if work.kind == "W":
+            bundle.write_act = cycle
+        else:
+            bundle.read_act = cycle
+            if channel.after_refresh:
+                channel.after_refresh = False
+                self.first_reads.append(bundle)
         channel.banks[bundle.bank].open = True
         work.order.append(bundle)
         work.act_time.append(cycle)
@@ -373,7 +393,9 @@ class Picker:
 
     def fetch(self, cycle, fetch_at):
         while self.unread and len(self.window) < self.p.window_depth and fetch_at(self.unread[0]) <= cycle:
-            self.window.append(self.unread.popleft())
+            bundle = self.unread.popleft()
+            bundle.fetched = cycle
+            self.window.append(bundle)
 
 
 class Burst:
@@ -619,8 +641,10 @@ class BatchPicker:
         channel.acts.append(cycle)
         channel.active.append(Burst(bundle, kind, cycle))
         if kind == "W":
+            bundle.write_act = cycle
             channel.writes.remove(bundle)
         else:
+            bundle.read_act = cycle
             bundle.taken = True
             self.reorder_free -= 1
             if channel.after_refresh:
@@ -738,7 +762,9 @@ class BatchPicker:
     def fetch(self, cycle, fetch_at):
         # slots are fetched in order, so bundles enter the window in slot order
         while self.unread and self.unread[0][0] <= cycle and len(self.window) < self.p.window_depth:
-            self.window.append(heapq.heappop(self.unread)[2])
+            bundle = heapq.heappop(self.unread)[2]
+            bundle.fetched = cycle
+            self.window.append(bundle)
 
     def schedule_fetch(self, bundle, when):
         heapq.heappush(self.unread, (when, bundle.index, bundle))
@@ -1024,11 +1050,13 @@ def survey(timing, policy, seed, banks="shuffled", lead=576, lookahead=8, interv
     shortest = None
     passing = True
     figures = {}
+    lates = {}
     for interval in sorted(set(offered) | {12.0}, reverse=True):
         result = run(timing, policy, cycles, interval, lead=lead, lookahead=lookahead, seed=seed, banks=banks,
                      spacing=4)
         margins = slot_margins(result, timing, cycles - 2 * lead, policy.pipeline, policy.slot_length)
         late = late_count(margins) + result.stalls
+        lates[interval] = late
         passing = passing and late == 0
         if passing:
             shortest = interval
@@ -1042,6 +1070,7 @@ def survey(timing, policy, seed, banks="shuffled", lead=576, lookahead=8, interv
                        "first_read": min(firsts) if firsts else None,
                        "violations": len(check_commands(picker.log, timing))}
     figures["shortest"] = shortest
+    figures["late"] = lates
     return figures
 
 
@@ -1052,25 +1081,29 @@ def main():
     parser.add_argument("--offered", type=float, default=12.0, help="cycles per bundle for the lead-time runs")
     parser.add_argument("--batch", action="store_true", help="minimum-batch picker, seeds surveyed")
     parser.add_argument("--per-bank", action="store_true")
-    parser.add_argument("--banks", default="shuffled", choices=("shuffled", "worst"))
+    parser.add_argument("--five", action="store_true", help="survey the rounds-of-five picker instead")
+    parser.add_argument("--banks", default="shuffled", choices=("shuffled", "worst", "worst7"))
+    parser.add_argument("--no-slot-order", action="store_true", help="rounds resume at once after a refresh")
+    parser.add_argument("--refresh-reads", type=int, default=Policy.refresh_reads)
     parser.add_argument("--seeds", default="1-20")
     parser.add_argument("--lead", type=int, default=576)
     parser.add_argument("--window", type=int, default=32)
     parser.add_argument("--n-min", type=int, default=Policy.n_min)
     args = parser.parse_args()
-    if args.batch:
+    if args.batch or args.five:
         first, last = (int(s) for s in args.seeds.split("-"))
         timing = DramTiming()
-        policy = Policy(batch=True, per_bank=args.per_bank, window_depth=args.window, n_min=args.n_min)
+        policy = Policy(batch=not args.five, per_bank=args.per_bank, window_depth=args.window, n_min=args.n_min,
+                        slot_order=not args.no_slot_order, refresh_reads=args.refresh_reads)
         lookahead = args.window // 4
-        print(f"{'refresh':9s} {'banks':9s} {'seed':>4s} {'shortest':>8s} {'late@12':>7s} {'write':>5s} "
+        print(f"{'refresh':9s} {'banks':9s} {'seed':>4s} {'shortest':>8s} {'late@12':>7s} {'@11.76':>6s} {'write':>5s} "
               f"{'reorder':>7s} {'window':>6s} {'owed':>4s} {'first':>5s} {'rules':>5s}")
         for seed in range(first, last + 1):
             f = survey(timing, policy, seed, args.banks, args.lead, lookahead, args.intervals)
             shortest = "-" if f["shortest"] is None else f"{f['shortest']:.2f}"
             first_read = "-" if f["first_read"] is None else str(f["first_read"])
             print(f"{'per-bank' if args.per_bank else 'all-bank':9s} {args.banks:9s} {seed:4d} {shortest:>8s} "
-                  f"{f['late_12']:7d} {f['write_peak']:5d} {f['reorder_peak']:7d} {f['window_peak']:6d} "
+                  f"{f['late_12']:7d} {f['late'][11.76]:6d} {f['write_peak']:5d} {f['reorder_peak']:7d} {f['window_peak']:6d} "
                   f"{f['owed']:4d} {first_read:>5s} {f['violations']:5d}", flush=True)
         return
     timing = DramTiming()
