@@ -36,8 +36,9 @@ The block does not check them.
      - A descriptor's slot starts at least the minimum lead time after the
        descriptor arrives, plus 22 cycles for each bundle by which its
        pseudo-channel is ahead of the other. With all-bank refresh the
-       specification estimates about 610 cycles at the reference timing, a
-       figure that the rate model has not yet confirmed.
+       specification derives about 873 cycles at the reference timing, a
+       figure that the rate model has not confirmed. With per-bank refresh
+       the rate model holds the rate at 672 cycles.
    * - slot load
      - After every core reset (``EVT_RESET_DONE`` on egress) a SLOT_NOW write
        loads the current slot. Descriptors sent before it are answered with

@@ -568,7 +568,7 @@ Rate-model record
 -----------------
 
 The rate model (model/rate.py, ``--batch``) runs both pickers at the
-reference timing over 12 refresh intervals, with descriptors 12 slots (576
+reference timing over 8 refresh intervals (the tool's default), with descriptors 12 slots (576
 cycles) ahead of their arrival as in the testbench's workload run, the gaps
 between offers varied by up to 4 cycles, and banks in shuffled blocks of 16
 (a different order for each seed) or in the worst pattern that the bank rule
@@ -585,7 +585,7 @@ each all-bank refresh. With n_min = 8 and a window of 32 entries, seeds 1 to
 
    * - run
      - shortest
-     - late at 12.0, of about 3,180
+     - late at 12.0, of about 2,020
      - write buffer peak
      - reorder peak
      - owed peak
@@ -659,6 +659,270 @@ is not adopted. What the runs show:
 * The worst pattern misses even without refresh (seed 1 at 12.0: 17 late),
   while six banks in a fixed cycle hold 12.0 without refresh on seeds 1 to 3.
 
+Lead time and window depth
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The late bundles of the runs above are not set by the command bus. At 13.0
+cycles (92% load) seed 1 still leaves 328 bundles late with all-bank refresh,
+against 467 at 12.0, and between refreshes each pseudo-channel has a command
+in 81% of its cycles at 12.0 and 76% at 13.0. The bundles were traced (seed 1,
+window 32, slots 576 cycles ahead), with times counted from arrival:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 10 10 10 10 10 14 12 14
+
+   * - offered
+     - lead
+     - write activate
+     - last write
+     - fetched
+     - read activate
+     - REFab of its pseudo-channel
+     - miss
+     - cause
+   * - 12.0
+     - 620
+     - 472
+     - 517
+     - 236
+     - 577
+     - 145
+     - 14
+     - write waits through the refresh
+   * - 12.0
+     - 578
+     - 375
+     - 412
+     - 194
+     - 549
+     - 521 before arrival
+     - 92
+     - post-refresh backlog
+   * - 13.0
+     - 619
+     - 472
+     - 523
+     - 235
+     - 560
+     - 145
+     - 39
+     - write waits through the refresh
+   * - 13.0
+     - 589
+     - 406
+     - 440
+     - 205
+     - 555
+     - 509 before arrival
+     - 18
+     - post-refresh backlog
+
+In almost every late bundle the read was fetched well before its write was
+issued, so the window lookahead did not hold it back. At 12.0, 432 of the 467
+wait for a read phase after a write that came late, 33 have a write too late
+for any read to follow in time, and 2 were fetched after their write. 431 of
+the 467 arrive in the 600 cycles before a REFab of their pseudo-channel or the
+1,000 after it (at 13.0, 326 of 328). The write of a late bundle is activated
+a median of 437 cycles after arrival (all bundles: median 195, largest 611),
+and its read is activated a median of 372 cycles after it was fetched, beyond
+the 342 that a 384-cycle lookahead leaves. What binds is the time that the
+refresh and its backlog add to a bundle's write and read, against the lead
+time and the lookahead together.
+
+Both pickers were then run with the lead time and the window as parameters
+(``rate.py --batch`` or ``--five``, with ``--intervals 12``, ``--lead`` and
+``--window``), LOOKAHEAD being a quarter of the window. These runs cover 12
+refresh intervals, so seed 1 at lead 576 and window 32 shows 467 late of 3,189
+here against 305 of 2,022 in the table above. The table gives, for seeds 1 to 5,
+the late bundles at 12.0 of about 3,100, the peaks of the write buffer and
+reorder buffer (64 entries each) and the first-read margin with all-bank
+refresh, and the seeds that hold 11.76 with per-bank refresh:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 8 16 10 10 12 22 10
+
+   * - lead
+     - window
+     - minimum batch, all-bank
+     - write peak
+     - first-read margin
+     - reorder peak
+     - minimum batch, per-bank, seeds holding 11.76
+     - write peak
+   * - 576
+     - 32
+     - 467 to 719
+     - 45 to 52
+     - -66 to 14
+     - 33 to 34
+     - none, up to 11 late at 12.0
+     - 30 to 31
+   * - 576
+     - 48
+     - 14 to 213
+     - 40 to 48
+     - -1 to 17
+     - 44 to 46
+     - 3
+     - 30 to 31
+   * - 576
+     - 56
+     - 44 to 168
+     - 42 to 46
+     - 7 to 17
+     - 44 to 46
+     - 4
+     - 30 to 31
+   * - 672
+     - 32
+     - 183 to 292
+     - 52 to 56
+     - -13 to 16
+     - 33 to 34
+     - none, up to 9 late at 12.0
+     - 30 to 31
+   * - 672
+     - 48
+     - 49 to 146
+     - 49 to 55
+     - 11 to 18
+     - 47 to 48
+     - 5
+     - 30 to 31
+   * - 672
+     - 56
+     - 23 to 57
+     - 41 to 48
+     - 46 to 88
+     - 52 to 54
+     - 5
+     - 30 to 31
+   * - 768
+     - 32
+     - 63 to 85
+     - 56 to 62
+     - 6 to 21
+     - 33 to 35
+     - none, up to 8 late at 12.0
+     - 30 to 31
+   * - 768
+     - 48
+     - 34 to 62
+     - 51 to 54
+     - 16 to 33
+     - 49 to 50
+     - 4
+     - 30 to 31
+   * - 768
+     - 56
+     - 22 to 75
+     - 47 to 50
+     - 75 to 92
+     - 55 to 56
+     - 5
+     - 30 to 31
+   * - 864
+     - 32
+     - 8 to 39
+     - 51 to 59
+     - 9 to 18
+     - 33 to 34
+     - none, up to 11 late at 12.0
+     - 30 to 31
+   * - 864
+     - 48
+     - 29 to 58
+     - 53 to 59
+     - -6 to 31
+     - 49 to 50
+     - 5
+     - 30 to 31
+   * - 864
+     - 56
+     - 21 to 53
+     - 51 to 53
+     - 72 to 125
+     - 57 to 59
+     - 5
+     - 30 to 31
+
+No all-bank run at any lead or window reached even 13.0 without a late
+bundle, and no run broke a DRAM command rule. The rounds-of-five picker
+failed in every combination in both modes: the write buffer filled (64) and
+ingress waited, with 7,494 to 13,620 late bundles and ingress wait cycles at 12.0
+with all-bank refresh. On its own (seed 1, slots 768 cycles ahead, window 56) it
+leaves bundles late at 14.0 with all-bank refresh and at 13.0 with per-bank
+refresh. A deeper window and a longer lead therefore do not make the present
+picker's rounds enough, and its policy must change.
+
+The write buffer holds every bundle from arrival to its write in every
+combination (largest peak 62 of 64, at lead 768 with window 32). A longer
+lead keeps more bundles waiting only with all-bank refresh and slot order
+after the refresh: that order ranks a write by its slot, so a longer lead
+defers it. With per-bank refresh the peak stays at 30 to 31 at every lead.
+
+Two further changes were tried with all-bank refresh, each on seeds 1 to 3 at
+leads 768 and 864 and windows 48 and 56. Ranking a write 200 or 300 cycles
+ahead of its slot after a refresh, instead of 70, gave 17 to 164 late. Taking
+up the rounds at once after a refresh, and starting a refresh only when every
+fetched read is activated (the read limit raised from 400 to 600 cycles, so
+that it covers the whole lookahead, ``--no-slot-order --refresh-reads 600``),
+gave the fewest. Over seeds 1 to 20 at
+lead 768 and window 48 it leaves 2 to 12 bundles late at 12.0 and 7 to 22 at
+11.76 (write peak 37 to 42, reorder peak 49 to 50, first-read margin 0 to 24).
+At lead 720 it left 9 to 16 late (window 48), at 816 with window 52 it left 1
+to 5, and at 864 with window 48 it left 13 to 16 (seeds 1 to 3). The late
+bundles of the lead-768 runs (seeds 1 to 5, 30 in all) are of two kinds: 17
+were written after waiting through a refresh and its backlog (write activate
+433 and 466 cycles after arrival in two of them, read about 300 later), and 10 were fetched
+just before a REFab and read after the write phase that follows it (read
+activate 526 to 554 cycles after the REFab, 6 to 34 cycles late). The other
+3 lie away from a refresh.
+
+Over seeds 1 to 20, the promising combinations gave:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 12 12 36
+
+   * - run
+     - late at 12.0
+     - late at 11.76
+     - peaks
+   * - all-bank, lead 672, window 56
+     - 23 to 72
+     - 35 to 473
+     - write 41 to 49, reorder 52 to 54
+   * - all-bank, lead 864, window 56
+     - 21 to 70
+     - 18 to 65
+     - write 49 to 55, reorder 57 to 59
+   * - all-bank, lead 768, window 48, rounds at once after a refresh
+     - 2 to 12
+     - 7 to 22
+     - write 37 to 42, reorder 49 to 50
+   * - per-bank, lead 672, window 48
+     - 0
+     - 0
+     - write 29 to 32, reorder 47 to 49, owed 3 to 6
+   * - per-bank, lead 672, window 56
+     - 0
+     - 0 on 19 seeds, 1 on seed 7
+     - write 29 to 32, reorder 51 to 54
+   * - per-bank, lead 672, window 48, seven banks in a fixed cycle
+     - 0 on 18 seeds, 2 and 1 on seeds 1 and 15
+     - 0 on 15 seeds, 1 on 5
+     - write 29 to 32, reorder 46 to 49
+
+Per-bank refresh at lead 672 with a window of 48 holds 12.0 and 11.76 on all
+20 seeds with shuffled banks, but not with the worst pattern that the bank
+rule of seven allows. No combination holds all-bank refresh. By the decision
+rule (no late bundle at 12.0 or 11.76 on 20 seeds in each refresh mode, at the
+contract's minimum lead) no combination of picker, lead time and window depth
+is adopted, and the traffic contract's lead time stays unconfirmed.
+
 Traffic contract
 ----------------
 
@@ -679,43 +943,61 @@ bundles that miss their slot leave as LATE error releases.
   descriptor arrives, derived below for a balanced stream. Each bundle of
   pseudo-channel imbalance adds 22 cycles to it.
 
-The minimum lead time is set by a bundle whose write is still waiting when its
-pseudo-channel starts an all-bank refresh. Under the refresh point above, the
-refresh starts after a read phase that has activated every fetched read, at
-most about 45 cycles after the decision (the last reads and the 23-cycle
-precharge), and the bundle is then taken in slot order.
+The minimum lead time is the sum of the time a bundle can wait for its write
+and the lookahead that its read needs. The lookahead is set by a read that is
+fetched just as its pseudo-channel decides on an all-bank refresh. The
+refresh starts after the last reads and the precharge, and after it the
+pseudo-channel first takes the write phase that built up during the refresh.
 
 .. list-table::
    :header-rows: 1
    :widths: 70 30
 
-   * - step
+   * - lookahead for an all-bank refresh
      - cycles
-   * - ingress of eight beats and enqueue
-     - 10
    * - refresh decision to REFab: last reads and precharge
      - 45
    * - tRFCab
      - 315
-   * - write activate to read activate on the same bank (write bank busy)
-     - 56
+   * - one round taken first after the refresh (n = 8 at 12 cycles a bundle)
+     - 192
    * - activate to first read (tRCD)
      - 13
    * - read latency and read-return pipeline to the first beat at egress
      - 29
-   * - reads with earlier slots fetched during the refresh, and a turn
-     - about 61
-   * - age of the oldest write allowed at a refresh point (one read phase)
-     - about 80
-   * - minimum lead time
-     - about 610
+   * - lookahead needed
+     - 594, so 13 slots (624 cycles)
 
-The sum is an estimate, not confirmed. The rate model does not hold 12 cycles
-with all-bank refresh at any lead tried (576 and 720 cycles on seed 1), so the
-contract's lead time cannot yet be fixed from it. The earlier figure of 450
-cycles assumed that a bundle waits only for the refresh and its own write and
-read, and it no longer holds. The testbench's workload run stamps slots 12
-slots (576 cycles) ahead, below this estimate.
+.. list-table::
+   :header-rows: 1
+   :widths: 70 30
+
+   * - minimum lead time
+     - cycles
+   * - ingress of eight beats and enqueue
+     - 10
+   * - wait for the pseudo-channel's next write phase (one round)
+     - 192
+   * - place in a write phase of eight: tRCD and eight bursts
+     - 77
+   * - lookahead for an all-bank refresh
+     - 594
+   * - minimum lead time
+     - about 873
+
+The rate model measures the terms that this sum rests on. The first reads
+after a refresh were activated 526 to 554 cycles after the REFab, which is 211
+to 239 cycles after tRFCab rather than the 192 of one round, and with a
+lookahead of 12 slots they missed their slots by 6 to 34 cycles. The sum is
+not confirmed. With all-bank refresh no lead from 576 to 864 cycles, with a
+window of 32, 48 or 56, holds 12 cycles without a late bundle (see the
+rate-model record), so the contract's lead time cannot yet be fixed from the
+model, and about 873 cycles is the arithmetic figure. The earlier estimate of
+about 610 cycles left out the wait for the write phase and the round taken
+after the refresh, and the figure of 450 before it assumed that a bundle waits
+only for the refresh and its own write and read. With per-bank refresh the
+model holds 12 cycles at 672 cycles with a window of 48. The testbench's
+workload run stamps slots 12 slots (576 cycles) ahead, below both.
 
 Late insertion into a slot that the window has already fetched is a
 full-rate path, so a shaper may stamp the earliest slot that keeps this lead
@@ -726,9 +1008,12 @@ Window depth
 
 At one bundle every 12 cycles a 48-cycle slot holds four bundles, so the reset
 LOOKAHEAD of 8 slots needs a window of 8 x 4 = 32 descriptors and fetches
-384 cycles ahead. A read fetched as an all-bank refresh begins needs 380
-cycles to its first beat at egress (see Throughput), so 32 entries cover it
-only when the refresh starts right after every fetched read has been issued.
+384 cycles ahead. A read fetched as an all-bank refresh is decided needs about
+594 cycles to its first beat at egress, because the round after the refresh
+goes first (see Traffic contract). That is 13 slots, a window of 52 entries,
+and the rate model's first reads after a refresh were late with 12 slots. The
+window holds at most what it fetches ahead, so a lookahead longer than the
+lead time adds nothing.
 The reorder buffer must hold every fetched read and the bundle still leaving,
 so its 64 entries allow at most 14 slots (56 entries) of lookahead. A window of 16 fetches only
 four full slots (192 cycles) ahead, which no longer covers an all-bank
