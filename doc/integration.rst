@@ -30,15 +30,17 @@ The block does not check them.
      - Consecutive bundles alternate pseudo-channels. Where they cannot, the
        running difference between the two counts stays within four bundles.
    * - bank spread
-     - Any seven bundles of one pseudo-channel that are consecutive in
-       arrival order or in slot order use seven different banks.
+     - Any five bundles of one pseudo-channel that are consecutive in
+       arrival order or in slot order use five different banks. The picker
+       and the testbench are built to this rule. A picker with write phases
+       of eight would need seven (specification, Traffic contract).
    * - slot lead time
-     - A descriptor's slot starts at least the minimum lead time after the
-       descriptor arrives, plus 22 cycles for each bundle by which its
-       pseudo-channel is ahead of the other. With all-bank refresh the
-       specification derives about 873 cycles at the reference timing, a
-       figure that the rate model has not confirmed. With per-bank refresh
-       the rate model holds the rate at 672 cycles.
+     - A descriptor's slot starts at least 450 cycles after the descriptor
+       arrives, plus 22 cycles for each bundle by which its pseudo-channel is
+       ahead of the other. The testbench stamps slots 576 cycles ahead. With
+       all-bank refresh the block does not hold the rate under this rule, and
+       the specification derives about 873 cycles for a picker with a
+       minimum batch, a figure that its rate model has not confirmed.
    * - slot load
      - After every core reset (``EVT_RESET_DONE`` on egress) a SLOT_NOW write
        loads the current slot. Descriptors sent before it are answered with

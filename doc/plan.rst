@@ -934,14 +934,19 @@ bundles that miss their slot leave as LATE error releases.
 * Consecutive bundles alternate pseudo-channels, and the running difference
   between the two counts stays within four bundles. Each bundle of difference
   adds about 22 cycles of work to one pseudo-channel.
-* Any seven bundles of one pseudo-channel that are consecutive in arrival
-  order or in slot order use seven different banks, because a write phase of
-  eight can reuse a bank only seven bundles later (see Throughput). The rate
-  model shows the former rule of five failing even without refresh, and six
-  banks in a fixed cycle holding 12.0 without refresh.
+* Any five bundles of one pseudo-channel that are consecutive in arrival
+  order or in slot order use five different banks. The picker of the frozen
+  RTL and the testbench are built to this rule. A write phase of eight can
+  reuse a bank only seven bundles later (see Throughput), so a picker with a
+  minimum batch of eight would need seven. The rate model shows five banks in
+  a fixed cycle failing its minimum-batch picker even without refresh, and
+  six holding 12.0 without refresh.
 * A descriptor's slot starts at least the minimum lead time after the
-  descriptor arrives, derived below for a balanced stream. Each bundle of
-  pseudo-channel imbalance adds 22 cycles to it.
+  descriptor arrives. The frozen RTL and the testbench use 450 cycles (the
+  testbench stamps slots 576 cycles ahead), which does not hold the rate with
+  all-bank refresh. The sum below is derived for a balanced stream and a
+  picker with a minimum batch. Each bundle of pseudo-channel imbalance adds
+  22 cycles to it.
 
 The minimum lead time is the sum of the time a bundle can wait for its write
 and the lookahead that its read needs. The lookahead is set by a read that is
