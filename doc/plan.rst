@@ -854,8 +854,11 @@ failed in every combination in both modes: the write buffer filled (64) and
 ingress waited, with 7,494 to 13,620 late bundles and ingress wait cycles at 12.0
 with all-bank refresh. On its own (seed 1, slots 768 cycles ahead, window 56) it
 leaves bundles late at 14.0 with all-bank refresh and at 13.0 with per-bank
-refresh. A deeper window and a longer lead therefore do not make the present
-picker's rounds enough, and its policy must change.
+refresh. The model's rounds of five are not the frozen RTL's picker, whose
+write store and urgency rules it leaves out: the RTL holds 12.00 cycles with
+per-bank refresh in the testbench's sustained per-bank run, where the model's
+rounds of five are late at 13.0. These figures therefore judge the modelled
+policy, not the RTL.
 
 The write buffer holds every bundle from arrival to its write in every
 combination (largest peak 62 of 64, at lead 768 with window 32). A longer
