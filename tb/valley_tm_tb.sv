@@ -243,10 +243,37 @@ module valley_tm_tb;
     return 0;
   endfunction
 
+  // +banks=worst keeps each pseudo-channel on five banks in rotation, the fewest the contract allows
+  bit banks_worst = 0;
+  logic [3:0] worst_banks[2][5];
+  int worst_next[2] = '{0, 0};
+
+  function automatic void choose_worst_banks();
+    logic [15:0] used;
+    for (int pc = 0; pc < 2; pc++) begin
+      used = '0;
+      for (int i = 0; i < 5; i++) begin
+        do begin
+          worst_banks[pc][i] = rand32();
+        end while (used[worst_banks[pc][i]]);
+        used[worst_banks[pc][i]] = 1;
+      end
+    end
+  endfunction
+
   function automatic void pick_address(logic pc, output logic [3:0] bank, output logic [13:0] row,
                                        output logic [1:0] col);
     int key;
     bit found = 0;
+    if (banks_worst) begin
+      bank = worst_banks[pc][worst_next[pc]];
+      worst_next[pc] = (worst_next[pc] + 1) % 5;
+      do begin
+        row = rand32();
+        col = rand32();
+      end while (addr_owner.exists(addr_key(pc, bank, row, col)));
+      return;
+    end
     if (addr_free[pc].size() > 16 && rand_range(0, 7) == 0) begin
       key = addr_free[pc].pop_front();
       if (!addr_owner.exists(key) && !bank_recent(pc, key[19:16])) begin
@@ -598,6 +625,27 @@ module valley_tm_tb;
     return count;
   endfunction
 
+  // late count and the first late bundle of a range of record groups
+  task automatic report_late(int group_low, int group_high);
+    int late = 0;
+    int first = -1;
+    for (int i = 0; i < recs.size(); i++) begin
+      if (recs[i].group >= group_low && recs[i].group <= group_high && recs[i].state == REC_DONE &&
+          recs[i].outcome == OUT_LATE) begin
+        late++;
+        if (first < 0 || recs[i].out_cycle < recs[first].out_cycle) begin
+          first = i;
+        end
+      end
+    end
+    if (first < 0) begin
+      info("0 LATE");
+    end else begin
+      info($sformatf("%0d LATE, the first %s accepted %0d cycles ahead of its slot and released at cycle %0d", late,
+                     rec_text(first), recs[first].lead, recs[first].out_cycle));
+    end
+  endtask
+
   // 1, 2: sustained traffic at four bundles a slot, measured over whole slots
   task automatic test_sustained(bit per_bank);
     int first;
@@ -630,6 +678,7 @@ module valley_tm_tb;
     end
     info($sformatf("%0d bundles in %0d slots of %0d cycles; refresh commands pc0 %0d pc1 %0d", bundles, slots, tl_len,
                    refresh_commands[0], refresh_commands[1]));
+    report_late(1, 2);
     figure = bundles > 0 ? real'(slots) * tl_len / bundles : 1.0e6;
     $display("FIGURE cycles_per_bundle %0.2f", figure);
     if (figure > 12.0) begin
@@ -637,6 +686,99 @@ module valley_tm_tb;
     end
     if (refresh_commands[0] < (per_bank ? 150 : 5) || refresh_commands[1] < (per_bank ? 150 : 5)) begin
       fail("bench: the run covered fewer refresh intervals than intended");
+    end
+  endtask
+
+  // light load at the minimum lead time: bundles alternate pseudo-channels, and each descriptor is offered so
+  // that it is accepted as late as the traffic contract allows for its slot and imbalance
+  localparam int LIGHT_OFFER = 2;
+  int light_count = 0;
+  int light_ids[$];
+  int light_need[$];
+
+  task automatic light_phase(int spacing, int refreshes, longint cap, int group, output int done[2]);
+    longint start = cycle;
+    longint planned;
+    longint offer;
+    int at_start[2] = refresh_commands;
+    int slot;
+    int need;
+    int imbalance;
+    logic pc;
+    for (longint k = 0; refresh_commands[0] - at_start[0] < refreshes || refresh_commands[1] - at_start[1] < refreshes;
+         k++) begin
+      if (cycle - start > cap) begin
+        fail($sformatf("bench: only %0d and %0d refreshes in %0d cycles at one bundle every %0d cycles",
+                       refresh_commands[0] - at_start[0], refresh_commands[1] - at_start[1], cap, spacing));
+        break;
+      end
+      pc = light_count[0];
+      imbalance = pc_arrivals[pc] + 1 - pc_arrivals[!pc];
+      need = MIN_LEAD_CYCLES + 22 * (imbalance > 0 ? imbalance : 0);
+      planned = start + k * spacing + need + LIGHT_OFFER;
+      slot = slot_at(planned);
+      if (slot_start(slot) < planned) begin
+        slot = (slot + 1) & 1023;
+      end
+      offer = slot_start(slot) - need - LIGHT_OFFER;
+      while (cycle < offer) begin
+        @(posedge clk_core);
+      end
+      light_ids.push_back(bundle_at(slot, pc, group + pc, 0));
+      light_need.push_back(need);
+      light_count++;
+    end
+    for (int i = 0; i < 2; i++) begin
+      done[i] = refresh_commands[i] - at_start[i];
+    end
+  endtask
+
+  // bundles whose own write was still pending when their pseudo-channel started an all-bank refresh
+  function automatic int refreshed_while_pending(int id);
+    foreach (refab_log[recs[id].pc][k]) begin
+      if (refab_log[recs[id].pc][k] > recs[id].hs_cycle && refab_log[recs[id].pc][k] < recs[id].wra_cycle) begin
+        return 1;
+      end
+    end
+    return 0;
+  endfunction
+
+  // 13, 14: one bundle every 60 cycles and then every 200, each at the minimum lead time, until each
+  // pseudo-channel has refreshed for four and then three intervals; with all-bank refresh at this load the
+  // picker first lets eight refreshes be owed, so the first comes about 27,000 cycles after the start-up sequence
+  task automatic test_light(bit per_bank);
+    int refreshes[2][2];
+    int per_interval = per_bank ? 16 : 1;
+    int held = 0;
+    int id;
+    limit_cycles = 120000;
+    max_errors = 1000;
+    init_run(rand_range(0, 1023));
+    if (per_bank) begin
+      write_register(REG_REFRESH_MODE, 1);
+    end
+    light_phase(60, 4 * per_interval, 50000, 20, refreshes[0]);
+    light_phase(200, 3 * per_interval, 15000, 22, refreshes[1]);
+    wait_quiet(3000);
+    read_all_registers();
+
+    foreach (light_ids[i]) begin
+      id = light_ids[i];
+      if (recs[id].state != REC_DONE || (recs[id].allow & OUT_BUNDLE) == 0) begin
+        fail($sformatf("bench: light-load descriptor %s was not taken as a bundle", rec_text(id)));
+      end else if (recs[id].lead < light_need[i] || recs[id].lead > light_need[i] + 8) begin
+        fail($sformatf("bench: %s accepted %0d cycles ahead of its slot, not at its minimum lead of %0d",
+                       rec_text(id), recs[id].lead, light_need[i]));
+      end
+      if (!per_bank) begin
+        held += refreshed_while_pending(id);
+      end
+    end
+    info($sformatf("%0d bundles at the minimum lead; refresh commands pc0 %0d and pc1 %0d at 60 cycles, %0d and %0d at 200",
+                   light_ids.size(), refreshes[0][0], refreshes[0][1], refreshes[1][0], refreshes[1][1]));
+    report_late(20, 23);
+    if (!per_bank) begin
+      info($sformatf("%0d bundles had their write pending when their pseudo-channel started an all-bank refresh", held));
     end
   endtask
 
@@ -2112,6 +2254,15 @@ module valley_tm_tb;
       text = "workload";
     end
     test_name = text;
+    if ($value$plusargs("banks=%s", text)) begin
+      if (text == "worst") begin
+        banks_worst = 1;
+      end else if (text != "contract") begin
+        $display("bench: +banks must be contract or worst");
+        $display("BENCH FAIL");
+        $finish;
+      end
+    end
     // golden-ratio steps spread the seeds' phases over the whole period
     phase_ps[0] = int'((seed * 0.6180339887 - $floor(seed * 0.6180339887)) * period_ps + rand_range(0, 20)) % period_ps;
     phase_ps[1] = int'((seed * 0.4142135624 - $floor(seed * 0.4142135624)) * period_ps + rand_range(0, 20)) % period_ps;
@@ -2126,6 +2277,12 @@ module valley_tm_tb;
     end
     $display("INFO  test %s seed %0d period %0d ps phases %0d %0d ps, lane data unsettled %0d to %0d ps after rclk",
              test_name, seed, period_ps, phase_ps[0], phase_ps[1], valid_min_ps, valid_max_ps);
+    if (banks_worst) begin
+      choose_worst_banks();
+      $display("INFO  banks in rotation: pc0 %0d %0d %0d %0d %0d, pc1 %0d %0d %0d %0d %0d", worst_banks[0][0],
+               worst_banks[0][1], worst_banks[0][2], worst_banks[0][3], worst_banks[0][4], worst_banks[1][0],
+               worst_banks[1][1], worst_banks[1][2], worst_banks[1][3], worst_banks[1][4]);
+    end
     reset_registers();
     core_in_reset = 1;
     core_reset_assert = 0;
@@ -2143,6 +2300,8 @@ module valley_tm_tb;
 
     case (test_name)
       "workload": test_sustained(0);
+      "light_allbank": test_light(0);
+      "light_perbank": test_light(1);
       "sustained_perbank": test_sustained(1);
       "latency": test_latency();
       "core_reset": test_core_reset();

@@ -203,6 +203,7 @@ package vtm_tb_pkg;
     logic [14:0] inject;
     int group;
     longint hs_cycle;
+    longint lead;
     longint rd_first;
     longint rda_cycle;
     longint launch_ps;
@@ -740,6 +741,7 @@ package vtm_tb_pkg;
       imbalance = 0;
     end
     lead = slot_start(recs[id].slot) - at;
+    recs[id].lead = lead;
     if (lead < MIN_LEAD_CYCLES + 22 * imbalance || late_ok_all) begin
       recs[id].allow |= OUT_LATE;
     end
