@@ -782,6 +782,138 @@ module valley_tm_tb;
     end
   endtask
 
+  // 15: bundle X of pc0 at its minimum lead, sent just after pc0 has written the bundles before and after it, so
+  // that pc0 reads the fetched ones while its all-bank refresh falls due with X's write still pending. The bundles
+  // of the next two slots, written before X arrived, are fetched during the refresh and held up ahead of X's
+  // write. Each attempt aims X's arrival at another distance before a pc0 refresh, predicted from the refreshes
+  // of the quiet channel, which come at the interval tick once six are owed.
+  localparam int HELD_ATTEMPTS = 6;
+
+  // the bundles before X are offered this many cycles before it, so that pc0 writes the last of them about 20
+  // cycles before X arrives
+  localparam int HELD_EARLY = 220;
+  localparam int HELD_LATER = 130;
+
+  function automatic void distinct_banks(logic [15:0] avoid, int count, output logic [3:0] banks[7],
+                                         output logic [15:0] used);
+    used = '0;
+    for (int i = 0; i < count; i++) begin
+      do begin
+        banks[i] = rand32();
+      end while (avoid[banks[i]] || used[banks[i]]);
+      used[banks[i]] = 1;
+    end
+  endfunction
+
+  task automatic offer_at(longint at);
+    while (cycle < at) begin
+      @(posedge clk_core);
+    end
+  endtask
+
+  task automatic test_held_read();
+    int offsets[HELD_ATTEMPTS] = '{35, 25, 45, 15, 55, 65};
+    longint interval;
+    longint refresh_base;
+    longint refresh_next;
+    longint arrive;
+    longint write_end;
+    longint read_end;
+    longint refresh_at;
+    longint fetch_at;
+    int slot_x;
+    int early[2];
+    int later[4];
+    int other[7];
+    int x;
+    int witnesses = 0;
+    logic [3:0] banks0[7];
+    logic [3:0] banks1[7];
+    logic [15:0] used0 = '0;
+    logic [15:0] used1 = '0;
+    limit_cycles = 80000;
+    max_errors = 1000;
+    init_run(rand_range(0, 1023));
+    interval = reg_cur[REG_T_REFI];
+
+    // two refreshes of the quiet channel give the tick
+    while (refab_log[0].size() < 10 && cycle < 40000) begin
+      @(posedge clk_core);
+    end
+    if (refab_log[0].size() < 10 || refab_log[0][9] - refab_log[0][8] < interval - 8 ||
+        refab_log[0][9] - refab_log[0][8] > interval + 8) begin
+      fail("bench: pc0 does not refresh at its interval tick while quiet");
+      return;
+    end
+    refresh_base = refab_log[0][9];
+
+    for (int attempt = 0; attempt < HELD_ATTEMPTS; attempt++) begin
+      refresh_next = refresh_base + (attempt + 1) * interval;
+      slot_x = slot_at(refresh_next - offsets[attempt] + MIN_LEAD_CYCLES + LIGHT_OFFER);
+      if (slot_start(slot_x) < refresh_next - offsets[attempt] + MIN_LEAD_CYCLES + LIGHT_OFFER) begin
+        slot_x = (slot_x + 1) & 1023;
+      end
+      arrive = slot_start(slot_x) - MIN_LEAD_CYCLES - LIGHT_OFFER;
+
+      // seven different banks on each channel, none used by the attempt before, keep the bank rule in arrival
+      // and in slot order
+      distinct_banks(used0, 7, banks0, used0);
+      distinct_banks(used1, 7, banks1, used1);
+
+      // pc0: two bundles two slots before X's, then four in the two slots after it, whose write phase ends
+      // just before X arrives; pc1 alternates
+      offer_at(arrive - HELD_EARLY);
+      other[0] = bundle_in_bank(slot_x + 3, 1, banks1[0], 31);
+      early[0] = bundle_in_bank(slot_x - 2, 0, banks0[0], 30);
+      other[1] = bundle_in_bank(slot_x + 3, 1, banks1[1], 31);
+      early[1] = bundle_in_bank(slot_x - 2, 0, banks0[1], 30);
+      offer_at(arrive - HELD_LATER);
+      for (int i = 0; i < 4; i++) begin
+        other[2 + i] = bundle_in_bank(slot_x + 1 + i / 2, 1, banks1[2 + i], 31);
+        later[i] = bundle_in_bank(slot_x + 1 + i / 2, 0, banks0[3 + i], 30);
+      end
+      other[6] = bundle_in_bank(slot_x + 4, 1, banks1[6], 31);
+      offer_at(arrive);
+      x = bundle_in_bank(slot_x, 0, banks0[2], 32);
+      wait_record(x, 2000);
+      wait_record(later[3], 2000);
+
+      write_end = 0;
+      read_end = 0;
+      foreach (early[i]) begin
+        write_end = recs[early[i]].wra_cycle > write_end ? recs[early[i]].wra_cycle : write_end;
+        read_end = recs[early[i]].rda_cycle > read_end ? recs[early[i]].rda_cycle : read_end;
+      end
+      foreach (later[i]) begin
+        write_end = recs[later[i]].wra_cycle > write_end ? recs[later[i]].wra_cycle : write_end;
+      end
+      refresh_at = 0;
+      foreach (refab_log[0][k]) begin
+        if (refab_log[0][k] > recs[x].hs_cycle && refab_log[0][k] < recs[x].wra_cycle) begin
+          refresh_at = refab_log[0][k];
+        end
+      end
+      fetch_at = slot_start(slot_x) - longint'(reg_cur[REG_LOOKAHEAD]) * tl_len;
+      info($sformatf("X %s accepted %0d cycles ahead at %0d, %0d after pc0's last write; early reads done at %0d, REFab at %0d (predicted %0d), X fetched about %0d, X written %0d, X first read %0d, released %0d (%0s)",
+                     rec_text(x), recs[x].lead, recs[x].hs_cycle, recs[x].hs_cycle - write_end, read_end, refresh_at,
+                     refresh_next, fetch_at, recs[x].wra_cycle, recs[x].rd_first, recs[x].out_cycle,
+                     recs[x].outcome == OUT_BUNDLE ? "on time" : "LATE"));
+      if (recs[x].lead < MIN_LEAD_CYCLES || recs[x].lead > MIN_LEAD_CYCLES + 8) begin
+        fail($sformatf("bench: X accepted %0d cycles ahead, not at the minimum lead", recs[x].lead));
+      end
+      if (refresh_at != 0 && write_end < recs[x].hs_cycle && recs[x].hs_cycle - write_end <= 2 * tl_len &&
+          read_end < refresh_at) begin
+        witnesses++;
+      end
+    end
+    info($sformatf("%0d of %0d attempts started a pc0 refresh between X's arrival and its write, after the fetched reads",
+                   witnesses, HELD_ATTEMPTS));
+    report_late(30, 32);
+    if (witnesses == 0) begin
+      fail("bench: no attempt met the sequence of a pc0 refresh started while X's write was pending");
+    end
+  endtask
+
   // 3: one bundle at a time, its slot already due, across read clock phases
   task automatic test_latency();
     int id;
@@ -2302,6 +2434,7 @@ module valley_tm_tb;
       "workload": test_sustained(0);
       "light_allbank": test_light(0);
       "light_perbank": test_light(1);
+      "held_read": test_held_read();
       "sustained_perbank": test_sustained(1);
       "latency": test_latency();
       "core_reset": test_core_reset();
