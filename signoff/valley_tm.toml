@@ -18,6 +18,19 @@ name = "fakeram_256x128"
 lib = "build/lib/fakeram_256x128.lib"
 model = ["tb/models/fakeram_256x128.sv"]
 
+# Runs for the cases of the throughput and refresh review (R1 to R3). They are an
+# extra bench of the same testbench because the bench holds its twelve runs
+# already, so the bench check does not run them; coverage and mutants do.
+[[extra_bench]]
+top = "valley_tm_tb"
+files = ["tb/vtm_tb_pkg.sv", "tb/vtm_tb_ingress.sv", "tb/vtm_tb_dram.sv", "tb/vtm_tb_egress.sv", "tb/valley_tm_tb.sv"]
+plusargs = [
+  "+test=light_allbank +seed=13",
+  "+test=light_perbank +seed=14",
+  "+test=held_read +seed=15",
+  "+test=workload +banks=worst +seed=16",
+]
+
 # bump feed areas
 # Each rail has bumps on a 50 um pitch, the VDD and VSS arrays offset by half
 # a pitch and both centred on the block, so 18 VDD pads (three rows of six)

@@ -712,6 +712,10 @@ module valley_tm_tb;
                        refresh_commands[0] - at_start[0], refresh_commands[1] - at_start[1], cap, spacing));
         break;
       end
+      // the imbalance counts the bundle before only once its descriptor is taken
+      while (light_ids.size() > 0 && recs[light_ids[$]].state == REC_QUEUED) begin
+        @(posedge clk_core);
+      end
       pc = light_count[0];
       imbalance = pc_arrivals[pc] + 1 - pc_arrivals[!pc];
       need = MIN_LEAD_CYCLES + 22 * (imbalance > 0 ? imbalance : 0);
