@@ -252,11 +252,14 @@ adopted (specification, rate-model record).
      - A held read counts as not issued at the refresh decision, and no
        waiting write may lie within 480 cycles of its slot. After the refresh,
        work is taken in slot order. The minimum lead time is derived again
-       (about 610 cycles, not confirmed). Open: the rate model still leaves
-       bundles late around all-bank refreshes.
+       (about 873 cycles, not confirmed). Open: the rate model still leaves
+       bundles late around all-bank refreshes, and the frozen picker fails
+       the bench case.
      - model tests ``test_all_bank_refresh_starts_only_with_every_fetched_read_issued``
        and ``test_minimum_lead_bundle_around_an_all_bank_refresh_is_on_time``
-       (an expected failure, 10 of 639 late); bench case to be added
+       (an expected failure, 10 of 639 late); bench run ``+test=held_read``
+       (seed 15, extra bench), which fails on the frozen picker with the
+       bundle LATE in the three of six attempts that meet the sequence
    * - R2
      - With banks A, B, C, D, E, A, B, C the second A of a write phase waits
        56 cycles after the first, and the round takes 176 cycles instead of
@@ -266,7 +269,10 @@ adopted (specification, rate-model record).
        among seven consecutive bundles. Choosing writes from the whole write
        buffer does not help, since the buffer then holds only the five banks.
      - model test ``test_worst_bank_pattern_needs_six_banks_without_refresh``;
-       the rate model's worst-pattern runs over 20 seeds
+       the rate model's worst-pattern runs over 20 seeds; bench run
+       ``+test=workload +banks=worst`` (five banks in rotation, seed 16,
+       extra bench), which fails on the frozen picker at 28.96 cycles a
+       bundle
    * - R3
      - At one bundle every 60 cycles, pseudo-channel 0 stays in its read
        direction with one write waiting below the minimum batch. The write's
@@ -276,7 +282,9 @@ adopted (specification, rate-model record).
      - The turn rule also fires for a waiting write whose slot starts within
        260 cycles.
      - model test ``test_lone_write_at_light_load_is_not_held_for_a_batch``;
-       bench case to be added
+       bench runs ``+test=light_allbank`` and ``+test=light_perbank`` (one
+       bundle every 60 and then every 200 cycles at the minimum lead, seeds
+       13 and 14, extra bench), which pass on the frozen picker
    * - R4
      - A window of 64 allows 15 slots of lookahead. At full load the reorder
        buffer would hold slots s to s+15 and the last bundle of slot s-1, 65
