@@ -2117,6 +2117,14 @@ module valley_tm_tb;
     phase_ps[1] = int'((seed * 0.4142135624 - $floor(seed * 0.4142135624)) * period_ps + rand_range(0, 20)) % period_ps;
     void'($value$plusargs("phase0_ps=%d", phase_ps[0]));
     void'($value$plusargs("phase1_ps=%d", phase_ps[1]));
+    // cycles of the DRAM's refresh interval already run when a core reset ends
+    refresh_phase = int'((seed * 0.7548776662 - $floor(seed * 0.7548776662)) * RST_T_REFI);
+    void'($value$plusargs("refresh_phase=%d", refresh_phase));
+    if (refresh_phase < 0 || refresh_phase >= RST_T_REFI) begin
+      $display("bench: +refresh_phase must lie in 0 to %0d", RST_T_REFI - 1);
+      $display("BENCH FAIL");
+      $finish;
+    end
     void'($value$plusargs("valid_min_ps=%d", valid_min_ps));
     void'($value$plusargs("valid_max_ps=%d", valid_max_ps));
     if (valid_min_ps <= 0 || valid_max_ps < valid_min_ps || valid_max_ps >= period_ps) begin
@@ -2126,6 +2134,7 @@ module valley_tm_tb;
     end
     $display("INFO  test %s seed %0d period %0d ps phases %0d %0d ps, lane data unsettled %0d to %0d ps after rclk",
              test_name, seed, period_ps, phase_ps[0], phase_ps[1], valid_min_ps, valid_max_ps);
+    $display("INFO  DRAM refresh interval %0d cycles under way when a core reset ends", refresh_phase);
     reset_registers();
     core_in_reset = 1;
     core_reset_assert = 0;

@@ -88,6 +88,7 @@ module vtm_tb_dram
   int rotation[2] = '{default: 0};
   bit rotation_known[2] = '{default: 0};
   bit owed_flagged[2] = '{default: 0};
+  bit debt_held[2] = '{default: 0};
   bit block_armed[2] = '{default: 0};
   logic [255:0] store[int];
   write_expect_t write_expect[longint];
@@ -97,6 +98,7 @@ module vtm_tb_dram
   bit live = 0;
   bit pin_low = 0;
   longint low_since = 0;
+  longint reset_end = 0;
 
   function automatic longint now_ps();
     return longint'($realtime);
@@ -126,7 +128,21 @@ module vtm_tb_dram
   endfunction
 
   function automatic bit bank_idle(int pc, int bank, longint at);
-    return !banks[pc][bank].open && at >= banks[pc][bank].pre + banks[pc][bank].pre_trp;
+    return !banks[pc][bank].open && at >= banks[pc][bank].pre + banks[pc][bank].pre_trp &&
+           at >= refab_at[pc] + refab_trfc[pc] && at >= banks[pc][bank].refpb + banks[pc][bank].refpb_trfc;
+  endfunction
+
+  function automatic string busy_text(int pc, int bank, longint at);
+    if (banks[pc][bank].open) begin
+      return "row open";
+    end
+    if (at < banks[pc][bank].pre + banks[pc][bank].pre_trp) begin
+      return $sformatf("%0d cycles after precharge start, tRP %0d", at - banks[pc][bank].pre, banks[pc][bank].pre_trp);
+    end
+    if (at < refab_at[pc] + refab_trfc[pc]) begin
+      return $sformatf("%0d cycles after REFab, tRFCab %0d", at - refab_at[pc], refab_trfc[pc]);
+    end
+    return $sformatf("%0d cycles after REFpb, tRFCpb %0d", at - banks[pc][bank].refpb, banks[pc][bank].refpb_trfc);
   endfunction
 
   initial begin
@@ -154,6 +170,7 @@ module vtm_tb_dram
       rotation[pc] = 0;
       rotation_known[pc] = 0;
       owed_flagged[pc] = 0;
+      debt_held[pc] = 0;
       block_armed[pc] = 0;
     end
     live = 0;
@@ -443,7 +460,7 @@ module vtm_tb_dram
   function automatic void do_refab(int pc, longint at);
     for (int bank = 0; bank < 16; bank++) begin
       if (!bank_idle(pc, bank, at)) begin
-        fail($sformatf("%s: REFab while the bank is not idle", where(pc, bank)));
+        fail($sformatf("%s: REFab while the bank is not idle (%s)", where(pc, bank), busy_text(pc, bank, at)));
         break;
       end
     end
@@ -455,16 +472,18 @@ module vtm_tb_dram
     last_refab[pc] = at;
     refab_log[pc].push_back(at);
     refresh_commands[pc]++;
-    // the start-up refreshes pay the debt the DRAM kept through the reset, not what is owed since
     if (seq_state[pc] == 2) begin
       startup_refabs[pc]++;
       if (startup_refabs[pc] == 8) begin
         seq_state[pc] = 0;
         dram_ready[pc] = at + refab_trfc[pc];
       end
-      return;
     end
-    if (!reg_cur[REG_REFRESH_MODE][0]) begin
+    debt_held[pc] = 0;
+    // every bank is refreshed, which clears a per-bank debt
+    if (reg_cur[REG_REFRESH_MODE][0]) begin
+      refresh_owed[pc] = refresh_owed[pc] > 0 ? 0 : refresh_owed[pc];
+    end else begin
       refresh_owed[pc]--;
     end
   endfunction
@@ -474,7 +493,7 @@ module vtm_tb_dram
       fail($sformatf("%s: REFpb before PREA and eight REFab after core reset", where(pc, bank)));
     end
     if (!bank_idle(pc, bank, at)) begin
-      fail($sformatf("%s: REFpb while the bank is not idle", where(pc, bank)));
+      fail($sformatf("%s: REFpb while the bank is not idle (%s)", where(pc, bank), busy_text(pc, bank, at)));
     end
     if (reg_cur[REG_REFRESH_MODE][0]) begin
       if (rotation_known[pc] && bank != rotation[pc]) begin
@@ -494,13 +513,6 @@ module vtm_tb_dram
     if (trace) begin
       $display("TRACE cycle %0d: pc%0d op %0d bank %0d row %0d col %0d", at, pc, op, bank, row, col);
     end
-    if (!ref_started[pc]) begin
-      ref_started[pc] = 1;
-      ref_mode[pc] = reg_cur[REG_REFRESH_MODE][0];
-      ref_next[pc] = at + refresh_interval();
-      refresh_owed[pc] = 0;
-      owed_flagged[pc] = 0;
-    end
     case (op)
       OP_ACT: do_act(pc, bank, row, at);
       OP_RD, OP_RDA, OP_WR, OP_WRA: do_column(pc, bank, op, col, at);
@@ -512,7 +524,7 @@ module vtm_tb_dram
     endcase
   endfunction
 
-  // refresh owed, counted from the first command after reset
+  // refresh owed, counted from the DRAM's own interval, which a core reset does not restart
   function automatic void refresh_accrual(int pc, longint at);
     if (!ref_started[pc]) begin
       return;
@@ -521,16 +533,20 @@ module vtm_tb_dram
       ref_mode[pc] = reg_cur[REG_REFRESH_MODE][0];
       ref_next[pc] = at + refresh_interval();
       refresh_owed[pc] = 0;
+      debt_held[pc] = 0;
       rotation_known[pc] = 0;
       owed_flagged[pc] = 0;
     end
     while (at >= ref_next[pc]) begin
-      refresh_owed[pc]++;
+      if (!debt_held[pc]) begin
+        refresh_owed[pc]++;
+      end
       ref_next[pc] += refresh_interval();
     end
     if (refresh_owed[pc] > 8 && !owed_flagged[pc] && !reg_pending[REG_REFRESH_MODE]) begin
-      fail($sformatf("pc%0d: %0d refreshes owed, more than 8 (%s mode)", pc, refresh_owed[pc],
-                     ref_mode[pc] ? "per-bank" : "all-bank"));
+      fail($sformatf("pc%0d: %0d refreshes owed, more than 8 (%s mode, DRAM interval %0d cycles under way at the %s)",
+                     pc, refresh_owed[pc], ref_mode[pc] ? "per-bank" : "all-bank", refresh_phase,
+                     $sformatf("end of the core reset at cycle %0d", reset_end)));
       owed_flagged[pc] = 1;
     end
     if (refresh_owed[pc] <= 8) begin
@@ -600,13 +616,21 @@ module vtm_tb_dram
     end else if (pin_low) begin
       pin_low = 0;
       live = 1;
+      reset_end = at;
+      // the debt carried through the reset is unknown, so the model takes the eight that the start-up REFabs are
+      // built to pay and holds it there until the first of them. The DRAM's interval is refresh_phase cycles under
+      // way as the reset ends.
       for (int pc = 0; pc < 2; pc++) begin
         seq_state[pc] = 1;
         startup_prea[pc] = NEVER;
         startup_refabs[pc] = 0;
         dram_ready[pc] = NEVER;
-        ref_started[pc] = 0;
-        refresh_owed[pc] = 0;
+        ref_started[pc] = 1;
+        ref_mode[pc] = reg_cur[REG_REFRESH_MODE][0];
+        ref_next[pc] = at + refresh_interval() - refresh_phase % refresh_interval();
+        refresh_owed[pc] = 8;
+        debt_held[pc] = 1;
+        owed_flagged[pc] = 0;
         rotation_known[pc] = 0;
       end
     end

@@ -458,6 +458,7 @@ package vtm_tb_pkg;
   int valid_min_ps = 100;
   int valid_max_ps = 500;
   int refresh_owed[2] = '{default: 0};
+  int refresh_phase = 0;
   int refresh_commands[2] = '{default: 0};
   longint last_refab[2] = '{-1000000, -1000000};
   longint refab_log[2][$];
