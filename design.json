@@ -78,7 +78,7 @@
       "+test=workload +seed=1",
       "+test=sustained_perbank +seed=2",
       "+test=latency +seed=3",
-      "+test=core_reset +seed=4",
+      "+test=core_reset +seed=4 +refresh_phase=2000",
       "+test=lane0_reset +seed=5",
       "+test=lane1_reset +seed=6",
       "+test=clock_stop +seed=7",

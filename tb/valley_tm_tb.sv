@@ -720,7 +720,8 @@ module valley_tm_tb;
     bit backlog;
     int refab_pc;
     longint refab_cycle;
-    limit_cycles = 40000;
+    int owed_peak[2];
+    limit_cycles = 90000;
     init_run(rand_range(0, 1023));
     gen_per_slot = 2;
     gen_lead_lo = 12;
@@ -746,6 +747,24 @@ module valley_tm_tb;
     core_reset_mid_traffic(rand_range(0, 1023));
     late_ok_all = 0;
     cycles(2500);
+
+    // the full rate at the reset values until refresh has been postponed to its limit, which the DRAM counts from an
+    // interval that the reset did not restart
+    late_ok_all = 1;
+    gen_per_slot = 4;
+    owed_peak = '{0, 0};
+    for (waited = 0; waited < 12 * RST_T_REFI; waited++) begin
+      @(posedge clk_core);
+      for (int pc = 0; pc < 2; pc++) begin
+        owed_peak[pc] = refresh_owed[pc] > owed_peak[pc] ? refresh_owed[pc] : owed_peak[pc];
+      end
+    end
+    info($sformatf("at the full rate after the core reset, at most %0d and %0d refreshes owed", owed_peak[0],
+                   owed_peak[1]));
+    if (owed_peak[0] < 7 && owed_peak[1] < 7) begin
+      fail("bench: refresh was never postponed near its limit after the core reset");
+    end
+    gen_per_slot = 2;
 
     // second reset about 20 cycles after a REFab, which a short interval brings on; at the largest tRFCab the
     // refresh outlasts the reset, so the PREA after it must wait the full 511 cycles
