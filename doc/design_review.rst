@@ -72,11 +72,13 @@ First review
        bank open.
      - high
      - The core reset leaves the DRAM alone. Every bank timer is loaded with
-       511 cycles, and each pseudo-channel gets PREA and then eight REFab
-       before any activate, which pays the largest debt postponement allows.
-       The single REFab first planned was shown short by the protocol model
-       (specification, protocol rule F6). Beats with no read outstanding are
-       dropped.
+       511 cycles, and each pseudo-channel gets PREA and then nine REFab
+       before any activate. Eight pay the largest debt postponement allows,
+       and the ninth the DRAM's interval under way, which the reset does not
+       restart. The single REFab first planned was shown short by the
+       protocol model (specification, protocol rule F6), and eight were shown
+       short by the bench at a DRAM interval phase of 2000 cycles. Beats with
+       no read outstanding are dropped.
      - ``+test=core_reset``
    * - L2
      - A four-cycle lane reset during a burst makes the core forget the read,

@@ -751,13 +751,15 @@ Refresh:
   most eight are owed at any time.
 * Per-bank mode: a REFpb is owed every tREFI / 16 cycles, rounded down, to
   banks 0 to 15 in rotation, and at most eight are owed.
-* The DRAM keeps its refresh debt through a core reset, and the picker
-  cannot know it. After a core reset the first commands on each
-  pseudo-channel are PREA, issued 511 cycles after the reset ends so that a
-  refresh started before the reset with the largest tRFCab has finished, and
-  then eight REFab, each tRFCab after the last, which pay the largest debt
-  allowed. Only then is an ACT issued, and the owed count starts again from
-  the intervals that ended meanwhile.
+* The DRAM keeps its refresh debt and its interval through a core reset,
+  and the picker knows neither. After a core reset the first commands on
+  each pseudo-channel are PREA, issued 511 cycles after the reset ends so
+  that a refresh started before the reset with the largest tRFCab has
+  finished, and then nine REFab, each tRFCab after the last. Eight pay the
+  largest debt allowed and the ninth the DRAM's interval under way, which
+  can end before the picker's restarted one. Only then is an ACT issued.
+  A DRAM that owes eight at the first of these REFab, with its interval at
+  any phase when the reset ends, never owes more than eight afterwards.
 * No PREA or PRE is issued while a refresh of that bank can still be running.
 
 
@@ -782,10 +784,9 @@ transfer while the logic behind it is in reset.
        No ready is high, and no egress word, command or write beat is valid.
      - Configuration is at its reset values and SLOT_NOW is unloaded. The
        first egress word is ``EVT_RESET_DONE``. Each pseudo-channel gets PREA
-       and then eight REFab before any ACT, so the first ACT can come
-       516 + tRP + 8 x tRFCab cycles after ``rst_core_n`` rises (3,049
-       cycles, 3.4 us, at the reset values). Bundles accepted meanwhile wait
-       in the write buffer, and a slot due before then is missed (LATE).
+       and then nine REFab before any ACT (see Refresh, and the table below).
+       Bundles accepted meanwhile wait in the write buffer, and a slot due
+       before then is missed (LATE).
        Read beats that arrive with no read
        outstanding are dropped. Ingress realigns tags, executes configuration
        packets from the first cycle its ready is high, and answers
@@ -801,6 +802,37 @@ transfer while the logic behind it is in reset.
        seen the write side leave reset, then comes up with ``EVT_LANE_UP``.
        A read may be issued on its pseudo-channel in the first cycle after
        that, and its beats are captured as normal.
+
+After ``rst_core_n`` rises, the start-up commands on each pseudo-channel come
+at these cycles.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - command
+     - cycle after the rise
+     - at the reset values
+   * - PREA
+     - 516
+     - 516
+   * - first REFab
+     - 516 + tRP
+     - 529
+   * - ninth REFab
+     - 516 + tRP + 8 x tRFCab
+     - 3,049
+   * - first ACT, at the earliest
+     - 516 + tRP + 9 x tRFCab
+     - 3,364 (3.7 us)
+
+The ninth REFab costs one tRFCab (315 cycles) before the first ACT, which
+every bundle accepted after the reset waits for. A bundle whose
+slot starts before the first ACT plus the lead time of the traffic contract
+can leave LATE. A reset that falls while the DRAM owes eight, with its
+interval ending before the first REFab, leaves it owing nine until that
+REFab. No start-up can avoid this, because PREA must wait for a refresh that
+may still be running.
 
 The core marks a lane down within four ``clk_core`` cycles of its lane reset
 falling (two synchroniser flops after an unknown phase, and the lane state

@@ -212,7 +212,8 @@ specification, and each counterexample is a directed case in the testbench.
        error word (interface document, release rules).
    * - F6
      - The DRAM keeps its refresh debt through a core reset, so the picker
-       pays the largest debt, eight REFab, before the first activate.
+       pays the largest debt, eight REFab, and one more for the DRAM's
+       interval under way, before the first activate.
    * - F7
      - No PREA while a refresh started before a core reset can still run:
        PREA waits 511 cycles, the largest tRFCab the register holds.
@@ -373,13 +374,24 @@ Per-bank refresh (mode 1)
 After a core reset the picker cannot know what was in flight, and the DRAM
 keeps its refresh debt. Every bank timer is loaded with 511 cycles, the
 largest tRFCab the register holds, so that PREA cannot meet a refresh started
-just before the reset. PREA is followed by eight REFab, each tRFCab after the
-last, which pay the largest debt that postponement allows, and only then is
-the first activate issued. The block is ready for traffic
-516 + tRP + 8 x tRFCab cycles after ``rst_core_n`` rises, 3,049 cycles
-(3.4 us) at the reference timing. A single REFab after the reset, as first
-planned, was shown by the protocol model to let the debt pass eight when the
-reset came during a postponed backlog (model/murphi, finding F6).
+just before the reset. PREA is followed by nine REFab, each tRFCab after the
+last, and only then is the first activate issued. Eight pay the largest debt
+that postponement allows. The ninth pays the interval that the DRAM has under
+way, because the reset restarts the picker's interval counter but not the
+DRAM's. Without it, whenever the DRAM's interval ends before the counter's,
+the DRAM owes one more than the picker counts until the counter catches up,
+so eight postponed by the picker are nine in the DRAM. The picker takes nine as
+owed when the reset ends, so after the start-up the DRAM owes at most what
+the picker counts, and the picker keeps its full postponement of eight. The
+ninth REFab delays the first activate by one tRFCab. The block is ready for
+traffic 516 + tRP + 9 x tRFCab cycles after ``rst_core_n`` rises, 3,364
+cycles (3.7 us) at the reference timing. A single REFab after the reset, as
+first planned, was shown by the protocol model to let the debt pass eight
+when the reset came during a postponed backlog (model/murphi, finding F6).
+A reset that falls while eight are owed, with a DRAM interval ending before
+the first REFab, leaves the DRAM owing nine until that REFab, at most 529
+cycles after ``rst_core_n`` rises. No start-up sequence can avoid it, since
+PREA must wait for a refresh that may still run.
 
 
 Budgets
@@ -1003,8 +1015,10 @@ ports all carry ``scan_clk``, so each domain's chains shift with its own tree.
 RTL freeze
 ==========
 
-The RTL is frozen as of commit 4d6c025. Its files have not changed since, and
-the routed database and the whole sign-off run are built from them. A later
-change to rtl/ needs a reason from a report, a review finding or a failing
-test, named in its commit. The workload run's sustained rate with all-bank
+The RTL is frozen as of commit 4d6c025, and the routed database and the
+whole sign-off run are built from it. A later change to rtl/ needs a reason
+from a report, a review finding or a failing test, named in its commit. The
+only change since is the ninth start-up REFab in vtm_pc_scheduler (a 4-bit
+start-up count and a reset value of nine owed), for the core-reset run at a
+DRAM interval phase of 2000 cycles; the routed database does not have it. The workload run's sustained rate with all-bank
 refresh (12.23 cycles per bundle against 12) is such a failing test.

@@ -13,9 +13,10 @@ import valley_tm_model as vtm  # noqa: E402
 ROOT = pathlib.Path(__file__).resolve().parent.parent
 SEED = 0x5EED
 
-# after a core reset the picker issues PREA and eight REFab on each pseudo-channel before its first ACT,
-# 3,049 cycles after reset release at the reset values; every case is moved so that its first bundle
-# descriptor comes after that, and a case whose accepted bundle has its slot before STARTUP_CYCLES is refused
+# after a core reset the picker issues PREA and nine REFab on each pseudo-channel before its first ACT,
+# 3,364 cycles after reset release at the reset values; every case is moved so that its first bundle
+# descriptor comes after READY_CYCLES, and a case whose accepted bundle has its slot before STARTUP_CYCLES is
+# refused, which leaves the bundle time to be written after the first ACT
 READY_CYCLES = 3100
 STARTUP_CYCLES = 3700
 

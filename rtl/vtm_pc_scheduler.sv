@@ -117,7 +117,7 @@ module vtm_pc_scheduler
 
   phase_t state;
   logic run;
-  logic [2:0] init_refreshes;
+  logic [3:0] init_refreshes;
 
   // bank timers
   logic [BANKS-1:0] bank_act;
@@ -560,8 +560,8 @@ module vtm_pc_scheduler
     end
   end
 
-  // start-up sequence after a core reset: PREA, then eight REFab back to back, which pay the
-  // largest debt the DRAM may carry through the reset
+  // start-up sequence after a core reset: PREA, then nine REFab back to back, which pay the
+  // largest debt the DRAM may carry through the reset and the interval it has under way
   always_ff @(posedge clk) begin
     if (rst) begin
       state <= INIT_PRECHARGE;
@@ -569,8 +569,8 @@ module vtm_pc_scheduler
     end else if (prea_issue) begin
       state <= INIT_REFRESH;
     end else if (state == INIT_REFRESH && refab_issue) begin
-      init_refreshes <= init_refreshes + 3'd1;
-      if (init_refreshes == 3'd7) begin
+      init_refreshes <= init_refreshes + 4'd1;
+      if (init_refreshes == 4'd8) begin
         state <= RUN;
       end
     end
@@ -780,9 +780,10 @@ module vtm_pc_scheduler
   always_ff @(posedge clk) begin
     if (rst) begin
       refresh_tick <= (CHANNEL == 0) ? 12'(RST_T_REFI - 1) : 12'(RST_T_REFI / 2);
-      // the DRAM's refresh debt survives a core reset and is unknown, so it is taken at the limit
-      // and paid by the start-up refreshes
-      owed <= REFRESH_LIMIT;
+      // the DRAM's refresh debt survives a core reset and is unknown, so it is taken at the limit,
+      // and the DRAM's interval under way, which can end before this counter's first tick, as one
+      // more. The start-up refreshes pay both.
+      owed <= REFRESH_LIMIT + 4'd1;
       rotation <= '0;
       refab_busy <= '0;
       refresh_force <= 1'b0;

@@ -502,7 +502,7 @@ module valley_tm_tb;
       waited++;
     end
     if (waited >= limit) begin
-      fail($sformatf("no PREA and eight REFab on both pseudo-channels within %0d cycles of core reset", limit));
+      fail($sformatf("no PREA and nine REFab on both pseudo-channels within %0d cycles of core reset", limit));
     end
   endtask
 
@@ -1212,7 +1212,7 @@ module valley_tm_tb;
       waited++;
     end
     if (dram_ready[0] == NEVER || dram_ready[1] == NEVER) begin
-      fail("no PREA and eight REFab on both pseudo-channels within 5,000 cycles of core reset");
+      fail("no PREA and nine REFab on both pseudo-channels within 5,000 cycles of core reset");
     end else if (bundles_taken - taken_before != WB_ENTRIES) begin
       fail($sformatf("%0d bundles taken by ingress while no write could start, the write buffer holds %0d",
                      bundles_taken - taken_before, WB_ENTRIES));

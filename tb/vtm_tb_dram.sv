@@ -187,7 +187,7 @@ module vtm_tb_dram
     int faw;
     int count;
     if (seq_state[pc] != 0) begin
-      fail($sformatf("%s: ACT before PREA and eight REFab after core reset", where(pc, bank)));
+      fail($sformatf("%s: ACT before PREA and nine REFab after core reset", where(pc, bank)));
     end
     if (banks[pc][bank].open) begin
       fail($sformatf("%s: ACT to an open bank", where(pc, bank)));
@@ -259,7 +259,7 @@ module vtm_tb_dram
     lane_beat_t beat;
     write_expect_t expect_entry;
     if (seq_state[pc] != 0) begin
-      fail($sformatf("%s: column command before PREA and eight REFab after core reset", where(pc, bank)));
+      fail($sformatf("%s: column command before PREA and nine REFab after core reset", where(pc, bank)));
     end
     if (!banks[pc][bank].open) begin
       fail($sformatf("%s: %s to a bank that is not open", where(pc, bank), write ? "WR" : "RD"));
@@ -418,7 +418,7 @@ module vtm_tb_dram
 
   function automatic void do_pre(int pc, int bank, longint at);
     if (seq_state[pc] != 0) begin
-      fail($sformatf("%s: PRE before PREA and eight REFab after core reset", where(pc, bank)));
+      fail($sformatf("%s: PRE before PREA and nine REFab after core reset", where(pc, bank)));
     end
     if (!banks[pc][bank].open) begin
       fail($sformatf("%s: PRE to a bank that is not open", where(pc, bank)));
@@ -474,7 +474,7 @@ module vtm_tb_dram
     refresh_commands[pc]++;
     if (seq_state[pc] == 2) begin
       startup_refabs[pc]++;
-      if (startup_refabs[pc] == 8) begin
+      if (startup_refabs[pc] == STARTUP_REFABS) begin
         seq_state[pc] = 0;
         dram_ready[pc] = at + refab_trfc[pc];
       end
@@ -490,7 +490,7 @@ module vtm_tb_dram
 
   function automatic void do_refpb(int pc, int bank, longint at);
     if (seq_state[pc] != 0) begin
-      fail($sformatf("%s: REFpb before PREA and eight REFab after core reset", where(pc, bank)));
+      fail($sformatf("%s: REFpb before PREA and nine REFab after core reset", where(pc, bank)));
     end
     if (!bank_idle(pc, bank, at)) begin
       fail($sformatf("%s: REFpb while the bank is not idle (%s)", where(pc, bank), busy_text(pc, bank, at)));
@@ -617,9 +617,9 @@ module vtm_tb_dram
       pin_low = 0;
       live = 1;
       reset_end = at;
-      // the debt carried through the reset is unknown, so the model takes the eight that the start-up REFabs are
-      // built to pay and holds it there until the first of them. The DRAM's interval is refresh_phase cycles under
-      // way as the reset ends.
+      // the debt carried through the reset is unknown, so the model takes the eight that postponement allows and
+      // holds it there until the first start-up REFab. The DRAM's interval is refresh_phase cycles under way as
+      // the reset ends.
       for (int pc = 0; pc < 2; pc++) begin
         seq_state[pc] = 1;
         startup_prea[pc] = NEVER;

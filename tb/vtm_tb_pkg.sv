@@ -13,10 +13,11 @@ package vtm_tb_pkg;
   localparam int PAIR_LATENCY = 1;
   localparam int REPORT_LATENCY = 2;
 
-  // after a core reset the first ACT can come 3,049 cycles after release at the reset values (PREA, then eight
+  // after a core reset the first ACT can come 3,364 cycles after release at the reset values (PREA, then nine
   // REFab), and bundles accepted meanwhile wait in the write buffer, so a bundle whose slot starts within this
   // allowance, that time plus the lead time, may leave LATE
-  localparam int STARTUP_ALLOWANCE = 3600;
+  localparam int STARTUP_ALLOWANCE = 3900;
+  localparam int STARTUP_REFABS = 9;
 
   // a lane reset reaches the core's lane state within a few cycles; a release that starts this soon after
   // the reset is asserted was already under way when the lane went down
