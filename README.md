@@ -27,7 +27,7 @@ hierarchy does not apply.
 | 900 MHz, setup at SS with 5% OCV and 35 ps uncertainty | met: sign-off's setup passes in both modes at SS, TT and FF, worst +26.8 ps (func, SS; the flow's extracted timing reads the same); +54.9 ps at placement with ideal clocks | sign-off run of run fifth-route (timing reports); runs/fifth-route.rst |
 | hold with 10 ps uncertainty, at SS and FF | met in both modes at SS, TT and FF: worst +2.4 ps at FF (func and shift), +25.8 ps at SS; the ECO stage mended six paths by RVT swaps | sign-off run of run fifth-route; flow/eco.tcl |
 | read return at most 11 cycles, slot due, no contention | 9 cycles (`FIGURE read_return_cycles`) | bench run +test=latency, RTL of commit 4d6c025 |
-| one bundle written and one read every 12 cycles, refresh on | per-bank refresh: 12.00, no late bundle (met on its seed); all-bank refresh: not met, 12.23 with 68 of 3,604 bundles late | bench runs +test=sustained_perbank and +test=workload, RTL of commit 4d6c025, `make test`; tb/pending |
+| one bundle written and one read every 12 cycles, refresh on | per-bank refresh: 12.00, no late bundle (met on its seed); all-bank refresh: not met, 12.29 with 84 of 3,604 bundles late (12.23 and 68 on the frozen RTL) | bench runs +test=sustained_perbank and +test=workload, RTL of commit e892bd1 (4d6c025 for the frozen figures), `make test`; tb/pending |
 | clk_core insertion at most 350 ps, skew at most 80 ps (targets 300 and 60) | met: 345.9 ps and 52.2 ps at SS, 247.8 and 42.4 ps at FF; the 300 ps target is missed (run fourth-route: 378.5 ps) | scripts/clock_report.tcl on run fifth-route |
 | rclk insertion at most 350 ps and capture skew at most 80 ps per lane | lane 0 191.2 and 6.9 ps, lane 1 207.9 and 7.2 ps at SS; 129.3 and 7.2, 139.1 and 7.1 ps at FF; input hold at the pins 25.8 ps or more | scripts/clock_report.tcl on run fifth-route; runs/capture_table.rst |
 | port budgets (ingress 500 ps, egress 450 ps, PHY 390 ps, lanes 100 to 500 ps at the pin) | met: constrained in sdc/func.sdc, and sign-off's sdc (22 of 22), constrained (19 of 19), exceptions (3 of 3) and slack checks pass in both modes | sign-off run of run fifth-route |
@@ -70,7 +70,8 @@ HOME gave the same verdict, 16 of 17 bench items with only the workload run open
 
 Closed: the specification, interface and review documents; the protocol models (`make model`, six runs
 pass, with the picker's write store modelled); the reference model with its tests and generated cases; the
-full RTL at full size, frozen; the self-checking testbench with twelve runs, eleven of which pass; the
+full RTL at full size, frozen but for the ninth start-up REFab of commit e892bd1; the self-checking
+testbench with twelve runs, ten of which pass (the O1 run's seed leaves one LATE bundle since that change); the
 constraints for both modes; the flow from synthesis through placement, clock trees, global and detailed
 routing, an ECO stage, finishing and views (flow/backend.mk), with the supply grid joined layer by layer, the
 clock gates' tree balanced against the register tree, buffered ports, one tie cell per constant load, slews
@@ -82,8 +83,8 @@ timing item pass.
 
 Open; the first four are listed in tb/pending with their figures:
 
-- the sustained rate with all-bank refresh: 12.23 cycles per bundle against 12, 68 late bundles in the
-  workload run. After each all-bank refresh a pseudo-channel is busy 78 to 82% of its command cycles against
+- the sustained rate with all-bank refresh: 12.29 cycles per bundle against 12, 84 late bundles in the
+  workload run (12.23 and 68 on the frozen RTL). After each all-bank refresh a pseudo-channel is busy 78 to 82% of its command cycles against
   a demand of 75%, and turnaround takes about 13%, so the refresh backlog clears only over thousands of
   cycles. Three well-founded lines of work have each missed it: the deadline-aware refresh of commit 314c480
   (12.21), the write store and refresh turns of commits b6060fc and 4d6c025 (12.23, which met the per-bank
