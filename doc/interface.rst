@@ -759,7 +759,8 @@ Refresh:
   largest debt allowed and the ninth the DRAM's interval under way, which
   can end before the picker's restarted one. Only then is an ACT issued.
   A DRAM that owes eight at the first of these REFab, with its interval at
-  any phase when the reset ends, never owes more than eight afterwards.
+  any phase when the reset ends, never owes more than eight afterwards
+  while T_REFI is unchanged.
 * No PREA or PRE is issued while a refresh of that bank can still be running.
 
 
