@@ -529,7 +529,7 @@ module valley_tm_tb;
       waited++;
     end
     if (waited >= limit) begin
-      fail($sformatf("no PREA and eight REFab on both pseudo-channels within %0d cycles of core reset", limit));
+      fail($sformatf("no PREA and nine REFab on both pseudo-channels within %0d cycles of core reset", limit));
     end
   endtask
 
@@ -998,7 +998,8 @@ module valley_tm_tb;
     bit backlog;
     int refab_pc;
     longint refab_cycle;
-    limit_cycles = 40000;
+    int owed_peak[2];
+    limit_cycles = 90000;
     init_run(rand_range(0, 1023));
     gen_per_slot = 2;
     gen_lead_lo = 12;
@@ -1024,6 +1025,24 @@ module valley_tm_tb;
     core_reset_mid_traffic(rand_range(0, 1023));
     late_ok_all = 0;
     cycles(2500);
+
+    // the full rate at the reset values until refresh has been postponed to its limit, which the DRAM counts from an
+    // interval that the reset did not restart
+    late_ok_all = 1;
+    gen_per_slot = 4;
+    owed_peak = '{0, 0};
+    for (waited = 0; waited < 12 * RST_T_REFI; waited++) begin
+      @(posedge clk_core);
+      for (int pc = 0; pc < 2; pc++) begin
+        owed_peak[pc] = refresh_owed[pc] > owed_peak[pc] ? refresh_owed[pc] : owed_peak[pc];
+      end
+    end
+    info($sformatf("at the full rate after the core reset, at most %0d and %0d refreshes owed", owed_peak[0],
+                   owed_peak[1]));
+    if (owed_peak[0] < 7 && owed_peak[1] < 7) begin
+      fail("bench: refresh was never postponed near its limit after the core reset");
+    end
+    gen_per_slot = 2;
 
     // second reset about 20 cycles after a REFab, which a short interval brings on; at the largest tRFCab the
     // refresh outlasts the reset, so the PREA after it must wait the full 511 cycles
@@ -1471,7 +1490,7 @@ module valley_tm_tb;
       waited++;
     end
     if (dram_ready[0] == NEVER || dram_ready[1] == NEVER) begin
-      fail("no PREA and eight REFab on both pseudo-channels within 5,000 cycles of core reset");
+      fail("no PREA and nine REFab on both pseudo-channels within 5,000 cycles of core reset");
     end else if (bundles_taken - taken_before != WB_ENTRIES) begin
       fail($sformatf("%0d bundles taken by ingress while no write could start, the write buffer holds %0d",
                      bundles_taken - taken_before, WB_ENTRIES));
@@ -2404,6 +2423,14 @@ module valley_tm_tb;
     phase_ps[1] = int'((seed * 0.4142135624 - $floor(seed * 0.4142135624)) * period_ps + rand_range(0, 20)) % period_ps;
     void'($value$plusargs("phase0_ps=%d", phase_ps[0]));
     void'($value$plusargs("phase1_ps=%d", phase_ps[1]));
+    // cycles of the DRAM's refresh interval already run when a core reset ends
+    refresh_phase = int'((seed * 0.7548776662 - $floor(seed * 0.7548776662)) * RST_T_REFI);
+    void'($value$plusargs("refresh_phase=%d", refresh_phase));
+    if (refresh_phase < 0 || refresh_phase >= RST_T_REFI) begin
+      $display("bench: +refresh_phase must lie in 0 to %0d", RST_T_REFI - 1);
+      $display("BENCH FAIL");
+      $finish;
+    end
     void'($value$plusargs("valid_min_ps=%d", valid_min_ps));
     void'($value$plusargs("valid_max_ps=%d", valid_max_ps));
     if (valid_min_ps <= 0 || valid_max_ps < valid_min_ps || valid_max_ps >= period_ps) begin
@@ -2419,6 +2446,7 @@ module valley_tm_tb;
                worst_banks[0][1], worst_banks[0][2], worst_banks[0][3], worst_banks[0][4], worst_banks[1][0],
                worst_banks[1][1], worst_banks[1][2], worst_banks[1][3], worst_banks[1][4]);
     end
+    $display("INFO  DRAM refresh interval %0d cycles under way when a core reset ends", refresh_phase);
     reset_registers();
     core_in_reset = 1;
     core_reset_assert = 0;

@@ -13,10 +13,11 @@ package vtm_tb_pkg;
   localparam int PAIR_LATENCY = 1;
   localparam int REPORT_LATENCY = 2;
 
-  // after a core reset the first ACT can come 3,049 cycles after release at the reset values (PREA, then eight
+  // after a core reset the first ACT can come 3,364 cycles after release at the reset values (PREA, then nine
   // REFab), and bundles accepted meanwhile wait in the write buffer, so a bundle whose slot starts within this
   // allowance, that time plus the lead time, may leave LATE
-  localparam int STARTUP_ALLOWANCE = 3600;
+  localparam int STARTUP_ALLOWANCE = 3900;
+  localparam int STARTUP_REFABS = 9;
 
   // a lane reset reaches the core's lane state within a few cycles; a release that starts this soon after
   // the reset is asserted was already under way when the lane went down
@@ -459,6 +460,7 @@ package vtm_tb_pkg;
   int valid_min_ps = 100;
   int valid_max_ps = 500;
   int refresh_owed[2] = '{default: 0};
+  int refresh_phase = 0;
   int refresh_commands[2] = '{default: 0};
   longint last_refab[2] = '{-1000000, -1000000};
   longint refab_log[2][$];
