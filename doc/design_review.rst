@@ -255,13 +255,14 @@ adopted (specification, rate-model record).
        waiting write may lie within 480 cycles of its slot. After the refresh,
        work is taken in slot order. The minimum lead time is derived again
        (about 873 cycles, not confirmed). Open: the rate model still leaves
-       bundles late around all-bank refreshes, and the frozen picker fails
-       the bench case.
+       bundles late around all-bank refreshes.
      - model tests ``test_all_bank_refresh_starts_only_with_every_fetched_read_issued``
        and ``test_minimum_lead_bundle_around_an_all_bank_refresh_is_on_time``
        (an expected failure, 10 of 639 late); bench run ``+test=held_read``
-       (seed 15, extra bench), which fails on the frozen picker with the
-       bundle LATE in the three of six attempts that meet the sequence
+       (seed 15, extra bench), which failed on the picker of commit
+       4d6c025 with the bundle LATE in the three of six attempts that met
+       the sequence, and passes with the start-up refreshes of commit
+       e892bd1 (seeds 15 to 23, three or four attempts meeting it)
    * - R2
      - With banks A, B, C, D, E, A, B, C the second A of a write phase waits
        56 cycles after the first, and the round takes 176 cycles instead of

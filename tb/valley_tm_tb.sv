@@ -841,15 +841,16 @@ module valley_tm_tb;
     interval = reg_cur[REG_T_REFI];
 
     // two refreshes of the quiet channel give the tick
-    while (refab_log[0].size() < 10 && cycle < 40000) begin
+    while (refab_log[0].size() < STARTUP_REFABS + 2 && cycle < 40000) begin
       @(posedge clk_core);
     end
-    if (refab_log[0].size() < 10 || refab_log[0][9] - refab_log[0][8] < interval - 8 ||
-        refab_log[0][9] - refab_log[0][8] > interval + 8) begin
+    if (refab_log[0].size() < STARTUP_REFABS + 2 ||
+        refab_log[0][STARTUP_REFABS + 1] - refab_log[0][STARTUP_REFABS] < interval - 8 ||
+        refab_log[0][STARTUP_REFABS + 1] - refab_log[0][STARTUP_REFABS] > interval + 8) begin
       fail("bench: pc0 does not refresh at its interval tick while quiet");
       return;
     end
-    refresh_base = refab_log[0][9];
+    refresh_base = refab_log[0][STARTUP_REFABS + 1];
 
     for (int attempt = 0; attempt < HELD_ATTEMPTS; attempt++) begin
       refresh_next = refresh_base + (attempt + 1) * interval;
