@@ -272,7 +272,9 @@ adopted (specification, rate-model record).
        the rate model's worst-pattern runs over 20 seeds; bench run
        ``+test=workload +banks=worst`` (five banks in rotation, seed 16,
        extra bench), which fails on the frozen picker at 28.96 cycles a
-       bundle
+       bundle, since every bank alternates between the phases and the
+       picker leaves it idle too long between them (specification,
+       Throughput)
    * - R3
      - At one bundle every 60 cycles, pseudo-channel 0 stays in its read
        direction with one write waiting below the minimum batch. The write's

@@ -506,6 +506,65 @@ ends 93 cycles after its first activate instead of 81. The round then takes
 176 cycles instead of 164 (91.7% busy without refresh, 101.7% with all-bank
 refresh, about 12.2 cycles a bundle).
 
+That estimate counts only the stall inside a write phase. With five banks in
+rotation every bank also takes part in both phases, one write and one read in
+each 120 cycles at the rated load (five bundles of 24 cycles), and these hold
+the bank for at least 56 + 43 = 99 cycles. The frozen picker leaves each bank
+idle for longer than the remaining 21. In the testbench's workload run with
+five banks in rotation (``+banks=worst``), well before the first all-bank
+refresh after start-up (cycle 29,709), a round of eight writes and eight reads on one pseudo-channel takes
+about 204 cycles against 192 of demand. On pseudo-channel 0 between cycles
+3,900 and 5,200 a bank freed by a read waits on average 17.5 cycles for its
+next write activate and 11.9 for its next read, a bank freed by a write waits
+7.7 and 3.5, and an activate is issued about 5 cycles earlier than tRCD needs,
+which keeps its bank open that much longer. A write and a read therefore take
+about 130 cycles of each bank.
+
+The reads slip towards their slots until they come within one slot, near
+cycle 5,250. From then on every write round is ended by the writing channel's
+read of the current or next slot, rounds shrink to five or six activates, and
+writes fall 500 to 580 cycles behind their arrival, so each read becomes free
+only near the end of its slot. The write queue is served in arrival order
+even for bundles that have already left as LATE, and the picker does not
+recover. Of 3,604 bundles, 2,092 leave LATE (28.96 cycles a bundle), 1,248
+of them never activated for their read and 543 written only after their LATE
+release. Every seed gives the same run, because the seed changes only the bank
+numbers, rows, start slot and lane phases.
+
+A copy of the testbench with longer slots (four bundles a slot, the same
+banks) shows late bundles at every load tried with the frozen picker:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 30 40
+
+   * - cycles a bundle
+     - late bundles
+     - first late release
+   * - 12.0
+     - 2,092 of 3,604
+     - cycle 5,426
+   * - 12.5
+     - 1,283 of 3,456
+     - cycle 12,320
+   * - 13.0
+     - 722 of 3,328
+     - cycle 30,021
+   * - 14.0
+     - 334 of 3,088
+     - cycle 6,884
+
+At 14.0 the reads of one bank lag those of the others (bank 1 read 569 to 669
+cycles after arrival, bank 5 410 to 450), because the read of the oldest slot
+is passed over while its bank is busy and the bank is then taken by the next
+write. Three picker changes were tried on seed 16, and none was adopted:
+without the near-read turn rule 1,411 bundles are late (19.84 cycles a
+bundle), with rounds of five activates 2,311 (33.99), and with the write store
+leaving alone the bank of its channel's oldest ready read, found by a second
+search of the window, 2,266, and 985 and 403 at 13.0 and 14.0. The five-bank
+rotation is therefore a limit of the picker's policy, since every bank
+alternates between the phases, and not a single fault.
+
 A read that is fetched as an all-bank refresh begins (with the precharge)
 waits 23 + 315 + 13 cycles for its first read command, then RL (20) and the
 read-return pipeline (9) to its first beat at egress, 380 cycles in all. A
