@@ -512,8 +512,8 @@ each 120 cycles at the rated load (five bundles of 24 cycles), and these hold
 the bank for at least 56 + 43 = 99 cycles. The frozen picker leaves each bank
 idle for longer than the remaining 21. In the testbench's workload run with
 five banks in rotation (``+banks=worst``), well before the first all-bank
-refresh after start-up (cycle 29,709), a round of eight writes and eight reads on one pseudo-channel takes
-about 204 cycles against 192 of demand. On pseudo-channel 0 between cycles
+refresh after start-up (cycle 29,709), a round of eight writes and eight
+reads on one pseudo-channel takes about 204 cycles against 192 of demand. On pseudo-channel 0 between cycles
 3,900 and 5,200 a bank freed by a read waits on average 17.5 cycles for its
 next write activate and 11.9 for its next read, a bank freed by a write waits
 7.7 and 3.5, and an activate is issued about 5 cycles earlier than tRCD needs,
