@@ -759,8 +759,8 @@ Refresh:
   largest debt allowed and the ninth the DRAM's interval under way, which
   can end before the picker's restarted one. Only then is an ACT issued.
   A DRAM that owes eight at the first of these REFab, with its interval at
-  any phase when the reset ends, never owes more than eight afterwards
-  while T_REFI is unchanged.
+  any phase when the reset ends, never owes more than eight afterwards,
+  across T_REFI writes too.
 * No PREA or PRE is issued while a refresh of that bank can still be running.
 
 
@@ -921,8 +921,11 @@ Where requests meet
        the latency in force when it was issued. A checker allows either value
        between the packet's transfer and its response.
    * - T_REFI write under traffic
-     - the running refresh interval finishes with its old length, and the
-       next interval takes the new one
+     - A longer value takes effect when the running refresh interval ends. A
+       shorter value ends the running interval at once if more than the new
+       length of it is left, because the DRAM finishes its own interval under
+       way at the old length and could otherwise owe one refresh more than
+       the picker counts.
    * - REFRESH_MODE write under traffic
      - applies to refresh commands chosen after the packet is executed. The
        owed count across the change is not specified, and a bench restarts

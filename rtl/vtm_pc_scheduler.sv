@@ -813,6 +813,11 @@ module vtm_pc_scheduler
         refresh_tick <= '0;
       end else if (refresh_tick_due) begin
         refresh_tick <= refresh_interval_m1;
+      // a shorter interval takes effect at once. The DRAM finishes the interval under way at the old
+      // length and then ticks at the new one, so a tick left further off than one new interval
+      // would let the DRAM owe one more than the count.
+      end else if (refresh_tick > refresh_interval_m1) begin
+        refresh_tick <= refresh_interval_m1;
       end else begin
         refresh_tick <= refresh_tick - 12'd1;
       end
