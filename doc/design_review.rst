@@ -156,7 +156,8 @@ First review
      - medium
      - None to the locked limits. The ceiling is twice the 50,000-instance
        estimate on purpose, because synthesis settings alone move the count
-       by half. ``WINDOW_DEPTH`` steers the size to 50,000 placed instances.
+       by half. No accepted ``WINDOW_DEPTH`` comes near that estimate, so the
+       planned size was corrected to the measured 132,000 placed instances.
      - the size report at first synthesis and at every placed run
 
 

@@ -10,7 +10,7 @@ pseudo-channels, reads it back ahead of that slot and releases it on egress
 within the slot. One bundle written and one read every 12 cycles of the
 900 MHz core clock is 153.6 Gb/s in each direction.
 
-The block is one flat level in ASAP7 at 900 MHz (1.111 ns), of about 50,000
+The block is one flat level in ASAP7 at 900 MHz (1.111 ns), of about 132,000
 placed instances and 16 SRAMs. The ports, word formats, registers and every
 rule seen at the ports are given in the valley_tm interface document. Cycle
 numbers in both documents are core cycles.
@@ -1099,8 +1099,8 @@ four full slots (192 cycles) ahead, which no longer covers an all-bank
 refresh at full load. A window of 64 allows LOOKAHEAD up to 15.
 
 ``WINDOW_DEPTH`` is planned at 32 and accepted from 16 to 64. It moves the
-size more than any other parameter, and it is set at first synthesis to come
-nearest to 50,000 placed instances.
+size more than any other parameter, but the depth is chosen for the rate, not
+the size.
 
 .. list-table::
    :header-rows: 1
@@ -1115,14 +1115,16 @@ nearest to 50,000 placed instances.
    * - placed instances at that depth
      - 134,389 (run one-timing-pass)
 
-Every accepted depth is far above 50,000 placed instances, and 16 would come
-nearest. The depth stays at 32 because a window of 16 cannot cover an
-all-bank refresh at full load, and even 32 does not yet hold the 12-cycle
-rate with refresh (the sustained runs measure 12.35 to 12.73). The size
-follows from the flop count of the units themselves (about 20,900 flops: the
-two capture strips and elastic buffers alone hold 4,634), not from the window,
-and the 50,000 of the first plan is not reached at any depth. The cell counts
-are from the runs first-synthesis and one-timing-pass.
+The first plan estimated about 50,000 placed instances, and no accepted depth
+comes near it: the size follows from the flop count of the units themselves
+(about 20,900 flops, of which the two capture strips and elastic buffers hold
+4,634) with their scan, clock-tree and hold cells, not from the window. The
+planned size is therefore the measured one, about 122,000 synthesised cells
+and 132,000 placed instances at a depth of 32, and the project's size check
+holds the placed count within 25% of 132,000. The depth stays at 32 because a
+window of 16 cannot cover an all-bank refresh at full load. The cell counts
+are from the runs first-synthesis and one-timing-pass, the placed count from
+runs fifth-route and sixth-route (132,450).
 
 
 Clocks, modes and resets

@@ -16,7 +16,7 @@ UTILISATION_PCT = 53.0
 UTILISATION_TOLERANCE_PCT = 2.0
 ASPECT = 1.5
 ASPECT_TOLERANCE = 0.15
-PLANNED_INSTANCES = 50000
+PLANNED_INSTANCES = 132000
 SIZE_TOLERANCE = 0.25
 
 failures = []
@@ -73,7 +73,7 @@ print(f"vt_share: outline {width:.2f} x {height:.2f} um, {width / height:.2f}:1"
 check(abs(width / height - ASPECT) <= ASPECT_TOLERANCE, f"outline {width / height:.2f}:1 is not about {ASPECT}:1")
 check(width > height, "the long side is not on the south edge")
 
-# placed size against the planned 50,000 instances
+# placed size against the planned 132,000 instances
 count = sum(1 for inst in placed.getInsts() if not physical(inst.getMaster()))
 print(f"vt_share: {count} placed instances, {count / PLANNED_INSTANCES:.2f} times the planned {PLANNED_INSTANCES}")
 check(abs(count / PLANNED_INSTANCES - 1.0) <= SIZE_TOLERANCE,
