@@ -1568,10 +1568,15 @@ ports all carry ``scan_clk``, so each domain's chains shift with its own tree.
 RTL freeze
 ==========
 
-The RTL is frozen as of commit 4d6c025, and the routed database and the
-whole sign-off run are built from it. A later change to rtl/ needs a reason
-from a report, a review finding or a failing test, named in its commit. The
-only change since is the ninth start-up REFab in vtm_pc_scheduler (a 4-bit
-start-up count and a reset value of nine owed), for the core-reset run at a
-DRAM interval phase of 2000 cycles; the routed database does not have it. The workload run's sustained rate with all-bank
-refresh (12.23 cycles per bundle against 12) is such a failing test.
+The RTL was frozen at commit 4d6c025, and the whole sign-off run of run
+fifth-route and the routed database of run sixth-route are built from it. A
+later change to rtl/ needs a reason from a report, a review finding or a
+failing test, named in its commit. Two changes to vtm_pc_scheduler's refresh
+count have been made since, each for runs in which the bench's DRAM model
+found nine refreshes owed: the ninth start-up REFab after a core reset (a
+4-bit start-up count and a reset value of nine owed, commit e892bd1, for the
+core-reset run at a DRAM interval phase of 2000 cycles), and a shorter T_REFI
+taken at once (commit 1c33eda, for o1 and config on other seeds). The
+workload run's sustained rate with all-bank refresh is a failing test that
+would allow a change of the picker's policy, and none has been found that
+the rate model supports.
