@@ -155,6 +155,15 @@ SRAMs aside. The records beside this file say what each run decided.
      - not yet routed
      - 20,420 after global route
      - 157,067 with taps, after global route
+   * - sixth-route, clock stage of commit 0de9a30 (RTL of commit 4d6c025)
+     - GDS, views and sign-off's clocks check
+     - 17.3 (extracted)
+     - 0
+     - 2.5 (FF, extracted)
+     - 0.10
+     - router 0
+     - 20,420 after routing
+     - 132,450 placed, without taps
 
 Records
 -------
@@ -182,6 +191,8 @@ Records
   sign-off run on its final database, with its clock slew miss at TT.
 * leaf-split: long clock leaves split and a clock buffer for each SRAM, against
   that miss, judged through global route.
+* sixth-route: the same clock stage routed, sign-off's clocks check passing on
+  it, and the core clock's latest paths traced to the nets above split leaves.
 
 The picture final.png shows the final database of run fifth-route, and
 placed.png the placement of run second-route: SRAMs hatched, the capture fences
