@@ -195,7 +195,11 @@ Project checks
   um2 against the locked goal of 65,000); 132,450 placed instances against
   the plan's corrected 132,000, so it passes.
 * ``scripts/clock_report.tcl``: passes at SS and FF (above).
+* ``scripts/scan_shift.py``: 32 chains, 21,387 flops, longest 699,
+  ``SCAN SHIFT PASS``.
+* ``scripts/shift_exceptions.py``: every scan flop takes SE from scan_en
+  through at most 33 buffers, and none of the 21,387 SI pins is fed from an
+  SRAM, ``SHIFT EXCEPTIONS PASS``.
 
 Not run on this database: the whole sign-off run, power and IR drop, the
-capture table, the four-state reset check (it reads the RTL) and the layout
-picture's replacement.
+capture table and the four-state reset check (it reads the RTL).
