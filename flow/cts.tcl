@@ -206,7 +206,7 @@ foreach inst [$block getInsts] {
 clock_tree_synthesis -clk_nets [join $tree_nets " "] \
   -buf_list {BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL} \
   -root_buf BUFx16f_ASAP7_75t_SL \
-  -sink_clustering_enable -sink_clustering_max_diameter 30 -apply_ndr none -no_obstruction_aware
+  -sink_clustering_enable -apply_ndr none -no_obstruction_aware
 
 # one root buffer for the register tree
 # The tree builder splits the registers off the tap with a buffer of its own,
@@ -437,33 +437,6 @@ foreach iterm $sram_clock_pins {
   puts [format "cts: %s clock buffer at %.1f %.1f um, fed like %s" [[$iterm getInst] getName] \
     [um [lindex $spot 0]] [um [lindex $spot 1]] $best]
 }
-
-# buffers above split leaves and SRAM buffers recentred
-# The copies of split leaves and the SRAM buffers hang on the net above a leaf,
-# which then reaches 50 to 80 um with up to 18 loads. Routed, that stage took
-# up to 67 ps at SS against about 25 ps for the others, and it set the core
-# clock's insertion. Each such net's buffer moves to the centre of its loads,
-# and a clock gate that drives a moved buffer is sized up, since its output
-# wire then runs tens of microns.
-set parents {}
-foreach inst [$block getInsts] {
-  if {![string match clock_split_* [$inst getName]] && ![string match sram_clock_* [$inst getName]]} continue
-  set net [[$inst findITerm A] getNet]
-  dict set parents [$net getName] $net
-}
-set gate_master [$db findMaster ICGx3_ASAP7_75t_L]
-set recentred 0
-dict for {name net} $parents {
-  set driver [leaf_driver $net]
-  if {![string match BUF* [[$driver getMaster] getName]] || [string match clock_trunk_* [$driver getName]]} continue
-  place_at $driver {*}[centre_of [net_loads $net]]
-  set above [[[$driver findITerm A] getNet] getFirstOutput]
-  if {$above ne "NULL" && [string match ICGx1_* [[[$above getInst] getMaster] getName]]} {
-    [$above getInst] swapMaster $gate_master
-  }
-  incr recentred
-}
-puts "cts: $recentred buffers above split leaves and SRAM buffers recentred"
 
 estimate_parasitics -placement
 detailed_placement
