@@ -164,6 +164,15 @@ SRAMs aside. The records beside this file say what each run decided.
      - router 0
      - 20,420 after routing
      - 132,450 placed, without taps
+   * - seventh-route, clock stage of commit fd8d969 (RTL of commit 1c33eda)
+     - ECO stage, stopped on 12 slew misses
+     - 38.0 (extracted)
+     - 0
+     - 3.6 (FF, extracted)
+     - 0.10
+     - router 0
+     -
+     -
 
 Records
 -------
@@ -193,6 +202,9 @@ Records
   that miss, judged through global route.
 * sixth-route: the same clock stage routed, sign-off's clocks check passing on
   it, and the core clock's latest paths traced to the nets above split leaves.
+* seventh-route: those nets' buffers recentred and the sinks clustered within
+  30 um, which left the insertion where it was and widened the skew, so the
+  clock stage went back; the run stopped in the ECO stage on signal slews.
 
 The picture final.png shows the final database of run fifth-route, and
 placed.png the placement of run second-route: SRAMs hatched, the capture fences

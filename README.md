@@ -106,9 +106,12 @@ Open; the first three are listed in tb/pending with their figures:
   eleven runs that passed on the frozen RTL, coverage was 99.50% of lines and 99.04% of branches, and 26 of
   30 mutants over all modules and 19 of 20 in control logic were caught;
 - the core clock's insertion at SS: 345.9 ps against 350, 4.1 ps of margin against the clock plan's 20. The
-  latest registers sit behind nets that the leaf splits lengthened; commit fd8d969 moves those nets' buffers
-  to their loads (runs/sixth-route.rst) and is being judged on a routed database;
-- the databases of runs fifth-route and sixth-route are older than the RTL (commits e892bd1 and 1c33eda);
+  latest registers sit behind nets that the leaf splits lengthened (runs/sixth-route.rst). Moving those nets'
+  buffers to their loads and clustering sinks within 30 um (run seventh-route, runs/seventh-route.rst) left
+  the insertion at 345.5 ps and widened the skew to 75.3 ps, so that stage was reverted;
+- no routed database has the current RTL: run seventh-route, on the RTL of commit 1c33eda, stopped in the ECO
+  stage on 12 slew misses of up to 323.9 ps against 320 on write-buffer nets, which its driver swaps cannot
+  mend, and the databases of runs fifth-route and sixth-route are older than the RTL;
 - the ECO stage's incremental detailed route, which blew up on 18 hold buffers (1.8 million markers after a
   fifth of its first pass, runs/fourth-route.rst), so the stage mends only what a same-footprint swap can:
   hold by RVT swaps, and slew by SLVT driver swaps (runs/fifth-route.rst). A miss that needs new wires stops
