@@ -269,14 +269,17 @@ adopted (specification, rate-model record).
        56 cycles after the first, and the round takes 176 cycles instead of
        164 (91.7% busy without refresh, 101.7% with all-bank refresh).
      - high
-     - The bank rule of the traffic contract asks for seven different banks
-       among seven consecutive bundles. Choosing writes from the whole write
-       buffer does not help, since the buffer then holds only the five banks.
+     - A picker with write phases of eight would need seven different banks
+       among seven consecutive bundles, and choosing writes from the whole
+       write buffer does not help, since the buffer then holds only the five
+       banks. Open: the contract keeps five banks, which the frozen picker
+       and the testbench are built to, and the picker misses the rate with
+       five banks in rotation.
      - model test ``test_worst_bank_pattern_needs_six_banks_without_refresh``;
        the rate model's worst-pattern runs over 20 seeds; bench run
        ``+test=workload +banks=worst`` (five banks in rotation, seed 16,
        extra bench), which fails on the frozen picker at 28.96 cycles a
-       bundle, since every bank alternates between the phases and the
+       bundle (28.02 on commit 1c33eda), since every bank alternates between the phases and the
        picker leaves it idle too long between them (specification,
        Throughput)
    * - R3
