@@ -206,7 +206,7 @@ Records
   30 um, which left the insertion where it was and widened the skew, so the
   clock stage went back; the run stopped in the ECO stage on signal slews.
 
-The picture final.png shows the final database of run fifth-route, and
+The picture final.png shows the final database of run sixth-route, and
 placed.png the placement of run second-route: SRAMs hatched, the capture fences
 outlined at the south edge, and cells coloured by unit (ingress dark blue,
 configuration and egress light blue, calendar purple, write buffer green,

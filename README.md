@@ -9,7 +9,7 @@ The specification is doc/plan.rst, and everything seen at the ports is in doc/in
 
 ![final layout](runs/final.png)
 
-The final database of run fifth-route (RTL of commit 4d6c025): SRAMs hatched, capture fences at the south
+The final database of run sixth-route (RTL of commit 4d6c025): SRAMs hatched, capture fences at the south
 edge, cells coloured by unit, buffers and fillers grey.
 
 ## Targets and measured results
