@@ -922,10 +922,10 @@ Where requests meet
        between the packet's transfer and its response.
    * - T_REFI write under traffic
      - A longer value takes effect when the running refresh interval ends. A
-       shorter value ends the running interval at once if more than the new
-       length of it is left, because the DRAM finishes its own interval under
-       way at the old length and could otherwise owe one refresh more than
-       the picker counts.
+       shorter value cuts what is left of the running interval to the new
+       length at once, because the DRAM finishes its own interval under way
+       at the old length and could otherwise owe one refresh more than the
+       picker counts.
    * - REFRESH_MODE write under traffic
      - applies to refresh commands chosen after the packet is executed. The
        owed count across the change is not specified, and a bench restarts
