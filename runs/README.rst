@@ -173,6 +173,15 @@ SRAMs aside. The records beside this file say what each run decided.
      - router 0
      -
      -
+   * - eighth-route, clock stage of commit 0de9a30 (RTL of commit 1c33eda)
+     - GDS and views
+     - 18.1 (extracted)
+     - 0
+     - 3.7 (FF, extracted)
+     - 0.10
+     - router 0
+     - 20,393 after routing
+     - 132,063 placed, without taps
 
 Records
 -------
@@ -205,6 +214,8 @@ Records
 * seventh-route: those nets' buffers recentred and the sinks clustered within
   30 um, which left the insertion where it was and widened the skew, so the
   clock stage went back; the run stopped in the ECO stage on signal slews.
+* eighth-route: the current RTL routed with the clock stage of run
+  sixth-route, the first database of that RTL.
 
 The picture final.png shows the final database of run sixth-route, and
 placed.png the placement of run second-route: SRAMs hatched, the capture fences

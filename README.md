@@ -22,23 +22,24 @@ sign-off run judged run fifth-route (frozen RTL of commit 4d6c025, runs/fifth-ro
 Run sixth-route (runs/sixth-route.rst) rebuilt the same RTL from an empty build folder with the clock stage of
 commit 0de9a30, and sign-off's clocks check passes on it but for the clock slew row, which it closed. The RTL
 has since changed twice, for the refresh payment after a core reset (commit e892bd1) and for a shorter T_REFI
-(commit 1c33eda), so the databases of both runs are older than the RTL. Figures that rest on the fakeram
+(commit 1c33eda), and run eighth-route (runs/eighth-route.rst) routed it with the same clock stage; sign-off
+has not yet judged that database. Figures that rest on the fakeram
 SRAMs' typical-only timing view are estimates. The block is flat, so flat timing across a hierarchy does not
 apply.
 
 | target (specification) | measured | where it comes from |
 |---|---|---|
-| 900 MHz, setup at SS with 5% OCV and 35 ps uncertainty | met: sign-off's setup passes in both modes at SS, TT and FF, worst +26.8 ps (func, SS); run sixth-route reads +17.3 ps in the flow's extracted timing; +54.9 ps at placement with ideal clocks | sign-off run of run fifth-route (timing reports); runs/fifth-route.rst, runs/sixth-route.rst |
-| hold with 10 ps uncertainty, at SS and FF | met in both modes at SS, TT and FF: worst +2.4 ps at FF (func and shift), +25.8 ps at SS; run sixth-route +2.5 ps at FF in the flow's extracted timing | sign-off run of run fifth-route; runs/sixth-route.rst |
+| 900 MHz, setup at SS with 5% OCV and 35 ps uncertainty | met: sign-off's setup passes in both modes at SS, TT and FF, worst +26.8 ps (func, SS); the flow's extracted timing reads +17.3 ps on run sixth-route and +18.1 ps on run eighth-route (current RTL) | sign-off run of run fifth-route (timing reports); runs/sixth-route.rst, runs/eighth-route.rst |
+| hold with 10 ps uncertainty, at SS and FF | met in both modes at SS, TT and FF: worst +2.4 ps at FF (func and shift), +25.8 ps at SS; the flow's extracted timing reads +2.5 ps (run sixth-route) and +3.7 ps (run eighth-route) at FF | sign-off run of run fifth-route; runs/sixth-route.rst, runs/eighth-route.rst |
 | read return at most 11 cycles, slot due, no contention | 9 cycles (`FIGURE read_return_cycles`) | bench run +test=latency, RTL of commit 1c33eda |
 | one bundle written and one read every 12 cycles, refresh on | per-bank refresh: 12.00, no late bundle on its seed (7 of seeds 1 to 20 leave 1 to 3); all-bank refresh: not met, 12.29 with 84 of 3,604 bundles late on its seed (12.23 and 68 on the frozen RTL), every seed of 1 to 20 late | bench runs +test=sustained_perbank and +test=workload, RTL of commit 1c33eda, `make test`; tb/pending |
-| clk_core insertion at most 350 ps, skew at most 80 ps (targets 300 and 60, and 20 ps of margin) | limit met, margin not: 345.9 ps and 52.0 ps at SS, 251.8 and 47.9 ps at FF | scripts/clock_report.tcl on run sixth-route |
+| clk_core insertion at most 350 ps, skew at most 80 ps (targets 300 and 60, and 20 ps of margin) | limit met, margin not: 349.1 ps and 57.6 ps at SS, 251.6 and 49.3 ps at FF on the current RTL; 345.9 and 52.0 ps at SS on the frozen RTL | scripts/clock_report.tcl on runs eighth-route and sixth-route |
 | clock-pin slew at TT at most 60 ps (sign-off) | met: 28.7 ps, no pin of 21,387 over, in both modes (100.2 ps in run fifth-route) | sign-off's clocks check on run sixth-route |
-| rclk insertion at most 350 ps and capture skew at most 80 ps per lane | lane 0 190.9 and 6.5 ps, lane 1 206.6 and 6.9 ps at SS; 129.0 and 6.8, 138.7 and 7.1 ps at FF; input hold at the pins 26.8 ps or more | scripts/clock_report.tcl on run sixth-route |
+| rclk insertion at most 350 ps and capture skew at most 80 ps per lane | lane 0 190.8 and 7.1 ps, lane 1 207.2 and 5.8 ps at SS; 128.4 and 6.8, 138.3 and 6.0 ps at FF; input hold at the pins 29.4 ps or more | scripts/clock_report.tcl on run eighth-route |
 | port budgets (ingress 500 ps, egress 450 ps, PHY 390 ps, lanes 100 to 500 ps at the pin) | met: constrained in sdc/func.sdc, and sign-off's sdc (22 of 22), constrained (19 of 19), exceptions (3 of 3) and slack checks pass in both modes | sign-off run of run fifth-route |
-| SLVT at most 35% of cells | 1.4% (2,033 of 149,663 cells, the rest LVT) | scripts/vt_share.py on run sixth-route |
-| starting utilisation 53%, outline about 1.5:1 with the long side on the PHY, die area at most 65,000 um2 (locked goal) | 53.4%, 311.58 by 208.17 um (1.50:1), 64,862 um2 | scripts/vt_share.py on run sixth-route |
-| about 132,000 placed instances (the plan's size, corrected from the first estimate of 50,000) | met: 132,450 without taps, 1.00 times the plan | scripts/vt_share.py on run sixth-route |
+| SLVT at most 35% of cells | 1.4% (2,050 of 149,282 cells, the rest LVT) | scripts/vt_share.py on run eighth-route |
+| starting utilisation 53%, outline about 1.5:1 with the long side on the PHY, die area at most 65,000 um2 (locked goal) | 53.4%, 311.58 by 208.17 um (1.50:1), 64,862 um2 | scripts/vt_share.py on run eighth-route |
+| about 132,000 placed instances (the plan's size, corrected from the first estimate of 50,000) | met: 132,063 without taps, 1.00 times the plan (132,450 on the frozen RTL) | scripts/vt_share.py on runs eighth-route and sixth-route |
 | signal routing M1 to M7, power M8 and M9, static IR drop at most 3% | signals on M2 to M7, the router left 0 violations (both runs), sign-off's drc and lvs pass; static drop 2.71% (19.0 mV) on VDD and 2.20% on VSS at 94.9 mW with the per-bank run's activity | run fifth-route; a separate sign-off run of power and ir with the per-bank run as the workload |
 | capture-strip fence of seven rows by 80 um per lane | 80.0 by 1.89 um, 257 flops per lane | `make check-floorplan` on the placement of run fifth-route and of the CI runs |
 
@@ -105,13 +106,15 @@ Open; the first three are listed in tb/pending with their figures:
 - coverage, mutants, gatesim, power and IR drop, which sign-off cannot judge while those runs fail: on the
   eleven runs that passed on the frozen RTL, coverage was 99.50% of lines and 99.04% of branches, and 26 of
   30 mutants over all modules and 19 of 20 in control logic were caught;
-- the core clock's insertion at SS: 345.9 ps against 350, 4.1 ps of margin against the clock plan's 20. The
+- the core clock's insertion at SS: 349.1 ps against 350 on the current RTL (345.9 on the frozen RTL), against
+  the clock plan's 20 ps of margin. The
   latest registers sit behind nets that the leaf splits lengthened (runs/sixth-route.rst). Moving those nets'
   buffers to their loads and clustering sinks within 30 um (run seventh-route, runs/seventh-route.rst) left
   the insertion at 345.5 ps and widened the skew to 75.3 ps, so that stage was reverted;
-- no routed database has the current RTL: run seventh-route, on the RTL of commit 1c33eda, stopped in the ECO
+- no sign-off run on a database of the current RTL: run eighth-route is that database, and the last whole
+  sign-off run judged run fifth-route. Run seventh-route, with the reverted clock stage, stopped in the ECO
   stage on 12 slew misses of up to 323.9 ps against 320 on write-buffer nets, which its driver swaps cannot
-  mend, and the databases of runs fifth-route and sixth-route are older than the RTL;
+  mend; run eighth-route did not meet them;
 - the ECO stage's incremental detailed route, which blew up on 18 hold buffers (1.8 million markers after a
   fifth of its first pass, runs/fourth-route.rst), so the stage mends only what a same-footprint swap can:
   hold by RVT swaps, and slew by SLVT driver swaps (runs/fifth-route.rst). A miss that needs new wires stops
