@@ -16,16 +16,15 @@ edge, cells coloured by unit, buffers and fillers grey.
 
 The block is **not signed off**. The sustained rate with all-bank refresh misses its limit after five
 well-founded attempts, the fifth a minimum-batch picker tried in the rate model, which held the rate at no
-lead time and window depth, and the core clock's insertion keeps 4.1 ps of its limit against the clock plan's
-20 ps of margin. Each miss is listed in tb/pending with what it keeps sign-off from judging. The last whole
+lead time and window depth, and the core clock's insertion keeps 0.9 ps of its limit on the current RTL
+against the clock plan's 20 ps of margin. Each miss is listed in tb/pending with what it keeps sign-off from judging. The last whole
 sign-off run judged run fifth-route (frozen RTL of commit 4d6c025, runs/fifth-route.rst), summarised below.
 Run sixth-route (runs/sixth-route.rst) rebuilt the same RTL from an empty build folder with the clock stage of
 commit 0de9a30, and sign-off's clocks check passes on it but for the clock slew row, which it closed. The RTL
 has since changed twice, for the refresh payment after a core reset (commit e892bd1) and for a shorter T_REFI
 (commit 1c33eda), and run eighth-route (runs/eighth-route.rst) routed it with the same clock stage; sign-off
-has not yet judged that database. Figures that rest on the fakeram
-SRAMs' typical-only timing view are estimates. The block is flat, so flat timing across a hierarchy does not
-apply.
+has not yet judged that database. Figures that rest on the fakeram SRAMs' typical-only timing view are
+estimates. The block is flat, so flat timing across a hierarchy does not apply.
 
 | target (specification) | measured | where it comes from |
 |---|---|---|
@@ -40,7 +39,7 @@ apply.
 | SLVT at most 35% of cells | 1.4% (2,050 of 149,282 cells, the rest LVT) | scripts/vt_share.py on run eighth-route |
 | starting utilisation 53%, outline about 1.5:1 with the long side on the PHY, die area at most 65,000 um2 (locked goal) | 53.4%, 311.58 by 208.17 um (1.50:1), 64,862 um2 | scripts/vt_share.py on run eighth-route |
 | about 132,000 placed instances (the plan's size, corrected from the first estimate of 50,000) | met: 132,063 without taps, 1.00 times the plan (132,450 on the frozen RTL) | scripts/vt_share.py on runs eighth-route and sixth-route |
-| signal routing M1 to M7, power M8 and M9, static IR drop at most 3% | signals on M2 to M7, the router left 0 violations (both runs), sign-off's drc and lvs pass; static drop 2.71% (19.0 mV) on VDD and 2.20% on VSS at 94.9 mW with the per-bank run's activity | run fifth-route; a separate sign-off run of power and ir with the per-bank run as the workload |
+| signal routing M1 to M7, power M8 and M9, static IR drop at most 3% | signals on M2 to M7, the router left 0 violations (runs fifth-route to eighth-route), sign-off's drc and lvs pass; static drop 2.71% (19.0 mV) on VDD and 2.20% on VSS at 94.9 mW with the per-bank run's activity | run fifth-route; a separate sign-off run of power and ir with the per-bank run as the workload |
 | capture-strip fence of seven rows by 80 um per lane | 80.0 by 1.89 um, 257 flops per lane | `make check-floorplan` on the placement of run fifth-route and of the CI runs |
 
 ## Sign-off run
