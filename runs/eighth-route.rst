@@ -125,7 +125,12 @@ Project checks
   starting utilisation 53.4%, outline 311.58 by 208.17 um (1.50:1); 132,063
   placed instances against the planned 132,000, so it passes.
 * ``scripts/clock_report.tcl``: passes at SS and FF (above).
+* ``scripts/scan_shift.py``: 32 chains, 21,389 flops (two more than the
+  frozen RTL, the start-up counts' fourth bit), longest 699, ``SCAN SHIFT
+  PASS``.
+* ``scripts/shift_exceptions.py``: every scan flop takes SE from scan_en
+  through at most 31 buffers, and no SI pin is fed from an SRAM, ``SHIFT
+  EXCEPTIONS PASS``.
 
-Not run on this database: sign-off (none of its checks), power and IR drop,
-the scan shift, the shift-exception proof, the capture table and the layout
-picture.
+Not run on this database at this writing: sign-off (its clocks check was
+started), power and IR drop, the capture table and the layout picture.
