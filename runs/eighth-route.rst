@@ -132,5 +132,14 @@ Project checks
   through at most 31 buffers, and no SI pin is fed from an SRAM, ``SHIFT
   EXCEPTIONS PASS``.
 
-Not run on this database at this writing: sign-off (its clocks check was
-started), power and IR drop, the capture table and the layout picture.
+Sign-off's clocks check, run alone on the final database
+(``signoff run signoff/valley_tm.toml --only clocks``, 66 min), passes::
+
+    PASS  clocks       16 of 16 items passed, 3935 s
+
+Its worst register clock-pin slew at TT is 37.6 ps (u_capture0.eb_storage[1948],
+none of 21,389 pins over 60 ps) in both modes, and the clk_core port skew at
+SS 13.7 ps against 55.6.
+
+Not run on this database: sign-off's other checks, power and IR drop, the
+capture table and the layout picture.

@@ -22,8 +22,8 @@ sign-off run judged run fifth-route (frozen RTL of commit 4d6c025, runs/fifth-ro
 Run sixth-route (runs/sixth-route.rst) rebuilt the same RTL from an empty build folder with the clock stage of
 commit 0de9a30, and sign-off's clocks check passes on it but for the clock slew row, which it closed. The RTL
 has since changed twice, for the refresh payment after a core reset (commit e892bd1) and for a shorter T_REFI
-(commit 1c33eda), and run eighth-route (runs/eighth-route.rst) routed it with the same clock stage; sign-off
-has not yet judged that database. Figures that rest on the fakeram SRAMs' typical-only timing view are
+(commit 1c33eda), and run eighth-route (runs/eighth-route.rst) routed it with the same clock stage; of
+sign-off's checks only clocks has judged that database, and it passes. Figures that rest on the fakeram SRAMs' typical-only timing view are
 estimates. The block is flat, so flat timing across a hierarchy does not apply.
 
 | target (specification) | measured | where it comes from |
@@ -33,7 +33,7 @@ estimates. The block is flat, so flat timing across a hierarchy does not apply.
 | read return at most 11 cycles, slot due, no contention | 9 cycles (`FIGURE read_return_cycles`) | bench run +test=latency, RTL of commit 1c33eda |
 | one bundle written and one read every 12 cycles, refresh on | per-bank refresh: 12.00, no late bundle on its seed (7 of seeds 1 to 20 leave 1 to 3); all-bank refresh: not met, 12.29 with 84 of 3,604 bundles late on its seed (12.23 and 68 on the frozen RTL), every seed of 1 to 20 late | bench runs +test=sustained_perbank and +test=workload, RTL of commit 1c33eda, `make test`; tb/pending |
 | clk_core insertion at most 350 ps, skew at most 80 ps (targets 300 and 60, and 20 ps of margin) | limit met, margin not: 349.1 ps and 57.6 ps at SS, 251.6 and 49.3 ps at FF on the current RTL; 345.9 and 52.0 ps at SS on the frozen RTL | scripts/clock_report.tcl on runs eighth-route and sixth-route |
-| clock-pin slew at TT at most 60 ps (sign-off) | met: 28.7 ps, no pin of 21,387 over, in both modes (100.2 ps in run fifth-route) | sign-off's clocks check on run sixth-route |
+| clock-pin slew at TT at most 60 ps (sign-off) | met: 37.6 ps on the current RTL and 28.7 ps on the frozen RTL, no pin over, in both modes (100.2 ps in run fifth-route) | sign-off's clocks check (16 of 16) on run eighth-route, and on run sixth-route |
 | rclk insertion at most 350 ps and capture skew at most 80 ps per lane | lane 0 190.8 and 7.1 ps, lane 1 207.2 and 5.8 ps at SS; 128.4 and 6.8, 138.3 and 6.0 ps at FF; input hold at the pins 29.4 ps or more | scripts/clock_report.tcl on run eighth-route |
 | port budgets (ingress 500 ps, egress 450 ps, PHY 390 ps, lanes 100 to 500 ps at the pin) | met: constrained in sdc/func.sdc, and sign-off's sdc (22 of 22), constrained (19 of 19), exceptions (3 of 3) and slack checks pass in both modes | sign-off run of run fifth-route |
 | SLVT at most 35% of cells | 1.4% (2,050 of 149,282 cells, the rest LVT) | scripts/vt_share.py on run eighth-route |
