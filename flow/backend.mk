@@ -76,6 +76,7 @@ views: $(BACKEND)/views/$(TOP)_ss.lib $(BACKEND)/views/$(TOP)_ff.lib
 backend: views
 
 # project checks beside sign-off
+RUN ?= make signoff
 .PHONY: clock-report capture-table scan-shift shift-exceptions reset-xcheck vt-share backend-checks
 clock-report: $(BACKEND)/final.odb
 	status=0; for corner in ss ff; do \
@@ -84,7 +85,7 @@ clock-report: $(BACKEND)/final.odb
 	done; exit $$status
 
 capture-table: $(BACKEND)/final.odb
-	python3 scripts/capture_table.py $(BACKEND)/final.odb $(BACKEND)/final.spef runs/capture_table.rst
+	RUN="$(RUN)" python3 scripts/capture_table.py $(BACKEND)/final.odb $(BACKEND)/final.spef runs/capture_table.rst
 
 scan-shift: $(BACKEND)/final.odb
 	python3 scripts/scan_shift.py $(BACKEND)/final.v $(BACKEND)/scan_shift
@@ -100,12 +101,18 @@ vt-share: $(BACKEND)/final.odb
 
 backend-checks: clock-report capture-table scan-shift shift-exceptions reset-xcheck vt-share
 
+# hold buffers by the endpoints they serve, and the estimate error of hold slack
+.PHONY: hold-buffers
+hold-buffers: $(BACKEND)/final.odb
+	CORNER=ff ODB=$(BACKEND)/final.odb SPEF=$(BACKEND)/final.spef OUT=$(BACKEND)/hold_buffers.txt \
+	  openroad -no_init -no_splash -exit -threads $(THREADS) scripts/hold_buffers.tcl
+
 # whole sign-off: every stage from the libraries up, then the sign-off command
 # and the project's own checks, all of them run before the verdict
 .PHONY: signoff
 signoff: backend
 	status=0; \
-	signoff run signoff/valley_tm.toml --out $(BUILD)/signoff/full -j $(THREADS) || status=1; \
+	signoff run signoff/valley_tm.toml --record --out $(BUILD)/signoff/full -j $(THREADS) || status=1; \
 	for check in clock-report capture-table scan-shift shift-exceptions vt-share reset-xcheck; do \
 	  $(MAKE) --no-print-directory $$check || status=1; \
 	done; \

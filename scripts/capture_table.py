@@ -1,7 +1,7 @@
 #!/usr/bin/env python3
 """Write the per-lane capture table from the routed database.
 
-Run with: python3 scripts/capture_table.py [ODB [SPEF [TABLE]]]
+Run with: RUN=name python3 scripts/capture_table.py [ODB [SPEF [TABLE]]]
 
 Each corner is measured in its own OpenROAD session by scripts/clock_report.tcl.
 The table is written even when a lane misses its limits, and the script then
@@ -15,6 +15,13 @@ import sys
 odb = sys.argv[1] if len(sys.argv) > 1 else "build/backend/final.odb"
 spef = sys.argv[2] if len(sys.argv) > 2 else "build/backend/final.spef"
 table = sys.argv[3] if len(sys.argv) > 3 else "runs/capture_table.rst"
+
+run_name = os.environ.get("RUN", "")
+if not run_name:
+    print("capture_table: RUN names the run whose database this is")
+    sys.exit(1)
+commit = subprocess.run(["git", "describe", "--always", "--dirty", "--abbrev=7"],
+                        capture_output=True, text=True, check=True).stdout.strip()
 
 rows = []
 failed = False
@@ -60,8 +67,8 @@ for row in rows:
 lines += [
     "",
     "The specification allows 350 ps of insertion and 80 ps of skew.",
-    f"Database: ``{odb}``, parasitics: ``{spef}``. This file is written by",
-    "scripts/capture_table.py.",
+    f"Run {run_name}, checkout {commit}: database ``{odb}``, parasitics ``{spef}``.",
+    "This file is written by scripts/capture_table.py.",
     "",
 ]
 with open(table, "w") as out:
