@@ -2,206 +2,559 @@
 Integration notes
 =================
 
-valley_tm is a hard block for the traffic manager, one instance for each HBM
+valley_tm is a hard block of the traffic manager, placed once for each HBM
 channel. It abuts the PHY on its south edge and meets the shaper and the
-egress neighbour on its north edge. Its ports and their rules are in the
-valley_tm interface document, and its budgets are derived in the
-specification. This note lists what the chip must provide for the block to
-meet them.
+egress neighbour on its north edge. It is one flat level in ASAP7 at 900 MHz
+with 16 SRAMs. Its ports and every rule seen at them are given in the
+valley_tm interface document, and its budgets are derived in the valley_tm
+specification. The block is not signed off (see Open items).
+
+
+Outline and pins
+================
+
+The outline is a rectangle with the long side on the PHY. The core is inset
+by 1.08 um on every side.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - item
+     - value
+   * - die
+     - 311.58 by 208.17 um (1.50:1), 64,862 um2
+   * - core
+     - 309.42 by 206.01 um
+   * - starting utilisation
+     - 53.4% (run eighth-route)
+   * - placed instances, without tap cells
+     - 132,063 (run eighth-route)
+   * - SRAMs
+     - eight 256x64 (calendar), eight 256x128 (write and reorder buffers),
+       in one row across the middle of the block
+
+Every signal pin is 0.024 um wide and 0.24 um deep, on a routing track at the
+die edge.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 60 10 10
+
+   * - edge
+     - groups, west to east or south to north
+     - pins
+     - layer
+   * - south
+     - lane 0 (``phy_rd0_*`` with ``rclk0`` and ``rst_rd0_n`` at its
+       centre, 259), ``phy_cmd0_*`` (28), ``phy_wr_*`` (258),
+       ``phy_cmd1_*`` (28), lane 1 (``phy_rd1_*`` with ``rclk1`` and
+       ``rst_rd1_n`` at its centre, 259)
+     - 832
+     - M5
+   * - north
+     - ``in_desc_*`` (70) and ``in_data_*`` (263) in the west half,
+       ``eg_*`` (289) in the east half, ``rst_core_n`` and ``clk_core``
+       within 5 um of the northeast corner
+     - 624
+     - M5
+   * - west
+     - ``scan_en``, ``scan_in`` (32), ``scan_out`` (32)
+     - 65
+     - M4
+   * - east
+     - none
+     - 0
+     -
+
+Each lane's pins are 0.288 um apart and centred on its read clock, at 18% of
+the core width from the west and east ends (about 56.8 and 254.8 um from the
+west die edge). A lane spans about 75 um, and the lane's 257 capture flops
+sit in a fenced strip of 80 by 1.89 um just above it. The supply pins are the
+M9 straps (see Power).
+
+
+Clocks
+======
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 26 14 23 23
+
+   * - clock
+     - pin
+     - period
+     - SS insertion, skew (ps)
+     - FF insertion, skew (ps)
+   * - ``clk_core``
+     - north edge, northeast corner
+     - 1.111 ns
+     - 349.1, 57.6
+     - 251.6, 49.3
+   * - ``rclk0``
+     - south edge, centre of lane 0
+     - 1.111 ns
+     - 190.8, 7.1
+     - 128.4, 6.8
+   * - ``rclk1``
+     - south edge, centre of lane 1
+     - 1.111 ns
+     - 207.2, 5.8
+     - 138.3, 6.0
+
+Insertion is the latest rising-edge arrival at a register from the block's
+clock pin, with the late derate and the extracted parasitics of run
+eighth-route. Skew is the spread of those arrivals. For ``clk_core`` the
+registers are its 16,755 scan flops, and for a read clock its lane's 257
+capture flops. The specification allows 350 ps of insertion and 80 ps of
+skew. The port budgets below are referenced to the mean ``clk_core``
+arrival at the registers, taken midway between the early and late arrival
+(figure: mean ``clk_core`` arrival at the registers, SS and FF).
+
+``rclk0`` and ``rclk1`` are forwarded by the PHY at the core frequency with
+unknown phase. They are asynchronous to ``clk_core`` and to each other, and
+the chip need not balance them against ``clk_core``. Every crossing goes
+through a synchroniser or the elastic buffer behind a synchronised pointer,
+and is bounded in the constraints by a one-period maximum delay without clock
+latency. No clock groups are declared.
+
+In scan shift all three clock ports carry one 100 MHz scan clock (see Scan),
+so in test the scan clock must also be driven onto ``rclk0`` and ``rclk1`` at
+the block's pins.
+
+
+Port budgets
+============
+
+Every port is registered at the pins. The budgets below are the time left
+outside the block, with a setup uncertainty of 35 ps and a hold uncertainty of
+10 ps on top. For an input the maximum is the latest arrival after the edge
+and the minimum the earliest change after it. For an output the maximum is
+the time that the receiver needs before the next edge and the minimum its
+hold time after the edge.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 8 30 28
+
+   * - ports
+     - dir
+     - outside the block (max, min)
+     - reference
+   * - ``in_desc_valid``, ``in_desc_word``, ``in_desc_tag``,
+       ``in_data_valid``, ``in_data_last``, ``in_data_tag``,
+       ``in_data_payload``
+     - in
+     - 500 ps, 0 ps
+     - ``clk_core`` at the mean register arrival
+   * - ``in_desc_ready``, ``in_data_ready``
+     - out
+     - 500 ps, 0 ps
+     - ``clk_core`` at the mean register arrival
+   * - ``eg_*``
+     - out
+     - 450 ps, 0 ps
+     - ``clk_core`` at the mean register arrival
+   * - ``phy_cmd0_*``, ``phy_cmd1_*``, ``phy_wr_*``
+     - out
+     - 390 ps, 0 ps
+     - ``clk_core`` at the mean register arrival
+   * - ``phy_rd0_valid``, ``phy_rd0_data``
+     - in
+     - valid from 100 ps to 500 ps after the rising edge, captured on the
+       next rising edge
+     - ``rclk0`` at its pin
+   * - ``phy_rd1_valid``, ``phy_rd1_data``
+     - in
+     - as lane 0
+     - ``rclk1`` at its pin
+   * - ``scan_en``, ``scan_in[0:23]``, ``scan_out[0:23]``
+     - in, out
+     - 445 ps, 0 ps (40% of the period)
+     - ``clk_core`` at the mean register arrival
+   * - ``scan_in[24:27]``, ``scan_out[24:27]``
+     - in, out
+     - 445 ps, 0 ps
+     - ``rclk0`` at the mean register arrival
+   * - ``scan_in[28:31]``, ``scan_out[28:31]``
+     - in, out
+     - 445 ps, 0 ps
+     - ``rclk1`` at the mean register arrival
+   * - ``rst_core_n``, ``rst_rd0_n``, ``rst_rd1_n``
+     - in
+     - asynchronous, reaching every synchroniser within one period
+     - none, no hold check
+
+The ``clk_core`` budgets are measured from the clock edge at the block's
+register whose arrival is nearest the mean over all ``clk_core`` registers,
+at every corner, and not from the clock pin. The tree insertion therefore
+gives the chip no credit. A chip register that launches into ingress or
+captures from egress must be clocked at that mean arrival for the budgets to
+hold. Sign-off's clocks check on run eighth-route gave a ``clk_core`` port
+skew of 13.7 ps at SS against its limit of 55.6 ps. The read lanes
+are timed from the lane clock at its pin, as the PHY launches them.
+
+The budgets were closed with a BUFx4 driving every input, a BUFx8 driving each
+clock port and 5 fF on every output. A chip driver with a slower edge, or a
+larger load on an output, must be checked on the block's netlist and SPEF.
+
+In scan shift every port takes 4,000 ps outside the block (40% of the scan
+period) against the scan clock at its mean register arrival, and the reset
+inputs reach their synchronisers within the 10 ns period.
+
+The PHY's delays are part of READ_LATENCY and WRITE_LATENCY. A RD issued
+at cycle t returns its beat at the lane pins at t + READ_LATENCY, and a WR
+puts its beat on ``phy_wr_*`` at t + WRITE_LATENCY. Egress has no
+backpressure, so the egress neighbour must take a word in every cycle in which
+``eg_valid`` is high.
+
+
+Resets
+======
+
+Each clock domain has its own reset input, asserted low and asynchronous at
+the pin. It is synchronised in every domain that it reaches and applied
+synchronously. A reset takes effect two cycles of its own clock after the pin
+falls, and transfers taken in those cycles are lost with the rest of the
+slice's contents. No port takes a transfer while the logic behind it is in
+reset.
+
+Each reset is specified alone, and none has to be asserted or released
+before another. The clocks must run during reset. ``clk_core`` must run for
+``rst_core_n`` to act, and each read clock must run for at least eight cycles
+while its lane reset, or the core reset, is asserted. A lane whose clock does
+not run then stays down, and its bundles leave as ``RSN_LANE_DOWN`` error
+releases until a later lane reset with the clock running. No data is
+corrupted.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 40 44
+
+   * - reset
+     - while asserted
+     - after it ends
+   * - ``rst_core_n``
+     - The core and both elastic-buffer write sides are reset. The DRAM is
+       not. No ready, egress word, command or write beat is valid.
+     - The first egress word is ``EVT_RESET_DONE``. Configuration is at its
+       reset values. Configuration packets are executed from the first cycle
+       in which ``in_desc_ready`` is high, and descriptors are answered with
+       ``RSN_NO_SLOT`` until a SLOT_NOW write. Each pseudo-channel gets PREA
+       516 cycles after the rise and then nine REFab. The first ACT comes
+       3,364 cycles (3.7 us) after the rise at the earliest, at the reset
+       timing. Each lane comes up with ``EVT_LANE_UP``
+       READ_LATENCY + 12 cycles after the core has seen its write side leave
+       reset.
+   * - ``rst_rd0_n``, ``rst_rd1_n``
+     - Capture and the write side are reset on the lane clock. The core
+       marks the lane down within four cycles with ``EVT_LANE_DOWN``, even
+       with the lane clock stopped. Reads in flight leave as
+       ``RSN_LANE_DOWN``. The other lane, ingress, egress, writes and
+       refresh carry on.
+     - The lane comes up with ``EVT_LANE_UP`` READ_LATENCY + 12 cycles
+       after the core has seen its write side leave reset. A read can be
+       issued on its pseudo-channel in the first cycle after that.
+
+A bundle accepted after a core reset waits for the first ACT, so a bundle
+whose slot starts before that cycle plus the lead time of the traffic
+contract can leave as ``RSN_LATE``. A per-lane watchdog marks a lane down when
+the last beat of a read is more than READ_LATENCY + 16 cycles late, which
+covers a read clock that stops. Such a lane comes up only after a lane reset
+with its clock running. The valley_tm interface document, section Resets,
+gives the full behaviour and the start-up command timing.
 
 
 Traffic contract
 ================
 
-The sustained rate of one bundle written and one read every 12 cycles holds
-only while the shaper and the upstream address allocator keep these rules.
-The block does not check them.
+The sustained rate of one bundle written and one read every 12 cycles rests
+on rules that the shaper and the upstream address allocator keep. The block
+does not check them.
 
 .. list-table::
    :header-rows: 1
-   :widths: 30 70
+   :widths: 22 78
 
    * - rule
      - requirement
    * - address reuse
      - A DRAM address (pseudo-channel, bank, row, column) is reused only after
-       the bundle stored there has left on egress.
+       the bundle stored there has left on egress. A bundle that leaves as
+       ``RSN_LATE`` before it was written is still written afterwards, so
+       its error release does not yet free its address (see Open items).
    * - pseudo-channel balance
-     - Consecutive bundles alternate pseudo-channels. Where they cannot, the
-       running difference between the two counts stays within four bundles.
+     - Consecutive bundles alternate pseudo-channels, and the running
+       difference between the two counts stays within four bundles. Each
+       bundle of difference adds about 22 cycles of work to one
+       pseudo-channel.
    * - bank spread
      - Any five bundles of one pseudo-channel that are consecutive in
        arrival order or in slot order use five different banks. The picker
-       and the testbench are built to this rule. A picker with write phases
-       of eight would need seven (specification, Traffic contract).
+       and the testbench are built to this rule, but it does not hold the
+       rate for every pattern it allows. Five banks in a fixed rotation fall
+       far below it (see Rate and read return), and a picker with a minimum
+       batch of eight would need seven different banks.
    * - slot lead time
      - A descriptor's slot starts at least 450 cycles after the descriptor
        arrives, plus 22 cycles for each bundle by which its pseudo-channel is
        ahead of the other. The testbench stamps slots 576 cycles ahead. With
-       all-bank refresh the block does not hold the rate under this rule, and
-       the specification derives about 873 cycles for a picker with a
-       minimum batch, a figure that its rate model has not confirmed.
+       all-bank refresh the block does not hold the rate under this rule. The
+       specification derives about 873 cycles for a picker with a minimum
+       batch, a sum that its rate model has not confirmed.
    * - slot load
      - After every core reset (``EVT_RESET_DONE`` on egress) a SLOT_NOW write
        loads the current slot. Descriptors sent before it are answered with
        ``RSN_NO_SLOT``.
 
-The lead time is derived at the reference timing. With another timing set
-it is the sum of the same steps, given in the specification under Traffic
-contract. A slot that is already fetched is filled at full rate, so the
-shaper may stamp the earliest slot that keeps the lead time.
+The lead time is derived at the reference DRAM timing. With another timing set
+it is the sum of the same steps, given in the valley_tm specification,
+section Traffic contract. A slot that the window has already fetched is filled
+at full rate, so the shaper may stamp the earliest slot that keeps the lead
+time.
 
-When the contract is broken nothing is corrupted, but the rate falls. A
-bundle that has not started leaving when its slot ends is released as one
-error-release word (``RSN_LATE``) after the slot, and its data is not sent. An
+When the contract is broken nothing in the block is corrupted, but the rate
+falls. A bundle that has not started leaving when its slot ends is released
+after the slot as one error word (``RSN_LATE``), and its data is not sent. An
 address reused too early returns the newer data for the older bundle, which
 the block cannot detect.
 
 
-Clocks and resets at the boundary
-=================================
+Rate and read return
+====================
+
+The figures come from the testbench's runs on the RTL of commit 1c33eda, the
+RTL of run eighth-route, unless the row names another commit.
 
 .. list-table::
    :header-rows: 1
-   :widths: 18 20 62
+   :widths: 30 10 36 24
 
-   * - port
-     - pin
-     - requirement
-   * - ``clk_core``
-     - north edge, northeast corner
-     - 900 MHz from the chip clock spine. In scan shift it carries
-       ``scan_clk`` at 100 MHz.
-   * - ``rclk0``, ``rclk1``
-     - south edge, at each lane's centre
-     - 900 MHz forwarded by the PHY, any phase to ``clk_core`` and to each
-       other. In scan shift each carries ``scan_clk`` at 100 MHz.
-   * - ``rst_core_n``
-     - north edge, northeast corner
-     - asserted low, asynchronous. Hold it for at least eight cycles with
-       ``clk_core`` and both read clocks running.
-   * - ``rst_rd0_n``, ``rst_rd1_n``
-     - south edge, at each lane's centre
-     - asserted low, asynchronous. The lane clock must run for at least eight
-       cycles while its reset is asserted.
-   * - ``scan_en``
-     - west edge
-     - 0 in functional use, 1 throughout scan shift
+   * - figure
+     - limit
+     - measured
+     - bench run
+   * - read return, PHY pins to egress, slot already due, no contention
+     - 11 cycles
+     - 9 cycles
+     - ``test=latency``, seed 3
+   * - sustained rate, per-bank refresh
+     - 12 cycles a bundle
+     - 12.00, no late bundle
+     - ``test=sustained_perbank``, seed 2
+   * - sustained rate, all-bank refresh
+     - 12 cycles a bundle
+     - 12.29, not met, with 84 of 3,604 bundles late
+     - ``test=workload``, seed 1
+   * - sustained rate, five banks in rotation on each pseudo-channel
+     - 12 cycles a bundle
+     - 28.96, not met, with 2,092 of 3,604 bundles late (picker of commit
+       4d6c025, 28.02 on commit e892bd1)
+     - ``test=workload +banks=worst``, seed 16
 
-The resets may be asserted and released in any order. The core reset also
-resets both elastic-buffer write sides on their own clocks, so the read
-clocks must run during it. A lane whose clock does not run during its reset,
-or during the core reset, stays down and sends no data until a later lane
-reset with the clock running. The rest of the slice works on without it, and
-the lane's bundles leave as ``RSN_LANE_DOWN`` error releases. A lane clock
-that stops in use is caught by the watchdog with the same outcome.
-
-No port takes a transfer while the logic behind it is in reset. A reset
-reaches the logic two cycles of its own clock after the pin, and transfers
-taken in those cycles are lost with the rest of the slice's contents.
-
-
-PHY abutment
-============
-
-The PHY abuts the south edge. Its pins on the block are on M5, west to east:
-lane 0 with ``rclk0`` and ``rst_rd0_n`` at its centre, the pseudo-channel 0
-commands, the write data, the pseudo-channel 1 commands, and lane 1 with
-``rclk1`` and ``rst_rd1_n`` at its centre, 832 pins in all. Each lane's 257
-pins lie within about 80 um above which the block's capture flops sit.
-
-.. list-table::
-   :header-rows: 1
-   :widths: 28 12 60
-
-   * - ports
-     - direction
-     - timing at the block pin
-   * - ``phy_cmd0_*``, ``phy_cmd1_*``
-     - out
-     - launched from registers at the pins, stable at the pin 390 ps before
-       the next clock edge
-   * - ``phy_wr_*``
-     - out
-     - as the commands. The beat of a WR issued at cycle t is on the bus at
-       cycle t + WRITE_LATENCY.
-   * - ``phy_rd0_*``, ``phy_rd1_*``
-     - in
-     - launched on the rising edge of the lane's clock at its pin, valid from
-       100 ps to 500 ps after it, captured on the next rising edge. The beat
-       of a RD issued at cycle t arrives at cycle t + READ_LATENCY.
-
-The read latency and write latency include the PHY, and are set in
-READ_LATENCY and WRITE_LATENCY.
-
-
-Ingress and egress
-==================
-
-Ingress sits in the west half of the north edge and egress in the east half,
-both on M5 (333 and 289 pins). Every port is registered at the pins.
-
-.. list-table::
-   :header-rows: 1
-   :widths: 40 12 48
-
-   * - ports
-     - direction
-     - time outside the block
-   * - ``in_desc_*``, ``in_data_*`` inputs
-     - in
-     - 500 ps after the clock edge
-   * - ``in_desc_ready``, ``in_data_ready``
-     - out
-     - 500 ps before the clock edge
-   * - ``eg_*``
-     - out
-     - 450 ps before the clock edge
-   * - ``scan_in``, ``scan_en``, ``scan_out`` (west edge, M4)
-     - in, out
-     - 40% of the period
-
-Egress has no backpressure. The egress neighbour must take a word in every
-cycle in which ``eg_valid`` is high, and can drop a bundle that a core reset
-cut short, because ``eg_last`` marks the end of every bundle.
+The all-bank rate is not met. With all-bank refresh (REFRESH_MODE 0, the
+reset value) every seed from 1 to 20 of the workload run leaves bundles late,
+3,312 in all and 43 to 675 a seed. Per-bank refresh holds the rate on its
+seed, and other seeds leave single bundles late (see Open items).
 
 
 Power
 =====
 
-VDD and VSS pins are on M9. The block expects bumps on a 50 um pitch for each
-rail, with the VDD and VSS arrays offset by half a pitch, each bump's 16 um pad
-over the block's M9 straps (1.0 um wide at 6.25 um for each net). The SRAMs
-draw 48 mW and the cells an estimated 35 mW. The block's static drop is held
-within 3% of the supply from the bump pads down. That is the block's share of
-the chip's budget, and the drop above the pads adds to it.
+The supply comes from bumps on a 50 um pitch for each rail, the VDD and VSS
+arrays offset by half a pitch. Each bump feeds the M9 straps under its 16 um
+pad. Between 15 and 20 bumps of each rail land on the block, depending on
+where the chip's array falls. Sign-off takes both arrays centred on the block,
+with the feed areas below as its power sources.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 20 35 35
+
+   * - rail
+     - pads
+     - rows, from the south die edge (um)
+     - feed centres, from the west die edge (um)
+   * - VDD
+     - 18, three rows of six
+     - 54, 104, 154
+     - 27, 83, 131, 179, 227, 283
+   * - VSS
+     - 20, four rows of five
+     - 29, 79, 129, 179
+     - 55, 103, 159, 207, 255
+
+The VDD and VSS pins are the M9 straps, which run north to south over the
+whole block. The M8 and M9 straps are 1.6 um wide at an 8 um pitch for each
+net. The block uses every layer from M1 to M9, so nothing of the chip is
+routed over it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 25 35
+
+   * - figure
+     - limit
+     - measured
+   * - power at TT, per-bank workload
+     -
+     - 94.9 mW (SRAMs 48.2 mW, clock 19.1 mW, leakage 0.27 mW)
+   * - static drop, VDD
+     - 3%
+     - 2.71% (19.0 mV), worst near (259, 66) um
+   * - static drop, VSS
+     - 3%
+     - 2.20% (15.4 mV)
+
+These figures are from a separate sign-off run of power and IR drop on the
+final database of run fifth-route (the frozen RTL of commit 4d6c025), with the
+per-bank run (``test=sustained_perbank``, seed 2) as the workload. Sign-off's
+workload is the all-bank run, which fails on the sustained rate, so
+sign-off computes no power from it. The SRAMs are taken at the
+specification's figures (2 mW for each 256x64, 4 mW for each 256x128), and
+the internal and leakage power of their Liberty views is removed to avoid
+counting them twice. The 3% is the block's share from the bump pads down,
+and the drop above the pads adds to it.
+
+
+Scan
+====
+
+The block has 32 scan chains, each within one clock domain, so no chain has a
+lockup latch. Chain n runs from ``scan_in[n]`` to ``scan_out[n]``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 20 20 40
+
+   * - chains
+     - clock
+     - flops
+     - flops a chain
+   * - 0 to 23
+     - ``clk_core``
+     - 16,755
+     - 698 or 699
+   * - 24 to 27
+     - ``rclk0``
+     - 2,317
+     - 579 or 580
+   * - 28 to 31
+     - ``rclk1``
+     - 2,317
+     - 579 or 580
+
+The flops of each domain are split into chains of equal count, in vertical
+slabs by location. Run eighth-route's scan shift simulation shifted all 32
+chains, 21,389 flops, through the final netlist, the longest of 699 flops.
+Each flop passes the chain on from its QN output, so a chain inverts at every
+flop and at every inverter on it, and the test program takes each chain's
+polarity from the final netlist. No chain ends on a synchroniser's first
+stage, and no chain passes through an SRAM.
+
+Shift runs at 100 MHz with ``scan_en`` at 1 throughout, and all three clock
+ports (``clk_core``, ``rclk0``, ``rclk1``) carry the one scan clock. Each
+domain then shifts on its own tree. The clock gates take ``scan_en`` on their
+SE pins and are open during shift. ``scan_en`` must be 0 in functional use.
+
+The block is constrained in two modes, functional and shift. In shift, hold is
+not timed from the elastic-buffer words into the reorder SRAMs. What an SRAM
+takes in while the chains shift stays in it, and a later capture cycle can
+read it. The test program must therefore take every SRAM output as unknown in
+capture. The shift-mode hold cuts rest on that rule and on two facts of the
+final netlist that run eighth-route's shift-exception check confirmed: every
+scan flop takes its scan enable from ``scan_en`` through buffers only, and no
+SI pin is fed from an SRAM.
 
 
 Hand-off views
 ==============
 
+``make views`` builds the views from a clean checkout with the installed
+tools, into ``build/backend/views``. None of them is committed. The routed
+database is written once, and the timing views are written from it one corner
+a session.
+
 .. list-table::
    :header-rows: 1
-   :widths: 25 75
+   :widths: 18 34 48
 
    * - view
-     - contents
-   * - GDS
-     - the routed block
-   * - LEF
-     - abstract with the signal pins, the M9 supply pins and obstructions
-   * - Liberty
-     - timing model of the block at SS and FF
-   * - netlist
-     - final Verilog netlist with scan chains stitched
-   * - SPEF
-     - parasitics extracted from the routed block
-   * - SDC
-     - constraints for the ``func`` and ``shift`` modes
-   * - per-lane capture table
-     - for each lane at SS and FF: read-clock insertion delay, capture skew,
-       worst setup and hold slack, from the final routed database
+     - corner and mode
+     - contents, and what it leaves out
+   * - GDS (``valley_tm.gds``)
+     - none
+     - The routed block merged with the kit's cell layouts. The SRAMs are
+       empty cells, because the fakeram views have no layout, so the chip
+       must place the SRAM layout in them. Fillers only, no decap cells.
+   * - LEF (``valley_tm.lef``)
+     - none
+     - Abstract with the signal pins, the M9 supply pins and, on every layer
+       that the block uses, one obstruction over the whole outline.
+   * - Liberty (``valley_tm_ss.lib``, ``valley_tm_ff.lib``)
+     - SS and FF, functional mode only
+     - Timing model from the extracted database with propagated clocks,
+       written with the functional constraints less their
+       ``set_driving_cell`` lines (kept beside it as
+       ``valley_tm_model.sdc``). The arcs from the input ports therefore
+       hold no driver delay, and the chip's timing adds its own driver at
+       each pin. It holds timing only, with no shift mode and no TT
+       corner.
+   * - netlist (``valley_tm.v``)
+     - none
+     - Final Verilog netlist with the scan chains stitched and the ECO
+       swaps in, without tap cells, fillers or supply pins. Cells and nets
+       named after a port have their brackets replaced.
+   * - SPEF (``valley_tm.spef``)
+     - one extraction
+     - Parasitics of the routed block from the kit's extraction rules. The
+       block's timing uses this one file at SS and FF.
+   * - SDC (``valley_tm_func.sdc``, ``valley_tm_shift.sdc``)
+     - functional and shift
+     - The block's constraints as they are. They read the sign-off command's
+       ``sdc.tcl`` for ``at_mean_arrival``, which finds the reference
+       register on the block's database, so they serve to time the
+       block on its netlist and SPEF and are not a chip-level SDC.
+   * - capture table (Read capture)
+     - SS and FF, functional
+     - For each lane, the read-clock insertion, the capture skew and the
+       worst setup and hold slack of the lane inputs, from the final
+       database. It is written by ``make capture-table`` into the run
+       records, not by ``make views``, and the copy kept there is from run
+       fifth-route.
 
-Every view is built by make from a clean checkout with the installed tools.
-Figures that rest on the SRAMs' typical-only timing view are marked as
-estimates wherever they are reported.
+Timing through the SRAMs rests on the kit's typical-only fakeram view with a
+10% derate, so the Liberty arcs through them and the slacks that rest on them
+are estimates.
+
+
+Open items
+==========
+
+* The sustained rate with all-bank refresh, 12.29 cycles a bundle against 12.
+  Four lines of work on the RTL picker have missed it, and no picker policy
+  in the rate model holds 12 cycles with all-bank refresh at a lead time from
+  576 to 864 cycles with a window of 32, 48 or 56 entries.
+* Five banks in a fixed rotation, which the bank rule allows, at 28.96 cycles
+  a bundle.
+* The O1 run, whose T_REFI of 1,500 cycles takes about a fifth of each
+  pseudo-channel's time for refresh, leaves 3 of 939 bundles late on its seed
+  (39 over seeds 1 to 20). Other seeds of the passing runs leave single
+  bundles late, 9 over seeds 1 to 20 of the per-bank run.
+* A bundle whose slot passes before it is written leaves as ``RSN_LATE`` and
+  is written afterwards, while the traffic contract lets its address be
+  reused once it has left. The core-reset run's seed 5 at its default phase
+  failed on this on commit e892bd1.
+* Sign-off's coverage, mutants, gate-level simulation, power and IR drop
+  cannot judge the block while the all-bank run fails. On the eleven runs
+  that pass (frozen RTL), coverage is 99.50% of lines and 99.04% of branches,
+  and 26 of 30 mutants (19 of 20 in control logic) are caught.
+* The ``clk_core`` insertion at SS keeps 0.9 ps of its 350 ps limit, against
+  the clock plan's margin of 20 ps.
+* No whole sign-off run has judged a database of the current RTL. The last
+  one judged run fifth-route (frozen RTL). On run eighth-route only
+  sign-off's clocks check has run, and it passes all 16 items.
+* The ECO stage mends only what a same-footprint swap can (hold by RVT swaps,
+  slew by SLVT driver swaps), because its incremental detailed route reached
+  1.8 million markers after a fifth of its first pass. A change that needs
+  new wires means a new run.
