@@ -54,7 +54,7 @@ repair_design -slew_margin 25
 repair_timing -setup -setup_margin 25 -repair_tns 100
 repair_timing -hold -hold_margin 10
 
-# scan-in pins keep 15 ps of hold at FF
+# scan-in pins and core inputs keep 15 ps of hold at FF
 # A scan path is a short wire from one flop to its neighbour, so its hold
 # slack is the clock skew between the two, which moved by more than 11 ps from
 # this estimate to the extracted routes: two scan-in pins missed by 1.4 ps at
@@ -64,8 +64,11 @@ repair_timing -hold -hold_margin 10
 # port against the scan clock's mean over all three trees, which the shorter
 # lane trees pull earlier, so a core chain's first flop has that much less
 # hold there: scan_in[7] and scan_in[8] missed by 8.6 and 0.8 ps at FF in
-# run fourth-route's sign-off run. Pins fed from a port keep the difference
-# on top of the 15 ps.
+# run fourth-route's sign-off run. The same holds for every input that this
+# session times against the core clock: in_desc_word[9] reached its ingress
+# flop with 3.9 ps at FF here and missed by 9.1 ps at FF in shift mode in the
+# sign-off run of run eighth-route. Pins fed from such a port keep the
+# difference on top of the 15 ps, and get a delay cell when short of it.
 proc mean_latency_ps {corner clocks} {
   set sum 0.0
   set count 0
@@ -79,41 +82,51 @@ proc mean_latency_ps {corner clocks} {
   return [expr {$sum / $count * 1e12}]
 }
 set shift_offset [expr {max(0.0, [mean_latency_ps ff clk_core] - [mean_latency_ps ff {clk_core rclk0 rclk1}])}]
-puts [format "groute: scan-in pins fed from a port keep %.1f ps more hold at FF for shift mode" $shift_offset]
+puts [format "groute: pins fed from a core port keep %.1f ps more hold at FF for shift mode" $shift_offset]
 set delay_cells {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L}
-proc short_scan_pins {margin extra} {
-  set pins {}
+# A core input's delay cell goes on the path's first pin past the input
+# buffer, so that the flop's other paths keep their setup: at the flop's own
+# pin it took 7.4 ps of setup from an ingress flop at this stage.
+proc short_hold_pins {margin extra} {
+  set found {}
   foreach path [find_timing_paths -path_delay min -scenes ff -slack_max [expr {$margin + $extra}] \
                   -group_path_count 100000 -endpoint_path_count 1] {
-    set pin [get_property $path endpoint]
-    if {[get_property $pin lib_pin_name] ne "SI"} continue
+    set endpoint [get_property $path endpoint]
     set from_port [llength [get_ports -quiet [get_full_name [get_property $path startpoint]]]]
-    if {$from_port || [get_property $path slack] < $margin} {
-      lappend pins $pin
+    if {$from_port && [get_name [get_property $path startpoint_clock]] eq "clk_core"} {
+      foreach point [get_property $path points] {
+        set pin [get_property $point pin]
+        if {[llength [get_ports -quiet [get_full_name $pin]]] || [get_property $pin direction] ne "input"} continue
+        if {![regexp {^(BUF|HB)} [get_property [get_cells -of_objects $pin] ref_name]]} break
+      }
+      lappend found [list [get_full_name $endpoint] [get_full_name $pin]]
+    } elseif {[get_property $endpoint lib_pin_name] eq "SI" && [get_property $path slack] < $margin} {
+      lappend found [list [get_full_name $endpoint] [get_full_name $endpoint]]
     }
   }
-  return $pins
+  return $found
 }
-set scan_delays {}
-foreach pin [short_scan_pins 15 $shift_offset] {
-  set box [[sta::sta_to_db_inst [get_cells -of_objects $pin]] getBBox]
+set hold_delays {}
+foreach entry [short_hold_pins 15 $shift_offset] {
+  lassign $entry endpoint load
+  set box [[sta::sta_to_db_inst [get_cells -of_objects [get_pins $load]]] getBBox]
   set dbu [$block getDbUnitsPerMicron]
   set location [list [expr {[$box xMin] / double($dbu)}] [expr {[$box yMin] / double($dbu)}]]
-  lappend scan_delays [get_full_name [insert_buffer -buffer_cell [lindex $delay_cells 0] \
-    -load_pins [list $pin] -location $location -buffer_name scan_hold]]
+  dict set hold_delays $endpoint [get_full_name [insert_buffer -buffer_cell [lindex $delay_cells 0] \
+    -load_pins [list [get_pins $load]] -location $location -buffer_name scan_hold]]
 }
-puts "groute: [llength $scan_delays] scan-in pins short of hold at FF given a delay cell"
+puts "groute: [dict size $hold_delays] scan-in and core input pins short of hold at FF given a delay cell"
 estimate_parasitics -global_routing
-for {set size 1} {$size < [llength $delay_cells] && [llength $scan_delays]} {incr size} {
-  set short [lmap pin [short_scan_pins 15 $shift_offset] {
-    set driver [get_full_name [get_cells -of_objects [lindex [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction==output"] 0]]]
-    if {[lsearch -exact $scan_delays $driver] < 0} continue
-    set driver
+for {set size 1} {$size < [llength $delay_cells] && [dict size $hold_delays]} {incr size} {
+  set short [lmap entry [short_hold_pins 15 $shift_offset] {
+    set endpoint [lindex $entry 0]
+    if {![dict exists $hold_delays $endpoint]} continue
+    dict get $hold_delays $endpoint
   }]
-  foreach name $short {
+  foreach name [lsort -unique $short] {
     replace_cell [get_cells $name] [lindex $delay_cells $size]
   }
-  puts "groute: [llength $short] scan delay cells sized up to [lindex $delay_cells $size]"
+  puts "groute: [llength $short] hold delay cells sized up to [lindex $delay_cells $size]"
   if {![llength $short]} break
   estimate_parasitics -global_routing
 }
