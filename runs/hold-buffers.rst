@@ -1,0 +1,148 @@
+Hold buffers
+============
+
+The clock stage inserts about 13,000 hold buffers, a tenth of the placed
+instances. scripts/hold_buffers.tcl (``make hold-buffers``) sorts them by the
+worst min path through each, in the functional mode in which the flow
+repairs, and measures how far the placement estimate that the clock stage
+repairs against lies from the extracted routes. It ran at FF on the final
+database of run eighth-route as rebuilt from an empty build folder at commit
+aad235d (runs/eighth-signoff.rst), with its extracted parasitics, in 72
+minutes on one thread.
+
+Classes
+-------
+
+Of the 13,962 cells, 12,974 are ``hold<N>`` buffers of timing repair (12,916
+from the clock stage and 58 from global route), 474 are global route's
+scan-in delay cells and 514 the lane input delay cells.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 16 14 14 22 22
+
+   * - cells
+     - inserted by
+     - endpoint
+     - startpoint
+     - clocks
+     - mode that needs it
+   * - 11,792
+     - repair
+     - scan flop SI
+     - scan flop QN
+     - clk_core 7,575, rclk1 2,130, rclk0 2,087, none crossing
+     - shift
+   * - 471
+     - scan-in cells
+     - scan flop SI
+     - scan flop QN
+     - clk_core 462, lanes 9
+     - shift
+   * - 433
+     - repair 430, scan-in cells 3
+     - scan flop D (417) or SI (16)
+     - ``in_*`` or ``scan_in`` port
+     - clk_core 431, rclk0 2
+     - both
+   * - 1,028
+     - repair 514, lane delay cells 514
+     - capture flop D
+     - ``phy_rd*`` port
+     - rclk0 and rclk1, 257 a lane each
+     - functional
+   * - 43
+     - repair
+     - flop D
+     - flop QN
+     - clk_core 35, lanes 8
+     - both
+   * - 195
+     - repair
+     - SRAM address, write data, enables
+     - flop QN
+     - clk_core
+     - both
+
+No hold buffer serves a crossing: the functional constraints cut hold on
+every one. The scan paths are the class that sets the count. Each chain
+passes QN straight to the next flop's SI, so its hold slack is the
+clock-to-output delay less the skew between the two flops' leaves and the
+10 ps uncertainty, and the clock stage asks 15 ps more. The functional
+constraints time these paths although ``scan_en`` is 0 there, because the
+kit's scan flops have no condition on their SI checks, and shift mode needs
+them met on the same trees.
+
+Estimate error
+--------------
+
+Hold slack with the placement estimate (the clock stage's wire model, M5 for
+clocks) less the slack with the extracted parasitics, on the same netlist
+and placement, for endpoints within 60 ps either way. A positive error is an
+estimate that promised more hold than the routes give.
+
+.. list-table::
+   :header-rows: 1
+
+   * - endpoints
+     - count
+     - mean
+     - p50
+     - p90
+     - p99
+     - p99.9
+     - max (ps)
+   * - all
+     - 40,136
+     - -0.7
+     - 0.0
+     - 1.5
+     - 9.0
+     - 20.5
+     - 30.2
+   * - served by a hold cell
+     - 13,256
+     - -0.2
+     - 0.1
+     - 2.3
+     - 7.1
+     - 13.3
+     - 20.3
+   * - SI pins among them
+     - 12,150
+     - -0.1
+     - 0.1
+     - 2.3
+     - 7.0
+     - 13.2
+     - 20.3
+   * - D pins among them
+     - 960
+     - -1.5
+     - -0.9
+     - 0.8
+     - 2.8
+     - 6.7
+     - 6.7
+
+The clock stage's 15 ps on top of the 10 ps uncertainty covers the error
+of 99.9% of the endpoints it repairs (13.3 ps). The rest, up to 20.3 ps, is
+left to global route, which repairs to 10 ps on its own estimate and gives a
+delay cell to each scan-in pin under 15 ps, and to the ECO stage's swaps. A
+margin at the 99th percentile (7 ps) would pass about 130 more endpoints on
+to those stages, and was not tried.
+
+What this leaves open
+---------------------
+
+No class was removed. The scan class would shrink with chains ordered along
+the clock tree's leaves after the clock stage, so that most QN-to-SI pairs
+share a leaf buffer, but the chains are stitched by location at placement
+(flow/stitch.tcl), before the tree exists. The count before and after such a
+change has not been measured.
+
+The script fails on a database without ``hold<N>`` buffers: on the scan-swap
+database of the same rebuild it stopped with ``no hold<N> buffer in
+build/flow/scan.odb; it is not a repaired database``. It also fails on a
+driver that the SPEF leaves unannotated, other than the tie cells and the
+clock stage's dummy loads, which drive nothing by wire.
