@@ -108,8 +108,11 @@ eighth-route. Skew is the spread of those arrivals. For ``clk_core`` the
 registers are its 16,755 scan flops, and for a read clock its lane's 257
 capture flops. The specification allows 350 ps of insertion and 80 ps of
 skew. The port budgets below are referenced to the mean ``clk_core``
-arrival at the registers, taken midway between the early and late arrival
-(figure: mean ``clk_core`` arrival at the registers, SS and FF).
+arrival at the registers, taken midway between the early and late arrival.
+In the sign-off run of run eighth-route that mean was 290.4 ps at SS, 233.1
+ps at TT and 204.0 ps at FF. The lane means were 173.3 and 183.0 ps at SS,
+and 113.8 and 121.8 ps at FF, and the scan clock's mean over all three trees
+in shift mode was 266.0 ps at SS and 185.3 ps at FF.
 
 ``rclk0`` and ``rclk1`` are forwarded by the PHY at the core frequency with
 unknown phase. They are asynchronous to ``clk_core`` and to each other, and
@@ -520,8 +523,8 @@ a session.
      - For each lane, the read-clock insertion, the capture skew and the
        worst setup and hold slack of the lane inputs, from the final
        database. It is written by ``make capture-table`` into the run
-       records, not by ``make views``, and the copy kept there is from run
-       fifth-route.
+       records, not by ``make views``, and names the run and checkout it
+       comes from.
 
 Timing through the SRAMs rests on the kit's typical-only fakeram view with a
 10% derate, so the Liberty arcs through them and the slacks that rest on them
@@ -551,9 +554,11 @@ Open items
   and 26 of 30 mutants (19 of 20 in control logic) are caught.
 * The ``clk_core`` insertion at SS keeps 0.9 ps of its 350 ps limit, against
   the clock plan's margin of 20 ps.
-* No whole sign-off run has judged a database of the current RTL. The last
-  one judged run fifth-route (frozen RTL). On run eighth-route only
-  sign-off's clocks check has run, and it passes all 16 items.
+* The whole sign-off run of run eighth-route failed shift-mode hold on one
+  core input, ``in_desc_word[9]``, by 9.1 ps at FF and 0.3 ps at TT. Shift
+  mode times the inputs against the scan clock's mean over all three trees,
+  which lies before the core's. The flow now keeps that difference at global
+  route, and no database with it has been signed off yet.
 * The ECO stage mends only what a same-footprint swap can (hold by RVT swaps,
   slew by SLVT driver swaps), because its incremental detailed route reached
   1.8 million markers after a fifth of its first pass. A change that needs

@@ -182,6 +182,15 @@ SRAMs aside. The records beside this file say what each run decided.
      - router 0
      - 20,393 after routing
      - 132,063 placed, without taps
+   * - eighth-route rebuilt from an empty build folder (stage inputs of commit aad235d)
+     - GDS, views and the whole sign-off run (SIGNOFF FAIL: slack, gatesim)
+     - 18.1 (sign-off, SS)
+     - 0
+     - -9.1 (sign-off, shift mode, FF)
+     - 0.10
+     - router 0, sign-off's drc passes
+     - 20,177 (sign-off)
+     - 132,063 placed, without taps
 
 Records
 -------
@@ -216,8 +225,15 @@ Records
   clock stage went back; the run stopped in the ECO stage on signal slews.
 * eighth-route: the current RTL routed with the clock stage of run
   sixth-route, the first database of that RTL.
+* eighth-signoff: that database rebuilt from an empty build folder and taken
+  through the whole sign-off run, which failed on shift-mode hold at one core
+  input and on the O1 run in gate-level simulation; the global-route margin
+  that answers the first.
+* hold-buffers: the hold cells by the endpoints they serve, and the clock
+  stage's hold margin against the placement estimate's error.
 
-The picture final.png shows the final database of run sixth-route, and
+The picture final.png shows the final database of run eighth-route as
+rebuilt for its sign-off run, and
 placed.png the placement of run second-route: SRAMs hatched, the capture fences
 outlined at the south edge, and cells coloured by unit (ingress dark blue,
 configuration and egress light blue, calendar purple, write buffer green,

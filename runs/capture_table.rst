@@ -19,29 +19,29 @@ slacks are those of the paths from the lane's data and valid inputs.
      - worst hold slack (ps)
    * - 0
      - SS
-     - 191.2
-     - 6.9
-     - 499.7
-     - 44.2
+     - 190.8
+     - 7.1
+     - 499.8
+     - 41.7
    * - 0
      - FF
-     - 129.3
-     - 7.2
-     - 567.1
-     - 41.1
+     - 128.4
+     - 6.8
+     - 565.2
+     - 40.9
    * - 1
      - SS
-     - 207.9
-     - 7.2
-     - 488.2
-     - 25.8
+     - 207.2
+     - 5.8
+     - 483.4
+     - 29.4
    * - 1
      - FF
-     - 139.1
-     - 7.1
-     - 563.2
-     - 30.9
+     - 138.3
+     - 6.0
+     - 558.7
+     - 32.9
 
 The specification allows 350 ps of insertion and 80 ps of skew.
-Database: ``build/backend/final.odb``, parasitics: ``build/backend/final.spef``. This file is written by
-scripts/capture_table.py.
+Run eighth-route rebuilt, checkout aad235d: database ``build/backend/final.odb``, parasitics ``build/backend/final.spef``.
+This file is written by scripts/capture_table.py.
