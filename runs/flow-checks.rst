@@ -101,5 +101,8 @@ That miss stands open as ``placed_instances``. On the clean final database
 of run second-route the clock report fails too, on the core clock's own
 381.6 ps and 110.0 ps; on that of run fifth-route it passes (345.9 ps and
 52.2 ps at SS). The capture table
-fails when the clock report's verdict for a lane fails or a lane's input
-slack is negative; no input has yet made it fail.
+fails when the clock report's verdict for a lane fails, a lane's input
+slack is negative or a corner gives no figures. With the FF libraries left
+out, a missing corner, it stopped on the rebuilt final database of run
+eighth-route with ``capture_table: no lane figures at ff``, after the
+functional SDC found no driving cell at FF.
