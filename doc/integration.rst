@@ -552,13 +552,15 @@ Open items
   cannot judge the block while the all-bank run fails. On the eleven runs
   that pass (frozen RTL), coverage is 99.50% of lines and 99.04% of branches,
   and 26 of 30 mutants (19 of 20 in control logic) are caught.
-* The ``clk_core`` insertion at SS keeps 0.9 ps of its 350 ps limit, against
-  the clock plan's margin of 20 ps.
+* The ``clk_core`` insertion at SS keeps 0.9 ps of its 350 ps limit on run
+  eighth-route and is 352.5 ps on run ninth-route, whose routes alone moved
+  it, against the clock plan's margin of 20 ps.
 * The whole sign-off run of run eighth-route failed shift-mode hold on one
   core input, ``in_desc_word[9]``, by 9.1 ps at FF and 0.3 ps at TT. Shift
   mode times the inputs against the scan clock's mean over all three trees,
   which lies before the core's. The flow now keeps that difference at global
-  route, and no database with it has been signed off yet.
+  route, and sign-off's slack check passes on run ninth-route, which routed
+  it, with 2.0 ps at FF. No whole sign-off run has judged that database.
 * The ECO stage mends only what a same-footprint swap can (hold by RVT swaps,
   slew by SLVT driver swaps), because its incremental detailed route reached
   1.8 million markers after a fifth of its first pass. A change that needs

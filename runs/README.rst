@@ -191,6 +191,15 @@ SRAMs aside. The records beside this file say what each run decided.
      - router 0, sign-off's drc passes
      - 20,177 (sign-off)
      - 132,063 placed, without taps
+   * - ninth-route, global-route margin of commit 2251607 (RTL of commit 1c33eda)
+     - GDS, views and sign-off's slack and electrical checks (pass)
+     - 23.1 (extracted)
+     - 0
+     - 2.0 (sign-off, shift mode, FF)
+     - 0.10
+     - router 0
+     -
+     - 132,063 placed, without taps
 
 Records
 -------
@@ -231,6 +240,9 @@ Records
   that answers the first.
 * hold-buffers: the hold cells by the endpoints they serve, and the clock
   stage's hold margin against the placement estimate's error.
+* ninth-route: the global-route margin for core inputs routed, sign-off's
+  slack check passing on it, and the core clock's insertion over its limit
+  from the changed routes alone.
 
 The picture final.png shows the final database of run eighth-route as
 rebuilt for its sign-off run, and

@@ -17,21 +17,22 @@ hatched, capture fences at the south edge, cells coloured by unit, buffers and f
 The block is **not signed off**. The last whole sign-off run (runs/eighth-signoff.rst) judged run
 eighth-route's database, rebuilt from an empty build folder with the stage inputs of commit aad235d, and
 ended SIGNOFF FAIL on two checks. Slack failed on one core input in shift mode (-9.1 ps of hold at FF), for
-which global route now keeps a margin (commit 2251607, judged at global route and not yet routed through
-sign-off). Gatesim failed on the O1 run, which fails on the RTL too and is now listed for both netlists. The
+which global route now keeps a margin (commit 2251607). Run ninth-route routed that margin, and sign-off's
+slack check passes on it (+2.0 ps at FF in shift mode, runs/ninth-route.rst), but its core clock insertion
+came to 352.5 ps at SS, over the 350 ps limit, so no database yet meets both. Gatesim failed on the O1 run, which fails on the RTL too and is now listed for both netlists. The
 sustained rate with all-bank refresh misses its limit after five well-founded attempts, and the bench,
-coverage, mutants, power and IR drop stay open on it. The core clock's insertion keeps 0.9 ps of its limit
-against the clock plan's 20 ps of margin. Each miss is in tb/pending with what it keeps sign-off from
+coverage, mutants, power and IR drop stay open on it. The core clock's insertion kept 0.9 ps of its limit on
+run eighth-route and lost it on run ninth-route by routing alone, against the clock plan's 20 ps of margin. Each miss is in tb/pending with what it keeps sign-off from
 judging. Figures that rest on the fakeram SRAMs' typical-only timing view are estimates. The block is flat,
 so flat timing across a hierarchy does not apply.
 
 | target (specification) | measured | where it comes from |
 |---|---|---|
 | 900 MHz, setup at SS with 5% OCV and 35 ps uncertainty | met: worst +18.1 ps (func, SS), in both modes at SS, TT and FF | sign-off run of run eighth-route (slack) |
-| hold with 10 ps uncertainty, at SS and FF (sign-off adds TT) | functional mode met, worst +3.8 ps at FF; shift mode not met: -9.1 ps at FF and -0.3 ps at TT on `in_desc_word[9]` to its ingress flop (2 endpoints of 44,503) | sign-off run of run eighth-route (slack); fix in commit 2251607 |
+| hold with 10 ps uncertainty, at SS and FF (sign-off adds TT) | run eighth-route: functional mode met, worst +3.8 ps at FF; shift mode not met, -9.1 ps at FF and -0.3 ps at TT on `in_desc_word[9]` to its ingress flop (2 endpoints of 44,503). Run ninth-route: met in both modes, worst +2.0 ps (shift, FF) | sign-off run of run eighth-route (slack); sign-off's slack check on run ninth-route |
 | read return at most 11 cycles, slot due, no contention | 9 cycles (`FIGURE read_return_cycles`) | bench run +test=latency in the same sign-off run |
 | one bundle written and one read every 12 cycles, refresh on | per-bank refresh: 12.00, no late bundle on its seed (7 of seeds 1 to 20 leave 1 to 3); all-bank refresh: not met, 12.29 with 84 of 3,604 bundles late on its seed, every seed of 1 to 20 late | bench runs +test=sustained_perbank and +test=workload, RTL of commit 1c33eda; tb/pending |
-| clk_core insertion at most 350 ps, skew at most 80 ps (targets 300 and 60, and 20 ps of margin) | limit met, margin not: 349.1 ps and 57.6 ps at SS, 251.6 and 49.3 ps at FF | scripts/clock_report.tcl on run eighth-route, rebuilt (runs/eighth-signoff.rst) |
+| clk_core insertion at most 350 ps, skew at most 80 ps (targets 300 and 60, and 20 ps of margin) | run eighth-route: limit met, margin not, 349.1 ps and 57.6 ps at SS, 251.6 and 49.3 ps at FF; run ninth-route: not met, 352.5 ps and 61.0 ps at SS | scripts/clock_report.tcl on run eighth-route, rebuilt (runs/eighth-signoff.rst), and on run ninth-route |
 | clock-pin slew at TT at most 60 ps (sign-off) | met: 37.6 ps, no pin over, in both modes | sign-off run of run eighth-route (clocks, 16 of 16) |
 | rclk insertion at most 350 ps and capture skew at most 80 ps per lane | lane 0 190.8 and 7.1 ps, lane 1 207.2 and 5.8 ps at SS; lane inputs' hold at the pins 29.4 ps or more | runs/capture_table.rst, run eighth-route rebuilt |
 | port budgets (ingress 500 ps, egress 450 ps, PHY 390 ps, lanes 100 to 500 ps at the pin) | met in the functional mode: sdc (22 of 22), constrained (19 of 19) and exceptions (3 of 3) pass, and every functional slack item passes; port-register skew at most 15.7 ps against 55.6 | sign-off run of run eighth-route |
@@ -102,10 +103,11 @@ Open; the first five are listed in tb/pending with their figures:
 - an early all-bank refresh request that falls every other cycle when the two channels take turns;
 - shift-mode hold on the core inputs: -9.1 ps at FF in the sign-off run of run eighth-route. Global route
   now keeps 15 ps plus the core tree's lead over the mean of all trees on every input timed against
-  clk_core (commit 2251607): 46 more delay cells at global route with the stage figures unchanged, not yet
-  routed and signed off;
-- the core clock's insertion at SS: 349.1 ps against 350 (345.9 on the frozen RTL), against the clock
-  plan's 20 ps of margin. The latest registers sit behind nets that the leaf splits lengthened
+  clk_core (commit 2251607), and sign-off's slack check passes on run ninth-route, which routed it (+2.0 ps);
+  no whole sign-off run has judged that database;
+- the core clock's insertion at SS: 352.5 ps against 350 on run ninth-route, where 46 delay cells at the
+  ingress changed the routes and nothing in the clock stage, 349.1 ps on run eighth-route (345.9 on the
+  frozen RTL), against the clock plan's 20 ps of margin. The latest registers sit behind nets that the leaf splits lengthened
   (runs/sixth-route.rst). Moving those nets' buffers to their loads and clustering sinks within 30 um (run
   seventh-route, runs/seventh-route.rst) left the insertion at 345.5 ps and widened the skew to 75.3 ps, so
   that stage was reverted;
