@@ -44,6 +44,14 @@ third-route it passes, and on a copy in which one flop's SE pin
 (``u_calendar.clear_ready``) is driven through an inverter it fails with the
 same line and exit status 1. The grid's strap layers now include M7.
 
+The scan-enable test searched the scan enable's net (some 20,000 pins at
+placement) once for each of the 21,389 flops, which took about seven
+minutes of CI's run. It now keeps each net's answer. On the placed database
+of a CI run of commit 08f4a01 the check then took 10 s and passed, and on a
+copy in which one flop's SE pin (``u_calendar.clear_ready``) was moved to a
+net of its own it printed ``FAIL some scan flops are not on scan_en`` and
+``check_floorplan: 1 failed``, exit status 1.
+
 Project scripts on bad inputs
 -----------------------------
 

@@ -191,19 +191,34 @@ def clock_source(iterm):
             return None
 
 
-# the input port that drives a pin through buffers only, or None
+# the input port that drives a pin through buffers only, or None; each net's
+# answer is kept, since the scan enable's net holds some 20,000 pins and was
+# searched once for each flop (seven minutes of the CI run)
+port_of_net = {}
+
+
 def buffered_port(iterm):
+    walked = []
+    found = None
     while True:
         net = iterm.getNet()
         if net is None:
-            return None
+            break
+        if net.getId() in port_of_net:
+            found = port_of_net[net.getId()]
+            break
+        walked.append(net.getId())
         ports = [bterm.getName() for bterm in net.getBTerms() if bterm.getIoType() == "INPUT"]
         if ports:
-            return ports[0]
+            found = ports[0]
+            break
         drivers = [other for other in net.getITerms() if other.isOutputSignal()]
         if not drivers or not drivers[0].getInst().getMaster().getName().startswith("BUF"):
-            return None
+            break
         iterm = drivers[0].getInst().findITerm("A")
+    for net_id in walked:
+        port_of_net[net_id] = found
+    return found
 
 
 flops = [inst for inst in insts if inst.getMaster().getName().startswith("SDFH")]
