@@ -76,10 +76,15 @@ proc balance_gated_branches {block tap_net register_net buffer_cell} {
   set dbu [$block getDbUnitsPerMicron]
   lassign [clock_tree_below $register_net] register_sinks
   set register_arrivals [lmap iterm $register_sinks {arrival_ps [iterm_pin $iterm]}]
-  set target [median $register_arrivals]
-  puts [format "balance: %d registers on the register tree, arrivals %.1f to %.1f ps, median %.1f ps" \
+  # The placement estimate puts the gates' registers earlier against the
+  # register tree than the routes do: in run ninth-route their median stood
+  # 1.4 ps before the register tree's at this point and 9.5 ps after it once
+  # routed and extracted at SS, 10.9 ps apart. The target is moved by that.
+  set estimate_lead 10.9
+  set target [expr {[median $register_arrivals] - $estimate_lead}]
+  puts [format "balance: %d registers on the register tree, arrivals %.1f to %.1f ps, median %.1f ps, target %.1f ps" \
     [llength $register_sinks] [tcl::mathfunc::min {*}$register_arrivals] \
-    [tcl::mathfunc::max {*}$register_arrivals] $target]
+    [tcl::mathfunc::max {*}$register_arrivals] [median $register_arrivals] $target]
 
   # the tap's loads other than the register tree's root
   set roots {}
@@ -110,20 +115,62 @@ proc balance_gated_branches {block tap_net register_net buffer_cell} {
     set location [list [expr {[$box xMin] / double($dbu)}] [expr {[$box yMin] / double($dbu)}]]
     set before [median [lmap iterm $sinks {arrival_ps [iterm_pin $iterm]}]]
     set median $before
+    # The first buffer always goes in: it keeps the long wire to the gates'
+    # root off the trunk's last buffer, without which the whole register tree
+    # came 13 ps later at the global-route estimate (its median from 304.4 to
+    # 317.2 ps). More go in while each brings the median nearer the target;
+    # one that would leave it farther past the target than it was short is
+    # taken out.
     set count 0
-    set step 0
-    while {$count < 16} {
-      if {$count && $step <= 0} {
-        error "balance: a buffer before [$inst getName] did not delay its registers"
-      }
-      if {$target - $median < $step / 2.0 || $target - $median <= 0} break
-      insert_buffer -buffer_cell $buffer_cell -load_pins [list $pin] -location $location \
-        -buffer_name clock_gate_delay
+    while {$count < 16 && ($count == 0 || $target - $median > 0)} {
+      set added [sta::sta_to_db_inst [insert_buffer -buffer_cell $buffer_cell -load_pins [list $pin] \
+        -location $location -buffer_name clock_gate_delay]]
       estimate_parasitics -placement
       set next [median [lmap iterm $sinks {arrival_ps [iterm_pin $iterm]}]]
-      set step [expr {$next - $median}]
+      if {$next <= $median} {
+        error "balance: a buffer before [$inst getName] did not delay its registers"
+      }
+      if {$count > 0 && $next - $target > $target - $median} {
+        set input_net [[$added findITerm A] getNet]
+        set output_net [[$added findITerm Y] getNet]
+        foreach iterm [$output_net getITerms] {
+          if {[$iterm getInst] eq $added} continue
+          $iterm disconnect
+          $iterm connect $input_net
+        }
+        odb::dbInst_destroy $added
+        odb::dbNet_destroy $output_net
+        estimate_parasitics -placement
+        puts [format "balance: a buffer before %s would put its median at %.1f ps, %.1f ps past the target; left out" \
+          [$inst getName] $next [expr {$next - $target}]]
+        break
+      }
       set median $next
+      set last $added
       incr count
+    }
+    # The last buffer takes the size that brings the median nearest the target:
+    # a step of the smallest is about 25 ps, too coarse for a tail of 13 ps.
+    if {$count > 0} {
+      set best_master [$last getMaster]
+      set best_median $median
+      foreach size {BUFx12f BUFx16f} {
+        set master [[ord::get_db] findMaster [regsub {^BUF[^_]*} [$best_master getName] $size]]
+        if {$master eq "NULL"} {
+          error "balance: no $size beside [$best_master getName]"
+        }
+        $last swapMaster $master
+        estimate_parasitics -placement
+        set sized [median [lmap iterm $sinks {arrival_ps [iterm_pin $iterm]}]]
+        if {abs($sized - $target) < abs($best_median - $target)} {
+          set best_master $master
+          set best_median $sized
+        }
+      }
+      $last swapMaster $best_master
+      estimate_parasitics -placement
+      set median [median [lmap iterm $sinks {arrival_ps [iterm_pin $iterm]}]]
+      puts [format "balance: the last buffer before %s is a %s" [$inst getName] [$best_master getName]]
     }
     incr inserted $count
     puts [format "balance: %d registers below %s, median %.1f ps, %d buffers before it, median now %.1f ps" \

@@ -438,6 +438,176 @@ foreach iterm $sram_clock_pins {
     [um [lindex $spot 0]] [um [lindex $spot 1]] $best]
 }
 
+# the clock gates' tree flattened
+# The tree builder gives the 32 window entry gates, which stand within about
+# 20 um of each other, a tree of three levels below its own root (about 75 ps
+# at SS in run ninth-route). Their clock pins are put straight on the root's
+# net, which is placed at their centre, and the levels between are removed;
+# the time saved goes to the level below each gate (wide branch nets split)
+# and to the delay before the gates' tree (flow/balance.tcl).
+set gate_root ""
+foreach iterm [net_loads [$block findNet clock_tap]] {
+  set output [[$iterm getInst] findITerm Y]
+  if {$output eq "NULL" || [$output getNet] eq "NULL"} continue
+  if {[[$output getNet] getName] eq "clock_tap_regs"} continue
+  if {$gate_root ne ""} {
+    error "cts: more than one root beside the register tree on the tap"
+  }
+  set gate_root [$iterm getInst]
+}
+if {$gate_root eq "" || ![string match BUF* [[$gate_root getMaster] getName]]} {
+  error "cts: no buffer at the root of the clock gates' tree"
+}
+set gate_net [[$gate_root findITerm Y] getNet]
+set gate_pins {}
+set between {}
+set queue [list $gate_net]
+while {[llength $queue]} {
+  set queue [lassign $queue current]
+  foreach iterm [net_loads $current] {
+    set inst [$iterm getInst]
+    set master [[$inst getMaster] getName]
+    if {[string match ICG* $master]} {
+      lappend gate_pins $iterm
+    } elseif {[string match BUF* $master]} {
+      lappend between $inst
+      lappend queue [[$inst findITerm Y] getNet]
+    } else {
+      error "cts: [$inst getName] ($master) in the clock gates' tree"
+    }
+  }
+}
+foreach iterm $gate_pins {
+  $iterm disconnect
+  $iterm connect $gate_net
+}
+foreach inst $between {
+  set net [[$inst findITerm Y] getNet]
+  odb::dbInst_destroy $inst
+  odb::dbNet_destroy $net
+}
+place_at $gate_root {*}[centre_of $gate_pins]
+puts [format "cts: %d clock gates on the root of their tree, %d buffers between removed" \
+  [llength $gate_pins] [llength $between]]
+
+# wide branch nets split
+# One level above the leaves, the tree builder leaves nets that span far:
+# in run ninth-route each window entry gate's first buffer drove 9 to 15
+# leaf buffers over 52 to 80 um, a stage of 46 to 81 ps at SS against about
+# 25 ps for a branch of the register tree, and the latest 40 registers of the
+# core clock (up to 352.5 ps) sat below the four widest of them; the register
+# tree's latest registers (332.3 ps) sat below a level-6 net of 18 leaves
+# over 59 um (53 ps). At the global-route estimate, the latest registers
+# sat below level-6 nets of 20 to 23 leaves (48 ps). A core-clock net that
+# drives leaf buffers and whose farthest load lies more than 40 um from its
+# driver, or that drives more than 12 loads, is split in two across its
+# longer side. In the register tree the driver is copied on the same input
+# net and each is placed at the centre of its half, as for a leaf. Below a
+# window entry gate the gate's own buffer stays beside it and drives a new
+# buffer at the centre of each half: a copy there would leave the gate itself
+# driving the long wires (72 ps from an ICGx3 to three such buffers, at the
+# placement estimate). Splits repeat until every such net is within reach.
+set branch_reach [dbu 40.0]
+set branch_fanout 12
+
+proc core_branches {} {
+  set branches {}
+  foreach inst [$::block getInsts] {
+    set master [[$inst getMaster] getName]
+    if {![string match BUF* $master]} continue
+    set input [$inst findITerm A]
+    set output [$inst findITerm Y]
+    if {$input eq "NULL" || $output eq "NULL"} continue
+    if {[$input getNet] eq "NULL" || [$output getNet] eq "NULL"} continue
+    set net [$output getNet]
+    if {[$net getSigType] ne "CLOCK"} continue
+    # only the level above the leaves: most buffer loads clock registers or an
+    # SRAM (a leaf may also drive a lockup latch's inverter or a repeater),
+    # and the net itself drives more buffers than registers
+    set buffer_loads 0
+    set leaf_loads 0
+    set register_loads 0
+    foreach iterm [net_loads $net] {
+      set load [$iterm getInst]
+      if {[string match SDFH* [[$load getMaster] getName]]} {
+        incr register_loads
+      }
+      if {![string match BUF* [[$load getMaster] getName]]} continue
+      incr buffer_loads
+      set load_output [$load findITerm Y]
+      if {$load_output eq "NULL" || [$load_output getNet] eq "NULL"} continue
+      foreach below [net_loads [$load_output getNet]] {
+        set below_master [[$below getInst] getMaster]
+        if {[string match SDFH* [$below_master getName]] || [$below_master isBlock]} {
+          incr leaf_loads
+          break
+        }
+      }
+    }
+    set drives_buffer [expr {$buffer_loads > 0}]
+    set above_leaves [expr {2 * $leaf_loads > $buffer_loads && $register_loads < $buffer_loads}]
+    if {!$drives_buffer || !$above_leaves} continue
+    if {[clock_source $input] ne "clk_core"} continue
+    dict set branches [$net getName] $net
+  }
+  return [dict values $branches]
+}
+
+set branch_split_count 0
+set gate_level_count 0
+set queue [core_branches]
+while {[llength $queue]} {
+  set queue [lassign $queue net]
+  set loads [net_loads $net]
+  if {[llength $loads] < 2 || ([leaf_span $net] <= $branch_reach && [llength $loads] <= $branch_fanout)} continue
+  set xs [lmap iterm $loads {lindex [iterm_xy $iterm] 0}]
+  set ys [lmap iterm $loads {lindex [iterm_xy $iterm] 1}]
+  set axis [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] >= [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? 0 : 1}]
+  set order [lsort -integer -indices [lmap iterm $loads {lindex [iterm_xy $iterm] $axis}]]
+  set half [expr {[llength $loads] / 2}]
+  set first [lmap index [lrange $order 0 [expr {$half - 1}]] {lindex $loads $index}]
+  set second [lmap index [lrange $order $half end] {lindex $loads $index}]
+
+  set driver [leaf_driver $net]
+  set input_net [[$driver findITerm A] getNet]
+  if {[string match ICG* [[[[$input_net getFirstOutput] getInst] getMaster] getName]]} {
+    # below a clock gate: the gate keeps its one buffer beside it, which now
+    # drives a buffer at the centre of each half
+    set index 0
+    foreach part [list $first $second] {
+      set branch [odb::dbInst_create $block [$driver getMaster] clock_branch_${branch_split_count}_$index]
+      [$branch findITerm A] connect $net
+      set branch_net [odb::dbNet_create $block clock_branch_net_${branch_split_count}_$index]
+      $branch_net setSigType CLOCK
+      [$branch findITerm Y] connect $branch_net
+      foreach iterm $part {
+        $iterm disconnect
+        $iterm connect $branch_net
+      }
+      place_at $branch {*}[centre_of $part]
+      lappend queue $branch_net
+      incr index
+    }
+    incr gate_level_count
+  } else {
+    # in the register tree: a copy of the driver on the same input net
+    set copy [odb::dbInst_create $block [$driver getMaster] clock_branch_$branch_split_count]
+    [$copy findITerm A] connect $input_net
+    set copy_net [odb::dbNet_create $block clock_branch_net_$branch_split_count]
+    $copy_net setSigType CLOCK
+    [$copy findITerm Y] connect $copy_net
+    foreach iterm $second {
+      $iterm disconnect
+      $iterm connect $copy_net
+    }
+    place_at $driver {*}[centre_of $first]
+    place_at $copy {*}[centre_of $second]
+    lappend queue $net $copy_net
+  }
+  incr branch_split_count
+}
+puts "cts: $branch_split_count branch splits for a reach of [um $branch_reach] um and $branch_fanout loads, $gate_level_count of them a level below a clock gate"
+
 estimate_parasitics -placement
 detailed_placement
 check_placement -verbose
