@@ -99,7 +99,7 @@ reset-xcheck:
 vt-share: $(BACKEND)/final.odb
 	openroad -no_init -no_splash -exit -python scripts/vt_share.py $(BACKEND)/final.odb $(FLOW)/scan.odb $(FLOW)/placed.odb
 
-backend-checks: clock-report capture-table scan-shift shift-exceptions reset-xcheck vt-share
+backend-checks: check-floorplan clock-report capture-table scan-shift shift-exceptions reset-xcheck vt-share
 
 # hold buffers by the endpoints they serve, and the estimate error of hold slack
 .PHONY: hold-buffers
@@ -113,7 +113,7 @@ hold-buffers: $(BACKEND)/final.odb
 signoff: backend
 	status=0; \
 	signoff run signoff/valley_tm.toml --record --out $(BUILD)/signoff/full -j $(THREADS) || status=1; \
-	for check in clock-report capture-table scan-shift shift-exceptions vt-share reset-xcheck; do \
+	for check in check-floorplan clock-report capture-table scan-shift shift-exceptions vt-share reset-xcheck; do \
 	  $(MAKE) --no-print-directory $$check || status=1; \
 	done; \
 	exit $$status
