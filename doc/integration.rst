@@ -27,9 +27,9 @@ by 1.08 um on every side.
    * - core
      - 309.42 by 206.01 um
    * - starting utilisation
-     - 53.4% (run eighth-route)
+     - 53.4% (release run)
    * - placed instances, without tap cells
-     - 132,063 (run eighth-route)
+     - 132,063 (release run)
    * - SRAMs
      - eight 256x64 (calendar), eight 256x128 (write and reorder buffers),
        in one row across the middle of the block
@@ -89,30 +89,30 @@ Clocks
    * - ``clk_core``
      - north edge, northeast corner
      - 1.111 ns
-     - 349.1, 57.6
-     - 251.6, 49.3
+     - 321.5, 31.8
+     - 229.3, 31.7
    * - ``rclk0``
      - south edge, centre of lane 0
      - 1.111 ns
-     - 190.8, 7.1
-     - 128.4, 6.8
+     - 192.3, 8.3
+     - 129.8, 8.2
    * - ``rclk1``
      - south edge, centre of lane 1
      - 1.111 ns
-     - 207.2, 5.8
-     - 138.3, 6.0
+     - 205.2, 6.4
+     - 137.3, 6.5
 
 Insertion is the latest rising-edge arrival at a register from the block's
-clock pin, with the late derate and the extracted parasitics of run
-eighth-route. Skew is the spread of those arrivals. For ``clk_core`` the
+clock pin, with the late derate and the extracted parasitics of the release
+run (runs/release-1.0.rst). Skew is the spread of those arrivals. For ``clk_core`` the
 registers are its 16,755 scan flops, and for a read clock its lane's 257
 capture flops. The specification allows 350 ps of insertion and 80 ps of
 skew. The port budgets below are referenced to the mean ``clk_core``
 arrival at the registers, taken midway between the early and late arrival.
-In the sign-off run of run eighth-route that mean was 290.4 ps at SS, 233.1
-ps at TT and 204.0 ps at FF. The lane means were 173.3 and 183.0 ps at SS,
-and 113.8 and 121.8 ps at FF, and the scan clock's mean over all three trees
-in shift mode was 266.0 ps at SS and 185.3 ps at FF.
+In the sign-off run of the release run that mean was 284.1 ps at SS, 228.4
+ps at TT and 199.9 ps at FF. The lane means were 173.7 and 180.2 ps at SS,
+and 114.2 and 119.3 ps at FF, and the scan clock's mean over all three trees
+in shift mode was 267.2 ps at SS and 183.3 ps at FF.
 
 ``rclk0`` and ``rclk1`` are forwarded by the PHY at the core frequency with
 unknown phase. They are asynchronous to ``clk_core`` and to each other, and
@@ -193,8 +193,8 @@ register whose arrival is nearest the mean over all ``clk_core`` registers,
 at every corner, and not from the clock pin. The tree insertion therefore
 gives the chip no credit. A chip register that launches into ingress or
 captures from egress must be clocked at that mean arrival for the budgets to
-hold. Sign-off's clocks check on run eighth-route gave a ``clk_core`` port
-skew of 13.7 ps at SS against its limit of 55.6 ps. The read lanes
+hold. Sign-off's clocks check on the release run gave a ``clk_core`` port
+skew of 14.1 ps at SS and 15.8 ps at FF against its limit of 55.6 ps. The read lanes
 are timed from the lane clock at its pin, as the PHY launches them.
 
 The budgets were closed with a BUFx4 driving every input, a BUFx8 driving each
@@ -327,7 +327,7 @@ Rate and read return
 ====================
 
 The figures come from the testbench's runs on the RTL of commit 1c33eda, the
-RTL of run eighth-route, unless the row names another commit.
+RTL of the release run, unless the row names another commit.
 
 .. list-table::
    :header-rows: 1
@@ -448,7 +448,7 @@ lockup latch. Chain n runs from ``scan_in[n]`` to ``scan_out[n]``.
      - 579 or 580
 
 The flops of each domain are split into chains of equal count, in vertical
-slabs by location. Run eighth-route's scan shift simulation shifted all 32
+slabs by location. The release run's scan shift simulation shifted all 32
 chains, 21,389 flops, through the final netlist, the longest of 699 flops.
 Each flop passes the chain on from its QN output, so a chain inverts at every
 flop and at every inverter on it, and the test program takes each chain's
@@ -465,7 +465,7 @@ not timed from the elastic-buffer words into the reorder SRAMs. What an SRAM
 takes in while the chains shift stays in it, and a later capture cycle can
 read it. The test program must therefore take every SRAM output as unknown in
 capture. The shift-mode hold cuts rest on that rule and on two facts of the
-final netlist that run eighth-route's shift-exception check confirmed: every
+final netlist that the release run's shift-exception check confirmed: every
 scan flop takes its scan enable from ``scan_en`` through buffers only, and no
 SI pin is fed from an SRAM.
 
@@ -552,15 +552,14 @@ Open items
   cannot judge the block while the all-bank run fails. On the eleven runs
   that pass (frozen RTL), coverage is 99.50% of lines and 99.04% of branches,
   and 26 of 30 mutants (19 of 20 in control logic) are caught.
-* The ``clk_core`` insertion at SS keeps 0.9 ps of its 350 ps limit on run
-  eighth-route and is 352.5 ps on run ninth-route, whose routes alone moved
-  it, against the clock plan's margin of 20 ps.
-* The whole sign-off run of run eighth-route failed shift-mode hold on one
-  core input, ``in_desc_word[9]``, by 9.1 ps at FF and 0.3 ps at TT. Shift
-  mode times the inputs against the scan clock's mean over all three trees,
-  which lies before the core's. The flow now keeps that difference at global
-  route, and sign-off's slack check passes on run ninth-route, which routed
-  it, with 2.0 ps at FF. No whole sign-off run has judged that database.
+* The release run failed shift-mode hold at FF on four ingress inputs,
+  ``in_desc_word[2]``, ``[59]``, ``[46]`` and ``[61]``, by 6.9, 5.5, 1.5 and
+  0.9 ps at their ``u_ingress.u_desc_input.spare`` flops. Shift mode times
+  the inputs against the scan clock's mean over all three trees, 16.6 ps
+  before the core's at FF. The flow keeps that difference and 15 ps more at
+  global route, but the extracted routes took up to 19.4 ps of hold from
+  these pins. A chip register that launches these inputs in shift mode needs
+  7 ps more hold than the budget table gives, until this is mended.
 * The ECO stage mends only what a same-footprint swap can (hold by RVT swaps,
   slew by SLVT driver swaps), because its incremental detailed route reached
   1.8 million markers after a fifth of its first pass. A change that needs

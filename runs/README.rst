@@ -200,6 +200,15 @@ SRAMs aside. The records beside this file say what each run decided.
      - router 0
      -
      - 132,063 placed, without taps
+   * - release-1.0, clock stage of commit 67176c8 (RTL of commit 1c33eda)
+     - GDS, views and the whole sign-off (SIGNOFF FAIL on shift-mode hold)
+     - 18.0 (sign-off)
+     - 0
+     - -6.9 (sign-off, shift mode, FF)
+     - 0.10
+     - router 0
+     -
+     - 132,063 placed, without taps
 
 Records
 -------
@@ -243,9 +252,12 @@ Records
 * ninth-route: the global-route margin for core inputs routed, sign-off's
   slack check passing on it, and the core clock's insertion over its limit
   from the changed routes alone.
+* release-1.0: the clock stage that gave the core clock its margin (321.5 ps
+  at SS), and the release's ``make signoff`` from an empty build folder with
+  every check, its shift-mode hold miss at FF on four ingress inputs, the
+  capture table and the views.
 
-The picture final.png shows the final database of run eighth-route as
-rebuilt for its sign-off run, and
+The picture final.png shows the final database of the release run, and
 placed.png the placement of run second-route: SRAMs hatched, the capture fences
 outlined at the south edge, and cells coloured by unit (ingress dark blue,
 configuration and egress light blue, calendar purple, write buffer green,

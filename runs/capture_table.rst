@@ -19,29 +19,29 @@ slacks are those of the paths from the lane's data and valid inputs.
      - worst hold slack (ps)
    * - 0
      - SS
-     - 190.8
-     - 7.1
+     - 192.3
+     - 8.3
      - 499.8
-     - 41.7
+     - 42.4
    * - 0
      - FF
-     - 128.4
-     - 6.8
-     - 565.2
-     - 40.9
+     - 129.8
+     - 8.2
+     - 564.8
+     - 40.4
    * - 1
      - SS
-     - 207.2
-     - 5.8
-     - 483.4
-     - 29.4
+     - 205.2
+     - 6.4
+     - 479.8
+     - 31.7
    * - 1
      - FF
-     - 138.3
-     - 6.0
-     - 558.7
-     - 32.9
+     - 137.3
+     - 6.5
+     - 558.4
+     - 34.0
 
 The specification allows 350 ps of insertion and 80 ps of skew.
-Run eighth-route rebuilt, checkout aad235d: database ``build/backend/final.odb``, parasitics ``build/backend/final.spef``.
+Run release 1.0, checkout 67176c8-dirty: database ``build/backend/final.odb``, parasitics ``build/backend/final.spef``.
 This file is written by scripts/capture_table.py.

@@ -9,59 +9,67 @@ The specification is doc/plan.rst, and everything seen at the ports is in doc/in
 
 ![final layout](runs/final.png)
 
-The final database of run eighth-route (RTL of commit 1c33eda), rebuilt from an empty build folder: SRAMs
-hatched, capture fences at the south edge, cells coloured by unit, buffers and fillers grey.
+The final database of the release run (RTL of commit 1c33eda, flow of commit 67176c8), built from an empty
+build folder: SRAMs hatched, capture fences at the south edge, cells coloured by unit, buffers and fillers
+grey.
+
+## Release 1.0
+
+Tag `v1.0` marks this release. Its figures come from one `make signoff RUN="release 1.0" THREADS=10`,
+run from a clean checkout of commit 67176c8 with an empty build folder (runs/release-1.0.rst). That run
+built every stage to GDS and the hand-off views, ran the whole sign-off and the project's own checks, and
+took 12,844 s (3 h 34 min), 5,737 s of it in sign-off, and exited with status 2 on the sign-off
+verdict; every project check passed. The commits from 67176c8 to the tag add the run's records, the documents, the clock
+diagnostic scripts/clock_tail.tcl and the floorplan check in `make signoff`'s list of checks (commit ff4c3c1), which the release's list had left out
+and which was run by hand on the same build right after (it passed); no stage input changed, so a rebuild
+at the tag reuses the release run's stages.
+
+The block is **not signed off**. The release run ended
+
+    SIGNOFF FAIL valley_tm (not signed off): 21 passed; failed: slack; open: bench, coverage, mutants,
+    gatesim, power, ir; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+Slack failed on shift-mode hold at FF only: four ingress inputs (`in_desc_word[2]`, `[59]`, `[46]` and
+`[61]`) reach their `u_ingress.u_desc_input.spare` flops 6.9, 5.5, 1.5 and 0.9 ps short, 14.7 ps in all,
+of 44,503 endpoints; every functional item and shift mode at SS and TT pass. Global route kept 15 ps plus
+the core tree's lead over the scan clock's reference (14.2 ps at its estimate) on these pins, but the routes
+took 19.4 ps of hold from the worst of them (functional hold at FF +9.8 ps once extracted) and the lead grew
+to 16.6 ps. Bench, coverage, mutants, gatesim, power and IR drop are open on the all-bank workload run and
+the O1 run, each listed in tb/pending. Figures that rest on the fakeram SRAMs' typical-only timing view are
+estimates. The block is flat, so flat timing across a hierarchy does not apply.
 
 ## Targets and measured results
 
-The block is **not signed off**. The last whole sign-off run (runs/eighth-signoff.rst) judged run
-eighth-route's database, rebuilt from an empty build folder with the stage inputs of commit aad235d, and
-ended SIGNOFF FAIL on two checks. Slack failed on one core input in shift mode (-9.1 ps of hold at FF), for
-which global route now keeps a margin (commit 2251607). Run ninth-route routed that margin, and sign-off's
-slack check passes on it (+2.0 ps at FF in shift mode, runs/ninth-route.rst), but its core clock insertion
-came to 352.5 ps at SS, over the 350 ps limit, so no database yet meets both. Gatesim failed on the O1 run, which fails on the RTL too and is now listed for both netlists. The
-sustained rate with all-bank refresh misses its limit after five well-founded attempts, and the bench,
-coverage, mutants, power and IR drop stay open on it. The core clock's insertion kept 0.9 ps of its limit on
-run eighth-route and lost it on run ninth-route by routing alone, against the clock plan's 20 ps of margin. Each miss is in tb/pending with what it keeps sign-off from
-judging. Figures that rest on the fakeram SRAMs' typical-only timing view are estimates. The block is flat,
-so flat timing across a hierarchy does not apply.
-
 | target (specification) | measured | where it comes from |
 |---|---|---|
-| 900 MHz, setup at SS with 5% OCV and 35 ps uncertainty | met: worst +18.1 ps (func, SS), in both modes at SS, TT and FF | sign-off run of run eighth-route (slack) |
-| hold with 10 ps uncertainty, at SS and FF (sign-off adds TT) | run eighth-route: functional mode met, worst +3.8 ps at FF; shift mode not met, -9.1 ps at FF and -0.3 ps at TT on `in_desc_word[9]` to its ingress flop (2 endpoints of 44,503). Run ninth-route: met in both modes, worst +2.0 ps (shift, FF) | sign-off run of run eighth-route (slack); sign-off's slack check on run ninth-route |
-| read return at most 11 cycles, slot due, no contention | 9 cycles (`FIGURE read_return_cycles`) | bench run +test=latency in the same sign-off run |
+| 900 MHz, setup at SS with 5% OCV and 35 ps uncertainty | met: worst +18.0 ps (func, SS), in both modes at SS, TT and FF | release run, sign-off (slack) |
+| hold with 10 ps uncertainty, at SS and FF (sign-off adds TT) | functional mode met, worst +2.4 (FF) ps; shift mode met at SS (+5.1 ps) and TT (+3.4 ps), not at FF: -6.9 ps on `in_desc_word[2]`, 4 of 44,503 endpoints | release run, sign-off (slack) |
+| read return at most 11 cycles, slot due, no contention | 9 cycles (`FIGURE read_return_cycles`) | release run, sign-off's bench run +test=latency |
 | one bundle written and one read every 12 cycles, refresh on | per-bank refresh: 12.00, no late bundle on its seed (7 of seeds 1 to 20 leave 1 to 3); all-bank refresh: not met, 12.29 with 84 of 3,604 bundles late on its seed, every seed of 1 to 20 late | bench runs +test=sustained_perbank and +test=workload, RTL of commit 1c33eda; tb/pending |
-| clk_core insertion at most 350 ps, skew at most 80 ps (targets 300 and 60, and 20 ps of margin) | run eighth-route: limit met, margin not, 349.1 ps and 57.6 ps at SS, 251.6 and 49.3 ps at FF; run ninth-route: not met, 352.5 ps and 61.0 ps at SS | scripts/clock_report.tcl on run eighth-route, rebuilt (runs/eighth-signoff.rst), and on run ninth-route |
-| clock-pin slew at TT at most 60 ps (sign-off) | met: 37.6 ps, no pin over, in both modes | sign-off run of run eighth-route (clocks, 16 of 16) |
-| rclk insertion at most 350 ps and capture skew at most 80 ps per lane | lane 0 190.8 and 7.1 ps, lane 1 207.2 and 5.8 ps at SS; lane inputs' hold at the pins 29.4 ps or more | runs/capture_table.rst, run eighth-route rebuilt |
-| port budgets (ingress 500 ps, egress 450 ps, PHY 390 ps, lanes 100 to 500 ps at the pin) | met in the functional mode: sdc (22 of 22), constrained (19 of 19) and exceptions (3 of 3) pass, and every functional slack item passes; port-register skew at most 15.7 ps against 55.6 | sign-off run of run eighth-route |
-| SLVT at most 35% of cells | 1.4% (2,050 of 149,282 cells, the rest LVT) | scripts/vt_share.py on run eighth-route |
-| starting utilisation 53%, outline about 1.5:1 with the long side on the PHY, die area at most 65,000 um2 (locked goal) | 53.4%, 311.58 by 208.17 um (1.50:1), 64,862 um2 | sign-off run of run eighth-route (goals), scripts/vt_share.py |
-| about 132,000 placed instances (the plan's size, corrected from the first estimate of 50,000) | met: 132,063 without taps, 1.00 times the plan; sign-off's size check counts 121,340 cells against 150,000 | scripts/vt_share.py and the sign-off run of run eighth-route |
-| signal routing M1 to M7, power M8 and M9, static IR drop at most 3% | signals on M2 to M7, 0 router violations, sign-off's routing, drc and lvs pass; static drop 2.71% (19.0 mV) on VDD and 2.20% on VSS at 94.9 mW with the per-bank run's activity | sign-off run of run eighth-route; the drop from a separate sign-off run of power and ir on run fifth-route with the per-bank run as the workload |
-| capture-strip fence of seven rows by 80 um per lane | 80.0 by 1.89 um, 257 flops per lane | `make check-floorplan` on the placement of run fifth-route and of the CI runs |
+| clk_core insertion at most 350 ps, skew at most 80 ps (targets 300 and 60, and 20 ps of margin) | met with the margin: 321.5 ps and 31.8 ps at SS, 229.3 and 31.7 ps at FF | release run, scripts/clock_report.tcl |
+| clock-pin slew at TT at most 60 ps (sign-off) | met: 42.4 ps, no pin over, in both modes | release run, sign-off (clocks) |
+| rclk insertion at most 350 ps and capture skew at most 80 ps per lane | lane 0 192.3 and 8.3 ps, lane 1 205.2 and 6.4 ps at SS; lane inputs' hold at the pins 31.7 ps or more | runs/capture_table.rst, release run |
+| port budgets (ingress 500 ps, egress 450 ps, PHY 390 ps, lanes 100 to 500 ps at the pin) | met in the functional mode: sdc (22 of 22), constrained (19 of 19) and exceptions (3 of 3) pass, and every functional slack item passes; port-register skew at most 15.8 ps against 55.6 | release run, sign-off |
+| SLVT at most 35% of cells | 1.5% (2,176 of 148,818 cells, the rest LVT) | release run, scripts/vt_share.py |
+| starting utilisation 53%, outline about 1.5:1 with the long side on the PHY, die area at most 65,000 um2 (locked goal) | 53.4%, 311.58 by 208.17 um (1.50:1), 64,862 um2 | release run, sign-off (goals) and scripts/vt_share.py |
+| about 132,000 placed instances (the plan's size, corrected from the first estimate of 50,000) | met: 132,063 without taps, 1.00 times the plan; sign-off's size check counts 121,340 cells against 150,000 | release run, scripts/vt_share.py and sign-off (size) |
+| signal routing M1 to M7, power M8 and M9, static IR drop at most 3% | signals on M2 to M7, 0 router violations, sign-off's routing, drc and lvs pass; static drop 2.71% (19.0 mV) on VDD and 2.20% on VSS at 94.9 mW with the per-bank run's activity | release run; the drop from a separate sign-off run of power and ir on run fifth-route with the per-bank run as the workload |
+| capture-strip fence of seven rows by 80 um per lane | 80.0 by 1.89 um, 257 flops per lane | `make check-floorplan` on the release run's placement |
 
 ## Sign-off run
 
-`make signoff RUN="eighth-route rebuilt" THREADS=10`, that is `signoff run signoff/valley_tm.toml --record`
-(signoff 1.6d, ten jobs), ran for 5,552 s on the rebuilt final database of run eighth-route:
-
-    SIGNOFF FAIL valley_tm (not signed off): 21 passed; failed: gatesim, slack; open: bench, coverage,
-    mutants, power, ir; not applicable: frozen, antenna, rebuilt, levels, faults, record
-
-Its 14 figures are in runs/signoff.csv, and runs/eighth-signoff.rst has every check.
+The release run's `signoff run signoff/valley_tm.toml --record` (signoff 1.6d, ten jobs) took 5,737 s.
+Its figures are in runs/signoff.csv, and runs/release-1.0.rst has every check.
 
 | check | verdict | figure or cause |
 |---|---|---|
-| lock, size, design, structure, equiv, grid, lvs, placement, crossings, macros, drc, rtl, parasitics, electrical, corners, exceptions, constrained, sdc, routing, goals | pass | rtl: 4 of 66,560 compare points rest on random cycles; equiv and rtl compare with scan_en = 0 only; electrical: worst slew 315.2 ps against 320 ps at SS on a scan-enable pin; drc ran on 135 of 672 windows, and 99,825 markers lie in 15 rules that stock blocks break too; lvs: the kit has no LVS deck, so the GDS's metal and vias were traced to the cells' pins |
-| clocks | pass, 16 of 16 | clock-pin slew at TT 37.6 ps |
-| slack | fail, 34 of 36 | shift-mode hold on `in_desc_word[9]`: -9.1 ps at FF, -0.3 ps at TT |
-| gatesim | fail, 20 of 24 | the workload run (listed) and the O1 run on seed 11 (failing on the RTL too, listed since) |
-| bench | open | the workload run (all-bank rate) and the O1 run, 15 of 17 items |
-| coverage, mutants | open | cannot run while the workload run fails; 99.50% / 99.04% and 26 of 30, 19 of 20 on the runs that passed on the frozen RTL |
+| lock, size, design, structure, equiv, grid, lvs, placement, crossings, macros, drc, rtl, parasitics, electrical, corners, exceptions, constrained, sdc, routing, goals | pass | size: 121,340 cells against 150,000; rtl: 4 of 66,560 compare points rest on random cycles; equiv and rtl compare with scan_en = 0 only; electrical: worst slew 314.9 ps against 320 ps (FF, on `wire31750/A`); drc ran on 135 of 672 windows, and 100,347 markers lie in 15 rules that stock blocks break too; lvs: the kit has no LVS deck, so the GDS's metal and vias were traced to the cells' pins; routing: 0 opens and 0 shorts in 150,185 nets |
+| clocks | pass, 16 of 16 | clock-pin slew at TT 42.4 ps; port-register skew at most 15.8 ps (`clk_core`, FF) against 55.6 |
+| slack | fail, 35 of 36 | setup +18.0 ps (func, SS); functional hold +2.4 ps (FF); shift-mode hold -6.9 ps at FF on 4 endpoints, `in_desc_word[2]`, `[59]`, `[46]` and `[61]` to their ingress flops |
+| bench | open | the workload run (all-bank rate) and the O1 run, 15 of 17 items, both listed |
+| coverage, mutants, gatesim | open | the workload and O1 runs (listed); gatesim 20 of 24, the two runs on both netlists; coverage 99.50% / 99.04% and mutants 26 of 30, 19 of 20 on the runs that passed on the frozen RTL |
 | power, ir | open (workload) | with the per-bank run as the workload, a separate run on run fifth-route passed both: 94.9 mW, 2.71% static drop |
-| frozen, rebuilt, antenna, levels, faults, record | not applicable | nothing frozen, rebuilt, hardened or faulted is listed; the kit has no antenna rules; record wrote its figures without a reference to compare |
+| frozen, rebuilt, antenna, levels, faults, record | not applicable | nothing frozen, rebuilt, hardened or faulted is listed; the kit has no antenna rules; record wrote its 14 figures without a reference to compare |
 
 ## What is closed and what is open
 
@@ -73,10 +81,12 @@ cases, and the rate model with its minimum-batch picker and tests; the full RTL 
 self-checking testbench with twelve runs, ten of which pass, and four extra runs, of which the two
 light-load runs and the held-read run pass; the constraints for both modes; the flow from synthesis through
 placement, clock trees, global and detailed routing, an ECO stage, finishing and views (flow/backend.mk),
-which rebuilds run eighth-route exactly from an empty build folder; the floorplan check, the four-state
-reset check, the scan shift, the shift-exception proof, the SLVT and size script and the hold-buffer
-classes, each seen to fail on a bad input (runs/flow-checks.rst, runs/hold-buffers.rst); the clock report
-and the capture table; a whole sign-off run on the current RTL, in which drc, lvs, clocks, routing and every
+which the release run took from an empty build folder to a routed database with 0 router violations; the
+core clock's insertion with the clock plan's margin (321.5 ps at SS against 350, from 352.5 ps, by the
+clock stage of commit 67176c8, judged at the placement and global-route estimates first); the floorplan
+check, the four-state reset check, the scan shift, the shift-exception proof, the SLVT and size script and
+the hold-buffer classes, each seen to fail on a bad input (runs/flow-checks.rst, runs/hold-buffers.rst);
+the clock report and the capture table; the release run, in which drc, lvs, clocks, routing and every
 functional timing item pass.
 
 Open; the first five are listed in tb/pending with their figures:
@@ -101,18 +111,17 @@ Open; the first five are listed in tb/pending with their figures:
 - a bundle whose slot passes before it is written leaves as RSN_LATE and is written afterwards, while the
   traffic contract lets its address be reused once it has left (test=core_reset, seed 5, on commit e892bd1);
 - an early all-bank refresh request that falls every other cycle when the two channels take turns;
-- shift-mode hold on the core inputs: -9.1 ps at FF in the sign-off run of run eighth-route. Global route
-  now keeps 15 ps plus the core tree's lead over the mean of all trees on every input timed against
-  clk_core (commit 2251607), and sign-off's slack check passes on run ninth-route, which routed it (+2.0 ps);
-  no whole sign-off run has judged that database;
-- the core clock's insertion at SS: 352.5 ps against 350 on run ninth-route, where 46 delay cells at the
-  ingress changed the routes and nothing in the clock stage, 349.1 ps on run eighth-route (345.9 on the
-  frozen RTL), against the clock plan's 20 ps of margin. The latest registers sit behind nets that the leaf splits lengthened
-  (runs/sixth-route.rst). Moving those nets' buffers to their loads and clustering sinks within 30 um (run
-  seventh-route, runs/seventh-route.rst) left the insertion at 345.5 ps and widened the skew to 75.3 ps, so
-  that stage was reverted;
-- the hold buffers: 13,962 hold cells, 12,263 of them on scan-in pins fed straight from the previous flop
-  (runs/hold-buffers.rst). The clock stage's 15 ps margin covers the placement estimate's error on 99.9% of
+- shift-mode hold at FF on four ingress inputs in the release run: `in_desc_word[2]`, `[59]`, `[46]` and
+  `[61]` reach their `u_ingress.u_desc_input.spare` flops 6.9, 5.5, 1.5 and 0.9 ps short (runs/release-1.0.rst).
+  Global route keeps 15 ps plus the core tree's lead over the scan clock's reference on every input timed
+  against clk_core (commit 2251607), but on these pins the extracted routes took up to 19.4 ps of hold from
+  the global-route estimate, more than the 15 ps that covers 99.9% of the clock stage's repaired endpoints
+  (runs/hold-buffers.rst), and the lead grew from 14.2 to 16.6 ps. The ECO stage repairs functional hold
+  only; judging these pins there by the lead on the extracted routes, or a margin derived from the ingress
+  inputs' own estimate error, has not been tried;
+- the hold buffers: 13,962 hold cells in run eighth-route, 12,263 of them on scan-in pins fed straight from
+  the previous flop (runs/hold-buffers.rst); the release run's clock stage inserted 12,403 (12,916 in run
+  ninth-route), and its classes were not counted again. The clock stage's 15 ps margin covers the placement estimate's error on 99.9% of
   the endpoints it repairs; chains ordered along the clock leaves after the clock stage would shrink the
   scan class and have not been tried;
 - the ECO stage's incremental detailed route, which blew up on 18 hold buffers (1.8 million markers after a
@@ -122,9 +131,11 @@ Open; the first five are listed in tb/pending with their figures:
 - the shift-mode hold cut into the SRAMs holds only for a test program that takes the SRAMs' outputs as
   unknown in capture, since what an SRAM takes in during shift can be read in a later capture cycle
   (sdc/shift.sdc);
-- `make test` is near the 20 minutes that CI aims at: CI's last run took 2,432 s and passed, and a dry run
-  of `.ci/run` in a fresh clone with an empty HOME took 19 min 51 s and passed (commit 5472386, beside a
-  running flow); most of it is synthesis and placement at eight threads.
+- CI's time: `.ci/run` in a fresh clone of commit 67176c8 with an empty HOME took 1,036 s (17 min 16 s)
+  and passed, beside the release run at ten threads. About 2 minutes go to packages and the bench and
+  coverage runs, 3 to synthesis, 2.5 to the floorplan, 7 to global placement at eight threads and 2 to
+  sign-off's early run. The floorplan check, which took 7 of the 24 minutes of the same dry run at commit
+  08f4a01 (1,436 s), now takes 10 s (runs/flow-checks.rst).
 
 The RTL was frozen at commit 4d6c025 (doc/plan.rst, RTL freeze). It has changed since for two refresh
 faults that the bench's DRAM model found (commits e892bd1 and 1c33eda); a later change needs a reason from a
