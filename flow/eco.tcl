@@ -160,6 +160,130 @@ for {set round 0} {$round < 6 && [worst -min] < $hold_margin} {incr round} {
   if {!$changed} break
 }
 puts "eco: $swapped cells swapped to RVT for hold"
+
+# core inputs against sign-off's references
+# Sign-off times each port against the register nearest its clock's mean
+# arrival, chosen in a session of one corner, and launches a hold path at that
+# register's early arrival. Shift mode has one scan clock on all three trees,
+# whose mean the shorter lane trees pull earlier, so its reference register
+# differs from this session's, which has both corners and functional clocks:
+# in the release run's sign-off, in_desc_word[2] had 9.8 ps of functional hold
+# at FF and missed by 6.9 ps in shift mode, with a reference 16.6 ps earlier
+# (run release-1.0). The global-route stage holds such inputs back by the
+# difference of the clocks' means, an estimate that routing moved. Here the
+# references are found as sign-off finds them, on the extracted routes: the
+# functional one from the core clock's registers, the shift one from all
+# three trees', each at one corner. An input timed against the core clock
+# keeps the hold margin plus the amount by which either reference launches
+# earlier than this session's, and its path's last LVT or SLVT cell goes to
+# RVT until it does. The proc names follow the functions of the SDC helper
+# that sign-off and the constraints source.
+proc early_arrival {pin clock corner} {
+  set early [::clock_arrival::edges [lindex [$pin vertices] 0] rise min]
+  return [dict get $early [list $clock $corner rise]]
+}
+
+proc single_corner_reference {latencies clocks corner} {
+  set sum 0.0
+  set count 0
+  foreach clock $clocks {
+    dict for {pin corners} [dict get $latencies $clock] {
+      set sum [expr {$sum + [dict get $corners $corner]}]
+      incr count
+    }
+  }
+  set mean [expr {$sum / $count}]
+  set ranked {}
+  foreach clock $clocks {
+    dict for {pin corners} [dict get $latencies $clock] {
+      set rising [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise 1]
+      if {![dict exists $rising $clock $corner]} continue
+      lappend ranked [list [expr {abs([dict get $rising $clock $corner] - $mean)}] \
+        [sta::get_full_name $pin] $pin $clock]
+    }
+  }
+  if {![llength $ranked]} {
+    error "eco: no register of $clocks has a rising arrival at $corner"
+  }
+  return [lrange [lindex [lsort -real -index 0 [lsort -index 1 $ranked]] 0] 2 3]
+}
+
+set session_reference ""
+foreach key [array names ::clock_arrival::chosen clk_core,*] {
+  set session_reference $::clock_arrival::chosen($key)
+}
+if {$session_reference eq ""} {
+  error "eco: the constraints chose no reference register for clk_core"
+}
+set latencies [::clock_arrival::latencies [::clock_arrival::macros]]
+set input_lead {}
+foreach corner {ss ff} {
+  set session_early [early_arrival $session_reference clk_core $corner]
+  set lead 0.0
+  foreach {mode clocks} {func clk_core shift {clk_core rclk0 rclk1}} {
+    lassign [single_corner_reference $latencies $clocks $corner] pin clock
+    set early [early_arrival $pin $clock $corner]
+    set lead [expr {max($lead, ($session_early - $early) * 1e12)}]
+    puts [format "eco: %s %s reference %s, early arrival %.1f ps against this session's %.1f ps" \
+      $corner $mode [sta::get_full_name $pin] [expr {$early * 1e12}] [expr {$session_early * 1e12}]]
+  }
+  dict set input_lead $corner $lead
+  puts [format "eco: core inputs keep %.1f ps more hold at %s" $lead $corner]
+}
+
+proc short_core_inputs {margin} {
+  set found {}
+  dict for {corner lead} $::input_lead {
+    foreach path [find_timing_paths -from [all_inputs -no_clocks] -path_delay min -scenes $corner \
+                    -slack_max [expr {$margin + $lead}] -group_path_count 10000 -endpoint_path_count 1] {
+      if {[get_name [get_property $path startpoint_clock]] ne "clk_core"} continue
+      lappend found [list $path [expr {[get_property $path slack] - $lead}]]
+    }
+  }
+  return $found
+}
+
+set input_swaps 0
+for {set round 0} {$round < 6} {incr round} {
+  set candidates {}
+  set short [short_core_inputs $hold_margin]
+  foreach entry $short {
+    set path [lindex $entry 0]
+    set start [get_full_name [get_property $path startpoint]]
+    foreach point [lreverse [get_property $path points]] {
+      set pin [get_property $point pin]
+      if {[get_full_name $pin] eq $start} break
+      if {[get_property $pin direction] ne "output"} continue
+      set inst [sta::sta_to_db_inst [get_cells -of_objects $pin]]
+      if {[lsearch -exact $slew_swapped [$inst getName]] >= 0} continue
+      if {[rvt_twin [$inst getMaster]] ne "NULL"} {
+        lappend candidates $inst
+        break
+      }
+    }
+  }
+  set changed 0
+  foreach inst [lsort -unique $candidates] {
+    set original [$inst getMaster]
+    set setup_before [worst -max]
+    $inst swapMaster [rvt_twin $original]
+    if {[worst -max] < min(0.0, $setup_before)} {
+      $inst swapMaster $original
+      continue
+    }
+    lappend swaps [list [$inst getName] [[$inst getMaster] getName]]
+    incr input_swaps
+    incr changed
+  }
+  puts "eco: input round $round, [llength $short] core input paths under the margin, $changed cells swapped to RVT"
+  if {!$changed} break
+}
+puts "eco: $input_swaps cells swapped to RVT for core inputs"
+foreach entry [short_core_inputs $hold_margin] {
+  lassign $entry path slack
+  puts [format "eco: core input %s to %s keeps %.1f ps of hold against the earliest reference" \
+    [get_full_name [get_property $path startpoint]] [get_full_name [get_property $path endpoint]] $slack]
+}
 set misses [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}]
 if {$misses} {
   report_check_types -max_slew -max_capacitance -violators
