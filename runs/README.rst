@@ -256,6 +256,9 @@ Records
   at SS), and the release's ``make signoff`` from an empty build folder with
   every check, its shift-mode hold miss at FF on four ingress inputs, the
   capture table and the views.
+* eco-inputs: that miss traced to sign-off's shift-mode reference register,
+  and the ECO stage's rule that keeps core inputs' hold against it, run on
+  the release database (in_desc_word[2] -6.9 -> +1.0 ps at FF).
 
 The picture final.png shows the final database of the release run, and
 placed.png the placement of run second-route: SRAMs hatched, the capture fences
