@@ -279,6 +279,11 @@ margin derived from the ingress inputs' own estimate error. Run ninth-route's
 sign-off slack check, on the clock trees of run eighth-route, had passed
 shift mode at FF with +2.0 ps.
 
+The figures of the two means above are the clocks' means; the hold paths
+launch at a reference register's early arrival, and runs/eco-inputs.rst
+traces the miss to those registers (185.6 ps functional, 169.0 ps shift, at
+FF) and gives the ECO stage's rule that answers it.
+
 Project checks
 --------------
 
