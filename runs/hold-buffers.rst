@@ -132,6 +132,46 @@ delay cell to each scan-in pin under 15 ps, and to the ECO stage's swaps. A
 margin at the 99th percentile (7 ps) would pass about 130 more endpoints on
 to those stages, and was not tried.
 
+Release 1.0's database
+----------------------
+
+The same script ran on the final database of the release 1.0 run (flow of
+commit 67176c8, the clock stage that flattened the gates' tree and split
+wide branch nets) with its extracted parasitics, at FF, in 38 minutes on four
+threads. Of 13,368 hold cells (13,962 in run eighth-route), 12,406 are
+``hold<N>`` buffers, 448 global route's delay cells for scan-in and core
+input pins, and 514 the lane input delay cells.
+
+.. list-table::
+   :header-rows: 1
+
+   * - class (endpoint, startpoint)
+     - release 1.0
+     - eighth-route
+   * - scan flop SI from scan flop QN (repair and delay cells)
+     - 11,696 (clk_core 7,472, rclk1 2,134, rclk0 2,090)
+     - 12,263
+   * - scan flop D or SI from an ``in_*`` or ``scan_in`` port
+     - 463 (clk_core 462, rclk0 1)
+     - 433
+   * - capture flop D from a ``phy_rd*`` port
+     - 1,028 (257 repair and 257 delay cells a lane)
+     - 1,028
+   * - SRAM write data, address and enables from a flop
+     - 161
+     - 195
+   * - flop D from flop QN
+     - 20
+     - 43
+
+None serves a crossing. The scan class fell by 567 cells with the clock
+stage of commit 67176c8 (same placement, same chains); which of its changes
+did that was not measured. The
+estimate error on the endpoints that hold cells serve was 11.7 ps at the
+99.9th percentile and 19.1 ps at most; on D pins among them (973, most of
+them inputs) 18.4 ps at the 99.9th percentile. The full output is not
+committed; the figures above are copied from it.
+
 What this leaves open
 ---------------------
 
