@@ -172,6 +172,46 @@ estimate error on the endpoints that hold cells serve was 11.7 ps at the
 them inputs) 18.4 ps at the 99.9th percentile. The full output is not
 committed; the figures above are copied from it.
 
+A derived margin at the clock stage, tried
+------------------------------------------
+
+The clock stage repairs hold to 15 ps at its placement estimate. On release
+1.0's database the estimate's error on the endpoints that hold cells serve
+was 11.7 ps at the 99.9th percentile, so the clock stage of commit 67176c8
+was run again on the release run's placement with its ``repair_timing
+-hold`` margin at 12 ps (the lane delay cells kept their 15 ps), and then
+global route unchanged, four threads each, beside the release run of
+v1.0. Cells inserted for hold:
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - margin 15 ps (release 1.0)
+     - margin 12 ps (trial)
+   * - clock stage, repair
+     - 12,403
+     - 8,659
+   * - global route, repair
+     - 3
+     - 41
+   * - global route, delay cells on scan-in and core input pins
+     - 448
+     - 3,437
+   * - lane input delay cells
+     - 514
+     - 514
+   * - all
+     - 13,368
+     - 12,651
+
+Global route's own rule (every scan-in pin under 15 ps at FF at its estimate
+gets a delay cell) took up most of what the clock stage left, so the saving
+was 717 cells, 5%. After global route's repair the trial read setup +25.2 ps
+at SS and hold +9.6 ps at FF, against +24.9 and +10.2 ps. It was not routed
+or extracted, so whether its hold holds on the routes is not known, and it
+was not adopted: the release was built with the 15 ps margin.
+
 What this leaves open
 ---------------------
 
