@@ -27,9 +27,9 @@ by 1.08 um on every side.
    * - core
      - 309.42 by 206.01 um
    * - starting utilisation
-     - 53.4% (release run)
+     - 53.4% (v1.0 run)
    * - placed instances, without tap cells
-     - 132,063 (release run)
+     - 132,063 (v1.0 run)
    * - SRAMs
      - eight 256x64 (calendar), eight 256x128 (write and reorder buffers),
        in one row across the middle of the block
@@ -104,12 +104,13 @@ Clocks
 
 Insertion is the latest rising-edge arrival at a register from the block's
 clock pin, with the late derate and the extracted parasitics of the release
-run (runs/release-1.0.rst). Skew is the spread of those arrivals. For ``clk_core`` the
+run of tag v1.0 (runs/v1.0.rst), whose trees are those of the first release
+run bit for bit. Skew is the spread of those arrivals. For ``clk_core`` the
 registers are its 16,755 scan flops, and for a read clock its lane's 257
 capture flops. The specification allows 350 ps of insertion and 80 ps of
 skew. The port budgets below are referenced to the mean ``clk_core``
 arrival at the registers, taken midway between the early and late arrival.
-In the sign-off run of the release run that mean was 284.1 ps at SS, 228.4
+In the v1.0 run's sign-off that mean was 284.1 ps at SS, 228.4
 ps at TT and 199.9 ps at FF. The lane means were 173.7 and 180.2 ps at SS,
 and 114.2 and 119.3 ps at FF, and the scan clock's mean over all three trees
 in shift mode was 267.2 ps at SS and 183.3 ps at FF.
@@ -193,9 +194,17 @@ register whose arrival is nearest the mean over all ``clk_core`` registers,
 at every corner, and not from the clock pin. The tree insertion therefore
 gives the chip no credit. A chip register that launches into ingress or
 captures from egress must be clocked at that mean arrival for the budgets to
-hold. Sign-off's clocks check on the release run gave a ``clk_core`` port
+hold. Sign-off's clocks check on the v1.0 run gave a ``clk_core`` port
 skew of 14.1 ps at SS and 15.8 ps at FF against its limit of 55.6 ps. The read lanes
 are timed from the lane clock at its pin, as the PHY launches them.
+
+In shift mode every port is timed against the one scan clock, at the
+register whose arrival is nearest the mean over all three trees; the lane
+trees pull that mean earlier. In the v1.0 run's sign-off that register was
+``u_window.entry_slot[222]``, with an early arrival of 169.0 ps at FF against
+185.6 ps for the functional reference ``u_window.push_code[242]``: a chip
+register that launches ingress inputs in shift mode sees 16.6 ps less hold
+there than in functional mode.
 
 The budgets were closed with a BUFx4 driving every input, a BUFx8 driving each
 clock port and 5 fF on every output. A chip driver with a slower edge, or a
@@ -327,7 +336,7 @@ Rate and read return
 ====================
 
 The figures come from the testbench's runs on the RTL of commit 1c33eda, the
-RTL of the release run, unless the row names another commit.
+RTL of the v1.0 run, unless the row names another commit.
 
 .. list-table::
    :header-rows: 1
@@ -448,7 +457,7 @@ lockup latch. Chain n runs from ``scan_in[n]`` to ``scan_out[n]``.
      - 579 or 580
 
 The flops of each domain are split into chains of equal count, in vertical
-slabs by location. The release run's scan shift simulation shifted all 32
+slabs by location. The v1.0 run's scan shift simulation shifted all 32
 chains, 21,389 flops, through the final netlist, the longest of 699 flops.
 Each flop passes the chain on from its QN output, so a chain inverts at every
 flop and at every inverter on it, and the test program takes each chain's
@@ -465,7 +474,7 @@ not timed from the elastic-buffer words into the reorder SRAMs. What an SRAM
 takes in while the chains shift stays in it, and a later capture cycle can
 read it. The test program must therefore take every SRAM output as unknown in
 capture. The shift-mode hold cuts rest on that rule and on two facts of the
-final netlist that the release run's shift-exception check confirmed: every
+final netlist that the v1.0 run's shift-exception check confirmed: every
 scan flop takes its scan enable from ``scan_en`` through buffers only, and no
 SI pin is fed from an SRAM.
 
@@ -552,14 +561,11 @@ Open items
   cannot judge the block while the all-bank run fails. On the eleven runs
   that pass (frozen RTL), coverage is 99.50% of lines and 99.04% of branches,
   and 26 of 30 mutants (19 of 20 in control logic) are caught.
-* The release run failed shift-mode hold at FF on four ingress inputs,
-  ``in_desc_word[2]``, ``[59]``, ``[46]`` and ``[61]``, by 6.9, 5.5, 1.5 and
-  0.9 ps at their ``u_ingress.u_desc_input.spare`` flops. Shift mode times
-  the inputs against the scan clock's mean over all three trees, 16.6 ps
-  before the core's at FF. The flow keeps that difference and 15 ps more at
-  global route, but the extracted routes took up to 19.4 ps of hold from
-  these pins. A chip register that launches these inputs in shift mode needs
-  7 ps more hold than the budget table gives, until this is mended.
+* Shift-mode hold at FF from ``in_desc_word[2]`` to its
+  ``u_ingress.u_desc_input.spare`` flop passes by 1.0 ps in the v1.0 run,
+  and every other core input by at least the ECO stage's 2.0 ps margin at
+  FF, by that stage's reading. A chip register that launches these inputs in shift mode has no
+  more than that in hand against the shift-mode reference below.
 * The ECO stage mends only what a same-footprint swap can (hold by RVT swaps,
   slew by SLVT driver swaps), because its incremental detailed route reached
   1.8 million markers after a fifth of its first pass. A change that needs

@@ -209,6 +209,16 @@ SRAMs aside. The records beside this file say what each run decided.
      - router 0
      -
      - 132,063 placed, without taps
+   * - v1.0, ECO stage of commit a6e1ac6 (RTL of commit 1c33eda)
+     - GDS, views and the whole sign-off (SIGNOFF OPEN on the two listed
+       bench runs)
+     - 18.0 (sign-off)
+     - 0
+     - 1.0 (sign-off, shift mode, FF)
+     - 0.10
+     - router 0
+     - 20,161 (sign-off)
+     - 132,063 placed, without taps
 
 Records
 -------
@@ -259,8 +269,12 @@ Records
 * eco-inputs: that miss traced to sign-off's shift-mode reference register,
   and the ECO stage's rule that keeps core inputs' hold against it, run on
   the release database (in_desc_word[2] -6.9 -> +1.0 ps at FF).
+* v1.0: the release's ``make signoff`` from a clean checkout of commit
+  a6e1ac6, the run of tag v1.0: SIGNOFF OPEN with nothing failed, every
+  timing item passing in both modes, and the capture table and views of its
+  database.
 
-The picture final.png shows the final database of the release run, and
+The picture final.png shows the final database of the v1.0 run, and
 placed.png the placement of run second-route: SRAMs hatched, the capture fences
 outlined at the south edge, and cells coloured by unit (ingress dark blue,
 configuration and egress light blue, calendar purple, write buffer green,

@@ -43,5 +43,5 @@ slacks are those of the paths from the lane's data and valid inputs.
      - 34.0
 
 The specification allows 350 ps of insertion and 80 ps of skew.
-Run release 1.0, checkout 67176c8-dirty: database ``build/backend/final.odb``, parasitics ``build/backend/final.spef``.
+Run v1.0, checkout v1.0-1-ga6e1ac6-dirty: database ``build/backend/final.odb``, parasitics ``build/backend/final.spef``.
 This file is written by scripts/capture_table.py.

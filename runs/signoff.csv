@@ -6,7 +6,7 @@ valley_tm,core_area_um2,63743.6
 valley_tm,die_area_um2,64861.6
 valley_tm,excepted_endpoints,3130
 valley_tm,exceptions,18
-valley_tm,hold_slack_ns,-0.006853
+valley_tm,hold_slack_ns,0.001002
 valley_tm,max_delays_ns,11.111
 valley_tm,period_ns,1.111
 valley_tm,setup_slack_ns,0.017985

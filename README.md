@@ -9,63 +9,65 @@ The specification is doc/plan.rst, and everything seen at the ports is in doc/in
 
 ![final layout](runs/final.png)
 
-The final database of the release run (RTL of commit 1c33eda, flow of commit 67176c8), built from an empty
-build folder: SRAMs hatched, capture fences at the south edge, cells coloured by unit, buffers and fillers
-grey.
+The final database of the run of tag `v1.0` (RTL of commit 1c33eda, flow of commit a6e1ac6), built from an
+empty build folder: SRAMs hatched, capture fences at the south edge, cells coloured by unit, buffers and
+fillers grey.
 
 ## Release 1.0
 
-Tag `v1.0` marks this release. Its figures come from one `make signoff RUN="release 1.0" THREADS=10`,
-run from a clean checkout of commit 67176c8 with an empty build folder (runs/release-1.0.rst). That run
+Tag `v1.0` marks this release, on commit a6e1ac6. Its figures come from one `make signoff RUN="v1.0"
+THREADS=10`, run from a clean checkout of that commit with an empty build folder (runs/v1.0.rst). That run
 built every stage to GDS and the hand-off views, ran the whole sign-off and the project's own checks, and
-took 12,844 s (3 h 34 min), 5,737 s of it in sign-off, and exited with status 2 on the sign-off
-verdict; every project check passed. The commits from 67176c8 to the tag add the run's records, the documents, the clock
-diagnostic scripts/clock_tail.tcl and the floorplan check in `make signoff`'s list of checks (commit ff4c3c1), which the release's list had left out
-and which was run by hand on the same build right after (it passed); no stage input changed, so a rebuild
-at the tag reuses the release run's stages.
+took 13,891 s (3 h 51 min), 5,952 s of it in sign-off. Every project check passed, and the make exited
+with status 0: the sign-off command returned 0 on its OPEN verdict (on the first release run's FAIL it
+returned non-zero, and the make exited with status 2). The commits after the tag add the run's records and documents only; no stage input
+changed.
 
-The block is **not signed off**. The release run ended
+The block is **not signed off**. The run ended
 
-    SIGNOFF FAIL valley_tm (not signed off): 21 passed; failed: slack; open: bench, coverage, mutants,
-    gatesim, power, ir; not applicable: frozen, antenna, rebuilt, levels, faults, record
+    SIGNOFF OPEN valley_tm (not signed off): 22 passed; open: bench, coverage, mutants, gatesim, power, ir;
+    not applicable: frozen, antenna, rebuilt, levels, faults, record
 
-Slack failed on shift-mode hold at FF only: four ingress inputs (`in_desc_word[2]`, `[59]`, `[46]` and
-`[61]`) reach their `u_ingress.u_desc_input.spare` flops 6.9, 5.5, 1.5 and 0.9 ps short, 14.7 ps in all,
-of 44,503 endpoints; every functional item and shift mode at SS and TT pass. Global route kept 15 ps plus
-the core tree's lead over the scan clock's reference (14.2 ps at its estimate) on these pins, but the routes
-took 19.4 ps of hold from the worst of them (functional hold at FF +9.8 ps once extracted) and the lead grew
-to 16.6 ps. Bench, coverage, mutants, gatesim, power and IR drop are open on the all-bank workload run and
-the O1 run, each listed in tb/pending. Figures that rest on the fakeram SRAMs' typical-only timing view are
-estimates. The block is flat, so flat timing across a hierarchy does not apply.
+Nothing failed. Every timing item passes in both modes at SS, TT and FF: setup +18.0 ps (func, SS),
+functional hold +2.4 ps (FF), shift-mode hold +1.0 ps (FF). Bench, coverage, mutants, gatesim, power and IR
+drop are open on two bench runs that miss their figures, the all-bank workload run (the sustained rate) and
+the O1 run on its seed, each listed in tb/pending with its best figure and cause. Figures that rest on the
+fakeram SRAMs' typical-only timing view are estimates. The block is flat, so flat timing across a hierarchy
+does not apply.
+
+An earlier release run, from commit 67176c8 (runs/release-1.0.rst), ended SIGNOFF FAIL on shift-mode hold
+at FF on four ingress inputs (-6.9 ps); the tag then stood on its records commit. The miss was traced to
+sign-off's shift-mode reference register (runs/eco-inputs.rst), the ECO stage now keeps core inputs' hold
+against it (commit a6e1ac6), and the tag moved to that commit for the run above.
 
 ## Targets and measured results
 
 | target (specification) | measured | where it comes from |
 |---|---|---|
-| 900 MHz, setup at SS with 5% OCV and 35 ps uncertainty | met: worst +18.0 ps (func, SS), in both modes at SS, TT and FF | release run, sign-off (slack) |
-| hold with 10 ps uncertainty, at SS and FF (sign-off adds TT) | functional mode met, worst +2.4 (FF) ps; shift mode met at SS (+5.1 ps) and TT (+3.4 ps), not at FF: -6.9 ps on `in_desc_word[2]`, 4 of 44,503 endpoints | release run, sign-off (slack) |
-| read return at most 11 cycles, slot due, no contention | 9 cycles (`FIGURE read_return_cycles`) | release run, sign-off's bench run +test=latency |
+| 900 MHz, setup at SS with 5% OCV and 35 ps uncertainty | met: worst +18.0 ps (func, SS), in both modes at SS, TT and FF | v1.0 run, sign-off (slack) |
+| hold with 10 ps uncertainty, at SS and FF (sign-off adds TT) | met in both modes: functional worst +2.4 ps (FF), shift mode +5.1 (SS), +4.2 (TT) and +1.0 ps (FF, `in_desc_word[2]`) | v1.0 run, sign-off (slack) |
+| read return at most 11 cycles, slot due, no contention | 9 cycles (`FIGURE read_return_cycles`) | v1.0 run, sign-off's bench run +test=latency |
 | one bundle written and one read every 12 cycles, refresh on | per-bank refresh: 12.00, no late bundle on its seed (7 of seeds 1 to 20 leave 1 to 3); all-bank refresh: not met, 12.29 with 84 of 3,604 bundles late on its seed, every seed of 1 to 20 late | bench runs +test=sustained_perbank and +test=workload, RTL of commit 1c33eda; tb/pending |
-| clk_core insertion at most 350 ps, skew at most 80 ps (targets 300 and 60, and 20 ps of margin) | met with the margin: 321.5 ps and 31.8 ps at SS, 229.3 and 31.7 ps at FF | release run, scripts/clock_report.tcl |
-| clock-pin slew at TT at most 60 ps (sign-off) | met: 42.4 ps, no pin over, in both modes | release run, sign-off (clocks) |
-| rclk insertion at most 350 ps and capture skew at most 80 ps per lane | lane 0 192.3 and 8.3 ps, lane 1 205.2 and 6.4 ps at SS; lane inputs' hold at the pins 31.7 ps or more | runs/capture_table.rst, release run |
-| port budgets (ingress 500 ps, egress 450 ps, PHY 390 ps, lanes 100 to 500 ps at the pin) | met in the functional mode: sdc (22 of 22), constrained (19 of 19) and exceptions (3 of 3) pass, and every functional slack item passes; port-register skew at most 15.8 ps against 55.6 | release run, sign-off |
-| SLVT at most 35% of cells | 1.5% (2,176 of 148,818 cells, the rest LVT) | release run, scripts/vt_share.py |
-| starting utilisation 53%, outline about 1.5:1 with the long side on the PHY, die area at most 65,000 um2 (locked goal) | 53.4%, 311.58 by 208.17 um (1.50:1), 64,862 um2 | release run, sign-off (goals) and scripts/vt_share.py |
-| about 132,000 placed instances (the plan's size, corrected from the first estimate of 50,000) | met: 132,063 without taps, 1.00 times the plan; sign-off's size check counts 121,340 cells against 150,000 | release run, scripts/vt_share.py and sign-off (size) |
-| signal routing M1 to M7, power M8 and M9, static IR drop at most 3% | signals on M2 to M7, 0 router violations, sign-off's routing, drc and lvs pass; static drop 2.71% (19.0 mV) on VDD and 2.20% on VSS at 94.9 mW with the per-bank run's activity | release run; the drop from a separate sign-off run of power and ir on run fifth-route with the per-bank run as the workload |
-| capture-strip fence of seven rows by 80 um per lane | 80.0 by 1.89 um, 257 flops per lane | `make check-floorplan` on the release run's placement |
+| clk_core insertion at most 350 ps, skew at most 80 ps (targets 300 and 60, and 20 ps of margin) | met with the margin: 321.5 ps and 31.8 ps at SS, 229.3 and 31.7 ps at FF | v1.0 run, scripts/clock_report.tcl |
+| clock-pin slew at TT at most 60 ps (sign-off) | met: 42.4 ps, no pin over, in both modes | v1.0 run, sign-off (clocks) |
+| rclk insertion at most 350 ps and capture skew at most 80 ps per lane | lane 0 192.3 and 8.3 ps, lane 1 205.2 and 6.4 ps at SS; lane inputs' hold at the pins 31.7 ps or more | runs/capture_table.rst, v1.0 run |
+| port budgets (ingress 500 ps, egress 450 ps, PHY 390 ps, lanes 100 to 500 ps at the pin) | met: sdc (22 of 22), constrained (19 of 19) and exceptions (3 of 3) pass, and every slack item passes in both modes; port-register skew at most 15.8 ps against 55.6 | v1.0 run, sign-off |
+| SLVT at most 35% of cells | 1.5% (2,176 of 148,818 cells, the rest LVT) | v1.0 run, scripts/vt_share.py |
+| starting utilisation 53%, outline about 1.5:1 with the long side on the PHY, die area at most 65,000 um2 (locked goal) | 53.4%, 311.58 by 208.17 um (1.50:1), 64,862 um2 | v1.0 run, sign-off (goals) and scripts/vt_share.py |
+| about 132,000 placed instances (the plan's size, corrected from the first estimate of 50,000) | met: 132,063 without taps, 1.00 times the plan; sign-off's size check counts 121,340 cells against 150,000 | v1.0 run, scripts/vt_share.py and sign-off (size) |
+| signal routing M1 to M7, power M8 and M9, static IR drop at most 3% | signals on M2 to M7, 0 router violations, sign-off's routing, drc and lvs pass; static drop 2.71% (19.0 mV) on VDD and 2.20% on VSS at 94.9 mW with the per-bank run's activity | v1.0 run; the drop from a separate sign-off run of power and ir on run fifth-route with the per-bank run as the workload |
+| capture-strip fence of seven rows by 80 um per lane | 80.0 by 1.89 um, 257 flops per lane | `make check-floorplan` on the v1.0 run's placement |
 
 ## Sign-off run
 
-The release run's `signoff run signoff/valley_tm.toml --record` (signoff 1.6d, ten jobs) took 5,737 s.
-Its figures are in runs/signoff.csv, and runs/release-1.0.rst has every check.
+The v1.0 run's `signoff run signoff/valley_tm.toml --record` (signoff 1.6d, ten jobs) took 5,952 s.
+Its figures are in runs/signoff.csv, and runs/v1.0.rst has every check.
 
 | check | verdict | figure or cause |
 |---|---|---|
-| lock, size, design, structure, equiv, grid, lvs, placement, crossings, macros, drc, rtl, parasitics, electrical, corners, exceptions, constrained, sdc, routing, goals | pass | size: 121,340 cells against 150,000; rtl: 4 of 66,560 compare points rest on random cycles; equiv and rtl compare with scan_en = 0 only; electrical: worst slew 314.9 ps against 320 ps (FF, on `wire31750/A`); drc ran on 135 of 672 windows, and 100,347 markers lie in 15 rules that stock blocks break too; lvs: the kit has no LVS deck, so the GDS's metal and vias were traced to the cells' pins; routing: 0 opens and 0 shorts in 150,185 nets |
+| lock, size, design, structure, equiv, grid, lvs, placement, crossings, macros, drc, rtl, parasitics, electrical, corners, exceptions, constrained, sdc, routing, goals | pass | size: 121,340 cells against 150,000; rtl: 21,417 of 21,421 registers' next states proved equal and 0 differences in 64 random runs; equiv and rtl compare with scan_en = 0 only; electrical: worst slew 314.9 ps against 320 ps (FF, on `wire31750/A`); drc ran 258 rules; lvs: the kit has no LVS deck, so the GDS's metal and vias were traced to the cells' pins; routing: 0 opens and 0 shorts in 150,185 nets |
 | clocks | pass, 16 of 16 | clock-pin slew at TT 42.4 ps; port-register skew at most 15.8 ps (`clk_core`, FF) against 55.6 |
-| slack | fail, 35 of 36 | setup +18.0 ps (func, SS); functional hold +2.4 ps (FF); shift-mode hold -6.9 ps at FF on 4 endpoints, `in_desc_word[2]`, `[59]`, `[46]` and `[61]` to their ingress flops |
+| slack | pass, 36 of 36 | setup +18.0 ps (func, SS); functional hold +2.4 ps (FF); shift-mode hold +5.1, +4.2 and +1.0 ps at SS, TT and FF |
 | bench | open | the workload run (all-bank rate) and the O1 run, 15 of 17 items, both listed |
 | coverage, mutants, gatesim | open | the workload and O1 runs (listed); gatesim 20 of 24, the two runs on both netlists; coverage 99.50% / 99.04% and mutants 26 of 30, 19 of 20 on the runs that passed on the frozen RTL |
 | power, ir | open (workload) | with the per-bank run as the workload, a separate run on run fifth-route passed both: 94.9 mW, 2.71% static drop |
@@ -81,13 +83,14 @@ cases, and the rate model with its minimum-batch picker and tests; the full RTL 
 self-checking testbench with twelve runs, ten of which pass, and four extra runs, of which the two
 light-load runs and the held-read run pass; the constraints for both modes; the flow from synthesis through
 placement, clock trees, global and detailed routing, an ECO stage, finishing and views (flow/backend.mk),
-which the release run took from an empty build folder to a routed database with 0 router violations; the
+which the v1.0 run took from an empty build folder to a routed database with 0 router violations; the
 core clock's insertion with the clock plan's margin (321.5 ps at SS against 350, from 352.5 ps, by the
 clock stage of commit 67176c8, judged at the placement and global-route estimates first); the floorplan
 check, the four-state reset check, the scan shift, the shift-exception proof, the SLVT and size script and
 the hold-buffer classes, each seen to fail on a bad input (runs/flow-checks.rst, runs/hold-buffers.rst);
-the clock report and the capture table; the release run, in which drc, lvs, clocks, routing and every
-functional timing item pass.
+the clock report and the capture table; the ECO stage's hold on core inputs against sign-off's own
+reference registers (runs/eco-inputs.rst); the v1.0 run, in which every sign-off check but the six that
+wait on the two listed bench runs passes, timing in both modes included.
 
 Open; the first five are listed in tb/pending with their figures:
 
@@ -111,19 +114,14 @@ Open; the first five are listed in tb/pending with their figures:
 - a bundle whose slot passes before it is written leaves as RSN_LATE and is written afterwards, while the
   traffic contract lets its address be reused once it has left (test=core_reset, seed 5, on commit e892bd1);
 - an early all-bank refresh request that falls every other cycle when the two channels take turns;
-- shift-mode hold at FF on four ingress inputs in the release run: `in_desc_word[2]`, `[59]`, `[46]` and
-  `[61]` reach their `u_ingress.u_desc_input.spare` flops 6.9, 5.5, 1.5 and 0.9 ps short (runs/release-1.0.rst).
-  Global route keeps 15 ps plus the core tree's lead over the scan clock's reference on every input timed
-  against clk_core (commit 2251607), but on these pins the extracted routes took up to 19.4 ps of hold from
-  the global-route estimate, more than the 15 ps that covers 99.9% of the clock stage's repaired endpoints
-  (runs/hold-buffers.rst), and the lead grew from 14.2 to 16.6 ps. The ECO stage repairs functional hold
-  only; judging these pins there by the lead on the extracted routes, or a margin derived from the ingress
-  inputs' own estimate error, has not been tried;
-- the hold buffers: 13,962 hold cells in run eighth-route, 12,263 of them on scan-in pins fed straight from
-  the previous flop (runs/hold-buffers.rst); the release run's clock stage inserted 12,403 (12,916 in run
-  ninth-route), and its classes were not counted again. The clock stage's 15 ps margin covers the placement estimate's error on 99.9% of
-  the endpoints it repairs; chains ordered along the clock leaves after the clock stage would shrink the
-  scan class and have not been tried;
+- the hold buffers: 13,368 hold cells in the v1.0 run's database (13,962 in run eighth-route), 11,696 of them
+  on scan-in pins fed straight from the previous flop (runs/hold-buffers.rst). The clock stage's 15 ps margin
+  covers the placement estimate's error on 99.9% of the endpoints it repairs (11.7 ps); a 12 ps margin
+  derived from that error, tried through global route, left 12,651 (-717), since global route's own 15 ps
+  rule on scan-in pins took up most of the rest, and was not routed or adopted. Chains ordered along the
+  clock leaves after the clock stage would shrink the scan class and have not been tried;
+- shift-mode hold at FF on `in_desc_word[2]` passes by 1.0 ps only: both cells of its path are RVT already,
+  so more margin there needs a delay cell at global route;
 - the ECO stage's incremental detailed route, which blew up on 18 hold buffers (1.8 million markers after a
   fifth of its first pass, runs/fourth-route.rst), so the stage mends only what a same-footprint swap can:
   hold by RVT swaps, and slew by SLVT driver swaps (runs/fifth-route.rst). A miss that needs new wires
@@ -131,11 +129,16 @@ Open; the first five are listed in tb/pending with their figures:
 - the shift-mode hold cut into the SRAMs holds only for a test program that takes the SRAMs' outputs as
   unknown in capture, since what an SRAM takes in during shift can be read in a later capture cycle
   (sdc/shift.sdc);
-- CI's time: `.ci/run` in a fresh clone of commit 67176c8 with an empty HOME took 1,036 s (17 min 16 s)
-  and passed, beside the release run at ten threads. About 2 minutes go to packages and the bench and
-  coverage runs, 3 to synthesis, 2.5 to the floorplan, 7 to global placement at eight threads and 2 to
-  sign-off's early run. The floorplan check, which took 7 of the 24 minutes of the same dry run at commit
-  08f4a01 (1,436 s), now takes 10 s (runs/flow-checks.rst).
+- the flow's own sessions cannot time shift mode: the kit's clock gate has a `when` condition on its clock
+  arc that OpenSTA reads as passing no edge while SE is held at 1, so the registers under the window entry
+  gates are unclocked there. The flow times the functional mode only, and the ECO stage finds sign-off's
+  shift-mode reference register from the functional arrivals (runs/eco-inputs.rst); shift mode itself is
+  judged by sign-off alone;
+- CI's time: `.ci/run` in a fresh clone of commit 677c259 with an empty HOME took 865 s (14 min 25 s) and
+  passed, beside the v1.0 run at ten threads, within the 20-minute aim. At commit 67176c8 it took 1,036 s,
+  of which about 2 minutes went to packages and the bench and coverage runs, 3 to synthesis, 2.5 to the
+  floorplan, 7 to global placement at eight threads and 2 to sign-off's early run; the breakdown was not
+  measured again.
 
 The RTL was frozen at commit 4d6c025 (doc/plan.rst, RTL freeze). It has changed since for two refresh
 faults that the bench's DRAM model found (commits e892bd1 and 1c33eda); a later change needs a reason from a
@@ -154,7 +157,7 @@ with pytest, and rumur for `make model`. The ASAP7 platform is read from `$FLOW_
 | `make test` | the test command that CI runs: `signoff run --only lock,design,bench,coverage`, the reference model's tests, the four-state reset check, and the flow through global placement with sign-off's early run and the floorplan check |
 | `make place` | synthesis, floorplan, scan flop swap and global placement into build/flow/ |
 | `make backend` | clock trees, routing, the ECO stage, finishing and hand-off views into build/backend/ |
-| `make signoff` | every stage from a clean checkout, then the whole `signoff run signoff/valley_tm.toml --record` and the project's own checks; fails if any fails (`RUN=name` names the run in the capture table) |
+| `make signoff` | every stage from a clean checkout, then the whole `signoff run signoff/valley_tm.toml --record` and the project's own checks; fails if the sign-off command or any check fails (the command returned 0 on an OPEN verdict) (`RUN=name` names the run in the capture table) |
 | `make hold-buffers` | the hold cells of the final database by the endpoints they serve, and the hold estimate's error (about 70 minutes) |
 | `make model` | the Murphi models of the picker protocol (outside CI, about six minutes) |
 
