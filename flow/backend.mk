@@ -10,7 +10,7 @@ $(BACKEND)/placed.odb: $(FLOW)/placed.odb
 
 # clock trees, then setup and hold repair at both corners
 $(BACKEND)/cts.key: FORCE | $(BACKEND)/placed.odb
-	$(call key,flow/setup.tcl flow/stitch.tcl flow/balance.tcl flow/cts.tcl $(BACKEND_SDC) $(BACKEND)/placed.odb,)
+	$(call key,flow/setup.tcl flow/stitch.tcl flow/restitch.tcl flow/balance.tcl flow/cts.tcl $(BACKEND_SDC) $(BACKEND)/placed.odb,)
 
 $(BACKEND)/cts.odb: $(BACKEND)/cts.key $(BACKEND)/placed.odb
 	$(call BACKEND_RUN,cts)

@@ -1,5 +1,6 @@
 source $::env(FLOW_DIR)/setup.tcl
 source $::env(FLOW_DIR)/stitch.tcl
+source $::env(FLOW_DIR)/restitch.tcl
 source $::env(FLOW_DIR)/balance.tcl
 read_db $out/placed.odb
 set block [ord::get_db_block]
@@ -631,6 +632,10 @@ balance_gated_branches $block [$block findNet clock_tap] [$block findNet clock_t
 detailed_placement
 estimate_parasitics -placement
 report_clock_latency -clocks clk_core
+
+# scan chains along the clock leaves (flow/restitch.tcl), before hold repair
+restitch_by_leaf
+estimate_parasitics -placement
 
 # lane input delay cells
 # Read data is valid only 100 ps after the lane clock at the pin, while the

@@ -130,7 +130,7 @@ sdc = ["sdc/shift.sdc"]
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
-reason = "flops become scan flops after the floorplan and are stitched into chains after global placement"
+reason = "flops become scan flops after the floorplan, are stitched into chains after global placement and are put in a new order along the clock leaves once the clock tree is built"
 
 # crossings from the read clocks and the reset inputs
 
