@@ -20,7 +20,7 @@ cts: $(BACKEND)/cts.odb
 
 # global route with repair
 $(BACKEND)/groute.key: FORCE | $(BACKEND)/cts.odb
-	$(call key,flow/setup.tcl flow/groute.tcl $(BACKEND_SDC) $(BACKEND)/cts.odb,)
+	$(call key,flow/setup.tcl flow/restitch.tcl flow/groute.tcl $(BACKEND_SDC) $(BACKEND)/cts.odb,)
 
 $(BACKEND)/groute.odb: $(BACKEND)/groute.key $(BACKEND)/cts.odb
 	$(call BACKEND_RUN,groute)

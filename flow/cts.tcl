@@ -691,7 +691,21 @@ estimate_parasitics -placement
 report_worst_slack -max
 report_worst_slack -min
 repair_timing -setup -setup_margin 10 -repair_tns 100
+# Hold is repaired to 15 ps on the placement estimate, which covers its error
+# against the extracted routes on 99.9% of the endpoints that hold cells
+# served in release 1.0 (11.7 ps; runs/hold-buffers.rst). A scan-in pin that
+# shifts from a flop on its own clock leaf net sees the skew between two pins
+# of one net, and there the error was 0.9 ps at the 90th percentile, 7.9 at
+# the 99.9th and 12.9 at most over 9,012 such pins (scripts/hold_error.tcl on
+# the release 1.0 database, runs/hold-buffers.rst). Those pins are repaired
+# to 9 ps: they are cut from the first repair and repaired on their own.
+set same_leaf_margin 9
+set same_leaf [same_leaf_scan_pins]
+puts "cts: [llength $same_leaf] scan-in pins shift from a flop on their own clock leaf"
+set_false_path -hold -to $same_leaf
 repair_timing -hold -hold_margin $hold_margin
+unset_path_exceptions -hold -to $same_leaf
+repair_timing -hold -hold_margin $same_leaf_margin
 detailed_placement
 check_placement -verbose
 

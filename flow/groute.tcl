@@ -1,4 +1,5 @@
 source $::env(FLOW_DIR)/setup.tcl
+source $::env(FLOW_DIR)/restitch.tcl
 read_db $out/cts.odb
 set block [ord::get_db_block]
 set_parasitics
@@ -100,11 +101,22 @@ proc short_hold_pins {margin extra} {
         if {![regexp {^(BUF|HB)} [get_property [get_cells -of_objects $pin] ref_name]]} break
       }
       lappend found [list [get_full_name $endpoint] [get_full_name $pin]]
-    } elseif {[get_property $endpoint lib_pin_name] eq "SI" && [get_property $path slack] < $margin} {
+    } elseif {[get_property $endpoint lib_pin_name] eq "SI" &&
+              [get_property $path slack] < ([dict exists $::same_leaf [get_full_name $endpoint]] ? $::same_leaf_margin : $margin)} {
       lappend found [list [get_full_name $endpoint] [get_full_name $endpoint]]
     }
   }
   return $found
+}
+# A scan-in pin that shifts from a flop on its own clock leaf keeps the clock
+# stage's 9 ps instead (flow/cts.tcl): its error from this estimate to the
+# extracted routes was 8.1 ps at the 99.9th percentile in release 1.0, against
+# 14.5 ps on the other scan-in pins (scripts/hold_error.tcl,
+# runs/hold-buffers.rst).
+set same_leaf_margin 9
+set same_leaf {}
+foreach pin [same_leaf_scan_pins] {
+  dict set same_leaf [get_full_name $pin] 1
 }
 set hold_delays {}
 foreach entry [short_hold_pins 15 $shift_offset] {

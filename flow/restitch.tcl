@@ -233,3 +233,33 @@ proc restitch_by_leaf {} {
   lassign [scan_hops_off_leaf [scan_chains]] off hops
   puts "stitch: after reordering, $off of $hops scan hops cross between clock leaves; $removed scan buffers removed"
 }
+
+# scan-in pins whose flop shifts from a flop on its own clock leaf net
+# Their hold slack is the clock-to-output delay less the skew between two
+# pins of one net, which the estimates get nearly right, so they are repaired
+# to a margin of their own (flow/cts.tcl, flow/groute.tcl). The scan
+# predecessor is traced back through buffers and delay cells. Returns the
+# timer's pins.
+proc same_leaf_scan_pins {} {
+  set found {}
+  foreach pin [get_pins -quiet */SI] {
+    set iterm [sta::sta_to_db_pin $pin]
+    set inst [$iterm getInst]
+    if {![string match SDFH* [[$inst getMaster] getName]]} continue
+    set net [$iterm getNet]
+    if {$net eq "NULL"} continue
+    set driver [$net getFirstOutput]
+    while {$driver ne "NULL" && [regexp {^(BUF|HB)} [[[$driver getInst] getMaster] getName]]} {
+      set input [[$driver getInst] findITerm A]
+      set driver [expr {[$input getNet] eq "NULL" ? "NULL" : [[$input getNet] getFirstOutput]}]
+    }
+    if {$driver eq "NULL" || ![string match SDFH* [[[$driver getInst] getMaster] getName]]} continue
+    if {[[$inst findITerm CLK] getNet] eq [[[$driver getInst] findITerm CLK] getNet]} {
+      lappend found $pin
+    }
+  }
+  if {![llength $found]} {
+    error "stitch: no scan-in pin shifts from a flop on its own clock leaf"
+  }
+  return $found
+}
