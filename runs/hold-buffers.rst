@@ -212,14 +212,73 @@ at SS and hold +9.6 ps at FF, against +24.9 and +10.2 ps. It was not routed
 or extracted, so whether its hold holds on the routes is not known, and it
 was not adopted: the release was built with the 15 ps margin.
 
-What this leaves open
----------------------
+The error on scan-in pins by clock leaf
+---------------------------------------
 
-No class was removed. The scan class would shrink with chains ordered along
-the clock tree's leaves after the clock stage, so that most QN-to-SI pairs
-share a leaf buffer, but the chains are stitched by location at placement
-(flow/stitch.tcl), before the tree exists. The count before and after such a
-change has not been measured.
+scripts/hold_error.tcl splits the scan-in pins of a routed database by
+whether the flop shifts from a flop on its own clock leaf net, and measures
+each estimate's hold slack against the extracted one: the placement estimate
+of the clock stage and the global-route estimate of the routing stage (the
+global route run again on the final database with the routing stage's layer
+settings). On release 1.0's final database with its SPEF, at FF, four threads,
+20 minutes:
+
+.. list-table::
+   :header-rows: 1
+
+   * - estimate
+     - leaf
+     - pins
+     - mean
+     - p50
+     - p90
+     - p99
+     - p99.9
+     - max (ps)
+   * - placement
+     - same
+     - 9,012
+     - 0.2
+     - 0.2
+     - 0.9
+     - 2.9
+     - 7.9
+     - 12.9
+   * - placement
+     - other
+     - 12,242
+     - -0.1
+     - 0.0
+     - 2.6
+     - 7.7
+     - 11.4
+     - 24.5
+   * - global route
+     - same
+     - 9,012
+     - 0.8
+     - 0.7
+     - 1.7
+     - 3.4
+     - 8.1
+     - 14.1
+   * - global route
+     - other
+     - 12,218
+     - 1.1
+     - 1.0
+     - 3.9
+     - 9.1
+     - 14.5
+     - 19.4
+
+A pin that shifts within its leaf sees the skew between two pins of one net,
+which both estimates get nearly right; one that shifts across leaves sees
+the skew between two branches of the tree. The flat 15 ps margin is set by
+the second class (11.4 and 14.5 ps at the 99.9th percentile), and 9 ps covers
+the first at both estimates. The largest errors of the first class (12.9 and
+14.1 ps) lie beyond it, with the 10 ps hold uncertainty and the ECO stage's
+RVT swaps behind them.
 
 The script fails on a database without ``hold<N>`` buffers: on the scan-swap
 database of the same rebuild it stopped with ``no hold<N> buffer in
