@@ -72,15 +72,28 @@ proc scan_chains {} {
     if {[$found getName] ne "scan_out\[$chain\]"} {
       error "stitch: chain $chain ends on [$found getName]"
     }
-    # the output port's own buffer, or the port itself, is the tail's load
+    # The tail's load is the first pin of the path to the output port that
+    # serves that port alone: a buffer that also drives functional loads
+    # stays where it is.
     set tail_load $found
     while 1 {
-      set driver [[$tail_load getNet] getFirstOutput]
+      set net [$tail_load getNet]
+      set driver [$net getFirstOutput]
       if {$driver eq "NULL"} {
         error "stitch: nothing drives scan_out\[$chain\]"
       }
       set inst [$driver getInst]
       if {[string match SDFH* [[$inst getMaster] getName]]} break
+      set loads [llength [$net getBTerms]]
+      foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal]} {
+          incr loads
+        }
+      }
+      if {$loads > 1} break
+      if {![regexp {^(BUF|HB)} [[$inst getMaster] getName]]} {
+        error "stitch: scan_out\[$chain\] is driven through [$inst getName]"
+      }
       set tail_load [$inst findITerm A]
     }
     set clock [clock_source [[lindex $flops 0] findITerm CLK]]
@@ -168,6 +181,47 @@ proc restitch_by_leaf {} {
     puts "stitch: $clock, [llength $order] flops on [dict size $leaves] clock leaves"
   }
 
+  # Every input pin other than the scan inputs and the tails' loads is
+  # noted with its net, and must be on the same net afterwards: only scan
+  # wiring moves, and no driver changes.
+  # A tail's load must lead to its output port alone.
+  foreach chain $chains {
+    set tail_load [lindex $chain 3]
+    if {![string match *dbITerm $tail_load]} continue
+    set queue [list [[$tail_load getInst] findITerm Y]]
+    while {[llength $queue]} {
+      set queue [lassign $queue output]
+      set net [$output getNet]
+      foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} continue
+        set load [$iterm getInst]
+        if {![regexp {^(BUF|HB)} [[$load getMaster] getName]]} {
+          error "stitch: the tail of a chain at [[$tail_load getInst] getName] also drives [$load getName]"
+        }
+        lappend queue [$load findITerm Y]
+      }
+    }
+  }
+  set moved {}
+  foreach chain $chains {
+    foreach inst [lindex $chain 2] {
+      dict set moved "[$inst getName]/SI" 1
+    }
+    set tail_load [lindex $chain 3]
+    if {[string match *dbITerm $tail_load]} {
+      dict set moved "[[$tail_load getInst] getName]/[[$tail_load getMTerm] getName]" 1
+    }
+  }
+  set kept {}
+  foreach inst [$block getInsts] {
+    foreach iterm [$inst getITerms] {
+      if {![$iterm isInputSignal] || [$iterm getNet] eq "NULL"} continue
+      set name "[$inst getName]/[[$iterm getMTerm] getName]"
+      if {[dict exists $moved $name]} continue
+      lappend kept [list [$inst getName] [[$iterm getMTerm] getName] [[$iterm getNet] getName]]
+    }
+  }
+
   # scan inputs off their nets, and buffers left driving nothing removed
   set heads [lmap chain $chains {lindex $chain 1}]
   set emptied {}
@@ -230,6 +284,19 @@ proc restitch_by_leaf {} {
       error "stitch: $count of [llength [dict get $orders $clock]] $clock flops placed in chains"
     }
   }
+  set checked 0
+  foreach entry $kept {
+    lassign $entry inst_name pin_name net_name
+    set inst [$block findInst $inst_name]
+    # a buffer removed above drove nothing
+    if {$inst eq "NULL"} continue
+    set net [[$inst findITerm $pin_name] getNet]
+    if {$net eq "NULL" || [$net getName] ne $net_name} {
+      error "stitch: $inst_name/$pin_name left $net_name"
+    }
+    incr checked
+  }
+  puts "stitch: $checked input pins other than scan wiring kept their nets"
   lassign [scan_hops_off_leaf [scan_chains]] off hops
   puts "stitch: after reordering, $off of $hops scan hops cross between clock leaves; $removed scan buffers removed"
 }
