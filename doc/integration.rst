@@ -456,8 +456,10 @@ lockup latch. Chain n runs from ``scan_in[n]`` to ``scan_out[n]``.
      - 2,317
      - 579 or 580
 
-The flops of each domain are split into chains of equal count, in vertical
-slabs by location. The v1.0 run's scan shift simulation shifted all 32
+The flops of each domain are split into chains of equal count, first in
+vertical slabs by location, and once the clock tree is built in an order that
+shifts through every flop of one clock leaf before it moves to the next, cut
+into the same chains at the same lengths. The v1.0 run's scan shift simulation shifted all 32
 chains, 21,389 flops, through the final netlist, the longest of 699 flops.
 Each flop passes the chain on from its QN output, so a chain inverts at every
 flop and at every inverter on it, and the test program takes each chain's

@@ -1539,7 +1539,14 @@ Scan
 Flops are mapped to DFFHQN and swapped to SDFH after the floorplan. Chains are
 stitched by location after global placement, and each chain stays within one
 clock domain, so no lockup latch is needed. A chain holds at most about 700
-flops.
+flops. Once the clock tree is built, each domain's flops are put in a new
+order that shifts through every flop of one clock leaf net before it moves to
+the next leaf, and the order is cut into the same chains at the same lengths
+(flow/restitch.tcl). A scan path's hold slack is the flop's clock-to-output
+delay less the skew between the two flops, so a hop within a leaf needs no
+hold cell, and one across leaves often does: stitched by location, the chains
+crossed between leaves on 12,342 of 21,357 hops on release 1.0's tree, and
+1,459 in the new order.
 
 .. list-table::
    :header-rows: 1
