@@ -280,8 +280,141 @@ the first at both estimates. The largest errors of the first class (12.9 and
 14.1 ps) lie beyond it, with the 10 ps hold uncertainty and the ECO stage's
 RVT swaps behind them.
 
+Chains along the clock leaves, and the scan class removed
+---------------------------------------------------------
+
+The scan class has a cause that the scan order removes. Chains stitched by
+location at placement, before the tree exists, crossed from one clock leaf
+net to another on 12,342 of 21,357 scan hops of release 1.0's tree, and a
+hop across leaves carries the skew between two branches of the tree. The
+clock stage now puts each clock's flops in a new order that shifts through
+every flop of one leaf before it moves to the next, and cuts it into the same
+32 chains at the same lengths (flow/restitch.tcl, commit e62e1d2; its tail
+walk mended in commit 45038c2): 1,459 hops cross between leaves. A hop
+within a leaf sees the skew between two pins of one net, on which the
+estimates' error is small (the table above), so such scan-in pins are
+repaired to 9 ps and the rest to 15 ps as before (commit b852e0f).
+
+Counted on the same placement (release 1.0's, bit for bit), the clock
+stage's repair inserted:
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock stage
+     - endpoints under the margin
+     - hold buffers
+   * - release 1.0 (chains by location, 15 ps)
+     - 12,647
+     - 12,403
+   * - chains along the leaves, 15 ps for every pin (commit e62e1d2, not
+       routed)
+     - 7,504
+     - 7,362
+   * - chains along the leaves, 9 ps within a leaf (commit 45038c2, run
+       leaf-chains)
+     - 2,257 (the 19,898 pins within a leaf: none under 9 ps, the least at
+       12.5 ps)
+     - 2,057
+
+The second row shows that the scan order alone removed 5,041 buffers, and
+that the flat 15 ps margin then still took about 5,250 pins that shift
+within a leaf (7,504 less 2,257), whose slack on the placement estimate lay between 12.5 and
+15 ps. Run leaf-chains (runs/leaf-chains.rst) routed the third row. Its
+final database, with its extracted parasitics, at FF, through
+scripts/hold_buffers.tcl (four threads, 10 minutes):
+
+.. list-table::
+   :header-rows: 1
+
+   * - class (endpoint, startpoint)
+     - release 1.0
+     - leaf-chains
+   * - scan flop SI from scan flop QN (repair and delay cells)
+     - 11,696
+     - 918 (clk_core 710, rclk1 109, rclk0 99)
+   * - scan flop D or SI from an ``in_*`` or ``scan_in`` port
+     - 463
+     - 459 (clk_core 457, rclk0 2)
+   * - capture flop D from a ``phy_rd*`` port
+     - 1,028
+     - 1,028
+   * - SRAM write data, address and enables from a flop
+     - 161
+     - 170
+   * - flop D from flop QN
+     - 20
+     - 38
+   * - all
+     - 13,368
+     - 2,613 (2,059 ``hold<N>``, 40 global-route delay cells, 514 lane
+       delay cells)
+
+None serves a crossing. The scan class fell from 11,696 to 918 cells; the
+other classes are within a few tens of where they were. Placed instances
+fell by the same amount (runs/leaf-chains.rst).
+
+scripts/hold_error.tcl on the same database (FF, four threads, 6 minutes)
+shows what the 9 ps margin left: the 19,898 scan-in pins within a leaf, none
+of them with a hold cell, kept 8.6 ps of hold at least on the extracted
+routes, and their error was as on release 1.0's database.
+
+.. list-table::
+   :header-rows: 1
+
+   * - estimate
+     - leaf
+     - pins
+     - p50
+     - p90
+     - p99
+     - p99.9
+     - max
+     - least extracted slack (ps)
+   * - placement
+     - same
+     - 19,898
+     - 0.2
+     - 0.8
+     - 2.6
+     - 7.8
+     - 13.6
+     - 8.6
+   * - placement
+     - other
+     - 1,444
+     - 0.0
+     - 4.1
+     - 10.9
+     - 16.4
+     - 17.8
+     - 5.2
+   * - global route
+     - same
+     - 19,898
+     - 0.6
+     - 1.3
+     - 3.0
+     - 8.2
+     - 15.5
+     - 8.6
+   * - global route
+     - other
+     - 1,424
+     - 1.2
+     - 5.7
+     - 13.3
+     - 23.8
+     - 29.1
+     - 5.2
+
 The script fails on a database without ``hold<N>`` buffers: on the scan-swap
 database of the same rebuild it stopped with ``no hold<N> buffer in
 build/flow/scan.odb; it is not a repaired database``. It also fails on a
 driver that the SPEF leaves unannotated, other than the tie cells and the
 clock stage's dummy loads, which drive nothing by wire.
+
+scripts/hold_error.tcl fails on a database whose chains are not stitched: on
+the scan-swap database of release 1.0's build it stopped with
+``hold_error: u_calendar.clear_ready$_SDFF_PP0_ has no scan input`` and wrote
+no report.
