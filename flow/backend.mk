@@ -107,6 +107,12 @@ hold-buffers: $(BACKEND)/final.odb
 	CORNER=ff ODB=$(BACKEND)/final.odb SPEF=$(BACKEND)/final.spef OUT=$(BACKEND)/hold_buffers.txt \
 	  openroad -no_init -no_splash -exit -threads $(THREADS) scripts/hold_buffers.tcl
 
+# hold slack error of scan-in pins, by whether the flop shifts within its clock leaf
+.PHONY: hold-error
+hold-error: $(BACKEND)/final.odb
+	CORNER=ff ODB=$(BACKEND)/final.odb SPEF=$(BACKEND)/final.spef OUT=$(BACKEND)/hold_error.txt \
+	  openroad -no_init -no_splash -exit -threads $(THREADS) scripts/hold_error.tcl
+
 # whole sign-off: every stage from the libraries up, then the sign-off command
 # and the project's own checks, all of them run before the verdict
 .PHONY: signoff

@@ -158,7 +158,8 @@ with pytest, and rumur for `make model`. The ASAP7 platform is read from `$FLOW_
 | `make place` | synthesis, floorplan, scan flop swap and global placement into build/flow/ |
 | `make backend` | clock trees, routing, the ECO stage, finishing and hand-off views into build/backend/ |
 | `make signoff` | every stage from a clean checkout, then the whole `signoff run signoff/valley_tm.toml --record` and the project's own checks; fails if the sign-off command or any check fails (the command returned 0 on an OPEN verdict) (`RUN=name` names the run in the capture table) |
-| `make hold-buffers` | the hold cells of the final database by the endpoints they serve, and the hold estimate's error (about 70 minutes) |
+| `make hold-buffers` | the hold cells of the final database by the endpoints they serve, and the hold estimate's error (10 minutes at four threads on run leaf-chains' database, 72 on one thread on run eighth-route's) |
+| `make hold-error` | the hold estimates' error on scan-in pins, by whether the flop shifts within its clock leaf (6 to 20 minutes at four threads) |
 | `make model` | the Murphi models of the picker protocol (outside CI, about six minutes) |
 
 ## Layout of the repository
