@@ -219,6 +219,17 @@ SRAMs aside. The records beside this file say what each run decided.
      - router 0
      - 20,161 (sign-off)
      - 132,063 placed, without taps
+   * - leaf-chains, chains along the clock leaves (commit 45038c2, RTL of
+       commit 1c33eda)
+     - GDS, views and the whole sign-off (SIGNOFF OPEN on the two listed
+       bench runs)
+     - 28.3 (sign-off)
+     - 0
+     - 2.8 (sign-off, FF, both modes)
+     - 0.10
+     - router 0
+     - 19,084 (sign-off)
+     - 132,063 placed, without taps; 138,102 cells final
 
 Records
 -------
@@ -274,7 +285,13 @@ Records
   timing item passing in both modes, and the capture table and views of its
   database.
 
-The picture final.png shows the final database of the v1.0 run, and
+* leaf-chains: scan chains put in a new order along the clock leaves after
+  the clock tree, and scan-in pins within a leaf repaired to their own
+  derived margin: hold cells 13,368 -> 2,613 on the release placement; the
+  first try's equiv failure and its cause; the whole sign-off run, SIGNOFF
+  OPEN with nothing failed.
+
+The picture final.png shows the final database of run leaf-chains, and
 placed.png the placement of run second-route: SRAMs hatched, the capture fences
 outlined at the south edge, and cells coloured by unit (ingress dark blue,
 configuration and egress light blue, calendar purple, write buffer green,

@@ -19,29 +19,29 @@ slacks are those of the paths from the lane's data and valid inputs.
      - worst hold slack (ps)
    * - 0
      - SS
-     - 192.3
-     - 8.3
-     - 499.8
-     - 42.4
+     - 190.4
+     - 6.5
+     - 498.5
+     - 41.7
    * - 0
      - FF
-     - 129.8
-     - 8.2
-     - 564.8
-     - 40.4
+     - 128.5
+     - 6.6
+     - 564.3
+     - 40.1
    * - 1
      - SS
-     - 205.2
-     - 6.4
-     - 479.8
-     - 31.7
+     - 206.1
+     - 5.7
+     - 499.6
+     - 27.4
    * - 1
      - FF
-     - 137.3
-     - 6.5
-     - 558.4
-     - 34.0
+     - 137.2
+     - 5.8
+     - 567.1
+     - 32.4
 
 The specification allows 350 ps of insertion and 80 ps of skew.
-Run v1.0, checkout v1.0-1-ga6e1ac6-dirty: database ``build/backend/final.odb``, parasitics ``build/backend/final.spef``.
+Run leaf-chains, checkout v1.0-10-g45038c2-dirty: database ``build/backend/final.odb``, parasitics ``build/backend/final.spef``.
 This file is written by scripts/capture_table.py.

@@ -351,8 +351,9 @@ scripts/hold_buffers.tcl (four threads, 10 minutes):
        delay cells)
 
 None serves a crossing. The scan class fell from 11,696 to 918 cells; the
-other classes are within a few tens of where they were. Placed instances
-fell by the same amount (runs/leaf-chains.rst).
+other classes are within a few tens of where they were. The final database
+holds 138,102 cells against release 1.0's 148,818 (scripts/vt_share.py;
+placement, before the tree, is the same 132,063 instances).
 
 scripts/hold_error.tcl on the same database (FF, four threads, 6 minutes)
 shows what the 9 ps margin left: the 19,898 scan-in pins within a leaf, none

@@ -9,9 +9,26 @@ The specification is doc/plan.rst, and everything seen at the ports is in doc/in
 
 ![final layout](runs/final.png)
 
-The final database of the run of tag `v1.0` (RTL of commit 1c33eda, flow of commit a6e1ac6), built from an
-empty build folder: SRAMs hatched, capture fences at the south edge, cells coloured by unit, buffers and
-fillers grey.
+The final database of run leaf-chains (RTL of commit 1c33eda, flow of commit 45038c2): SRAMs hatched, capture
+fences at the south edge, cells coloured by unit, buffers and fillers grey.
+
+## Latest run: leaf-chains
+
+Run leaf-chains (runs/leaf-chains.rst) is one `make signoff RUN="leaf-chains" THREADS=10` in a clean checkout
+of commit 45038c2, whose build folder held the v1.0 run's libraries, synthesis and placement: their stage keys
+(checksums of the inputs) were equal, so make began at the clock stage. The clock stage now puts the scan
+chains in a new order along the clock leaves and repairs scan-in pins that shift within a leaf to 9 ps of hold
+margin, derived from the estimates' error on such pins (runs/hold-buffers.rst). Hold cells fell from 13,368
+to 2,613 on the same placement, the scan class from 11,696 to 918. The run ended
+
+    SIGNOFF OPEN valley_tm (not signed off): 22 passed; open: bench, coverage, mutants, gatesim, power, ir;
+    not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+with nothing failed, the same open checks as the v1.0 run, and every project check passing (make exit
+status 0). Setup +28.3 ps (func, SS), hold +2.8 ps (FF) in both modes. The figures in the tables below come
+from this run unless a row names another. Its first try (commit d67e90d) failed sign-off's equiv on two
+registers: the chains' tail walk had moved a placement buffer that also drove logic; commit 45038c2 mends it
+and makes the stage check that no other pin changes net.
 
 ## Release 1.0
 
@@ -44,30 +61,30 @@ against it (commit a6e1ac6), and the tag moved to that commit for the run above.
 
 | target (specification) | measured | where it comes from |
 |---|---|---|
-| 900 MHz, setup at SS with 5% OCV and 35 ps uncertainty | met: worst +18.0 ps (func, SS), in both modes at SS, TT and FF | v1.0 run, sign-off (slack) |
-| hold with 10 ps uncertainty, at SS and FF (sign-off adds TT) | met in both modes: functional worst +2.4 ps (FF), shift mode +5.1 (SS), +4.2 (TT) and +1.0 ps (FF, `in_desc_word[2]`) | v1.0 run, sign-off (slack) |
-| read return at most 11 cycles, slot due, no contention | 9 cycles (`FIGURE read_return_cycles`) | v1.0 run, sign-off's bench run +test=latency |
+| 900 MHz, setup at SS with 5% OCV and 35 ps uncertainty | met: worst +28.3 ps (func, SS), in both modes at SS, TT and FF | run leaf-chains, sign-off (slack) |
+| hold with 10 ps uncertainty, at SS and FF (sign-off adds TT) | met in both modes: functional +26.6, +17.2 and +2.8 ps at SS, TT and FF; shift mode +32.6, +15.5 and +2.8 ps | run leaf-chains, sign-off (slack) |
+| read return at most 11 cycles, slot due, no contention | 9 cycles (`FIGURE read_return_cycles`) | run leaf-chains and the v1.0 run, sign-off's bench run +test=latency |
 | one bundle written and one read every 12 cycles, refresh on | per-bank refresh: 12.00, no late bundle on its seed (7 of seeds 1 to 20 leave 1 to 3); all-bank refresh: not met, 12.29 with 84 of 3,604 bundles late on its seed, every seed of 1 to 20 late | bench runs +test=sustained_perbank and +test=workload, RTL of commit 1c33eda; tb/pending |
-| clk_core insertion at most 350 ps, skew at most 80 ps (targets 300 and 60, and 20 ps of margin) | met with the margin: 321.5 ps and 31.8 ps at SS, 229.3 and 31.7 ps at FF | v1.0 run, scripts/clock_report.tcl |
-| clock-pin slew at TT at most 60 ps (sign-off) | met: 42.4 ps, no pin over, in both modes | v1.0 run, sign-off (clocks) |
-| rclk insertion at most 350 ps and capture skew at most 80 ps per lane | lane 0 192.3 and 8.3 ps, lane 1 205.2 and 6.4 ps at SS; lane inputs' hold at the pins 31.7 ps or more | runs/capture_table.rst, v1.0 run |
-| port budgets (ingress 500 ps, egress 450 ps, PHY 390 ps, lanes 100 to 500 ps at the pin) | met: sdc (22 of 22), constrained (19 of 19) and exceptions (3 of 3) pass, and every slack item passes in both modes; port-register skew at most 15.8 ps against 55.6 | v1.0 run, sign-off |
-| SLVT at most 35% of cells | 1.5% (2,176 of 148,818 cells, the rest LVT) | v1.0 run, scripts/vt_share.py |
-| starting utilisation 53%, outline about 1.5:1 with the long side on the PHY, die area at most 65,000 um2 (locked goal) | 53.4%, 311.58 by 208.17 um (1.50:1), 64,862 um2 | v1.0 run, sign-off (goals) and scripts/vt_share.py |
-| about 132,000 placed instances (the plan's size, corrected from the first estimate of 50,000) | met: 132,063 without taps, 1.00 times the plan; sign-off's size check counts 121,340 cells against 150,000 | v1.0 run, scripts/vt_share.py and sign-off (size) |
-| signal routing M1 to M7, power M8 and M9, static IR drop at most 3% | signals on M2 to M7, 0 router violations, sign-off's routing, drc and lvs pass; static drop 2.71% (19.0 mV) on VDD and 2.20% on VSS at 94.9 mW with the per-bank run's activity | v1.0 run; the drop from a separate sign-off run of power and ir on run fifth-route with the per-bank run as the workload |
-| capture-strip fence of seven rows by 80 um per lane | 80.0 by 1.89 um, 257 flops per lane | `make check-floorplan` on the v1.0 run's placement |
+| clk_core insertion at most 350 ps, skew at most 80 ps (targets 300 and 60, and 20 ps of margin) | met with the margin, by 0.4 ps: 329.6 ps and 38.1 ps at SS, 235.9 and 36.9 ps at FF (v1.0 run: 321.5 and 31.8 at SS) | run leaf-chains, scripts/clock_report.tcl |
+| clock-pin slew at TT at most 60 ps (sign-off) | met: 41.4 ps, no pin over, in both modes | run leaf-chains, sign-off (clocks) |
+| rclk insertion at most 350 ps and capture skew at most 80 ps per lane | lane 0 190.4 and 6.5 ps, lane 1 206.1 and 5.7 ps at SS; lane inputs' hold at the pins 27.4 ps or more | runs/capture_table.rst, run leaf-chains |
+| port budgets (ingress 500 ps, egress 450 ps, PHY 390 ps, lanes 100 to 500 ps at the pin) | met: sdc (22 of 22), constrained (19 of 19) and exceptions (3 of 3) pass, and every slack item passes in both modes; port-register skew at most 10.9 ps against 55.6 | run leaf-chains, sign-off |
+| SLVT at most 35% of cells | 1.6% (2,170 of 138,102 cells, 4 RVT, the rest LVT) | run leaf-chains, scripts/vt_share.py |
+| starting utilisation 53%, outline about 1.5:1 with the long side on the PHY, die area at most 65,000 um2 (locked goal) | 53.4%, 311.58 by 208.17 um (1.50:1), 64,862 um2 | run leaf-chains, sign-off (goals) and scripts/vt_share.py |
+| about 132,000 placed instances (the plan's size, corrected from the first estimate of 50,000) | met: 132,063 without taps, 1.00 times the plan (138,102 cells in the final database, 148,818 in the v1.0 run's); sign-off's size check counts 121,340 cells against 150,000 | run leaf-chains, scripts/vt_share.py and sign-off (size) |
+| signal routing M1 to M7, power M8 and M9, static IR drop at most 3% | signals on M2 to M7, 0 router violations, sign-off's routing, drc and lvs pass (run leaf-chains); static drop 2.71% (19.0 mV) on VDD and 2.20% on VSS at 94.9 mW with the per-bank run's activity | v1.0 run; the drop from a separate sign-off run of power and ir on run fifth-route with the per-bank run as the workload |
+| capture-strip fence of seven rows by 80 um per lane | 80.0 by 1.89 um, 257 flops per lane | `make check-floorplan` on the v1.0 run's placement, which run leaf-chains shares |
 
 ## Sign-off run
 
-The v1.0 run's `signoff run signoff/valley_tm.toml --record` (signoff 1.6d, ten jobs) took 5,952 s.
-Its figures are in runs/signoff.csv, and runs/v1.0.rst has every check.
+Run leaf-chains' `signoff run signoff/valley_tm.toml --record` (signoff 1.6d, ten jobs) took about 4,500 s
+(the v1.0 run's 5,952 s). Its figures are in runs/signoff.csv, and runs/leaf-chains.rst has every check.
 
 | check | verdict | figure or cause |
 |---|---|---|
-| lock, size, design, structure, equiv, grid, lvs, placement, crossings, macros, drc, rtl, parasitics, electrical, corners, exceptions, constrained, sdc, routing, goals | pass | size: 121,340 cells against 150,000; rtl: 21,417 of 21,421 registers' next states proved equal and 0 differences in 64 random runs; equiv and rtl compare with scan_en = 0 only; electrical: worst slew 314.9 ps against 320 ps (FF, on `wire31750/A`); drc ran 258 rules; lvs: the kit has no LVS deck, so the GDS's metal and vias were traced to the cells' pins; routing: 0 opens and 0 shorts in 150,185 nets |
-| clocks | pass, 16 of 16 | clock-pin slew at TT 42.4 ps; port-register skew at most 15.8 ps (`clk_core`, FF) against 55.6 |
-| slack | pass, 36 of 36 | setup +18.0 ps (func, SS); functional hold +2.4 ps (FF); shift-mode hold +5.1, +4.2 and +1.0 ps at SS, TT and FF |
+| lock, size, design, structure, equiv, grid, lvs, placement, crossings, macros, drc, rtl, parasitics, electrical, corners, exceptions, constrained, sdc, routing, goals | pass | size: 121,340 cells against 150,000; rtl: 4 of 66,560 compare points rest on 20,000 random cycles, the rest proved; equiv and rtl compare with scan_en = 0 only; electrical: worst slew 308.9 ps against 320 ps (SS, on an SE pin); drc ran 258 rules; lvs: the kit has no LVS deck, so the GDS's metal and vias were traced to the cells' pins; routing: 0 opens and 0 shorts in 139,469 nets |
+| clocks | pass, 16 of 16 | clock-pin slew at TT 41.4 ps; port-register skew at most 10.9 ps (`clk_core`, SS) against 55.6 |
+| slack | pass, 36 of 36 | setup +28.3 ps (func, SS); hold +2.8 ps (FF) in both modes; shift-mode hold +32.6 and +15.5 ps at SS and TT |
 | bench | open | the workload run (all-bank rate) and the O1 run, 15 of 17 items, both listed |
 | coverage, mutants, gatesim | open | the workload and O1 runs (listed); gatesim 20 of 24, the two runs on both netlists; coverage 99.50% / 99.04% and mutants 26 of 30, 19 of 20 on the runs that passed on the frozen RTL |
 | power, ir | open (workload) | with the per-bank run as the workload, a separate run on run fifth-route passed both: 94.9 mW, 2.71% static drop |
@@ -90,7 +107,9 @@ check, the four-state reset check, the scan shift, the shift-exception proof, th
 the hold-buffer classes, each seen to fail on a bad input (runs/flow-checks.rst, runs/hold-buffers.rst);
 the clock report and the capture table; the ECO stage's hold on core inputs against sign-off's own
 reference registers (runs/eco-inputs.rst); the v1.0 run, in which every sign-off check but the six that
-wait on the two listed bench runs passes, timing in both modes included.
+wait on the two listed bench runs passes, timing in both modes included; the scan class of hold cells
+removed by chains along the clock leaves and a derived margin for pins within a leaf (13,368 hold cells to
+2,613), in run leaf-chains, which passes the same checks.
 
 Open; the first five are listed in tb/pending with their figures:
 
@@ -114,14 +133,12 @@ Open; the first five are listed in tb/pending with their figures:
 - a bundle whose slot passes before it is written leaves as RSN_LATE and is written afterwards, while the
   traffic contract lets its address be reused once it has left (test=core_reset, seed 5, on commit e892bd1);
 - an early all-bank refresh request that falls every other cycle when the two channels take turns;
-- the hold buffers: 13,368 hold cells in the v1.0 run's database (13,962 in run eighth-route), 11,696 of them
-  on scan-in pins fed straight from the previous flop (runs/hold-buffers.rst). The clock stage's 15 ps margin
-  covers the placement estimate's error on 99.9% of the endpoints it repairs (11.7 ps); a 12 ps margin
-  derived from that error, tried through global route, left 12,651 (-717), since global route's own 15 ps
-  rule on scan-in pins took up most of the rest, and was not routed or adopted. Chains ordered along the
-  clock leaves after the clock stage would shrink the scan class and have not been tried;
-- shift-mode hold at FF on `in_desc_word[2]` passes by 1.0 ps only: both cells of its path are RVT already,
-  so more margin there needs a delay cell at global route;
+- the hold cells that remain: 2,613 in run leaf-chains' database, 1,028 of them on the lane inputs and 459
+  on core inputs, whose hold is set by the interface (runs/hold-buffers.rst). Scan-in pins within a clock
+  leaf carry no hold cell on the 9 ps margin; their estimate error reached 13.6 ps at most (15.5 at global
+  route), beyond that margin, and the least of them kept 8.6 ps on the extracted routes;
+- the core clock's insertion at SS rose from 321.5 to 329.6 ps with the new chains, 0.4 ps inside the clock
+  plan's 20 ps margin; the cause was not traced;
 - the ECO stage's incremental detailed route, which blew up on 18 hold buffers (1.8 million markers after a
   fifth of its first pass, runs/fourth-route.rst), so the stage mends only what a same-footprint swap can:
   hold by RVT swaps, and slew by SLVT driver swaps (runs/fifth-route.rst). A miss that needs new wires
@@ -134,8 +151,9 @@ Open; the first five are listed in tb/pending with their figures:
   gates are unclocked there. The flow times the functional mode only, and the ECO stage finds sign-off's
   shift-mode reference register from the functional arrivals (runs/eco-inputs.rst); shift mode itself is
   judged by sign-off alone;
-- CI's time: `.ci/run` in a fresh clone of commit 677c259 with an empty HOME took 865 s (14 min 25 s) and
-  passed, beside the v1.0 run at ten threads, within the 20-minute aim. At commit 67176c8 it took 1,036 s,
+- CI's time: `.ci/run` in a fresh clone of commit 45038c2 with an empty HOME took 763 s (12 min 43 s) and
+  passed, beside run leaf-chains' clock stage at ten threads, within the 20-minute aim (865 s at commit
+  677c259). At commit 67176c8 it took 1,036 s,
   of which about 2 minutes went to packages and the bench and coverage runs, 3 to synthesis, 2.5 to the
   floorplan, 7 to global placement at eight threads and 2 to sign-off's early run; the breakdown was not
   measured again.
