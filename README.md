@@ -28,7 +28,7 @@ with nothing failed, the same open checks as the v1.0 run, and every project che
 status 0). Setup +28.3 ps (func, SS), hold +2.8 ps (FF) in both modes. The figures in the tables below come
 from this run unless a row names another. Its first try (commit d67e90d) failed sign-off's equiv on two
 registers: the chains' tail walk had moved a placement buffer that also drove logic; commit 45038c2 mends it
-and makes the stage check that no other pin changes net.
+and makes the stage check that no other pin changes net. Tag `v1.1` marks commit 45038c2, the commit of this run.
 
 ## Release 1.0
 
