@@ -17,6 +17,7 @@ module vtm_bank_timers
   input  logic [BANKS-1:0] act,
   input  logic [BANKS-1:0] close,
   input  logic [8:0] close_wait,
+  input  logic [BANKS-1:0] auto_pre,
   input  logic [BANKS-1:0] reopen,
   input  logic [BANKS-1:0] mark_pre,
   input  logic [BANKS-1:0] pre,
@@ -40,13 +41,20 @@ module vtm_bank_timers
     logic event_any;
     logic stretch;
     logic act_wait_small;
+    logic close_pending;
+    logic [2:0] auto_pre_age;
     logic [8:0] act_wait_next;
+    logic [9:0] act_wait_stretched;
     logic [6:0] pre_wait_next;
 
-    assign stretch = close_extra != 7'd0 && act_wait[bank] != 9'd0;
+    // a close stays open to a stretch until six cycles after its auto-precharge, which reaches
+    // the pins two cycles after issue, since close_extra follows a timing write by three cycles;
+    // waits for tRC, tRFC and the reset time stand for commands already issued and are kept
+    assign stretch = close_extra != 7'd0 && close_pending && act_wait[bank] != 9'd0;
     assign event_any = refab | act[bank] | refpb[bank] | close[bank] | pre[bank] | prea | reopen[bank] | mark_pre[bank] | stretch;
     assign act_wait_next = (act_wait[bank] == 9'd0) ? 9'd0 : act_wait[bank] - 9'd1;
     assign pre_wait_next = (pre_wait[bank] == 7'd0) ? 7'd0 : pre_wait[bank] - 7'd1;
+    assign act_wait_stretched = {1'b0, act_wait_next} + {3'b000, close_extra};
 
     always_ff @(posedge clk) begin
       if (rst) begin
@@ -58,6 +66,8 @@ module vtm_bank_timers
         need_pre[bank] <= 1'b0;
         open[bank] <= 1'b0;
         act_wait_small <= 1'b0;
+        close_pending <= 1'b0;
+        auto_pre_age <= '0;
       end else begin
         // activate wait: tRC, tRP after the precharge, tRFC
         if (refab) begin
@@ -71,9 +81,25 @@ module vtm_bank_timers
         end else if ((pre[bank] || prea) && act_wait_small) begin
           act_wait[bank] <= {3'b000, trp_m1};
         end else if (stretch) begin
-          act_wait[bank] <= act_wait_next + {2'b00, close_extra};
+          act_wait[bank] <= act_wait_stretched[9] ? 9'h1ff : act_wait_stretched[8:0];
         end else begin
           act_wait[bank] <= act_wait_next;
+        end
+
+        // close still open to a stretch
+        if (close[bank]) begin
+          close_pending <= 1'b1;
+          auto_pre_age <= '0;
+        end else if (refab || act[bank] || refpb[bank] || reopen[bank] || pre[bank] || prea) begin
+          close_pending <= 1'b0;
+          auto_pre_age <= '0;
+        end else if (auto_pre[bank]) begin
+          auto_pre_age <= 3'd1;
+        end else if (auto_pre_age == 3'd6) begin
+          close_pending <= 1'b0;
+          auto_pre_age <= '0;
+        end else if (auto_pre_age != 3'd0) begin
+          auto_pre_age <= auto_pre_age + 3'd1;
         end
 
         // precharge wait: tRAS

@@ -122,6 +122,7 @@ module vtm_pc_scheduler
   // bank timers
   logic [BANKS-1:0] bank_act;
   logic [BANKS-1:0] bank_close;
+  logic [BANKS-1:0] bank_auto_pre;
   logic [BANKS-1:0] bank_reopen;
   logic [BANKS-1:0] bank_mark_pre;
   logic [BANKS-1:0] bank_pre;
@@ -149,6 +150,7 @@ module vtm_pc_scheduler
     .act(bank_act),
     .close(bank_close),
     .close_wait(close_wait),
+    .auto_pre(bank_auto_pre),
     .reopen(bank_reopen),
     .mark_pre(bank_mark_pre),
     .pre(bank_pre),
@@ -494,6 +496,7 @@ module vtm_pc_scheduler
   // bank events
   assign bank_act = (act_read ? one_hot(cand_bank) : '0) | (act_write ? one_hot(pick_bank) : '0);
   assign bank_close = burst_start ? one_hot(first_bank) : '0;
+  assign bank_auto_pre = (engine_issue && engine_beat == 3'd7) ? one_hot(engine_bank) : '0;
   assign bank_reopen = engine_cut ? one_hot(engine_bank) : '0;
   assign bank_mark_pre = (engine_cut ? one_hot(engine_bank) : '0) | (abandon ? one_hot(first_bank) : '0);
   assign bank_pre = pre_issue ? pre_pick : '0;

@@ -112,8 +112,8 @@ module vtm_picker
   end
 
   // a bank's reopen time is set when its burst starts, but the DRAM takes tRP and tWR when the
-  // auto-precharge is issued, so a rise of either stretches every running activate wait by the
-  // rise, three cycles on, when the loads of later closes already carry the new value
+  // auto-precharge is issued, so a rise of either stretches the activate wait of each close whose
+  // auto-precharge may meet it, three cycles on, when the loads of later closes carry the new value
   logic [5:0] trp_seen;
   logic [6:0] write_close_seen;
   logic [6:0] close_rise;

@@ -18,7 +18,8 @@ name = "fakeram_256x128"
 lib = "build/lib/fakeram_256x128.lib"
 model = ["tb/models/fakeram_256x128.sv"]
 
-# Runs for the cases of the throughput and refresh review (R1 to R3). They are an
+# Runs for the cases of the throughput and refresh review (R1 to R3), and directed
+# runs for faults found at the ports. They are an
 # extra bench of the same testbench because the bench holds its twelve runs
 # already, so the bench check does not run them; coverage and mutants do.
 [[extra_bench]]
@@ -29,6 +30,7 @@ plusargs = [
   "+test=light_perbank +seed=14",
   "+test=held_read +seed=15",
   "+test=workload +banks=worst +seed=16",
+  "+test=timing_rise +seed=17",
 ]
 
 # bump feed areas

@@ -1076,6 +1076,107 @@ module valley_tm_tb;
     read_all_registers();
   endtask
 
+  // timing writes that raise tRP while refresh, reset and activate waits run
+  task automatic check_startup_prea(string what);
+    for (int pc = 0; pc < 2; pc++) begin
+      // the cycle of the rise counts as the first
+      if (startup_prea[pc] == NEVER || startup_prea[pc] - core_reset_release + 1 != STARTUP_PREA_CYCLE) begin
+        fail($sformatf("pc%0d: start-up PREA in cycle %0d after the core reset rise, not %0d (%s)", pc,
+                       startup_prea[pc] - core_reset_release + 1, STARTUP_PREA_CYCLE, what));
+      end
+    end
+    info($sformatf("start-up PREA in cycles %0d and %0d after the rise (%s)", startup_prea[0] - core_reset_release + 1,
+                   startup_prea[1] - core_reset_release + 1, what));
+  endtask
+
+  task automatic raise_trp_twice();
+    queue_config(cfg_write_word(REG_T_RP, 63, 0), 0);
+    queue_config(cfg_write_word(REG_T_RP, RST_T_RP, 0), 0);
+    wait_responses(500);
+  endtask
+
+  task automatic test_timing_rise();
+    int waited;
+    int refreshed;
+    bit found;
+    longint first_refab;
+    limit_cycles = 40000;
+
+    // tRP raised in the first cycles after the rise
+    queue_config(cfg_write_word(REG_T_RP, 18, 0), 0);
+    wait_responses(200);
+    for (waited = 0; waited < 6000 && (dram_ready[0] == NEVER || dram_ready[1] == NEVER); waited++) begin
+      @(posedge clk_core);
+    end
+    check_startup_prea("tRP 18 written after the rise");
+
+    // core reset one cycle into the ninth start-up REFab, tRP raised right after the rise
+    core_reset_assert_now();
+    cycles(12);
+    core_reset_release_now();
+    queue_config(cfg_write_word(REG_T_RP, 30, 0), 0);
+    wait_reset_done(500);
+    wait_responses(500);
+    wait_dram_ready(8000);
+    check_startup_prea("core reset during a REFab, tRP 30 written after the rise");
+
+    // tRFCab 511 for the start-up, tRP raised and lowered two cycles after its first REFab
+    wait_lanes_after_reset(1000);
+    core_reset_assert_now();
+    cycles(12);
+    core_reset_release_now();
+    queue_config(cfg_write_word(REG_T_RFC_AB, 511, 0), 0);
+    wait_reset_done(500);
+    wait_responses(500);
+    found = 0;
+    for (waited = 0; waited < 2000 && !found; waited++) begin
+      @(posedge clk_core);
+      found = last_refab[0] == cycle - 2 && last_refab[0] > core_reset_release;
+    end
+    if (!found) begin
+      fail("bench: no start-up REFab seen");
+    end
+    first_refab = last_refab[0];
+    raise_trp_twice();
+    wait_dram_ready(9000);
+    check_startup_prea("tRFCab 511, tRP raised at the first start-up REFab");
+    for (int i = 1; i < refab_log[0].size(); i++) begin
+      if (refab_log[0][i - 1] >= first_refab && refab_log[0][i] - refab_log[0][i - 1] < 511) begin
+        fail($sformatf("pc0: REFab %0d cycles after the previous one, tRFCab 511", refab_log[0][i] -
+                       refab_log[0][i - 1]));
+      end
+    end
+
+    // per-bank refresh of 500 cycles under traffic, tRP raised and lowered two cycles into it
+    init_run(rand_range(0, 1023));
+    write_register(REG_REFRESH_MODE, 1);
+    write_register(REG_T_RFC_PB, 500);
+    write_register(REG_T_REFI, 4095);
+    late_ok_all = 1;
+    gen_per_slot = 3;
+    gen_lead_lo = 12;
+    gen_lead_hi = 12;
+    gen_on = 1;
+    refreshed = 0;
+    for (waited = 0; waited < 20000 && refreshed < 6; waited++) begin
+      @(posedge clk_core);
+      found = 0;
+      for (int bank = 0; bank < 16; bank++) begin
+        found |= u_dram.banks[0][bank].refpb == cycle - 2;
+      end
+      if (found) begin
+        raise_trp_twice();
+        refreshed++;
+      end
+    end
+    if (refreshed < 6) begin
+      fail("bench: fewer than six per-bank refreshes seen under traffic");
+    end
+    gen_on = 0;
+    wait_quiet(4000);
+    late_ok_all = 0;
+  endtask
+
   // a bundle for the current slot, early in a long slot that has room for it
   task automatic due_bundle(int lane, output int id);
     wait_slot_offset(2, 100, 1400);
@@ -2479,6 +2580,7 @@ module valley_tm_tb;
       "ecc": test_ecc();
       "o1": test_o1();
       "model": test_model();
+      "timing_rise": test_timing_rise();
       default: fail($sformatf("unknown +test=%s", test_name));
     endcase
 

@@ -18,6 +18,7 @@ package vtm_tb_pkg;
   // allowance, that time plus the lead time, may leave LATE
   localparam int STARTUP_ALLOWANCE = 3900;
   localparam int STARTUP_REFABS = 9;
+  localparam int STARTUP_PREA_CYCLE = 516;
 
   // a lane reset reaches the core's lane state within a few cycles; a release that starts this soon after
   // the reset is asserted was already under way when the lane went down
