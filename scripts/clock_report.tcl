@@ -2,7 +2,8 @@
 # one corner a session, from a routed database with extracted parasitics.
 #   CORNER=ss ODB=... SPEF=... openroad -exit scripts/clock_report.tcl
 # Insertion is the latest rising-edge arrival at a sink, late derate
-# included; skew is the spread of those arrivals over the group.
+# included; skew is the spread of those arrivals over the group. The
+# clk_core group is every sink of the clock, the SRAMs included.
 set odb [expr {[info exists ::env(ODB)] ? $::env(ODB) : "build/backend/final.odb"}]
 set spef [expr {[info exists ::env(SPEF)] ? $::env(SPEF) : "build/backend/final.spef"}]
 set corner $::env(CORNER)
@@ -63,18 +64,42 @@ proc judge {label values} {
   return [list $insertion $skew $verdict]
 }
 
-set core_pins [lmap pin [get_pins -hierarchical */CLK] {
-  if {![string match SDFH* [get_property [get_cells -of_objects $pin] ref_name]]} continue
+# every clk_core sink: register clock pins and the SRAMs' clock pins
+set flop_pins {}
+set sram_pins {}
+foreach pin [get_pins -hierarchical */CLK] {
   set clocks [get_property $pin clocks]
   if {[llength $clocks] != 1 || [get_name $clocks] ne "clk_core"} continue
-  set pin
-}]
-if {![llength $core_pins]} {
+  if {[string match SDFH* [get_property [get_cells -of_objects $pin] ref_name]]} {
+    lappend flop_pins $pin
+  }
+}
+foreach pin [get_pins -hierarchical */clk] {
+  if {[string match fakeram_* [get_property [get_cells -of_objects $pin] ref_name]]} {
+    lappend sram_pins $pin
+  }
+}
+set sinks [all_registers -clock clk_core -clock_pins]
+if {![llength $flop_pins]} {
   error "clock_report: no register on clk_core"
 }
-lassign [judge clk_core [arrivals $core_pins clk_core]] insertion skew verdict
-puts [format "clock_report: %s clk_core insertion %.1f ps skew %.1f ps over %d registers, %s" \
-  $corner $insertion $skew [llength $core_pins] $verdict]
+if {[llength $sram_pins] != 16} {
+  error "clock_report: [llength $sram_pins] SRAM clock pins, not 16"
+}
+if {[llength $sinks] != [llength $flop_pins] + [llength $sram_pins]} {
+  error "clock_report: [llength $sinks] clk_core sinks, but [llength $flop_pins] registers and [llength $sram_pins] SRAMs"
+}
+set flop_arrivals [arrivals $flop_pins clk_core]
+set sram_arrivals [arrivals $sram_pins clk_core]
+foreach pin $sram_pins arrival $sram_arrivals {
+  puts [format "clock_report: %s clk_core SRAM %s arrival %.1f ps" $corner [get_full_name $pin] $arrival]
+}
+puts [format "clock_report: %s clk_core registers %.1f to %.1f ps, SRAMs %.1f to %.1f ps" $corner \
+  [tcl::mathfunc::min {*}$flop_arrivals] [tcl::mathfunc::max {*}$flop_arrivals] \
+  [tcl::mathfunc::min {*}$sram_arrivals] [tcl::mathfunc::max {*}$sram_arrivals]]
+lassign [judge clk_core [concat $flop_arrivals $sram_arrivals]] insertion skew verdict
+puts [format "clock_report: %s clk_core insertion %.1f ps skew %.1f ps over %d registers and %d SRAMs, %s" \
+  $corner $insertion $skew [llength $flop_pins] [llength $sram_pins] $verdict]
 
 foreach lane {0 1} {
   set capture [get_pins "u_capture$lane.capture_data*/CLK u_capture$lane.capture_valid*/CLK"]
