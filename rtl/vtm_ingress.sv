@@ -89,19 +89,54 @@ module vtm_ingress
   logic beat_last;
   logic [TAG_BITS-1:0] beat_tag;
   logic [BEAT_BITS-1:0] beat_payload;
+  logic bundle_arrive;
+  logic beat_arrive;
+  logic beat_cut;
+  logic signed [5:0] credit;
+  logic signed [5:0] credit_next;
 
-  vtm_skid_buffer #(
-    .WIDTH(1 + TAG_BITS + BEAT_BITS)
-  ) u_data_input (
-    .clk(clk),
-    .rst(rst),
-    .in_valid(in_data_valid),
-    .in_ready(in_data_ready),
-    .in_data({in_data_last, in_data_tag, in_data_payload}),
-    .out_valid(beat_valid),
-    .out_ready(beat_pop),
-    .out_data({beat_last, beat_tag, beat_payload})
-  );
+  assign bundle_arrive = in_desc_valid && in_desc_ready && in_desc_word[63:62] == KIND_BUNDLE;
+  assign beat_arrive = in_data_valid && in_data_ready;
+
+  // data input register, two beats deep
+  // in_data_ready is raised only against credit from bundle descriptors already taken, so a core reset cannot
+  // lose beats whose descriptor the shaper still holds
+  logic [1:0] beat_count;
+  logic [1:0] beat_count_next;
+  logic [1 + TAG_BITS + BEAT_BITS - 1:0] beat_head;
+  logic [1 + TAG_BITS + BEAT_BITS - 1:0] beat_spare;
+
+  assign beat_count_next = beat_count + 2'(beat_arrive) - 2'(beat_pop);
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      credit <= '0;
+      beat_count <= 2'd0;
+      in_data_ready <= 1'b0;
+    end else begin
+      credit <= credit_next;
+      beat_count <= beat_count_next;
+      in_data_ready <= beat_count_next != 2'd2 && credit_next > 6'sd0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (beat_pop) begin
+      if (beat_count == 2'd2) begin
+        beat_head <= beat_spare;
+      end else begin
+        beat_head <= {in_data_last, in_data_tag, in_data_payload};
+      end
+    end else if (beat_arrive && beat_count == 2'd0) begin
+      beat_head <= {in_data_last, in_data_tag, in_data_payload};
+    end
+    if (beat_arrive && beat_count == 2'd1 && !beat_pop) begin
+      beat_spare <= {in_data_last, in_data_tag, in_data_payload};
+    end
+  end
+
+  assign beat_valid = beat_count != 2'd0;
+  assign {beat_last, beat_tag, beat_payload} = beat_head;
 
   // descriptor fields at the head
   logic [1:0] head_kind;
@@ -257,6 +292,29 @@ module vtm_ingress
   assign wb_beat_data = beat_payload;
   assign beat_take = data_busy && data_decided && beat_valid && (!data_keep || wb_beat_ready);
   assign beat_pop = beat_take || beat_behind;
+  assign beat_cut = beat_take && beat_last && beat_index != 3'd7;
+
+  // beat credit
+  // a beat discarded as behind gives its credit back, and a descriptor dropped as ahead or a bundle cut short by
+  // in_data_last takes back what its beats did not use
+  always_comb begin
+    credit_next = credit;
+    if (bundle_arrive) begin
+      credit_next = credit_next + 6'sd8;
+    end
+    if (beat_arrive) begin
+      credit_next = credit_next - 6'sd1;
+    end
+    if (beat_behind) begin
+      credit_next = credit_next + 6'sd1;
+    end
+    if (tag_drop) begin
+      credit_next = credit_next - 6'sd8;
+    end
+    if (beat_cut) begin
+      credit_next = credit_next - signed'({3'd0, ~beat_index});
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (rst) begin
