@@ -29,6 +29,7 @@ plusargs = [
   "+test=light_perbank +seed=14",
   "+test=held_read +seed=15",
   "+test=workload +banks=worst +seed=16",
+  "+test=early_beats +seed=17",
 ]
 
 # bump feed areas

@@ -2391,6 +2391,87 @@ module valley_tm_tb;
     end
   endtask
 
+  // 17: beats offered ahead of their descriptor across a core reset, then the rate with the descriptor beside or
+  // ahead of its beats
+  task automatic test_early_beats();
+    int id;
+    int new_slot;
+    int base_slot;
+    int ids[$];
+    longint taken;
+    longint start;
+    longint offered;
+    longint lag;
+    longint worst_desc;
+    longint worst_beat;
+    limit_cycles = 30000;
+    init_run(rand_range(0, 1023));
+
+    // the bundle of the fault report, its descriptor held back while its beats are offered
+    new_slot = rand_range(0, 1023);
+    desc_hold = 1;
+    slot_planned[(new_slot + 100) & 1023]++;
+    id = new_bundle((new_slot + 100) & 1023, 0, 4, 16317, 1, 47, 0, 0);
+    taken = data_handshakes;
+    cycles(19);
+    taken = data_handshakes - taken;
+    info($sformatf("%0d beats of %s taken with its descriptor held back", taken, rec_text(id)));
+    if (taken != 0) begin
+      fail($sformatf("%0d beats taken before any descriptor", taken));
+    end
+    core_reset_assert_now();
+    cycles(20);
+    core_reset_release_now();
+    wait_reset_done(500);
+
+    // SLOT_NOW goes ahead of the held descriptor
+    queue_config(cfg_write_word(REG_SLOT_NOW, new_slot, 0), 0);
+    desc_q.push_front(desc_q.pop_back());
+    desc_hold = 0;
+    wait_responses(500);
+    wait_record(id, 3 * STARTUP_ALLOWANCE);
+    if (recs[id].outcome != OUT_BUNDLE) begin
+      fail($sformatf("%s ended with outcome %0d, not released in its slot", rec_text(id), recs[id].outcome));
+    end
+    if (recs[id].beats_out != 8) begin
+      fail($sformatf("%s released with %0d beats", rec_text(id), recs[id].beats_out));
+    end
+    if (!recs[id].wr_seen || recs[id].wra_cycle == 0) begin
+      fail($sformatf("%s never written to DRAM", rec_text(id)));
+    end
+    info($sformatf("%s accepted at cycle %0d, written by cycle %0d, released at cycle %0d", rec_text(id),
+                   recs[id].hs_cycle, recs[id].wra_cycle, recs[id].out_cycle));
+
+    // 32 bundles, one every 12 cycles; the descriptor takes one cycle to cover the beats offered with it
+    for (int ahead = 0; ahead <= 4; ahead += 4) begin
+      wait_ingress_idle(2000);
+      ids.delete();
+      start = cycle + 4;
+      base_slot = slot_at(start) + 13;
+      for (int i = 0; i < 32; i++) begin
+        ids.push_back(bundle_at(base_slot + i / 4, i % 2, 48, start + 12 * i));
+        for (int k = 1; k <= 8; k++) begin
+          data_q[data_q.size() - k].not_before += ahead;
+        end
+      end
+      wait_ingress_idle(2000);
+      worst_desc = 0;
+      worst_beat = 0;
+      for (int i = 0; i < 32; i++) begin
+        offered = start + 12 * i;
+        lag = recs[ids[i]].hs_cycle - offered;
+        worst_desc = lag > worst_desc ? lag : worst_desc;
+        lag = recs[ids[i]].first_beat - offered - ahead;
+        worst_beat = lag > worst_beat ? lag : worst_beat;
+      end
+      info($sformatf("descriptor %0d cycles ahead: taken at most %0d cycles late, beat 0 at most %0d", ahead,
+                     worst_desc, worst_beat));
+      if (worst_desc > 0 || worst_beat > 3) begin
+        fail($sformatf("ingress fell behind a bundle every 12 cycles (descriptor %0d cycles ahead)", ahead));
+      end
+    end
+  endtask
+
   // run
   initial begin
     string text;
@@ -2479,6 +2560,7 @@ module valley_tm_tb;
       "ecc": test_ecc();
       "o1": test_o1();
       "model": test_model();
+      "early_beats": test_early_beats();
       default: fail($sformatf("unknown +test=%s", test_name));
     endcase
 

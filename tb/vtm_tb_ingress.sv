@@ -67,6 +67,11 @@ module vtm_tb_ingress
     if (taken) begin
       head = data_q.pop_front();
       data_handshakes++;
+      // the descriptor may be taken in the same cycle, before or after this block runs
+      if (head.rec >= 0 && recs[head.rec].state == REC_QUEUED &&
+          !(in_desc_valid && in_desc_ready && desc_q.size() > 0 && desc_q[0].rec == head.rec)) begin
+        fail($sformatf("in_data_ready took a beat of %s before its descriptor", rec_text(head.rec)));
+      end
       if (!data_mid_bundle && head.rec >= 0) begin
         bundles_started++;
         bundle_paired(head.rec, cycle);
