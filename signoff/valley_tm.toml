@@ -31,6 +31,7 @@ plusargs = [
   "+test=held_read +seed=15",
   "+test=workload +banks=worst +seed=16",
   "+test=timing_rise +seed=17",
+  "+test=early_beats +seed=21",
 ]
 
 # bump feed areas
