@@ -432,6 +432,15 @@ calendar is a wheel of 512 slots, and slot s uses wheel index s mod 512. The
 slot boundaries are those of the internal counter. The packet is executed
 after its transfer on ``in_desc_`` and before its response appears on egress,
 so a testbench places the boundaries from the transfer with that tolerance.
+The response leaves two cycles after the loaded slot starts at the earliest.
+
+A bundle's release is decided in a cycle from the second of its slot to the
+last, and a word decided in cycle c is on egress in cycle c + 3, one cycle
+later for each cycle in which a lane write holds its reorder-buffer bank (see
+Where requests meet). Without such a hold a bundle's first beat leaves between
+the fifth cycle of its slot and the third cycle after it. This holds for a
+slot that a SLOT_NOW write ends, so a bundle of that slot can start on egress
+as late as the third cycle of the loaded slot.
 
 SEC-DED
 -------
@@ -454,11 +463,11 @@ not read back.
 Error injection
 ---------------
 
-ECC_INJECT holds {enable_b[14], bit_b[13:8], enable_a[6], bit_a[5:0]}. The
-next bundle descriptor that is encoded (the next accepted one) has codeword
-bit bit_a inverted if enable_a is set and bit bit_b if enable_b is set, and the
-register then clears. With both enabled and bit_a equal to bit_b nothing is
-inverted.
+ECC_INJECT holds {enable_b[14], bit_b[13:8], enable_a[6], bit_a[5:0]}. Bit 7 is
+stored and read back but has no effect. The next bundle descriptor that is
+encoded (the next accepted one) has codeword bit bit_a inverted if enable_a is
+set and bit bit_b if enable_b is set, and the register then clears. With both
+enabled and bit_a equal to bit_b nothing is inverted.
 
 
 Egress
@@ -570,7 +579,8 @@ Addresses are six bits. Counters saturate at all ones.
      - SLOT_NOW
      - 10
      - unloaded
-     - a write loads the current slot number, a read returns it
+     - a write loads the current slot number, a read returns it (0 before
+       the first load)
    * - 0x01
      - SLOT_LENGTH
      - 10
@@ -681,12 +691,14 @@ Addresses are six bits. Counters saturate at all ones.
      - read-only count of drop reports sent; a write clears it
 
 A write is refused (response with ``eg_error`` 1) when the address is unknown,
-the register is LANE_STATUS, the value has a bit set above the register's
-width, or the value lies outside the range given above. A read of an unknown
-address is answered with ``eg_error`` 1 and value 0. For a write to ECC_COUNT
-or DROP_COUNT the value is ignored. The block takes every other timing value
-as given, and T_RTW must be at least READ_LATENCY + 2 - WRITE_LATENCY for read
-and write data never to meet on a pseudo-channel.
+the register is LANE_STATUS, or the value has a bit set above the register's
+width or lies outside the range given above. A read of an unknown address is
+answered with ``eg_error`` 1 and value 0. A write to ECC_COUNT or DROP_COUNT
+is never refused. It clears the counts whatever its value, bits above bit 15
+of a DROP_COUNT write included, and is answered with value 0. The block takes
+every other timing value as given, and T_RTW must be at least
+READ_LATENCY + 2 - WRITE_LATENCY for read and write data never to meet on a
+pseudo-channel.
 
 A SLOT_LENGTH write names its apply slot, because descriptors already in the
 wheel were stamped against the old length. The apply slot must lie ahead of
@@ -725,12 +737,12 @@ pseudo-channel, with the configured values.
    * - REFpb(bank)
      - that bank idle; no ACT to that bank for tRFCpb
 
-A bundle is one ACT and then eight column commands on that bank for beats 0
-to 7 (columns col x 8 to col x 8 + 7), the last with auto-precharge (RDA or
-WRA). The column commands of one bundle need not be in consecutive cycles.
-Auto-precharge starts at max(RDA time, ACT + tRAS) for a read and at
-max(WRA time + WL + 1 + tWR, ACT + tRAS) for a write. A precharged bank is idle
-tRP later.
+A bundle is one ACT and then eight column commands on that bank, issued in beat
+order for beats 0 to 7 (columns col x 8 to col x 8 + 7), the last with
+auto-precharge (RDA or WRA). The column commands of one bundle need not be in
+consecutive cycles. Auto-precharge starts at max(RDA time, ACT + tRAS) for a
+read and at max(WRA time + WL + 1 + tWR, ACT + tRAS) for a write. A precharged
+bank is idle tRP later.
 
 Data:
 
@@ -742,8 +754,9 @@ Data:
   a WR at least tRTW after the last RD.
 * A bundle is read only after it has been written, so every read returns
   written data.
-* At least two idle cycles separate the last RD of one lane's burst from the
-  first RD of the other lane's burst.
+* The RD bursts of the two lanes never interleave, and at least two idle
+  cycles separate the last RD of one lane's burst from the first RD of the
+  other lane's burst.
 
 Refresh:
 
@@ -786,8 +799,11 @@ transfer while the logic behind it is in reset.
      - Configuration is at its reset values and SLOT_NOW is unloaded. The
        first egress word is ``EVT_RESET_DONE``. Each pseudo-channel gets PREA
        and then nine REFab before any ACT (see Refresh, and the table below).
-       Bundles accepted meanwhile wait in the write buffer, and a slot due
-       before then is missed (LATE).
+       Bundles accepted meanwhile wait in the write buffer (64 at most), and
+       a slot due before then is missed (LATE). They are all written after
+       the first ACT, those already released as ``RSN_LATE`` included, and
+       while the write buffer still holds them a later bundle can also leave
+       as ``RSN_LATE``.
        Read beats that arrive with no read
        outstanding are dropped. Ingress realigns tags, executes configuration
        packets from the first cycle its ready is high, and answers
@@ -805,7 +821,9 @@ transfer while the logic behind it is in reset.
        that, and its beats are captured as normal.
 
 After ``rst_core_n`` rises, the start-up commands on each pseudo-channel come
-at these cycles.
+at these cycles at the pins, counted with the ``clk_core`` cycle in which
+``rst_core_n`` rises as cycle 1. A rise that meets the synchroniser's first
+edge can be taken a cycle later.
 
 .. list-table::
    :header-rows: 1
@@ -850,15 +868,20 @@ While a lane is down:
   their slots;
 * window entries of that pseudo-channel leave as ``RSN_LANE_DOWN`` error
   releases as their slots arrive, and are freed;
-* banks opened for reads on that pseudo-channel are closed by an explicit PRE
-  as soon as their timers allow;
+* banks opened for reads on that pseudo-channel are closed by an explicit
+  PRE once their timers allow it, in a cycle that no burst, ACT or REFpb at
+  the owed limit takes, which can be tens of cycles later;
 * writes and refresh on that pseudo-channel continue.
 
 A watchdog marks a lane down when the last beat of an outstanding read has
 not arrived within READ_LATENCY + 16 cycles of its RD command, and counts the
-event in LANE_STATUS. This covers a read clock that stops. A lane marked down
-by the watchdog comes up again only after a lane reset, asserted and released
-with its clock running.
+event in LANE_STATUS. This covers a read clock that stops for good. The lane
+assigns arriving beats to reads by their order, so a clock that stops and
+starts again before the watchdog fires can put one beat's data on another
+read, with ``eg_error`` 0. A read clock that stops may therefore start again
+only while its lane reset is asserted, or after the watchdog has marked the
+lane down. A lane marked down by the watchdog comes up again only after a lane
+reset, asserted and released with its clock running.
 
 A read clock must run for at least eight cycles while its lane reset, or the
 core reset, is asserted. If it does not, its write side never reports leaving
@@ -927,13 +950,19 @@ Where requests meet
        at the old length and could otherwise owe one refresh more than the
        picker counts.
    * - REFRESH_MODE write under traffic
-     - applies to refresh commands chosen after the packet is executed. The
-       owed count across the change is not specified, and a bench restarts
-       its refresh-rate check at the response.
+     - Applies to refresh commands chosen after the packet is executed. A
+       refresh command of the old mode can reach the pins up to the cycle
+       after the response, and never later. The owed count across the change
+       is not specified, and a bench restarts its refresh-rate check at the
+       response.
    * - SLOT_NOW write under traffic
      - Every rule continues from the new number. Bundles whose slot is then
-       behind ``slot_now`` leave as ``RSN_LATE``, and those ahead leave in
-       their slots. Fetching resumes from its own pointer. The calendar's
+       ahead of ``slot_now`` leave in their slots. A bundle whose slot is
+       behind it (d of 512 or more) leaves as ``RSN_LATE`` if the calendar
+       has fetched it. One still in the calendar leaves when the fetch
+       reaches its wheel index, either as ``RSN_LATE`` or, if its slot is
+       then ahead, in that slot, which can be hundreds of slots later.
+       Fetching resumes from its own pointer. The calendar's
        fetch and clear pointers are placed only by the first SLOT_NOW write
        after reset. A later write that sets the number back leaves them
        ahead of it, so a descriptor for a slot between the new ``slot_now``
