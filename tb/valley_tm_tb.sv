@@ -248,6 +248,9 @@ module valley_tm_tb;
   logic [3:0] worst_banks[2][5];
   int worst_next[2] = '{0, 0};
 
+  // +banks=spread draws every bank at random under the five-bank rule and reuses no freed address
+  bit banks_spread = 0;
+
   function automatic void choose_worst_banks();
     logic [15:0] used;
     for (int pc = 0; pc < 2; pc++) begin
@@ -274,7 +277,7 @@ module valley_tm_tb;
       end while (addr_owner.exists(addr_key(pc, bank, row, col)));
       return;
     end
-    if (addr_free[pc].size() > 16 && rand_range(0, 7) == 0) begin
+    if (!banks_spread && addr_free[pc].size() > 16 && rand_range(0, 7) == 0) begin
       key = addr_free[pc].pop_front();
       if (!addr_owner.exists(key) && !bank_recent(pc, key[19:16])) begin
         bank = key[19:16];
@@ -333,6 +336,10 @@ module valley_tm_tb;
   int gen_last_slot = -1;
   bit gen_stalled = 0;
 
+  // paced offers: one bundle every gen_pace cycles from each slot start, gen_limit bundles at most
+  int gen_pace = 0;
+  int gen_limit = 0;
+
   function automatic void generate_one(int now_slot);
     int slot = 0;
     bit found = 0;
@@ -365,7 +372,20 @@ module valley_tm_tb;
 
   always @(posedge clk_core) begin
     int now_slot;
-    if (gen_on && tl_loaded && !core_in_reset) begin
+    longint offset;
+    if (gen_on && tl_loaded && !core_in_reset && gen_pace > 0) begin
+      now_slot = slot_at(cycle);
+      offset = cycle - slot_start(now_slot);
+      if (offset % gen_pace == 0 && offset / gen_pace < gen_per_slot && (gen_limit == 0 || gen_count < gen_limit)) begin
+        if (desc_q.size() > 32 && !gen_stalled) begin
+          fail("ingress took no descriptor for many slots; traffic paused");
+          gen_stalled = 1;
+        end
+        if (desc_q.size() <= 32) begin
+          generate_one(now_slot);
+        end
+      end
+    end else if (gen_on && tl_loaded && !core_in_reset) begin
       now_slot = slot_at(cycle);
       if (now_slot != gen_seen_slot) begin
         gen_seen_slot = now_slot;
@@ -652,6 +672,11 @@ module valley_tm_tb;
     int last;
     int slots;
     int bundles = 0;
+    int slot_length = 0;
+    int lookahead = 0;
+    int lead_slots = 12;
+    int refresh_least = per_bank ? 150 : 5;
+    longint gen_start;
     real figure;
     limit_cycles = 60000;
     // a sustained run always measures its rate, so late bundles do not end it early
@@ -660,11 +685,45 @@ module valley_tm_tb;
     if (per_bank) begin
       write_register(REG_REFRESH_MODE, 1);
     end
-    gen_per_slot = 4;
-    gen_lead_lo = 12;
-    gen_lead_hi = 12;
+
+    // optional load shape: +slot_length, +lookahead, +lead_slots, +pace (cycles between offers), +bundles
+    void'($value$plusargs("slot_length=%d", slot_length));
+    void'($value$plusargs("lookahead=%d", lookahead));
+    void'($value$plusargs("lead_slots=%d", lead_slots));
+    void'($value$plusargs("pace=%d", gen_pace));
+    void'($value$plusargs("bundles=%d", gen_limit));
+    if (lookahead > 0) begin
+      write_register(REG_LOOKAHEAD, lookahead);
+    end
+    if (slot_length > 0) begin
+      write_register(REG_SLOT_LENGTH, slot_length, (slot_at(cycle) + 2) & 1023);
+      for (int waited = 0; waited < 1000 && (tl_change_pending || tl_len != slot_length); waited++) begin
+        @(posedge clk_core);
+      end
+      if (tl_len != slot_length) begin
+        fail($sformatf("bench: SLOT_LENGTH %0d not in use after 1000 cycles", slot_length));
+      end
+    end
+    gen_per_slot = gen_pace > 0 ? tl_len / gen_pace : 4;
+    gen_lead_lo = lead_slots;
+    gen_lead_hi = lead_slots;
+    // paced offers start on a slot boundary, so that the last slot is as full as the first
+    if (gen_pace > 0) begin
+      while (cycle != slot_start(slot_at(cycle))) begin
+        @(posedge clk_core);
+      end
+    end
+    gen_start = cycle;
     gen_on = 1;
-    cycles(48 * 900);
+    if (gen_limit > 0) begin
+      limit_cycles = 20000 + gen_limit * 12;
+      while (gen_count < gen_limit) begin
+        @(posedge clk_core);
+      end
+      refresh_least = int'(longint'(refresh_least) * (cycle - gen_start) / (48 * 900));
+    end else begin
+      cycles(48 * 900);
+    end
     gen_on = 0;
     wait_quiet(3000);
     read_all_registers();
@@ -684,7 +743,7 @@ module valley_tm_tb;
     if (figure > 12.0) begin
       fail($sformatf("sustained rate %0.2f cycles per bundle, above 12", figure));
     end
-    if (refresh_commands[0] < (per_bank ? 150 : 5) || refresh_commands[1] < (per_bank ? 150 : 5)) begin
+    if (refresh_commands[0] < refresh_least || refresh_commands[1] < refresh_least) begin
       fail("bench: the run covered fewer refresh intervals than intended");
     end
   endtask
@@ -2413,8 +2472,10 @@ module valley_tm_tb;
     if ($value$plusargs("banks=%s", text)) begin
       if (text == "worst") begin
         banks_worst = 1;
+      end else if (text == "spread") begin
+        banks_spread = 1;
       end else if (text != "contract") begin
-        $display("bench: +banks must be contract or worst");
+        $display("bench: +banks must be contract, worst or spread");
         $display("BENCH FAIL");
         $finish;
       end
