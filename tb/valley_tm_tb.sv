@@ -677,6 +677,7 @@ module valley_tm_tb;
     int lead_slots = 12;
     int refresh_least = per_bank ? 150 : 5;
     longint gen_start;
+    int refresh_before[2] = '{0, 0};
     real figure;
     limit_cycles = 60000;
     // a sustained run always measures its rate, so late bundles do not end it early
@@ -716,11 +717,16 @@ module valley_tm_tb;
     gen_start = cycle;
     gen_on = 1;
     if (gen_limit > 0) begin
+      // a shortened run counts only the refreshes issued while it offers bundles, at least one
       limit_cycles = 20000 + gen_limit * 12;
+      refresh_before = refresh_commands;
       while (gen_count < gen_limit) begin
         @(posedge clk_core);
       end
       refresh_least = int'(longint'(refresh_least) * (cycle - gen_start) / (48 * 900));
+      if (refresh_least < 1) begin
+        refresh_least = 1;
+      end
     end else begin
       cycles(48 * 900);
     end
@@ -737,13 +743,17 @@ module valley_tm_tb;
     end
     info($sformatf("%0d bundles in %0d slots of %0d cycles; refresh commands pc0 %0d pc1 %0d", bundles, slots, tl_len,
                    refresh_commands[0], refresh_commands[1]));
+    if (gen_limit > 0) begin
+      info($sformatf("refresh commands while bundles were offered: pc0 %0d pc1 %0d, %0d expected at least",
+                     refresh_commands[0] - refresh_before[0], refresh_commands[1] - refresh_before[1], refresh_least));
+    end
     report_late(1, 2);
     figure = bundles > 0 ? real'(slots) * tl_len / bundles : 1.0e6;
     $display("FIGURE cycles_per_bundle %0.2f", figure);
     if (figure > 12.0) begin
       fail($sformatf("sustained rate %0.2f cycles per bundle, above 12", figure));
     end
-    if (refresh_commands[0] < refresh_least || refresh_commands[1] < refresh_least) begin
+    if (refresh_commands[0] - refresh_before[0] < refresh_least || refresh_commands[1] - refresh_before[1] < refresh_least) begin
       fail("bench: the run covered fewer refresh intervals than intended");
     end
   endtask
