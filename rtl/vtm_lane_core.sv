@@ -104,7 +104,9 @@ module vtm_lane_core
   logic [ENTRY_BITS-1:0] drain_entry;
 
   logic [1:0] events_pending;
-  logic event_head_up;
+  logic [1:0] event_slot;
+  logic [2:0] event_up;
+  logic event_push;
   logic event_sent;
 
   // crossings into the core clock
@@ -134,7 +136,7 @@ module vtm_lane_core
   assign in_flight_any = |in_flight;
   // a read that finds the expected-beat queue full is treated as a lost beat
   assign watchdog = (state == UP) & ((~balance[7] & (|balance[6:0])) | overflow);
-  assign going_up = (state == SETTLE) & write_ready & (settle_count == 7'd0) & ~in_flight_any;
+  assign going_up = (state == SETTLE) & write_ready & (settle_count == 7'd0) & ~in_flight_any & ~lane_rst;
   assign going_down = (state == UP) & (lane_rst | ~write_ready | watchdog);
 
   // a lane reset already seen on the write side skips the wait for its low ready
@@ -349,19 +351,26 @@ module vtm_lane_core
     err_entry <= drain_entry;
   end
 
-  // lane events, which alternate up and down
+  // lane events, each queued with its kind
+  assign event_push = going_up | going_down;
   assign event_sent = lane_rpt_valid & lane_rpt_ready;
   assign lane_rpt_valid = events_pending != 2'd0;
+  assign event_slot = events_pending - {1'b0, event_sent};
 
   always_ff @(posedge clk) begin
     if (rst) begin
       events_pending <= 2'd0;
-      event_head_up <= 1'b1;
     end else begin
-      events_pending <= events_pending + {1'b0, going_up | going_down} - {1'b0, event_sent};
-      if (event_sent) begin
-        event_head_up <= ~event_head_up;
-      end
+      events_pending <= events_pending + {1'b0, event_push} - {1'b0, event_sent};
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (event_sent) begin
+      event_up <= {1'b0, event_up[2:1]};
+    end
+    if (event_push) begin
+      event_up[event_slot] <= going_up;
     end
   end
 
@@ -369,7 +378,7 @@ module vtm_lane_core
     lane_rpt = '0;
     lane_rpt.kind = EG_EVENT;
     lane_rpt.data[8] = LANE;
-    lane_rpt.data[3:0] = event_head_up ? EVT_LANE_UP : EVT_LANE_DOWN;
+    lane_rpt.data[3:0] = event_up[0] ? EVT_LANE_UP : EVT_LANE_DOWN;
   end
 
   // checks
