@@ -180,6 +180,8 @@ module valley_tm
   logic [1:0][EB_DEPTH-1:0][BEAT_BITS-1:0] eb_storage;
   logic [1:0][3:0] eb_wr_ptr_gray;
   logic [1:0] write_side_ready;
+  logic [1:0] reset_request;
+  logic [1:0] reset_echo;
   logic [1:0] beat_valid;
   logic [1:0] beat_ready;
   logic [1:0][ENTRY_BITS-1:0] beat_entry;
@@ -444,7 +446,9 @@ module valley_tm
     .phy_rd_data(phy_rd0_data),
     .eb_storage(eb_storage[0]),
     .eb_wr_ptr_gray(eb_wr_ptr_gray[0]),
-    .write_side_ready(write_side_ready[0])
+    .write_side_ready(write_side_ready[0]),
+    .reset_request(reset_request[0]),
+    .reset_echo(reset_echo[0])
   );
 
   vtm_read_capture u_capture1 (
@@ -456,7 +460,9 @@ module valley_tm
     .phy_rd_data(phy_rd1_data),
     .eb_storage(eb_storage[1]),
     .eb_wr_ptr_gray(eb_wr_ptr_gray[1]),
-    .write_side_ready(write_side_ready[1])
+    .write_side_ready(write_side_ready[1]),
+    .reset_request(reset_request[1]),
+    .reset_echo(reset_echo[1])
   );
 
   // core side of each lane
@@ -470,6 +476,8 @@ module valley_tm
     .eb_storage(eb_storage[0]),
     .eb_wr_ptr_gray(eb_wr_ptr_gray[0]),
     .write_side_ready(write_side_ready[0]),
+    .reset_echo(reset_echo[0]),
+    .reset_request(reset_request[0]),
     .rd_issue_valid(rd_issue_valid[0]),
     .rd_issue_entry(rd_issue_entry[0]),
     .rd_issue_beat(rd_issue_beat[0]),
@@ -497,6 +505,8 @@ module valley_tm
     .eb_storage(eb_storage[1]),
     .eb_wr_ptr_gray(eb_wr_ptr_gray[1]),
     .write_side_ready(write_side_ready[1]),
+    .reset_echo(reset_echo[1]),
+    .reset_request(reset_request[1]),
     .rd_issue_valid(rd_issue_valid[1]),
     .rd_issue_entry(rd_issue_entry[1]),
     .rd_issue_beat(rd_issue_beat[1]),

@@ -12,6 +12,8 @@ module vtm_lane_core
   input  logic [EB_DEPTH-1:0][BEAT_BITS-1:0] eb_storage,
   input  logic [3:0] eb_wr_ptr_gray,
   input  logic write_side_ready,
+  input  logic reset_echo,
+  output logic reset_request,
 
   // reads issued on this pseudo-channel
   input  logic rd_issue_valid,
@@ -57,6 +59,8 @@ module vtm_lane_core
   logic lane_rst;
   logic [3:0] write_gray;
   logic write_ready;
+  logic write_echo;
+  logic reset_proven;
   logic reading;
   logic watchdog;
   logic going_up;
@@ -132,11 +136,32 @@ module vtm_lane_core
     .sync_out(write_ready)
   );
 
+  vtm_sync #(
+    .WIDTH(1)
+  ) u_echo_sync (
+    .clk(clk),
+    .async_in(reset_echo),
+    .sync_out(write_echo)
+  );
+
+  // reset request
+  // the write side echoes the request only while its reset acts with rclk running, so a matching echo shows that
+  // it was reset after the core saw the reset. an echo seen with the write side out of reset is stale and the
+  // request is set against it, and once the write side is seen in reset the request is held high for it to echo.
+  always_ff @(posedge clk) begin
+    if (rst || lane_rst) begin
+      reset_request <= write_ready ? ~write_echo : 1'b1;
+    end
+  end
+
+  assign reset_proven = write_echo == reset_request;
+
   // lane state
   assign in_flight_any = |in_flight;
   // a read that finds the expected-beat queue full is treated as a lost beat
   assign watchdog = (state == UP) & ((~balance[7] & (|balance[6:0])) | overflow);
-  assign going_up = (state == SETTLE) & write_ready & (settle_count == 7'd0) & ~in_flight_any & ~lane_rst;
+  assign going_up = (state == SETTLE) & write_ready & reset_proven & (settle_count == 7'd0) & ~in_flight_any
+                  & ~lane_rst;
   assign going_down = (state == UP) & (lane_rst | ~write_ready | watchdog);
 
   // a lane reset already seen on the write side skips the wait for its low ready
@@ -155,12 +180,12 @@ module vtm_lane_core
           end
         end
         WAIT_HIGH: begin
-          if (write_ready) begin
+          if (write_ready && reset_proven) begin
             state <= SETTLE;
           end
         end
         SETTLE: begin
-          if (!write_ready) begin
+          if (!write_ready || !reset_proven) begin
             state <= WAIT_HIGH;
           end else if (going_up) begin
             state <= UP;

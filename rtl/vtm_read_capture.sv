@@ -9,12 +9,15 @@ module vtm_read_capture
   input  logic [BEAT_BITS-1:0] phy_rd_data,
   output logic [EB_DEPTH-1:0][BEAT_BITS-1:0] eb_storage,
   output logic [3:0] eb_wr_ptr_gray,
-  output logic write_side_ready
+  output logic write_side_ready,
+  input  logic reset_request,
+  output logic reset_echo
 );
 
   logic lane_rst;
   logic core_rst;
   logic write_rst;
+  logic request;
   logic [BEAT_BITS-1:0] capture_data;
   logic capture_valid;
   logic write;
@@ -37,6 +40,21 @@ module vtm_read_capture
   );
 
   assign write_rst = lane_rst | core_rst;
+
+  // reset echo, changed only while the reset acts with the clock running
+  vtm_sync #(
+    .WIDTH(1)
+  ) u_request_sync (
+    .clk(rclk),
+    .async_in(reset_request),
+    .sync_out(request)
+  );
+
+  always_ff @(posedge rclk) begin
+    if (write_rst) begin
+      reset_echo <= request;
+    end
+  end
 
   // capture registers, straight from the pins
   always_ff @(posedge rclk) begin
