@@ -1276,6 +1276,217 @@ module valley_tm_tb;
     read_all_registers();
   endtask
 
+  // lane events as seen on egress
+  longint event_log_cycle[2][$];
+  bit event_log_up[2][$];
+
+  always @(posedge clk_core) begin
+    if (bench_live && eg_valid && eg_kind == EG_EVENT &&
+        (eg_data[3:0] == EVT_LANE_UP || eg_data[3:0] == EVT_LANE_DOWN)) begin
+      event_log_cycle[eg_data[8]].push_back(cycle);
+      event_log_up[eg_data[8]].push_back(eg_data[3:0] == EVT_LANE_UP);
+    end
+  end
+
+  function automatic int pc_outcomes(logic pc, int outcome, longint from);
+    int count = 0;
+    for (int i = 0; i < recs.size(); i++) begin
+      if (recs[i].pc == pc && recs[i].state == REC_DONE && recs[i].outcome == outcome && recs[i].out_cycle >= from) begin
+        count++;
+      end
+    end
+    return count;
+  endfunction
+
+  // rclk1 idle from power-up through both resets, then started without a reset
+  task automatic test_idle_rclk();
+    longint started;
+    longint reset_at;
+    int released;
+    limit_cycles = 40000;
+    // lane 1 has not been up since power-up, so no EVT_LANE_DOWN is owed
+    ep_down_events[1] = 1;
+    wait_reset_done(500);
+    for (int waited = 0; waited < 500 && lane_event_state[0] != 1; waited++) begin
+      @(posedge clk_core);
+    end
+    if (lane_event_state[0] != 1) begin
+      fail("no EVT_LANE_UP for lane 0 within 500 cycles of core reset");
+    end
+    wait_dram_ready(5000);
+    cycles(reg_cur[REG_T_RFC_AB] + 40);
+    queue_config(cfg_write_word(REG_SLOT_NOW, rand_range(0, 1023), 0), 0);
+    wait_responses(500);
+    gen_seen_slot = -1;
+    gen_per_slot = 4;
+    gen_lead_lo = 12;
+    gen_lead_hi = 12;
+    gen_on = 1;
+    while (cycle < 6073) begin
+      @(posedge clk_core);
+    end
+    read_register(REG_LANE_STATUS);
+
+    // clock started with no reset: the lane stays down
+    rclk_run[1] = 1;
+    started = cycle;
+    info($sformatf("rclk1 started at cycle %0d without a reset", started));
+    cycles(2500);
+    read_register(REG_LANE_STATUS);
+    wait_responses(2000);
+    if (!ep_active[1]) begin
+      fail($sformatf("lane 1 came up at cycle %0d with no lane reset since rclk1 started", ep_up_cycle[1]));
+    end
+    if (ep_down_events[1] != 1) begin
+      fail("EVT_LANE_DOWN for lane 1, which was never up");
+    end
+    if (reads_issued[1] != 0) begin
+      fail($sformatf("%0d reads issued on pseudo-channel 1 while lane 1 was down", reads_issued[1]));
+    end
+    if (pc_outcomes(1, OUT_BUNDLE, 0) != 0) begin
+      fail($sformatf("%0d bundles of pseudo-channel 1 released while lane 1 was down", pc_outcomes(1, OUT_BUNDLE, 0)));
+    end
+    if (pc_outcomes(1, OUT_LANE_DOWN, started) == 0) begin
+      fail("no bundle of pseudo-channel 1 left as LANE_DOWN after rclk1 started");
+    end
+    info($sformatf("lane 1 down: %0d LANE_DOWN releases on pseudo-channel 1, %0d bundles on pseudo-channel 0",
+                   pc_outcomes(1, OUT_LANE_DOWN, 0), pc_outcomes(0, OUT_BUNDLE, 0)));
+
+    // a lane reset with the clock running brings it up
+    lane_reset_begin(1, 1);
+    reset_at = cycle;
+    cycles(16);
+    lane_reset_end(1);
+    wait_lane_up(1, 400);
+    cycles(3000);
+    gen_on = 0;
+    wait_quiet(3000);
+    released = pc_outcomes(1, OUT_BUNDLE, reset_at);
+    if (released == 0) begin
+      fail("no bundle of pseudo-channel 1 released after lane 1 came up");
+    end
+    info($sformatf("lane 1 up at cycle %0d, %0d bundles of pseudo-channel 1 released since", ep_up_cycle[1], released));
+    read_all_registers();
+  endtask
+
+  // lane events from a lane reset that fell before the lane came up: none until the release, then one EVT_LANE_UP
+  task automatic check_rise_events(int lane, longint fall, longint release_at, string what);
+    int ups = 0;
+    for (int i = 0; i < event_log_cycle[lane].size(); i++) begin
+      if (event_log_cycle[lane][i] >= fall) begin
+        if (!event_log_up[lane][i]) begin
+          fail($sformatf("%s: EVT_LANE_DOWN for lane %0d at cycle %0d, which was not up", what, lane,
+                         event_log_cycle[lane][i]));
+        end else begin
+          ups++;
+          if (event_log_cycle[lane][i] < release_at + reg_cur[REG_READ_LATENCY] + 12) begin
+            fail($sformatf("%s: EVT_LANE_UP for lane %0d at cycle %0d, reset from %0d to %0d", what, lane,
+                           event_log_cycle[lane][i], fall, release_at));
+          end
+        end
+      end
+    end
+    if (ups != 1) begin
+      fail($sformatf("%s: %0d EVT_LANE_UP for lane %0d after the reset fell at cycle %0d", what, ups, lane, fall));
+    end
+  endtask
+
+  // LANE_STATUS, then a plain lane reset, whose first event must be EVT_LANE_DOWN
+  task automatic check_lane_follows(int lane, string what);
+    int first;
+    read_register(REG_LANE_STATUS);
+    wait_responses(2000);
+    first = event_log_cycle[lane].size();
+    lane_reset(lane, 12, -1);
+    wait_lane_up(lane, 400);
+    if (event_log_cycle[lane].size() < first + 2 || event_log_up[lane][first] || !event_log_up[lane][first + 1]) begin
+      fail($sformatf("%s: a later lane %0d reset did not give EVT_LANE_DOWN then EVT_LANE_UP", what, lane));
+    end
+    cycles(50);
+  endtask
+
+  // lane reset falling as the lane comes up, after a core reset and after a lane reset
+  task automatic test_lane_reset_rise();
+    longint release_at;
+    longint fall;
+    longint up_after;
+    int lead;
+    limit_cycles = 60000;
+    init_run(rand_range(0, 1023));
+    for (int lane = 0; lane < 2; lane++) begin
+      // probe: cycles from the core reset release to EVT_LANE_UP
+      core_reset_assert_now();
+      cycles(16);
+      core_reset_release_now();
+      release_at = core_reset_release;
+      wait_reset_done(500);
+      wait_lanes_after_reset(500);
+      up_after = event_log_cycle[lane][$] - release_at;
+      info($sformatf("lane %0d up %0d cycles after the core reset release", lane, up_after));
+
+      // the core sees the lane reset from four cycles before the lane would come up to the cycle it would
+      for (lead = 10; lead >= 5; lead--) begin
+        core_reset_assert_now();
+        cycles(16);
+        core_reset_release_now();
+        release_at = core_reset_release;
+        wait_reset_done(500);
+        // the cycle count moves a delta after the clock edge
+        #1;
+        cycles(int'(release_at + up_after - lead - cycle));
+        lane_reset_begin(lane, 1);
+        fall = cycle;
+        // no EVT_LANE_DOWN is owed for a lane not up since the core reset
+        if (lane_event_state[lane] != 1) begin
+          ep_down_events[lane] = 1;
+        end
+        cycles(12);
+        lane_reset_end(lane);
+        wait_lane_up(lane, 400);
+        wait_lanes_after_reset(500);
+        info($sformatf("lane %0d reset from cycle %0d to %0d, %0d cycles after the core reset release", lane, fall,
+                       ep_release_cycle[lane], fall - release_at));
+        check_rise_events(lane, fall, ep_release_cycle[lane], "after core reset");
+        check_lane_follows(lane, "after core reset");
+      end
+
+      // rclk edges 20 ps after clk_core edges, so that where in its cycle a lane reset is released does not move
+      // the write side's release by a cycle
+      lane_reset(lane, 30, 20);
+      wait_lane_up(lane, 400);
+      cycles(100);
+
+      // probe: cycles from a lane reset release to EVT_LANE_UP
+      lane_reset(lane, 12, -1);
+      release_at = ep_release_cycle[lane];
+      wait_lane_up(lane, 400);
+      up_after = ep_up_cycle[lane] - release_at;
+      info($sformatf("lane %0d up %0d cycles after a lane reset release", lane, up_after));
+      cycles(100);
+
+      for (lead = 10; lead >= 5; lead--) begin
+        lane_reset(lane, 12, -1);
+        release_at = ep_release_cycle[lane];
+        cycles(int'(release_at + up_after - lead - cycle));
+        if (!ep_active[lane]) begin
+          fail($sformatf("bench: lane %0d up before its second reset", lane));
+        end
+        lane_reset_begin(lane, 1);
+        fall = cycle;
+        // the episode goes on, with the reset asserted again
+        ep_released[lane] = 0;
+        cycles(12);
+        lane_reset_end(lane);
+        wait_lane_up(lane, 400);
+        info($sformatf("lane %0d reset again from cycle %0d to %0d, %0d cycles after the first was released", lane,
+                       fall, ep_release_cycle[lane], fall - release_at));
+        check_rise_events(lane, fall, ep_release_cycle[lane], "after a lane reset");
+        check_lane_follows(lane, "after a lane reset");
+      end
+    end
+    read_all_registers();
+  endtask
+
   // 8: configuration changes under traffic
   task automatic report_burst(int count);
     for (int i = 0; i < count; i++) begin
@@ -2451,16 +2662,24 @@ module valley_tm_tb;
     reset_registers();
     core_in_reset = 1;
     core_reset_assert = 0;
+    if (test_name == "idle_rclk") begin
+      rclk_run[1] = 0;
+    end
     fork
       core_clock();
       read_clock(0);
       read_clock(1);
     join_none
 
-    // every clock runs during reset
+    // every clock runs during reset, but rclk1 of idle_rclk
     cycles(20);
     set_lane_reset(0, 1);
-    set_lane_reset(1, 1);
+    if (rclk_run[1]) begin
+      set_lane_reset(1, 1);
+    end else begin
+      lane_reset_begin(1, 1);
+      lane_reset_end(1);
+    end
     core_reset_release_now();
 
     case (test_name)
@@ -2474,6 +2693,8 @@ module valley_tm_tb;
       "lane0_reset": test_lane_reset(0);
       "lane1_reset": test_lane_reset(1);
       "clock_stop": test_clock_stop();
+      "idle_rclk": test_idle_rclk();
+      "lane_reset_rise": test_lane_reset_rise();
       "config": test_config();
       "slots": test_slots();
       "ecc": test_ecc();
