@@ -29,6 +29,8 @@ plusargs = [
   "+test=light_perbank +seed=14",
   "+test=held_read +seed=15",
   "+test=workload +banks=worst +seed=16",
+  "+test=idle_rclk +seed=17",
+  "+test=lane_reset_rise +seed=18",
 ]
 
 # bump feed areas
