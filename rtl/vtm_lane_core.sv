@@ -12,6 +12,8 @@ module vtm_lane_core
   input  logic [EB_DEPTH-1:0][BEAT_BITS-1:0] eb_storage,
   input  logic [3:0] eb_wr_ptr_gray,
   input  logic write_side_ready,
+  input  logic reset_echo,
+  output logic reset_request,
 
   // reads issued on this pseudo-channel
   input  logic rd_issue_valid,
@@ -57,6 +59,8 @@ module vtm_lane_core
   logic lane_rst;
   logic [3:0] write_gray;
   logic write_ready;
+  logic write_echo;
+  logic reset_proven;
   logic reading;
   logic watchdog;
   logic going_up;
@@ -104,7 +108,9 @@ module vtm_lane_core
   logic [ENTRY_BITS-1:0] drain_entry;
 
   logic [1:0] events_pending;
-  logic event_head_up;
+  logic [1:0] event_slot;
+  logic [2:0] event_up;
+  logic event_push;
   logic event_sent;
 
   // crossings into the core clock
@@ -130,11 +136,32 @@ module vtm_lane_core
     .sync_out(write_ready)
   );
 
+  vtm_sync #(
+    .WIDTH(1)
+  ) u_echo_sync (
+    .clk(clk),
+    .async_in(reset_echo),
+    .sync_out(write_echo)
+  );
+
+  // reset request
+  // the write side echoes the request only while its reset acts with rclk running, so a matching echo shows that
+  // it was reset after the core saw the reset. an echo seen with the write side out of reset is stale and the
+  // request is set against it, and once the write side is seen in reset the request is held high for it to echo.
+  always_ff @(posedge clk) begin
+    if (rst || lane_rst) begin
+      reset_request <= write_ready ? ~write_echo : 1'b1;
+    end
+  end
+
+  assign reset_proven = write_echo == reset_request;
+
   // lane state
   assign in_flight_any = |in_flight;
   // a read that finds the expected-beat queue full is treated as a lost beat
   assign watchdog = (state == UP) & ((~balance[7] & (|balance[6:0])) | overflow);
-  assign going_up = (state == SETTLE) & write_ready & (settle_count == 7'd0) & ~in_flight_any;
+  assign going_up = (state == SETTLE) & write_ready & reset_proven & (settle_count == 7'd0) & ~in_flight_any
+                  & ~lane_rst;
   assign going_down = (state == UP) & (lane_rst | ~write_ready | watchdog);
 
   // a lane reset already seen on the write side skips the wait for its low ready
@@ -153,12 +180,12 @@ module vtm_lane_core
           end
         end
         WAIT_HIGH: begin
-          if (write_ready) begin
+          if (write_ready && reset_proven) begin
             state <= SETTLE;
           end
         end
         SETTLE: begin
-          if (!write_ready) begin
+          if (!write_ready || !reset_proven) begin
             state <= WAIT_HIGH;
           end else if (going_up) begin
             state <= UP;
@@ -349,19 +376,26 @@ module vtm_lane_core
     err_entry <= drain_entry;
   end
 
-  // lane events, which alternate up and down
+  // lane events, each queued with its kind
+  assign event_push = going_up | going_down;
   assign event_sent = lane_rpt_valid & lane_rpt_ready;
   assign lane_rpt_valid = events_pending != 2'd0;
+  assign event_slot = events_pending - {1'b0, event_sent};
 
   always_ff @(posedge clk) begin
     if (rst) begin
       events_pending <= 2'd0;
-      event_head_up <= 1'b1;
     end else begin
-      events_pending <= events_pending + {1'b0, going_up | going_down} - {1'b0, event_sent};
-      if (event_sent) begin
-        event_head_up <= ~event_head_up;
-      end
+      events_pending <= events_pending + {1'b0, event_push} - {1'b0, event_sent};
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (event_sent) begin
+      event_up <= {1'b0, event_up[2:1]};
+    end
+    if (event_push) begin
+      event_up[event_slot] <= going_up;
     end
   end
 
@@ -369,7 +403,7 @@ module vtm_lane_core
     lane_rpt = '0;
     lane_rpt.kind = EG_EVENT;
     lane_rpt.data[8] = LANE;
-    lane_rpt.data[3:0] = event_head_up ? EVT_LANE_UP : EVT_LANE_DOWN;
+    lane_rpt.data[3:0] = event_up[0] ? EVT_LANE_UP : EVT_LANE_DOWN;
   end
 
   // checks

@@ -19,9 +19,9 @@ lib = "build/lib/fakeram_256x128.lib"
 model = ["tb/models/fakeram_256x128.sv"]
 
 # Runs for the cases of the throughput and refresh review (R1 to R3), and directed
-# runs for faults found at the ports. They are an
-# extra bench of the same testbench because the bench holds its twelve runs
-# already, so the bench check does not run them; coverage and mutants do.
+# runs for faults found at the ports. They are an extra bench of the same
+# testbench because the bench holds its twelve runs already, so the bench check
+# does not run them; coverage and mutants do.
 [[extra_bench]]
 top = "valley_tm_tb"
 files = ["tb/vtm_tb_pkg.sv", "tb/vtm_tb_ingress.sv", "tb/vtm_tb_dram.sv", "tb/vtm_tb_egress.sv", "tb/valley_tm_tb.sv"]
@@ -31,7 +31,10 @@ plusargs = [
   "+test=held_read +seed=15",
   "+test=workload +banks=worst +seed=16",
   "+test=timing_rise +seed=17",
+  "+test=lane_reset_rise +seed=18",
+  "+test=idle_rclk +seed=20",
   "+test=early_beats +seed=21",
+  "+test=sustained_perbank +banks=spread +pace=12 +bundles=900 +slot_length=36 +lead_slots=17 +seed=1",
 ]
 
 # bump feed areas
@@ -139,8 +142,8 @@ reason = "flops become scan flops after the floorplan, are stitched into chains 
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_capture0.eb_wr_ptr_gray", "u_capture0.write_ptr[3]", "u_capture1.eb_wr_ptr_gray", "u_capture1.write_ptr[3]", "u_capture0.write_side_ready", "u_capture1.write_side_ready"]
-reason = "the elastic buffer's Gray write pointer (whose top bit synthesis shares with the binary pointer) and the write side's ready flag, each into a two-flop synchroniser of the core"
+from = ["u_capture0.eb_wr_ptr_gray", "u_capture0.write_ptr[3]", "u_capture1.eb_wr_ptr_gray", "u_capture1.write_ptr[3]", "u_capture0.write_side_ready", "u_capture1.write_side_ready", "u_capture0.reset_echo", "u_capture1.reset_echo", "u_lane0.reset_request", "u_lane1.reset_request"]
+reason = "the elastic buffer's Gray write pointer (whose top bit synthesis shares with the binary pointer), the write side's ready flag and reset echo, each into a two-flop synchroniser of the core, and the core's reset request into a two-flop synchroniser of the read clock"
 
 [[crossing]]
 scheme = "qualified"
