@@ -255,7 +255,7 @@ adopted (specification, rate-model record).
      - A held read counts as not issued at the refresh decision, and no
        waiting write may lie within 480 cycles of its slot. After the refresh,
        work is taken in slot order. The minimum lead time is derived again
-       (about 873 cycles, not confirmed). Open: the rate model still leaves
+       (about 874 cycles, not confirmed). Open: the rate model still leaves
        bundles late around all-bank refreshes.
      - model tests ``test_all_bank_refresh_starts_only_with_every_fetched_read_issued``
        and ``test_minimum_lead_bundle_around_an_all_bank_refresh_is_on_time``

@@ -236,8 +236,11 @@ before another. The clocks must run during reset. ``clk_core`` must run for
 ``rst_core_n`` to act, and each read clock must run for at least eight cycles
 while its lane reset, or the core reset, is asserted. A lane whose clock does
 not run then stays down, and its bundles leave as ``RSN_LANE_DOWN`` error
-releases until a later lane reset with the clock running. No data is
-corrupted.
+releases until a later lane reset with the clock running. After a shorter
+reset with the clock running, the lane either stays down in the same way or
+comes up as after a full reset. No data is corrupted, except at power-up, when
+a lane whose clock first runs after the core reset can come up in about one
+start state of four. Run both read clocks during the first core reset.
 
 .. list-table::
    :header-rows: 1
@@ -316,7 +319,7 @@ does not check them.
        arrives, plus 22 cycles for each bundle by which its pseudo-channel is
        ahead of the other. The testbench stamps slots 576 cycles ahead. With
        all-bank refresh the block does not hold the rate under this rule. The
-       specification derives about 873 cycles for a picker with a minimum
+       specification derives about 874 cycles for a picker with a minimum
        batch, a sum that its rate model has not confirmed.
    * - slot load
      - After every core reset (``EVT_RESET_DONE`` on egress) a SLOT_NOW write

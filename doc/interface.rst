@@ -359,7 +359,9 @@ Pairing
 -------
 
 Ingress takes a bundle descriptor and then its eight beats. It takes no beat
-of a bundle before that bundle's descriptor. A configuration packet is
+of a bundle before that bundle's descriptor, so ``in_data_ready`` rises only
+in the cycle after the descriptor is taken. A shaper that sends each
+descriptor ahead of its beats keeps one beat a cycle. A configuration packet is
 executed when it reaches the head of the descriptor bus, at any time: while
 the previous bundle's beats are still arriving, during tag realignment, and
 before the slot number is loaded. A configuration packet is held at the head
@@ -884,8 +886,22 @@ lane down. A lane marked down by the watchdog comes up again only after a lane
 reset, asserted and released with its clock running.
 
 A read clock must run for at least eight cycles while its lane reset, or the
-core reset, is asserted. If it does not, its write side never reports leaving
-reset and the lane stays down. No data is corrupted.
+core reset, is asserted. The lane comes up only after its write side, clocked
+in that reset, has answered a request that the core sets during the reset. A
+lane whose clock does not run in the reset stays down, and its bundles leave
+as ``RSN_LANE_DOWN`` error releases, until a later lane reset with the clock
+running, even if the clock starts after the reset has ended. After a shorter
+reset with the clock running, the lane either stays down in the same way or
+comes up as after a full reset. No data is corrupted. The exception is
+power-up: the read-clock flops start at random values, and in about one state
+of four a lane whose clock first runs after the core reset comes up when the
+clock starts. Each read clock should therefore run during the first core
+reset.
+
+A lane reset of a lane that is already down, after the watchdog or while it
+waits to come up, sends no ``EVT_LANE_DOWN``. The lane comes up with one
+``EVT_LANE_UP`` after the reset ends, as above. The watchdog counts in
+LANE_STATUS saturate at 255 and are cleared only by a core reset.
 
 
 Where requests meet

@@ -1053,8 +1053,8 @@ pseudo-channel first takes the write phase that built up during the refresh.
 
    * - minimum lead time
      - cycles
-   * - ingress of eight beats and enqueue
-     - 10
+   * - ingress of eight beats and enqueue, the descriptor taken with its first beat
+     - 11
    * - wait for the pseudo-channel's next write phase (one round)
      - 192
    * - place in a write phase of eight: tRCD and eight bursts
@@ -1062,7 +1062,7 @@ pseudo-channel first takes the write phase that built up during the refresh.
    * - lookahead for an all-bank refresh
      - 594
    * - minimum lead time
-     - about 873
+     - about 874
 
 The rate model measures the terms that this sum rests on. The first reads
 after a refresh were activated 526 to 554 cycles after the REFab, which is 211
@@ -1071,7 +1071,7 @@ lookahead of 12 slots they missed their slots by 6 to 34 cycles. The sum is
 not confirmed. With all-bank refresh no lead from 576 to 864 cycles, with a
 window of 32, 48 or 56, holds 12 cycles without a late bundle (see the
 rate-model record), so the contract's lead time cannot yet be fixed from the
-model, and about 873 cycles is the arithmetic figure. The earlier estimate of
+model, and about 874 cycles is the arithmetic figure. The earlier estimate of
 about 610 cycles left out the wait for the write phase and the round taken
 after the refresh, and the figure of 450 before it assumed that a bundle waits
 only for the refresh and its own write and read. With per-bank refresh the
