@@ -10,7 +10,8 @@ import re
 import sys
 
 LANES = (0, 1)
-FIRST_STAGES = ("u_lane{lane}.u_pointer_sync.stage1*", "u_lane{lane}.u_ready_sync.stage1*")
+FIRST_STAGES = ("u_lane{lane}.u_pointer_sync.stage1*", "u_lane{lane}.u_ready_sync.stage1*",
+                "u_lane{lane}.u_echo_sync.stage1*", "u_capture{lane}.u_request_sync.stage1*")
 SCAN_ENABLE = "scan_en"
 SEQUENTIAL = re.compile(r"(SDF|DFF|DHL|DLL|ASYNC_DFF|ICG)")
 BUFFER = re.compile(r"(BUF|HB)")

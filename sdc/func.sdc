@@ -77,7 +77,7 @@ foreach lane {0 1} {
   set_false_path -hold -from [get_ports rst_rd${lane}_n]
 }
 
-# read clock to core crossings
+# read clock crossings
 foreach lane {0 1} {
   # The Gray write pointer changes one bit a write, so its bits must reach the
   # core synchroniser within one read clock period of each other. Its top bit
@@ -93,6 +93,17 @@ foreach lane {0 1} {
     -to [get_cells u_lane$lane.u_ready_sync.stage1*]
   set_false_path -hold -from [get_cells u_capture$lane.write_side_ready*] \
     -to [get_cells u_lane$lane.u_ready_sync.stage1*]
+
+  # the reset request and its echo each change only while a reset acts, and
+  # each is synchronised on the far side
+  set_max_delay -ignore_clock_latency $period -from [get_cells u_capture$lane.reset_echo*] \
+    -to [get_cells u_lane$lane.u_echo_sync.stage1*]
+  set_false_path -hold -from [get_cells u_capture$lane.reset_echo*] \
+    -to [get_cells u_lane$lane.u_echo_sync.stage1*]
+  set_max_delay -ignore_clock_latency $period -from [get_cells u_lane$lane.reset_request*] \
+    -to [get_cells u_capture$lane.u_request_sync.stage1*]
+  set_false_path -hold -from [get_cells u_lane$lane.reset_request*] \
+    -to [get_cells u_capture$lane.u_request_sync.stage1*]
 
   # A storage word is written with its pointer update and is read by the core
   # only after the pointer has passed the two-flop synchroniser, so it is

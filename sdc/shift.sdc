@@ -27,7 +27,7 @@ set_input_delay {*}$scan -min 0 [all_inputs -no_clocks]
 set_output_delay {*}$scan -max 4000 [all_outputs]
 set_output_delay {*}$scan -min 0 [all_outputs]
 
-# read clock to core crossings
+# read clock crossings
 # In this mode one scan clock drives the core tree and both lane trees, so
 # the functional crossings become paths within one clock, timed for hold
 # between trees some 150 ps apart at SS. Each ends on the D pin of a
@@ -50,6 +50,10 @@ foreach lane {0 1} {
   set_false_path -hold -from $gray_pointer -to [get_pins u_lane$lane.u_pointer_sync.stage1*/D]
   set_false_path -hold -from [get_cells u_capture$lane.write_side_ready*] \
     -to [get_pins u_lane$lane.u_ready_sync.stage1*/D]
+  set_false_path -hold -from [get_cells u_capture$lane.reset_echo*] \
+    -to [get_pins u_lane$lane.u_echo_sync.stage1*/D]
+  set_false_path -hold -from [get_cells u_lane$lane.reset_request*] \
+    -to [get_pins u_capture$lane.u_request_sync.stage1*/D]
 }
 
 # asynchronous resets

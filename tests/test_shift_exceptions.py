@@ -19,7 +19,7 @@ CELLS = {
                        "rd_out[0]": "OUTPUT", "rd_out[1]": "OUTPUT"},
 }
 
-# two chains through the four first stages, and a reorder flop whose D pin,
+# two chains through the eight first stages, and a reorder flop whose D pin,
 # but not its SI pin, is fed from the SRAM
 NETLIST = r"""module valley_tm (clk_core,
     scan_en,
@@ -47,6 +47,10 @@ NETLIST = r"""module valley_tm (clk_core,
  wire reorder_next;
  wire reorder_held;
  wire low;
+ wire tail_a;
+ wire tail_b;
+ wire tail_c;
+ wire tail_d;
 
  BUFx2_ASAP7_75t_L enable_buffer (.A(scan_en),
     .Y(enable_trunk));
@@ -115,7 +119,27 @@ NETLIST = r"""module valley_tm (clk_core,
     .SE(enable_trunk),
     .SI(lane1_ready),
     .QN(reorder_held));
- assign scan_out[0] = \u_capture0.eb_storage[0] ;
+ SDFHx1_ASAP7_75t_L \u_lane0.u_echo_sync.stage1$_DFF_P_  (.CLK(clk_core),
+    .D(low),
+    .SE(enable_leaf),
+    .SI(\u_capture0.eb_storage[0] ),
+    .QN(tail_a));
+ SDFHx1_ASAP7_75t_L \u_capture0.u_request_sync.stage1$_DFF_P_  (.CLK(clk_core),
+    .D(low),
+    .SE(enable_leaf),
+    .SI(tail_a),
+    .QN(tail_b));
+ SDFHx1_ASAP7_75t_L \u_lane1.u_echo_sync.stage1$_DFF_P_  (.CLK(clk_core),
+    .D(low),
+    .SE(enable_leaf),
+    .SI(tail_b),
+    .QN(tail_c));
+ SDFHx1_ASAP7_75t_L \u_capture1.u_request_sync.stage1$_DFF_P_  (.CLK(clk_core),
+    .D(low),
+    .SE(enable_leaf),
+    .SI(tail_c),
+    .QN(tail_d));
+ assign scan_out[0] = tail_d;
  assign scan_out[1] = reorder_held;
 endmodule
 """
@@ -151,8 +175,8 @@ def test_passes(tmp_path):
     status, output = check(tmp_path, NETLIST)
     assert status == 0, output
     assert "SHIFT EXCEPTIONS PASS" in output
-    assert "4 first-stage flops" in output
-    assert "10 SI pins walked back, none fed from 1 SRAM, longest buffer chain 1 cell" in output
+    assert "8 first-stage flops" in output
+    assert "14 SI pins walked back, none fed from 1 SRAM, longest buffer chain 1 cell" in output
 
 
 FAILURES = {
