@@ -1381,8 +1381,10 @@ both corners. Setup then has 1,111 + 150 - 500 - 35 ps, less the delay cells,
 wire and setup time, which is about 500 ps to spare.
 
 Insertion delay and skew are measured by project scripts for each clock and
-each lane at SS and FF, and fail above the specification's 350 and 80 ps,
-because sign-off's clock figures merge every clock and mode.
+each lane at SS and FF, over every sink of ``clk_core`` (the SRAM clock pins
+included) and over each lane's capture flops, and fail above the
+specification's 350 and 80 ps, because sign-off's clock figures merge every
+clock and mode.
 
 
 Power grid
@@ -1583,7 +1585,13 @@ count have been made since, each for runs in which the bench's DRAM model
 found nine refreshes owed: the ninth start-up REFab after a core reset (a
 4-bit start-up count and a reset value of nine owed, commit e892bd1, for the
 core-reset run at a DRAM interval phase of 2000 cycles), and a shorter T_REFI
-taken at once (commit 1c33eda, for o1 and config on other seeds). The
+taken at once (commit 1c33eda, for o1 and config on other seeds). Four
+faults shown at the ports were mended after the layout of run leaf-chains,
+each with a directed run in the extra bench: a timing write that stretched
+every activate wait (commit 851e87a, test=timing_rise), beats taken before
+their descriptor (commit c2984cb, test=early_beats), a lane that came up
+without a write-side reset (commit ee483a3, test=idle_rclk) and a lane event
+sent while the lane reset acted (commit 8a4116d, test=lane_reset_rise). The
 workload run's sustained rate with all-bank refresh is a failing test that
 would allow a change of the picker's policy, and none has been found that
 the rate model supports.
