@@ -1575,6 +1575,23 @@ module valley_tm_tb;
     cycles(50);
   endtask
 
+  // core reset, the other lane held in reset until release_other
+  // both lanes can come up in the same cycle, and the second EVT_LANE_UP then waits a cycle at egress, which
+  // would shift the sweep of lane reset falls by a cycle for that lane
+  task automatic core_reset_other_held(int lane);
+    core_reset_assert_now();
+    lane_reset_begin(1 - lane, 1);
+    // no EVT_LANE_DOWN is owed for a lane taken down by the core reset
+    ep_down_events[1 - lane] = 1;
+    cycles(16);
+    core_reset_release_now();
+  endtask
+
+  task automatic release_other(int lane);
+    lane_reset_end(1 - lane);
+    wait_lane_up(1 - lane, 400);
+  endtask
+
   // lane reset falling as the lane comes up, after a core reset and after a lane reset
   task automatic test_lane_reset_rise();
     longint release_at;
@@ -1585,20 +1602,20 @@ module valley_tm_tb;
     init_run(rand_range(0, 1023));
     for (int lane = 0; lane < 2; lane++) begin
       // probe: cycles from the core reset release to EVT_LANE_UP
-      core_reset_assert_now();
-      cycles(16);
-      core_reset_release_now();
+      core_reset_other_held(lane);
       release_at = core_reset_release;
       wait_reset_done(500);
+      for (int waited = 0; waited < 500 && lane_event_state[lane] != 1; waited++) begin
+        @(posedge clk_core);
+      end
+      release_other(lane);
       wait_lanes_after_reset(500);
       up_after = event_log_cycle[lane][$] - release_at;
       info($sformatf("lane %0d up %0d cycles after the core reset release", lane, up_after));
 
       // the core sees the lane reset from four cycles before the lane would come up to the cycle it would
       for (lead = 10; lead >= 5; lead--) begin
-        core_reset_assert_now();
-        cycles(16);
-        core_reset_release_now();
+        core_reset_other_held(lane);
         release_at = core_reset_release;
         wait_reset_done(500);
         // the cycle count moves a delta after the clock edge
@@ -1613,6 +1630,7 @@ module valley_tm_tb;
         cycles(12);
         lane_reset_end(lane);
         wait_lane_up(lane, 400);
+        release_other(lane);
         wait_lanes_after_reset(500);
         info($sformatf("lane %0d reset from cycle %0d to %0d, %0d cycles after the core reset release", lane, fall,
                        ep_release_cycle[lane], fall - release_at));
