@@ -236,11 +236,12 @@ before another. The clocks must run during reset. ``clk_core`` must run for
 ``rst_core_n`` to act, and each read clock must run for at least eight cycles
 while its lane reset, or the core reset, is asserted. A lane whose clock does
 not run then stays down, and its bundles leave as ``RSN_LANE_DOWN`` error
-releases until a later lane reset with the clock running. After a shorter
-reset with the clock running, the lane either stays down in the same way or
-comes up as after a full reset. No data is corrupted, except at power-up, when
-a lane whose clock first runs after the core reset can come up in about one
-start state of four. Run both read clocks during the first core reset.
+releases until a later lane reset with the clock running, and so does a lane
+whose reset lasts fewer than eight of its clock cycles. At power-up, a lane
+whose clock first runs after the core reset can come up when the clock
+starts, because some of the random start states of its write side are the
+state that a reset leaves, and the write side is then cleared. No data is
+corrupted.
 
 .. list-table::
    :header-rows: 1

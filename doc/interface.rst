@@ -886,17 +886,16 @@ lane down. A lane marked down by the watchdog comes up again only after a lane
 reset, asserted and released with its clock running.
 
 A read clock must run for at least eight cycles while its lane reset, or the
-core reset, is asserted. The lane comes up only after its write side, clocked
-in that reset, has answered a request that the core sets during the reset. A
-lane whose clock does not run in the reset stays down, and its bundles leave
-as ``RSN_LANE_DOWN`` error releases, until a later lane reset with the clock
-running, even if the clock starts after the reset has ended. After a shorter
-reset with the clock running, the lane either stays down in the same way or
-comes up as after a full reset. No data is corrupted. The exception is
-power-up: the read-clock flops start at random values, and in about one state
-of four a lane whose clock first runs after the core reset comes up when the
-clock starts. Each read clock should therefore run during the first core
-reset.
+core reset, is asserted. Its write side then holds itself in reset after the
+reset ends, until a request that the core raises a few cycles later reaches
+it, and the lane comes up only after the write side has answered that
+request. A lane whose clock runs for fewer than eight cycles in the reset, or
+not at all, stays down, and its bundles leave as ``RSN_LANE_DOWN`` error
+releases, until a later lane reset with the clock running, even if the clock
+starts after the reset has ended. At power-up the read-clock flops take random
+values, some of which are the state that a reset leaves, so a lane whose clock
+first runs after the first core reset can come up when the clock starts, with
+its write side cleared. No data is corrupted.
 
 A lane reset of a lane that is already down, after the watchdog or while it
 waits to come up, sends no ``EVT_LANE_DOWN``. The lane comes up with one

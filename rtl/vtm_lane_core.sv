@@ -144,17 +144,32 @@ module vtm_lane_core
     .sync_out(write_echo)
   );
 
-  // reset request
-  // the write side echoes the request only while its reset acts with rclk running, so a matching echo shows that
-  // it was reset after the core saw the reset. an echo seen with the write side out of reset is stale and the
-  // request is set against it, and once the write side is seen in reset the request is held high for it to echo.
+  // reset handshake
+  // the write side raises its echo only as it leaves reset_hold, which it enters after eight clocked cycles of
+  // its reset, and its pointers are cleared in that cycle. the request rises a few cycles after the core's own
+  // reset once the echo has been seen low, and a later high echo shows that the write side was reset with its
+  // clock running after the core saw the reset. an echo left high never completes this.
+  logic echo_low_seen;
+  logic [2:0] request_wait;
+
   always_ff @(posedge clk) begin
     if (rst || lane_rst) begin
-      reset_request <= write_ready ? ~write_echo : 1'b1;
+      reset_request <= 1'b0;
+      echo_low_seen <= 1'b0;
+      request_wait <= 3'd4;
+    end else begin
+      if (!write_echo) begin
+        echo_low_seen <= 1'b1;
+      end
+      if (request_wait != 3'd0) begin
+        request_wait <= request_wait - 3'd1;
+      end else if (echo_low_seen) begin
+        reset_request <= 1'b1;
+      end
     end
   end
 
-  assign reset_proven = write_echo == reset_request;
+  assign reset_proven = reset_request & echo_low_seen & write_echo;
 
   // lane state
   assign in_flight_any = |in_flight;

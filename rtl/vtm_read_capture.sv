@@ -39,9 +39,11 @@ module vtm_read_capture
     .rst_sync(core_rst)
   );
 
-  assign write_rst = lane_rst | core_rst;
+  // reset echo, with the write side held in reset after a reset of eight cycles or more until the core's
+  // request rises
+  logic [6:0] reset_age;
+  logic reset_hold;
 
-  // reset echo, changed only while the reset acts with the clock running
   vtm_sync #(
     .WIDTH(1)
   ) u_request_sync (
@@ -51,10 +53,20 @@ module vtm_read_capture
   );
 
   always_ff @(posedge rclk) begin
-    if (write_rst) begin
-      reset_echo <= request;
+    if (lane_rst || core_rst) begin
+      reset_age <= {reset_age[5:0], 1'b1};
+      reset_hold <= reset_age[6];
+      reset_echo <= 1'b0;
+    end else begin
+      reset_age <= '0;
+      if (reset_hold && request) begin
+        reset_hold <= 1'b0;
+        reset_echo <= 1'b1;
+      end
     end
   end
+
+  assign write_rst = lane_rst | core_rst | reset_hold;
 
   // capture registers, straight from the pins
   always_ff @(posedge rclk) begin
