@@ -231,13 +231,24 @@ foreach corner {ss ff} {
   puts [format "eco: core inputs keep %.1f ps more hold at %s" $lead $corner]
 }
 
+# a path found by one search is freed by the next, so each is read at once
 proc short_core_inputs {margin} {
   set found {}
   dict for {corner lead} $::input_lead {
     foreach path [find_timing_paths -from [all_inputs -no_clocks] -path_delay min -scenes $corner \
                     -slack_max [expr {$margin + $lead}] -group_path_count 10000 -endpoint_path_count 1] {
       if {[get_name [get_property $path startpoint_clock]] ne "clk_core"} continue
-      lappend found [list $path [expr {[get_property $path slack] - $lead}]]
+      set start [get_full_name [get_property $path startpoint]]
+      set drivers {}
+      foreach point [lreverse [get_property $path points]] {
+        set pin [get_property $point pin]
+        if {[get_full_name $pin] eq $start} break
+        if {[get_property $pin direction] eq "output"} {
+          lappend drivers [get_full_name $pin]
+        }
+      }
+      lappend found [list $start [get_full_name [get_property $path endpoint]] \
+                       [expr {[get_property $path slack] - $lead}] $drivers]
     }
   }
   return $found
@@ -248,13 +259,8 @@ for {set round 0} {$round < 6} {incr round} {
   set candidates {}
   set short [short_core_inputs $hold_margin]
   foreach entry $short {
-    set path [lindex $entry 0]
-    set start [get_full_name [get_property $path startpoint]]
-    foreach point [lreverse [get_property $path points]] {
-      set pin [get_property $point pin]
-      if {[get_full_name $pin] eq $start} break
-      if {[get_property $pin direction] ne "output"} continue
-      set inst [sta::sta_to_db_inst [get_cells -of_objects $pin]]
+    foreach name [lindex $entry 3] {
+      set inst [sta::sta_to_db_inst [get_cells -of_objects [get_pins $name]]]
       if {[lsearch -exact $slew_swapped [$inst getName]] >= 0} continue
       if {[rvt_twin [$inst getMaster]] ne "NULL"} {
         lappend candidates $inst
@@ -280,9 +286,8 @@ for {set round 0} {$round < 6} {incr round} {
 }
 puts "eco: $input_swaps cells swapped to RVT for core inputs"
 foreach entry [short_core_inputs $hold_margin] {
-  lassign $entry path slack
-  puts [format "eco: core input %s to %s keeps %.1f ps of hold against the earliest reference" \
-    [get_full_name [get_property $path startpoint]] [get_full_name [get_property $path endpoint]] $slack]
+  lassign $entry start end slack
+  puts [format "eco: core input %s to %s keeps %.1f ps of hold against the earliest reference" $start $end $slack]
 }
 set misses [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}]
 if {$misses} {
