@@ -128,6 +128,28 @@ foreach entry [short_hold_pins 15 $shift_offset] {
     -load_pins [list [get_pins $load]] -location $location -buffer_name scan_hold]]
 }
 puts "groute: [dict size $hold_delays] scan-in and core input pins short of hold at FF given a delay cell"
+
+# Every chain's first flop gets a delay cell as well. Once the chains follow
+# the clock leaves, a chain's head can lie across the die from its scan_in
+# port, and the hold estimate of that long wire is far off: in run
+# rtl-repairs scan_in[2] reached its head 146 um away with more than the
+# margin here, and missed by 2.0 ps at FF after routing (13.5 ps in shift
+# mode).
+set heads [lmap path [find_timing_paths -from [get_ports scan_in*] -path_delay min -scenes ff \
+                        -group_path_count 1000 -endpoint_path_count 1] {
+  get_full_name [get_property $path endpoint]
+}]
+set head_delays 0
+foreach endpoint $heads {
+  if {[dict exists $hold_delays $endpoint]} continue
+  set box [[sta::sta_to_db_inst [get_cells -of_objects [get_pins $endpoint]]] getBBox]
+  set dbu [$block getDbUnitsPerMicron]
+  set location [list [expr {[$box xMin] / double($dbu)}] [expr {[$box yMin] / double($dbu)}]]
+  dict set hold_delays $endpoint [get_full_name [insert_buffer -buffer_cell [lindex $delay_cells 0] \
+    -load_pins [list [get_pins $endpoint]] -location $location -buffer_name scan_hold]]
+  incr head_delays
+}
+puts "groute: $head_delays more chain heads given a delay cell, [llength $heads] heads in all"
 estimate_parasitics -global_routing
 for {set size 1} {$size < [llength $delay_cells] && [dict size $hold_delays]} {incr size} {
   set short [lmap entry [short_hold_pins 15 $shift_offset] {
