@@ -89,25 +89,26 @@ Clocks
    * - ``clk_core``
      - north edge, northeast corner
      - 1.111 ns
-     - 321.5, 31.8
-     - 229.3, 31.7
+     - 345.7, 52.5
+     - 253.1, 49.7
    * - ``rclk0``
      - south edge, centre of lane 0
      - 1.111 ns
-     - 192.3, 8.3
-     - 129.8, 8.2
+     - 177.8, 8.4
+     - 122.5, 8.8
    * - ``rclk1``
      - south edge, centre of lane 1
      - 1.111 ns
-     - 205.2, 6.4
-     - 137.3, 6.5
+     - 189.2, 18.6
+     - 130.7, 13.9
 
-Insertion is the latest rising-edge arrival at a register from the block's
-clock pin, with the late derate and the extracted parasitics of the release
-run of tag v1.0 (runs/v1.0.rst), whose trees are those of the first release
-run bit for bit. Skew is the spread of those arrivals. For ``clk_core`` the
-registers are its 16,755 scan flops, and for a read clock its lane's 257
-capture flops. The specification allows 350 ps of insertion and 80 ps of
+Insertion is the latest rising-edge arrival at a clock sink from the block's
+clock pin, with the late derate and the extracted parasitics of run
+rtl-repairs (runs/rtl-repairs.rst). Skew is the spread of those arrivals. For
+``clk_core`` the sinks are its 16,899 scan flops and the 16 SRAM clock pins,
+which arrive at 304.8 to 316.9 ps at SS and 213.6 to 222.0 ps at FF, inside
+the registers' spread. For a read clock they are its lane's 257 capture
+flops. The specification allows 350 ps of insertion and 80 ps of
 skew. The port budgets below are referenced to the mean ``clk_core``
 arrival at the registers, taken midway between the early and late arrival.
 In the v1.0 run's sign-off that mean was 284.1 ps at SS, 228.4

@@ -230,6 +230,17 @@ SRAMs aside. The records beside this file say what each run decided.
      - router 0
      - 19,084 (sign-off)
      - 132,063 placed, without taps; 138,102 cells final
+   * - rtl-repairs, the four RTL repairs (commit 02c37bf, the ECO stage of
+       commit 593460c)
+     - GDS, views and the whole sign-off (SIGNOFF FAIL on one hold path,
+       open on the two listed bench runs)
+     - 37.5 (sign-off)
+     - 0
+     - -13.5 (sign-off, FF, shift mode; -2.2 functional)
+     - 0.10
+     - router 0
+     - 19,216 (sign-off)
+     - 133,200 placed, without taps; 139,142 cells final
 
 Records
 -------
@@ -290,8 +301,12 @@ Records
   derived margin: hold cells 13,368 -> 2,613 on the release placement; the
   first try's equiv failure and its cause; the whole sign-off run, SIGNOFF
   OPEN with nothing failed.
+* rtl-repairs: the four RTL repairs from an empty build folder; the crash of
+  the ECO stage and its mend; SIGNOFF FAIL on one chain head's hold, whose
+  cause is traced, and the floorplan check's chain length; the clock report
+  over every sink.
 
-The picture final.png shows the final database of run leaf-chains, and
+The picture final.png shows the final database of run rtl-repairs, and
 placed.png the placement of run second-route: SRAMs hatched, the capture fences
 outlined at the south edge, and cells coloured by unit (ingress dark blue,
 configuration and egress light blue, calendar purple, write buffer green,

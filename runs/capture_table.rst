@@ -19,29 +19,29 @@ slacks are those of the paths from the lane's data and valid inputs.
      - worst hold slack (ps)
    * - 0
      - SS
-     - 190.4
-     - 6.5
-     - 498.5
-     - 41.7
+     - 177.8
+     - 8.4
+     - 476.6
+     - 55.1
    * - 0
      - FF
-     - 128.5
-     - 6.6
-     - 564.3
-     - 40.1
+     - 122.5
+     - 8.8
+     - 553.7
+     - 46.4
    * - 1
      - SS
-     - 206.1
-     - 5.7
-     - 499.6
-     - 27.4
+     - 189.2
+     - 18.6
+     - 485.9
+     - 44.3
    * - 1
      - FF
-     - 137.2
-     - 5.8
-     - 567.1
-     - 32.4
+     - 130.7
+     - 13.9
+     - 560.8
+     - 39.1
 
 The specification allows 350 ps of insertion and 80 ps of skew.
-Run leaf-chains, checkout v1.0-10-g45038c2-dirty: database ``build/backend/final.odb``, parasitics ``build/backend/final.spef``.
+Run rtl-repairs, commit 02c37bf with the ECO stage of commit 593460c: database ``build/backend/final.odb``, parasitics ``build/backend/final.spef``.
 This file is written by scripts/capture_table.py.

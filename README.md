@@ -9,28 +9,36 @@ The specification is doc/plan.rst, and everything seen at the ports is in doc/in
 
 ![final layout](runs/final.png)
 
-The final database of run leaf-chains (RTL of commit 1c33eda, flow of commit 45038c2): SRAMs hatched, capture
-fences at the south edge, cells coloured by unit, buffers and fillers grey.
+The final database of run rtl-repairs (commit 02c37bf, with the ECO stage of commit 593460c): SRAMs hatched,
+capture fences at the south edge, cells coloured by unit, buffers and fillers grey.
 
-## Latest run: leaf-chains
+## Latest run: rtl-repairs
 
-Run leaf-chains (runs/leaf-chains.rst) is one `make signoff RUN="leaf-chains" THREADS=10` in a clean checkout
-of commit 45038c2, whose build folder held the v1.0 run's libraries, synthesis and placement: their stage keys
-(checksums of the inputs) were equal, so make began at the clock stage. The clock stage now puts the scan
-chains in a new order along the clock leaves and repairs scan-in pins that shift within a leaf to 9 ps of hold
-margin, derived from the estimates' error on such pins (runs/hold-buffers.rst). Hold cells fell from 13,368
-to 2,613 on the same placement, the scan class from 11,696 to 918. The run ended
+Run rtl-repairs (runs/rtl-repairs.rst) is one `make signoff RUN="rtl-repairs" THREADS=10` from an empty build
+folder on the RTL with four repairs shown at the ports, each with a directed run in the extra bench: a timing
+write that stretched every activate wait (test=timing_rise), beats taken before their descriptor
+(test=early_beats), a read lane that came up without a write-side reset (test=idle_rclk) and lane events out of
+step with the lane (test=lane_reset_rise). Its layout and sign-off are of commit 02c37bf; the ECO stage,
+finishing and sign-off ran with the ECO stage of commit 593460c, which mends a crash in it. The run ended
 
-    SIGNOFF OPEN valley_tm (not signed off): 22 passed; open: bench, coverage, mutants, gatesim, power, ir;
-    not applicable: frozen, antenna, rebuilt, levels, faults, record
+    SIGNOFF FAIL valley_tm (not signed off): 21 passed; failed: slack; open: bench, coverage, mutants, gatesim,
+    power, ir; not applicable: frozen, antenna, rebuilt, levels, faults, record
 
-with nothing failed, the same open checks as the v1.0 run, and every project check passing (make exit
-status 0). Setup +28.3 ps (func, SS), hold +2.8 ps (FF) in both modes. The figures in the tables below come
-from this run unless a row names another. Its first try (commit d67e90d) failed sign-off's equiv on two
-registers: the chains' tail walk had moved a placement buffer that also drove logic; commit 45038c2 mends it
-and makes the stage check that no other pin changes net. Tag `v1.1` marks commit 45038c2, the commit of this run.
+The slack check fails on one path: `scan_in[2]` to the first flop of its chain, 146 um from the port, misses
+hold by 2.2 ps in functional mode at FF and by 7.1 and 13.5 ps in shift mode at TT and FF. Every other path meets
+setup (+37.5 ps, func, SS) and hold (+3.3 ps or more at FF). The project's floorplan check fails as well: the 24
+core chains hold 704 or 705 flops against the 700 it allows, since the repairs added 150 scan flops. Both are listed
+in tb/pending. Commit 476ed3b gives every chain head a delay cell at global route; it is not in this run.
 
-## Release 1.0
+The RTL has changed since: commit 17f693f replaces the lanes' reset handshake, whose power-up hole the run's RTL
+still has (tb/pending), and is not laid out. A new layout and sign-off of it are owed.
+
+## Earlier runs
+
+Run leaf-chains (runs/leaf-chains.rst, tag `v1.1` on commit 45038c2), on the RTL before the four repairs, ended
+SIGNOFF OPEN with 22 passed and nothing failed (setup +28.3 ps, hold +2.8 ps at FF in both modes).
+
+### Release 1.0
 
 Tag `v1.0` marks this release, on commit a6e1ac6. Its figures come from one `make signoff RUN="v1.0"
 THREADS=10`, run from a clean checkout of that commit with an empty build folder (runs/v1.0.rst). That run
@@ -61,33 +69,33 @@ against it (commit a6e1ac6), and the tag moved to that commit for the run above.
 
 | target (specification) | measured | where it comes from |
 |---|---|---|
-| 900 MHz, setup at SS with 5% OCV and 35 ps uncertainty | met: worst +28.3 ps (func, SS), in both modes at SS, TT and FF | run leaf-chains, sign-off (slack) |
-| hold with 10 ps uncertainty, at SS and FF (sign-off adds TT) | met in both modes: functional +26.6, +17.2 and +2.8 ps at SS, TT and FF; shift mode +32.6, +15.5 and +2.8 ps | run leaf-chains, sign-off (slack) |
-| read return at most 11 cycles, slot due, no contention | 9 cycles (`FIGURE read_return_cycles`) | run leaf-chains and the v1.0 run, sign-off's bench run +test=latency |
-| one bundle written and one read every 12 cycles, refresh on | per-bank refresh: 12.00, no late bundle on its seed (7 of seeds 1 to 20 leave 1 to 3); all-bank refresh: not met, 12.29 with 84 of 3,604 bundles late on its seed, every seed of 1 to 20 late | bench runs +test=sustained_perbank and +test=workload, RTL of commit 1c33eda; tb/pending |
-| clk_core insertion at most 350 ps, skew at most 80 ps (targets 300 and 60, and 20 ps of margin) | met with the margin, by 0.4 ps: 329.6 ps and 38.1 ps at SS, 235.9 and 36.9 ps at FF (v1.0 run: 321.5 and 31.8 at SS) | run leaf-chains, scripts/clock_report.tcl |
-| clock-pin slew at TT at most 60 ps (sign-off) | met: 41.4 ps, no pin over, in both modes | run leaf-chains, sign-off (clocks) |
-| rclk insertion at most 350 ps and capture skew at most 80 ps per lane | lane 0 190.4 and 6.5 ps, lane 1 206.1 and 5.7 ps at SS; lane inputs' hold at the pins 27.4 ps or more | runs/capture_table.rst, run leaf-chains |
-| port budgets (ingress 500 ps, egress 450 ps, PHY 390 ps, lanes 100 to 500 ps at the pin) | met: sdc (22 of 22), constrained (19 of 19) and exceptions (3 of 3) pass, and every slack item passes in both modes; port-register skew at most 10.9 ps against 55.6 | run leaf-chains, sign-off |
-| SLVT at most 35% of cells | 1.6% (2,170 of 138,102 cells, 4 RVT, the rest LVT) | run leaf-chains, scripts/vt_share.py |
-| starting utilisation 53%, outline about 1.5:1 with the long side on the PHY, die area at most 65,000 um2 (locked goal) | 53.4%, 311.58 by 208.17 um (1.50:1), 64,862 um2 | run leaf-chains, sign-off (goals) and scripts/vt_share.py |
-| about 132,000 placed instances (the plan's size, corrected from the first estimate of 50,000) | met: 132,063 without taps, 1.00 times the plan (138,102 cells in the final database, 148,818 in the v1.0 run's); sign-off's size check counts 121,340 cells against 150,000 | run leaf-chains, scripts/vt_share.py and sign-off (size) |
-| signal routing M1 to M7, power M8 and M9, static IR drop at most 3% | signals on M2 to M7, 0 router violations, sign-off's routing, drc and lvs pass (run leaf-chains); static drop 2.71% (19.0 mV) on VDD and 2.20% on VSS at 94.9 mW with the per-bank run's activity | v1.0 run; the drop from a separate sign-off run of power and ir on run fifth-route with the per-bank run as the workload |
-| capture-strip fence of seven rows by 80 um per lane | 80.0 by 1.89 um, 257 flops per lane | `make check-floorplan` on the v1.0 run's placement, which run leaf-chains shares |
+| 900 MHz, setup at SS with 5% OCV and 35 ps uncertainty | met: worst +37.5 ps (func, SS), in both modes at SS, TT and FF | run rtl-repairs, sign-off (slack) |
+| hold with 10 ps uncertainty, at SS and FF (sign-off adds TT) | **not met** on one path, `scan_in[2]` to its chain head: functional +13.0, +6.0 and -2.2 ps at SS, TT and FF; shift mode +1.8, -7.1 and -13.5 ps; every other path +3.3 ps or more at FF; tb/pending | run rtl-repairs, sign-off (slack) |
+| read return at most 11 cycles, slot due, no contention | 9 cycles (`FIGURE read_return_cycles`) | run rtl-repairs, sign-off's bench run +test=latency |
+| one bundle written and one read every 12 cycles, refresh on | **not met**. Per-bank refresh under the traffic contract: 12.00 to 12.08 cycles per bundle, with late bundles on 5 of 20 runs at 48-cycle slots and 11 of 12 at 36-cycle slots (35 bundles); all-bank refresh: 12.29 with 84 of 3,604 bundles late on its seed, every seed of 1 to 20 late | bench runs on the RTL of commit 12ee0d2 (tb/pending: perbank_contract_rate and the workload row) |
+| clk_core insertion at most 350 ps, skew at most 80 ps (targets 300 and 60, and 20 ps of margin) | met, without the margin: 345.7 ps and 52.5 ps at SS, 253.1 and 49.7 ps at FF, over every sink; the 16 SRAM clock pins arrive at 304.8 to 316.9 ps (SS) and 213.6 to 222.0 ps (FF), inside the registers' spread | run rtl-repairs, scripts/clock_report.tcl |
+| clock-pin slew at TT at most 60 ps (sign-off) | met: 29.3 ps, no pin over, in both modes | run rtl-repairs, sign-off (clocks) |
+| rclk insertion at most 350 ps and capture skew at most 80 ps per lane | lane 0 177.8 and 8.4 ps, lane 1 189.2 and 18.6 ps at SS; lane inputs' hold at the pins 39.1 ps or more | runs/capture_table.rst, run rtl-repairs |
+| port budgets (ingress 500 ps, egress 450 ps, PHY 390 ps, lanes 100 to 500 ps at the pin) | met apart from the `scan_in[2]` hold miss: sdc (22 of 22), constrained (19 of 19) and exceptions (3 of 3) pass; port-register skew at most 29.4 ps against 55.6 | run rtl-repairs, sign-off |
+| SLVT at most 35% of cells | 1.6% (2,172 of 139,142 cells, 1 RVT, the rest LVT) | run rtl-repairs, scripts/vt_share.py |
+| starting utilisation 53%, outline about 1.5:1 with the long side on the PHY, die area at most 65,000 um2 (locked goal) | 53.7%, 311.58 by 208.17 um (1.50:1), 64,862 um2 | run rtl-repairs, sign-off (goals) and scripts/vt_share.py |
+| about 132,000 placed instances (the plan's size, corrected from the first estimate of 50,000) | met: 133,200 without taps, 1.01 times the plan (139,142 cells in the final database); sign-off's size check counts 122,610 cells against 150,000 | run rtl-repairs, scripts/vt_share.py and sign-off (size) |
+| signal routing M1 to M7, power M8 and M9, static IR drop at most 3% | signals on M2 to M7, 0 router violations, sign-off's routing, drc and lvs pass (run rtl-repairs); static drop 2.71% (19.0 mV) on VDD and 2.20% on VSS at 94.9 mW with the per-bank run's activity | the drop from a separate sign-off run of power and ir on run fifth-route with the per-bank run as the workload |
+| capture-strip fence of seven rows by 80 um per lane; chains of at most about 700 flops | fences 80.0 by 1.89 um, 257 flops per lane; the 24 core chains hold 704 or 705 flops, and `make check-floorplan` fails against its bound of 700 (tb/pending) | `make check-floorplan` on run rtl-repairs' placement |
 
 ## Sign-off run
 
-Run leaf-chains' `signoff run signoff/valley_tm.toml --record` (signoff 1.6d, ten jobs) took about 4,500 s
-(the v1.0 run's 5,952 s). Its figures are in runs/signoff.csv, and runs/leaf-chains.rst has every check.
+Run rtl-repairs' `signoff run signoff/valley_tm.toml --record` (signoff 1.6d, ten jobs) took 5,162 s. Its figures
+are in runs/signoff.csv, and runs/rtl-repairs.rst has every check.
 
 | check | verdict | figure or cause |
 |---|---|---|
-| lock, size, design, structure, equiv, grid, lvs, placement, crossings, macros, drc, rtl, parasitics, electrical, corners, exceptions, constrained, sdc, routing, goals | pass | size: 121,340 cells against 150,000; rtl: 4 of 66,560 compare points rest on 20,000 random cycles, the rest proved; equiv and rtl compare with scan_en = 0 only; electrical: worst slew 308.9 ps against 320 ps (SS, on an SE pin); drc ran 258 rules; lvs: the kit has no LVS deck, so the GDS's metal and vias were traced to the cells' pins; routing: 0 opens and 0 shorts in 139,469 nets |
-| clocks | pass, 16 of 16 | clock-pin slew at TT 41.4 ps; port-register skew at most 10.9 ps (`clk_core`, SS) against 55.6 |
-| slack | pass, 36 of 36 | setup +28.3 ps (func, SS); hold +2.8 ps (FF) in both modes; shift-mode hold +32.6 and +15.5 ps at SS and TT |
+| lock, size, design, structure, equiv, grid, lvs, placement, crossings, macros, drc, rtl, parasitics, electrical, corners, exceptions, constrained, sdc, routing, goals | pass | size: 122,610 cells against 150,000; rtl: 4 of 67,010 compare points rest on 20,000 random cycles, the rest proved; equiv and rtl compare with scan_en = 0 only; drc ran on 135 of the die's 672 windows; lvs: the kit has no LVS deck, so the GDS's metal and vias were traced to the cells' pins; crossings 5 of 5 with the lanes' reset request and echo |
+| clocks | pass, 16 of 16 | clock-pin slew at TT 29.3 ps; port-register skew at most 29.4 ps (`clk_core`, SS) against 55.6 |
+| slack | **fail**, 33 of 36 | setup +37.5 ps (func, SS); hold missed on one path, `scan_in[2]` to the first flop of chain 2: -2.2 ps (func, FF), -7.1 and -13.5 ps (shift, TT and FF); every other path keeps +3.3 ps or more at FF |
 | bench | open | the workload run (all-bank rate) and the O1 run, 15 of 17 items, both listed |
-| coverage, mutants, gatesim | open | the workload and O1 runs (listed); gatesim 20 of 24, the two runs on both netlists; coverage 99.50% / 99.04% and mutants 26 of 30, 19 of 20 on the runs that passed on the frozen RTL |
-| power, ir | open (workload) | with the per-bank run as the workload, a separate run on run fifth-route passed both: 94.9 mW, 2.71% static drop |
+| coverage, mutants, gatesim | open | the workload and O1 runs (listed); gatesim 20 of 24, the two runs on both netlists |
+| power, ir | open (workload) | the power workload is the failing workload run; the last figures are those of a separate run on run fifth-route (94.9 mW, 2.71% static drop) |
 | frozen, rebuilt, antenna, levels, faults, record | not applicable | nothing frozen, rebuilt, hardened or faulted is listed; the kit has no antenna rules; record wrote its 14 figures without a reference to compare |
 
 ## What is closed and what is open
@@ -109,9 +117,22 @@ the clock report and the capture table; the ECO stage's hold on core inputs agai
 reference registers (runs/eco-inputs.rst); the v1.0 run, in which every sign-off check but the six that
 wait on the two listed bench runs passes, timing in both modes included; the scan class of hold cells
 removed by chains along the clock leaves and a derived margin for pins within a leaf (13,368 hold cells to
-2,613), in run leaf-chains, which passes the same checks.
+2,613), in run leaf-chains, which passes the same checks; four RTL repairs shown at the ports, each with a
+directed run that fails on the RTL before it (test=timing_rise, early_beats, idle_rclk, lane_reset_rise), laid
+out in run rtl-repairs; the clock report over every sink of `clk_core`, the SRAM clock pins included.
 
-Open; the first five are listed in tb/pending with their figures:
+Open; the first nine are listed in tb/pending with their figures:
+
+- the hold miss of run rtl-repairs on `scan_in[2]` to its chain head (-2.2 ps functional, -13.5 ps shift
+  mode, at FF), which fails sign-off's slack check; commit 476ed3b gives every chain head a delay cell at
+  global route, not yet run;
+- the 24 core chains of 704 or 705 flops, over the floorplan check's 700, since the repairs added 150 scan flops;
+- the lanes' reset handshake laid out in run rtl-repairs can bring a lane up at power-up with a stale write
+  pointer (48 of 3,072 start states of a scratch four-state bench); commit 17f693f closes it and is not laid
+  out, so a new layout and sign-off are owed;
+- the sustained rate with per-bank refresh under workloads that keep the traffic contract: late bundles on
+  5 of 20 runs at 48-cycle slots and on 11 of 12 at 36-cycle slots; the cause is traced to an unforced REFpb
+  taking a bank that a read in the window needs, and a guard tried beside the RTL did not close it;
 
 - the sustained rate with all-bank refresh: 12.29 cycles per bundle against 12, 84 late bundles in the
   workload run, and late bundles on every seed of 1 to 20 (3,312 in all). Four lines of work on the picker
@@ -123,8 +144,9 @@ Open; the first five are listed in tb/pending with their figures:
   bundles a seed at lead 768 and window 48), because a refresh and its backlog delay writes past what the
   lead allows, so the RTL picker was not changed. With five banks in rotation, which the traffic contract
   allows, the picker falls to 28.02 cycles per bundle on its bank hand-off between write and read phases;
-- the O1 run, whose refresh interval of 1,500 cycles takes a fifth of each channel's time: its seed leaves 3
-  bundles late since the refresh fixes of commits e892bd1 and 1c33eda, which stopped the DRAM model from
+- the O1 run, whose refresh interval of 1,500 cycles takes a fifth of each channel's time: its seed leaves 4
+  bundles late since ingress takes beats only after their descriptor (3 after the refresh fixes of commits
+  e892bd1 and 1c33eda), which stopped the DRAM model from
   seeing nine refreshes owed on other seeds, and gatesim fails on it on both netlists; single late bundles on
   other seeds of the per-bank and O1 runs;
 - coverage, mutants, gatesim, power and IR drop, which sign-off cannot judge while those runs fail: on the
@@ -133,12 +155,14 @@ Open; the first five are listed in tb/pending with their figures:
 - a bundle whose slot passes before it is written leaves as RSN_LATE and is written afterwards, while the
   traffic contract lets its address be reused once it has left (test=core_reset, seed 5, on commit e892bd1);
 - an early all-bank refresh request that falls every other cycle when the two channels take turns;
-- the hold cells that remain: 2,613 in run leaf-chains' database, 1,028 of them on the lane inputs and 459
+- the hold cells that remain (not counted again in run rtl-repairs, whose clock stage inserted 1,948 hold
+  buffers against run leaf-chains' 2,057): 2,613 in run leaf-chains' database, 1,028 of them on the lane inputs and 459
   on core inputs, whose hold is set by the interface (runs/hold-buffers.rst). Scan-in pins within a clock
   leaf carry no hold cell on the 9 ps margin; their estimate error reached 13.6 ps at most (15.5 at global
   route), beyond that margin, and the least of them kept 8.6 ps on the extracted routes;
-- the core clock's insertion at SS rose from 321.5 to 329.6 ps with the new chains, 0.4 ps inside the clock
-  plan's 20 ps margin; the cause was not traced;
+- the core clock's insertion at SS, 345.7 ps over every sink in run rtl-repairs (329.6 ps over the
+  registers in run leaf-chains), meets the 350 ps limit but not the clock plan's 20 ps margin; the cause of
+  the rise was not traced;
 - the ECO stage's incremental detailed route, which blew up on 18 hold buffers (1.8 million markers after a
   fifth of its first pass, runs/fourth-route.rst), so the stage mends only what a same-footprint swap can:
   hold by RVT swaps, and slew by SLVT driver swaps (runs/fifth-route.rst). A miss that needs new wires
@@ -159,8 +183,8 @@ Open; the first five are listed in tb/pending with their figures:
   measured again.
 
 The RTL was frozen at commit 4d6c025 (doc/plan.rst, RTL freeze). It has changed since for two refresh
-faults that the bench's DRAM model found (commits e892bd1 and 1c33eda); a later change needs a reason from a
-report, a review or a failing test.
+faults that the bench's DRAM model found (commits e892bd1 and 1c33eda), for the four faults above and for the
+lanes' power-up hole (commit 17f693f); a later change needs a reason from a report, a review or a failing test.
 
 ## Tools
 
