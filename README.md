@@ -105,8 +105,7 @@ model's record; the integration notes for the chip team (doc/integration.rst); t
 model`, six runs pass, with the picker's write store modelled; not run again for the two refresh-phase rules
 of commits e892bd1 and 1c33eda, which lie outside them); the reference model with its tests and generated
 cases, and the rate model with its minimum-batch picker and tests; the full RTL at full size; the
-self-checking testbench with twelve runs, ten of which pass, and four extra runs, of which the two
-light-load runs and the held-read run pass; the constraints for both modes; the flow from synthesis through
+self-checking testbench with twelve runs, ten of which pass, and nine extra runs, of which the two light-load runs, the held-read run and the four directed runs of the RTL repairs pass; the constraints for both modes; the flow from synthesis through
 placement, clock trees, global and detailed routing, an ECO stage, finishing and views (flow/backend.mk),
 which the v1.0 run took from an empty build folder to a routed database with 0 router violations; the
 core clock's insertion with the clock plan's margin (321.5 ps at SS against 350, from 352.5 ps, by the
