@@ -174,12 +174,12 @@ Open; the first nine are listed in tb/pending with their figures:
   gates are unclocked there. The flow times the functional mode only, and the ECO stage finds sign-off's
   shift-mode reference register from the functional arrivals (runs/eco-inputs.rst); shift mode itself is
   judged by sign-off alone;
-- CI's time: `.ci/run` in a fresh clone of commit 45038c2 with an empty HOME took 763 s (12 min 43 s) and
-  passed, beside run leaf-chains' clock stage at ten threads, within the 20-minute aim (865 s at commit
-  677c259). At commit 67176c8 it took 1,036 s,
-  of which about 2 minutes went to packages and the bench and coverage runs, 3 to synthesis, 2.5 to the
-  floorplan, 7 to global placement at eight threads and 2 to sign-off's early run; the breakdown was not
-  measured again.
+- CI fails: `.ci/run` in a fresh clone of commit 476ed3b with an empty HOME stopped after 893 s on the
+  floorplan check, whose chain bound of 700 flops the 24 core chains now exceed (704 or 705, scan_chain_length
+  in tb/pending); the bench check (open on the two listed runs, as before), the model tests (71 passed, 1
+  expected failure), the four-state reset check, placement and sign-off's early run passed. With the chain
+  count fixed by the 32 scan ports, the core chains cannot be held to 700 flops without another port or a
+  decision on the bound; neither was taken. At commit 45038c2 CI passed in 763 s.
 
 The RTL was frozen at commit 4d6c025 (doc/plan.rst, RTL freeze). It has changed since for two refresh
 faults that the bench's DRAM model found (commits e892bd1 and 1c33eda), for the four faults above and for the
