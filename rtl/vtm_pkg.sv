@@ -17,7 +17,7 @@ package vtm_pkg;
   localparam int ROB_ENTRIES = 64;
   localparam int ENTRY_BITS = 6;
   localparam int EB_DEPTH = 8;
-  localparam int CORE_SCAN_CHAINS = 24;
+  localparam int CORE_SCAN_CHAINS = 25;
   localparam int LANE_SCAN_CHAINS = 4;
   localparam int SCAN_CHAINS = CORE_SCAN_CHAINS + 2 * LANE_SCAN_CHAINS;
 
