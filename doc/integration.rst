@@ -59,8 +59,8 @@ die edge.
      - 624
      - M5
    * - west
-     - ``scan_en``, ``scan_in`` (32), ``scan_out`` (32)
-     - 65
+     - ``scan_en``, ``scan_in`` (33), ``scan_out`` (33)
+     - 67
      - M4
    * - east
      - none
@@ -173,15 +173,15 @@ hold time after the edge.
      - in
      - as lane 0
      - ``rclk1`` at its pin
-   * - ``scan_en``, ``scan_in[0:23]``, ``scan_out[0:23]``
+   * - ``scan_en``, ``scan_in[0:24]``, ``scan_out[0:24]``
      - in, out
      - 445 ps, 0 ps (40% of the period)
      - ``clk_core`` at the mean register arrival
-   * - ``scan_in[24:27]``, ``scan_out[24:27]``
+   * - ``scan_in[25:28]``, ``scan_out[25:28]``
      - in, out
      - 445 ps, 0 ps
      - ``rclk0`` at the mean register arrival
-   * - ``scan_in[28:31]``, ``scan_out[28:31]``
+   * - ``scan_in[29:32]``, ``scan_out[29:32]``
      - in, out
      - 445 ps, 0 ps
      - ``rclk1`` at the mean register arrival
@@ -441,7 +441,7 @@ and the drop above the pads adds to it.
 Scan
 ====
 
-The block has 32 scan chains, each within one clock domain, so no chain has a
+The block has 33 scan chains, each within one clock domain, so no chain has a
 lockup latch. Chain n runs from ``scan_in[n]`` to ``scan_out[n]``.
 
 .. list-table::

@@ -152,8 +152,8 @@ Every output leaves from a register, including both ready signals.
      - scan shift enable, 0 in functional use
    * - ``scan_in``, ``scan_out``
      - in, out
-     - 32
-     - scan chains: 24 on ``clk_core``, 4 on ``rclk0``, 4 on ``rclk1``
+     - 33
+     - scan chains: 25 on ``clk_core``, 4 on ``rclk0``, 4 on ``rclk1``
 
 The command fields that an operation does not use carry no meaning, and no
 output other than ``eg_valid``, ``phy_cmdN_valid`` and ``phy_wr_valid`` has a

@@ -1325,8 +1325,8 @@ Pins
      - 624
      - M5
    * - west
-     - ``scan_en``, ``scan_in`` (24), ``scan_out`` (24)
-     - 49
+     - ``scan_en``, ``scan_in`` (33), ``scan_out`` (33)
+     - 67
      - M4
    * - east
      - none
@@ -1558,8 +1558,8 @@ crossed between leaves on 12,342 of 21,357 hops on release 1.0's tree, and
      - chains
      - flops (estimate)
    * - ``clk_core``
-     - 24
-     - 15,917 at first synthesis, 663 a chain
+     - 25
+     - 15,917 at first synthesis, 16,899 after the RTL repairs, 676 a chain
    * - ``rclk0``
      - 4
      - 256 capture data + valid + 8 x 256 elastic buffer + pointer and
@@ -1569,7 +1569,9 @@ crossed between leaves on 12,342 of 21,357 hops on release 1.0's tree, and
      - as ``rclk0``
 
 The core's chain count was set at first synthesis: 16 chains, as first
-planned, would hold 995 flops each. The 32 chains have their own ``scan_in`` and ``scan_out`` ports on the west
+planned, would hold 995 flops each. The 24 chains set then held 704 or 705
+flops once the RTL repairs had added scan flops, so the core has 25. The 33
+chains have their own ``scan_in`` and ``scan_out`` ports on the west
 edge. No chain ends on a synchroniser's first stage. Clock gates are ICG
 cells (``vtm_icg``) whose SE pin is ``scan_en``. In shift mode the three clock
 ports all carry ``scan_clk``, so each domain's chains shift with its own tree.
