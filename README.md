@@ -120,12 +120,11 @@ removed by chains along the clock leaves and a derived margin for pins within a 
 directed run that fails on the RTL before it (test=timing_rise, early_beats, idle_rclk, lane_reset_rise), laid
 out in run rtl-repairs; the clock report over every sink of `clk_core`, the SRAM clock pins included.
 
-Open; the first nine are listed in tb/pending with their figures:
+Open; the first eight are listed in tb/pending with their figures:
 
 - the hold miss of run rtl-repairs on `scan_in[2]` to its chain head (-2.2 ps functional, -13.5 ps shift
   mode, at FF), which fails sign-off's slack check; commit 476ed3b gives every chain head a delay cell at
   global route, not yet run;
-- the 24 core chains of 704 or 705 flops, over the floorplan check's 700, since the repairs added 150 scan flops;
 - the lanes' reset handshake laid out in run rtl-repairs can bring a lane up at power-up with a stale write
   pointer (48 of 3,072 start states of a scratch four-state bench); commit 17f693f closes it and is not laid
   out, so a new layout and sign-off are owed;
@@ -174,12 +173,11 @@ Open; the first nine are listed in tb/pending with their figures:
   gates are unclocked there. The flow times the functional mode only, and the ECO stage finds sign-off's
   shift-mode reference register from the functional arrivals (runs/eco-inputs.rst); shift mode itself is
   judged by sign-off alone;
-- CI fails: `.ci/run` in a fresh clone of commit 476ed3b with an empty HOME stopped after 893 s on the
-  floorplan check, whose chain bound of 700 flops the 24 core chains now exceed (704 or 705, scan_chain_length
-  in tb/pending); the bench check (open on the two listed runs, as before), the model tests (71 passed, 1
-  expected failure), the four-state reset check, placement and sign-off's early run passed. With the chain
-  count fixed by the 32 scan ports, the core chains cannot be held to 700 flops without another port or a
-  decision on the bound; neither was taken. At commit 45038c2 CI passed in 763 s.
+- CI: `.ci/run` in a fresh clone of commit bb6f282 with an empty HOME passed in 717 s (the bench check open on
+  the two listed runs, as before; 71 model tests passed, 1 expected failure; the floorplan check passed on
+  33 chains). Before that commit it failed on the floorplan check, whose chain bound of 700 flops the 24 core
+  chains exceeded (704 or 705) once the repairs had added 150 scan flops; the core now has 25 chains and 33 scan
+  ports.
 
 The RTL was frozen at commit 4d6c025 (doc/plan.rst, RTL freeze). It has changed since for two refresh
 faults that the bench's DRAM model found (commits e892bd1 and 1c33eda), for the four faults above and for the
