@@ -1559,7 +1559,7 @@ crossed between leaves on 12,342 of 21,357 hops on release 1.0's tree, and
      - flops (estimate)
    * - ``clk_core``
      - 25
-     - 15,917 at first synthesis, 16,899 after the RTL repairs, 676 a chain
+     - 15,917 at first synthesis, 16,907 after the RTL repairs, 676 or 677 a chain
    * - ``rclk0``
      - 4
      - 256 capture data + valid + 8 x 256 elastic buffer + pointer and

@@ -81,7 +81,7 @@ against it (commit a6e1ac6), and the tag moved to that commit for the run above.
 | starting utilisation 53%, outline about 1.5:1 with the long side on the PHY, die area at most 65,000 um2 (locked goal) | 53.7%, 311.58 by 208.17 um (1.50:1), 64,862 um2 | run rtl-repairs, sign-off (goals) and scripts/vt_share.py |
 | about 132,000 placed instances (the plan's size, corrected from the first estimate of 50,000) | met: 133,200 without taps, 1.01 times the plan (139,142 cells in the final database); sign-off's size check counts 122,610 cells against 150,000 | run rtl-repairs, scripts/vt_share.py and sign-off (size) |
 | signal routing M1 to M7, power M8 and M9, static IR drop at most 3% | signals on M2 to M7, 0 router violations, sign-off's routing, drc and lvs pass (run rtl-repairs); static drop 2.71% (19.0 mV) on VDD and 2.20% on VSS at 94.9 mW with the per-bank run's activity | the drop from a separate sign-off run of power and ir on run fifth-route with the per-bank run as the workload |
-| capture-strip fence of seven rows by 80 um per lane; chains of at most about 700 flops | fences 80.0 by 1.89 um, 257 flops per lane; 33 chains of 21,563 flops, 25 of them on `clk_core` (16,899 flops, 675 or 676 a chain), and `make check-floorplan` passes | `make check-floorplan` on the placement of commit bb6f282 (CI's dry run) |
+| capture-strip fence of seven rows by 80 um per lane; chains of at most about 700 flops | fences 80.0 by 1.89 um, 257 flops per lane; 33 chains of 21,563 flops, 25 of them on `clk_core` (16,907 flops, 676 or 677 a chain) and 4 on each read clock (582 a chain), and `make check-floorplan` passes | the stitch log and `make check-floorplan` on the placement of commit bb6f282 |
 
 ## Sign-off run
 
