@@ -89,32 +89,32 @@ Clocks
    * - ``clk_core``
      - north edge, northeast corner
      - 1.111 ns
-     - 345.7, 52.5
-     - 253.1, 49.7
+     - 337.6, 39.1
+     - 237.8, 36.2
    * - ``rclk0``
      - south edge, centre of lane 0
      - 1.111 ns
-     - 177.8, 8.4
-     - 122.5, 8.8
+     - 192.6, 7.0
+     - 130.0, 7.3
    * - ``rclk1``
      - south edge, centre of lane 1
      - 1.111 ns
-     - 189.2, 18.6
-     - 130.7, 13.9
+     - 215.3, 13.3
+     - 142.9, 10.6
 
 Insertion is the latest rising-edge arrival at a clock sink from the block's
 clock pin, with the late derate and the extracted parasitics of run
-rtl-repairs (runs/rtl-repairs.rst). Skew is the spread of those arrivals. For
-``clk_core`` the sinks are its 16,899 scan flops and the 16 SRAM clock pins,
-which arrive at 304.8 to 316.9 ps at SS and 213.6 to 222.0 ps at FF, inside
+repairs-laid-out (runs/repairs-laid-out.rst). Skew is the spread of those arrivals. For
+``clk_core`` the sinks are its 16,907 scan flops and the 16 SRAM clock pins,
+which arrive at 309.7 to 324.6 ps at SS and 217.9 to 230.3 ps at FF, inside
 the registers' spread. For a read clock they are its lane's 257 capture
 flops. The specification allows 350 ps of insertion and 80 ps of
 skew. The port budgets below are referenced to the mean ``clk_core``
 arrival at the registers, taken midway between the early and late arrival.
-In the v1.0 run's sign-off that mean was 284.1 ps at SS, 228.4
-ps at TT and 199.9 ps at FF. The lane means were 173.7 and 180.2 ps at SS,
-and 114.2 and 119.3 ps at FF, and the scan clock's mean over all three trees
-in shift mode was 267.2 ps at SS and 183.3 ps at FF.
+In run repairs-laid-out's sign-off that mean was 291.2 ps at SS, 234.6
+ps at TT and 205.7 ps at FF. The lane means were 174.5 and 190.0 ps at SS,
+and 115.0 and 126.2 ps at FF, and the scan clock's mean over all three trees
+in shift mode was 267.7 ps at SS and 187.4 ps at FF.
 
 ``rclk0`` and ``rclk1`` are forwarded by the PHY at the core frequency with
 unknown phase. They are asynchronous to ``clk_core`` and to each other, and
@@ -195,16 +195,17 @@ register whose arrival is nearest the mean over all ``clk_core`` registers,
 at every corner, and not from the clock pin. The tree insertion therefore
 gives the chip no credit. A chip register that launches into ingress or
 captures from egress must be clocked at that mean arrival for the budgets to
-hold. Sign-off's clocks check on the v1.0 run gave a ``clk_core`` port
-skew of 14.1 ps at SS and 15.8 ps at FF against its limit of 55.6 ps. The read lanes
+hold. Sign-off's clocks check on run repairs-laid-out gave a ``clk_core`` port
+skew of 13.9 ps at SS and 11.7 ps at FF against its limit of 55.6 ps. The read lanes
 are timed from the lane clock at its pin, as the PHY launches them.
 
 In shift mode every port is timed against the one scan clock, at the
 register whose arrival is nearest the mean over all three trees; the lane
-trees pull that mean earlier. In the v1.0 run's sign-off that register was
-``u_window.entry_slot[222]``, with an early arrival of 169.0 ps at FF against
-185.6 ps for the functional reference ``u_window.push_code[242]``: a chip
-register that launches ingress inputs in shift mode sees 16.6 ps less hold
+trees pull that mean earlier. In run repairs-laid-out that register was
+``u_window.entry_wb[119]``, with an early arrival of 173.6 ps at FF against
+190.9 ps for the functional reference ``u_ingress.beat_head[34]`` (the flow's
+ECO stage, with sign-off's reference registers): a chip
+register that launches ingress inputs in shift mode sees 17.3 ps less hold
 there than in functional mode.
 
 The budgets were closed with a BUFx4 driving every input, a BUFx8 driving each
@@ -452,18 +453,18 @@ lockup latch. Chain n runs from ``scan_in[n]`` to ``scan_out[n]``.
      - clock
      - flops
      - flops a chain
-   * - 0 to 23
+   * - 0 to 24
      - ``clk_core``
-     - 16,755
-     - 698 or 699
-   * - 24 to 27
+     - 16,907
+     - 676 or 677
+   * - 25 to 28
      - ``rclk0``
-     - 2,317
-     - 579 or 580
-   * - 28 to 31
+     - 2,328
+     - 582
+   * - 29 to 32
      - ``rclk1``
-     - 2,317
-     - 579 or 580
+     - 2,328
+     - 582
 
 The flops of each domain are split into chains of equal count, first in
 vertical slabs by location, and once the clock tree is built in an order that
@@ -572,10 +573,9 @@ Open items
   cannot judge the block while the all-bank run fails. On the eleven runs
   that pass (frozen RTL), coverage is 99.50% of lines and 99.04% of branches,
   and 26 of 30 mutants (19 of 20 in control logic) are caught.
-* Shift-mode hold at FF from ``in_desc_word[2]`` to its
-  ``u_ingress.u_desc_input.spare`` flop passes by 1.0 ps in the v1.0 run,
-  and every other core input by at least the ECO stage's 2.0 ps margin at
-  FF, by that stage's reading. A chip register that launches these inputs in shift mode has no
+* Shift-mode hold at FF from ``in_desc_word[50]`` to its
+  ``u_ingress.u_desc_input.spare`` flop passes by 2.4 ps in run
+  repairs-laid-out's sign-off, and every other core input by 3.7 ps or more. A chip register that launches these inputs in shift mode has no
   more than that in hand against the shift-mode reference below.
 * The ECO stage mends only what a same-footprint swap can (hold by RVT swaps,
   slew by SLVT driver swaps), because its incremental detailed route reached

@@ -2,7 +2,7 @@ module scan_shift_tb;
   timeunit 1ns;
   timeprecision 1ps;
 
-  localparam int CHAINS = 32;
+  localparam int CHAINS = 33;
   localparam real PERIOD_NS = 10.0;
 
   logic scan_clk = 0;
@@ -94,7 +94,7 @@ module scan_shift_tb;
     for (int cycle = 0; cycle < cycles; cycle++) begin
       @(negedge scan_clk);
       shown = scan_out;
-      scan_in = CHAINS'($urandom());
+      scan_in = CHAINS'({$urandom(), $urandom()});
       $display("shift %0d %h %h", cycle, shown, scan_in);
     end
     $display("shift done");
