@@ -172,14 +172,16 @@ def main():
     for line in lines:
         match = re.match(r"shift (\d+) (\S+) (\S+)$", line)
         if match:
-            shown.append(match.group(2).zfill((count + 3) // 4))
-            applied.append(match.group(3).zfill((count + 3) // 4))
+            shown.append(match.group(2).zfill(count))
+            applied.append(match.group(3).zfill(count))
 
+    # one character a chain, so that an unknown bit of one chain does not hide
+    # the others
     def bit(word, chain):
-        digit = word[len(word) - 1 - chain // 4]
-        if digit not in "0123456789abcdefABCDEF":
+        digit = word[len(word) - 1 - chain]
+        if digit not in "01":
             return None
-        return (int(digit, 16) >> (chain % 4)) & 1
+        return int(digit)
 
     failed = 0
     for chain, (length, inversions) in enumerate(chains):

@@ -95,7 +95,7 @@ module scan_shift_tb;
       @(negedge scan_clk);
       shown = scan_out;
       scan_in = CHAINS'({$urandom(), $urandom()});
-      $display("shift %0d %h %h", cycle, shown, scan_in);
+      $display("shift %0d %b %b", cycle, shown, scan_in);
     end
     $display("shift done");
     $finish;
