@@ -27,9 +27,9 @@ by 1.08 um on every side.
    * - core
      - 309.42 by 206.01 um
    * - starting utilisation
-     - 53.4% (v1.0 run)
+     - 53.7% (run repairs-laid-out)
    * - placed instances, without tap cells
-     - 132,063 (v1.0 run)
+     - 133,674 (run repairs-laid-out)
    * - SRAMs
      - eight 256x64 (calendar), eight 256x128 (write and reorder buffers),
        in one row across the middle of the block
@@ -469,8 +469,8 @@ lockup latch. Chain n runs from ``scan_in[n]`` to ``scan_out[n]``.
 The flops of each domain are split into chains of equal count, first in
 vertical slabs by location, and once the clock tree is built in an order that
 shifts through every flop of one clock leaf before it moves to the next, cut
-into the same chains at the same lengths. The v1.0 run's scan shift simulation shifted all 32
-chains, 21,389 flops, through the final netlist, the longest of 699 flops.
+into the same chains at the same lengths. Run repairs-laid-out's scan shift simulation shifted all 33
+chains, 21,563 flops, through the final netlist, the longest of 677 flops.
 Each flop passes the chain on from its QN output, so a chain inverts at every
 flop and at every inverter on it, and the test program takes each chain's
 polarity from the final netlist. No chain ends on a synchroniser's first
@@ -486,7 +486,7 @@ not timed from the elastic-buffer words into the reorder SRAMs. What an SRAM
 takes in while the chains shift stays in it, and a later capture cycle can
 read it. The test program must therefore take every SRAM output as unknown in
 capture. The shift-mode hold cuts rest on that rule and on two facts of the
-final netlist that the v1.0 run's shift-exception check confirmed: every
+final netlist that run repairs-laid-out's shift-exception check confirmed: every
 scan flop takes its scan enable from ``scan_en`` through buffers only, and no
 SI pin is fed from an SRAM.
 

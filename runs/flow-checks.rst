@@ -77,6 +77,12 @@ scratch copy of the tree.
        one flop (``u_calendar.clear_slot[0]``) tied to 0
      - ``chain 18:  698 flops, upright, 201 bits compared, 96 wrong: FAILS``,
        then ``SCAN SHIFT FAIL``, exit status 1; the other 31 chains shift
+   * - scripts/scan_shift.py, one character a chain (commit 3a40432)
+     - the final netlist of run repairs-laid-out with a copy of the bench
+       that prints the bit applied to chain 32 inverted
+     - ``chain 32:  582 flops, upright, 295 bits compared, 295 wrong:
+       FAILS``, then ``scan_shift: 1 of 33 chains do not shift end to end``;
+       the other 32 chains shift
    * - scripts/clock_report.tcl
      - the final database of run second-route with two of the core clock's
        trunk buffers (BUFx12f) and the lane clocks' first buffers swapped to
