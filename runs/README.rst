@@ -241,6 +241,16 @@ SRAMs aside. The records beside this file say what each run decided.
      - router 0
      - 19,216 (sign-off)
      - 133,200 placed, without taps; 139,142 cells final
+   * - repairs-laid-out, the repaired RTL with the lanes' power-up mend and
+       33 scan chains (commit bb6f282; second sign-off at commit 8773d28)
+     - GDS, views and the whole sign-off (SECOND_SHORT)
+     - 29.2 (sign-off)
+     - 0
+     - 2.2 (sign-off, FF, both modes)
+     - 0.10
+     - router 0
+     - 19,273 (sign-off)
+     - 133,674 placed, without taps; 139,627 cells final
 
 Records
 -------
@@ -305,8 +315,13 @@ Records
   the ECO stage and its mend; SIGNOFF FAIL on one chain head's hold, whose
   cause is traced, and the floorplan check's chain length; the clock report
   over every sink.
+* repairs-laid-out: the repaired RTL with the lanes' power-up mend, a delay
+  cell on every chain head and 33 scan chains, from an empty build folder;
+  timing met in both modes; the stale pending row and the second sign-off;
+  the scan shift bench's two faults; hold cells counted; the per-bank power
+  and IR run.
 
-The picture final.png shows the final database of run rtl-repairs, and
+The picture final.png shows the final database of run repairs-laid-out, and
 placed.png the placement of run second-route: SRAMs hatched, the capture fences
 outlined at the south edge, and cells coloured by unit (ingress dark blue,
 configuration and egress light blue, calendar purple, write buffer green,

@@ -19,29 +19,29 @@ slacks are those of the paths from the lane's data and valid inputs.
      - worst hold slack (ps)
    * - 0
      - SS
-     - 177.8
-     - 8.4
-     - 476.6
-     - 55.1
+     - 192.6
+     - 7.0
+     - 494.1
+     - 40.4
    * - 0
      - FF
-     - 122.5
-     - 8.8
-     - 553.7
-     - 46.4
+     - 130.0
+     - 7.3
+     - 564.5
+     - 39.1
    * - 1
      - SS
-     - 189.2
-     - 18.6
-     - 485.9
-     - 44.3
+     - 215.3
+     - 13.3
+     - 515.5
+     - 17.2
    * - 1
      - FF
-     - 130.7
-     - 13.9
-     - 560.8
-     - 39.1
+     - 142.9
+     - 10.6
+     - 574.5
+     - 25.9
 
 The specification allows 350 ps of insertion and 80 ps of skew.
-Run rtl-repairs, commit 02c37bf with the ECO stage of commit 593460c: database ``build/backend/final.odb``, parasitics ``build/backend/final.spef``.
+Run make signoff, checkout bb6f282-dirty: database ``build/backend/final.odb``, parasitics ``build/backend/final.spef``.
 This file is written by scripts/capture_table.py.
