@@ -243,7 +243,7 @@ SRAMs aside. The records beside this file say what each run decided.
      - 133,200 placed, without taps; 139,142 cells final
    * - repairs-laid-out, the repaired RTL with the lanes' power-up mend and
        33 scan chains (commit bb6f282; second sign-off at commit 8773d28)
-     - GDS, views and the whole sign-off (SECOND_SHORT)
+     - GDS, views and the whole sign-off (the first SIGNOFF FAIL on a stale pending row alone; the second SIGNOFF OPEN, open on the two listed bench runs)
      - 29.2 (sign-off)
      - 0
      - 2.2 (sign-off, FF, both modes)

@@ -181,7 +181,15 @@ FF).
      - not applicable
      - as in run rtl-repairs
 
-SECOND_SIGNOFF
+Second sign-off (commit 8773d28, the same database), ten jobs, 5,428 s::
+
+    SIGNOFF OPEN valley_tm (not signed off): 22 passed; open: bench,
+    coverage, mutants, gatesim, power, ir; not applicable: frozen, antenna,
+    rebuilt, levels, faults, record
+
+Nothing failed. The slack check passed 36 of 36 items with the same worst
+slacks, and every other check gave the verdicts and figures of the first;
+its 14 figures, equal to the first's, are in runs/signoff.csv.
 
 Clock report
 ------------
@@ -273,7 +281,11 @@ lane delay cells (run leaf-chains: 2,613). 1,028 serve the lane inputs; 438
 of the hold repair's cells serve paths from core ports (429 D pins, 9 SI
 pins), and 42 scan-hold cells serve port-fed pins. Of the 1,992 served endpoints
 within 60 ps, the placement estimate of hold slack was at most 28.6 ps
-optimistic against the extracted figure. ``make hold-error`` was not run.
+optimistic against the extracted figure. ``make hold-error`` (FF, four
+threads): of the 20,100 scan-in pins that shift within their clock leaf, the
+placement estimate of hold slack was at most 11.5 ps optimistic (12.5 ps at
+global route; run leaf-chains: 13.6 and 15.5), beyond the 9 ps margin that
+such pins keep, and the least of them kept 9.0 ps on the extracted routes.
 
 Power and IR drop
 -----------------

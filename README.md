@@ -9,31 +9,39 @@ The specification is doc/plan.rst, and everything seen at the ports is in doc/in
 
 ![final layout](runs/final.png)
 
-The final database of run rtl-repairs (commit 02c37bf, with the ECO stage of commit 593460c): SRAMs hatched,
-capture fences at the south edge, cells coloured by unit, buffers and fillers grey.
+The final database of run repairs-laid-out (commit bb6f282): SRAMs hatched, capture fences at the south edge,
+cells coloured by unit, buffers and fillers grey.
 
-## Latest run: rtl-repairs
+## Latest run: repairs-laid-out
 
-Run rtl-repairs (runs/rtl-repairs.rst) is one `make signoff RUN="rtl-repairs" THREADS=10` from an empty build
-folder on the RTL with four repairs shown at the ports, each with a directed run in the extra bench: a timing
-write that stretched every activate wait (test=timing_rise), beats taken before their descriptor
-(test=early_beats), a read lane that came up without a write-side reset (test=idle_rclk) and lane events out of
-step with the lane (test=lane_reset_rise). Its layout and sign-off are of commit 02c37bf; the ECO stage,
-finishing and sign-off ran with the ECO stage of commit 593460c, which mends a crash in it. The run ended
+Run repairs-laid-out (runs/repairs-laid-out.rst) is one `make signoff THREADS=10` from an empty build folder
+in a clean checkout of commit bb6f282: the RTL with the four repairs shown at the ports, each with a directed
+run in the extra bench (test=timing_rise, early_beats, idle_rclk, lane_reset_rise), the lanes' reset handshake
+that holds a lane's write side in reset until the core's request rises (commit 17f693f), a hold delay cell on
+every chain head at global route (commit 476ed3b), and 25 scan chains on `clk_core` (33 scan ports, commit
+bb6f282), so that no chain holds more than 677 flops. It routed with 0 violations and meets timing in both
+modes at SS, TT and FF: setup +29.2 ps (func, SS), hold +2.2 ps (FF, both modes).
 
-    SIGNOFF FAIL valley_tm (not signed off): 21 passed; failed: slack; open: bench, coverage, mutants, gatesim,
-    power, ir; not applicable: frozen, antenna, rebuilt, levels, faults, record
+That run's sign-off failed only its slack check's item on a pending row that no longer failed (the hold miss
+of run rtl-repairs). Commit 8773d28 removes that row, and a second `signoff run signoff/valley_tm.toml
+--record` on the same build folder, in a clean checkout of that commit (every stage key equal), ended
 
-The slack check fails on one path: `scan_in[2]` to the first flop of its chain, 146 um from the port, misses
-hold by 2.2 ps in functional mode at FF and by 7.1 and 13.5 ps in shift mode at TT and FF. Every other path meets
-setup (+37.5 ps, func, SS) and hold (+3.3 ps or more at FF). The project's floorplan check fails as well: the 24
-core chains hold 704 or 705 flops against the 700 it allows, since the repairs added 150 scan flops. Both are listed
-in tb/pending. Commit 476ed3b gives every chain head a delay cell at global route; it is not in this run.
+    SIGNOFF OPEN valley_tm (not signed off): 22 passed; open: bench, coverage, mutants, gatesim, power, ir;
+    not applicable: frozen, antenna, rebuilt, levels, faults, record
 
-The RTL has changed since: commit 17f693f replaces the lanes' reset handshake, whose power-up hole the run's RTL
-still has (tb/pending), and is not laid out. A new layout and sign-off of it are owed.
+Nothing failed. Bench, coverage, mutants, gatesim, power and IR drop are open on the two bench runs that miss
+their figures, the all-bank workload run (the sustained rate) and the O1 run on its seed, each listed in
+tb/pending with its best figure and cause. Figures that rest on the fakeram SRAMs' typical-only timing view are
+estimates. The block is flat, so flat timing across a hierarchy does not apply. The first make exited with status 2: beside
+the stale row, the project's scan shift check failed on its own bench, which drove 32 chains; with 33, its
+hexadecimal print hid three lane chains behind a core chain. Mended in commits bfc56c8 and 3a40432, the check
+passes on the run's final netlist (33 chains, 21,563 flops). Every other project check passed in the make.
 
 ## Earlier runs
+
+Run rtl-repairs (runs/rtl-repairs.rst, commit 02c37bf), the first layout of the four repairs, ended SIGNOFF FAIL
+on one chain head's hold (`scan_in[2]`, -2.2 ps functional and -13.5 ps in shift mode at FF), and its 24 core
+chains of 704 or 705 flops failed the floorplan check; run repairs-laid-out mends both.
 
 Run leaf-chains (runs/leaf-chains.rst, tag `v1.1` on commit 45038c2), on the RTL before the four repairs, ended
 SIGNOFF OPEN with 22 passed and nothing failed (setup +28.3 ps, hold +2.8 ps at FF in both modes).
@@ -69,33 +77,33 @@ against it (commit a6e1ac6), and the tag moved to that commit for the run above.
 
 | target (specification) | measured | where it comes from |
 |---|---|---|
-| 900 MHz, setup at SS with 5% OCV and 35 ps uncertainty | met: worst +37.5 ps (func, SS), in both modes at SS, TT and FF | run rtl-repairs, sign-off (slack) |
-| hold with 10 ps uncertainty, at SS and FF (sign-off adds TT) | **not met** on one path, `scan_in[2]` to its chain head: functional +13.0, +6.0 and -2.2 ps at SS, TT and FF; shift mode +1.8, -7.1 and -13.5 ps; every other path +3.3 ps or more at FF; tb/pending | run rtl-repairs, sign-off (slack) |
-| read return at most 11 cycles, slot due, no contention | 9 cycles (`FIGURE read_return_cycles`) | run rtl-repairs, sign-off's bench run +test=latency |
+| 900 MHz, setup at SS with 5% OCV and 35 ps uncertainty | met: worst +29.2 ps (func, SS), in both modes at SS, TT and FF | run repairs-laid-out, sign-off (slack) |
+| hold with 10 ps uncertainty, at SS and FF (sign-off adds TT) | met: functional +17.2, +13.7 and +2.2 ps at SS, TT and FF; shift mode +29.8, +14.4 and +2.2 ps; the least path is a write-buffer SRAM's write data | run repairs-laid-out, sign-off (slack) |
+| read return at most 11 cycles, slot due, no contention | 9 cycles (`FIGURE read_return_cycles`) | run repairs-laid-out, sign-off's bench run +test=latency |
 | one bundle written and one read every 12 cycles, refresh on | **not met**. Per-bank refresh under the traffic contract: 12.00 to 12.08 cycles per bundle, with late bundles on 5 of 20 runs at 48-cycle slots and 11 of 12 at 36-cycle slots (35 bundles); all-bank refresh: 12.29 with 84 of 3,604 bundles late on its seed, every seed of 1 to 20 late | bench runs on the RTL of commit 12ee0d2 (tb/pending: perbank_contract_rate and the workload row) |
-| clk_core insertion at most 350 ps, skew at most 80 ps (targets 300 and 60, and 20 ps of margin) | met, without the margin: 345.7 ps and 52.5 ps at SS, 253.1 and 49.7 ps at FF, over every sink; the 16 SRAM clock pins arrive at 304.8 to 316.9 ps (SS) and 213.6 to 222.0 ps (FF), inside the registers' spread | run rtl-repairs, scripts/clock_report.tcl |
-| clock-pin slew at TT at most 60 ps (sign-off) | met: 29.3 ps, no pin over, in both modes | run rtl-repairs, sign-off (clocks) |
-| rclk insertion at most 350 ps and capture skew at most 80 ps per lane | lane 0 177.8 and 8.4 ps, lane 1 189.2 and 18.6 ps at SS; lane inputs' hold at the pins 39.1 ps or more | runs/capture_table.rst, run rtl-repairs |
-| port budgets (ingress 500 ps, egress 450 ps, PHY 390 ps, lanes 100 to 500 ps at the pin) | met apart from the `scan_in[2]` hold miss: sdc (22 of 22), constrained (19 of 19) and exceptions (3 of 3) pass; port-register skew at most 29.4 ps against 55.6 | run rtl-repairs, sign-off |
-| SLVT at most 35% of cells | 1.6% (2,172 of 139,142 cells, 1 RVT, the rest LVT) | run rtl-repairs, scripts/vt_share.py |
-| starting utilisation 53%, outline about 1.5:1 with the long side on the PHY, die area at most 65,000 um2 (locked goal) | 53.7%, 311.58 by 208.17 um (1.50:1), 64,862 um2 | run rtl-repairs, sign-off (goals) and scripts/vt_share.py |
-| about 132,000 placed instances (the plan's size, corrected from the first estimate of 50,000) | met: 133,200 without taps, 1.01 times the plan (139,142 cells in the final database); sign-off's size check counts 122,610 cells against 150,000 | run rtl-repairs, scripts/vt_share.py and sign-off (size) |
-| signal routing M1 to M7, power M8 and M9, static IR drop at most 3% | signals on M2 to M7, 0 router violations, sign-off's routing, drc and lvs pass (run rtl-repairs); static drop 2.71% (19.0 mV) on VDD and 2.20% on VSS at 94.9 mW with the per-bank run's activity | the drop from a separate sign-off run of power and ir on run fifth-route with the per-bank run as the workload |
-| capture-strip fence of seven rows by 80 um per lane; chains of at most about 700 flops | fences 80.0 by 1.89 um, 257 flops per lane; 33 chains of 21,563 flops, 25 of them on `clk_core` (16,907 flops, 676 or 677 a chain) and 4 on each read clock (582 a chain), and `make check-floorplan` passes | the stitch log and `make check-floorplan` on the placement of commit bb6f282 |
+| clk_core insertion at most 350 ps, skew at most 80 ps (targets 300 and 60, and 20 ps of margin) | met, without the margin: 337.6 ps and 39.1 ps at SS, 237.8 and 36.2 ps at FF, over every sink; the 16 SRAM clock pins arrive at 309.7 to 324.6 ps (SS) and 217.9 to 230.3 ps (FF), inside the registers' spread | run repairs-laid-out, scripts/clock_report.tcl |
+| clock-pin slew at TT at most 60 ps (sign-off) | met: 32.3 ps, no pin over, in both modes | run repairs-laid-out, sign-off (clocks) |
+| rclk insertion at most 350 ps and capture skew at most 80 ps per lane | lane 0 192.6 and 7.0 ps, lane 1 215.3 and 13.3 ps at SS; lane inputs' hold at the pins 17.2 ps or more | runs/capture_table.rst, run repairs-laid-out |
+| port budgets (ingress 500 ps, egress 450 ps, PHY 390 ps, lanes 100 to 500 ps at the pin) | met: sdc (22 of 22), constrained (19 of 19) and exceptions (3 of 3) pass; port-register skew at most 13.9 ps against 55.6 | run repairs-laid-out, sign-off |
+| SLVT at most 35% of cells | 1.5% (2,125 of 139,627 cells, 6 RVT, the rest LVT) | run repairs-laid-out, scripts/vt_share.py |
+| starting utilisation 53%, outline about 1.5:1 with the long side on the PHY, die area at most 65,000 um2 (locked goal) | 53.7%, 311.58 by 208.17 um (1.50:1), 64,862 um2 | run repairs-laid-out, sign-off (goals) and scripts/vt_share.py |
+| about 132,000 placed instances (the plan's size, corrected from the first estimate of 50,000) | met: 133,674 without taps, 1.01 times the plan (139,627 cells in the final database); sign-off's size check counts 122,919 cells against 150,000 | run repairs-laid-out, scripts/vt_share.py and sign-off (size) |
+| signal routing M1 to M7, power M8 and M9, static IR drop at most 3% | signals on M2 to M7, 0 router violations, sign-off's routing, drc and lvs pass; static drop 1.43% (10 mV) on VDD and 2.00% (14 mV) on VSS at 94.8 mW with the per-bank run's activity | run repairs-laid-out; the drop from a separate sign-off run of power and ir on its database with the per-bank run as the workload |
+| capture-strip fence of seven rows by 80 um per lane; chains of at most about 700 flops | fences 80.0 by 1.89 um, 257 flops per lane; 33 chains of 21,563 flops, 25 of them on `clk_core` (16,907 flops, 676 or 677 a chain) and 4 on each read clock (582 a chain), and `make check-floorplan` passes | the stitch log and `make check-floorplan` of run repairs-laid-out (commit bb6f282) |
 
 ## Sign-off run
 
-Run rtl-repairs' `signoff run signoff/valley_tm.toml --record` (signoff 1.6d, ten jobs) took 5,162 s. Its figures
-are in runs/signoff.csv, and runs/rtl-repairs.rst has every check.
+The second `signoff run signoff/valley_tm.toml --record` on run repairs-laid-out (signoff 1.6d, ten jobs, commit
+8773d28) took 5,428 s. Its figures are in runs/signoff.csv, and runs/repairs-laid-out.rst has every check.
 
 | check | verdict | figure or cause |
 |---|---|---|
-| lock, size, design, structure, equiv, grid, lvs, placement, crossings, macros, drc, rtl, parasitics, electrical, corners, exceptions, constrained, sdc, routing, goals | pass | size: 122,610 cells against 150,000; rtl: 4 of 67,010 compare points rest on 20,000 random cycles, the rest proved; equiv and rtl compare with scan_en = 0 only; drc ran on 135 of the die's 672 windows; lvs: the kit has no LVS deck, so the GDS's metal and vias were traced to the cells' pins; crossings 5 of 5 with the lanes' reset request and echo |
-| clocks | pass, 16 of 16 | clock-pin slew at TT 29.3 ps; port-register skew at most 29.4 ps (`clk_core`, SS) against 55.6 |
-| slack | **fail**, 33 of 36 | setup +37.5 ps (func, SS); hold missed on one path, `scan_in[2]` to the first flop of chain 2: -2.2 ps (func, FF), -7.1 and -13.5 ps (shift, TT and FF); every other path keeps +3.3 ps or more at FF |
+| lock, size, design, structure, equiv, grid, lvs, placement, crossings, macros, drc, rtl, parasitics, electrical, corners, exceptions, constrained, sdc, routing, goals | pass | size: 122,919 cells against 150,000; rtl: 4 of 67,082 compare points rest on 20,000 random cycles, the rest proved; equiv and rtl compare with scan_en = 0 only; drc ran on 135 of the die's 672 windows; lvs: the kit has no LVS deck, so the GDS's metal and vias were traced to the cells' pins; crossings 5 of 5 |
+| clocks | pass, 16 of 16 | clock-pin slew at TT 32.3 ps; port-register skew at most 13.9 ps (`clk_core`, SS) against 55.6 |
+| slack | pass, 36 of 36 | setup +29.2 ps (func, SS); hold +2.2 ps (FF, both modes) |
 | bench | open | the workload run (all-bank rate) and the O1 run, 15 of 17 items, both listed |
 | coverage, mutants, gatesim | open | the workload and O1 runs (listed); gatesim 20 of 24, the two runs on both netlists |
-| power, ir | open (workload) | the power workload is the failing workload run; the last figures are those of a separate run on run fifth-route (94.9 mW, 2.71% static drop) |
+| power, ir | open (workload) | the power workload is the failing workload run; a separate run on this database with the per-bank run as the workload passed both: 94.8 mW, static drop 1.43% (VDD) and 2.00% (VSS) |
 | frozen, rebuilt, antenna, levels, faults, record | not applicable | nothing frozen, rebuilt, hardened or faulted is listed; the kit has no antenna rules; record wrote its 14 figures without a reference to compare |
 
 ## What is closed and what is open
@@ -117,17 +125,13 @@ reference registers (runs/eco-inputs.rst); the v1.0 run, in which every sign-off
 wait on the two listed bench runs passes, timing in both modes included; the scan class of hold cells
 removed by chains along the clock leaves and a derived margin for pins within a leaf (13,368 hold cells to
 2,613), in run leaf-chains, which passes the same checks; four RTL repairs shown at the ports, each with a
-directed run that fails on the RTL before it (test=timing_rise, early_beats, idle_rclk, lane_reset_rise), laid
-out in run rtl-repairs; the clock report over every sink of `clk_core`, the SRAM clock pins included.
+directed run that fails on the RTL before it (test=timing_rise, early_beats, idle_rclk, lane_reset_rise), and
+the lanes' power-up hole closed (commit 17f693f), laid out with 33 scan chains in run repairs-laid-out, which
+meets timing in both modes and passes every check that run leaf-chains passed; the clock report over every sink
+of `clk_core`, the SRAM clock pins included.
 
-Open; the first eight are listed in tb/pending with their figures:
+Open; the first six are listed in tb/pending with their figures:
 
-- the hold miss of run rtl-repairs on `scan_in[2]` to its chain head (-2.2 ps functional, -13.5 ps shift
-  mode, at FF), which fails sign-off's slack check; commit 476ed3b gives every chain head a delay cell at
-  global route, not yet run;
-- the lanes' reset handshake laid out in run rtl-repairs can bring a lane up at power-up with a stale write
-  pointer (48 of 3,072 start states of a scratch four-state bench); commit 17f693f closes it and is not laid
-  out, so a new layout and sign-off are owed;
 - the sustained rate with per-bank refresh under workloads that keep the traffic contract: late bundles on
   5 of 20 runs at 48-cycle slots and on 11 of 12 at 36-cycle slots; the cause is traced to an unforced REFpb
   taking a bank that a read in the window needs, and a guard tried beside the RTL did not close it;
@@ -153,14 +157,17 @@ Open; the first eight are listed in tb/pending with their figures:
 - a bundle whose slot passes before it is written leaves as RSN_LATE and is written afterwards, while the
   traffic contract lets its address be reused once it has left (test=core_reset, seed 5, on commit e892bd1);
 - an early all-bank refresh request that falls every other cycle when the two channels take turns;
-- the hold cells that remain (not counted again in run rtl-repairs, whose clock stage inserted 1,948 hold
-  buffers against run leaf-chains' 2,057): 2,613 in run leaf-chains' database, 1,028 of them on the lane inputs and 459
-  on core inputs, whose hold is set by the interface (runs/hold-buffers.rst). Scan-in pins within a clock
-  leaf carry no hold cell on the 9 ps margin; their estimate error reached 13.6 ps at most (15.5 at global
-  route), beyond that margin, and the least of them kept 8.6 ps on the extracted routes;
-- the core clock's insertion at SS, 345.7 ps over every sink in run rtl-repairs (329.6 ps over the
-  registers in run leaf-chains), meets the 350 ps limit but not the clock plan's 20 ps margin; the cause of
-  the rise was not traced;
+- the hold cells that remain: 2,606 in run repairs-laid-out's database (2,613 in run leaf-chains'), 1,028 of
+  them on the lane inputs and 438 of the hold repair's on paths from core ports, whose hold is set by the
+  interface (runs/hold-buffers.rst, runs/repairs-laid-out.rst). Scan-in pins within a clock leaf carry no hold
+  cell on the 9 ps margin; their estimate error reached 11.5 ps at most in run repairs-laid-out (12.5 at
+  global route; 13.6 and 15.5 in run leaf-chains), beyond that margin, and the least of them kept 9.0 ps;
+- the least hold slack, +2.2 ps at FF on a write-buffer SRAM's write data, rests on the SRAMs' typical-only
+  timing view;
+- the core clock's insertion at SS, 337.6 ps over every sink in run repairs-laid-out (345.7 ps in run
+  rtl-repairs), meets the 350 ps limit but not the clock plan's 20 ps margin; in run rtl-repairs the latest
+  sinks hung from a level-6 buffer 38 um from its leaf and 60 um from its parent, and the clock stage was not
+  changed;
 - the ECO stage's incremental detailed route, which blew up on 18 hold buffers (1.8 million markers after a
   fifth of its first pass, runs/fourth-route.rst), so the stage mends only what a same-footprint swap can:
   hold by RVT swaps, and slew by SLVT driver swaps (runs/fifth-route.rst). A miss that needs new wires
@@ -173,15 +180,14 @@ Open; the first eight are listed in tb/pending with their figures:
   gates are unclocked there. The flow times the functional mode only, and the ECO stage finds sign-off's
   shift-mode reference register from the functional arrivals (runs/eco-inputs.rst); shift mode itself is
   judged by sign-off alone;
-- CI: `.ci/run` in a fresh clone of commit bb6f282 with an empty HOME passed in 717 s (the bench check open on
-  the two listed runs, as before; 71 model tests passed, 1 expected failure; the floorplan check passed on
-  33 chains). Before that commit it failed on the floorplan check, whose chain bound of 700 flops the 24 core
-  chains exceeded (704 or 705) once the repairs had added 150 scan flops; the core now has 25 chains and 33 scan
-  ports.
+- CI: `.ci/run` in a fresh clone with an empty HOME passed in 717 s at commit bb6f282 (the bench check open on
+  the two listed runs, as before; 71 model tests passed, 1 expected failure; the floorplan check passed on 33
+  chains) and in 820 s at commit 67f0c54 (the same checks; the later commits change records and documents only). Before commit bb6f282 it failed on the floorplan check, whose
+  chain bound of 700 flops the 24 core chains exceeded (704 or 705).
 
 The RTL was frozen at commit 4d6c025 (doc/plan.rst, RTL freeze). It has changed since for two refresh
 faults that the bench's DRAM model found (commits e892bd1 and 1c33eda), for the four faults above and for the
-lanes' power-up hole (commit 17f693f); a later change needs a reason from a report, a review or a failing test.
+lanes' power-up hole (commit 17f693f), and the scan chain count was raised to 33 (commit bb6f282); a later change needs a reason from a report, a review or a failing test.
 
 ## Tools
 
