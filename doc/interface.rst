@@ -359,9 +359,15 @@ Pairing
 -------
 
 Ingress takes a bundle descriptor and then its eight beats. It takes no beat
-of a bundle before that bundle's descriptor, so ``in_data_ready`` rises only
-in the cycle after the descriptor is taken. A shaper that sends each
-descriptor ahead of its beats keeps one beat a cycle. A configuration packet is
+of a bundle before that bundle's descriptor. ``in_data_ready`` is low before
+a bundle's first beat, and rises only after that beat has been seen on
+``in_data_`` beside the bundle descriptor at the head of ``in_desc_``, with
+the descriptor's tag or a tag behind it (see Tag realignment). It then stays
+high, while the input register has room, up to the beat with
+``in_data_last`` or the eighth beat. A beat that is valid must therefore stay
+on ``in_data_`` unchanged until it is taken. The first beat is taken two
+cycles after its descriptor at the earliest, and a shaper that sends each
+descriptor ahead of its beats gets eight beats in nine cycles. A configuration packet is
 executed when it reaches the head of the descriptor bus, at any time: while
 the previous bundle's beats are still arriving, during tag realignment, and
 before the slot number is loaded. A configuration packet is held at the head
@@ -372,10 +378,11 @@ is in order.
 Tag realignment
 ---------------
 
-After a core reset, and whenever the beat at the head of ``in_data_`` carries
-a tag other than that of the bundle descriptor at the head of ``in_desc_``
-when the two are to be paired, ingress realigns. Let
-d = (data tag - descriptor tag) mod 16.
+After a core reset, and whenever a bundle's first beat on ``in_data_``
+carries a tag other than that of the bundle descriptor at the head of
+``in_desc_``, ingress realigns. After a core reset, the first beat on
+``in_data_`` counts as a bundle's first beat, even when its bundle began
+before the reset. Let d = (data tag - descriptor tag) mod 16.
 
 .. list-table::
    :header-rows: 1
@@ -387,9 +394,11 @@ d = (data tag - descriptor tag) mod 16.
      - the beat is taken as the bundle's first beat and pairing resumes
    * - 1 to 7
      - the data is ahead: the descriptor is consumed and answered with a
-       drop report (``RSN_TAG``)
+       drop report (``RSN_TAG``), and the beat is left on ``in_data_`` for
+       the next descriptor
    * - 8 to 15
-     - the beat is behind: it is consumed and discarded without a report
+     - the beat is behind: it and the rest of its bundle, up to
+       ``in_data_last``, are taken and discarded without a report
 
 Acceptance
 ----------

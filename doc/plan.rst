@@ -1593,7 +1593,10 @@ each with a directed run in the extra bench: a timing write that stretched
 every activate wait (commit 851e87a, test=timing_rise), beats taken before
 their descriptor (commit c2984cb, test=early_beats), a lane that came up
 without a write-side reset (commit ee483a3, test=idle_rclk) and a lane event
-sent while the lane reset acted (commit 8a4116d, test=lane_reset_rise). The
+sent while the lane reset acted (commit 8a4116d, test=lane_reset_rise).
+Ingress framing was changed after run repairs-laid-out, because beats of a
+bundle could still be taken before its descriptor on the beat credit of a
+descriptor whose beats never came (test=beatless_descriptor). The
 workload run's sustained rate with all-bank refresh is a failing test that
 would allow a change of the picker's policy, and none has been found that
 the rate model supports.

@@ -86,57 +86,75 @@ module vtm_ingress
 
   logic beat_valid;
   logic beat_pop;
+  logic beat_first;
+  logic beat_discard;
   logic beat_last;
-  logic [TAG_BITS-1:0] beat_tag;
   logic [BEAT_BITS-1:0] beat_payload;
-  logic bundle_arrive;
   logic beat_arrive;
-  logic beat_cut;
-  logic signed [5:0] credit;
-  logic signed [5:0] credit_next;
 
-  assign bundle_arrive = in_desc_valid && in_desc_ready && in_desc_word[63:62] == KIND_BUNDLE;
   assign beat_arrive = in_data_valid && in_data_ready;
 
-  // data input register, two beats deep
-  // in_data_ready is raised only against credit from bundle descriptors already taken, so a core reset cannot
-  // lose beats whose descriptor the shaper still holds
-  logic [1:0] beat_count;
-  logic [1:0] beat_count_next;
-  logic [1 + TAG_BITS + BEAT_BITS - 1:0] beat_head;
-  logic [1 + TAG_BITS + BEAT_BITS - 1:0] beat_spare;
+  // framing at the pins
+  // a bundle's first beat is taken only once its tag has been compared on in_data_ with the bundle descriptor at
+  // the head, and the rest of the bundle follows up to in_data_last, so no beat is taken before its own descriptor
+  logic open;
+  logic open_next;
+  logic [2:0] open_count;
+  logic open_discard;
+  logic take_first;
+  logic take_discard;
+  logic arrive_first;
+  logic arrive_discard;
+  logic first_pending;
 
-  assign beat_count_next = beat_count + 2'(beat_arrive) - 2'(beat_pop);
+  assign arrive_first = beat_arrive && !open && take_first;
+  assign arrive_discard = open ? open_discard : take_discard;
+  assign open_next = beat_arrive ? !(in_data_last || (open && open_count == 3'd7)) : open;
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      credit <= '0;
-      beat_count <= 2'd0;
-      in_data_ready <= 1'b0;
-    end else begin
-      credit <= credit_next;
-      beat_count <= beat_count_next;
-      in_data_ready <= beat_count_next != 2'd2 && credit_next > 6'sd0;
+      open <= 1'b0;
+      open_count <= 3'd0;
+      open_discard <= 1'b0;
+    end else if (beat_arrive) begin
+      open <= open_next;
+      open_count <= open ? open_count + 3'd1 : 3'd1;
+      open_discard <= arrive_discard;
     end
   end
 
+  // data input register, three beats deep
+  // the third entry covers the cycle of the registered ready while the first beat's descriptor is decided
+  logic [1:0] beat_count;
+  logic [1:0] beat_count_next;
+  logic [1:0] beat_slot;
+  logic [3 + BEAT_BITS - 1:0] beat_in;
+  logic [3 + BEAT_BITS - 1:0] beat_head;
+  logic [3 + BEAT_BITS - 1:0] beat_second;
+  logic [3 + BEAT_BITS - 1:0] beat_third;
+
+  assign beat_in = {arrive_first, arrive_discard, in_data_last, in_data_payload};
+  assign beat_count_next = beat_count + 2'(beat_arrive) - 2'(beat_pop);
+  assign beat_slot = beat_count - 2'(beat_pop);
+
   always_ff @(posedge clk) begin
-    if (beat_pop) begin
-      if (beat_count == 2'd2) begin
-        beat_head <= beat_spare;
-      end else begin
-        beat_head <= {in_data_last, in_data_tag, in_data_payload};
-      end
-    end else if (beat_arrive && beat_count == 2'd0) begin
-      beat_head <= {in_data_last, in_data_tag, in_data_payload};
+    if (beat_arrive && beat_slot == 2'd0) begin
+      beat_head <= beat_in;
+    end else if (beat_pop) begin
+      beat_head <= beat_second;
     end
-    if (beat_arrive && beat_count == 2'd1 && !beat_pop) begin
-      beat_spare <= {in_data_last, in_data_tag, in_data_payload};
+    if (beat_arrive && beat_slot == 2'd1) begin
+      beat_second <= beat_in;
+    end else if (beat_pop) begin
+      beat_second <= beat_third;
+    end
+    if (beat_arrive && beat_slot == 2'd2) begin
+      beat_third <= beat_in;
     end
   end
 
   assign beat_valid = beat_count != 2'd0;
-  assign {beat_last, beat_tag, beat_payload} = beat_head;
+  assign {beat_first, beat_discard, beat_last, beat_payload} = beat_head;
 
   // descriptor fields at the head
   logic [1:0] head_kind;
@@ -169,8 +187,10 @@ module vtm_ingress
   // head of the descriptor bus
   logic cfg_head;
   logic bad_drop;
-  logic tag_check;
   logic [TAG_BITS-1:0] tag_delta;
+  logic tag_check;
+  logic tag_equal;
+  logic tag_behind;
   logic pair;
   logic tag_drop;
   logic beat_behind;
@@ -185,12 +205,49 @@ module vtm_ingress
 
   assign bad_drop = head_valid && head_kind == KIND_RESERVED && !decide_valid && report_room;
 
-  // pairing and realignment
-  assign tag_delta = beat_tag - head_tag;
-  assign tag_check = head_valid && head_kind == KIND_BUNDLE && !data_busy && beat_valid;
-  assign pair = tag_check && tag_delta == '0;
-  assign tag_drop = tag_check && tag_delta != '0 && !tag_delta[TAG_BITS-1] && report_room;
-  assign beat_behind = tag_check && tag_delta[TAG_BITS-1];
+  // first beat of the next bundle against its descriptor
+  // the descriptor is the one at the head, or the one arriving when the descriptor register is empty, so that a
+  // beat offered with its descriptor is taken in the next cycle. An ahead verdict is registered before it drops
+  // the descriptor, to keep the pins off the descriptor and report registers; the beat is not taken, so it is
+  // still on in_data_ then.
+  logic target_bundle;
+  logic [TAG_BITS-1:0] target_tag;
+  logic tag_ahead;
+  logic ahead_seen;
+
+  assign target_bundle = head_valid ? head_kind == KIND_BUNDLE :
+                         in_desc_valid && in_desc_ready && in_desc_word[63:62] == KIND_BUNDLE;
+  assign target_tag = head_valid ? head_tag : in_desc_tag;
+  assign tag_delta = in_data_tag - target_tag;
+  assign tag_check = in_data_valid && !in_data_ready && !open && !first_pending && target_bundle;
+  assign tag_equal = tag_check && tag_delta == '0;
+  assign tag_behind = tag_check && tag_delta[TAG_BITS-1];
+  assign tag_ahead = tag_check && tag_delta != '0 && !tag_delta[TAG_BITS-1];
+  assign tag_drop = ahead_seen && !decide_valid && report_room;
+  assign pair = head_valid && head_kind == KIND_BUNDLE && !data_busy && beat_valid && beat_first;
+  assign beat_behind = !data_busy && beat_valid && beat_discard;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      beat_count <= 2'd0;
+      in_data_ready <= 1'b0;
+      take_first <= 1'b0;
+      take_discard <= 1'b0;
+      ahead_seen <= 1'b0;
+      first_pending <= 1'b0;
+    end else begin
+      beat_count <= beat_count_next;
+      in_data_ready <= beat_count_next != 2'd3 && (open_next || tag_equal || tag_behind);
+      take_first <= tag_equal;
+      take_discard <= tag_behind;
+      ahead_seen <= tag_ahead && !head_pop;
+      if (arrive_first) begin
+        first_pending <= 1'b1;
+      end else if (pair) begin
+        first_pending <= 1'b0;
+      end
+    end
+  end
 
   assign head_pop = (cfg_valid && cfg_ready) || bad_drop || pair || tag_drop;
 
@@ -292,29 +349,6 @@ module vtm_ingress
   assign wb_beat_data = beat_payload;
   assign beat_take = data_busy && data_decided && beat_valid && (!data_keep || wb_beat_ready);
   assign beat_pop = beat_take || beat_behind;
-  assign beat_cut = beat_take && beat_last && beat_index != 3'd7;
-
-  // beat credit
-  // a beat discarded as behind gives its credit back, and a descriptor dropped as ahead or a bundle cut short by
-  // in_data_last takes back what its beats did not use
-  always_comb begin
-    credit_next = credit;
-    if (bundle_arrive) begin
-      credit_next = credit_next + 6'sd8;
-    end
-    if (beat_arrive) begin
-      credit_next = credit_next - 6'sd1;
-    end
-    if (beat_behind) begin
-      credit_next = credit_next + 6'sd1;
-    end
-    if (tag_drop) begin
-      credit_next = credit_next - 6'sd8;
-    end
-    if (beat_cut) begin
-      credit_next = credit_next - signed'({3'd0, ~beat_index});
-    end
-  end
 
   always_ff @(posedge clk) begin
     if (rst) begin

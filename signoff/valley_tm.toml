@@ -34,6 +34,7 @@ plusargs = [
   "+test=lane_reset_rise +seed=18",
   "+test=idle_rclk +seed=20",
   "+test=early_beats +seed=21",
+  "+test=beatless_descriptor +seed=22",
   "+test=sustained_perbank +banks=spread +pace=12 +bundles=900 +slot_length=36 +lead_slots=17 +seed=1",
 ]
 

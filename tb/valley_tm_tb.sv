@@ -2871,6 +2871,86 @@ module valley_tm_tb;
     end
   endtask
 
+  // 18: a bundle descriptor whose beats never come, followed by a bundle whose beats are offered ahead of its
+  // descriptor; no beat of that bundle may be taken before its descriptor, with or without a core reset between
+  function automatic int beatless_at(int slot);
+    logic [3:0] bank;
+    logic [13:0] row;
+    logic [1:0] col;
+    pick_address(0, bank, row, col);
+    return new_bundle(slot & 1023, 0, bank, row, col, 49, 1, 0);
+  endfunction
+
+  task automatic check_bundle_whole(int id);
+    if (recs[id].outcome != OUT_BUNDLE) begin
+      fail($sformatf("%s ended with outcome %0d, not released in its slot", rec_text(id), recs[id].outcome));
+    end
+    if (recs[id].beats_out != 8) begin
+      fail($sformatf("%s released with %0d beats", rec_text(id), recs[id].beats_out));
+    end
+    if (!recs[id].wr_seen || recs[id].wra_cycle == 0) begin
+      fail($sformatf("%s never written to DRAM", rec_text(id)));
+    end
+  endtask
+
+  task automatic test_beatless_descriptor();
+    int lost;
+    int id;
+    int new_slot;
+    longint taken;
+    limit_cycles = 30000;
+    init_run(rand_range(0, 1023));
+
+    // the next bundle's descriptor follows its beats by 30 cycles
+    lost = beatless_at(slot_at(cycle) + 20);
+    id = bundle_at(slot_at(cycle) + 21, 0, 48, 0);
+    desc_q[desc_q.size() - 1].not_before = cycle + 30;
+    wait_record(lost, 500);
+    if (recs[lost].outcome != OUT_DROP) begin
+      fail($sformatf("%s, whose beats never came, ended with outcome %0d, not a drop report", rec_text(lost),
+                     recs[lost].outcome));
+    end
+    wait_record(id, 3000);
+    check_bundle_whole(id);
+    info($sformatf("%s: descriptor taken at cycle %0d, beat 0 at cycle %0d", rec_text(id), recs[id].hs_cycle,
+                   recs[id].first_beat));
+
+    // a core reset while that descriptor is held, then SLOT_NOW and the descriptor
+    wait_ingress_idle(2000);
+    wait_quiet(3000);
+    new_slot = rand_range(0, 1023);
+    lost = beatless_at(slot_at(cycle) + 87);
+    while (recs[lost].state == REC_QUEUED) begin
+      @(posedge clk_core);
+    end
+    desc_hold = 1;
+    id = bundle_at(new_slot + 100, 0, 48, 0);
+    taken = data_handshakes;
+    wait_record(lost, 500);
+    if (recs[lost].outcome != OUT_DROP) begin
+      fail($sformatf("%s, whose beats never came, ended with outcome %0d, not a drop report", rec_text(lost),
+                     recs[lost].outcome));
+    end
+    cycles(15);
+    core_reset_assert_now();
+    cycles(18);
+    core_reset_release_now();
+    wait_reset_done(500);
+    taken = data_handshakes - taken;
+    info($sformatf("%0d beats of %s taken with its descriptor held, across a core reset", taken, rec_text(id)));
+    if (taken != 0) begin
+      fail($sformatf("%0d beats taken before their descriptor", taken));
+    end
+    queue_config(cfg_write_word(REG_SLOT_NOW, new_slot, 0), 0);
+    desc_q.push_front(desc_q.pop_back());
+    desc_hold = 0;
+    wait_responses(500);
+    wait_record(id, 3 * STARTUP_ALLOWANCE);
+    check_bundle_whole(id);
+    info($sformatf("%s accepted at cycle %0d, written by cycle %0d, released at cycle %0d", rec_text(id),
+                   recs[id].hs_cycle, recs[id].wra_cycle, recs[id].out_cycle));
+  endtask
+
   // run
   initial begin
     string text;
@@ -2973,6 +3053,7 @@ module valley_tm_tb;
       "model": test_model();
       "timing_rise": test_timing_rise();
       "early_beats": test_early_beats();
+      "beatless_descriptor": test_beatless_descriptor();
       default: fail($sformatf("unknown +test=%s", test_name));
     endcase
 
