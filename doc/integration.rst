@@ -320,8 +320,8 @@ does not check them.
    * - slot lead time
      - A descriptor's slot starts at least 450 cycles after the descriptor
        arrives, plus 22 cycles for each bundle by which its pseudo-channel is
-       ahead of the other. The testbench stamps slots 576 cycles ahead. With
-       all-bank refresh the block does not hold the rate under this rule. The
+       ahead of the other. The testbench stamps slots 576 cycles ahead. The
+       block does not hold the rate under this rule in either refresh mode. The
        specification derives about 874 cycles for a picker with a minimum
        batch, a sum that its rate model has not confirmed.
    * - slot load
@@ -360,10 +360,14 @@ RTL of the v1.0 run, unless the row names another commit.
      - 11 cycles
      - 9 cycles
      - ``test=latency``, seed 3
-   * - sustained rate, per-bank refresh
+   * - sustained rate, per-bank refresh, under the traffic contract
      - 12 cycles a bundle
-     - 12.00, no late bundle
-     - ``test=sustained_perbank``, seed 2
+     - 12.00 to 12.08, not met, with late bundles on 5 of 20 runs at
+       48-cycle slots and on 11 of 12 at 36-cycle slots (35 bundles), on
+       the RTL of commit 12ee0d2
+     - ``test=sustained_perbank +banks=spread +pace=12``, seeds 1 to 20,
+       and with ``+slot_length=36 +lead_slots=17 +bundles=900``, seeds 1
+       to 12
    * - sustained rate, all-bank refresh
      - 12 cycles a bundle
      - 12.29, not met, with 84 of 3,604 bundles late
@@ -374,10 +378,15 @@ RTL of the v1.0 run, unless the row names another commit.
        4d6c025, 28.02 on commit e892bd1)
      - ``test=workload +banks=worst``, seed 16
 
-The all-bank rate is not met. With all-bank refresh (REFRESH_MODE 0, the
-reset value) every seed from 1 to 20 of the workload run leaves bundles late,
-3,312 in all and 43 to 675 a seed. Per-bank refresh holds the rate on its
-seed, and other seeds leave single bundles late (see Open items).
+The rate is not met in either refresh mode. With all-bank refresh
+(REFRESH_MODE 0, the reset value) every seed from 1 to 20 of the workload run
+leaves bundles late, 3,312 in all and 43 to 675 a seed. With per-bank refresh
+(REFRESH_MODE 1) the runs offer one bundle every 12 cycles from each slot
+start, the pseudo-channels alternating and any five consecutive bundles of a
+pseudo-channel in five different banks. At 48-cycle slots with 576 cycles of
+lead, 5 of 20 runs leave one bundle late each (12.00 cycles a bundle). At
+36-cycle slots with 612 cycles of lead, 11 of 12 runs leave 1 to 6 bundles
+late, 35 in all (12.01 to 12.08 cycles a bundle).
 
 
 Power
@@ -559,12 +568,17 @@ Open items
   Four lines of work on the RTL picker have missed it, and no picker policy
   in the rate model holds 12 cycles with all-bank refresh at a lead time from
   576 to 864 cycles with a window of 32, 48 or 56 entries.
+* The sustained rate with per-bank refresh under the traffic contract,
+  12.00 to 12.08 cycles a bundle, with late bundles on 5 of 20 runs at
+  48-cycle slots and on 11 of 12 at 36-cycle slots (35 bundles). The
+  testbench's own per-bank run passes on its seed and leaves 9 bundles late
+  on 7 of seeds 1 to 20. A REFpb that is not forced can take a bank for tRFCpb
+  while a read for that bank is in the window or about to enter it.
 * Five banks in a fixed rotation, which the bank rule allows, at 28.96 cycles
   a bundle.
 * The O1 run, whose T_REFI of 1,500 cycles takes about a fifth of each
-  pseudo-channel's time for refresh, leaves 3 of 939 bundles late on its seed
-  (39 over seeds 1 to 20). Other seeds of the passing runs leave single
-  bundles late, 9 over seeds 1 to 20 of the per-bank run.
+  pseudo-channel's time for refresh, leaves 4 of 939 bundles late on its seed
+  (39 over seeds 1 to 20 on the RTL of commit 1c33eda).
 * A bundle whose slot passes before it is written leaves as ``RSN_LATE`` and
   is written afterwards, while the traffic contract lets its address be
   reused once it has left. The core-reset run's seed 5 at its default phase
