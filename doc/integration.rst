@@ -277,10 +277,11 @@ corrupted.
 A bundle accepted after a core reset waits for the first ACT, so a bundle whose
 slot starts before that cycle plus the lead time of the traffic contract can
 leave as ``RSN_LATE``. The write buffer can then hold up to 64 bundles taken
-during the start-up, and until they are written a later bundle can also leave
-as ``RSN_LATE``. A per-lane watchdog marks a lane down when the last beat of a
-read is more than READ_LATENCY + 16 cycles late, which covers a read clock that
-stops for good. Such a lane comes up only after a lane reset with its clock
+during the start-up, and until the writes have caught up with the bundles taken
+since the reset, a later bundle can also leave as ``RSN_LATE``, even once those
+have been written. A per-lane watchdog marks a lane down when the last beat of
+a read is more than READ_LATENCY + 16 cycles late, which covers a read clock
+that stops for good. Such a lane comes up only after a lane reset with its clock
 running. Because the lane assigns returning beats to reads by their order, a
 read clock that stops may start again only while its lane reset is asserted or
 after the watchdog has marked the lane down. The valley_tm interface document,

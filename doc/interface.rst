@@ -813,8 +813,9 @@ transfer while the logic behind it is in reset.
        Bundles accepted meanwhile wait in the write buffer (64 at most), and
        a slot due before then is missed (LATE). They are all written after
        the first ACT, those already released as ``RSN_LATE`` included, and
-       while the write buffer still holds them a later bundle can also leave
-       as ``RSN_LATE``.
+       until the writes have caught up with the bundles taken since the
+       reset, a later bundle can also leave as ``RSN_LATE``, even once those
+       accepted during the start-up have been written.
        Read beats that arrive with no read
        outstanding are dropped. Ingress realigns tags, executes configuration
        packets from the first cycle its ready is high, and answers
