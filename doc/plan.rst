@@ -926,9 +926,12 @@ ingress waited, with 7,494 to 13,620 late bundles and ingress wait cycles at 12.
 with all-bank refresh. On its own (seed 1, slots 768 cycles ahead, window 56) it
 leaves bundles late at 14.0 with all-bank refresh and at 13.0 with per-bank
 refresh. The model's rounds of five are not the frozen RTL's picker, whose
-write store and urgency rules it leaves out: the RTL holds 12.00 cycles with
-per-bank refresh in the testbench's sustained per-bank run, where the model's
-rounds of five are late at 13.0. These figures therefore judge the modelled
+write store and urgency rules it leaves out: with per-bank refresh the RTL
+passes the testbench's sustained per-bank run at 12.00 cycles on its seed,
+where the model's rounds of five are late at 13.0, but it does not hold the
+rate under every workload that keeps the traffic contract (12.00 to 12.08
+cycles a bundle, with late bundles, see the valley_tm integration notes,
+Rate and read return). These figures therefore judge the modelled
 policy, not the RTL.
 
 The write buffer holds every bundle from arrival to its write in every
@@ -1017,8 +1020,8 @@ bundles that miss their slot leave as LATE error releases.
   six holding 12.0 without refresh.
 * A descriptor's slot starts at least the minimum lead time after the
   descriptor arrives. The frozen RTL and the testbench use 450 cycles (the
-  testbench stamps slots 576 cycles ahead), which does not hold the rate with
-  all-bank refresh. The sum below is derived for a balanced stream and a
+  testbench stamps slots 576 cycles ahead), which does not hold the rate in
+  either refresh mode. The sum below is derived for a balanced stream and a
   picker with a minimum batch. Each bundle of pseudo-channel imbalance adds
   22 cycles to it.
 
