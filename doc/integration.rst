@@ -371,7 +371,8 @@ RTL of the v1.0 run, unless the row names another commit.
        to 12
    * - sustained rate, all-bank refresh
      - 12 cycles a bundle
-     - 12.29, not met, with 84 of 3,604 bundles late
+     - 13.57, not met, with 413 of 3,604 bundles late (12.29 and 84
+       before the present ingress framing)
      - ``test=workload``, seed 1
    * - sustained rate, five banks in rotation on each pseudo-channel
      - 12 cycles a bundle
@@ -565,7 +566,13 @@ are estimates.
 Open items
 ==========
 
-* The sustained rate with all-bank refresh, 12.29 cycles a bundle against 12.
+* The layout figures in these notes are those of run repairs-laid-out, on
+  the RTL before the ingress framing of the valley_tm interface document
+  (Ingress, Pairing), which takes no beat before its own bundle's
+  descriptor. The first layout of that RTL stopped before sign-off on the
+  slew of one write-buffer net (51 pins, up to 414 ps against 320).
+* The sustained rate with all-bank refresh, 13.57 cycles a bundle against 12
+  on its seed (12.29 on the RTL before the present ingress framing).
   Four lines of work on the RTL picker have missed it, and no picker policy
   in the rate model holds 12 cycles with all-bank refresh at a lead time from
   576 to 864 cycles with a window of 32, 48 or 56 entries.
@@ -578,8 +585,9 @@ Open items
 * Five banks in a fixed rotation, which the bank rule allows, at 28.96 cycles
   a bundle.
 * The O1 run, whose T_REFI of 1,500 cycles takes about a fifth of each
-  pseudo-channel's time for refresh, leaves 4 of 939 bundles late on its seed
-  (39 over seeds 1 to 20 on the RTL of commit 1c33eda).
+  pseudo-channel's time for refresh, leaves 2 bundles late on its seed (4 on
+  the RTL before the present ingress framing, and 39 over seeds 1 to 20 on
+  the RTL of commit 1c33eda).
 * A bundle whose slot passes before it is written leaves as ``RSN_LATE`` and
   is written afterwards, while the traffic contract lets its address be
   reused once it has left. The core-reset run's seed 5 at its default phase

@@ -251,6 +251,15 @@ SRAMs aside. The records beside this file say what each run decided.
      - router 0
      - 19,273 (sign-off)
      - 133,674 placed, without taps; 139,627 cells final
+   * - beatless-laid-out, the ingress framing of commit 6e2cfed
+     - detailed route (ECO stopped on 51 write-buffer slew misses)
+     - 27.5 (global route)
+     - 0
+     - 10.6 (global route, FF)
+     - 0.10
+     - router 0
+     - not kept
+     - not kept
 
 Records
 -------
@@ -320,6 +329,9 @@ Records
   timing met in both modes; the stale pending row and the second sign-off;
   the scan shift bench's two faults; hold cells counted; the per-bank power
   and IR run.
+* beatless-laid-out: the ingress framing of commit 6e2cfed from an empty
+  build folder; stopped in the ECO stage on one write-buffer net's slew, so
+  no views and no sign-off.
 
 The picture final.png shows the final database of run repairs-laid-out, and
 placed.png the placement of run second-route: SRAMs hatched, the capture fences

@@ -12,6 +12,17 @@ The specification is doc/plan.rst, and everything seen at the ports is in doc/in
 The final database of run repairs-laid-out (commit bb6f282): SRAMs hatched, capture fences at the south edge,
 cells coloured by unit, buffers and fillers grey.
 
+## RTL after the latest run
+
+Commit 6e2cfed changes ingress framing: a bundle's first beat is taken only after its tag has met the
+bundle's own descriptor on `in_data_`, so no beat is taken on the credit of a descriptor whose beats never
+came (directed run test=beatless_descriptor in the extra bench, which fails on the RTL before it). Its first
+layout, run beatless-laid-out (runs/beatless-laid-out.rst), routed with 0 violations and +27.5 ps of setup
+at global route, but stopped in the ECO stage on 51 slew misses of one write-buffer net (a placement buffer
+driving 96 pins, 414 ps against 320). So the RTL at the head of the repository has no views and no
+sign-off yet. The layout and sign-off figures below are those of run repairs-laid-out, on the RTL before
+that commit; bench figures name their RTL.
+
 ## Latest run: repairs-laid-out
 
 Run repairs-laid-out (runs/repairs-laid-out.rst) is one `make signoff THREADS=10` from an empty build folder
@@ -80,7 +91,7 @@ against it (commit a6e1ac6), and the tag moved to that commit for the run above.
 | 900 MHz, setup at SS with 5% OCV and 35 ps uncertainty | met: worst +29.2 ps (func, SS), in both modes at SS, TT and FF | run repairs-laid-out, sign-off (slack) |
 | hold with 10 ps uncertainty, at SS and FF (sign-off adds TT) | met: functional +17.2, +13.7 and +2.2 ps at SS, TT and FF; shift mode +29.8, +14.4 and +2.2 ps; the least path is a write-buffer SRAM's write data | run repairs-laid-out, sign-off (slack) |
 | read return at most 11 cycles, slot due, no contention | 9 cycles (`FIGURE read_return_cycles`) | run repairs-laid-out, sign-off's bench run +test=latency |
-| one bundle written and one read every 12 cycles, refresh on | **not met**. Per-bank refresh under the traffic contract: 12.00 to 12.08 cycles per bundle, with late bundles on 5 of 20 runs at 48-cycle slots and 11 of 12 at 36-cycle slots (35 bundles); all-bank refresh: 12.29 with 84 of 3,604 bundles late on its seed, every seed of 1 to 20 late | bench runs on the RTL of commit 12ee0d2 (tb/pending: perbank_contract_rate and the workload row) |
+| one bundle written and one read every 12 cycles, refresh on | **not met**. Per-bank refresh under the traffic contract: 12.00 to 12.08 cycles per bundle, with late bundles on 5 of 20 runs at 48-cycle slots and 11 of 12 at 36-cycle slots (35 bundles); all-bank refresh: 13.57 with 413 of 3,604 bundles late on its seed on the RTL of commit 6e2cfed (12.29 with 84 before it), every seed of 1 to 20 late | bench runs on the RTL of commit 12ee0d2, the all-bank seed also on commit 6e2cfed (tb/pending: perbank_contract_rate and the workload row) |
 | clk_core insertion at most 350 ps, skew at most 80 ps (targets 300 and 60, and 20 ps of margin) | met, without the margin: 337.6 ps and 39.1 ps at SS, 237.8 and 36.2 ps at FF, over every sink; the 16 SRAM clock pins arrive at 309.7 to 324.6 ps (SS) and 217.9 to 230.3 ps (FF), inside the registers' spread | run repairs-laid-out, scripts/clock_report.tcl |
 | clock-pin slew at TT at most 60 ps (sign-off) | met: 32.3 ps, no pin over, in both modes | run repairs-laid-out, sign-off (clocks) |
 | rclk insertion at most 350 ps and capture skew at most 80 ps per lane | lane 0 192.6 and 7.0 ps, lane 1 215.3 and 13.3 ps at SS; lane inputs' hold at the pins 17.2 ps or more | runs/capture_table.rst, run repairs-laid-out |
@@ -113,7 +124,7 @@ model's record; the integration notes for the chip team (doc/integration.rst); t
 model`, six runs pass, with the picker's write store modelled; not run again for the two refresh-phase rules
 of commits e892bd1 and 1c33eda, which lie outside them); the reference model with its tests and generated
 cases, and the rate model with its minimum-batch picker and tests; the full RTL at full size; the
-self-checking testbench with twelve runs, ten of which pass, and nine extra runs, of which the two light-load runs, the held-read run and the four directed runs of the RTL repairs pass; the constraints for both modes; the flow from synthesis through
+self-checking testbench with twelve runs, ten of which pass, and ten extra runs, of which the two light-load runs, the held-read run, the per-bank run at 36-cycle slots and the five directed runs of the RTL repairs pass on the RTL of commit 6e2cfed; the constraints for both modes; the flow from synthesis through
 placement, clock trees, global and detailed routing, an ECO stage, finishing and views (flow/backend.mk),
 which the v1.0 run took from an empty build folder to a routed database with 0 router violations; the
 core clock's insertion with the clock plan's margin (321.5 ps at SS against 350, from 352.5 ps, by the
@@ -128,7 +139,8 @@ removed by chains along the clock leaves and a derived margin for pins within a 
 directed run that fails on the RTL before it (test=timing_rise, early_beats, idle_rclk, lane_reset_rise), and
 the lanes' power-up hole closed (commit 17f693f), laid out with 33 scan chains in run repairs-laid-out, which
 meets timing in both modes and passes every check that run leaf-chains passed; the clock report over every sink
-of `clk_core`, the SRAM clock pins included.
+of `clk_core`, the SRAM clock pins included; ingress framing that takes no beat before its own bundle's
+descriptor (commit 6e2cfed, test=beatless_descriptor), not yet laid out.
 
 Open; the first six are listed in tb/pending with their figures:
 
@@ -136,8 +148,9 @@ Open; the first six are listed in tb/pending with their figures:
   5 of 20 runs at 48-cycle slots and on 11 of 12 at 36-cycle slots; the cause is traced to an unforced REFpb
   taking a bank that a read in the window needs, and a guard tried beside the RTL did not close it;
 
-- the sustained rate with all-bank refresh: 12.29 cycles per bundle against 12, 84 late bundles in the
-  workload run, and late bundles on every seed of 1 to 20 (3,312 in all). Four lines of work on the picker
+- the sustained rate with all-bank refresh: 13.57 cycles per bundle against 12 and 413 late bundles in the
+  workload run on the RTL of commit 6e2cfed (12.29 and 84 before it; over seeds 1 to 6, 963 late against
+  829), and late bundles on every seed of 1 to 20 (3,312 in all, before that commit). Four lines of work on the picker
   have missed it (commits 314c480, b6060fc and 4d6c025, a window of 64 entries, and two traced changes that
   cut the 20-seed total from 3,178 to 819 but raised the O1 run's). The fifth went first to the rate model
   (doc/plan.rst, Throughput): the corrected bound (rounds of five need 101.7% of the command bus with
@@ -146,8 +159,8 @@ Open; the first six are listed in tb/pending with their figures:
   bundles a seed at lead 768 and window 48), because a refresh and its backlog delay writes past what the
   lead allows, so the RTL picker was not changed. With five banks in rotation, which the traffic contract
   allows, the picker falls to 28.02 cycles per bundle on its bank hand-off between write and read phases;
-- the O1 run, whose refresh interval of 1,500 cycles takes a fifth of each channel's time: its seed leaves 4
-  bundles late since ingress takes beats only after their descriptor (3 after the refresh fixes of commits
+- the O1 run, whose refresh interval of 1,500 cycles takes a fifth of each channel's time: its seed leaves 2
+  bundles late on the RTL of commit 6e2cfed, 4 before it since ingress takes beats only after their descriptor (3 after the refresh fixes of commits
   e892bd1 and 1c33eda), which stopped the DRAM model from
   seeing nine refreshes owed on other seeds, and gatesim fails on it on both netlists; single late bundles on
   other seeds of the per-bank and O1 runs;
@@ -172,6 +185,10 @@ Open; the first six are listed in tb/pending with their figures:
   fifth of its first pass, runs/fourth-route.rst), so the stage mends only what a same-footprint swap can:
   hold by RVT swaps, and slew by SLVT driver swaps (runs/fifth-route.rst). A miss that needs new wires
   needs a new run from global route;
+- the layout and whole sign-off of the ingress framing of commit 6e2cfed: run beatless-laid-out stopped in
+  the ECO stage on the slew of one write-buffer net (51 pins, up to 414 ps against 320), the class of miss
+  that stopped run seventh-route, which needs a fanout or slew rule at placement or global route and a new
+  run;
 - the shift-mode hold cut into the SRAMs holds only for a test program that takes the SRAMs' outputs as
   unknown in capture, since what an SRAM takes in during shift can be read in a later capture cycle
   (sdc/shift.sdc);
