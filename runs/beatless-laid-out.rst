@@ -76,7 +76,11 @@ the placement repair (``place12001``) drives into 96 pins of the write
 buffer. Each ECO round swapped one driver to SLVT and left 57 pins within 2%
 of the limit. This is the class of miss that stopped run seventh-route
 (12 write-buffer pins, 324 ps there). Global route's repair had left the net
-under the limit on its own estimate. The write buffer's RTL did not change,
+under the limit on its own estimate: on the global-route database, with the
+flow's parasitics estimated from the global routes, the worst pin
+(``u_write_buffer._7685_/A2``) has 222.9 ps rise and 199.2 ps fall, inside
+the 25% slew margin of that repair, against 414.3 ps on the extracted
+routes. The estimate of this one net is thus short by almost half. The write buffer's RTL did not change,
 so the net's size and place follow from the new placement. Not done: a fix
 (a fanout limit for the placement repair, or a repair with buffering on the
 routed database), the views, and the whole sign-off. The block's latest
