@@ -197,7 +197,9 @@ Open; the first six are listed in tb/pending with their figures:
   gates are unclocked there. The flow times the functional mode only, and the ECO stage finds sign-off's
   shift-mode reference register from the functional arrivals (runs/eco-inputs.rst); shift mode itself is
   judged by sign-off alone;
-- CI: `.ci/run` in a fresh clone with an empty HOME passed in 717 s at commit bb6f282 (the bench check open on
+- CI: `.ci/run` in a fresh clone with an empty HOME passed in 986 s at commit 9313fd6 (the RTL of commit
+  6e2cfed; bench check open on the same two runs, 71 model tests passed, 1 expected failure, sign-off's
+  early checks and the floorplan check passed on 33 chains of 21,821 flops), in 717 s at commit bb6f282 (the bench check open on
   the two listed runs, as before; 71 model tests passed, 1 expected failure; the floorplan check passed on 33
   chains) and in 820 s at commit 67f0c54 (the same checks; the later commits change records and documents only). Before commit bb6f282 it failed on the floorplan check, whose
   chain bound of 700 flops the 24 core chains exceeded (704 or 705).
