@@ -70,6 +70,14 @@ check_constrained
 
 # electrical repair and legal placement
 estimate_parasitics -placement
+# At most 32 loads a net before routing. Placement repair judges slew on
+# its own wire estimate, which read 199 to 223 ps on one placement buffer's
+# net into 96 write-buffer pins that extracted at 414 ps against the 320 ps
+# limit after detailed routing (runs seventh-route and beatless-laid-out),
+# too late to repair without rerouting. With the limit, signal nets over 32
+# loads fell from 570 to 54 (the rest are scan enable, resets and the like)
+# for 764 more instances.
+set_max_fanout 32 [current_design]
 repair_design
 detailed_placement
 check_placement -verbose
