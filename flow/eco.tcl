@@ -247,8 +247,10 @@ proc short_core_inputs {margin} {
           lappend drivers [get_full_name $pin]
         }
       }
-      lappend found [list $start [get_full_name [get_property $path endpoint]] \
-                       [expr {[get_property $path slack] - $lead}] $drivers]
+      set endpoint [get_property $path endpoint]
+      lappend found [list $start [get_full_name $endpoint] \
+                       [expr {[get_property $path slack] - $lead}] $drivers \
+                       [get_full_name [get_cells -of_objects $endpoint]]]
     }
   }
   return $found
@@ -259,12 +261,26 @@ for {set round 0} {$round < 6} {incr round} {
   set candidates {}
   set short [short_core_inputs $hold_margin]
   foreach entry $short {
+    set found 0
     foreach name [lindex $entry 3] {
       set inst [sta::sta_to_db_inst [get_cells -of_objects [get_pins $name]]]
       if {[lsearch -exact $slew_swapped [$inst getName]] >= 0} continue
       if {[rvt_twin [$inst getMaster]] ne "NULL"} {
         lappend candidates $inst
+        set found 1
         break
+      }
+    }
+    # With every cell of the path RVT, the capturing flop goes to its RVT
+    # twin: in run fanout-laid-out the path
+    # in_desc_word[25] to its ingress flop, port buffer and gate both RVT,
+    # kept -0.1 ps here and missed by 0.1 ps in shift mode at FF in
+    # sign-off; the flop's RVT twin gave the path 1.5 ps more at FF (0.8 ps
+    # less at SS, where it had 59 ps).
+    if {!$found} {
+      set inst [sta::sta_to_db_inst [get_cells [lindex $entry 4]]]
+      if {[lsearch -exact $slew_swapped [$inst getName]] < 0 && [rvt_twin [$inst getMaster]] ne "NULL"} {
+        lappend candidates $inst
       }
     }
   }
@@ -285,9 +301,18 @@ for {set round 0} {$round < 6} {incr round} {
   if {!$changed} break
 }
 puts "eco: $input_swaps cells swapped to RVT for core inputs"
+# A core input left below zero against the earliest reference misses hold in
+# sign-off, so the stage stops rather than hand on a known miss.
+set input_misses 0
 foreach entry [short_core_inputs $hold_margin] {
   lassign $entry start end slack
   puts [format "eco: core input %s to %s keeps %.1f ps of hold against the earliest reference" $start $end $slack]
+  if {$slack < 0.0} {
+    incr input_misses
+  }
+}
+if {$input_misses} {
+  error "eco: $input_misses core input paths miss hold against the earliest reference"
 }
 set misses [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}]
 if {$misses} {
