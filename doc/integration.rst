@@ -27,9 +27,9 @@ by 1.08 um on every side.
    * - core
      - 309.42 by 206.01 um
    * - starting utilisation
-     - 53.7% (run repairs-laid-out)
+     - 54.0% (run fanout-laid-out)
    * - placed instances, without tap cells
-     - 133,674 (run repairs-laid-out)
+     - 136,076 (run fanout-laid-out)
    * - SRAMs
      - eight 256x64 (calendar), eight 256x128 (write and reorder buffers),
        in one row across the middle of the block
@@ -89,32 +89,33 @@ Clocks
    * - ``clk_core``
      - north edge, northeast corner
      - 1.111 ns
-     - 337.6, 39.1
-     - 237.8, 36.2
+     - 333.4, 37.9
+     - 237.8, 36.9
    * - ``rclk0``
      - south edge, centre of lane 0
      - 1.111 ns
-     - 192.6, 7.0
-     - 130.0, 7.3
+     - 193.6, 6.1
+     - 130.4, 5.8
    * - ``rclk1``
      - south edge, centre of lane 1
      - 1.111 ns
-     - 215.3, 13.3
-     - 142.9, 10.6
+     - 212.0, 8.4
+     - 140.2, 7.0
 
 Insertion is the latest rising-edge arrival at a clock sink from the block's
 clock pin, with the late derate and the extracted parasitics of run
-repairs-laid-out (runs/repairs-laid-out.rst). Skew is the spread of those arrivals. For
-``clk_core`` the sinks are its 16,907 scan flops and the 16 SRAM clock pins,
-which arrive at 309.7 to 324.6 ps at SS and 217.9 to 230.3 ps at FF, inside
-the registers' spread. For a read clock they are its lane's 257 capture
+fanout-laid-out (runs/fanout-laid-out.rst). Skew is the spread of those arrivals. For
+``clk_core`` the sinks are its 17,165 scan flops and the 16 SRAM clock pins,
+which arrive at 308.3 to 333.4 ps at SS and 215.5 to 237.1 ps at FF; the
+registers arrive at 295.5 to 332.8 ps and 201.0 to 237.8 ps, so the latest
+sink at SS is an SRAM clock pin, 0.6 ps after the latest register. For a read clock they are its lane's 257 capture
 flops. The specification allows 350 ps of insertion and 80 ps of
 skew. The port budgets below are referenced to the mean ``clk_core``
 arrival at the registers, taken midway between the early and late arrival.
-In run repairs-laid-out's sign-off that mean was 291.2 ps at SS, 234.6
-ps at TT and 205.7 ps at FF. The lane means were 174.5 and 190.0 ps at SS,
-and 115.0 and 126.2 ps at FF, and the scan clock's mean over all three trees
-in shift mode was 267.7 ps at SS and 187.4 ps at FF.
+In run fanout-laid-out's sign-off that mean was 287.5 ps at SS, 231.3
+ps at TT and 202.5 ps at FF. The lane means were 178.8 and 187.2 ps at SS,
+and 118.5 and 123.7 ps at FF, and the scan clock's mean over all three trees
+in shift mode was 265.2 ps at SS and 185.1 ps at FF.
 
 ``rclk0`` and ``rclk1`` are forwarded by the PHY at the core frequency with
 unknown phase. They are asynchronous to ``clk_core`` and to each other, and
@@ -195,17 +196,17 @@ register whose arrival is nearest the mean over all ``clk_core`` registers,
 at every corner, and not from the clock pin. The tree insertion therefore
 gives the chip no credit. A chip register that launches into ingress or
 captures from egress must be clocked at that mean arrival for the budgets to
-hold. Sign-off's clocks check on run repairs-laid-out gave a ``clk_core`` port
-skew of 13.9 ps at SS and 11.7 ps at FF against its limit of 55.6 ps. The read lanes
+hold. Sign-off's clocks check on run fanout-laid-out gave a ``clk_core`` port
+skew of 19.3 ps at SS and 16.8 ps at FF against its limit of 55.6 ps. The read lanes
 are timed from the lane clock at its pin, as the PHY launches them.
 
 In shift mode every port is timed against the one scan clock, at the
 register whose arrival is nearest the mean over all three trees; the lane
-trees pull that mean earlier. In run repairs-laid-out that register was
-``u_window.entry_wb[119]``, with an early arrival of 173.6 ps at FF against
-190.9 ps for the functional reference ``u_ingress.beat_head[34]`` (the flow's
-ECO stage, with sign-off's reference registers): a chip
-register that launches ingress inputs in shift mode sees 17.3 ps less hold
+trees pull that mean earlier. In run fanout-laid-out that register was
+``u_window.entry_meta[395]``, with an early arrival of 172.3 ps at FF against
+187.8 ps for the functional reference ``u_lane0.queue_store[20][7]`` (the
+flow's ECO stage, with sign-off's reference registers): a chip
+register that launches ingress inputs in shift mode sees 15.5 ps less hold
 there than in functional mode.
 
 The budgets were closed with a BUFx4 driving every input, a BUFx8 driving each
@@ -431,16 +432,16 @@ routed over it.
      - measured
    * - power at TT, per-bank workload
      -
-     - 94.9 mW (SRAMs 48.2 mW, clock 19.1 mW, leakage 0.27 mW)
+     - 96.0 mW (SRAMs 48.1 mW, clock 19.5 mW, leakage 0.31 mW)
    * - static drop, VDD
      - 3%
-     - 2.71% (19.0 mV), worst near (259, 66) um
+     - 1.37% (9.6 mV), worst near (77, 205) um
    * - static drop, VSS
      - 3%
-     - 2.20% (15.4 mV)
+     - 1.53% (10.7 mV), worst near (52, 152) um
 
 These figures are from a separate sign-off run of power and IR drop on the
-final database of run fifth-route (the frozen RTL of commit 4d6c025), with the
+final database of run fanout-laid-out, with the
 per-bank run (``test=sustained_perbank``, seed 2) as the workload. Sign-off's
 workload is the all-bank run, which fails on the sustained rate, so
 sign-off computes no power from it. The SRAMs are taken at the
@@ -466,8 +467,8 @@ lockup latch. Chain n runs from ``scan_in[n]`` to ``scan_out[n]``.
      - flops a chain
    * - 0 to 24
      - ``clk_core``
-     - 16,907
-     - 676 or 677
+     - 17,165
+     - 686 or 687
    * - 25 to 28
      - ``rclk0``
      - 2,328
@@ -480,8 +481,8 @@ lockup latch. Chain n runs from ``scan_in[n]`` to ``scan_out[n]``.
 The flops of each domain are split into chains of equal count, first in
 vertical slabs by location, and once the clock tree is built in an order that
 shifts through every flop of one clock leaf before it moves to the next, cut
-into the same chains at the same lengths. Run repairs-laid-out's scan shift simulation shifted all 33
-chains, 21,563 flops, through the final netlist, the longest of 677 flops.
+into the same chains at the same lengths. Run fanout-laid-out's scan shift simulation shifted all 33
+chains, 21,821 flops, through the final netlist, the longest of 687 flops.
 Each flop passes the chain on from its QN output, so a chain inverts at every
 flop and at every inverter on it, and the test program takes each chain's
 polarity from the final netlist. No chain ends on a synchroniser's first
@@ -497,7 +498,7 @@ not timed from the elastic-buffer words into the reorder SRAMs. What an SRAM
 takes in while the chains shift stays in it, and a later capture cycle can
 read it. The test program must therefore take every SRAM output as unknown in
 capture. The shift-mode hold cuts rest on that rule and on two facts of the
-final netlist that run repairs-laid-out's shift-exception check confirmed: every
+final netlist that run fanout-laid-out's shift-exception check confirmed: every
 scan flop takes its scan enable from ``scan_en`` through buffers only, and no
 SI pin is fed from an SRAM.
 
@@ -566,11 +567,6 @@ are estimates.
 Open items
 ==========
 
-* The layout figures in these notes are those of run repairs-laid-out, on
-  the RTL before the ingress framing of the valley_tm interface document
-  (Ingress, Pairing), which takes no beat before its own bundle's
-  descriptor. The first layout of that RTL stopped before sign-off on the
-  slew of one write-buffer net (51 pins, up to 414 ps against 320).
 * The sustained rate with all-bank refresh, 13.57 cycles a bundle against 12
   on its seed (12.29 on the RTL before the present ingress framing).
   Four lines of work on the RTL picker have missed it, and no picker policy
@@ -596,9 +592,9 @@ Open items
   cannot judge the block while the all-bank run fails. On the eleven runs
   that pass (frozen RTL), coverage is 99.50% of lines and 99.04% of branches,
   and 26 of 30 mutants (19 of 20 in control logic) are caught.
-* Shift-mode hold at FF from ``in_desc_word[50]`` to its
-  ``u_ingress.u_desc_input.spare`` flop passes by 2.4 ps in run
-  repairs-laid-out's sign-off, and every other core input by 3.7 ps or more. A chip register that launches these inputs in shift mode has no
+* Shift-mode hold at FF from ``in_desc_word[25]`` to its
+  ``u_ingress.u_desc_input.spare`` flop passes by 1.4 ps in run
+  fanout-laid-out's sign-off, and every other core input by 2.5 ps or more. A chip register that launches these inputs in shift mode has no
   more than that in hand against the shift-mode reference below.
 * The ECO stage mends only what a same-footprint swap can (hold by RVT swaps,
   slew by SLVT driver swaps), because its incremental detailed route reached

@@ -260,6 +260,18 @@ SRAMs aside. The records beside this file say what each run decided.
      - router 0
      - not kept
      - not kept
+   * - fanout-laid-out, the same RTL with a fanout limit at placement
+       (commit 045e392) and the ECO stage's capture-flop swap (commit
+       9db0aad)
+     - GDS, views and the whole sign-off (SIGNOFF OPEN, open on the two
+       listed bench runs)
+     - 27.2 (sign-off)
+     - 0
+     - 1.4 (sign-off, FF, shift mode; 4.6 functional)
+     - 0.10
+     - router 0
+     - 19,614 (sign-off)
+     - 136,076 placed, without taps; 142,149 cells final
 
 Records
 -------
@@ -332,8 +344,13 @@ Records
 * beatless-laid-out: the ingress framing of commit 6e2cfed from an empty
   build folder; stopped in the ECO stage on one write-buffer net's slew, so
   no views and no sign-off.
+* fanout-laid-out: the same RTL with at most 32 loads a net at placement,
+  from an empty build folder; the ECO stage's shift-mode hold miss on one
+  core input, confirmed by a slack-only sign-off run on a trial, and its
+  capture-flop swap; SIGNOFF OPEN with nothing failed; clock report, project
+  checks and the per-bank power and IR run.
 
-The picture final.png shows the final database of run repairs-laid-out, and
+The picture final.png shows the final database of run fanout-laid-out, and
 placed.png the placement of run second-route: SRAMs hatched, the capture fences
 outlined at the south edge, and cells coloured by unit (ingress dark blue,
 configuration and egress light blue, calendar purple, write buffer green,

@@ -19,29 +19,29 @@ slacks are those of the paths from the lane's data and valid inputs.
      - worst hold slack (ps)
    * - 0
      - SS
-     - 192.6
-     - 7.0
-     - 494.1
-     - 40.4
+     - 193.6
+     - 6.1
+     - 506.2
+     - 39.3
    * - 0
      - FF
-     - 130.0
-     - 7.3
-     - 564.5
-     - 39.1
+     - 130.4
+     - 5.8
+     - 571.5
+     - 38.6
    * - 1
      - SS
-     - 215.3
-     - 13.3
-     - 515.5
-     - 17.2
+     - 212.0
+     - 8.4
+     - 499.8
+     - 20.0
    * - 1
      - FF
-     - 142.9
-     - 10.6
-     - 574.5
-     - 25.9
+     - 140.2
+     - 7.0
+     - 566.1
+     - 28.4
 
 The specification allows 350 ps of insertion and 80 ps of skew.
-Run make signoff, checkout bb6f282-dirty: database ``build/backend/final.odb``, parasitics ``build/backend/final.spef``.
+Run fanout-laid-out, checkout 9db0aad-dirty: database ``build/backend/final.odb``, parasitics ``build/backend/final.spef``.
 This file is written by scripts/capture_table.py.

@@ -9,33 +9,24 @@ The specification is doc/plan.rst, and everything seen at the ports is in doc/in
 
 ![final layout](runs/final.png)
 
-The final database of run repairs-laid-out (commit bb6f282): SRAMs hatched, capture fences at the south edge,
+The final database of run fanout-laid-out (commit 9db0aad): SRAMs hatched, capture fences at the south edge,
 cells coloured by unit, buffers and fillers grey.
 
-## RTL after the latest run
+## Latest run: fanout-laid-out
 
-Commit 6e2cfed changes ingress framing: a bundle's first beat is taken only after its tag has met the
-bundle's own descriptor on `in_data_`, so no beat is taken on the credit of a descriptor whose beats never
-came (directed run test=beatless_descriptor in the extra bench, which fails on the RTL before it). Its first
-layout, run beatless-laid-out (runs/beatless-laid-out.rst), routed with 0 violations and +27.5 ps of setup
-at global route, but stopped in the ECO stage on 51 slew misses of one write-buffer net (a placement buffer
-driving 96 pins, 414 ps against 320). So the RTL at the head of the repository has no views and no
-sign-off yet. The layout and sign-off figures below are those of run repairs-laid-out, on the RTL before
-that commit; bench figures name their RTL.
-
-## Latest run: repairs-laid-out
-
-Run repairs-laid-out (runs/repairs-laid-out.rst) is one `make signoff THREADS=10` from an empty build folder
-in a clean checkout of commit bb6f282: the RTL with the four repairs shown at the ports, each with a directed
-run in the extra bench (test=timing_rise, early_beats, idle_rclk, lane_reset_rise), the lanes' reset handshake
-that holds a lane's write side in reset until the core's request rises (commit 17f693f), a hold delay cell on
-every chain head at global route (commit 476ed3b), and 25 scan chains on `clk_core` (33 scan ports, commit
-bb6f282), so that no chain holds more than 677 flops. It routed with 0 violations and meets timing in both
-modes at SS, TT and FF: setup +29.2 ps (func, SS), hold +2.2 ps (FF, both modes).
-
-That run's sign-off failed only its slack check's item on a pending row that no longer failed (the hold miss
-of run rtl-repairs). Commit 8773d28 removes that row, and a second `signoff run signoff/valley_tm.toml
---record` on the same build folder, in a clean checkout of that commit (every stage key equal), ended
+Run fanout-laid-out (runs/fanout-laid-out.rst) is the layout and whole sign-off of the RTL at the head of the
+repository, whose ingress framing (commit 6e2cfed) takes a bundle's first beat only after its tag has met the
+bundle's own descriptor on `in_data_`, so that no beat is taken on the credit of a descriptor whose beats never
+came (directed run test=beatless_descriptor in the extra bench, which fails on the RTL before that commit). It
+is one `make signoff THREADS=10 RUN="fanout-laid-out"` from an empty build folder in a clean checkout of commit
+045e392, which limits the placement repair to 32 loads a net, against the write-buffer net whose slew stopped
+run beatless-laid-out. Its ECO stage then left one core input 0.1 ps short of hold against sign-off's
+shift-mode reference, a miss that a slack-only sign-off run on a trial of the same flow confirmed (-0.1 ps, shift
+mode, FF). Commit 9db0aad gives such a path's capturing flop its RVT twin and stops the ECO stage on a core
+input left below zero; the run's checkout was moved to that commit, which changes only flow/eco.tcl, and its
+`make signoff` started again on the same build folder, where every stage key up to the detailed route was
+equal. It routed with 0 violations and meets timing in both modes at SS, TT and FF: setup +27.2 ps (func, SS),
+hold +4.6 ps functional and +1.4 ps in shift mode (FF). The sign-off ended
 
     SIGNOFF OPEN valley_tm (not signed off): 22 passed; open: bench, coverage, mutants, gatesim, power, ir;
     not applicable: frozen, antenna, rebuilt, levels, faults, record
@@ -43,12 +34,25 @@ of run rtl-repairs). Commit 8773d28 removes that row, and a second `signoff run 
 Nothing failed. Bench, coverage, mutants, gatesim, power and IR drop are open on the two bench runs that miss
 their figures, the all-bank workload run (the sustained rate) and the O1 run on its seed, each listed in
 tb/pending with its best figure and cause. Figures that rest on the fakeram SRAMs' typical-only timing view are
-estimates. The block is flat, so flat timing across a hierarchy does not apply. The first make exited with status 2: beside
-the stale row, the project's scan shift check failed on its own bench, which drove 32 chains; with 33, its
-hexadecimal print hid three lane chains behind a core chain. Mended in commits bfc56c8 and 3a40432, the check
-passes on the run's final netlist (33 chains, 21,563 flops). Every other project check passed in the make.
+estimates. The block is flat, so flat timing across a hierarchy does not apply.
+The project's own checks in the same make (floorplan, clock report, capture table, scan shift on 33 chains of
+21,821 flops, shift exceptions, SLVT share and size, four-state reset) all passed, and the make ended without
+an error. A separate sign-off run of power and IR drop on its database, with the per-bank run as the workload,
+passed both: 96.0 mW at TT, static drop 1.37% on VDD and 1.53% on VSS against 3%.
+
+No ECO patch, script or metal change outside the flow's own stages was made for this layout, so none stays in
+the tree beside the flow: its ECO stage (flow/eco.tcl) is a stage of `make signoff`.
 
 ## Earlier runs
+
+Run beatless-laid-out (runs/beatless-laid-out.rst, commit 6e2cfed), the first layout of the present ingress
+framing, routed with 0 violations and stopped in the ECO stage on 51 slew misses of one write-buffer net (a
+placement buffer driving 96 pins, 414 ps against 320); it has no views and no sign-off.
+
+Run repairs-laid-out (runs/repairs-laid-out.rst, commit bb6f282, second sign-off at commit 8773d28), on the RTL
+before commit 6e2cfed, ended SIGNOFF OPEN with 22 passed and nothing failed (setup +29.2 ps, hold +2.2 ps at FF
+in both modes). Its first sign-off failed only on a pending row that no longer failed, and its scan shift check
+failed on the bench's own chain count, mended in commits bfc56c8 and 3a40432.
 
 Run rtl-repairs (runs/rtl-repairs.rst, commit 02c37bf), the first layout of the four repairs, ended SIGNOFF FAIL
 on one chain head's hold (`scan_in[2]`, -2.2 ps functional and -13.5 ps in shift mode at FF), and its 24 core
@@ -88,33 +92,34 @@ against it (commit a6e1ac6), and the tag moved to that commit for the run above.
 
 | target (specification) | measured | where it comes from |
 |---|---|---|
-| 900 MHz, setup at SS with 5% OCV and 35 ps uncertainty | met: worst +29.2 ps (func, SS), in both modes at SS, TT and FF | run repairs-laid-out, sign-off (slack) |
-| hold with 10 ps uncertainty, at SS and FF (sign-off adds TT) | met: functional +17.2, +13.7 and +2.2 ps at SS, TT and FF; shift mode +29.8, +14.4 and +2.2 ps; the least path is a write-buffer SRAM's write data | run repairs-laid-out, sign-off (slack) |
-| read return at most 11 cycles, slot due, no contention | 9 cycles (`FIGURE read_return_cycles`) | run repairs-laid-out, sign-off's bench run +test=latency |
-| one bundle written and one read every 12 cycles, refresh on | **not met**. Per-bank refresh under the traffic contract: 12.00 to 12.08 cycles per bundle, with late bundles on 5 of 20 runs at 48-cycle slots and 11 of 12 at 36-cycle slots (35 bundles); all-bank refresh: 13.57 with 413 of 3,604 bundles late on its seed on the RTL of commit 6e2cfed (12.29 with 84 before it), every seed of 1 to 20 late | bench runs on the RTL of commit 12ee0d2, the all-bank seed also on commit 6e2cfed (tb/pending: perbank_contract_rate and the workload row) |
-| clk_core insertion at most 350 ps, skew at most 80 ps (targets 300 and 60, and 20 ps of margin) | met, without the margin: 337.6 ps and 39.1 ps at SS, 237.8 and 36.2 ps at FF, over every sink; the 16 SRAM clock pins arrive at 309.7 to 324.6 ps (SS) and 217.9 to 230.3 ps (FF), inside the registers' spread | run repairs-laid-out, scripts/clock_report.tcl |
-| clock-pin slew at TT at most 60 ps (sign-off) | met: 32.3 ps, no pin over, in both modes | run repairs-laid-out, sign-off (clocks) |
-| rclk insertion at most 350 ps and capture skew at most 80 ps per lane | lane 0 192.6 and 7.0 ps, lane 1 215.3 and 13.3 ps at SS; lane inputs' hold at the pins 17.2 ps or more | runs/capture_table.rst, run repairs-laid-out |
-| port budgets (ingress 500 ps, egress 450 ps, PHY 390 ps, lanes 100 to 500 ps at the pin) | met: sdc (22 of 22), constrained (19 of 19) and exceptions (3 of 3) pass; port-register skew at most 13.9 ps against 55.6 | run repairs-laid-out, sign-off |
-| SLVT at most 35% of cells | 1.5% (2,125 of 139,627 cells, 6 RVT, the rest LVT) | run repairs-laid-out, scripts/vt_share.py |
-| starting utilisation 53%, outline about 1.5:1 with the long side on the PHY, die area at most 65,000 um2 (locked goal) | 53.7%, 311.58 by 208.17 um (1.50:1), 64,862 um2 | run repairs-laid-out, sign-off (goals) and scripts/vt_share.py |
-| about 132,000 placed instances (the plan's size, corrected from the first estimate of 50,000) | met: 133,674 without taps, 1.01 times the plan (139,627 cells in the final database); sign-off's size check counts 122,919 cells against 150,000 | run repairs-laid-out, scripts/vt_share.py and sign-off (size) |
-| signal routing M1 to M7, power M8 and M9, static IR drop at most 3% | signals on M2 to M7, 0 router violations, sign-off's routing, drc and lvs pass; static drop 1.43% (10 mV) on VDD and 2.00% (14 mV) on VSS at 94.8 mW with the per-bank run's activity | run repairs-laid-out; the drop from a separate sign-off run of power and ir on its database with the per-bank run as the workload |
-| capture-strip fence of seven rows by 80 um per lane; chains of at most about 700 flops | fences 80.0 by 1.89 um, 257 flops per lane; 33 chains of 21,563 flops, 25 of them on `clk_core` (16,907 flops, 676 or 677 a chain) and 4 on each read clock (582 a chain), and `make check-floorplan` passes | the stitch log and `make check-floorplan` of run repairs-laid-out (commit bb6f282) |
+| 900 MHz, setup at SS with 5% OCV and 35 ps uncertainty | met: worst +27.2 ps (func, SS), in both modes at SS, TT and FF | run fanout-laid-out, sign-off (slack) |
+| hold with 10 ps uncertainty, at SS and FF (sign-off adds TT) | met: functional +20.0, +19.2 and +4.6 ps at SS, TT and FF; shift mode +26.3, +13.1 and +1.4 ps; the least functional path is a calendar SRAM's write data, the least in shift mode the core input `in_desc_word[25]` | run fanout-laid-out, sign-off (slack) |
+| read return at most 11 cycles, slot due, no contention | 9 cycles (`FIGURE read_return_cycles`) | run fanout-laid-out, sign-off's bench run +test=latency |
+| one bundle written and one read every 12 cycles, refresh on | **not met**. Per-bank refresh under the traffic contract: 12.00 to 12.08 cycles per bundle, with late bundles on 5 of 20 runs at 48-cycle slots and 11 of 12 at 36-cycle slots (35 bundles); all-bank refresh: 13.57 with 413 of 3,604 bundles late on its seed on the RTL of commit 6e2cfed (12.29 with 84 before it), every seed of 1 to 20 late | bench runs on the RTL of commit 12ee0d2, the all-bank seed also on commit 6e2cfed and in run fanout-laid-out's sign-off (tb/pending: perbank_contract_rate and the workload row) |
+| clk_core insertion at most 350 ps, skew at most 80 ps (targets 300 and 60, and 20 ps of margin) | met, without the margin: 333.4 ps and 37.9 ps at SS, 237.8 and 36.9 ps at FF, over every sink; the latest sink at SS is an SRAM clock pin (`u_reorder.u_odd_low`, 333.4 ps; the registers 295.5 to 332.8 ps), and the 16 SRAM clock pins arrive at 308.3 to 333.4 ps (SS) and 215.5 to 237.1 ps (FF) | run fanout-laid-out, scripts/clock_report.tcl |
+| clock-pin slew at TT at most 60 ps (sign-off) | met: 32.5 ps, no pin over, in both modes | run fanout-laid-out, sign-off (clocks) |
+| rclk insertion at most 350 ps and capture skew at most 80 ps per lane | lane 0 193.6 and 6.1 ps, lane 1 212.0 and 8.4 ps at SS; lane inputs' hold at the pins 20.0 ps or more | runs/capture_table.rst, run fanout-laid-out |
+| port budgets (ingress 500 ps, egress 450 ps, PHY 390 ps, lanes 100 to 500 ps at the pin) | met: sdc (22 of 22), constrained (19 of 19) and exceptions (3 of 3) pass; port-register skew at most 19.3 ps against 55.6 | run fanout-laid-out, sign-off |
+| SLVT at most 35% of cells | 1.5% (2,198 of 142,149 cells, 12 RVT, the rest LVT) | run fanout-laid-out, scripts/vt_share.py |
+| starting utilisation 53%, outline about 1.5:1 with the long side on the PHY, die area at most 65,000 um2 (locked goal) | 54.0%, 311.58 by 208.17 um (1.50:1), 64,862 um2 | run fanout-laid-out, sign-off (goals) and scripts/vt_share.py |
+| about 132,000 placed instances (the plan's size, corrected from the first estimate of 50,000) | met: 136,076 without taps, 1.03 times the plan (142,149 cells in the final database); sign-off's size check counts 123,958 cells against 150,000 | run fanout-laid-out, scripts/vt_share.py and sign-off (size) |
+| signal routing M1 to M7, power M8 and M9, static IR drop at most 3% | signals on M2 to M7, 0 router violations, sign-off's routing, drc and lvs pass; static drop 1.37% (9.6 mV) on VDD and 1.53% (10.7 mV) on VSS at 96.0 mW with the per-bank run's activity | run fanout-laid-out; the drop from a separate sign-off run of power and ir on its database with the per-bank run as the workload |
+| capture-strip fence of seven rows by 80 um per lane; chains of at most about 700 flops | fences 80.0 by 1.89 um, 257 flops per lane; 33 chains of 21,821 flops, 25 of them on `clk_core` (17,165 flops, 686 or 687 a chain) and 4 on each read clock (582 a chain), and `make check-floorplan` passes | the stitch log and `make check-floorplan` of run fanout-laid-out |
 
 ## Sign-off run
 
-The second `signoff run signoff/valley_tm.toml --record` on run repairs-laid-out (signoff 1.6d, ten jobs, commit
-8773d28) took 5,428 s. Its figures are in runs/signoff.csv, and runs/repairs-laid-out.rst has every check.
+The `signoff run signoff/valley_tm.toml --record` of run fanout-laid-out (signoff 1.6d, ten jobs, commit 9db0aad)
+took about 5,520 s (its longest check, routing). Its figures are in runs/signoff.csv, and runs/fanout-laid-out.rst
+has every check.
 
 | check | verdict | figure or cause |
 |---|---|---|
-| lock, size, design, structure, equiv, grid, lvs, placement, crossings, macros, drc, rtl, parasitics, electrical, corners, exceptions, constrained, sdc, routing, goals | pass | size: 122,919 cells against 150,000; rtl: 4 of 67,082 compare points rest on 20,000 random cycles, the rest proved; equiv and rtl compare with scan_en = 0 only; drc ran on 135 of the die's 672 windows; lvs: the kit has no LVS deck, so the GDS's metal and vias were traced to the cells' pins; crossings 5 of 5 |
-| clocks | pass, 16 of 16 | clock-pin slew at TT 32.3 ps; port-register skew at most 13.9 ps (`clk_core`, SS) against 55.6 |
-| slack | pass, 36 of 36 | setup +29.2 ps (func, SS); hold +2.2 ps (FF, both modes) |
+| lock, size, design, structure, equiv, grid, lvs, placement, crossings, macros, drc, rtl, parasitics, electrical, corners, exceptions, constrained, sdc, routing, goals | pass | size: 123,958 cells against 150,000; rtl: 4 of 67,856 compare points rest on 20,000 random cycles, the rest proved; equiv and rtl compare with scan_en = 0 only; drc ran on 135 of the die's 672 windows; lvs: the kit has no LVS deck, so the GDS's metal and vias were traced to the cells' pins; crossings 5 of 5; electrical: worst slew 316.5 ps against 320 (a window entry's SE pin, FF) |
+| clocks | pass, 16 of 16 | clock-pin slew at TT 32.5 ps; port-register skew at most 19.3 ps (`clk_core`, SS) against 55.6 |
+| slack | pass, 36 of 36 | setup +27.2 ps (func, SS); hold +4.6 ps (func, FF) and +1.4 ps (shift, FF) |
 | bench | open | the workload run (all-bank rate) and the O1 run, 15 of 17 items, both listed |
 | coverage, mutants, gatesim | open | the workload and O1 runs (listed); gatesim 20 of 24, the two runs on both netlists |
-| power, ir | open (workload) | the power workload is the failing workload run; a separate run on this database with the per-bank run as the workload passed both: 94.8 mW, static drop 1.43% (VDD) and 2.00% (VSS) |
+| power, ir | open (workload) | the power workload is the failing workload run; a separate run on this database with the per-bank run as the workload passed both: 96.0 mW, static drop 1.37% (VDD) and 1.53% (VSS) |
 | frozen, rebuilt, antenna, levels, faults, record | not applicable | nothing frozen, rebuilt, hardened or faulted is listed; the kit has no antenna rules; record wrote its 14 figures without a reference to compare |
 
 ## What is closed and what is open
@@ -140,7 +145,9 @@ directed run that fails on the RTL before it (test=timing_rise, early_beats, idl
 the lanes' power-up hole closed (commit 17f693f), laid out with 33 scan chains in run repairs-laid-out, which
 meets timing in both modes and passes every check that run leaf-chains passed; the clock report over every sink
 of `clk_core`, the SRAM clock pins included; ingress framing that takes no beat before its own bundle's
-descriptor (commit 6e2cfed, test=beatless_descriptor), not yet laid out.
+descriptor (commit 6e2cfed, test=beatless_descriptor), laid out in run fanout-laid-out with a fanout limit at
+placement and the ECO stage's capture-flop swap for core inputs, which meets timing in both modes and passes
+the same checks.
 
 Open; the first six are listed in tb/pending with their figures:
 
@@ -170,25 +177,26 @@ Open; the first six are listed in tb/pending with their figures:
 - a bundle whose slot passes before it is written leaves as RSN_LATE and is written afterwards, while the
   traffic contract lets its address be reused once it has left (test=core_reset, seed 5, on commit e892bd1);
 - an early all-bank refresh request that falls every other cycle when the two channels take turns;
-- the hold cells that remain: 2,606 in run repairs-laid-out's database (2,613 in run leaf-chains'), 1,028 of
-  them on the lane inputs and 438 of the hold repair's on paths from core ports, whose hold is set by the
-  interface (runs/hold-buffers.rst, runs/repairs-laid-out.rst). Scan-in pins within a clock leaf carry no hold
+- the hold cells that remain: 2,532 in run fanout-laid-out's database (2,606 in run repairs-laid-out's,
+  2,613 in run leaf-chains'), 1,028 of them on the lane inputs and 386 of the hold repair's on paths from
+  core ports, whose hold is set by the interface (runs/hold-buffers.rst, runs/fanout-laid-out.rst). Scan-in pins within a clock leaf carry no hold
   cell on the 9 ps margin; their estimate error reached 11.5 ps at most in run repairs-laid-out (12.5 at
   global route; 13.6 and 15.5 in run leaf-chains), beyond that margin, and the least of them kept 9.0 ps;
-- the least hold slack, +2.2 ps at FF on a write-buffer SRAM's write data, rests on the SRAMs' typical-only
-  timing view;
-- the core clock's insertion at SS, 337.6 ps over every sink in run repairs-laid-out (345.7 ps in run
-  rtl-repairs), meets the 350 ps limit but not the clock plan's 20 ps margin; in run rtl-repairs the latest
+- the least functional hold slack, +4.6 ps at FF on a calendar SRAM's write data, rests on the SRAMs'
+  typical-only timing view; the least in shift mode, +1.4 ps at FF from the core input `in_desc_word[25]`,
+  was reached by the ECO stage's swap of its capturing flop to RVT, the last same-footprint step left on
+  that path;
+- the core clock's insertion at SS, 333.4 ps over every sink in run fanout-laid-out (337.6 ps in run
+  repairs-laid-out, 345.7 ps in run rtl-repairs), meets the 350 ps limit but not the clock plan's 20 ps margin; in run rtl-repairs the latest
   sinks hung from a level-6 buffer 38 um from its leaf and 60 um from its parent, and the clock stage was not
   changed;
 - the ECO stage's incremental detailed route, which blew up on 18 hold buffers (1.8 million markers after a
   fifth of its first pass, runs/fourth-route.rst), so the stage mends only what a same-footprint swap can:
   hold by RVT swaps, and slew by SLVT driver swaps (runs/fifth-route.rst). A miss that needs new wires
   needs a new run from global route;
-- the layout and whole sign-off of the ingress framing of commit 6e2cfed: run beatless-laid-out stopped in
-  the ECO stage on the slew of one write-buffer net (51 pins, up to 414 ps against 320), the class of miss
-  that stopped run seventh-route, which needs a fanout or slew rule at placement or global route and a new
-  run;
+- the worst signal slew in run fanout-laid-out, 316.5 ps against the 320 ps limit at FF on a window entry's
+  scan-enable pin, and the 13 pins that the ECO stage left within 2% of the limit; scan enable is one of
+  the nets that keep more than 32 loads after placement;
 - the shift-mode hold cut into the SRAMs holds only for a test program that takes the SRAMs' outputs as
   unknown in capture, since what an SRAM takes in during shift can be read in a later capture cycle
   (sdc/shift.sdc);
@@ -197,7 +205,9 @@ Open; the first six are listed in tb/pending with their figures:
   gates are unclocked there. The flow times the functional mode only, and the ECO stage finds sign-off's
   shift-mode reference register from the functional arrivals (runs/eco-inputs.rst); shift mode itself is
   judged by sign-off alone;
-- CI: `.ci/run` in a fresh clone with an empty HOME passed in 986 s at commit 9313fd6 (the RTL of commit
+- CI: `.ci/run` in a fresh clone with an empty HOME passed in 864 s at commit 9db0aad (bench check open on
+  the same two runs, 71 model tests passed, 1 expected failure, the four-state reset check, sign-off's early
+  checks and the floorplan check passed on the placement with the fanout limit), in 986 s at commit 9313fd6 (the RTL of commit
   6e2cfed; bench check open on the same two runs, 71 model tests passed, 1 expected failure, sign-off's
   early checks and the floorplan check passed on 33 chains of 21,821 flops), in 717 s at commit bb6f282 (the bench check open on
   the two listed runs, as before; 71 model tests passed, 1 expected failure; the floorplan check passed on 33
@@ -206,7 +216,7 @@ Open; the first six are listed in tb/pending with their figures:
 
 The RTL was frozen at commit 4d6c025 (doc/plan.rst, RTL freeze). It has changed since for two refresh
 faults that the bench's DRAM model found (commits e892bd1 and 1c33eda), for the four faults above and for the
-lanes' power-up hole (commit 17f693f), and the scan chain count was raised to 33 (commit bb6f282); a later change needs a reason from a report, a review or a failing test.
+lanes' power-up hole (commit 17f693f), and for ingress framing (commit 6e2cfed), and the scan chain count was raised to 33 (commit bb6f282); a later change needs a reason from a report, a review or a failing test.
 
 ## Tools
 
