@@ -109,7 +109,7 @@ against it (commit a6e1ac6), and the tag moved to that commit for the run above.
 ## Sign-off run
 
 The `signoff run signoff/valley_tm.toml --record` of run fanout-laid-out (signoff 1.6d, ten jobs, commit 9db0aad)
-took about 5,520 s (its longest check, routing). Its figures are in runs/signoff.csv, and runs/fanout-laid-out.rst
+ran for about 5,520 s, when its last check, routing, ended. Its figures are in runs/signoff.csv, and runs/fanout-laid-out.rst
 has every check.
 
 | check | verdict | figure or cause |
