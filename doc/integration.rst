@@ -278,15 +278,21 @@ corrupted.
 A bundle accepted after a core reset waits for the first ACT, so a bundle whose
 slot starts before that cycle plus the lead time of the traffic contract can
 leave as ``RSN_LATE``. The write buffer can then hold up to 64 bundles taken
-during the start-up, and until the writes have caught up with the bundles taken
-since the reset, a later bundle can also leave as ``RSN_LATE``, even once those
-have been written. A per-lane watchdog marks a lane down when the last beat of
-a read is more than READ_LATENCY + 16 cycles late, which covers a read clock
-that stops for good. Such a lane comes up only after a lane reset with its clock
-running. Because the lane assigns returning beats to reads by their order, a
-read clock that stops may start again only while its lane reset is asserted or
-after the watchdog has marked the lane down. The valley_tm interface document,
-section Resets, gives the full behaviour and the start-up command timing.
+during the start-up. They are all written after the first ACT, those already
+released as ``RSN_LATE`` included. The writes have caught up in the first cycle
+after the first ACT in which no bundle accepted since the reset has waited more
+than 280 cycles after its last beat for its write (its WRA, the eighth column
+command), and a bundle whose slot starts before that cycle plus the lead time
+can also leave as ``RSN_LATE``. The 280 cycles are the wait for a write in the
+minimum lead time (ingress, one round and a place in a write phase of eight;
+valley_tm specification, section Traffic contract) at the reference DRAM timing.
+A per-lane watchdog marks a lane down when the last beat of a read is more than
+READ_LATENCY + 16 cycles late, which covers a read clock that stops for good.
+Such a lane comes up only after a lane reset with its clock running. Because the
+lane assigns returning beats to reads by their order, a read clock that stops
+may start again only while its lane reset is asserted or after the watchdog has
+marked the lane down. The valley_tm interface document, section Resets, gives
+the full behaviour and the start-up command timing.
 
 
 Traffic contract

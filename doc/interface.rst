@@ -810,12 +810,17 @@ transfer while the logic behind it is in reset.
      - Configuration is at its reset values and SLOT_NOW is unloaded. The
        first egress word is ``EVT_RESET_DONE``. Each pseudo-channel gets PREA
        and then nine REFab before any ACT (see Refresh, and the table below).
-       Bundles accepted meanwhile wait in the write buffer (64 at most), and
-       a slot due before then is missed (LATE). They are all written after
-       the first ACT, those already released as ``RSN_LATE`` included, and
-       until the writes have caught up with the bundles taken since the
-       reset, a later bundle can also leave as ``RSN_LATE``, even once those
-       accepted during the start-up have been written.
+       Bundles accepted meanwhile wait in the write buffer (64 at most), and a
+       slot due before then is missed (LATE). They are all written after the
+       first ACT, those already released as ``RSN_LATE`` included. The writes
+       have caught up in the first cycle after the first ACT in which no
+       bundle accepted since the reset has waited more than 280 cycles after
+       its last beat for its write (the WRA, its eighth column command, on
+       ``phy_cmdN_op``), and a bundle whose slot starts before that cycle plus
+       the lead time of the traffic contract can also leave as ``RSN_LATE``.
+       The 280 cycles are the wait for a write in the minimum lead time of the
+       valley_tm specification, section Traffic contract, at the reference
+       DRAM timing.
        Read beats that arrive with no read
        outstanding are dropped. Ingress realigns tags, executes configuration
        packets from the first cycle its ready is high, and answers
