@@ -289,7 +289,17 @@ inputs; 386 of the hold repair's cells serve paths from core ports (379 D
 pins, 7 SI pins), and 42 scan-hold cells serve port-fed pins. Of the 1,868
 served endpoints within 60 ps, the placement estimate of hold slack was at
 most 37.6 ps optimistic against the extracted figure (28.6 ps in run
-repairs-laid-out), on a scan-in pin. ``make hold-error`` was not run.
+repairs-laid-out), on a scan-in pin. ``scripts/hold_error.tcl`` (FF, four
+threads, the command of ``make hold-error`` run by hand on the same database
+after the run, 7 minutes): of the 20,343 scan-in pins within 60 ps that shift
+within their clock leaf, the placement estimate of hold slack was at most 13.0
+ps optimistic (p99.9 7.8 ps; 11.9 ps at global route), beyond the 9 ps margin
+that such pins keep, and the least of them kept 10.9 ps on the extracted
+routes; of the 1,428 that shift across leaves, at most 11.3 ps (13.9 ps at
+global route) against their 15 ps margin, the least keeping 12.0 ps (run
+repairs-laid-out: 11.5 and 12.5 ps within a leaf, the least 9.0 ps). Its log
+carries over 1,000 warnings ``STA-0101 object 'NULL' not found``, as the same
+script's log on run repairs-laid-out does; their source was not traced.
 
 Power and IR drop
 -----------------

@@ -180,8 +180,8 @@ Open; the first six are listed in tb/pending with their figures:
 - the hold cells that remain: 2,532 in run fanout-laid-out's database (2,606 in run repairs-laid-out's,
   2,613 in run leaf-chains'), 1,028 of them on the lane inputs and 386 of the hold repair's on paths from
   core ports, whose hold is set by the interface (runs/hold-buffers.rst, runs/fanout-laid-out.rst). Scan-in pins within a clock leaf carry no hold
-  cell on the 9 ps margin; their estimate error reached 11.5 ps at most in run repairs-laid-out (12.5 at
-  global route; 13.6 and 15.5 in run leaf-chains), beyond that margin, and the least of them kept 9.0 ps;
+  cell on the 9 ps margin; their estimate error reached 13.0 ps at most in run fanout-laid-out (11.9 at
+  global route; 11.5 and 12.5 in run repairs-laid-out), beyond that margin, and the least of them kept 10.9 ps;
 - the least functional hold slack, +4.6 ps at FF on a calendar SRAM's write data, rests on the SRAMs'
   typical-only timing view; the least in shift mode, +1.4 ps at FF from the core input `in_desc_word[25]`,
   was reached by the ECO stage's swap of its capturing flop to RVT, the last same-footprint step left on
