@@ -578,12 +578,20 @@ Open items
   Four lines of work on the RTL picker have missed it, and no picker policy
   in the rate model holds 12 cycles with all-bank refresh at a lead time from
   576 to 864 cycles with a window of 32, 48 or 56 entries.
+  With all-bank refresh the picker postpones refresh to its limit of eight
+  even at one bundle every 16 cycles: in a variant of the core-reset run (not
+  in the repository) 7 of 12 runs at that load left 1 to 5 bundles late, each
+  released 333 to 798 cycles after a REFab issued with 7 or 8 refreshes owed.
 * The sustained rate with per-bank refresh under the traffic contract,
   12.00 to 12.08 cycles a bundle, with late bundles on 5 of 20 runs at
   48-cycle slots and on 11 of 12 at 36-cycle slots (35 bundles). The
   testbench's own per-bank run passes on its seed and leaves 9 bundles late
   on 7 of seeds 1 to 20. A REFpb that is not forced can take a bank for tRFCpb
-  while a read for that bank is in the window or about to enter it.
+  while a read for that bank is in the window or about to enter it. After a
+  core reset in mid-traffic at this rate the picker does not always clear the
+  start-up backlog: in 5 of 12 runs of a variant of the core-reset run (not in
+  the repository), 940 to 1,361 bundles left as ``RSN_LATE`` past the end of
+  the allowance in section Resets.
 * Five banks in a fixed rotation, which the bank rule allows, at 28.96 cycles
   a bundle.
 * The O1 run, whose T_REFI of 1,500 cycles takes about a fifth of each

@@ -153,7 +153,10 @@ Open; the first six are listed in tb/pending with their figures:
 
 - the sustained rate with per-bank refresh under workloads that keep the traffic contract: late bundles on
   5 of 20 runs at 48-cycle slots and on 11 of 12 at 36-cycle slots; the cause is traced to an unforced REFpb
-  taking a bank that a read in the window needs, and a guard tried beside the RTL did not close it;
+  taking a bank that a read in the window needs, and a guard tried beside the RTL did not close it; after a
+  core reset in mid-traffic at that rate, the picker does not clear the start-up backlog on 5 of 12 runs of a
+  variant of the core-reset run kept outside the repository (940 to 1,361 bundles late past the end of the
+  allowance in the interface document's Resets; the commit that set that end gives the figures);
 
 - the sustained rate with all-bank refresh: 13.57 cycles per bundle against 12 and 413 late bundles in the
   workload run on the RTL of commit 6e2cfed (12.29 and 84 before it; over seeds 1 to 6, 963 late against
@@ -166,6 +169,9 @@ Open; the first six are listed in tb/pending with their figures:
   bundles a seed at lead 768 and window 48), because a refresh and its backlog delay writes past what the
   lead allows, so the RTL picker was not changed. With five banks in rotation, which the traffic contract
   allows, the picker falls to 28.02 cycles per bundle on its bank hand-off between write and read phases;
+  and with all-bank refresh the picker postpones refresh to its limit of eight even at one bundle every 16
+  cycles: in the same variant of the core-reset run, 7 of 12 runs at that load left 1 to 5 bundles late, each
+  released 333 to 798 cycles after a REFab issued with 7 or 8 refreshes owed;
 - the O1 run, whose refresh interval of 1,500 cycles takes a fifth of each channel's time: its seed leaves 2
   bundles late on the RTL of commit 6e2cfed, 4 before it since ingress takes beats only after their descriptor (3 after the refresh fixes of commits
   e892bd1 and 1c33eda), which stopped the DRAM model from
