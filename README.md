@@ -211,7 +211,8 @@ Open; the first six are listed in tb/pending with their figures:
   gates are unclocked there. The flow times the functional mode only, and the ECO stage finds sign-off's
   shift-mode reference register from the functional arrivals (runs/eco-inputs.rst); shift mode itself is
   judged by sign-off alone;
-- CI: `.ci/run` in a fresh clone with an empty HOME passed in 864 s at commit 9db0aad (bench check open on
+- CI: `.ci/run` in a fresh clone with an empty HOME passed in 862 s at commit c7bd6f2 (documents, records and
+  tb/pending changed since commit 9db0aad; the same checks with the same outcomes), in 864 s at commit 9db0aad (bench check open on
   the same two runs, 71 model tests passed, 1 expected failure, the four-state reset check, sign-off's early
   checks and the floorplan check passed on the placement with the fanout limit), in 986 s at commit 9313fd6 (the RTL of commit
   6e2cfed; bench check open on the same two runs, 71 model tests passed, 1 expected failure, sign-off's
